@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported faults that they could show. A second reading of the plan added
+R-1 and R-2. Each row gives the failing case, its severity, the fix and the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A lane-0 pixel at position 1.5 of pair n needs samples up to 2n+3,
+       which arrive with pair n+1 (pair n+2 at six taps). Counted from the
+       interpolation pair, the write landed at edge 13 or 14 and the count
+       depended on ``TAPS``.
+     - high
+     - The count runs from the capture of the pair holding the interpolation
+       point. Two look-ahead cycles are reserved inside the 12. The offset
+       subtract shares a stage with the first half of the gain multiply, and
+       round and clip share one with the second.
+     - Bench figure ``adc_to_fifo_cycles`` in every format's run (limit 12,
+       spread 0).
+   * - DR-2
+     - With one pixel chain the pixel domain must hold 12.0% to 13.0% of all
+       flops. The first estimate gave about 11% (chains 18% apart), and each
+       extra tap moves 300 to 500 core flops.
+     - high
+     - ``TAPS`` is fixed first at trial synthesis. The split is then balanced
+       with registers that have a functional reason on the pixel side of a
+       crossing (descriptor queue, active output timing copies, second read
+       stage). Every trial synthesis reports flops per domain.
+     - Chain-balance script on every trial synthesis and on the final
+       netlist, and the scan shift simulation of all eight chains.
+   * - DR-3
+     - A core reset mid-frame dropped the toggle request and cleared the held
+       descriptor while the pixel side sampled it, so a phantom descriptor
+       could be taken. A long pixel reset released onto a stale descriptor.
+     - high
+     - Each domain's reset state and the pixel-clock heartbeat reach the
+       other domain, which idles its half of every crossing and drops what is
+       pending. A receiver leaving reset loads its request detector from the
+       synchronized level. After a core reset the pixel side's pointer copy
+       and read state are invalid until a new descriptor arrives.
+     - Bench runs ``core_reset``, ``pixel_reset`` and ``pixel_clock_stop``.
+   * - DR-4
+     - An outline sized from the synthesized area starts placement at 54 to
+       55% after scan replacement, and one sized with scan shrinks the core
+       below the 2,556 um SRAM strip.
+     - high
+     - The outline is sized from the scan-replaced area at the start of
+       placement, the core is at least 2,600 um wide, and the height comes
+       from 52%. The project's own script measures the starting utilization.
+     - CI floorplan check (utilization, core width, aspect ratio).
+   * - DR-5
+     - In the macro LEF every 17.7 um bit slice carries both ports' pins of
+       that bit. Registers placed by port halves left half of each bus 130 to
+       390 um from its registers.
+     - medium
+     - Each pin edge is planned by bit slice, with write registers, their
+       hold delay cells and read capture registers side by side along the
+       whole edge. The blockage covers the whole edge and each bank has its
+       own transport register.
+     - Floorplan script and CI floorplan check (orientation, keep-outs, pin
+       edge toward the logic), routed overflow and timing at the macro pins.
+   * - DR-6
+     - An asynchronous ``mbist_en`` edge switched ``BIST_EN`` on a live port,
+       which can make a runt clock edge and a stray write.
+     - medium
+     - ``mbist_en`` is synchronized into both domains. The functional ports
+       stop and report idle before the engine raises ``BIST_EN`` from a
+       register. Exit runs in reverse.
+     - Bench run ``bist`` with the datasheet rule asserted in ``line_ram``,
+       and memory BIST on the final netlist.
+   * - DR-7
+     - The BIST clock gate had a ``scan_en`` test enable, so random shift data
+       accessed the macros through their BIST ports in about a quarter of the
+       shift cycles.
+     - medium
+     - The wrapper holds every macro enable and ``BIST_EN`` low while
+       ``test_mode`` is high, and the BIST clock gate has no test enable.
+     - Scan shift simulation of all eight chains with the assertion in
+       ``line_ram``, and the shift-mode IR run.
+   * - R-1
+     - At 480i the pixel-pair clock period is 148 ns. A core reset of 5 core
+       cycles, synchronized, rises and falls between two pixel edges, so the
+       pixel side kept its descriptor and pointer copy and output stale
+       memory as a good line. With ``clk_pix`` stopped any reset was missed.
+     - high
+     - The core reset sets a flag in the pixel domain asynchronously
+       (``reset_flag``). The pixel side drops its queue and pointer copy
+       while the flag is set and clears it only after the core has left reset
+       and its request detector has been reloaded.
+     - Bench run ``core_reset`` (a reset of a few core cycles with a slow
+       pixel clock).
+   * - R-2
+     - With the descriptor queue before the handshake, the read delay of a
+       line counted from the arrival of its descriptor, which waited for the
+       previous line's read. At 1080p60 with a delay of 600 each line slipped
+       by 460 clocks and the buffer was overwritten before it was read.
+     - high
+     - The queue sits after the handshake and each entry keeps its own
+       arrival time, so each line's delay counts from its own start.
+     - Bench run ``registers`` (delay 600 at 1080p60 over ten lines).

@@ -1,0 +1,252 @@
+Interface of vdb_top
+====================
+
+Everything that can be seen at the ports of ``vdb_top`` is specified here:
+the pins, the register port and its protocol, the registers, the pixel
+output, memory BIST and the outcome wherever two requests meet on one
+register or resource. The function behind them is in ``plan.rst``.
+
+Pins
+----
+
+================== ===== ========= ===========================================
+port               dir   clock     meaning
+================== ===== ========= ===========================================
+clk_core           in              core clock, 115 MHz
+rst_core_n         in    async     core reset, active low
+adc_sample[59:0]   in    clk_core  {ch2 s1, ch2 s0, ch1 s1, ch1 s0, ch0 s1,
+                                   ch0 s0}, 10 bits each, s0 the earlier
+adc_hsync          in    clk_core  HS of an RGBHV source, either polarity
+adc_vsync          in    clk_core  VS of an RGBHV source, either polarity
+reg_req            in    clk_core  register request
+reg_write          in    clk_core  1 for a write
+reg_addr[7:0]      in    clk_core  register address
+reg_wdata[31:0]    in    clk_core  write data
+reg_ack            out   clk_core  register acknowledge
+reg_rdata[31:0]    out   clk_core  read data, valid while reg_ack is high
+clk_pix            in              pixel-pair clock, up to 82.5 MHz, may stop
+rst_pix_n          in    async     pixel reset, active low
+pix_data[71:0]     out   clk_pix   [35:0] even pixel, [71:36] odd pixel, each
+                                   {ch2, ch1, ch0} of 12 bits
+pix_hsync          out   clk_pix   regenerated horizontal sync
+pix_vsync          out   clk_pix   regenerated vertical sync
+pix_de             out   clk_pix   pixel pair valid
+pix_field          out   clk_pix   field of the line being output
+test_mode          in    static    1 in shift and capture
+scan_en            in    static    1 in shift
+scan_clk           in              scan clock, 25 MHz
+scan_in[7:0]       in    scan_clk  chain inputs
+scan_out[7:0]      out   scan_clk  chain outputs
+mbist_en           in    async     1 runs memory BIST
+mbist_done         out   clk_pix   BIST finished
+mbist_fail         out   clk_pix   BIST found a mismatch (valid with done)
+================== ===== ========= ===========================================
+
+Every input and output is registered at its pin. ``adc_sample`` is captured
+on every ``clk_core`` edge without stalling. In functional mode ``test_mode``,
+``scan_en`` and ``scan_in`` are held low and ``scan_out`` is low.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``clk_core``.
+
+1. The host drives ``reg_write``, ``reg_addr`` and (for a write)
+   ``reg_wdata``, and raises ``reg_req``. It holds all of them until it sees
+   ``reg_ack``.
+2. The block performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high; otherwise it is zero.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. A new request may start in the next cycle.
+
+``reg_ack`` rises three edges after the edge that first samples ``reg_req``
+high (the request is registered at the pins, decoded, and the acknowledge is
+registered at the pins), and falls three edges after the edge that first
+samples ``reg_req`` low. A write takes effect at the edge before ``reg_ack``
+rises, so a read started after ``reg_ack`` of a write returns the new value.
+
+While the core is in reset ``reg_ack`` is low and requests are ignored. A
+request that is high when the reset is released is taken at the first edge
+after the release, as a new request. Reads of unused addresses return zero
+and writes to them and to read-only registers are acknowledged and have no
+effect.
+
+Registers
+---------
+
+Addresses are register numbers (one 32-bit register each). Reset values are
+given in hexadecimal; unnamed bits read zero.
+
+======= ================ ===== ============ ==================================
+address name             access reset       fields
+======= ================ ===== ============ ==================================
+0x00    ID               RO    0x5644_4201  block identifier
+0x01    CONTROL          RW    0x0000_0007  [0] enable: write the FIFO when
+                                            locked. [1] clamp loop on. [2]
+                                            gain loop on. [3] step_override.
+                                            [4] force: take format
+                                            [11:8] as locked. [11:8] format.
+                                            [13:12] sync source: 0 auto, 1
+                                            channel 0, 2 HS and VS pins.
+                                            [14] window override (H_WINDOW,
+                                            V_WINDOW in place of the table)
+0x02    STATUS           RO/W1C 0           [0] signal present. [1] locked.
+                                            [5:2] format. [6] interlaced.
+                                            [8:7] sync type: 0 none, 1
+                                            bi-level, 2 tri-level, 3 pins.
+                                            [9] field. [10] pixel clock
+                                            present. [11] underflow (sticky).
+                                            [12] tag error (sticky). [13]
+                                            descriptor dropped (sticky). [14]
+                                            copy-protection pulse on the last
+                                            line. [15] pixel side in reset.
+                                            [16] BIST active. [17] BIST done.
+                                            [18] BIST fail. Writing 1 to bit
+                                            11, 12 or 13 clears it
+0x03    LINE_PERIOD      RO    0            [21:0] measured line period in
+                                            samples, 6 fraction bits
+0x04    FIELD_LINES      RO    0            [10:0] lines in the last field
+0x05    STEP             RO    0            [21:0] step in use, 16 fraction
+                                            bits
+0x06    STEP_OVERRIDE    RW    0x0001_0000  [21:0] step when
+                                            CONTROL.step_override is set,
+                                            values below 1.0 act as 1.0
+0x07    LOOP             RW    0x0000_1432  [3:0] clamp shift. [7:4] gain
+                                            shift. [11:8] period filter
+                                            shift. [15:12] reserved
+0x08    CLAMP_LEVEL0     RW    0x0000_0100  [10:0] corrected back-porch
+                                            level of channel 0
+0x09    CLAMP_LEVEL1     RW    0x0000_0400  channel 1
+0x0A    CLAMP_LEVEL2     RW    0x0000_0400  channel 2
+0x0B    GAIN0            RW    0x0000_0400  [11:0] gain with the gain loop
+                                            off, 1.0 = 0x400
+0x0C    GAIN1            RW    0x0000_0400  channel 1
+0x0D    GAIN2            RW    0x0000_0400  channel 2
+0x0E    AGC_DEPTH        RW    0x0000_0258  [10:0] target sync depth in
+                                            corrected codes
+0x0F    SLICE_INIT       RW    0x0000_0100  [10:0] slice level before the
+                                            levels are measured
+0x10    OFFSET0          RO    0            [10:0] offset in use, signed
+0x11    OFFSET1          RO    0            channel 1
+0x12    OFFSET2          RO    0            channel 2
+0x13    GAIN_NOW         RO    0x0000_0400  [11:0] gain of the gain loop
+0x14    LEVELS           RO    0            [10:0] sync tip, [26:16] blank,
+                                            channel 0, corrected
+0x15    H_WINDOW         RW    0            [11:0] hstart, [27:16] hactive
+                                            (at most 2048)
+0x16    V_WINDOW         RW    0            [10:0] vstart, [26:16] vactive
+0x17    LOCK_LINES       RW    0x0000_0010  [7:0] matching lines to lock
+                                            (0 acts as 1)
+0x18    VSYNC_MIN        RW    0x0000_0800  [15:0] broad-pulse length in
+                                            samples before lock
+0x19    OUT_DELAY        RW    0x0000_0040  [11:0] pixel clocks from a
+                                            descriptor's arrival to its
+                                            first read (shadow)
+0x1A    OUT_HSYNC        RW    0x0000_0016  [7:0] width in pixel clocks,
+                                            [8] active high (shadow)
+0x1B    OUT_VSYNC        RW    0x0000_0005  [3:0] lines, [4] active high
+                                            (shadow)
+0x1C    MARK_PAIR        RW    0            [19:0] pair to mark; a write
+                                            arms the latency probe
+0x1D    LATENCY          RO    0            [7:0] cycles from the capture of
+                                            the marked pair to the write of
+                                            its first pixel. [31] valid
+0x1E    PAIR_COUNT       RO    0            [19:0] pair index at the input
+                                            register
+0x1F    PERF_START       WO    0            a write starts a 512-cycle
+                                            window
+0x20    PERF_COUNT       RO    0            [10:0] channel 0 pixels written
+                                            in the window. [31] done
+0x21    OUT_LINES        RO    0            [15:0] lines output by the pixel
+                                            side
+0x22    ERROR_COUNTS     RO    0            [7:0] underflows, [15:8] tag
+                                            errors, each saturating
+======= ================ ===== ============ ==================================
+
+Pair index
+~~~~~~~~~~
+
+The input register holds pair number ``PAIR_COUNT``, a 20-bit count that
+increments every core cycle from 0 at the release of the core reset. Sample
+``2n`` is s0 of pair n and ``2n+1`` is s1. All sample positions in the
+block (edge times, line starts, ``MARK_PAIR``) use this numbering, modulo
+2^20 pairs.
+
+Latency probe and throughput counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``MARK_PAIR`` clears ``LATENCY`` and arms the probe. When the input
+register captures pair ``MARK_PAIR``, a counter starts at 0 and counts core
+edges. It stops at the edge at which the first channel-0 pixel whose
+interpolation point lies in that pair is written into its SRAM, and
+``LATENCY`` then holds the count with bit 31 set. By design the count is 12.
+If no pixel of the pair is written (blanking, or a step that skips the
+pair), the probe stays armed until the next write to ``MARK_PAIR``.
+
+A write to ``PERF_START`` clears ``PERF_COUNT`` and counts the channel-0
+pixels written in the next 512 core cycles. At a step of 1.0 inside an active
+line the count is 1024, that is 2.0 pixels a cycle.
+
+Shadow registers
+~~~~~~~~~~~~~~~~
+
+``OUT_DELAY``, ``OUT_HSYNC`` and ``OUT_VSYNC`` are sent to the pixel side
+through a handshake after each write, and become active there at the first
+output frame start (a descriptor flagged first of field) after they arrive.
+A write during a transfer in flight is held and sent when that transfer ends,
+so the pixel side always ends with the last written values. A write in the
+cycle in which a transfer is taken leaves the old values in that transfer
+and sends the new ones next. After a pixel reset the set is sent again.
+
+Pixel output
+------------
+
+Each output line starts ``OUT_DELAY`` pixel clocks after its descriptor
+arrives at the pixel side. ``pix_hsync`` is active for ``OUT_HSYNC`` clocks
+from that start, and ``pix_de`` is high for the line's pair count starting 4
+clocks after it, with one pixel pair on ``pix_data`` each clock. Outside
+``pix_de``, ``pix_data`` is zero. ``pix_vsync`` is active for ``OUT_VSYNC``
+lines starting with a line whose descriptor is the first of a field, and
+``pix_field`` gives that descriptor's field for the whole line. Before the
+first descriptor, and after a core reset until the next one, the outputs are
+inactive.
+
+Even pixel k of a line is the pixel numbered ``hstart + 2k`` from the line's
+timing edge, and odd pixel k is ``hstart + 2k + 1``.
+
+Memory BIST
+-----------
+
+Raising ``mbist_en`` stops the FIFO, waits until both ports are idle, raises
+``BIST_EN`` on every macro and runs March C- on all twelve macros at the
+pixel clock. ``mbist_done`` rises at the end and stays high with
+``mbist_fail`` until ``mbist_en`` falls. Lowering ``mbist_en`` ends BIST,
+clears both outputs, lowers ``BIST_EN`` and restarts the ports; writing
+resumes at the next line start. A line cut by BIST entry is not completed.
+``mbist_en`` must stay high at least until ``mbist_done`` rises for a result;
+lowering it earlier aborts the test with ``mbist_done`` low. The test takes
+about 11 x 512 x 2 pixel clocks.
+
+Requests that meet
+------------------
+
+================================== ==========================================
+case                               outcome
+================================== ==========================================
+register write and shadow transfer the transfer carries the values before the
+in the same cycle                  write; the write is sent next
+two writes to a shadow register    the pixel side ends with the last value
+before the output frame start
+read of STATUS and a sticky event  the read returns the bit as it was before
+in the same cycle                  the edge; the event sets it
+W1C of a sticky bit and its event  the event wins and the bit stays set
+in the same cycle
+request while the core is in reset ignored; taken after release if still high
+``mbist_en`` during traffic        the current line is cut, BIST starts once
+                                   both ports are idle
+``MARK_PAIR`` written again while  the probe restarts on the new pair
+armed
+pixel reset or stopped clock       pending descriptors and shadow transfers
+during traffic                     are dropped; STATUS[13] counts a dropped
+                                   descriptor
+================================== ==========================================

@@ -1,0 +1,388 @@
+Video digitizer back end
+========================
+
+The block ``vdb_top`` takes the triple 10-bit ADC of a projector input chip
+and hands line-locked 12-bit pixels to the scaler. Each core cycle it receives
+two samples per channel (230 MSPS), separates sync on Y or G (or takes the HS
+and VS pins of an RGBHV source), corrects offset and gain per channel,
+resamples every channel onto the pixel grid of the detected format and writes
+the pixels into a line FIFO of twelve two-port SRAMs. The FIFO is read as
+72-bit pixel pairs on the scaler's pixel clock, a programmed delay after each
+line start, with regenerated syncs. The block is built flat in IHP SG13G2 and
+closes at 115 MHz.
+
+Ports and registers are specified in ``interface.rst``. This document covers
+the function, the pipeline, the crossings, the floorplan and the budgets.
+
+Clocks and resets
+-----------------
+
+========== ========== ============================================ ============
+clock      period     source                                       domain
+========== ========== ============================================ ============
+clk_core   8.695 ns   ADC sample-pair clock, 115 MHz                core
+clk_pix    12.121 ns  scaler pixel-pair clock, up to 82.5 MHz       pixel
+scan_clk   40 ns      tester, 25 MHz, in shift and capture          both
+========== ========== ============================================ ============
+
+``clk_pix`` is asynchronous to ``clk_core`` and may stop. Each domain has its
+own reset pin (``rst_core_n``, ``rst_pix_n``), asserted asynchronously and
+released through a two-flop reset synchronizer. In test mode the
+synchronizers are bypassed, so the pin drives the flops directly.
+
+Each domain root is a clock mux wrapper (``clock_mux``) that selects the scan
+clock while ``test_mode`` is high. The core domain has two roots: group A
+takes ``scan_clk`` and group B takes ``scan_clk`` inverted. The pixel domain
+has one root, in group B. In functional mode both core roots pass
+``clk_core`` through the same mux cell, so their trees balance. Because
+``test_mode`` is static, group B captures on the falling scan edge as well,
+and paths between the groups in capture are half-cycle paths of 20 ns.
+
+Core flops are assigned to group A or B at scan insertion by location, so
+that the four group A chains and the three group B core chains come out whole.
+In the RTL every core register is clocked from the group A root. The group B
+root is instantiated and kept, and the scan step moves the clock pins of the
+group B flops (and of the clock gates that feed them) onto it.
+
+Data path and latency
+---------------------
+
+The data path is a fixed pipeline of exactly 12 core cycles in every format
+and at every ``TAPS`` value. The count runs from the edge that captures the
+ADC pair holding a pixel's interpolation point (the integer part of its
+position) to the edge at which that pixel is written into its SRAM.
+
+===== ===================================================================
+edge  stage
+===== ===================================================================
+0     ADC input register (``adc_capture``)
+1     offset subtract, first half of the gain multiply (``channel_correct``)
+2     second half of the gain multiply, round and clip to 11 bits
+3     corrected pair enters the sample window and the measurement units
+4, 5  look-ahead, until the pairs that hold the last taps are in the window
+6     tap samples selected per lane, first half of the tap multiply
+7     second half of the tap multiply
+8     adder tree
+9     final add, round and clip to 12 bits
+10    lane steering, tag and address (``fifo_write``)
+11    transport register beside each macro (``line_ram``, one per bank)
+12    SRAM write edge
+===== ===================================================================
+
+A filter of up to six taps reaches two pairs past the pair that holds the
+interpolation point, so the window at edge 5 holds pairs n-1 to n+2 around
+the centre pair n. For example, at 1080p60 a lane-0 pixel at position 2n+1.5
+needs samples 2n to 2n+3 with four taps, which arrive with pair n+1.
+
+The phase accumulator does not depend on sample values, so it runs a fixed
+number of cycles ahead of the window. Its outputs are delayed to match. The
+coefficient lookup and one register copy of the coefficients per channel sit
+in that lead, outside the count.
+
+The bench measures the count with the latency probe (``MARK_PAIR`` and
+``LATENCY`` in ``interface.rst``): the probe starts a counter at the edge that
+captures the marked pair and stops it at the write edge of the first pixel
+whose interpolation point lies in that pair.
+
+Arithmetic
+~~~~~~~~~~
+
+Correction, per channel and sample (s is the 10-bit ADC code)::
+
+    d   = s - offset                  offset: signed 11 bits
+    p   = d * gain                    gain: unsigned 12 bits, 1.0 = 1024
+    out = clip((p + 256) >>> 9, 0, 2047)
+
+So at unit gain the corrected code is twice the input code less the offset.
+
+Interpolation, per channel and pixel at position x = i + f/64 (i the integer
+sample index, f the 6-bit phase)::
+
+    acc = sum over k = 0 .. TAPS-1 of c[f][k] * y[i - TAPS/2 + 1 + k]
+    out = clip((acc + 64) >>> 7, 0, 4095)
+
+The coefficients are signed 10-bit values whose sum is 256 in every phase, so
+a flat input of code y gives 2y. The table for ``TAPS`` = 4 is a Catmull-Rom
+cubic, and for 6 taps a Lanczos window of radius 3, each rounded so that every
+phase sums to exactly 256. ``model/coefficients.py`` generates the table and
+``rtl/coefficient_table.v`` from it.
+
+Resampling
+----------
+
+Pixel positions are kept in samples with 16 fraction bits. The step is the
+distance between pixels in samples (``htotal`` pixels per line period), at
+least 1.0 and below 64. Each cycle the window advances by two samples. The
+accumulator holds the position of the next pixel relative to the current
+pair. While that position is below 2 it emits a pixel on the next free lane
+slot (slot 0 first) and adds the step, so each cycle gives 0, 1 or 2 pixels.
+The recurrence closes in one cycle: with p the position, ``p + step`` and
+``p + 2 * step`` are formed in parallel and the number of pixels taken
+selects the result, less 2.
+
+The accumulator numbers pixels from 0 at each line start. The line loop
+(``line_lock``) gives it the line start as an absolute sample position one
+line ahead, so every correction is applied at a sample index. When the pair
+counter reaches the pair of a scheduled start, the accumulator restarts at
+pixel 0 at the scheduled fraction.
+
+The loop works once a line on each accepted line edge E (sample position with
+a 6-bit phase):
+
+* the period estimate T is filtered, ``T += (E - E_prev - T) >>> LOOP.period``;
+* the step is ``T / htotal``, formed by a serial divider within the line;
+* the next start is ``E + T``, corrected by the phase error of the previous
+  prediction, ``(E - predicted) >>> 1``.
+
+With ``CONTROL.step_override`` set the step comes from ``STEP_OVERRIDE``, and
+line starts still come from the loop. Without lock and without the override
+nothing is written.
+
+Front end
+---------
+
+Sync separation works on the corrected channel 0 at edge 3.
+
+* Bi-level sync: the timing edge is the falling crossing of the slice level
+  ``(tip + blank) / 2``.
+* Tri-level sync: a dip below ``blank - depth / 2`` arms the detector, and the
+  timing edge is the following rising crossing of ``blank``. A tri-level
+  source is recognised by a rise above ``blank + depth / 2`` within the sync
+  pulse.
+* RGBHV: the timing edge is the active edge of the ``adc_hsync`` pin, with
+  phase 0. The active level of each pin is the one held for less than half of
+  the time, measured over 4096 cycles.
+
+The sub-sample phase of a sliced edge is ``64 * (a - L) / (a - b)``, for the
+samples a and b on either side of the slice level L, from a six-step serial
+divider. Before the levels are valid the slice level comes from ``SLICE_INIT``.
+
+A sync pulse longer than a quarter of the format's line period (or longer than
+``VSYNC_MIN`` samples before lock) is a broad pulse. The first broad pulse of
+a run starts a field. A field whose first broad pulse begins within the
+middle half of a line is field 1, otherwise field 0. Edges closer than three
+quarters of the line period to the previous accepted edge (equalizing and
+serration pulses) are not accepted as line edges once locked.
+
+Format detection
+~~~~~~~~~~~~~~~~
+
+The detector measures the line period between accepted edges, the lines per
+field and the field order, and looks the period and the sync type up in the
+format table. An entry matches when the period lies within 0.25% of its
+nominal value and the sync type is the entry's. The detector locks after
+``LOCK_LINES`` consecutive matching lines and drops lock after four
+consecutive lines that do not match, or when no edge arrives within twice the
+locked period. A forced format (``CONTROL.force``) is taken as locked as long
+as edges arrive. Lines per field, interlace and field are measured and
+reported. They set the vertical window and the tags, not the match, so a
+field of any length can be checked quickly in simulation.
+
+======== ========= ======= ====== ===== ====== ====== ====== ====== ======
+index    format    period  htotal sync  hstart hactive vstart vactive interl.
+======== ========= ======= ====== ===== ====== ====== ====== ====== ======
+0        480i59.94 14618   858    bi    122    720    18     240    yes
+1        576i50    14720   864    bi    132    720    22     288    yes
+2        480p59.94 7309    858    bi    122    720    36     480    no
+3        576p50    7360    864    bi    132    720    44     576    no
+4        720p60    5111    1650   tri   260    1280   25     720    no
+5        720p50    6133    1980   tri   260    1280   25     720    no
+6        1080i60   6815    2200   tri   192    1920   20     540    yes
+7        1080i50   8178    2640   tri   192    1920   20     540    yes
+8        1080p60   3407    2200   tri   192    1920   41     1080   no
+9        1080p50   4089    2640   tri   192    1920   41     1080   no
+10       VGA60     7309    800    hv    144    640    35     480    no
+11       XGA60     4756    1344   hv    296    1024   35     768    no
+12       SXGA60    3595    1688   hv    360    1280   41     1024   no
+======== ========= ======= ====== ===== ====== ====== ====== ====== ======
+
+The period is in samples at 230 MSPS, ``htotal``, ``hstart`` and ``hactive``
+in pixels from the timing edge, and ``vstart`` and ``vactive`` in lines from
+the line in which the field's first broad pulse (or VS) begins. The table
+also holds the measurement windows, in samples from the timing edge: the sync
+tip window (bi-level 256, tri-level 24) and the back-porch window (bi-level
+1280, tri-level 200, RGBHV not used), each 32 samples long.
+
+Clamp and gain
+~~~~~~~~~~~~~~
+
+``level_measure`` averages 32 samples of each channel in the back-porch
+window, and 32 samples of channel 0 in the tip window, once a line. The clamp
+loop moves each channel's offset by ``(average - CLAMP_LEVEL) >>> LOOP.clamp``
+(in input codes, limited to the signed 11-bit range). The gain loop, on sync
+sources only, moves the gain of all three channels by
+``(AGC_DEPTH - depth) >>> LOOP.agc`` where depth is ``blank - tip`` for
+bi-level and ``tip - blank`` for tri-level sync (the positive half), limited
+to 256 .. 4095. Both loops update at the end of the back-porch window, and
+the slice levels follow the new levels from the next line on. A line in which
+channel 0 rises more than ``AGC_DEPTH`` above blank inside the sync-to-active
+interval carries a copy-protection pulse, and the gain loop skips it. With
+the loops off (``CONTROL``) the offsets are 0 and the gains come from
+``GAIN0`` .. ``GAIN2``.
+
+Line FIFO
+---------
+
+Twelve ``RM_IHPSG13_2P_512x16_c2_bm_bist`` macros hold the FIFO, one for each
+channel (3), pixel lane (2) and bank (2). Each (channel, lane) pair is a
+1024-word circular buffer in which the bank is address bit 9, so a line of up
+to 2048 pixels (1024 pairs) fits. A word is a 12-bit pixel with a 4-bit tag:
+start of line (bit 12), end of line (bit 13), field (bit 14) and line parity
+(bit 15).
+
+``fifo_write`` writes the pixels of each active line, that is pixel numbers
+``hstart`` to ``hstart + hactive - 1`` of lines ``vstart`` to
+``vstart + vactive - 1``. Active pixel k of a line goes to lane ``k mod 2`` at
+pair address ``base + k / 2``, where base is the write pointer at the line's
+start. Two pixels of one cycle are always of different parity, so each macro
+sees at most one write a cycle. At the start of every line, active or not,
+``fifo_write`` sends a line descriptor to the pixel side: base address, pair
+count (0 for a blank line), field, line number and a flag for the first line
+of a field. The write pointer then advances by the pair count, and its Gray
+code goes to the pixel side through two-flop synchronizers.
+
+The read side reads the six macros of one bank at one address, which gives 72
+pixel bits and six tags per pixel clock. The macro's read access at the slow
+corner is about 6.5 ns, so read data is registered beside the macro, then
+selected by bank and registered a second time for the run to the east pins.
+
+Pixel side
+~~~~~~~~~~
+
+A descriptor is taken through a toggle handshake into a queue of four entries
+on the pixel side, with the pixel-clock count at its arrival. The queue sits
+after the handshake and each entry keeps its own arrival time, so the delay
+counts from each line's own start and long delays do not slip. Reading of the
+head entry starts ``OUT_DELAY`` pixel clocks after its arrival. With a delay
+of 600 at 1080p60 (1100 clocks a line) line 0 is read from 600 to 1560 and
+line 1 from 1700, as expected. The queue holds up to four lines, which covers
+the longest delay that the buffer can hold for any format of the table.
+
+``output_timing`` restarts its horizontal counter at each read start. It
+drives ``pix_hsync`` for ``OUT_HSYNC.width`` clocks, ``pix_de`` for the pair
+count, ``pix_vsync`` for ``OUT_VSYNC.lines`` lines from a descriptor flagged
+first of field, and ``pix_field`` from the descriptor. ``pix_data`` is zero
+outside ``pix_de``. The output timing registers are shadows: the core sends
+them through a handshake whenever they are written, and the pixel side makes
+them active at the next output frame start.
+
+The read side checks each line's tags (start of line on the first pair, end
+of line on the last, field and parity as in the descriptor) and compares its
+read address with the synchronized write pointer. A read of a pair that is not
+written yet is an underflow. Both are counted and returned to the core.
+
+Crossings
+---------
+
+================== ================================ ==========================
+from, to           what                             scheme
+================== ================================ ==========================
+core to pixel      line descriptor                  toggle handshake, held data
+core to pixel      output timing shadow registers   toggle handshake, held data
+core to pixel      Gray write pointer               two-flop synchronizers
+core to pixel      core reset state                 asynchronous set flag,
+                                                    then two-flop synchronizer
+core to pixel      core idle for BIST               two-flop synchronizer
+pixel to core      status (underflow and tag error  toggle handshake, held data
+                   counts, line count, BIST result)
+pixel to core      pixel clock heartbeat            two-flop synchronizer
+pixel to core      pixel reset state, BIST_EN       two-flop synchronizers
+pins to both       ``mbist_en``                     two-flop synchronizers
+pins               ``rst_core_n``, ``rst_pix_n``    reset synchronizers
+================== ================================ ==========================
+
+``test_mode`` and ``scan_en`` are static within a mode.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain leaves the other running, and no port accepts a
+transfer while the logic behind it is in reset.
+
+* Core reset. Every core register returns to its reset value, the register
+  port ignores ``reg_req``, and nothing is written to the FIFO until the
+  format locks again. The core reset sets a flag in the pixel domain
+  asynchronously, so even a reset of one core cycle with ``clk_pix`` slow or
+  stopped is seen. While the flag is set the pixel side accepts no descriptor,
+  drops its queue and marks its write pointer copy invalid. It clears the flag
+  once the core has left reset, after it has reloaded its request detectors
+  from the synchronized request levels. Reading then resumes with the first
+  new descriptor, and the output shows blank lines without ``pix_de`` until
+  then.
+* Pixel reset. The pixel side returns to its reset state: outputs low, queue
+  empty, BIST idle. The core sees the synchronized reset state, drops a
+  pending descriptor or shadow transfer, keeps writing the FIFO, and sends
+  the next descriptor once the pixel side is out of reset. The shadow set is
+  sent again at release, so the pixel side always holds the last written
+  values.
+* Pixel clock stopped. The core detects the missing heartbeat (no change for
+  64 core cycles), shows it in ``STATUS``, treats the pixel side as in reset
+  for every crossing, and resumes as after a pixel reset when the heartbeat
+  returns.
+
+A receiver leaving reset loads its request detector from the synchronized
+request level, never from zero, so a release makes no phantom transfer.
+
+Memory BIST
+-----------
+
+BIST runs in the pixel domain on ``clk_pix``. ``A_BIST_CLK`` and ``B_BIST_CLK``
+come from a clock gate that only the synchronized ``mbist_en`` opens, with no
+scan test enable, so it stays closed in shift and capture. Entry is sequenced:
+``mbist_en`` is synchronized into both domains, the core write side stops and
+reports idle, the read side stops, and only then does the engine raise
+``BIST_EN`` from a register and start a cycle later. ``MEN`` and ``BIST_MEN``
+are low for at least one cycle before and after every change of ``BIST_EN``.
+Exit runs the other way round, and neither functional port restarts until it
+sees ``BIST_EN`` low. The engine runs March C- (``up w0; up r0 w1; up r1 w0;
+down r0 w1; down r1 w0; down r0``) over all twelve macros in parallel, with
+data backgrounds of all zeros and all ones, and raises ``mbist_done`` with
+``mbist_fail`` for any mismatch. The write port is tested at the pixel rate,
+and its 115 MHz timing rests on static timing analysis.
+
+While ``test_mode`` is high the wrapper holds ``A_MEN``, ``B_MEN``,
+``A_BIST_MEN``, ``B_BIST_MEN``, ``A_BIST_EN`` and ``B_BIST_EN`` low, so random
+scan data never accesses a macro or switches its clock select.
+
+Scan
+----
+
+Every flop is replaced by a scan flop after synthesis, and eight chains are
+stitched by location after the first global placement: four core chains in
+group A, three core chains in group B and one pixel chain in group B, all
+within 5% in length. With one pixel chain the core must hold 6.67 to 7.35
+times the pixel domain's flops, so the pixel domain holds 12.0% to 13.0% of
+all flops. Clock gates are wrapped ``sg13g2_slgcp_1`` cells whose test enable
+is ``scan_en``, so they are open in shift.
+
+Floorplan
+---------
+
+The outline is about 2:1, wider than tall, at 52% starting utilization,
+counted as the standard-cell area at the start of placement (after scan
+replacement) plus the macro area, over the core area. A macro is 402.61 by
+219.77 um, so a strip of six with 10 um gaps and a 100 um pin channel is
+2,565 um long, and the core is at least 2,600 um wide. The height follows
+from the utilization target. The SRAMs form two strips along the long edges
+with their pins facing the logic: the six bank 0 macros in the north strip in
+orientation R0, three on each side of the pin channel, and the six bank 1
+macros in the south strip in orientation MX. The two banks of each (channel,
+lane) pair sit one above the other across the logic band. Each macro has a
+20 um hard halo on its pin edge and a partial placement blockage in front of
+it for the write and read buses.
+
+The logic band follows the data flow: input registers and the front end at
+the west, the phase accumulator, coefficients and multipliers at mid-width,
+write and read registers in front of each macro's pins, and the read side and
+output registers at the east.
+
+Power
+-----
+
+Metal1 followpins feed the rows, TopMetal1 straps run vertically and
+TopMetal2 straps horizontally, with a ring on both. Metal5 straps cross each
+macro's Metal4 supply pins. Signals stay on Metal1 to Metal5. The grid is fed
+only at three TopMetal2 taps per rail on each of the north and south edges.
+Static drop must stay within 2% per rail at 1.25 times the power of the
+1080p60 random full-swing workload, which is 1.6% at the workload's power, and
+within 2% in shift with random patterns.
