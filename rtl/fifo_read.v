@@ -1,0 +1,424 @@
+// Read side of the line FIFO. Line descriptors from the core enter a queue of
+// four with their arrival time, and each line is read OUT_DELAY clocks after its
+// own arrival, one pixel pair a clock from the bank that holds it. Read data is
+// captured beside each macro, selected by bank and registered again for the run
+// to the output pins. Each pair is checked against its expected tags and
+// against the synchronized write pointer on the way.
+module fifo_read (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         core_ready,
+
+    // descriptor link and write pointer from the core
+    input  wire         desc_req_toggle,
+    input  wire [35:0]  desc_held,
+    output wire         desc_ack_toggle,
+    input  wire [10:0]  wr_ptr_gray,
+
+    input  wire [11:0]  out_delay,
+
+    // line RAM read ports
+    output reg  [1:0]   rd_en,
+    output wire [19:0]  rd_addr,
+    input  wire [191:0] rd_data,
+
+    // BIST
+    input  wire         read_stop,
+    output reg          read_idle,
+
+    // to the output timing
+    output reg          line_start,
+    output reg          line_field,
+    output reg          line_first,
+    output reg          read_valid,
+    output reg  [71:0]  read_data,
+
+    // status events
+    output reg          underflow,
+    output reg          tag_error,
+    output reg          descriptor_dropped
+);
+
+    // The line start is registered one clock before the first read, and the
+    // due flag one clock before that, so a due flag set at elapsed time
+    // OUT_DELAY - 3 puts the output line start at exactly OUT_DELAY.
+    localparam [11:0] START_LEAD = 12'd3;
+    localparam [11:0] MIN_DELAY  = 12'd4;
+
+    wire flush;
+
+    assign flush = !core_ready || read_stop;
+
+    // descriptor receive
+    // Only the parity bit of the line number is checked on this side.
+    wire        desc_received;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] desc_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    handshake_rx #(
+        .WIDTH(36)
+    ) u_desc_rx (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .peer_ready(core_ready),
+        .req_toggle(desc_req_toggle),
+        .data_held (desc_held),
+        .ack_toggle(desc_ack_toggle),
+        .received  (desc_received),
+        .data_out  (desc_word)
+    );
+
+    wire [9:0]  desc_base   = desc_word[9:0];
+    wire [10:0] desc_pairs  = desc_word[20:10];
+    wire        desc_parity = desc_word[21];
+    wire        desc_field  = desc_word[32];
+    wire        desc_first  = desc_word[33];
+
+    // write pointer synchronizers
+    wire [10:0] pointer_gray;
+    wire [10:0] pointer_binary;
+    reg  [10:0] write_pointer;
+    reg         pointer_valid;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 11; bit_index = bit_index + 1) begin : g_pointer
+            synchronizer u_pointer_sync (
+                .clk     (clk),
+                .rst_n   (rst_n),
+                .async_in(wr_ptr_gray[bit_index]),
+                .sync_out(pointer_gray[bit_index])
+            );
+
+            assign pointer_binary[bit_index] = ^pointer_gray[10:bit_index];
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 11'd0;
+            pointer_valid <= 1'b0;
+        end else begin
+            write_pointer <= pointer_binary;
+            if (!core_ready) begin
+                pointer_valid <= 1'b0;
+            end else if (desc_received) begin
+                pointer_valid <= 1'b1;
+            end
+        end
+    end
+
+    // line base with the pointer's wrap bit
+    // The descriptor leaves the core before its line is written, so its base
+    // lies within a few pairs of the write pointer and the nearer wrap is right.
+    wire [9:0]  base_offset;
+    wire [10:0] desc_base_full;
+
+    assign base_offset    = desc_base - write_pointer[9:0];
+    assign desc_base_full = write_pointer + {base_offset[9], base_offset};
+
+    // arrival time and delay threshold
+    reg [12:0] now;
+    reg [11:0] due_threshold;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            now           <= 13'd0;
+            due_threshold <= MIN_DELAY - START_LEAD;
+        end else begin
+            now <= now + 13'd1;
+            if (out_delay < MIN_DELAY) begin
+                due_threshold <= MIN_DELAY - START_LEAD;
+            end else begin
+                due_threshold <= out_delay - START_LEAD;
+            end
+        end
+    end
+
+    // descriptor queue
+    reg  [3:0]  entry_valid;
+    reg  [3:0]  entry_due;
+    reg  [10:0] entry_base    [0:3];
+    reg  [10:0] entry_pairs   [0:3];
+    reg  [12:0] entry_arrival [0:3];
+    reg  [3:0]  entry_field;
+    reg  [3:0]  entry_first;
+    reg  [3:0]  entry_parity;
+    reg  [1:0]  queue_head;
+    reg  [1:0]  queue_tail;
+    wire [3:0]  entry_ripe;
+    wire        accept;
+    wire        start;
+    reg  [10:0] pairs_left;
+
+    assign accept = desc_received && !read_stop && !entry_valid[queue_tail];
+    assign start  = entry_valid[queue_head] && entry_due[queue_head] && pairs_left == 11'd0 && !flush;
+
+    genvar slot_index;
+    generate
+        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin : g_ripe
+            wire [12:0] elapsed = now - entry_arrival[slot_index];
+
+            assign entry_ripe[slot_index] = elapsed >= {1'b0, due_threshold};
+        end
+    endgenerate
+
+    integer slot;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                entry_base[slot]    <= 11'd0;
+                entry_pairs[slot]   <= 11'd0;
+                entry_arrival[slot] <= 13'd0;
+            end
+            entry_field  <= 4'd0;
+            entry_first  <= 4'd0;
+            entry_parity <= 4'd0;
+        end else if (accept) begin
+            entry_base[queue_tail]    <= desc_base_full;
+            entry_pairs[queue_tail]   <= desc_pairs;
+            entry_arrival[queue_tail] <= now;
+            entry_field[queue_tail]   <= desc_field;
+            entry_first[queue_tail]   <= desc_first;
+            entry_parity[queue_tail]  <= desc_parity;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_valid <= 4'd0;
+            entry_due   <= 4'd0;
+            queue_head  <= 2'd0;
+            queue_tail  <= 2'd0;
+        end else if (flush) begin
+            entry_valid <= 4'd0;
+            entry_due   <= 4'd0;
+            queue_head  <= 2'd0;
+            queue_tail  <= 2'd0;
+        end else begin
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                if (accept && queue_tail == slot[1:0]) begin
+                    entry_valid[slot] <= 1'b1;
+                    entry_due[slot]   <= 1'b0;
+                end else if (start && queue_head == slot[1:0]) begin
+                    entry_valid[slot] <= 1'b0;
+                    entry_due[slot]   <= 1'b0;
+                end else if (entry_valid[slot] && entry_ripe[slot]) begin
+                    entry_due[slot] <= 1'b1;
+                end
+            end
+            if (accept) begin
+                queue_tail <= queue_tail + 2'd1;
+            end
+            if (start) begin
+                queue_head <= queue_head + 2'd1;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            descriptor_dropped <= 1'b0;
+        end else begin
+            descriptor_dropped <= desc_received && !read_stop && entry_valid[queue_tail];
+        end
+    end
+
+    // line start and read position
+    reg [10:0] read_position;
+    reg        first_pair;
+    reg        current_field;
+    reg        current_parity;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_start     <= 1'b0;
+            line_field     <= 1'b0;
+            line_first     <= 1'b0;
+            read_position  <= 11'd0;
+            pairs_left     <= 11'd0;
+            first_pair     <= 1'b0;
+            current_field  <= 1'b0;
+            current_parity <= 1'b0;
+        end else if (flush) begin
+            line_start <= 1'b0;
+            pairs_left <= 11'd0;
+        end else if (start) begin
+            line_start     <= 1'b1;
+            line_field     <= entry_field[queue_head];
+            line_first     <= entry_first[queue_head];
+            read_position  <= entry_base[queue_head];
+            pairs_left     <= entry_pairs[queue_head];
+            first_pair     <= 1'b1;
+            current_field  <= entry_field[queue_head];
+            current_parity <= entry_parity[queue_head];
+        end else begin
+            line_start <= 1'b0;
+            if (pairs_left != 11'd0) begin
+                read_position <= read_position + 11'd1;
+                pairs_left    <= pairs_left - 11'd1;
+                first_pair    <= 1'b0;
+            end
+        end
+    end
+
+    // read issue
+    wire        issue;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [10:0] read_lead;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [8:0]  bank0_addr;
+    reg  [8:0]  bank1_addr;
+
+    assign issue     = pairs_left != 11'd0 && !flush;
+    assign read_lead = read_position - write_pointer;
+    assign rd_addr   = {1'b1, bank1_addr, 1'b0, bank0_addr};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_en      <= 2'b00;
+            bank0_addr <= 9'd0;
+            bank1_addr <= 9'd0;
+        end else begin
+            rd_en[0] <= issue && !read_position[9];
+            rd_en[1] <= issue && read_position[9];
+            if (issue && !read_position[9]) begin
+                bank0_addr <= read_position[8:0];
+            end
+            if (issue && read_position[9]) begin
+                bank1_addr <= read_position[8:0];
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_idle <= 1'b0;
+        end else begin
+            read_idle <= read_stop && rd_en == 2'b00;
+        end
+    end
+
+    // pair attributes along the read pipeline
+    // Stage 0 is the read enable, stage 1 the macro access, stage 2 the
+    // capture register beside the macro.
+    reg [2:0] stage_valid;
+    reg [2:0] stage_bank;
+    reg [2:0] stage_first;
+    reg [2:0] stage_last;
+    reg [2:0] stage_field;
+    reg [2:0] stage_parity;
+    reg       pair_underflow;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid    <= 3'd0;
+            stage_bank     <= 3'd0;
+            stage_first    <= 3'd0;
+            stage_last     <= 3'd0;
+            stage_field    <= 3'd0;
+            stage_parity   <= 3'd0;
+            pair_underflow <= 1'b0;
+        end else begin
+            stage_valid    <= {stage_valid[1:0], issue} & {3{!flush}};
+            stage_bank     <= {stage_bank[1:0], read_position[9]};
+            stage_first    <= {stage_first[1:0], first_pair};
+            stage_last     <= {stage_last[1:0], pairs_left == 11'd1};
+            stage_field    <= {stage_field[1:0], current_field};
+            stage_parity   <= {stage_parity[1:0], current_parity};
+            pair_underflow <= issue && pointer_valid && !read_lead[10];
+        end
+    end
+
+    // underflow, counted once a line
+    reg underflow_in_line;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            underflow_in_line <= 1'b0;
+            underflow         <= 1'b0;
+        end else begin
+            underflow <= stage_valid[0] && pair_underflow && (stage_first[0] || !underflow_in_line);
+            if (stage_valid[0]) begin
+                underflow_in_line <= pair_underflow || (underflow_in_line && !stage_first[0]);
+            end
+        end
+    end
+
+    // bank select and second read stage
+    wire [71:0] bank_pixels [0:1];
+    wire [23:0] bank_tags   [0:1];
+    reg  [23:0] read_tags;
+    reg         check_first;
+    reg         check_last;
+    reg         check_field;
+    reg         check_parity;
+
+    genvar bank_index;
+    genvar word_index;
+    generate
+        for (bank_index = 0; bank_index < 2; bank_index = bank_index + 1) begin : g_bank
+            for (word_index = 0; word_index < 6; word_index = word_index + 1) begin : g_word
+                assign bank_pixels[bank_index][12*word_index +: 12] = rd_data[16*(6*bank_index+word_index) +: 12];
+                assign bank_tags[bank_index][4*word_index +: 4]     = rd_data[16*(6*bank_index+word_index)+12 +: 4];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid   <= 1'b0;
+            read_data    <= 72'd0;
+            read_tags    <= 24'd0;
+            check_first  <= 1'b0;
+            check_last   <= 1'b0;
+            check_field  <= 1'b0;
+            check_parity <= 1'b0;
+        end else begin
+            read_valid <= stage_valid[2] && !flush;
+            if (stage_valid[2]) begin
+                read_data    <= bank_pixels[stage_bank[2]];
+                read_tags    <= bank_tags[stage_bank[2]];
+                check_first  <= stage_first[2];
+                check_last   <= stage_last[2];
+                check_field  <= stage_field[2];
+                check_parity <= stage_parity[2];
+            end
+        end
+    end
+
+    // tag check
+    // Start of line, field and parity are checked on the three even-pixel
+    // words, which every pair writes. End of line may sit on either pixel of
+    // the last pair, so it is taken from both.
+    reg tag_mismatch;
+    reg tag_error_in_line;
+    integer channel;
+
+    always @(*) begin
+        tag_mismatch = 1'b0;
+        for (channel = 0; channel < 3; channel = channel + 1) begin
+            if (read_tags[4*channel] != check_first
+                || read_tags[4*channel+2] != check_field
+                || read_tags[4*channel+3] != check_parity
+                || (read_tags[4*channel+1] || read_tags[4*(channel+3)+1]) != check_last) begin
+                tag_mismatch = 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_error_in_line <= 1'b0;
+            tag_error         <= 1'b0;
+        end else begin
+            tag_error <= read_valid && tag_mismatch && (check_first || !tag_error_in_line);
+            if (read_valid) begin
+                tag_error_in_line <= tag_mismatch || (tag_error_in_line && !check_first);
+            end
+        end
+    end
+
+endmodule
