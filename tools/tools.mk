@@ -1,0 +1,39 @@
+# Tool commands of the flow; the Makefile and CI call only these names
+
+TOOL_THREADS ?= 8
+
+# Synthesis: script, design description, output folder, threads
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTHESIS_VERSION = $(shell gatesyn --version)
+
+# Place and route: runs one stage script of flow/
+LAYOUT = laypnr -exit -no_splash -threads $(TOOL_THREADS)
+LAYOUT_VERSION = $(shell laypnr --version)
+
+# Equivalence of the last netlist with the RTL, in a real folder below build
+REFERENCE = gatesyn ref --threads $(TOOL_THREADS)
+EQUIVALENCE = eqcheck --config
+EQUIVALENCE_JOB = tools/eqcheck.yaml
+EQUIVALENCE_VERSION = $(shell eqcheck --version)
+
+# Simulation
+SIMULATE = poppy sim
+
+# Equivalence job: $(1) folder, $(2) netlist, $(3) synthesis stages, $(4) RTL.
+# The scan outputs come off both sides; scan_en and test_mode are held at 0,
+# which also gives both core clock roots clk_core.
+KIT_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+           $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+define run_equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(word 1,$(KIT_LIBS)) $(1)/in/cells.lib
+	cp $(word 2,$(KIT_LIBS)) $(1)/in/sram.lib
+	$(REFERENCE) --top $(DESIGN_NAME) $(foreach lib,$(KIT_LIBS),--lib $(lib)) --remove-port scan_out \
+	    --findings $(1)/in/reference.found -o $(1)/in/reference.v $(4) > $(1)/reference.log 2>&1
+	python3 scripts/strip_ports.py scan_out < $(2) > $(1)/in/netlist.v
+	cp -r $(3) $(1)/in/stages
+	cp $(EQUIVALENCE_JOB) $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@tail -3 $(1)/run.log
+endef
