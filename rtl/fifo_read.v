@@ -30,8 +30,8 @@ module fifo_read (
     output reg          line_start,
     output reg          line_field,
     output reg          line_first,
-    output reg          read_valid,
-    output reg  [71:0]  read_data,
+    output wire         read_valid,
+    output wire [71:0]  read_data,
 
     // status events
     output reg          underflow,
@@ -271,24 +271,33 @@ module fifo_read (
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [8:0]  bank0_addr;
     reg  [8:0]  bank1_addr;
+    reg         issue_next;
+    reg  [9:0]  position_next;
 
     assign issue     = pairs_left != 11'd0 && !flush;
     assign read_lead = read_position - write_pointer;
     assign rd_addr   = {1'b1, bank1_addr, 1'b0, bank0_addr};
 
+    // The address is registered once before the run to the twelve macros.
+    // Read data then goes from the capture registers through the bank select
+    // straight to the output registers at the pins.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rd_en      <= 2'b00;
-            bank0_addr <= 9'd0;
-            bank1_addr <= 9'd0;
+            issue_next    <= 1'b0;
+            position_next <= 10'd0;
+            rd_en         <= 2'b00;
+            bank0_addr    <= 9'd0;
+            bank1_addr    <= 9'd0;
         end else begin
-            rd_en[0] <= issue && !read_position[9];
-            rd_en[1] <= issue && read_position[9];
-            if (issue && !read_position[9]) begin
-                bank0_addr <= read_position[8:0];
+            issue_next    <= issue;
+            position_next <= read_position[9:0];
+            rd_en[0]      <= issue_next && !position_next[9] && !flush;
+            rd_en[1]      <= issue_next && position_next[9] && !flush;
+            if (issue_next && !position_next[9]) begin
+                bank0_addr <= position_next[8:0];
             end
-            if (issue && read_position[9]) begin
-                bank1_addr <= read_position[8:0];
+            if (issue_next && position_next[9]) begin
+                bank1_addr <= position_next[8:0];
             end
         end
     end
@@ -302,32 +311,32 @@ module fifo_read (
     end
 
     // pair attributes along the read pipeline
-    // Stage 0 is the read enable, stage 1 the macro access, stage 2 the
-    // capture register beside the macro.
-    reg [2:0] stage_valid;
-    reg [2:0] stage_bank;
-    reg [2:0] stage_first;
-    reg [2:0] stage_last;
-    reg [2:0] stage_field;
-    reg [2:0] stage_parity;
+    // Stage 0 is the address register, stage 1 the read enable, stage 2 the
+    // macro access, stage 3 the capture register beside the macro.
+    reg [3:0] stage_valid;
+    reg [3:0] stage_bank;
+    reg [3:0] stage_first;
+    reg [3:0] stage_last;
+    reg [3:0] stage_field;
+    reg [3:0] stage_parity;
     reg       pair_underflow;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_valid    <= 3'd0;
-            stage_bank     <= 3'd0;
-            stage_first    <= 3'd0;
-            stage_last     <= 3'd0;
-            stage_field    <= 3'd0;
-            stage_parity   <= 3'd0;
+            stage_valid    <= 4'd0;
+            stage_bank     <= 4'd0;
+            stage_first    <= 4'd0;
+            stage_last     <= 4'd0;
+            stage_field    <= 4'd0;
+            stage_parity   <= 4'd0;
             pair_underflow <= 1'b0;
         end else begin
-            stage_valid    <= {stage_valid[1:0], issue} & {3{!flush}};
-            stage_bank     <= {stage_bank[1:0], read_position[9]};
-            stage_first    <= {stage_first[1:0], first_pair};
-            stage_last     <= {stage_last[1:0], pairs_left == 11'd1};
-            stage_field    <= {stage_field[1:0], current_field};
-            stage_parity   <= {stage_parity[1:0], current_parity};
+            stage_valid    <= {stage_valid[2:0], issue} & {4{!flush}};
+            stage_bank     <= {stage_bank[2:0], read_position[9]};
+            stage_first    <= {stage_first[2:0], first_pair};
+            stage_last     <= {stage_last[2:0], pairs_left == 11'd1};
+            stage_field    <= {stage_field[2:0], current_field};
+            stage_parity   <= {stage_parity[2:0], current_parity};
             pair_underflow <= issue && pointer_valid && !read_lead[10];
         end
     end
@@ -347,14 +356,14 @@ module fifo_read (
         end
     end
 
-    // bank select and second read stage
+    // bank select
     wire [71:0] bank_pixels [0:1];
     wire [23:0] bank_tags   [0:1];
-    reg  [23:0] read_tags;
-    reg         check_first;
-    reg         check_last;
-    reg         check_field;
-    reg         check_parity;
+    wire [23:0] read_tags;
+    wire        check_first;
+    wire        check_last;
+    wire        check_field;
+    wire        check_parity;
 
     genvar bank_index;
     genvar word_index;
@@ -367,27 +376,13 @@ module fifo_read (
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_valid   <= 1'b0;
-            read_data    <= 72'd0;
-            read_tags    <= 24'd0;
-            check_first  <= 1'b0;
-            check_last   <= 1'b0;
-            check_field  <= 1'b0;
-            check_parity <= 1'b0;
-        end else begin
-            read_valid <= stage_valid[2] && !flush;
-            if (stage_valid[2]) begin
-                read_data    <= bank_pixels[stage_bank[2]];
-                read_tags    <= bank_tags[stage_bank[2]];
-                check_first  <= stage_first[2];
-                check_last   <= stage_last[2];
-                check_field  <= stage_field[2];
-                check_parity <= stage_parity[2];
-            end
-        end
-    end
+    assign read_valid   = stage_valid[3] && !flush;
+    assign read_data    = bank_pixels[stage_bank[3]];
+    assign read_tags    = bank_tags[stage_bank[3]];
+    assign check_first  = stage_first[3];
+    assign check_last   = stage_last[3];
+    assign check_field  = stage_field[3];
+    assign check_parity = stage_parity[3];
 
     // tag check
     // Start of line, field and parity are checked on the three even-pixel

@@ -1,0 +1,96 @@
+# Build of vdb_top: synthesis, floorplan, scan and placement, with checks
+
+include flow/config.mk
+include tools/tools.mk
+
+THREADS := 8
+TOOL_THREADS := $(THREADS)
+BUILD_DIR ?= build/vdb
+DESIGN_JSON ?= design.json
+export BUILD_DIR THREADS
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SDC_FILES := $(wildcard constraints/*.sdc)
+STAGE_COMMON := flow/config.mk flow/setup.tcl Makefile tools/tools.mk
+
+SYNTH_NETLIST := $(BUILD_DIR)/synth/$(BLOCK)_synth.v
+FLOORPLAN_DB := $(BUILD_DIR)/floorplan/$(BLOCK)_floorplan.odb
+SCAN_REPLACE_DB := $(BUILD_DIR)/scan_replace/$(BLOCK)_scan_replace.odb
+PDN_DB := $(BUILD_DIR)/pdn/$(BLOCK)_pdn.odb
+PLACE_INITIAL_DB := $(BUILD_DIR)/place_initial/$(BLOCK)_place_initial.odb
+SCAN_STITCH_DB := $(BUILD_DIR)/scan_stitch/$(BLOCK)_scan_stitch.odb
+PLACE_DB := $(BUILD_DIR)/place/$(BLOCK)_place.odb
+PLACE_DEF := $(PLACE_DB:.odb=.def)
+PLACE_NETLIST := $(PLACE_DB:.odb=.v)
+
+.PHONY: test function synth floorplan place ci chains check-floorplan equivalence early FORCE
+
+# The test command of CI: the function checks, then the flow through placement
+test: function ci
+
+# Lock, design description, testbench and mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+function:
+	signoff run signoff/vdb.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
+
+synth: $(SYNTH_NETLIST)
+	@python3 scripts/chain_balance.py --report-only $(SYNTH_NETLIST)
+
+floorplan: $(FLOORPLAN_DB)
+
+place: $(PLACE_DB)
+
+ci: place check-floorplan equivalence early
+
+chains: $(SYNTH_NETLIST)
+	python3 scripts/chain_balance.py $(SYNTH_NETLIST)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACE_DB)
+	START_DEF=$(PDN_DB:.odb=.def) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	PLACE_DEF=$(PLACE_DEF) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	python3 scripts/chain_balance.py $(PLACE_NETLIST)
+
+# Equivalence of the last netlist of the flow with the RTL
+equivalence: $(PLACE_NETLIST)
+	$(call run_equivalence,$(BUILD_DIR)/equivalence,$(PLACE_NETLIST),$(BUILD_DIR)/synth/stages,$(RTL_FILES))
+
+# Constraints and taps of the placed design in every mode
+early: $(PLACE_DEF)
+	signoff run signoff/vdb.toml --early $(PLACE_DEF) --out build/signoff/early
+
+# Content stamps: a stage runs again only when the content of its inputs,
+# its settings or a tool version changes
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(BUILD_DIR)/synth/inputs.sha256: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION) $(THREADS))
+
+$(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
+	$(SYNTHESIZE) $(DESIGN_JSON) $@ $(THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/domains.rpt
+
+# Layout stages, one script each, with a checkpoint in build/vdb/STAGE
+define layout_stage
+$(BUILD_DIR)/$(1)/inputs.sha256: $(3) FORCE
+	$$(call stamp,$(3) $(2) $(STAGE_COMMON) $(SDC_FILES),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD_DIR)/$(1)/$(BLOCK)_$(1).odb: $(BUILD_DIR)/$(1)/inputs.sha256
+	$(4) $(LAYOUT) $(2) > $(BUILD_DIR)/$(1)/$(1).log 2>&1 || { tail -30 $(BUILD_DIR)/$(1)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),NETLIST=$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,scan_replace,flow/scan_replace.tcl,$(FLOORPLAN_DB),INPUT_DB=$(FLOORPLAN_DB)))
+$(eval $(call layout_stage,pdn,flow/pdn.tcl,$(SCAN_REPLACE_DB),INPUT_DB=$(SCAN_REPLACE_DB)))
+$(eval $(call layout_stage,place_initial,flow/place.tcl,$(PDN_DB),INPUT_DB=$(PDN_DB) STAGE=place_initial))
+$(eval $(call layout_stage,scan_stitch,flow/scan_stitch.tcl,$(PLACE_INITIAL_DB),INPUT_DB=$(PLACE_INITIAL_DB)))
+$(eval $(call layout_stage,place,flow/place.tcl,$(SCAN_STITCH_DB),INPUT_DB=$(SCAN_STITCH_DB) STAGE=place))
+
+$(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB) ;
+
+FORCE:
