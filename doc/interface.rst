@@ -114,7 +114,7 @@ address name             access reset       fields
 0x07    LOOP             RW    0x0000_1432  [3:0] clamp shift. [7:4] gain
                                             shift. [11:8] period filter
                                             shift. [15:12] reserved
-0x08    CLAMP_LEVEL0     RW    0x0000_0100  [10:0] corrected back-porch
+0x08    CLAMP_LEVEL0     RW    0x0000_0230  [10:0] corrected back-porch
                                             level of channel 0
 0x09    CLAMP_LEVEL1     RW    0x0000_0400  channel 1
 0x0A    CLAMP_LEVEL2     RW    0x0000_0400  channel 2
@@ -122,7 +122,7 @@ address name             access reset       fields
                                             off, 1.0 = 0x400
 0x0C    GAIN1            RW    0x0000_0400  channel 1
 0x0D    GAIN2            RW    0x0000_0400  channel 2
-0x0E    AGC_DEPTH        RW    0x0000_0258  [10:0] target sync depth in
+0x0E    AGC_DEPTH        RW    0x0000_0200  [10:0] target sync depth in
                                             corrected codes
 0x0F    SLICE_INIT       RW    0x0000_0100  [10:0] slice level before the
                                             levels are measured
@@ -202,14 +202,21 @@ Pixel output
 ------------
 
 Each output line starts ``OUT_DELAY`` pixel clocks after its descriptor
-arrives at the pixel side. ``pix_hsync`` is active for ``OUT_HSYNC`` clocks
+arrives at the pixel side (values below 4 act as 4). A new ``OUT_DELAY`` times
+the lines from the first line of the next frame on. A descriptor that arrives
+while four lines are queued is dropped and counted in ``STATUS[13]``. ``pix_hsync`` is active for ``OUT_HSYNC`` clocks
 from that start, and ``pix_de`` is high for the line's pair count starting 4
 clocks after it, with one pixel pair on ``pix_data`` each clock. Outside
 ``pix_de``, ``pix_data`` is zero. ``pix_vsync`` is active for ``OUT_VSYNC``
 lines starting with a line whose descriptor is the first of a field, and
 ``pix_field`` gives that descriptor's field for the whole line. Before the
 first descriptor, and after a core reset until the next one, the outputs are
-inactive.
+inactive. During the pixel reset the output pins are low, and they take their
+inactive levels at the first pixel clock after it.
+
+When ``clk_pix`` stops while a descriptor is in flight, the pixel side takes
+that descriptor when the clock returns and may show one stale line. It cannot
+tell that its own clock stopped, and the core cannot take a request back.
 
 Even pixel k of a line is the pixel numbered ``hstart + 2k`` from the line's
 timing edge, and odd pixel k is ``hstart + 2k + 1``.
@@ -224,8 +231,9 @@ pixel clock. ``mbist_done`` rises at the end and stays high with
 clears both outputs, lowers ``BIST_EN`` and restarts the ports; writing
 resumes at the next line start. A line cut by BIST entry is not completed.
 ``mbist_en`` must stay high at least until ``mbist_done`` rises for a result;
-lowering it earlier aborts the test with ``mbist_done`` low. The test takes
-about 11 x 512 x 2 pixel clocks.
+lowering it earlier aborts the test with ``mbist_done`` low. The test runs
+March C- twice, on a background of zeros and then of ones, one operation a
+pixel clock, which takes about 10,250 pixel clocks.
 
 Requests that meet
 ------------------

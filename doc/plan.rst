@@ -136,7 +136,10 @@ a 6-bit phase):
 
 With ``CONTROL.step_override`` set the step comes from ``STEP_OVERRIDE``, and
 line starts still come from the loop. Without lock and without the override
-nothing is written.
+nothing is written. A new step takes effect at the next line start. Before
+lock the period is the last measured line, without the filter and the phase
+correction. A phase error of more than 1,024 samples is taken as a new
+acquisition and not applied.
 
 Front end
 ---------
@@ -155,7 +158,12 @@ Sync separation works on the corrected channel 0 at edge 3.
 
 The sub-sample phase of a sliced edge is ``64 * (a - L) / (a - b)``, for the
 samples a and b on either side of the slice level L, from a six-step serial
-divider. Before the levels are valid the slice level comes from ``SLICE_INIT``.
+divider. Before the levels are valid the slice level comes from ``SLICE_INIT``,
+which then stands in for blank too. After any edge, new edges are ignored for
+32 pairs. In auto mode (``CONTROL`` sync source 0) the pins are used while
+``adc_hsync`` has changed within the last 8,191 cycles. Pin polarity is
+measured again every 4,096 cycles and starts as active low. A tri-level
+source is told from a bi-level one after four pulses that agree.
 
 A sync pulse longer than a quarter of the format's line period (or longer than
 ``VSYNC_MIN`` samples before lock) is a broad pulse. The first broad pulse of
@@ -174,8 +182,11 @@ nominal value and the sync type is the entry's. The detector locks after
 ``LOCK_LINES`` consecutive matching lines and drops lock after four
 consecutive lines that do not match, or when no edge arrives within twice the
 locked period. A forced format (``CONTROL.force``) is taken as locked as long
-as edges arrive. Lines per field, interlace and field are measured and
-reported. They set the vertical window and the tags, not the match, so a
+as edges arrive. While searching, a broad pulse restarts the count of
+matching lines, because the half-line pulses around it look like a format of
+half the period (the equalizing pulses of 480i match 480p). The signal is
+taken as lost after 65,536 pairs without an edge. Lines per field, interlace
+and field are measured and reported. They set the vertical window and the tags, not the match, so a
 field of any length can be checked quickly in simulation.
 
 ======== ========= ======= ====== ===== ====== ====== ====== ====== ======
@@ -214,9 +225,17 @@ sources only, moves the gain of all three channels by
 ``(AGC_DEPTH - depth) >>> LOOP.agc`` where depth is ``blank - tip`` for
 bi-level and ``tip - blank`` for tri-level sync (the positive half), limited
 to 256 .. 4095. Both loops update at the end of the back-porch window, and
-the slice levels follow the new levels from the next line on. A line in which
-channel 0 rises more than ``AGC_DEPTH`` above blank inside the sync-to-active
-interval carries a copy-protection pulse, and the gain loop skips it. With
+the slice levels follow the new levels from the next line on. The loops start
+after eight measured lines of one sync type, skip a line whose depth is below
+a quarter of ``AGC_DEPTH`` (broad pulses), and return to an offset of 0 and a
+gain of 1.0 when the signal is lost.
+
+With the reset values blank sits at code 560 and the sync is 512 codes deep.
+Picture white lies 7/3 of the sync depth above blank, so bi-level tips (48),
+tri-level peaks (1072) and white (1755) all stay inside the 11-bit range. A bi-level line
+in which channel 0 rises more than ``AGC_DEPTH`` above blank between the tip
+window and the end of the back-porch window carries a copy-protection pulse,
+and the gain loop skips it. With
 the loops off (``CONTROL``) the offsets are 0 and the gains come from
 ``GAIN0`` .. ``GAIN2``.
 
@@ -229,6 +248,13 @@ channel (3), pixel lane (2) and bank (2). Each (channel, lane) pair is a
 to 2048 pixels (1024 pairs) fits. A word is a 12-bit pixel with a 4-bit tag:
 start of line (bit 12), end of line (bit 13), field (bit 14) and line parity
 (bit 15).
+
+Lines are numbered from the line in which the field's first broad pulse (or
+VS) begins, line 0. The detector knows a broad pulse only once it has lasted
+long enough, so it reports the field start with the next line edge, and the
+write side takes the line in progress as line 1. The descriptor flagged first
+of field is therefore that of line 2, and lines before the first field start
+are not written.
 
 ``fifo_write`` writes the pixels of each active line, that is pixel numbers
 ``hstart`` to ``hstart + hactive - 1`` of lines ``vstart`` to
