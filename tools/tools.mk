@@ -19,6 +19,11 @@ EQUIVALENCE_VERSION = $(shell eqcheck --version)
 # Simulation
 SIMULATE = poppy sim
 
+# Bench run on the RTL or a netlist with the kit's models: option file, top.
+# The kit's cells have zero delays, so their timing blocks are left out. More
+# simulation threads did not shorten these runs.
+SIMULATE_BENCH = $(SIMULATE) -nospecify --threads 1 --build-threads 4 -f $(1) --top $(2)
+
 # Equivalence job: $(1) folder, $(2) netlist, $(3) synthesis stages, $(4) RTL.
 # The scan outputs come off both sides; scan_en and test_mode are held at 0,
 # which also gives both core clock roots clk_core.
