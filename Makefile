@@ -51,6 +51,28 @@ check-floorplan: $(PLACE_DB)
 	PLACE_DEF=$(PLACE_DEF) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	python3 scripts/chain_balance.py $(PLACE_NETLIST)
 
+# Simulation checks: scan shift and memory BIST on a netlist, reset on the RTL
+# and a netlist. CHECK_NETLIST may name the routed netlist. SCAN_FAULT (chain
+# or enable), BIST_FAULT=1 and RESET_FAULT (a patch of tests/faults) run a
+# check on a deliberately bad input, which it must fail.
+CHECK_NETLIST ?= $(PLACE_NETLIST)
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_stitch/chains.txt
+CHECK_SIMULATION = python3 scripts/check_simulation.py --simulate '$(call SIMULATE_BENCH,{sources},{top})'
+
+.PHONY: check-scan check-bist check-reset
+
+check-scan: $(CHECK_NETLIST)
+	$(CHECK_SIMULATION) --out $(BUILD_DIR)/check/scan$(if $(SCAN_FAULT),_fault) \
+	    scan --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+
+check-bist: $(CHECK_NETLIST)
+	$(CHECK_SIMULATION) --out $(BUILD_DIR)/check/bist$(if $(BIST_FAULT),_fault) \
+	    bist --netlist $(CHECK_NETLIST) $(if $(BIST_FAULT),--fault)
+
+check-reset: $(CHECK_NETLIST)
+	$(CHECK_SIMULATION) --out $(BUILD_DIR)/check/reset$(if $(RESET_FAULT),_fault) \
+	    reset --netlist $(CHECK_NETLIST) $(if $(RESET_FAULT),--fault $(RESET_FAULT))
+
 # Equivalence of the last netlist of the flow with the RTL
 equivalence: $(PLACE_NETLIST)
 	$(call run_equivalence,$(BUILD_DIR)/equivalence,$(PLACE_NETLIST),$(BUILD_DIR)/synth/stages,$(RTL_FILES))

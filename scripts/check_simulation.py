@@ -1,0 +1,361 @@
+#!/usr/bin/env python3
+"""Simulation checks of vdb_top: scan shift and memory BIST on a netlist, reset on the RTL and a netlist."""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TIME_LIMIT_S = 300
+STATEMENT = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+[ \t]|[A-Za-z_][\w$]*)\s*\(", re.M)
+MACRO_PINS = ("A_MEN", "B_MEN", "A_BIST_MEN", "B_BIST_MEN", "A_BIST_EN", "B_BIST_EN")
+
+
+class CheckError(Exception):
+    pass
+
+
+def plain(token):
+    """A netlist name without Verilog's escape."""
+    token = token.strip()
+    return token[1:] if token.startswith("\\") else token
+
+
+def reference(token):
+    """A name as it may follow a dot in a hierarchical reference."""
+    token = token.strip()
+    return token + " " if token.startswith("\\") else token
+
+
+class Netlist:
+    """Instances of a flat netlist, by plain name, with their statement text."""
+
+    def __init__(self, path):
+        if not path.is_file():
+            raise CheckError(f"netlist {path} is missing")
+        self.path = path
+        self.text = path.read_text()
+        self.index()
+
+    def index(self):
+        self.instances = {}
+        for match in STATEMENT.finditer(self.text):
+            master, token = match.groups()
+            if master in ("module", "input", "output", "inout", "wire", "assign"):
+                continue
+            end = self.text.index(";", match.end())
+            self.instances[plain(token)] = (master, token, match.start(), end)
+
+    def of_master(self, master):
+        return sorted((name for name, entry in self.instances.items() if entry[0] == master), key=natural)
+
+    def pin(self, name, pin):
+        """The net on one pin of an instance."""
+        _, _, start, end = self.instances[name]
+        match = re.search(r"\.%s\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)" % pin, self.text[start:end])
+        if not match:
+            raise CheckError(f"{name} has no pin {pin}")
+        return match.group(1).strip()
+
+    def reconnect(self, name, pin, net):
+        """The netlist text with one pin of one instance moved to another net."""
+        _, _, start, end = self.instances[name]
+        statement = re.sub(r"(\.%s\s*\()\s*(\\\S+\s|[^()\s]+)\s*\)" % pin, lambda match: f"{match.group(1)}{net} )",
+                           self.text[start:end], count=1)
+        self.text = self.text[:start] + statement + self.text[end:]
+        self.index()
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def read_chains(path, netlist):
+    """Chains of the chain order file: (group, flops) in scan_in order."""
+    if not path.is_file():
+        raise CheckError(f"chain order {path} is missing")
+    chains = []
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if line.startswith("chain "):
+            chains.append({"group": fields[5], "length": int(fields[6]), "flops": []})
+        elif fields:
+            chains[-1]["flops"].append(re.sub(r"\\(.)", r"\1", fields[0]))
+    if len(chains) != 8:
+        raise CheckError(f"{path} holds {len(chains)} chains, not 8")
+    for index, chain in enumerate(chains):
+        if len(chain["flops"]) != chain["length"]:
+            raise CheckError(f"chain {index} of {path} lists {len(chain['flops'])} flops but says {chain['length']}")
+        missing = [flop for flop in chain["flops"] if flop not in netlist.instances]
+        if missing:
+            raise CheckError(f"{len(missing)} flops of chain {index} are not in {netlist.path}, such as {missing[0]}")
+    return chains
+
+
+def kit_models(macro):
+    kit = os.environ.get("KIT_DIR") or (os.environ.get("PDK_ROOT", "") + "/ihp-sg13g2/libs.ref")
+    cells = Path(kit) / "sg13g2_stdcell" / "verilog"
+    sram = Path(kit) / "sg13g2_sram" / "verilog"
+    models = {
+        "cells": [cells / "sg13g2_udp.v", cells / "sg13g2_stdcell.v"],
+        "macro": sram / f"{macro}.v",
+        "core": sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    }
+    for path in models["cells"] + [models["macro"], models["core"]]:
+        if not path.is_file():
+            raise CheckError(f"kit model {path} is missing")
+    return models
+
+
+def design_macro():
+    return json.loads((ROOT / "design.json").read_text())["macros"][0]
+
+
+def write_sources(path, files, defines=(), include_dirs=()):
+    lines = [f"+define+{define}" for define in defines]
+    lines += [f"+incdir+{directory}" for directory in include_dirs]
+    lines += [str(file) for file in files]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def macro_pin_lines(netlist, macros):
+    """Declarations that bring each macro's enable and BIST clock pins to the bench."""
+    lines = [f"localparam int MACROS = {len(macros)};"]
+    names = ", ".join(f'"{name}"' for name in macros)
+    lines.append(f"localparam string MACRO_NAME [MACROS] = '{{{names}}};")
+    lines.append("wire [6 * MACROS - 1:0] macro_enables;")
+    lines.append("wire [2 * MACROS - 1:0] macro_bist_clocks;")
+    lines.append("wire [2 * MACROS - 1:0] macro_bist_accesses;")
+    for index, name in enumerate(macros):
+        path = "dut." + reference(netlist.instances[name][1])
+        enables = ", ".join(f"{path}.{pin}" for pin in MACRO_PINS)
+        lines.append(f"assign macro_enables[6 * {index} +: 6] = {{{enables}}};")
+        lines.append(f"assign macro_bist_clocks[2 * {index} +: 2] = {{{path}.A_BIST_CLK, {path}.B_BIST_CLK}};")
+        lines.append(f"assign macro_bist_accesses[2 * {index} +: 2] = {{{path}.A_BIST_WEN, {path}.B_BIST_REN}};")
+    return lines
+
+
+def simulate(command, sources, top, log):
+    """Run one bench; the exit code (None on a time-out), its output and seconds."""
+    line = command.replace("{sources}", str(sources)).replace("{top}", top)
+    start = time.monotonic()
+    process = subprocess.Popen(line, shell=True, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                               text=True, start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=TIME_LIMIT_S)
+        code = process.returncode
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        output, _ = process.communicate()
+        code = None
+    log.write_text(f"{line}\n{output}")
+    return code, output, time.monotonic() - start
+
+
+def judge(name, prefix, result, log):
+    """True when the bench ran to its end, reported a pass and the simulator agreed."""
+    code, output, seconds = result
+    lines = [line for line in output.splitlines() if line.startswith(prefix + " ")]
+    for line in lines:
+        print(line)
+    verdict = lines[-1] if lines and lines[-1] in (f"{prefix} PASS", f"{prefix} FAIL") else None
+    if code is None:
+        print(f"{name}: no end after {TIME_LIMIT_S} s")
+    elif verdict is None:
+        print(f"{name}: the bench did not finish (exit {code}); last lines of {log}:")
+        for line in output.splitlines()[-15:]:
+            print("  " + line)
+    elif code != 0 and verdict.endswith("PASS"):
+        print(f"{name}: the bench passed but the simulator exited {code}; see {log}")
+    passed = code == 0 and verdict == f"{prefix} PASS"
+    print(f"{name}: {'PASS' if passed else 'FAIL'} in {seconds:.0f} s")
+    return passed
+
+
+def prepare_out(path):
+    path.mkdir(parents=True, exist_ok=True)
+    return path
+
+
+# Scan shift
+
+def break_chain(netlist, chains, index):
+    """Skip the middle flop of a chain by moving its successor's SCD onto the flop's own SCD net."""
+    flops = chains[index]["flops"]
+    middle = len(flops) // 2
+    skipped, successor = flops[middle], flops[middle + 1]
+    netlist.reconnect(successor, "SCD", netlist.pin(skipped, "SCD"))
+    return f"chain {index} skips {skipped}"
+
+
+def open_enable(netlist, chains, macros):
+    """Drive A_MEN of the first macro from a flop of chain 0, as if its test-mode gate were missing."""
+    flop = chains[0]["flops"][len(chains[0]["flops"]) // 2]
+    netlist.reconnect(macros[0], "A_MEN", netlist.pin(flop, "Q"))
+    return f"A_MEN of {macros[0]} follows {flop}"
+
+
+def check_scan(args):
+    out = prepare_out(args.out)
+    netlist = Netlist(args.netlist)
+    chains = read_chains(args.chains, netlist)
+    macro = design_macro()
+    macros = netlist.of_master(macro)
+    if not macros:
+        raise CheckError(f"no {macro} in {args.netlist}")
+    models = kit_models(macro)
+
+    netlist_file = args.netlist
+    if args.fault:
+        change = break_chain(netlist, chains, 3) if args.fault == "chain" else open_enable(netlist, chains, macros)
+        print(f"scan: deliberate fault, {change}")
+        netlist_file = out / "netlist_fault.v"
+        netlist_file.write_text(netlist.text)
+
+    lengths = ", ".join(str(chain["length"]) for chain in chains)
+    falling = ", ".join("1" if chain["group"] == "B" else "0" for chain in chains)
+    lines = [
+        "localparam int CHAINS = 8;",
+        f"localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};",
+        f"localparam bit CHAIN_FALLING [CHAINS] = '{{{falling}}};",
+        f"localparam int SEED = {args.seed};",
+    ]
+    lines += macro_pin_lines(netlist, macros)
+    (out / "scan_netlist.svh").write_text("\n".join(lines) + "\n")
+
+    sources = out / "sources.f"
+    write_sources(sources, models["cells"] + [models["macro"], models["core"], netlist_file.resolve(),
+                                              ROOT / "tests/scan/scan_tb.sv"],
+                  defines=["FUNCTIONAL"], include_dirs=[out.resolve()])
+    print(f"scan: {netlist_file}, chains of {args.chains}: {lengths}")
+    result = simulate(args.simulate, sources.resolve(), "scan_tb", out / "scan.log")
+    return judge("scan shift", "scan", result, out / "scan.log")
+
+
+# Memory BIST
+
+def check_bist(args):
+    out = prepare_out(args.out)
+    netlist = Netlist(args.netlist)
+    macro = design_macro()
+    macros = netlist.of_master(macro)
+    if not macros:
+        raise CheckError(f"no {macro} in {args.netlist}")
+    faulty = [name for name in macros if name.startswith(args.stuck_macro)]
+    if len(faulty) != 1:
+        raise CheckError(f"no single macro named {args.stuck_macro}* in {args.netlist}")
+    models = kit_models(macro)
+
+    address, bit, value = (int(field, 0) for field in args.stuck_cell.split(","))
+    path = "dut." + reference(netlist.instances[faulty[0]][1])
+    lines = macro_pin_lines(netlist, macros)
+    lines += [
+        "`ifdef STUCK_CELL",
+        f"defparam {path}.STUCK_ADDRESS = {address};",
+        f"defparam {path}.STUCK_BIT = {bit};",
+        f"defparam {path}.STUCK_VALUE = 1'b{value};",
+        "`endif",
+    ]
+    (out / "bist_netlist.svh").write_text("\n".join(lines) + "\n")
+
+    good_model = ROOT / "tests/bist/sram_stuck_cell.v" if args.fault else models["macro"]
+    runs = [
+        ("good", good_model, ["FUNCTIONAL"] + (["STUCK_CELL"] if args.fault else [])),
+        ("stuck", ROOT / "tests/bist/sram_stuck_cell.v", ["FUNCTIONAL", "STUCK_CELL", "EXPECT_FAIL"]),
+    ]
+    if args.fault:
+        print(f"bist: deliberate fault, the run that must pass has a stuck cell in {faulty[0]}")
+    print(f"bist: {args.netlist}, {len(macros)} macros; the second run has cell {address:#x} bit {bit} "
+          f"stuck at {value} in {faulty[0]}")
+    passed = True
+    for name, model, defines in runs:
+        sources = out / f"sources_{name}.f"
+        write_sources(sources, models["cells"] + [model, models["core"], args.netlist.resolve(),
+                                                  ROOT / "tests/bist/bist_tb.sv"],
+                      defines=defines, include_dirs=[out.resolve()])
+        result = simulate(args.simulate, sources.resolve(), "bist_tb", out / f"bist_{name}.log")
+        passed &= judge(f"memory BIST, {name} macros", "bist", result, out / f"bist_{name}.log")
+    return passed
+
+
+# Reset
+
+def patched_rtl(files, patch, out):
+    """Copies of the RTL in out with a patch applied."""
+    tree = out / "rtl_fault"
+    shutil.rmtree(tree, ignore_errors=True)
+    for file in files:
+        (tree / file).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(ROOT / file, tree / file)
+    result = subprocess.run(["patch", "-s", "-p1", "-d", str(tree), "-i", str(patch.resolve())],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f"patch {patch} does not apply: {result.stdout}{result.stderr}")
+    return [tree / file for file in files]
+
+
+def check_reset(args):
+    out = prepare_out(args.out)
+    design = json.loads((ROOT / "design.json").read_text())
+    macro = design["macros"][0]
+    models = kit_models(macro)
+    if not args.netlist.is_file():
+        raise CheckError(f"netlist {args.netlist} is missing")
+    rtl = [ROOT / file for file in design["files"]]
+    if args.fault:
+        rtl = patched_rtl(design["files"], args.fault, out)
+        print(f"reset: deliberate fault, RTL with {args.fault}")
+
+    passed = True
+    for name, design_files in (("rtl", rtl), ("netlist", [args.netlist.resolve()])):
+        sources = out / f"sources_{name}.f"
+        write_sources(sources, models["cells"] + [models["macro"], models["core"]] + design_files
+                      + [ROOT / "tests/reset/reset_tb.sv"], defines=["FUNCTIONAL"])
+        result = simulate(args.simulate, sources.resolve(), "reset_tb", out / f"reset_{name}.log")
+        passed &= judge(f"reset, {name}", "reset", result, out / f"reset_{name}.log")
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--simulate", required=True,
+                        help="simulator command with {sources} for the option file and {top} for the bench")
+    parser.add_argument("--out", type=Path, required=True, help="folder for generated files and logs")
+    checks = parser.add_subparsers(dest="check", required=True)
+
+    scan = checks.add_parser("scan", help="shift a random pattern through every chain")
+    scan.add_argument("--netlist", type=Path, required=True)
+    scan.add_argument("--chains", type=Path, required=True, help="chain order written by the scan step")
+    scan.add_argument("--seed", type=int, default=1)
+    scan.add_argument("--fault", choices=("chain", "enable"),
+                      help="run on a copy of the netlist with one chain broken or one macro enable left open")
+
+    bist = checks.add_parser("bist", help="memory BIST with good macros and with one stuck cell")
+    bist.add_argument("--netlist", type=Path, required=True)
+    bist.add_argument("--stuck-macro", default="g_ram[7].", help="start of the name of the macro with the stuck cell")
+    bist.add_argument("--stuck-cell", default="0xa5,7,0", help="address, bit and value of the stuck cell")
+    bist.add_argument("--fault", action="store_true", help="put the stuck cell into the run that must pass")
+
+    reset = checks.add_parser("reset", help="no output unknown after reset, on the RTL and a netlist")
+    reset.add_argument("--netlist", type=Path, required=True)
+    reset.add_argument("--fault", type=Path, help="patch applied to a copy of the RTL")
+
+    args = parser.parse_args()
+    check = {"scan": check_scan, "bist": check_bist, "reset": check_reset}[args.check]
+    try:
+        passed = check(args)
+    except CheckError as error:
+        print(f"{args.check}: FAIL, {error}")
+        return 1
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
