@@ -379,7 +379,10 @@ group A, three core chains in group B and one pixel chain in group B, all
 within 5% in length. With one pixel chain the core must hold 6.67 to 7.35
 times the pixel domain's flops, so the pixel domain holds 12.0% to 13.0% of
 all flops. Clock gates are wrapped ``sg13g2_slgcp_1`` cells whose test enable
-is ``scan_en``, so they are open in shift.
+is ``scan_en``, so they are open in shift. The register file's configuration
+registers are clocked only on a register write, and each entry of the
+descriptor queue only when a descriptor is stored in it. The BIST clock gate
+is the exception: it has no test enable and test mode holds it shut.
 
 Floorplan
 ---------

@@ -7,6 +7,7 @@
 module fifo_read (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         core_ready,
 
     // descriptor link and write pointer from the core
@@ -139,12 +140,12 @@ module fifo_read (
     // descriptor queue
     reg  [3:0]  entry_valid;
     reg  [3:0]  entry_due;
-    reg  [10:0] entry_base    [0:3];
-    reg  [10:0] entry_pairs   [0:3];
-    reg  [12:0] entry_arrival [0:3];
-    reg  [3:0]  entry_field;
-    reg  [3:0]  entry_first;
-    reg  [3:0]  entry_parity;
+    wire [10:0] entry_base    [0:3];
+    wire [10:0] entry_pairs   [0:3];
+    wire [12:0] entry_arrival [0:3];
+    wire [3:0]  entry_field;
+    wire [3:0]  entry_first;
+    wire [3:0]  entry_parity;
     reg  [1:0]  queue_head;
     reg  [1:0]  queue_tail;
     wire [3:0]  entry_ripe;
@@ -166,25 +167,51 @@ module fifo_read (
 
     integer slot;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (slot = 0; slot < 4; slot = slot + 1) begin
-                entry_base[slot]    <= 11'd0;
-                entry_pairs[slot]   <= 11'd0;
-                entry_arrival[slot] <= 13'd0;
+    // queue entries, each clocked only when a descriptor is stored in it
+    genvar entry_index;
+    generate
+        for (entry_index = 0; entry_index < 4; entry_index = entry_index + 1) begin : g_entry
+            wire        entry_clk;
+            reg  [10:0] base;
+            reg  [10:0] pairs;
+            reg  [12:0] arrival;
+            reg         field;
+            reg         first;
+            reg         parity;
+
+            clock_gate u_entry_gate (
+                .clk        (clk),
+                .enable     (accept && queue_tail == entry_index),
+                .test_enable(scan_en),
+                .gated_clk  (entry_clk)
+            );
+
+            always @(posedge entry_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    base    <= 11'd0;
+                    pairs   <= 11'd0;
+                    arrival <= 13'd0;
+                    field   <= 1'b0;
+                    first   <= 1'b0;
+                    parity  <= 1'b0;
+                end else begin
+                    base    <= desc_base_full;
+                    pairs   <= desc_pairs;
+                    arrival <= now;
+                    field   <= desc_field;
+                    first   <= desc_first;
+                    parity  <= desc_parity;
+                end
             end
-            entry_field  <= 4'd0;
-            entry_first  <= 4'd0;
-            entry_parity <= 4'd0;
-        end else if (accept) begin
-            entry_base[queue_tail]    <= desc_base_full;
-            entry_pairs[queue_tail]   <= desc_pairs;
-            entry_arrival[queue_tail] <= now;
-            entry_field[queue_tail]   <= desc_field;
-            entry_first[queue_tail]   <= desc_first;
-            entry_parity[queue_tail]  <= desc_parity;
+
+            assign entry_base[entry_index]    = base;
+            assign entry_pairs[entry_index]   = pairs;
+            assign entry_arrival[entry_index] = arrival;
+            assign entry_field[entry_index]   = field;
+            assign entry_first[entry_index]   = first;
+            assign entry_parity[entry_index]  = parity;
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

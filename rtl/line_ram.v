@@ -26,7 +26,7 @@ module line_ram #(
     input  wire [8:0]  bist_addr_b
 );
 
-    localparam [0:0] BANK_BIT = BANK % 2;
+    localparam [0:0] BANK_BIT = (BANK == 1) ? 1'b1 : 1'b0;
 
     // transport register
     wire       write_here = wr_en && wr_addr[9] == BANK_BIT;

@@ -6,6 +6,7 @@
 module reg_file (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // register port pins
     input  wire        reg_req,
@@ -204,7 +205,16 @@ module reg_file (
     assign write_mark_pair     = write_strobe && addr_pin == ADDR_MARK_PAIR;
     assign write_perf_start    = write_strobe && addr_pin == ADDR_PERF_START;
 
-    // read-write registers
+    // read-write registers, clocked only on a register write
+    wire config_clk;
+
+    clock_gate u_config_gate (
+        .clk        (clk),
+        .enable     (write_strobe),
+        .test_enable(scan_en),
+        .gated_clk  (config_clk)
+    );
+
     reg [15:0] loop_setting;
     reg [10:0] clamp_level0;
     reg [10:0] clamp_level1;
@@ -220,7 +230,7 @@ module reg_file (
     reg [8:0]  out_hsync;
     reg [4:0]  out_vsync;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             enable           <= 1'b1;
             clamp_on         <= 1'b1;

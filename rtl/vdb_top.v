@@ -162,6 +162,7 @@ module vdb_top #(
     reg_file u_reg_file (
         .clk                (core_clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .reg_req            (reg_req),
         .reg_write          (reg_write),
         .reg_addr           (reg_addr),
@@ -604,6 +605,7 @@ module vdb_top #(
     fifo_read u_fifo_read (
         .clk               (pix_clk),
         .rst_n             (pix_rst_n),
+        .scan_en           (scan_en),
         .core_ready        (core_ready),
         .desc_req_toggle   (desc_req_toggle),
         .desc_held         (desc_held),
