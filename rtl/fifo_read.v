@@ -167,7 +167,9 @@ module fifo_read (
 
     integer slot;
 
-    // queue entries, each clocked only when a descriptor is stored in it
+    // Queue entries, each clocked only when a descriptor is stored in it, and
+    // during reset, so that a simulation starting in reset clocks the reset
+    // values in
     genvar entry_index;
     generate
         for (entry_index = 0; entry_index < 4; entry_index = entry_index + 1) begin : g_entry
@@ -181,7 +183,7 @@ module fifo_read (
 
             clock_gate u_entry_gate (
                 .clk        (clk),
-                .enable     (accept && queue_tail == entry_index),
+                .enable     ((accept && queue_tail == entry_index) || !rst_n),
                 .test_enable(scan_en),
                 .gated_clk  (entry_clk)
             );

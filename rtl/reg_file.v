@@ -205,12 +205,14 @@ module reg_file (
     assign write_mark_pair     = write_strobe && addr_pin == ADDR_MARK_PAIR;
     assign write_perf_start    = write_strobe && addr_pin == ADDR_PERF_START;
 
-    // read-write registers, clocked only on a register write
+    // Read-write registers, clocked only on a register write. The gate also
+    // opens during reset, so a simulation that starts in reset, with no edge
+    // on rst_n, still clocks the reset values in.
     wire config_clk;
 
     clock_gate u_config_gate (
         .clk        (clk),
-        .enable     (write_strobe),
+        .enable     (write_strobe || !rst_n),
         .test_enable(scan_en),
         .gated_clk  (config_clk)
     );
