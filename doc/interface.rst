@@ -106,8 +106,8 @@ address name             access reset       fields
 0x03    LINE_PERIOD      RO    0            [21:0] measured line period in
                                             samples, 6 fraction bits
 0x04    FIELD_LINES      RO    0            [10:0] lines in the last field
-0x05    STEP             RO    0            [21:0] step in use, 16 fraction
-                                            bits
+0x05    STEP             RO    0x0001_0000  [21:0] step in use, 16 fraction
+                                            bits, never below 1.0
 0x06    STEP_OVERRIDE    RW    0x0001_0000  [21:0] step when
                                             CONTROL.step_override is set,
                                             values below 1.0 act as 1.0
