@@ -63,13 +63,36 @@
   "bench": {
     "top": "vdb_tb",
     "files": [
+      "tb/video_source.sv",
+      "tb/pixel_checker.sv",
       "tb/vdb_tb.sv"
     ],
-    "inc": [],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/format_table.hex",
+      "tests/cases/coefficients_taps4.hex",
+      "tests/cases/coefficients_taps5.hex",
+      "tests/cases/coefficients_taps6.hex",
+      "tests/cases/correct_check.hex",
+      "tests/cases/interp_check.hex",
+      "tests/cases/wave_check.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=trilevel",
+      "+test=bilevel",
+      "+test=rgbhv",
+      "+test=interlaced",
+      "+test=format_change",
+      "+test=core_reset",
+      "+test=pixel_reset",
+      "+test=pixel_clock_stop",
+      "+test=bist",
+      "+test=registers",
+      "+test=peak"
     ]
   },
   "spec": "doc/plan.rst",

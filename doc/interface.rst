@@ -65,9 +65,10 @@ registered at the pins), and falls three edges after the edge that first
 samples ``reg_req`` low. A write takes effect at the edge before ``reg_ack``
 rises, so a read started after ``reg_ack`` of a write returns the new value.
 
-While the core is in reset ``reg_ack`` is low and requests are ignored. A
-request that is high when the reset is released is taken at the first edge
-after the release, as a new request. Reads of unused addresses return zero
+While the core is in reset ``reg_ack`` is low and requests are ignored. The
+core leaves reset two edges after ``rst_core_n`` rises (reset synchronizer).
+A request that is high then is taken at the first edge after that, as a new
+request. Reads of unused addresses return zero
 and writes to them and to read-only registers are acknowledged and have no
 effect.
 
@@ -139,7 +140,7 @@ address name             access reset       fields
                                             (0 acts as 1)
 0x18    VSYNC_MIN        RW    0x0000_0800  [15:0] broad-pulse length in
                                             samples before lock
-0x19    OUT_DELAY        RW    0x0000_0040  [11:0] pixel clocks from a
+0x19    OUT_DELAY        RW    0x0000_0100  [11:0] pixel clocks from a
                                             descriptor's arrival to its
                                             first read (shadow)
 0x1A    OUT_HSYNC        RW    0x0000_0016  [7:0] width in pixel clocks,
@@ -202,7 +203,12 @@ Pixel output
 ------------
 
 Each output line starts ``OUT_DELAY`` pixel clocks after its descriptor
-arrives at the pixel side (values below 4 act as 4). A new ``OUT_DELAY`` times
+arrives at the pixel side (values below 4 act as 4). The descriptor leaves at
+the line's timing edge, while its first pixel is written ``hstart`` pixels
+later, so the delay must cover ``hstart / 2`` pixel clocks and the pipeline,
+and it must end the read before the next line's writes reach the same
+addresses. The reset value of 256 suits every format of the table at its
+nominal pixel clock. A new ``OUT_DELAY`` times
 the lines from the first line of the next frame on. A descriptor that arrives
 while four lines are queued is dropped and counted in ``STATUS[13]``. ``pix_hsync`` is active for ``OUT_HSYNC`` clocks
 from that start, and ``pix_de`` is high for the line's pair count starting 4

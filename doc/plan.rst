@@ -101,8 +101,11 @@ sample index, f the 6-bit phase)::
     acc = sum over k = 0 .. TAPS-1 of c[f][k] * y[i - TAPS/2 + 1 + k]
     out = clip((acc + 64) >>> 7, 0, 4095)
 
-The coefficients are signed 10-bit values whose sum is 256 in every phase, so
-a flat input of code y gives 2y. The table for ``TAPS`` = 4 is a Catmull-Rom
+The phase f is the top six fraction bits of the position, truncated. The
+coefficients are signed 10-bit values whose sum is 256 in every phase, so a
+flat input of code y gives 2y. Each phase is rounded by largest remainders:
+the taps are rounded down, and the units still missing from 256 go to the
+taps with the largest fractions. The table for ``TAPS`` = 4 is a Catmull-Rom
 cubic, and for 6 taps a Lanczos window of radius 3, each rounded so that every
 phase sums to exactly 256. ``model/coefficients.py`` generates the table and
 ``rtl/coefficient_table.v`` from it.
@@ -210,9 +213,13 @@ index    format    period  htotal sync  hstart hactive vstart vactive interl.
 The period is in samples at 230 MSPS, ``htotal``, ``hstart`` and ``hactive``
 in pixels from the timing edge, and ``vstart`` and ``vactive`` in lines from
 the line in which the field's first broad pulse (or VS) begins. The table
-also holds the measurement windows, in samples from the timing edge: the sync
-tip window (bi-level 256, tri-level 24) and the back-porch window (bi-level
-1280, tri-level 200, RGBHV not used), each 32 samples long.
+also holds the measurement windows, in samples from the timing edge, each 32
+samples long: the sync tip window at 256 for bi-level and 24 for tri-level
+sync, and the back-porch window at 1,400 for the interlaced SD formats, 720
+for 480p and 576p and 200 for tri-level sync. Each back-porch window lies
+between the end of the sync pulse and the first active pixel of its format
+(for 480p, sync ends at 528 and the picture starts at 1,039 samples). RGBHV
+formats measure nothing.
 
 Clamp and gain
 ~~~~~~~~~~~~~~
@@ -333,8 +340,7 @@ transfer while the logic behind it is in reset.
   drops its queue and marks its write pointer copy invalid. It clears the flag
   once the core has left reset, after it has reloaded its request detectors
   from the synchronized request levels. Reading then resumes with the first
-  new descriptor, and the output shows blank lines without ``pix_de`` until
-  then.
+  new descriptor, and the outputs stay inactive until then.
 * Pixel reset. The pixel side returns to its reset state: outputs low, queue
   empty, BIST idle. The core sees the synchronized reset state, drops a
   pending descriptor or shadow transfer, keeps writing the FIFO, and sends

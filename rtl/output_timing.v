@@ -67,7 +67,7 @@ module output_timing (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             shadow_new         <= 1'b0;
-            delay_active       <= 12'h040;
+            delay_active       <= 12'h100;
             hsync_width_active <= 8'h16;
             hsync_high_active  <= 1'b0;
             vsync_lines_active <= 4'h5;

@@ -258,7 +258,7 @@ module reg_file (
             vactive          <= 11'd0;
             lock_lines       <= 8'h10;
             vsync_min        <= 16'h0800;
-            out_delay        <= 12'h040;
+            out_delay        <= 12'h100;
             out_hsync        <= 9'h016;
             out_vsync        <= 5'h05;
             mark_pair        <= 20'd0;
