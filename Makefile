@@ -22,8 +22,12 @@ SCAN_STITCH_DB := $(BUILD_DIR)/scan_stitch/$(BLOCK)_scan_stitch.odb
 PLACE_DB := $(BUILD_DIR)/place/$(BLOCK)_place.odb
 PLACE_DEF := $(PLACE_DB:.odb=.def)
 PLACE_NETLIST := $(PLACE_DB:.odb=.v)
+CTS_DB := $(BUILD_DIR)/cts/$(BLOCK)_cts.odb
+ROUTE_DB := $(BUILD_DIR)/route/$(BLOCK)_route.odb
+ECO_DB := $(BUILD_DIR)/eco/$(BLOCK)_eco.odb
+FINAL_DB := $(BUILD_DIR)/final/$(BLOCK)_final.odb
 
-.PHONY: test function synth floorplan place ci chains check-floorplan equivalence early FORCE
+.PHONY: test function synth floorplan place cts route eco final signoff ci chains check-floorplan equivalence early FORCE
 
 # The test command of CI: the function checks, then the flow through placement
 test: function ci
@@ -39,6 +43,19 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 
 place: $(PLACE_DB)
+
+cts: $(CTS_DB)
+
+route: $(ROUTE_DB)
+
+eco: $(ECO_DB)
+
+# Final database, DEF, netlist, SPEF, GDS and picture
+final: $(FINAL_DB)
+
+# Whole sign-off of the final layout; about an hour, so one run at a time
+signoff: $(FINAL_DB)
+	signoff run signoff/vdb.toml -j $(THREADS) --out build/signoff/vdb
 
 ci: place check-floorplan equivalence early
 
@@ -72,6 +89,44 @@ check-bist: $(CHECK_NETLIST)
 check-reset: $(CHECK_NETLIST)
 	$(CHECK_SIMULATION) --out $(BUILD_DIR)/check/reset$(if $(RESET_FAULT),_fault) \
 	    reset --netlist $(CHECK_NETLIST) $(if $(RESET_FAULT),--fault $(RESET_FAULT))
+
+# Layout checks on the final layout as it stands, which they never rebuild.
+# IR drop in shift with random scan data at the typical corner, then a
+# vectorless functional estimate that is printed but not judged, and the
+# clock trees per root in both modes at both corners. IR_LIMIT_PCT tightens
+# the 2% limit and CLOCK_SKEW_PS the 300 ps skew bound, and CLOCK_FAULT=buffer
+# removes one leaf buffer of the group A tree in memory. Each of them must
+# make its check fail. IR_TAPS=N feeds each rail from its first N taps only,
+# the north ones first and from the west.
+LAYOUT_CHECK = openroad -exit -no_init -no_splash -threads 4
+CHECK_DEF ?= $(BUILD_DIR)/final/$(BLOCK)_final.def
+CHECK_SPEF ?= $(BUILD_DIR)/final/$(BLOCK)_final.spef
+TYPICAL_LIB_FILES ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                     $(KIT_DIR)/sg13g2_sram/lib/$(MACRO_MASTER)_typ_1p20V_25C.lib
+CHECK_RESULTS = grep -E '^(PASS|FAIL|ir-|estimate|clocks)'
+LAYOUT_CHECK_DIR ?= $(BUILD_DIR)/check
+
+.PHONY: check-ir-shift check-clocks
+
+check-ir-shift:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@echo "IR drop of $(CHECK_DEF) with $(CHECK_SPEF), logs in $(LAYOUT_CHECK_DIR)/ir_*.log"
+	@status=0; for mode in shift func; do \
+	    IR_MODE=$$mode IR_DEF=$(CHECK_DEF) IR_SPEF=$(CHECK_SPEF) IR_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+	    IR_TAPS=$(IR_TAPS) IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_OUT=$(LAYOUT_CHECK_DIR)/ir_$$mode \
+	    $(LAYOUT_CHECK) scripts/check_ir_shift.tcl > $(LAYOUT_CHECK_DIR)/ir_$$mode.log 2>&1 || status=1; \
+	    $(CHECK_RESULTS) $(LAYOUT_CHECK_DIR)/ir_$$mode.log; \
+	done; exit $$status
+
+check-clocks:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@echo "Clock trees of $(CHECK_DEF) with $(CHECK_SPEF), logs in $(LAYOUT_CHECK_DIR)/clocks_*.log"
+	@status=0; for corner in $(TIMING_CORNERS); do for mode in func shift; do \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(CHECK_DEF) CLOCK_SPEF=$(CHECK_SPEF) \
+	    CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_FAULT=$(CLOCK_FAULT) \
+	    $(LAYOUT_CHECK) scripts/check_clock_tree.tcl > $(LAYOUT_CHECK_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	    $(CHECK_RESULTS) $(LAYOUT_CHECK_DIR)/clocks_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
 # Equivalence of the last netlist of the flow with the RTL
 equivalence: $(PLACE_NETLIST)
@@ -112,6 +167,12 @@ $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(SCAN_REPLACE_DB),INPUT_DB=$(SCAN_R
 $(eval $(call layout_stage,place_initial,flow/place.tcl,$(PDN_DB),INPUT_DB=$(PDN_DB) STAGE=place_initial))
 $(eval $(call layout_stage,scan_stitch,flow/scan_stitch.tcl,$(PLACE_INITIAL_DB),INPUT_DB=$(PLACE_INITIAL_DB)))
 $(eval $(call layout_stage,place,flow/place.tcl,$(SCAN_STITCH_DB),INPUT_DB=$(SCAN_STITCH_DB) STAGE=place))
+
+# From the clock tree on, every mode is timed at the slow and fast corners
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACE_DB),INPUT_DB=$(PLACE_DB) CORNERS="$(TIMING_CORNERS)"))
+$(eval $(call layout_stage,route,flow/route.tcl,$(CTS_DB),INPUT_DB=$(CTS_DB) CORNERS="$(TIMING_CORNERS)"))
+$(eval $(call layout_stage,eco,flow/eco.tcl,$(ROUTE_DB),INPUT_DB=$(ROUTE_DB) CORNERS="$(TIMING_CORNERS)"))
+$(eval $(call layout_stage,final,flow/finish.tcl,$(ECO_DB) flow/stream.py,INPUT_DB=$(ECO_DB) CORNERS="$(TIMING_CORNERS)"))
 
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB) ;
 

@@ -50,3 +50,31 @@ export PDN_STRAP_OFFSET = 13.6
 export PDN_MACRO_STRAP_WIDTH = 3.0
 export PDN_MACRO_STRAP_PITCH = 30.0
 export PDN_TAP_WIDTH = 10.0
+
+# Clock tree and later stages: each mode at the slow and fast corners, with
+# the SRAM's views at both
+export TIMING_CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIB_FILES)
+export FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib
+export MODES = func mbist shift capture
+
+# Clock tree: IHP's fanout limit of 8 binds the leaves too
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.15
+
+# Repair after the tree. The SRAM inputs need up to 1 ns of hold at the slow
+# corner, so hold is padded past zero.
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing. Global route capacity is cut most on Metal2, where the cells'
+# pins and the SRAM buses crowd, so detailed routing finds room fast.
+export GRT_ADJUSTMENT_METAL2 = 0.65
+export GRT_ADJUSTMENT_METAL3 = 0.5
+export GRT_ADJUSTMENT_UPPER = 0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules

@@ -1,7 +1,17 @@
-# Libraries, wire parasitics and the scan flop map, for every stage
+# Libraries, wire parasitics, constraints and the scan flop map, for every stage
 
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# Up to placement the slow corner alone. From the clock tree on, the make file
+# names the corners in CORNERS, and each mode is timed at each of them.
+if {[info exists ::env(CORNERS)]} {
+    foreach corner $::env(CORNERS) {
+        foreach lib $::env([string toupper $corner]_LIB_FILES) {
+            read_liberty $lib
+        }
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 proc read_kit_lefs {} {
@@ -36,13 +46,66 @@ proc write_checkpoint_files {stage} {
 }
 
 # A constraint that names nothing stops the flow
-proc read_constraints {} {
-    with_output_to_variable messages { read_sdc $::env(SDC_FILE) }
+proc read_constraints {{file ""} {mode ""}} {
+    if {$file eq ""} {
+        set file $::env(SDC_FILE)
+    }
+    set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
+    with_output_to_variable messages { read_sdc {*}$options $file }
     puts -nonewline $messages
     set unmatched [regexp -all -line {not found|does nothing|matches nothing} $messages]
     if {$unmatched} {
-        error "$unmatched constraints in $::env(SDC_FILE) name nothing"
+        error "$unmatched constraints in $file name nothing"
     }
+}
+
+proc mode_constraints {mode} {
+    return [file join [file dirname $::env(SDC_FILE)] $::env(BLOCK)_$mode.sdc]
+}
+
+# Every mode of MODES with a scene at each corner. The first mode takes the
+# place of the default one.
+proc read_mode_constraints {} {
+    foreach mode $::env(MODES) {
+        read_constraints [mode_constraints $mode] $mode
+    }
+    foreach mode $::env(MODES) {
+        foreach corner $::env(CORNERS) {
+            define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+        }
+    }
+}
+
+# Port budgets follow the tree: once it stands, the helper that every SDC
+# sources takes the mean clock arrival at the registers as the reference
+proc reread_mode_constraints {} {
+    set ::clock_tree_built 1
+    foreach mode $::env(MODES) {
+        read_constraints [mode_constraints $mode] $mode
+    }
+}
+
+# Worst setup and hold slack and their sums, scene by scene, in ns
+proc report_scene_slacks {title} {
+    puts $title
+    puts [format "  %-14s %10s %10s %10s %10s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+    foreach scene [sta::scenes] {
+        set row {}
+        foreach side {max min} {
+            lappend row [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        puts [format "  %-14s %10.3f %10.3f %10.3f %10.3f" [$scene name] {*}$row]
+    }
+}
+
+# Input bits that no register keeps, such as the top bits of the register
+# port's write data, drive nothing. With several modes loaded the timer
+# lists them as endpoints.
+proc unused_input {name} {
+    set port [[ord::get_db_block] findBTerm $name]
+    return [expr {$port ne "NULL" && [$port getIoType] eq "INPUT"
+        && ([$port getNet] eq "NULL" || [[$port getNet] getITermCount] == 0)}]
 }
 
 # Every endpoint constrained, every supply pin on its net, macros in place.
@@ -52,7 +115,7 @@ proc check_placed_design {stitched} {
     puts -nonewline $messages
     set endpoints [regexp -all -inline -line {^\s+(\S+)$} $messages]
     set unconstrained [lmap {line endpoint} $endpoints {
-        expr {!$stitched && [string match */SCD $endpoint] ? [continue] : $endpoint}
+        expr {(!$stitched && [string match */SCD $endpoint]) || [unused_input $endpoint] ? [continue] : $endpoint}
     }]
     if {[llength $unconstrained]} {
         error "[llength $unconstrained] unconstrained endpoints under $::env(SDC_FILE), such as [lindex $unconstrained 0]"

@@ -1,0 +1,77 @@
+# Legal placement, clock trees from the three roots, then setup and hold
+# repair in every mode at both corners
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $::env(INPUT_DB)
+read_mode_constraints
+set_kit_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+
+# A buffer at every port, then legal rows. The test pins are held constant
+# in every mode, so their nets are buffered only when asked for.
+buffer_ports
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+report_scene_slacks "placed, ideal clocks"
+
+# Clock trees. Each root mux output gets its own tree, the BIST clock gate
+# of the pixel root is balanced against its registers, and the SRAM clock
+# pins are sinks like the flops.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones
+report_cts
+
+# Port budgets count from the tree's mean arrival from here on
+reread_mode_constraints
+estimate_parasitics -placement
+report_scene_slacks "tree built, before repair"
+
+# Design rules, setup, then hold with its margin
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+report_scene_slacks "tree built, repaired"
+
+report_clock_skew
+report_clock_skew -hold
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# The shift enable reaches every scan flop through buffers alone
+proc buffer_tree_leaves {port limit} {
+    set todo [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set leaves {}
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] > $limit} {
+            error "[$net getName] of the $port tree drives [llength $loads] pins"
+        }
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                lappend todo [[lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet]
+            } else {
+                lappend leaves [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $leaves
+}
+set enables [buffer_tree_leaves scan_en $::env(CTS_CLUSTER_SIZE)]
+set scan_flops [lmap inst [[ord::get_db_block] getInsts] { expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+if {[llength $enables] != [llength $scan_flops] || [llength [lsearch -all -inline -not $enables */SCE]]} {
+    error "scan_en reaches [llength $enables] pins, not the SCE pins of [llength $scan_flops] scan flops"
+}
+puts "scan_en: [llength $enables] scan flops behind a buffer tree"
+
+check_placement
+global_connect
+set_mode [lindex $::env(MODES) 0]
+check_placed_design 1
+
+write_checkpoint_files cts
