@@ -1,8 +1,9 @@
 // Line loop of the resampler. On every accepted line edge it filters the line
 // period, predicts the next line start one line ahead (corrected by half the
 // phase error of the previous prediction) and then divides the period by
-// htotal serially to give the step of the next line. The work is spread over
-// a short sequence of single-add steps.
+// htotal serially to give the step of the next line. The start and its step
+// leave together once the division is done. The work is spread over a short
+// sequence of single-add steps.
 module line_lock (
     input  wire        clk,
     input  wire        rst_n,
@@ -20,8 +21,8 @@ module line_lock (
 
     localparam [2:0] IDLE       = 3'd0;
     localparam [2:0] MEASURE    = 3'd1;
-    localparam [2:0] ERROR      = 3'd2;
-    localparam [2:0] FILTER     = 3'd3;
+    localparam [2:0] COMPARE    = 3'd2;
+    localparam [2:0] CORRECT    = 3'd3;
     localparam [2:0] UPDATE     = 3'd4;
     localparam [2:0] PREDICT    = 3'd5;
     localparam [2:0] DIVIDE     = 3'd6;
@@ -35,11 +36,10 @@ module line_lock (
     reg [26:0] edge_previous;
     reg        edge_previous_valid;
     reg [35:0] error;
-    reg [36:0] error_half;
     reg [31:0] measured;
     reg [32:0] delta;
     reg [31:0] period;
-    reg        period_valid;
+    reg        tracking;
     reg [36:0] base;
     reg        prediction_valid;
 
@@ -48,11 +48,24 @@ module line_lock (
     reg [4:0]  bit_count;
     reg [21:0] step_loop;
 
-    // Half the phase error. Errors beyond 1024 samples are taken as a new
-    // acquisition, not as drift, and are not applied.
+    // Half the phase error. In lock the loop tracks (filters the period and
+    // corrects the phase) once a measured line agrees with the period to within
+    // two samples, and goes on while the error stays within 1024 samples. Until
+    // then it takes the measured line as before lock, so that a stray edge or
+    // an edge that moves during acquisition never seeds the filter.
     wire [35:0] phase_error = {edge_time, 9'd0} - start_time[36:1];
     wire        error_small = (error[35:25] == {11{error[35]}});
-    wire        use_error = locked && prediction_valid && error_small;
+    wire        period_agrees = (delta[32:17] == {16{delta[32]}});
+    wire        track = locked && prediction_valid && error_small && (tracking || period_agrees);
+    wire [36:0] correction = track ? {error[35], error} : 37'd0;
+
+    // Line starts are rounded to the 1/64 sample grid of the edge times, so
+    // that the phase of every pixel follows from the start and the step alone.
+    // The half grid step for the rounding rides in the empty low bits of the
+    // edge time.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [36:0] start_sum = base + {5'd0, period};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // The filtered period lies between the old period and the measurement,
     // so the sum needs no carry out of 32 bits.
@@ -77,11 +90,10 @@ module line_lock (
             edge_previous       <= 27'd0;
             edge_previous_valid <= 1'b0;
             error               <= 36'd0;
-            error_half          <= 37'd0;
             measured            <= 32'd0;
             delta               <= 33'd0;
             period              <= 32'd0;
-            period_valid        <= 1'b0;
+            tracking            <= 1'b0;
             base                <= 37'd0;
             prediction_valid    <= 1'b0;
             start_valid         <= 1'b0;
@@ -107,29 +119,27 @@ module line_lock (
                     error               <= phase_error;
                     edge_previous       <= edge_time;
                     edge_previous_valid <= 1'b1;
-                    state               <= edge_previous_valid ? ERROR : IDLE;
+                    state               <= edge_previous_valid ? COMPARE : IDLE;
                 end
 
-                ERROR: begin
-                    error_half <= use_error ? {error[35], error} : 37'd0;
-                    state      <= FILTER;
-                end
-
-                FILTER: begin
+                COMPARE: begin
                     delta <= {1'b0, measured} - {1'b0, period};
-                    base  <= {edge_time, 10'd0} + error_half;
-                    state <= UPDATE;
+                    state <= CORRECT;
+                end
+
+                CORRECT: begin
+                    tracking <= track;
+                    base     <= {edge_time, 10'h200} + correction;
+                    state    <= UPDATE;
                 end
 
                 UPDATE: begin
-                    period       <= (locked && period_valid) ? period_filtered : measured;
-                    period_valid <= 1'b1;
-                    state        <= PREDICT;
+                    period <= tracking ? period_filtered : measured;
+                    state  <= PREDICT;
                 end
 
                 PREDICT: begin
-                    start_time       <= base + {5'd0, period};
-                    start_valid      <= 1'b1;
+                    start_time       <= {start_sum[36:10], 10'd0};
                     prediction_valid <= 1'b1;
                     remainder        <= 12'd0;
                     quotient         <= period;
@@ -154,7 +164,8 @@ module line_lock (
                     end else begin
                         step_loop <= quotient[21:0];
                     end
-                    state <= IDLE;
+                    start_valid <= 1'b1;
+                    state       <= IDLE;
                 end
             endcase
         end

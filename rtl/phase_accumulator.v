@@ -78,8 +78,6 @@ module phase_accumulator (
     reg [21:0] double;
     reg [11:0] count;
 
-    wire idle = (count == 12'd4095);
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step_pending   <= 22'h010000;
@@ -92,7 +90,7 @@ module phase_accumulator (
             step_pending   <= step;
             pending_single <= {1'b0, step} - TWO;
             pending_double <= {step[20:0], 1'b0} - TWO[21:0];
-            if (restart || idle) begin
+            if (restart) begin
                 step_now <= step_pending;
                 single   <= pending_single;
                 double   <= pending_double;
