@@ -139,10 +139,13 @@ a 6-bit phase):
 
 With ``CONTROL.step_override`` set the step comes from ``STEP_OVERRIDE``, and
 line starts still come from the loop. Without lock and without the override
-nothing is written. A new step takes effect at the next line start. Before
-lock the period is the last measured line, without the filter and the phase
-correction. A phase error of more than 1,024 samples is taken as a new
-acquisition and not applied.
+nothing is written. A line start lies on the 1/64-sample grid of the edge
+times, rounded to nearest, and it leaves the loop together with the step of
+its own line, which holds for the whole line. Before lock, and in lock until
+a measured line agrees with the filtered period within 2 samples, the period
+is the last measured line, without the filter and the phase correction. A
+phase error of more than 1,024 samples drops the loop back to that state.
+``STEP`` reads 1.0 until the first line start after reset.
 
 Front end
 ---------
