@@ -19,26 +19,24 @@ TAP_COUNTS = (4, 5, 6)
 SYNC_NONE, SYNC_BI, SYNC_TRI, SYNC_PINS = 0, 1, 2, 3
 SYNC_NAMES = {"bi": SYNC_BI, "tri": SYNC_TRI, "hv": SYNC_PINS}
 
-# Format table
+# Format table, with the sync tip and back-porch windows in samples from the timing edge (0: none)
 FORMATS = [
-    # name, period, htotal, sync, hstart, hactive, vstart, vactive, interlaced
-    ("480i59.94", 14618, 858, "bi", 122, 720, 18, 240, True),
-    ("576i50", 14720, 864, "bi", 132, 720, 22, 288, True),
-    ("480p59.94", 7309, 858, "bi", 122, 720, 36, 480, False),
-    ("576p50", 7360, 864, "bi", 132, 720, 44, 576, False),
-    ("720p60", 5111, 1650, "tri", 260, 1280, 25, 720, False),
-    ("720p50", 6133, 1980, "tri", 260, 1280, 25, 720, False),
-    ("1080i60", 6815, 2200, "tri", 192, 1920, 20, 540, True),
-    ("1080i50", 8178, 2640, "tri", 192, 1920, 20, 540, True),
-    ("1080p60", 3407, 2200, "tri", 192, 1920, 41, 1080, False),
-    ("1080p50", 4089, 2640, "tri", 192, 1920, 41, 1080, False),
-    ("VGA60", 7309, 800, "hv", 144, 640, 35, 480, False),
-    ("XGA60", 4756, 1344, "hv", 296, 1024, 35, 768, False),
-    ("SXGA60", 3595, 1688, "hv", 360, 1280, 41, 1024, False),
+    # name, period, htotal, sync, hstart, hactive, vstart, vactive, interlaced, tip, porch
+    ("480i59.94", 14618, 858, "bi", 122, 720, 18, 240, True, 256, 1400),
+    ("576i50", 14720, 864, "bi", 132, 720, 22, 288, True, 256, 1400),
+    ("480p59.94", 7309, 858, "bi", 122, 720, 36, 480, False, 256, 720),
+    ("576p50", 7360, 864, "bi", 132, 720, 44, 576, False, 256, 720),
+    ("720p60", 5111, 1650, "tri", 260, 1280, 25, 720, False, 24, 200),
+    ("720p50", 6133, 1980, "tri", 260, 1280, 25, 720, False, 24, 200),
+    ("1080i60", 6815, 2200, "tri", 192, 1920, 20, 540, True, 24, 200),
+    ("1080i50", 8178, 2640, "tri", 192, 1920, 20, 540, True, 24, 200),
+    ("1080p60", 3407, 2200, "tri", 192, 1920, 41, 1080, False, 24, 200),
+    ("1080p50", 4089, 2640, "tri", 192, 1920, 41, 1080, False, 24, 200),
+    ("VGA60", 7309, 800, "hv", 144, 640, 35, 480, False, 0, 0),
+    ("XGA60", 4756, 1344, "hv", 296, 1024, 35, 768, False, 0, 0),
+    ("SXGA60", 3595, 1688, "hv", 360, 1280, 41, 1024, False, 0, 0),
 ]
 
-TIP_WINDOW = {SYNC_BI: 256, SYNC_TRI: 24, SYNC_PINS: 0}
-PORCH_WINDOW = {SYNC_BI: 1280, SYNC_TRI: 200, SYNC_PINS: 0}
 WINDOW_LENGTH = 32
 
 # Source timing of each standard: pixel clock in MHz and sync width in pixels
@@ -74,12 +72,11 @@ LINE_NO_SIGNAL = 16
 class Format:
     def __init__(self, index):
         (self.name, self.period, self.htotal, sync, self.hstart, self.hactive,
-         self.vstart, self.vactive, self.interlaced) = FORMATS[index]
+         self.vstart, self.vactive, self.interlaced, self.tip_offset,
+         self.porch_offset) = FORMATS[index]
         self.index = index
         self.sync = SYNC_NAMES[sync]
         self.pixel_mhz, self.sync_pixels = SOURCE_TIMING[index]
-        self.tip_offset = TIP_WINDOW[self.sync]
-        self.porch_offset = PORCH_WINDOW[self.sync]
 
     @property
     def line_samples(self):
@@ -102,6 +99,15 @@ class Format:
         if self.pixel_mhz < 20:
             return 140e-9 * SAMPLE_RATE
         return 70e-9 * SAMPLE_RATE
+
+    @property
+    def porch_clear(self):
+        """The back-porch window lies between the end of the sync pulse and the first active pixel."""
+        if self.sync == SYNC_PINS:
+            return self.porch_offset == 0 and self.tip_offset == 0
+        sync_end = self.sync_pixels * self.pixel_samples + self.rise_samples / 2
+        picture = self.hstart * self.pixel_samples
+        return sync_end < self.porch_offset and self.porch_offset + WINDOW_LENGTH <= picture
 
 
 def format_by_name(name):
@@ -404,6 +410,9 @@ def hex_field(value, digits):
 
 
 def vectors():
+    for index in range(len(FORMATS)):
+        if not Format(index).porch_clear:
+            raise SystemExit("back-porch window of %s is not clear of its sync and picture" % FORMATS[index][0])
     os.makedirs(CASES, exist_ok=True)
     written = []
     rng = random.Random(20261220)
@@ -473,7 +482,8 @@ def show_format(args):
     print("table period %d htotal %d sync %d hstart %d hactive %d vstart %d vactive %d interlaced %d"
           % (fmt.period, fmt.htotal, fmt.sync, fmt.hstart, fmt.hactive, fmt.vstart, fmt.vactive,
              fmt.interlaced))
-    print("windows tip %d porch %d" % (fmt.tip_offset, fmt.porch_offset))
+    print("windows tip %d porch %d, porch clear of sync and picture: %s"
+          % (fmt.tip_offset, fmt.porch_offset, fmt.porch_clear))
     print("source line %.4f samples, pixel %.5f samples, rise %.3f samples"
           % (fmt.line_samples, fmt.pixel_samples, fmt.rise_samples))
     print("nominal step %.6f (0x%06x), true step %.6f (0x%06x)"

@@ -257,7 +257,16 @@ module format_detector (
     reg [7:0] match_count;
     reg [1:0] miss_count;
 
-    // Lock state machine
+    wire [1:0] table_sync_type;
+
+    // Lock state machine. Once locked, an edge inside the guard counts as a
+    // line that does not match, or a format of a shorter period could hide
+    // behind the guard (1080p60 broad pulses leave accepted edges 1.5 lines
+    // apart, the period of 720p60). A forced format counts as locked only on
+    // edges of its own sync type, so that the line loop starts after the
+    // separator has told tri-level from bi-level sync.
+    wire       forced_kind = line_edge_valid && line_kind == table_sync_type;
+    wire       rejected    = edge_valid && !accept;
     wire [7:0] lock_target = (lock_lines == 8'd0) ? 8'd1 : lock_lines;
     wire       same_entry  = result_found && result_index == candidate && match_count != 8'd0;
     wire [7:0] count_step  = (match_count == 8'hFF) ? match_count : match_count + 8'd1;
@@ -297,8 +306,8 @@ module format_detector (
                     end else if (line_timeout) begin
                         state       <= STATE_SEARCH;
                         match_count <= 8'd0;
-                    end else if (result_valid) begin
-                        if (format_hit) begin
+                    end else if (result_valid || rejected) begin
+                        if (result_valid && format_hit) begin
                             miss_count <= 2'd0;
                         end else if (miss_count == 2'd3) begin
                             state       <= STATE_SEARCH;
@@ -314,7 +323,7 @@ module format_detector (
                     if (!force_format) begin
                         state       <= STATE_SEARCH;
                         match_count <= 8'd0;
-                    end else if (line_edge_valid) begin
+                    end else if (forced_kind) begin
                         state <= STATE_FORCED;
                     end
                 end
@@ -324,7 +333,7 @@ module format_detector (
                     if (!force_format) begin
                         state       <= STATE_SEARCH;
                         match_count <= 8'd0;
-                    end else if (line_timeout) begin
+                    end else if (line_timeout || (line_edge_valid && !forced_kind)) begin
                         state <= STATE_FORCE_WAIT;
                     end
                 end
@@ -339,9 +348,19 @@ module format_detector (
     reg        run_active;
     reg        broad_in_line;
     reg        start_pending;
+    reg        line_open;
+    reg        quiet_line;
+    reg        field_known;
     reg [10:0] line_count;
 
-    // Field order from the position of the first broad pulse in its line
+    // Field order from the position of the first broad pulse in its line. A
+    // run of broad pulses ends after two accepted intervals without one,
+    // because half-line edges split the lines while searching. A run counts
+    // as active from reset or a loss of signal, because a run seen from its
+    // middle has no first pulse to start a field. Interlace is measured while
+    // locked only, because a broad pulse timed against the line of another
+    // format lands anywhere: a field 1, or a field 0 after a field 1, is
+    // interlaced.
     wire middle = broad_offset[26:22] == 5'd0 && broad_offset[21:0] >= quarter && broad_offset[21:0] < three_quarter;
 
     always @(posedge clk or negedge rst_n) begin
@@ -350,9 +369,12 @@ module format_detector (
             three_quarter <= 22'd0;
             broad_offset  <= 27'd0;
             broad_ready   <= 1'b0;
-            run_active    <= 1'b0;
+            run_active    <= 1'b1;
             broad_in_line <= 1'b0;
             start_pending <= 1'b0;
+            line_open     <= 1'b0;
+            quiet_line    <= 1'b0;
+            field_known   <= 1'b0;
             line_count    <= 11'd0;
             field_start   <= 1'b0;
             field_id      <= 1'b0;
@@ -366,19 +388,37 @@ module format_detector (
             broad_ready   <= broad_valid;
             field_start   <= 1'b0;
 
+            if (!locked) begin
+                interlaced  <= 1'b0;
+                field_known <= 1'b0;
+            end
+
             if (accept) begin
-                run_active    <= broad_in_line;
                 broad_in_line <= 1'b0;
+                line_open     <= 1'b1;
+                quiet_line    <= line_open && !broad_in_line;
+                if (quiet_line && !broad_in_line) begin
+                    run_active <= 1'b0;
+                end
                 if (start_pending) begin
                     start_pending <= 1'b0;
                     field_start   <= 1'b1;
                     field         <= field_id;
-                    interlaced    <= field_id != field;
                     field_lines   <= line_count;
                     line_count    <= 11'd1;
+                    if (locked) begin
+                        interlaced  <= field_id || (field_known && field);
+                        field_known <= 1'b1;
+                    end
                 end else if (line_count != 11'h7FF) begin
                     line_count <= line_count + 11'd1;
                 end
+            end
+
+            if (!signal_present) begin
+                run_active <= 1'b1;
+                line_open  <= 1'b0;
+                quiet_line <= 1'b0;
             end
 
             if (broad_ready) begin
@@ -396,10 +436,23 @@ module format_detector (
     wire [11:0] table_hactive;
     wire [10:0] table_vstart;
     wire [10:0] table_vactive;
+    wire [11:0] table_tip_offset;
+    wire [11:0] table_bp_offset;
 
-    // Selected format, or the windows of the sync type while searching
+    // Selected format. While searching, it is the format that the last line
+    // matched, or else the first entry of the sync type. Tri-level formats
+    // share their windows, but the bi-level back porch depends on the format
+    // (that of 480i lies in the picture of 480p), so an unmatched bi-level
+    // line is not measured. Neither is a line of a forced format of another
+    // sync type, nor a tri-level line after a broad pulse, whose back porch
+    // may lie in a broad pulse too (1080p).
+    wire       matched        = match_count != 8'd0;
     wire [3:0] kind_index     = (sync_type == KIND_BI) ? 4'd0 : (sync_type == KIND_TRI) ? 4'd4 : (sync_type == KIND_PINS) ? 4'd10 : 4'd15;
-    wire [3:0] selected_index = (state == STATE_SEARCH) ? kind_index : format_index;
+    wire [3:0] search_index   = matched ? candidate : kind_index;
+    wire [3:0] selected_index = (state == STATE_SEARCH) ? search_index : format_index;
+    wire       unknown_porch  = state == STATE_SEARCH && !matched && sync_type == KIND_BI;
+    wire       vertical_tri   = run_active && sync_type == KIND_TRI;
+    wire       no_window      = unknown_porch || vertical_tri || table_sync_type != sync_type;
 
     format_table u_selected_table (
         .index      (selected_index),
@@ -409,12 +462,14 @@ module format_detector (
         .vstart     (table_vstart),
         .vactive    (table_vactive),
         .period     (period),
-        .sync_type  (),
+        .sync_type  (table_sync_type),
         .interlaced (),
-        .tip_offset (tip_offset),
-        .bp_offset  (bp_offset)
+        .tip_offset (table_tip_offset),
+        .bp_offset  (table_bp_offset)
     );
 
+    assign tip_offset = no_window ? 12'd0 : table_tip_offset;
+    assign bp_offset  = no_window ? 12'd0 : table_bp_offset;
     assign hstart  = window_override ? h_window[11:0]  : table_hstart;
     assign hactive = window_override ? h_window[27:16] : table_hactive;
     assign vstart  = window_override ? v_window[10:0]  : table_vstart;

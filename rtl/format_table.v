@@ -37,12 +37,13 @@ module format_table (
         endcase
     end
 
-    // Measurement windows by sync type, in samples from the timing edge
+    // Measurement windows in samples from the timing edge, none for RGBHV
     always @(*) begin
-        case (sync_type)
-            SYNC_BI:  {tip_offset, bp_offset} = {12'd256, 12'd1280};
-            SYNC_TRI: {tip_offset, bp_offset} = {12'd24,  12'd200};
-            default:  {tip_offset, bp_offset} = 24'd0;
+        case (index)
+            4'd0, 4'd1:                         {tip_offset, bp_offset} = {12'd256, 12'd1400};
+            4'd2, 4'd3:                         {tip_offset, bp_offset} = {12'd256, 12'd720};
+            4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9: {tip_offset, bp_offset} = {12'd24,  12'd200};
+            default:                            {tip_offset, bp_offset} = 24'd0;
         endcase
     end
 

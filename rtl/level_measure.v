@@ -38,8 +38,10 @@ module level_measure (
     reg [1:0] sync_type_last;
     reg [2:0] settle_count;
 
-    // The loops and the levels wait for eight lines of one sync type, so
-    // that a source is not measured in the windows of the wrong type.
+    // The loops wait for eight measured lines of one sync type, and the
+    // levels for two. A single line may be the first broad pulse of a
+    // tri-level field, whose back porch reads the sync tip, and a slice level
+    // taken from it would find no more edges.
     wire settled = settle_count == 3'd7;
 
     reg [20:0] tip_start;
@@ -104,9 +106,13 @@ module level_measure (
     reg        cp_window;
     reg        cp_seen;
     reg [11:0] cp_threshold;
+    reg        porch_dip;
     reg        update0;
 
-    // Window sums and the copy-protection check
+    // Window sums, sync in the back porch and the copy-protection check. A
+    // back-porch sample below the slice level means the window lies in a
+    // broad pulse (tri-level 1080p), and the line updates nothing. The
+    // copy-protection check waits for a measured blank level.
     wire [15:0] tip_add0 = tip_in0 ? {5'd0, ch0_s0} : 16'd0;
     wire [15:0] tip_add1 = tip_in1 ? {5'd0, ch0_s1} : 16'd0;
     wire [15:0] bp_add00 = bp_in0 ? {5'd0, ch0_s0} : 16'd0;
@@ -116,6 +122,7 @@ module level_measure (
     wire [15:0] bp_add20 = bp_in0 ? {5'd0, ch2_s0} : 16'd0;
     wire [15:0] bp_add21 = bp_in1 ? {5'd0, ch2_s1} : 16'd0;
     wire        cp_pulse = cp_window && ({1'b0, ch0_s0} > cp_threshold || {1'b0, ch0_s1} > cp_threshold);
+    wire        dip_now  = (bp_in0 && ch0_s0 < slice_level) || (bp_in1 && ch0_s1 < slice_level);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -129,6 +136,7 @@ module level_measure (
             cp_seen      <= 1'b0;
             cp_threshold <= 12'hFFF;
             cp_line      <= 1'b0;
+            porch_dip    <= 1'b0;
             update0      <= 1'b0;
         end else begin
             cp_threshold <= {1'b0, blank_level} + {1'b0, agc_depth};
@@ -138,10 +146,11 @@ module level_measure (
                 bp_sum0   <= 16'd0;
                 bp_sum1   <= 16'd0;
                 bp_sum2   <= 16'd0;
-                measuring <= sync_on_video;
+                measuring <= sync_on_video && bp_offset != 12'd0;
                 tip_done  <= 1'b0;
                 cp_window <= 1'b0;
                 cp_seen   <= 1'b0;
+                porch_dip <= 1'b0;
             end else if (measuring) begin
                 tip_sum <= tip_sum + tip_add0 + tip_add1;
                 bp_sum0 <= bp_sum0 + bp_add00 + bp_add01;
@@ -150,15 +159,18 @@ module level_measure (
                 if (cp_pulse) begin
                     cp_seen <= 1'b1;
                 end
+                if (dip_now) begin
+                    porch_dip <= 1'b1;
+                end
                 if (tip_end) begin
                     tip_done  <= 1'b1;
-                    cp_window <= sync_type == KIND_BI;
+                    cp_window <= sync_type == KIND_BI && levels_valid;
                 end
                 if (bp_end) begin
                     measuring <= 1'b0;
                     cp_window <= 1'b0;
                     cp_line   <= cp_seen || cp_pulse;
-                    update0   <= tip_done;
+                    update0   <= tip_done && !porch_dip && !dip_now;
                 end
             end
         end
@@ -265,7 +277,7 @@ module level_measure (
                 levels_valid <= 1'b0;
                 settle_count <= 3'd0;
             end else if (update2) begin
-                levels_valid <= settled;
+                levels_valid <= settle_count != 3'd0;
                 if (!settled) begin
                     settle_count <= settle_count + 3'd1;
                 end

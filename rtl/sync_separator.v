@@ -62,6 +62,21 @@ module sync_separator (
         end
     end
 
+    reg [2:0] fill_count;
+
+    // Pipeline fill after reset. Until real samples reach the edge 3
+    // registers and the crossing history, a crossing would compare against
+    // reset values and make a phantom edge, so every edge waits for it.
+    wire primed = fill_count == 3'd5;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_count <= 3'd0;
+        end else if (!primed) begin
+            fill_count <= fill_count + 3'd1;
+        end
+    end
+
     reg [10:0] level_arm;
     reg [10:0] level_blank;
     reg [10:0] level_high;
@@ -85,36 +100,32 @@ module sync_separator (
         end
     end
 
-    // Crossings
-    wire below0 = sample0 < level_arm;
-    wire below1 = sample1 < level_arm;
-    wire above0 = sample0 > level_blank;
-    wire above1 = sample1 > level_blank;
+    // Crossings. Both samples of a crossing are compared with the same
+    // level, so that a step of the slice level (a new measurement or a write
+    // of SLICE_INIT) makes no edge on a flat signal.
+    wire below_last = sample_last < level_arm;
+    wire above_last = sample_last > level_blank;
+    wire below0     = sample0 < level_arm;
+    wire below1     = sample1 < level_arm;
+    wire above0     = sample0 > level_blank;
+    wire above1     = sample1 > level_blank;
 
-    reg below_last;
-    reg above_last;
     reg tri_armed;
 
-    wire fall_early = !below_last && below0;
-    wire fall_late  = !below0 && below1;
+    wire fall_early = primed && !below_last && below0;
+    wire fall_late  = primed && !below0 && below1;
     wire falling    = fall_early || fall_late;
     wire rise_early = !above_last && above0;
     wire rise_late  = !above0 && above1;
-    wire tri_edge   = (rise_early && tri_armed) || (rise_late && (tri_armed || below0));
+    wire tri_edge   = primed && ((rise_early && tri_armed) || (rise_late && (tri_armed || below0)));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            below_last <= 1'b0;
-            above_last <= 1'b0;
-            tri_armed  <= 1'b0;
-        end else begin
-            below_last <= below1;
-            above_last <= above1;
-            if (tri_edge) begin
-                tri_armed <= below1;
-            end else if (below0 || below1) begin
-                tri_armed <= 1'b1;
-            end
+            tri_armed <= 1'b0;
+        end else if (tri_edge) begin
+            tri_armed <= below1;
+        end else if (primed && (below0 || below1)) begin
+            tri_armed <= 1'b1;
         end
     end
 
@@ -123,7 +134,7 @@ module sync_separator (
     reg        broad_seen;
 
     // Pulse length and broad pulses
-    wire pulse_end = below_last && !below1;
+    wire pulse_end = primed && below_last && !below1;
     wire broad_now = below1 && !broad_seen && ({pulse_length, 1'b0} >= broad_threshold);
 
     wire [10:0] pair_min = (sample1 < sample0) ? sample1 : sample0;
@@ -157,17 +168,21 @@ module sync_separator (
     reg       checking;
     reg [6:0] check_count;
     reg [10:0] peak;
+    reg [10:0] tail_min;
     reg [10:0] high_initial;
     reg       tri_mode;
     reg [1:0] disagree_count;
 
     // Sync type vote over 96 pairs after each normal pulse. Until the levels
-    // are valid, blank is the level at the end of that window and the depth
-    // is taken from the dip, so a wrong type never sets its own levels.
+    // are valid, blank is the lowest sample in the last 32 pairs of that
+    // window and the depth is taken from the dip, so a wrong type never sets
+    // its own levels. The positive tri-level pulse and the picture, which
+    // may start inside the window, both lie above blank.
     wire [10:0] pair_max      = (sample1 > sample0) ? sample1 : sample0;
     wire [10:0] peak_now      = (pair_max > peak) ? pair_max : peak;
-    wire [11:0] dip_depth     = (dip_min < sample1) ? ({1'b0, sample1} - {1'b0, dip_min}) : 12'd0;
-    wire [11:0] high_estimate = {1'b0, sample1} + (dip_depth >> 1);
+    wire [10:0] tail_now      = (pair_min < tail_min) ? pair_min : tail_min;
+    wire [11:0] dip_depth     = (dip_min < tail_now) ? ({1'b0, tail_now} - {1'b0, dip_min}) : 12'd0;
+    wire [11:0] high_estimate = {1'b0, tail_now} + (dip_depth >> 1);
     wire        check_done    = checking && check_count == 7'd95;
     wire        vote_valid    = check_done && !falling;
     wire        vote_tri      = peak_now > (levels_valid ? level_high : high_initial);
@@ -177,6 +192,7 @@ module sync_separator (
             checking       <= 1'b0;
             check_count    <= 7'd0;
             peak           <= 11'd0;
+            tail_min       <= 11'd2047;
             high_initial   <= 11'd2047;
             tri_mode       <= 1'b0;
             disagree_count <= 2'd0;
@@ -185,11 +201,15 @@ module sync_separator (
                 checking    <= 1'b1;
                 check_count <= 7'd0;
                 peak        <= pair_max;
+                tail_min    <= 11'd2047;
             end else if (check_done || falling) begin
                 checking <= 1'b0;
             end else if (checking) begin
                 check_count <= check_count + 7'd1;
                 peak        <= peak_now;
+                if (check_count >= 7'd64) begin
+                    tail_min <= tail_now;
+                end
                 if (check_count == 7'd94) begin
                     high_initial <= high_estimate[11] ? 11'd2047 : high_estimate[10:0];
                 end
@@ -217,15 +237,25 @@ module sync_separator (
     reg [12:0] hsync_high_count;
     reg [12:0] vsync_high_count;
     reg [12:0] hsync_idle_count;
+    reg        vsync_last;
+    reg [15:0] vsync_run;
+    reg [15:0] vsync_other;
+    reg [1:0]  vsync_changes;
 
-    // Pin polarity over 4096 cycles, and HS activity
+    // Pin polarity over 4096 cycles, and HS activity. A VS pulse of a few
+    // lines outlasts the window, which would then take its active level as
+    // the idle one. So VS takes the window only until its first change, and
+    // after that the shorter of its last two runs (runs saturate at 65,535
+    // cycles) is the active level.
     wire hsync_pin     = hsync_delay[2];
     wire vsync_pin     = vsync_delay[2];
     wire window_end    = polarity_count == 12'd4095;
     wire hsync_active  = hsync_pin ~^ hsync_active_high;
     wire vsync_active  = vsync_pin ~^ vsync_active_high;
-    wire hsync_rise    = hsync_active && !hsync_active_last;
-    wire vsync_rise    = vsync_active && !vsync_active_last;
+    wire hsync_rise    = primed && hsync_active && !hsync_active_last;
+    wire vsync_rise    = primed && vsync_active && !vsync_active_last;
+    wire vsync_change  = primed && vsync_pin != vsync_last;
+    wire vsync_shorter = vsync_run < vsync_other;
     wire pins_active   = hsync_idle_count != 13'h1FFF;
     wire use_pins      = (sync_source == SOURCE_PINS) || (sync_source == SOURCE_AUTO && pins_active);
 
@@ -240,15 +270,22 @@ module sync_separator (
             hsync_high_count  <= 13'd0;
             vsync_high_count  <= 13'd0;
             hsync_idle_count  <= 13'h1FFF;
+            vsync_last        <= 1'b0;
+            vsync_run         <= 16'd0;
+            vsync_other       <= 16'd0;
+            vsync_changes     <= 2'd0;
         end else begin
             hsync_last        <= hsync_pin;
+            vsync_last        <= vsync_pin;
             hsync_active_last <= hsync_active;
             vsync_active_last <= vsync_active;
             polarity_count    <= polarity_count + 12'd1;
 
             if (window_end) begin
                 hsync_active_high <= hsync_high_count < 13'd2048;
-                vsync_active_high <= vsync_high_count < 13'd2048;
+                if (vsync_changes == 2'd0) begin
+                    vsync_active_high <= vsync_high_count < 13'd2048;
+                end
                 hsync_high_count  <= {12'd0, hsync_pin};
                 vsync_high_count  <= {12'd0, vsync_pin};
             end else begin
@@ -256,10 +293,24 @@ module sync_separator (
                 vsync_high_count  <= vsync_high_count + {12'd0, vsync_pin};
             end
 
-            if (hsync_pin != hsync_last) begin
+            if (primed && hsync_pin != hsync_last) begin
                 hsync_idle_count <= 13'd0;
             end else if (pins_active) begin
                 hsync_idle_count <= hsync_idle_count + 13'd1;
+            end
+
+            // The first run after reset is cut, so VS runs decide from the
+            // third change on
+            if (vsync_change) begin
+                vsync_run   <= 16'd0;
+                vsync_other <= vsync_run;
+                if (vsync_changes != 2'd2) begin
+                    vsync_changes <= vsync_changes + 2'd1;
+                end else begin
+                    vsync_active_high <= vsync_last == vsync_shorter;
+                end
+            end else if (vsync_run != 16'hFFFF) begin
+                vsync_run <= vsync_run + 16'd1;
             end
         end
     end
