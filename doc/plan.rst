@@ -159,8 +159,10 @@ Sync separation works on the corrected channel 0 at edge 3.
   source is recognised by a rise above ``blank + depth / 2`` within the sync
   pulse.
 * RGBHV: the timing edge is the active edge of the ``adc_hsync`` pin, with
-  phase 0. The active level of each pin is the one held for less than half of
-  the time, measured over 4096 cycles.
+  phase 0, so its time has the resolution of one pair. The active level of
+  HS is the one held for less than half of the time, measured over 4,096
+  cycles. VS pulses outlast that window, so VS uses it only until its first
+  change and then takes the shorter of its last two runs as active.
 
 The sub-sample phase of a sliced edge is ``64 * (a - L) / (a - b)``, for the
 samples a and b on either side of the slice level L, from a six-step serial
@@ -191,8 +193,13 @@ locked period. A forced format (``CONTROL.force``) is taken as locked as long
 as edges arrive. While searching, a broad pulse restarts the count of
 matching lines, because the half-line pulses around it look like a format of
 half the period (the equalizing pulses of 480i match 480p). The signal is
-taken as lost after 65,536 pairs without an edge. Lines per field, interlace
-and field are measured and reported. They set the vertical window and the tags, not the match, so a
+taken as lost after 65,536 pairs without an edge. Once locked, an edge that
+the half-line guard rejects counts as a line that does not match, so a source
+that changes to a format of one and a half times the line rate (720p60 to
+1080p60) unlocks. A forced format counts as locked only on edges of its own
+sync type. Interlace is measured only while locked: it is set by a field 1,
+or by a field 0 after a field 1, and cleared on unlock. Lines per field,
+interlace and field are measured and reported. They set the vertical window and the tags, not the match, so a
 field of any length can be checked quickly in simulation.
 
 ======== ========= ======= ====== ===== ====== ====== ====== ====== ======
@@ -236,9 +243,12 @@ sources only, moves the gain of all three channels by
 bi-level and ``tip - blank`` for tri-level sync (the positive half), limited
 to 256 .. 4095. Both loops update at the end of the back-porch window, and
 the slice levels follow the new levels from the next line on. The loops start
-after eight measured lines of one sync type, skip a line whose depth is below
-a quarter of ``AGC_DEPTH`` (broad pulses), and return to an offset of 0 and a
-gain of 1.0 when the signal is lost.
+after two measured lines of one sync type and skip a line whose depth is
+below a quarter of ``AGC_DEPTH``, or with any back-porch sample below the
+slice level (a broad pulse). While searching, a bi-level line that matches no
+format is not measured, and a tri-level line right after a broad pulse gets
+no window. The loops return to an offset of 0 and a gain of 1.0 when the
+signal is lost.
 
 With the reset values blank sits at code 560 and the sync is 512 codes deep.
 Picture white lies 7/3 of the sync depth above blank, so bi-level tips (48),
