@@ -41,7 +41,7 @@ report_clock_skew -hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-# The shift enable reaches every scan flop through buffers alone
+# The shift enable reaches every scan flop and clock gate through buffers alone
 proc buffer_tree_leaves {port limit} {
     set todo [list [[[ord::get_db_block] findBTerm $port] getNet]]
     set leaves {}
@@ -56,18 +56,30 @@ proc buffer_tree_leaves {port limit} {
             if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
                 lappend todo [[lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet]
             } else {
-                lappend leaves [$inst getName]/[[$iterm getMTerm] getName]
+                lappend leaves $iterm
             }
         }
     }
     return $leaves
 }
-set enables [buffer_tree_leaves scan_en $::env(CTS_CLUSTER_SIZE)]
-set scan_flops [lmap inst [[ord::get_db_block] getInsts] { expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]} }]
-if {[llength $enables] != [llength $scan_flops] || [llength [lsearch -all -inline -not $enables */SCE]]} {
-    error "scan_en reaches [llength $enables] pins, not the SCE pins of [llength $scan_flops] scan flops"
+set flops 0
+set gates 0
+foreach iterm [buffer_tree_leaves scan_en $::env(CTS_CLUSTER_SIZE)] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] ne "SCE"} {
+        error "scan_en reaches [[$iterm getInst] getName] ($master), which is no scan flop or clock gate"
+    }
+    if {[string match sg13g2_sdf* $master]} {
+        incr flops
+    } else {
+        incr gates
+    }
 }
-puts "scan_en: [llength $enables] scan flops behind a buffer tree"
+set scan_flops [llength [lmap inst [[ord::get_db_block] getInsts] { expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
+if {$flops != $scan_flops} {
+    error "scan_en reaches $flops of $scan_flops scan flops"
+}
+puts "scan_en: $flops scan flops and $gates clock gates behind a buffer tree"
 
 check_placement
 global_connect
