@@ -220,9 +220,10 @@ first descriptor, and after a core reset until the next one, the outputs are
 inactive. During the pixel reset the output pins are low, and they take their
 inactive levels at the first pixel clock after it.
 
-When ``clk_pix`` stops while a descriptor is in flight, the pixel side takes
-that descriptor when the clock returns and may show one stale line. It cannot
-tell that its own clock stopped, and the core cannot take a request back.
+A core reset sets the pixel outputs inactive at once, which can cut short a
+sync pulse in progress. When ``clk_pix`` stops for longer than 64 core cycles,
+a descriptor in flight is dropped when the clock returns and counted in
+``STATUS[13]``.
 
 Even pixel k of a line is the pixel numbered ``hstart + 2k`` from the line's
 timing edge, and odd pixel k is ``hstart + 2k + 1``.

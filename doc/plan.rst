@@ -271,10 +271,13 @@ start of line (bit 12), end of line (bit 13), field (bit 14) and line parity
 
 Lines are numbered from the line in which the field's first broad pulse (or
 VS) begins, line 0. The detector knows a broad pulse only once it has lasted
-long enough, so it reports the field start with the next line edge, and the
-write side takes the line in progress as line 1. The descriptor flagged first
-of field is therefore that of line 2, and lines before the first field start
-are not written.
+long enough, so it reports the field start with the next line edge. The
+write side takes a line that started within 255 cycles before the field
+start as line 1 (the HS and VS pins can report the field start a few cycles
+ahead of the line), and otherwise the next line to start. The descriptor
+flagged first of field is therefore that of line 2. Lines are numbered only
+while the format is locked: lines before the first field start with lock,
+and lines after lock is lost, are not written.
 
 ``fifo_write`` writes the pixels of each active line, that is pixel numbers
 ``hstart`` to ``hstart + hactive - 1`` of lines ``vstart`` to
@@ -304,6 +307,11 @@ of 600 at 1080p60 (1100 clocks a line) line 0 is read from 600 to 1560 and
 line 1 from 1700, as expected. The queue holds up to four lines, which covers
 the longest delay that the buffer can hold for any format of the table.
 
+Each line is timed by the ``OUT_DELAY`` in force when it reaches the head of
+the queue, and the first line of a frame by the new set that it takes at its
+own start. A line starts at its due time, or if that has passed, on the clock
+after the previous line's sync pulse and last pixel pair have left.
+
 ``output_timing`` restarts its horizontal counter at each read start. It
 drives ``pix_hsync`` for ``OUT_HSYNC.width`` clocks, ``pix_de`` for the pair
 count, ``pix_vsync`` for ``OUT_VSYNC.lines`` lines from a descriptor flagged
@@ -326,6 +334,7 @@ from, to           what                             scheme
 core to pixel      line descriptor                  toggle handshake, held data
 core to pixel      output timing shadow registers   toggle handshake, held data
 core to pixel      Gray write pointer               two-flop synchronizers
+core to pixel      link epoch                       two-flop synchronizer
 core to pixel      core reset state                 asynchronous set flag,
                                                     then two-flop synchronizer
 core to pixel      core idle for BIST               two-flop synchronizer
@@ -363,7 +372,13 @@ transfer while the logic behind it is in reset.
 * Pixel clock stopped. The core detects the missing heartbeat (no change for
   64 core cycles), shows it in ``STATUS``, treats the pixel side as in reset
   for every crossing, and resumes as after a pixel reset when the heartbeat
-  returns.
+  returns. The core keeps a one-bit link epoch that changes whenever it stops
+  treating the pixel side as ready, and sends it in every descriptor. The
+  pixel side drops a descriptor whose epoch differs from the core's epoch as
+  synchronized into the pixel domain, and counts it as dropped, so a
+  descriptor that was in flight when the clock stopped is not read when it
+  returns. A stop shorter than the heartbeat timeout goes unnoticed, and its
+  descriptor is read late by the length of the stop.
 
 A receiver leaving reset loads its request detector from the synchronized
 request level, never from zero, so a release makes no phantom transfer.

@@ -3,6 +3,8 @@
 // ends, and the core takes the pixel clock as present while the heartbeat keeps
 // changing. Each domain's reset sets a flag in the other domain asynchronously,
 // so a reset of one cycle, or one while the other clock is stopped, is seen.
+// The link epoch changes each time the core stops taking the pixel side as
+// ready, so the pixel side can tell a descriptor sent before that.
 module domain_monitor (
     input  wire clk_core,
     input  wire rst_core_n,
@@ -12,6 +14,8 @@ module domain_monitor (
     output reg  pixel_clock_present,
     output wire pixel_in_reset,
     output reg  pixel_ready,
+    output reg  link_epoch,
+    output wire link_epoch_pixel,
     output reg  core_ready
 );
 
@@ -100,12 +104,26 @@ module domain_monitor (
         end
     end
 
+    // ready state and link epoch
+    wire pixel_ready_next = pixel_clock_present && !pixel_in_reset;
+
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             pixel_ready <= 1'b0;
+            link_epoch  <= 1'b0;
         end else begin
-            pixel_ready <= pixel_clock_present && !pixel_in_reset;
+            pixel_ready <= pixel_ready_next;
+            if (pixel_ready && !pixel_ready_next) begin
+                link_epoch <= !link_epoch;
+            end
         end
     end
+
+    synchronizer u_epoch_sync (
+        .clk     (clk_pix),
+        .rst_n   (rst_pix_n),
+        .async_in(link_epoch),
+        .sync_out(link_epoch_pixel)
+    );
 
 endmodule

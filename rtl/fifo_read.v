@@ -1,9 +1,10 @@
 // Read side of the line FIFO. Line descriptors from the core enter a queue of
 // four with their arrival time, and each line is read OUT_DELAY clocks after its
-// own arrival, one pixel pair a clock from the bank that holds it. Read data is
-// captured beside each macro, selected by bank and registered again for the run
-// to the output pins. Each pair is checked against its expected tags and
-// against the synchronized write pointer on the way.
+// own arrival, once the previous line has left the pins, one pixel pair a clock
+// from the bank that holds it. Read data is captured beside each macro, selected
+// by bank and registered again for the run to the output pins. Each pair is
+// checked against its expected tags and against the synchronized write pointer
+// on the way.
 module fifo_read (
     input  wire         clk,
     input  wire         rst_n,
@@ -15,8 +16,11 @@ module fifo_read (
     input  wire [35:0]  desc_held,
     output wire         desc_ack_toggle,
     input  wire [10:0]  wr_ptr_gray,
+    input  wire         link_epoch,
 
+    // delay of the lines in progress and of the next frame's first line
     input  wire [11:0]  out_delay,
+    input  wire [11:0]  frame_delay,
 
     // line RAM read ports
     output reg  [1:0]   rd_en,
@@ -31,6 +35,7 @@ module fifo_read (
     output reg          line_start,
     output reg          line_field,
     output reg          line_first,
+    input  wire         hsync_busy,
     output wire         read_valid,
     output wire [71:0]  read_data,
 
@@ -56,6 +61,7 @@ module fifo_read (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] desc_word;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire        desc_current;
 
     handshake_rx #(
         .WIDTH(36)
@@ -75,6 +81,12 @@ module fifo_read (
     wire        desc_parity = desc_word[21];
     wire        desc_field  = desc_word[32];
     wire        desc_first  = desc_word[33];
+    wire        desc_epoch  = desc_word[34];
+
+    // A descriptor sent before the core last lost the pixel side carries the
+    // old link epoch. It can only arrive after the pixel clock has stopped
+    // and started again, long after its line start, so it is dropped.
+    assign desc_current = desc_epoch == link_epoch;
 
     // write pointer synchronizers
     wire [10:0] pointer_gray;
@@ -119,27 +131,19 @@ module fifo_read (
     assign base_offset    = desc_base - write_pointer[9:0];
     assign desc_base_full = write_pointer + {base_offset[9], base_offset};
 
-    // arrival time and delay threshold
+    // arrival time
     reg [12:0] now;
-    reg [11:0] due_threshold;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            now           <= 13'd0;
-            due_threshold <= MIN_DELAY - START_LEAD;
+            now <= 13'd0;
         end else begin
             now <= now + 13'd1;
-            if (out_delay < MIN_DELAY) begin
-                due_threshold <= MIN_DELAY - START_LEAD;
-            end else begin
-                due_threshold <= out_delay - START_LEAD;
-            end
         end
     end
 
     // descriptor queue
     reg  [3:0]  entry_valid;
-    reg  [3:0]  entry_due;
     wire [10:0] entry_base    [0:3];
     wire [10:0] entry_pairs   [0:3];
     wire [12:0] entry_arrival [0:3];
@@ -148,22 +152,20 @@ module fifo_read (
     wire [3:0]  entry_parity;
     reg  [1:0]  queue_head;
     reg  [1:0]  queue_tail;
-    wire [3:0]  entry_ripe;
+    reg         head_due;
     wire        accept;
     wire        start;
+    wire        line_busy;
     reg  [10:0] pairs_left;
+    reg  [3:0]  stage_valid;
 
-    assign accept = desc_received && !read_stop && !entry_valid[queue_tail];
-    assign start  = entry_valid[queue_head] && entry_due[queue_head] && pairs_left == 11'd0 && !flush;
+    assign accept = desc_received && desc_current && !read_stop && !entry_valid[queue_tail];
 
-    genvar slot_index;
-    generate
-        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin : g_ripe
-            wire [12:0] elapsed = now - entry_arrival[slot_index];
-
-            assign entry_ripe[slot_index] = elapsed >= {1'b0, due_threshold};
-        end
-    endgenerate
+    // A line starts once its delay has passed and the previous line has left
+    // the pins, its sync pulse ended and its last pair out of the read
+    // pipeline, so that overdue lines still come out whole.
+    assign line_busy = pairs_left != 11'd0 || stage_valid != 4'd0 || line_start || hsync_busy;
+    assign start     = entry_valid[queue_head] && head_due && !line_busy && !flush;
 
     integer slot;
 
@@ -218,24 +220,18 @@ module fifo_read (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_valid <= 4'd0;
-            entry_due   <= 4'd0;
             queue_head  <= 2'd0;
             queue_tail  <= 2'd0;
         end else if (flush) begin
             entry_valid <= 4'd0;
-            entry_due   <= 4'd0;
             queue_head  <= 2'd0;
             queue_tail  <= 2'd0;
         end else begin
             for (slot = 0; slot < 4; slot = slot + 1) begin
                 if (accept && queue_tail == slot[1:0]) begin
                     entry_valid[slot] <= 1'b1;
-                    entry_due[slot]   <= 1'b0;
                 end else if (start && queue_head == slot[1:0]) begin
                     entry_valid[slot] <= 1'b0;
-                    entry_due[slot]   <= 1'b0;
-                end else if (entry_valid[slot] && entry_ripe[slot]) begin
-                    entry_due[slot] <= 1'b1;
                 end
             end
             if (accept) begin
@@ -247,11 +243,40 @@ module fifo_read (
         end
     end
 
+    // head of queue timing
+    // Only the head is timed, by the delay in force when it starts. The first
+    // line of a frame takes the output timing set at its own start, so it is
+    // already timed by that set's delay. The threshold is registered from the
+    // head of the previous clock, or from a descriptor stored into an empty
+    // queue, so it is used only when that clock had the same head.
+    wire        head_first   = (accept && queue_tail == queue_head) ? desc_first : entry_first[queue_head];
+    wire [11:0] head_delay   = head_first ? frame_delay : out_delay;
+    wire [12:0] head_elapsed = now - entry_arrival[queue_head];
+    reg  [11:0] head_threshold;
+    reg         head_timed;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_threshold <= MIN_DELAY - START_LEAD;
+            head_timed     <= 1'b0;
+            head_due       <= 1'b0;
+        end else begin
+            if (head_delay < MIN_DELAY) begin
+                head_threshold <= MIN_DELAY - START_LEAD;
+            end else begin
+                head_threshold <= head_delay - START_LEAD;
+            end
+            head_timed <= !start && !flush;
+            head_due   <= entry_valid[queue_head] && !start && !flush
+                          && (head_due || (head_timed && head_elapsed >= {1'b0, head_threshold}));
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             descriptor_dropped <= 1'b0;
         end else begin
-            descriptor_dropped <= desc_received && !read_stop && entry_valid[queue_tail];
+            descriptor_dropped <= desc_received && !read_stop && (entry_valid[queue_tail] || !desc_current);
         end
     end
 
@@ -342,7 +367,6 @@ module fifo_read (
     // pair attributes along the read pipeline
     // Stage 0 is the address register, stage 1 the read enable, stage 2 the
     // macro access, stage 3 the capture register beside the macro.
-    reg [3:0] stage_valid;
     reg [3:0] stage_bank;
     reg [3:0] stage_first;
     reg [3:0] stage_last;

@@ -17,12 +17,14 @@ module fifo_write (
     input  wire [10:0] vactive,
     input  wire        field_start,
     input  wire        field_id,
+    input  wire        locked,
     input  wire [19:0] pair_count,
     input  wire [19:0] mark_pair,
     input  wire        mark_arm,
     input  wire        perf_start,
     input  wire        write_stop,
     input  wire        write_mark_seen,
+    input  wire        link_epoch,
     output reg  [1:0]  wr_en,
     output reg  [19:0] wr_addr,
     output reg  [95:0] wr_data,
@@ -74,37 +76,67 @@ module fifo_write (
     wire        line_start = start0 || start1;
 
     // line numbering
-    // field_start comes with the accepted edge of line 1, a few cycles after
-    // the first pixel of that line has arrived here, so it numbers the line in
-    // progress as line 1 and the next line start as line 2.
+    // The field start comes with the accepted edge of line 1, which reaches
+    // this unit a few cycles before or after pixel 0 of that line, depending
+    // on the sync type. A line that started within START_WINDOW cycles before
+    // the field start is taken as line 1, otherwise the next line start is.
+    // Lines are numbered only while locked, because before lock the half-line
+    // pulses around a broad pulse start lines too.
+    localparam [7:0] START_WINDOW = 8'd255;
+
+    reg  [7:0]  line_age;
     reg  [10:0] line_number;
     reg         line_field;
-    reg         field_pending;
+    reg         one_pending;
+    reg         two_pending;
     reg         field_next;
     reg  [10:0] next_number;
     reg         next_first;
     reg         next_active;
 
-    wire [10:0] following_number = field_pending ? 11'd2 :
-                                   (&line_number) ? line_number : line_number + 11'd1;
+    wire        started_recently = line_start || line_age != START_WINDOW;
+    wire [10:0] counted_number   = (&line_number) ? line_number : line_number + 11'd1;
+
+    wire [10:0] following_number = !locked ? 11'h7FF :
+                                   field_start ? (started_recently ? 11'd2 : 11'd1) :
+                                   one_pending ? 11'd1 :
+                                   two_pending ? 11'd2 : counted_number;
+    wire        following_first  = locked && (field_start ? started_recently : two_pending);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            field_pending <= 1'b0;
-            field_next    <= 1'b0;
-            next_number   <= 11'h7FF;
-            next_first    <= 1'b0;
-            next_active   <= 1'b0;
+            line_age <= START_WINDOW;
+        end else if (line_start) begin
+            line_age <= 8'd0;
+        end else if (line_age != START_WINDOW) begin
+            line_age <= line_age + 8'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            one_pending <= 1'b0;
+            two_pending <= 1'b0;
+            field_next  <= 1'b0;
+            next_number <= 11'h7FF;
+            next_first  <= 1'b0;
+            next_active <= 1'b0;
         end else begin
-            if (field_start) begin
-                field_pending <= 1'b1;
-                field_next    <= field_id;
-            end else if (line_start && next_first) begin
-                field_pending <= 1'b0;
+            if (!locked) begin
+                one_pending <= 1'b0;
+                two_pending <= 1'b0;
+            end else if (field_start) begin
+                one_pending <= !started_recently;
+                two_pending <= started_recently;
+                field_next  <= field_id;
+            end else if (line_start) begin
+                one_pending <= 1'b0;
+                two_pending <= one_pending;
             end
             next_number <= following_number;
-            next_first  <= field_pending;
-            next_active <= following_number >= window_vstart && {1'b0, following_number} < window_vend;
+            next_first  <= following_first;
+            next_active <= following_number != 11'h7FF && following_number >= window_vstart
+                           && {1'b0, following_number} < window_vend;
         end
     end
 
@@ -236,7 +268,7 @@ module fifo_write (
         end else begin
             desc_valid <= line_start && !write_stop;
             if (line_start && !write_stop) begin
-                desc <= {2'b00, next_first, field_next, next_number, line_pairs, write_pointer[9:0]};
+                desc <= {1'b0, link_epoch, next_first, field_next, next_number, line_pairs, write_pointer[9:0]};
             end
         end
     end

@@ -21,6 +21,8 @@ module output_timing (
     input  wire [71:0] read_data,
 
     output wire [11:0] out_delay,
+    output wire [11:0] frame_delay,
+    output wire        hsync_busy,
 
     // pins
     output reg         pix_hsync,
@@ -90,6 +92,7 @@ module output_timing (
     assign vsync_lines = take_shadow ? shadow_word[24:21] : vsync_lines_active;
     assign vsync_high  = take_shadow ? shadow_word[25]    : vsync_high_active;
     assign out_delay   = delay_active;
+    assign frame_delay = (shadow_new || shadow_received) ? shadow_word[11:0] : delay_active;
 
     // horizontal sync
     reg [7:0] hsync_left;
@@ -136,6 +139,8 @@ module output_timing (
             end
         end
     end
+
+    assign hsync_busy = hsync_left != 8'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

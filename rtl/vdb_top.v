@@ -92,6 +92,8 @@ module vdb_top #(
     wire pixel_clock_present;
     wire pixel_in_reset;
     wire pixel_ready;
+    wire link_epoch;
+    wire link_epoch_pixel;
     wire core_ready;
 
     domain_monitor u_domain_monitor (
@@ -103,6 +105,8 @@ module vdb_top #(
         .pixel_clock_present(pixel_clock_present),
         .pixel_in_reset     (pixel_in_reset),
         .pixel_ready        (pixel_ready),
+        .link_epoch         (link_epoch),
+        .link_epoch_pixel   (link_epoch_pixel),
         .core_ready         (core_ready)
     );
 
@@ -430,12 +434,14 @@ module vdb_top #(
         .vactive        (vactive),
         .field_start    (field_start),
         .field_id       (field_id),
+        .locked         (locked),
         .pair_count     (pair_count),
         .mark_pair      (mark_pair),
         .mark_arm       (mark_arm),
         .perf_start     (perf_start),
         .write_stop     (write_stop),
         .write_mark_seen(write_mark_seen),
+        .link_epoch     (link_epoch),
         .wr_en          (wr_en),
         .wr_addr        (wr_addr),
         .wr_data        (wr_data),
@@ -601,6 +607,8 @@ module vdb_top #(
     wire        tag_error;
     wire        read_dropped;
     wire [11:0] out_delay;
+    wire [11:0] frame_delay;
+    wire        hsync_busy;
 
     fifo_read u_fifo_read (
         .clk               (pix_clk),
@@ -611,7 +619,9 @@ module vdb_top #(
         .desc_held         (desc_held),
         .desc_ack_toggle   (desc_ack_toggle),
         .wr_ptr_gray       (wr_ptr_gray),
+        .link_epoch        (link_epoch_pixel),
         .out_delay         (out_delay),
+        .frame_delay       (frame_delay),
         .rd_en             (rd_en),
         .rd_addr           (rd_addr),
         .rd_data           (rd_data),
@@ -620,6 +630,7 @@ module vdb_top #(
         .line_start        (line_start),
         .line_field        (line_field),
         .line_first        (line_first),
+        .hsync_busy        (hsync_busy),
         .read_valid        (read_valid),
         .read_data         (read_data),
         .underflow         (underflow),
@@ -640,6 +651,8 @@ module vdb_top #(
         .read_valid       (read_valid),
         .read_data        (read_data),
         .out_delay        (out_delay),
+        .frame_delay      (frame_delay),
+        .hsync_busy       (hsync_busy),
         .pix_hsync        (pix_hsync),
         .pix_vsync        (pix_vsync),
         .pix_de           (pix_de),

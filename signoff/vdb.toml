@@ -76,8 +76,8 @@ reason = "Gray-coded write pointer, one bit changes per core cycle"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_domain_monitor.heartbeat", "u_fifo_write.write_idle", "u_mbist.bist_en"]
-reason = "pixel clock heartbeat, the write side's idle level for BIST entry and BIST_EN seen by the write side, each a level"
+from = ["u_domain_monitor.heartbeat", "u_domain_monitor.link_epoch", "u_fifo_write.write_idle", "u_mbist.bist_en"]
+reason = "pixel clock heartbeat, the link epoch, the write side's idle level for BIST entry and BIST_EN seen by the write side, each a level"
 
 [[crossing]]
 scheme = "qualified"
