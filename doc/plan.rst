@@ -244,8 +244,8 @@ bi-level and ``tip - blank`` for tri-level sync (the positive half), limited
 to 256 .. 4095. Both loops update at the end of the back-porch window, and
 the slice levels follow the new levels from the next line on. The levels are
 valid after two measured lines of one sync type, and the loops start after
-eight. Both skip a line whose depth is below a quarter of ``AGC_DEPTH``, or with any back-porch sample below the
-slice level (a broad pulse). While searching, a bi-level line that matches no
+eight. Both skip a line whose depth is below a quarter of ``AGC_DEPTH``,
+or with any back-porch sample below the slice level (a broad pulse). While searching, a bi-level line that matches no
 format is not measured, and a tri-level line right after a broad pulse gets
 no window. The loops return to an offset of 0 and a gain of 1.0 when the
 signal is lost.
