@@ -27,7 +27,7 @@ ROUTE_DB := $(BUILD_DIR)/route/$(BLOCK)_route.odb
 ECO_DB := $(BUILD_DIR)/eco/$(BLOCK)_eco.odb
 FINAL_DB := $(BUILD_DIR)/final/$(BLOCK)_final.odb
 
-.PHONY: test function synth floorplan place cts route eco final signoff ci chains check-floorplan equivalence early FORCE
+.PHONY: test function synth floorplan place cts route eco final signoff chains-final ci chains check-floorplan equivalence early FORCE
 
 # The test command of CI: the function checks, then the flow through placement
 test: function ci
@@ -54,8 +54,19 @@ eco: $(ECO_DB)
 final: $(FINAL_DB)
 
 # Whole sign-off of the final layout; about an hour, so one run at a time
+# Whole sign-off of the final layout, then the project's own checks on it.
+# Every check runs, and the target fails if any of them failed.
+FINAL_NETLIST := $(FINAL_DB:.odb=.v)
+SIGNOFF_ARGS ?=
 signoff: $(FINAL_DB)
-	signoff run signoff/vdb.toml -j $(THREADS) --out build/signoff/vdb
+	@status=0; \
+	signoff run signoff/vdb.toml -j $(THREADS) --out build/signoff/vdb $(SIGNOFF_ARGS) || status=1; \
+	for check in check-floorplan chains-final check-scan check-bist check-reset check-ir-shift check-clocks; do \
+	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	done; exit $$status
+
+chains-final: $(FINAL_DB)
+	python3 scripts/chain_balance.py $(FINAL_NETLIST)
 
 ci: place check-floorplan equivalence early
 
