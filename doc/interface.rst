@@ -223,7 +223,10 @@ inactive levels at the first pixel clock after it.
 A core reset sets the pixel outputs inactive at once, which can cut short a
 sync pulse in progress. When ``clk_pix`` stops for longer than 64 core cycles,
 a descriptor in flight is dropped when the clock returns and counted in
-``STATUS[13]``.
+``STATUS[13]``, unless BIST holds the read side then: a descriptor that
+arrives while BIST holds the read side is dropped without being counted.
+``ERROR_COUNTS`` and ``OUT_LINES`` change only on their events and on a reset,
+so they keep their values while the pixel clock is stopped.
 
 Even pixel k of a line is the pixel numbered ``hstart + 2k`` from the line's
 timing edge, and odd pixel k is ``hstart + 2k + 1``.
