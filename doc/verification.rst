@@ -60,3 +60,26 @@ These weaknesses were found by reasoning or by probes and are not yet closed.
   assertions, so only what reaches the ports counts there.
 * A pixel clock stop shorter than the 64-cycle heartbeat timeout is not
   noticed, and its descriptor is read late.
+
+Surviving mutants
+-----------------
+
+The mutant check catches 24 of 30 mutants of the general draw (26 are
+needed) and 18 of 20 in control logic. The survivors of the general draw:
+
+* ``fifo_read`` ``read_idle`` stuck at 1: ``BIST_EN`` can then rise on the
+  same edge on which the read enable falls. That line is cut and never
+  shown, and BIST writes every word before reading it, so nothing reaches a
+  port. Only the assertion in ``line_ram`` sees it.
+* ``format_detector`` bit 3 of the three-quarter bound: it moves the end of
+  the middle half of a line, which decides field 1, by 1/8 sample.
+* ``line_lock`` with the ``MEASURE`` state's match inverted: the error it
+  writes is rewritten with the same value before the ``CORRECT`` state reads
+  it, so the mutant is equivalent at the ports.
+* ``phase_accumulator`` ``valid`` never reset: the stale value is replaced a
+  cycle after release, while the write side is still stopped.
+* ``bist_write_stop`` with BIST_EN ignored: the write side restarts while
+  ``BIST_EN`` is still high, but that line's descriptor reaches the pixel side
+  while BIST still holds the read side and is dropped.
+* ``fifo_read`` counting a dropped descriptor during BIST: it differs only for
+  a stale-epoch descriptor arriving during BIST after a pixel clock stop.
