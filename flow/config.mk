@@ -1,5 +1,9 @@
 # Flow settings of vdb_top, by stage
 
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 export DESIGN_NAME = vdb_top
 export BLOCK = vdb
 export PLATFORM = ihp-sg13g2
