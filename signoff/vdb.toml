@@ -13,10 +13,10 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 # into the ring, at a sixth, a half and five sixths of the core width on the
 # north and south edges
 [power.sources]
-VDD = [["TopMetal2", 461.76, 1363.46], ["TopMetal2", 1344.96, 1363.46], ["TopMetal2", 2228.16, 1363.46],
-       ["TopMetal2", 461.76, 8.68], ["TopMetal2", 1344.96, 8.68], ["TopMetal2", 2228.16, 8.68]]
-VSS = [["TopMetal2", 461.76, 1356.46], ["TopMetal2", 1344.96, 1356.46], ["TopMetal2", 2228.16, 1356.46],
-       ["TopMetal2", 461.76, 15.68], ["TopMetal2", 1344.96, 15.68], ["TopMetal2", 2228.16, 15.68]]
+VDD = [["TopMetal2", 461.84, 1363.46], ["TopMetal2", 1345.20, 1363.46], ["TopMetal2", 2228.56, 1363.46],
+       ["TopMetal2", 461.84, 8.68], ["TopMetal2", 1345.20, 8.68], ["TopMetal2", 2228.56, 8.68]]
+VSS = [["TopMetal2", 461.84, 1356.46], ["TopMetal2", 1345.20, 1356.46], ["TopMetal2", 2228.56, 1356.46],
+       ["TopMetal2", 461.84, 15.68], ["TopMetal2", 1345.20, 15.68], ["TopMetal2", 2228.56, 15.68]]
 
 # Modes, one SDC each; the first is the main one
 [[mode]]
