@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. Slack in ns at the slow corner for
+setup and the fast corner for hold, functional mode; area is the standard
+cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 8dc820f
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 42,606 cells
+     - ``r01_trial_synthesis.rst``
+   * - r02
+     - 1af0237
+     - global placement
+     - +1.48 (ideal clocks)
+     - 0
+     - -0.37 (no tree)
+     - -
+     - -
+     - 762,872
+     - ``r02_first_placement.rst``
+   * - r03
+     - e0034ed
+     - GDS, whole sign-off
+     - +1.93
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 834,000
+     - ``r03_first_full_layout.rst``
+   * - r04
+     - a32af40
+     - GDS, whole sign-off
+     - +1.73
+     - 0
+     - +0.14
+     - 0
+     - 0
+     - 836,239
+     - ``r04_release_candidate.rst``
