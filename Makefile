@@ -32,8 +32,8 @@ FINAL_DB := $(BUILD_DIR)/final/$(BLOCK)_final.odb
 # The test command of CI: the function checks, then the flow through placement
 test: function ci
 
-# Lock, design description, testbench and mutants
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Lock, design description, testbench, coverage and mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/vdb.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
 

@@ -91,12 +91,15 @@ installed. Every output goes to `build/`.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: lock, design description, testbench and mutants, then the flow through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL and the early sign-off of the constraints |
+| `make test` | the CI test: lock, design description, testbench, coverage and mutants, then the flow through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL and the early sign-off of the constraints |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement, scan stitching |
 | `make final` | clock trees, routing, ECO, GDS and the layout picture |
 | `make signoff` | the whole sign-off run on the final layout and every own check on it |
 | `make check-scan check-bist check-reset` | scan shift, memory BIST and four-state reset simulations on a netlist (`CHECK_NETLIST=`) |
 | `make check-ir-shift check-clocks` | static IR drop in shift and the clock trees of the final layout |
+
+The RTL is frozen at commit `a32af40`. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 The sign-off command is `signoff`, configured by `signoff/vdb.toml`. Only its
 SIGNOFF PASS counts as signed off. The project's own scripts cover what it
