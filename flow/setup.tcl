@@ -76,7 +76,7 @@ proc read_mode_constraints {} {
     }
 }
 
-# Port budgets follow the tree: once it stands, the helper that every SDC
+# Port budgets follow the tree: once it stands, the arrival procedure that every SDC
 # sources takes the mean clock arrival at the registers as the reference
 proc reread_mode_constraints {} {
     set ::clock_tree_built 1
