@@ -36,16 +36,16 @@ if {[llength $macros] != 12} {
     error "expected 12 $::env(MACRO_MASTER) macros, found [llength $macros]"
 }
 
-# Core: at least as wide as the SRAM strips, about 2:1, height from the
-# utilization target
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {max($::env(CORE_MIN_WIDTH), sqrt($core_area * $::env(CORE_ASPECT_RATIO)))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-
-# Die: the core and a margin for the ring, rounded up to whole sites and rows
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+# Frozen outline, on whole sites and rows
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set margin_x $::env(CORE_MARGIN_X)
+set margin_y $::env(CORE_MARGIN_Y)
+foreach {value step} [list $core_width $site_width $core_height $row_height $margin_x $site_width $margin_y $row_height] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} {
+        error "outline figure $value is not a whole number of $step um steps"
+    }
+}
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
     -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]

@@ -76,6 +76,13 @@ set margins [list [expr {([$core xMin] - [$die xMin]) / double($dbu)}] [expr {([
 verdict [expr {$width >= 2600}] outline [format "core width %.2f um (at least 2,600)" $width]
 verdict [expr {abs($width / $height - 2.0) <= 0.25}] outline [format "aspect ratio %.3f (2:1 within 0.25)" [expr {$width / $height}]]
 verdict [expr {[tcl::mathfunc::min {*}$margins] >= 20 && [tcl::mathfunc::max {*}$margins] <= 24}] outline "ring margins $margins um (20, rounded to sites and rows)"
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set frozen_width [expr {$::env(CORE_WIDTH) + 2 * $::env(CORE_MARGIN_X)}]
+set frozen_height [expr {$::env(CORE_HEIGHT) + 2 * $::env(CORE_MARGIN_Y)}]
+verdict [expr {abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001}] outline \
+    [format "die %.2f x %.2f um (frozen %.2f x %.2f)" $die_width $die_height $frozen_width $frozen_height]
+verdict [expr {$die_width * $die_height <= 3.7e6}] outline [format "die area %.0f um2 (at most 3,700,000)" [expr {$die_width * $die_height}]]
 
 # Macros: bank 0 north in R0, bank 1 south in MX, pairs stacked, pin
 # channel at mid-width

@@ -18,6 +18,13 @@ VDD = [["TopMetal2", 461.84, 1363.46], ["TopMetal2", 1345.20, 1363.46], ["TopMet
 VSS = [["TopMetal2", 461.84, 1356.46], ["TopMetal2", 1345.20, 1356.46], ["TopMetal2", 2228.56, 1356.46],
        ["TopMetal2", 461.84, 15.68], ["TopMetal2", 1345.20, 15.68], ["TopMetal2", 2228.56, 15.68]]
 
+# Power and IR drop on the active 1080p60 video of the workload run, after
+# bring-up and lock
+[power]
+workload = "test=workload"
+from_ns = "workload_active_start_ns"
+to_ns = "workload_active_end_ns"
+
 # Modes, one SDC each; the first is the main one
 [[mode]]
 name = "func"
