@@ -187,4 +187,6 @@ $(eval $(call layout_stage,final,flow/finish.tcl,$(ECO_DB) flow/stream.py,INPUT_
 
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB) ;
 
+include flow/handoff.mk flow/handoff_test.mk
+
 FORCE:

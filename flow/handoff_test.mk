@@ -1,0 +1,3 @@
+# Scan description, test procedure and stand-alone constraints of the hand-off
+
+handoff-test:
