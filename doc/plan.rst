@@ -418,6 +418,67 @@ registers are clocked only on a register write, and each entry of the
 descriptor queue only when a descriptor is stored in it. The BIST clock gate
 is the exception: it has no test enable and test mode holds it shut.
 
+Size
+----
+
+The plan counted about 32,000 placed cells. The RTL of commit ``9db0038``
+at ``TAPS`` = 4 synthesizes to 42,159 cells and 12 macros, with 6,767 flops
+(5,911 core, 856 pixel), and the layout of the same RTL in run r04 places
+50,297 cells. The corrected planned size is therefore about 42,000 cells
+after synthesis and about 50,000 placed. The layout adds about 8,100 cells
+for the port buffers, the clock trees, the scan enable tree and the design,
+timing and hold repair. No logic was added or removed to move the count, and
+it stays inside the ceiling of 64,000 cells in ``signoff/vdb.limits.toml``.
+
+The table comes from ``scripts/unit_sizes.py`` on the synthesized netlist of
+``9db0038``. Registers keep their hierarchical names there, so each named cell
+belongs to the unit of its instance path. The other 35,379 cells are
+anonymous. Each of them goes to the unit whose registers (or output ports) its
+fan-out reaches first, counted at the nearest logic depth. Where two units
+reach the same count there, the following depths decide, and 23 cells that
+stay tied after four depths go to the unit whose name sorts first. Areas are
+the LEF sizes of the kit, before scan replacement. The script names each unit
+by its instance path (``u_resampler.u_interpolator.g_lane`` holds the tap
+multipliers), and it fails when its units do not add up to the netlist.
+
+============================================== ====== ===== ======== =====
+unit                                           cells  flops area um2 share
+============================================== ====== ===== ======== =====
+``interpolator`` tap multipliers (24 taps)     13,850 1,320 187,310  28.1%
+``interpolator`` adder trees (6 lanes)         2,430  360   38,110   5.7%
+``interpolator`` windows and coefficients (3)  477    477   23,369   3.5%
+``line_lock``                                  2,381  361   36,255   5.4%
+``phase_accumulator``                          1,115  287   21,644   3.3%
+``coefficient_table``                          692    80    9,199    1.4%
+``resampler`` metadata delay                   164    164   8,041    1.2%
+resampler in all                               21,109 3,049 323,928  48.7%
+``channel_correct`` (3)                        4,788  258   55,359   8.3%
+``level_measure``                              3,231  441   47,486   7.1%
+``format_detector``                            2,484  460   41,015   6.2%
+``sync_separator``                             2,371  432   38,598   5.8%
+``fifo_write``                                 1,915  381   32,975   5.0%
+``reg_file``                                   1,877  441   34,343   5.2%
+``line_ram`` wrappers (12)                     1,689  520   35,691   5.4%
+``fifo_read``                                  1,055  342   23,446   3.5%
+``output_timing``                              546    148   10,692   1.6%
+``mbist``                                      515    65    7,541    1.1%
+``status_send``                                261    80    5,694    0.9%
+``adc_capture``                                130    82    4,449    0.7%
+clock roots, resets, synchronizers, handshakes 188    68    4,472    0.7%
+block                                          42,159 6,767 665,689  100%
+============================================== ====== ===== ======== =====
+
+The resampler holds half of the block, and most of it is multiplication.
+Each of the 24 tap multipliers (3 channels, 2 lanes, 4 taps) selects an
+11-bit sample, multiplies it by each 5-bit half of its 10-bit coefficient in
+one stage and adds the two partial products in the next, with 55 pipeline
+flops. That comes to 13,850 / 24 = 577 cells a tap. The six gain multipliers
+of ``channel_correct`` add 4,788 cells, so the 30 multipliers with their
+registers hold 18,638 cells, 44% of the block. On top of that, the
+coefficients reach each channel through a register copy of 80 flops, and
+each lane sums its four 22-bit products in a two-stage adder tree. ``TAPS``
+stays at 4, the value nearest the plan (run r01).
+
 Floorplan
 ---------
 
