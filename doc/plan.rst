@@ -528,6 +528,122 @@ the west, the phase accumulator, coefficients and multipliers at mid-width,
 write and read registers in front of each macro's pins, and the read side and
 output registers at the east.
 
+Timing budgets
+--------------
+
+Figures in this section come from the Liberty files of the kit, read at
+0.1 ns input and clock slews and 10 fF of load: the macro at its slow corner
+(1.08 V, 125 C) and fast corner (1.32 V, -55 C), and the cells at their slow
+corner (1.08 V, 125 C) and fast corner (1.32 V, -40 C). Late paths get the 5%
+OCV derate (times 1.05) and early paths lose 5% (times 0.95). These are hand
+calculations, and the sign-off timing of the layout replaces them.
+
+=============================== ============ ============
+cell figure (ns)                slow         fast
+=============================== ============ ============
+``sg13g2_dfrbpq_1`` clock to Q  0.32 to 0.33 0.15
+``sg13g2_dfrbpq_1`` setup       0.19 to 0.21 0.08 to 0.09
+``sg13g2_dlygate4sd3_1``        0.64 to 0.67 0.29 to 0.31
+``sg13g2_dlygate4sd1_1``        0.27 to 0.29 0.12 to 0.14
+``sg13g2_and2_1``               0.16 to 0.19 0.08 to 0.09
+``sg13g2_mux2_1``, data input   0.21 to 0.24 0.10 to 0.11
+=============================== ============ ============
+
+SRAM paths
+~~~~~~~~~~
+
+Port A writes on ``clk_core`` and port B reads on ``clk_pix``. At moderate
+slews the macro needs no setup on address and data, since its setup figures
+there are negative, but it needs a long hold. The table gives the larger of
+the rise and fall values at 0.1 ns slews on both pins, with the largest value
+of the whole table in parentheses. The BIST pins have the same figures as the
+functional ones.
+
+=============================== ============ ============
+macro figure (ns)               slow         fast
+=============================== ============ ============
+address setup                   -0.60        -0.18
+address hold                    0.85 (1.38)  0.34 (0.64)
+data and mask setup             -0.58        -0.15
+data and mask hold              0.76 (0.98)  0.28 (0.39)
+``MEN`` setup                   0.45 (0.97)  0.21 (0.51)
+``MEN`` hold                    0.38 (0.91)  0.18 (0.48)
+``B_CLK`` to ``B_DOUT``         6.42 (6.67)  2.35 (2.45)
+=============================== ============ ============
+
+The largest hold values go with a clock slew of 0.6 ns, so the clock trees
+must keep the slew at the macro clock pins near 0.1 ns.
+
+The write path starts at the transport register beside the macro, and its
+hold at ``A_ADDR`` shapes it::
+
+    required, slow     0.85 + 0.05 uncertainty + 0.10 flow margin = 1.00 ns
+    register, slow     0.32 x 0.95 = 0.31 ns, so 0.69 ns is missing
+    padded, slow       0.31 + 0.64 x 0.95 + 0.27 x 0.95 = 1.16 ns (one dlygate4sd3, one dlygate4sd1)
+    required, fast     0.34 + 0.05 + 0.10 = 0.49 ns
+    padded, fast       (0.15 + 0.29 + 0.12) x 0.95 = 0.53 ns
+
+So each address and data pin of the write port gets about 0.9 ns of delay
+at the slow corner, and the fast corner is the tighter of the two. The macro
+hold falls by a factor of 2.5 from slow to fast, while the cells speed up by
+only about 2.2. The delay costs no setup. The padded path takes
+0.34 + (0.67 + 0.29) x 1.05 = 1.35 ns late against 8.695 - 0.261 = 8.434 ns,
+and ``A_MEN`` takes 0.34 + 0.20 (test-mode gate) + 0.45 (setup) = 0.99 ns.
+The read address from ``fifo_read`` gets the same padding at ``B_ADDR``.
+Skew between a register and its macro clock pin adds to the hold
+requirement, so each macro clock pin is a leaf of the same tree as its
+registers.
+
+The read data is captured beside the macro::
+
+    available          12.121 - 0.364 uncertainty = 11.757 ns
+    access             6.67 x 1.05 = 7.00 ns (largest value of the table)
+    enable mux         0.24 x 1.05 = 0.25 ns
+    setup              0.21 ns
+    slack              11.757 - 7.00 - 0.25 - 0.21 = 4.30 ns
+
+On ``clk_core`` the same path would keep 8.434 - 7.46 = 0.97 ns, so the read
+port stays on the pixel clock and its data is registered before anything
+else is done with it. The next stage, from the capture register through the
+bank select into the output register at the east pins, has
+11.757 - 0.34 - 0.25 - 0.21 = 10.96 ns for a run of up to about 3 mm. At the
+fast corner the access takes at least 2.29 ns, so the capture register has
+no hold concern.
+
+Ports
+~~~~~
+
+Every port is registered at its pin, and the budgets count from the mean
+clock arrival at the port registers, so the insertion delay of the trees is
+not charged. What is left for the port buffer and the wire between pin and
+register is the period less the external delay, the setup uncertainty and,
+for an input, the register setup of 0.21 ns. An output spends 0.34 ns of its
+share on the register. The table gives ns at the slow corner.
+
+=================================== ======== ========= ======== =========== ======
+ports                               clock    period    external uncertainty left
+=================================== ======== ========= ======== =========== ======
+``adc_*``                           clk_core 8.695     4.35     0.261       3.87
+``reg_*`` inputs                    clk_core 8.695     3.9      0.261       4.32
+``reg_*`` outputs                   clk_core 8.695     3.9      0.261       4.53
+``pix_*``, ``mbist_*``              clk_pix  12.121    4.85     0.364       6.91
+tester inputs, group A              scan_clk 40        10       1.2         28.6
+tester outputs, group A             scan_clk 40        10       1.2         28.8
+tester inputs, group B              scan_clk 20 (half) 10       1.2         8.6
+tester outputs, group B             scan_clk 20 (half) 10       1.2         8.8
+=================================== ======== ========= ======== =========== ======
+
+The pin-side paths are short (a port buffer and tens of microns of wire), so
+the functional ports keep more than 3 ns. The group B tester ports are the
+tight ones, since a group B chain captures on the falling scan edge, 10 ns
+after the tester input is valid, and launches on that edge 10 ns before its
+output must be valid. Chains are stitched by location, so a group B chain end
+can lie far from the north pins, and the 8.6 ns must cover a buffered run
+across the core. Run r04 closes shift and capture with +2.93 ns of slack.
+The minimum external delays are 0, so hold at a port register needs only the
+port buffer to cover the uncertainty and the register's clock offset from
+the mean (half the port skew, which r04 measures at 0.107 ns).
+
 Power
 -----
 
