@@ -650,7 +650,79 @@ Power
 Metal1 followpins feed the rows, TopMetal1 straps run vertically and
 TopMetal2 straps horizontally, with a ring on both. Metal5 straps cross each
 macro's Metal4 supply pins. Signals stay on Metal1 to Metal5. The grid is fed
-only at three TopMetal2 taps per rail on each of the north and south edges.
-Static drop must stay within 2% per rail at 1.25 times the power of the
-1080p60 random full-swing workload, which is 1.6% at the workload's power, and
-within 2% in shift with random patterns.
+only at three TopMetal2 taps per rail on each of the north and south edges,
+at a sixth, a half and five sixths of the core width. Static drop must stay
+within 2% per rail at 1.25 times the power of the 1080p60 random full-swing
+workload, which is 1.6% at the workload's power, and within 2% in shift with
+random patterns. At the typical 1.20 V that the IR checks use, 2% is 24 mV
+and 1.6% is 19.2 mV.
+
+========= ======================= ======== ======== ==============
+layer     use                     width um pitch um ohm per square
+========= ======================= ======== ======== ==============
+TopMetal2 ring, horizontal straps 5.0, 2.2 75.6     0.0145
+TopMetal1 ring, vertical straps   5.0, 2.2 75.6     0.021
+Metal5    straps over the SRAMs   3.0      30       0.103
+Metal1    followpins              0.44     7.56     0.135
+========= ======================= ======== ======== ==============
+
+Widths and pitches are the ``PDN_*`` settings in ``flow/config.mk`` and the
+followpins of ``flow/pdn.tcl``, and the sheet resistances come from the
+technology LEF of the kit. A followpin rail serves the row on each side, so
+each rail repeats every two rows.
+
+Workload
+~~~~~~~~
+
+We take 55 mW for the workload, the sign-off power of run r04 over the whole
+workload run. It is an estimate, and the sign-off figure windowed on the
+active video replaces it. The drop below assumes uniform current over the
+core, so it is an estimate too::
+
+    current per rail        55 mW / 1.20 V = 45.8 mA (57.3 mA at 1.25 times)
+    current per tap         45.8 / 6 = 7.6 mA (9.5 mA at 1.25 times)
+
+    TopMetal1 straps        35 per rail, each feeding a 75.6 um column
+      current               45.8 mA x 75.6 / 2,650 = 1.31 mA
+      resistance            0.021 x 1,326.8 / 2.2 = 12.7 ohm
+      drop at mid-height    1.31 mA x 12.7 ohm / 8 = 2.1 mV (fed at both ends, uniform load)
+    ring, tap to midpoint   2,650 / 6 = 441.7 um of 5 um TopMetal2
+      resistance            0.0145 x 441.7 / 5 = 1.28 ohm
+      drop                  7.6 mA / 2 x 1.28 ohm / 2 = 2.4 mV (current spread along it)
+    followpins              0.135 x 75.6 / 0.44 = 23 ohm between straps, 7.4 uA, 0.02 mV
+    in all                  about 4.5 mV = 0.38% at 55 mW, 5.6 mV = 0.47% at 1.25 times
+
+That is a quarter of the 19.2 mV allowed. The sign-off analysis of run r04
+found 5.7 mV (0.47%) at 55.0 mW, a quarter above the estimate, because the
+current is not uniform. On drop alone the straps could shrink to the
+TopMetal1 minimum width of 1.64 um (2.8 mV in the straps). We keep 2.2 um at
+75.6 um (20 rows), since TopMetal1 and TopMetal2 carry no signals here and
+the margin covers the step to the windowed figure and to denser spots.
+
+The macros take part of this current through their own straps. At 1080p60
+each channel writes and reads 1,920 x 1,080 x 60 words a second, 373 million
+words in all each way, at 23.5 pJ a write and 19.6 pJ a read in the macro
+Liberty at the typical corner (1.20 V, 25 C). That is 16 mW (an estimate),
+or 1.1 mA per macro and rail. Each macro has 7 Metal5 straps per rail
+(219.77 / 30), and each of them is tied to the 5 or 6 TopMetal1 straps that
+cross the macro, so about 35 feed points share 1.1 mA and the Metal5
+segments drop less than 0.1 mV. The 30 um pitch gives every Metal4 supply pin
+of the macro seven connections along its height, and the 3.0 um width leaves
+room for a via array at each crossing. The connections set these figures,
+and the drop does not.
+
+Shift
+~~~~~
+
+The project's IR check in shift gives 37.0 mW at the typical corner with
+random scan data (run r04, of which 0.6 mW in the macros). This too is an
+estimate from an earlier run, and the check on the final layout replaces
+it::
+
+    current per rail        37.0 mW / 1.20 V = 30.8 mA
+    current per tap         30.8 / 6 = 5.1 mA
+    drop, uniform model     4.5 mV x 37.0 / 55 = 3.0 mV = 0.25%
+    drop, the check (r04)   4.0 mV = 0.34%, against 24 mV (2%)
+
+Shift has the full 2% without the factor of 1.25 and draws less current than
+the workload, so the workload case sets the grid.
