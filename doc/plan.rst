@@ -412,8 +412,29 @@ stitched by location after the first global placement: four core chains in
 group A, three core chains in group B and one pixel chain in group B, all
 within 5% in length. With one pixel chain the core must hold 6.67 to 7.35
 times the pixel domain's flops, so the pixel domain holds 12.0% to 13.0% of
-all flops. Clock gates are wrapped ``sg13g2_slgcp_1`` cells whose test enable
-is ``scan_en``, so they are open in shift. The register file's configuration
+all flops.
+
+The window follows from the 5% limit. With C core flops in seven chains of
+about C / 7 and P flops in the pixel chain, P must lie between
+(C / 7) / 1.05 and 1.05 x C / 7. As a share of all flops that is
+1 / (1 + 7 x 1.05) = 11.98% to 1.05 / (1.05 + 7) = 13.04%. The synthesis of
+``9db0038`` gives::
+
+    flops           6,767 = 5,911 core + 856 pixel
+    pixel share     856 / 6,767 = 12.65%
+    core chains     5,911 / 7 = 844.4, so three chains of 845 and four of 844
+    pixel chain     856
+    spread          (856 - 844) / 844 = 1.42% of the shortest chain, limit 5%
+
+At 5,911 core flops the pixel chain may hold 804 to 886 flops, which leaves
+the split 30 flops of room above and 52 below. A fifth tap would add 410 core
+flops by the RTL (55 for the new tap in each of the 6 lanes, and 20
+coefficient bits in the table and in each of the 3 copies). The core chains
+would grow to 903, the pixel floor to 860, and 856 would fall out of the
+window. The shift-mode drop is worked under Power. ``scripts/chain_balance.py`` prints these figures for any netlist.
+
+Clock gates are wrapped ``sg13g2_slgcp_1`` cells whose test enable is
+``scan_en``, so they are open in shift. The register file's configuration
 registers are clocked only on a register write, and each entry of the
 descriptor queue only when a descriptor is stored in it. The BIST clock gate
 is the exception: it has no test enable and test mode holds it shut.
