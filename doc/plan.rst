@@ -540,9 +540,9 @@ The width also has to hold the strips. A strip of six macros with four 10 um
 gaps and the 100 um pin channel is 6 x 402.61 + 4 x 10 + 100 = 2,555.66 um
 long, which leaves 47 um of core at each end. Between the strips the core
 keeps 1,326.78 less 2 x 219.77 = 887.24 um of height, or 847 um of rows once
-the two pin-edge halos are taken off. For example, a bank 0 and a bank 1 macro of
-one (channel, lane) pair face each other across these 887 um, and their write
-bus runs straight between them.
+the two pin-edge halos are taken off. For example, the bank 0 and bank 1
+macros of one (channel, lane) pair face each other across these 887 um, and
+their write bus runs straight between them.
 
 The logic band follows the data flow: input registers and the front end at
 the west, the phase accumulator, coefficients and multipliers at mid-width,
@@ -585,8 +585,8 @@ macro figure (ns)               slow         fast
 =============================== ============ ============
 address setup                   -0.60        -0.18
 address hold                    0.85 (1.38)  0.34 (0.64)
-data and mask setup             -0.58        -0.15
-data and mask hold              0.76 (0.98)  0.28 (0.39)
+data setup                      -0.58        -0.15
+data hold                       0.76 (0.98)  0.28 (0.39)
 ``MEN`` setup                   0.45 (0.97)  0.21 (0.51)
 ``MEN`` hold                    0.38 (0.91)  0.18 (0.48)
 ``B_CLK`` to ``B_DOUT``         6.42 (6.67)  2.35 (2.45)
