@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Cells, flops and cell area per unit of a flat netlist.
 
-Named cells belong to the unit of their instance path. An anonymous cell
-belongs to the unit whose named cells (or output ports) its fan-out reaches
-first, counted at the nearest logic depth. Where two units reach equal counts
+Flops, macros and cells with a hierarchical name belong to the unit of their
+instance path. Any other cell belongs to the unit whose named cells (or output
+ports) its fan-out reaches first, counted at the nearest logic depth. Where two units reach equal counts
 there, the next depths decide, and an exact tie goes to the unit whose name
 sorts first. A cell that reaches nothing takes the same rule on its fan-in.
 """
@@ -15,7 +15,7 @@ import sys
 from collections import Counter, defaultdict
 
 from chain_balance import ROOTS, clock_root
-from netlist import Netlist, is_flop
+from netlist import OUTPUT_PINS, Netlist, is_flop, plain
 
 ANONYMOUS = re.compile(r"^_\d+_$")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
@@ -80,6 +80,13 @@ def normal(component):
     return re.sub(r"\d+$", "", re.sub(r"\[\d+\]$", "", component))
 
 
+def is_named(name, master):
+    """A cell that carries its unit in its name."""
+    # Buffers that the layout flow adds get flat names of their own, so only
+    # hierarchical names, flops and macros count.
+    return not ANONYMOUS.match(name) and ("." in name or is_flop(master) or master.startswith("RM_"))
+
+
 def unit_of(name):
     """Unit key and instance path of a named cell."""
     path = name.split(".")[:-1]
@@ -91,20 +98,38 @@ def unit_of(name):
     return ".".join(normal(part) for part in path[:depth]), ".".join(path[:depth])
 
 
+def bits(net):
+    """The nets of a connection, which may be a concatenation of bits."""
+    if not net.startswith("{"):
+        return [net]
+    return [plain(bit) for bit in re.findall(r"\\\S+|[^,\s{}]+", net) if "'" not in bit]
+
+
 class Attribution:
 
     def __init__(self, netlist, ports):
         self.netlist = netlist
-        self.ports = ports
+        self.ports = set(ports)
+        changed = True
+        while changed:
+            aliased = {right for left, right in netlist.aliases.items() if left in self.ports}
+            changed = not aliased <= self.ports
+            self.ports |= aliased
         self.outputs = defaultdict(list)
         self.inputs = defaultdict(list)
+        self.loads = defaultdict(list)
+        self.drivers = {}
         for name, (master, pins) in netlist.cells.items():
             for pin, net in pins.items():
-                if netlist.drivers.get(net) == (name, pin):
-                    self.outputs[name].append(net)
-                else:
-                    self.inputs[name].append(net)
-        self.named = {name: unit_of(name)[0] for name in netlist.cells if not ANONYMOUS.match(name)}
+                driving = pin in OUTPUT_PINS or pin.endswith("DOUT")
+                for bit in bits(net):
+                    if driving:
+                        self.outputs[name].append(bit)
+                        self.drivers[bit] = name
+                    else:
+                        self.inputs[name].append(bit)
+                        self.loads[bit].append(name)
+        self.named = {name: unit_of(name)[0] for name, (master, _) in netlist.cells.items() if is_named(name, master)}
         self.ties = 0
         self.by_fan_in = 0
 
@@ -113,7 +138,7 @@ class Attribution:
         ends, onward = [], []
         if net in self.ports:
             ends.append(("vdb_top", "port " + net))
-        for cell, _ in self.netlist.loads.get(net, []):
+        for cell in self.loads.get(net, []):
             if cell in self.named:
                 ends.append((self.named[cell], cell))
             else:
@@ -121,10 +146,13 @@ class Attribution:
         return ends, onward
 
     def ends_backward(self, net):
-        found = self.netlist.driver(net)
-        if found is None:
+        seen = set()
+        while net not in self.drivers and net in self.netlist.aliases and net not in seen:
+            seen.add(net)
+            net = self.netlist.aliases[net]
+        cell = self.drivers.get(net)
+        if cell is None:
             return [("vdb_top", "port " + net)], []
-        cell = found[0]
         if cell in self.named:
             return [(self.named[cell], cell)], []
         return [], [cell]
@@ -198,14 +226,14 @@ def main():
     faults = []
 
     if args.fault == "master":
-        victim = next(name for name in netlist.cells if ANONYMOUS.match(name))
+        victim = next(name for name, (master, _) in netlist.cells.items() if not is_named(name, master))
         netlist.cells[victim] = ("sg13g2_unknown_1", netlist.cells[victim][1])
         print(f"fault: {victim} given the master sg13g2_unknown_1")
 
     attribution = Attribution(netlist, ports)
     cells = list(netlist.cells)
     if args.fault == "drop":
-        victim = next(name for name in cells if ANONYMOUS.match(name))
+        victim = next(name for name in cells if name not in attribution.named)
         cells.remove(victim)
         print(f"fault: {victim} left out of the units")
 
