@@ -634,7 +634,7 @@ no hold concern.
 Ports
 ~~~~~
 
-Every port is registered at its pin, and the budgets count from the mean
+Each port is registered at its pin, and the budgets count from the mean
 clock arrival at the port registers, so the insertion delay of the trees is
 not charged. What is left for the port buffer and the wire between pin and
 register is the period less the external delay, the setup uncertainty and,
@@ -720,14 +720,14 @@ TopMetal1 minimum width of 1.64 um (2.8 mV in the straps). We keep 2.2 um at
 75.6 um (20 rows), since TopMetal1 and TopMetal2 carry no signals here and
 the margin covers the step to the windowed figure and to denser spots.
 
-The macros take part of this current through their own straps. At 1080p60
+The macros take part of this current through the Metal5 straps. At 1080p60
 each channel writes and reads 1,920 x 1,080 x 60 words a second, 373 million
 words in all each way, at 23.5 pJ a write and 19.6 pJ a read in the macro
 Liberty at the typical corner (1.20 V, 25 C). That is 16 mW (an estimate),
 or 1.1 mA per macro and rail. Each macro has 7 Metal5 straps per rail
 (219.77 / 30), and each of them is tied to the 5 or 6 TopMetal1 straps that
 cross the macro, so about 35 feed points share 1.1 mA and the Metal5
-segments drop less than 0.1 mV. The 30 um pitch gives every Metal4 supply pin
+segments drop less than 0.1 mV. The 30 um pitch gives each Metal4 supply pin
 of the macro seven connections along its height, and the 3.0 um width leaves
 room for a via array at each crossing. The connections set these figures,
 and the drop does not.
