@@ -73,10 +73,12 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
 
-# Repair after the tree. The SRAM inputs need up to 1 ns of hold at the slow
-# corner, so hold is padded past zero.
+# Repair after the tree. Every hold check keeps 30 ps in hand for the step
+# from estimated to extracted wires, and the SRAM inputs, which need up to
+# 1 ns of hold at the slow corner, keep 100 ps.
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.03
+export MACRO_HOLD_MARGIN = 0.1
 
 # Routing. Global route capacity is cut most on Metal2, where the cells'
 # pins and the SRAM buses crowd, so detailed routing finds room fast.

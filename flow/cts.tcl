@@ -31,6 +31,7 @@ report_scene_slacks "tree built, before repair"
 # Design rules, setup, then hold with its margin
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+pad_macro_hold
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 estimate_parasitics -placement

@@ -41,6 +41,7 @@ set before [pin_places]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+pad_macro_hold
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Only new and resized cells move

@@ -75,6 +75,7 @@ estimate_parasitics -global_routing
 report_scene_slacks "global route"
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+pad_macro_hold
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -85,6 +85,27 @@ proc reread_mode_constraints {} {
     }
 }
 
+# Hold repair pads the SRAM inputs more than the other endpoints, since
+# their hold times of 0.3 to 1.0 ns move most from estimated to extracted
+# wires. A pin's uncertainty replaces the clock's 50 ps, so it is set to the
+# 50 ps plus the extra margin, in every mode.
+proc pad_macro_hold {} {
+    set extra [expr {$::env(MACRO_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::env(MACRO_MASTER)} {
+            foreach name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+                lappend pins [get_pins "[$inst getName]/$name"]
+            }
+        }
+    }
+    foreach mode $::env(MODES) {
+        set_mode $mode
+        set_clock_uncertainty -hold [expr {0.050 + $extra}] $pins
+    }
+    set_mode [lindex $::env(MODES) 0]
+}
+
 # Worst setup and hold slack and their sums, scene by scene, in ns
 proc report_scene_slacks {title} {
     puts $title
