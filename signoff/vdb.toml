@@ -1,10 +1,14 @@
 include = "signoff/vdb.limits.toml"
 design = "design.json"
 
+# The build folder of the flow; -D build=FOLDER judges another one
+[vars]
+build = "build/vdb"
+
 [files]
-synth = "build/vdb/synth/vdb_synth.v"
-def = "build/vdb/final/vdb_final.def"
-gds = "build/vdb/final/vdb_final.gds"
+synth = "$build/synth/vdb_synth.v"
+def = "$build/final/vdb_final.def"
+gds = "$build/final/vdb_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
