@@ -2,6 +2,7 @@
 """Simulation checks of vdb_top: scan shift and memory BIST on a netlist, reset on the RTL and a netlist."""
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -14,6 +15,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TIME_LIMIT_S = 300
+CORE_PERIOD_NS = 8.695
 STATEMENT = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+[ \t]|[A-Za-z_][\w$]*)\s*\(", re.M)
 MACRO_PINS = ("A_MEN", "B_MEN", "A_BIST_MEN", "B_BIST_MEN", "A_BIST_EN", "B_BIST_EN")
 
@@ -78,16 +80,19 @@ def natural(name):
 
 
 def read_chains(path, netlist):
-    """Chains of the chain order file: (group, flops) in scan_in order."""
+    """Chains of the scan description, in the order of the scan_in bits."""
     if not path.is_file():
-        raise CheckError(f"chain order {path} is missing")
-    chains = []
-    for line in path.read_text().splitlines():
-        fields = line.split()
-        if line.startswith("chain "):
-            chains.append({"group": fields[5], "length": int(fields[6]), "flops": []})
-        elif fields:
-            chains[-1]["flops"].append(re.sub(r"\\(.)", r"\1", fields[0]))
+        raise CheckError(f"scan description {path} is missing")
+    try:
+        description = json.loads(path.read_text())
+        chains = description["chains"]
+        for index, chain in enumerate(chains):
+            if (chain["index"], chain["scan_in"], chain["scan_out"]) != (index, f"scan_in[{index}]", f"scan_out[{index}]"):
+                raise CheckError(f"chain {index} of {path} is named {chain['index']}, {chain['scan_in']}, {chain['scan_out']}")
+            if (chain["group"], chain["edge"]) not in (("A", "rise"), ("B", "fall")):
+                raise CheckError(f"chain {index} of {path} is in group {chain['group']} on the {chain['edge']} edge")
+    except (ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{path} is no scan description: {error!r}") from None
     if len(chains) != 8:
         raise CheckError(f"{path} holds {len(chains)} chains, not 8")
     for index, chain in enumerate(chains):
@@ -96,6 +101,9 @@ def read_chains(path, netlist):
         missing = [flop for flop in chain["flops"] if flop not in netlist.instances]
         if missing:
             raise CheckError(f"{len(missing)} flops of chain {index} are not in {netlist.path}, such as {missing[0]}")
+    digest = hashlib.sha256(netlist.path.read_bytes()).hexdigest()
+    if digest != description.get("netlist_sha256"):
+        print(f"scan: note, {path} was written for another netlist than {netlist.path} ({description.get('netlist')})")
     return chains
 
 
@@ -202,6 +210,36 @@ def open_enable(netlist, chains, macros):
     return f"A_MEN of {macros[0]} follows {flop}"
 
 
+def swap_flops(chains, index):
+    """Swap two neighbouring flops in the middle of one chain of the description, not in the netlist."""
+    flops = chains[index]["flops"]
+    middle = len(flops) // 2
+    flops[middle], flops[middle + 1] = flops[middle + 1], flops[middle]
+    return f"chain {index} of the description lists {flops[middle]} before {flops[middle + 1]}"
+
+
+def chain_lines(netlist, chains, seed):
+    """Declarations of the chains and of every flop's output, in shift order."""
+    lengths = ", ".join(str(chain["length"]) for chain in chains)
+    falling = ", ".join("1" if chain["edge"] == "fall" else "0" for chain in chains)
+    starts = ", ".join(str(sum(chain["length"] for chain in chains[:index])) for index in range(len(chains)))
+    flops = [flop for chain in chains for flop in chain["flops"]]
+    names = ",\n    ".join(f'"{flop}"' for flop in flops)
+    lines = [
+        f"localparam int CHAINS = {len(chains)};",
+        f"localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};",
+        f"localparam bit CHAIN_FALLING [CHAINS] = '{{{falling}}};",
+        f"localparam int CHAIN_START [CHAINS] = '{{{starts}}};",
+        f"localparam int FLOPS = {len(flops)};",
+        f"localparam string FLOP_NAME [FLOPS] = '{{\n    {names}}};",
+        f"localparam int SEED = {seed};",
+        "wire [FLOPS - 1:0] chain_state;",
+    ]
+    for index, flop in enumerate(flops):
+        lines.append(f"assign chain_state[{index}] = dut.{reference(netlist.instances[flop][1])}.Q;")
+    return lines
+
+
 def check_scan(args):
     out = prepare_out(args.out)
     netlist = Netlist(args.netlist)
@@ -213,33 +251,80 @@ def check_scan(args):
     models = kit_models(macro)
 
     netlist_file = args.netlist
-    if args.fault:
+    if args.fault == "order":
+        print(f"scan: deliberate fault, {swap_flops(chains, 5)}")
+    elif args.fault:
         change = break_chain(netlist, chains, 3) if args.fault == "chain" else open_enable(netlist, chains, macros)
         print(f"scan: deliberate fault, {change}")
         netlist_file = out / "netlist_fault.v"
         netlist_file.write_text(netlist.text)
 
-    lengths = ", ".join(str(chain["length"]) for chain in chains)
-    falling = ", ".join("1" if chain["group"] == "B" else "0" for chain in chains)
-    lines = [
-        "localparam int CHAINS = 8;",
-        f"localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};",
-        f"localparam bit CHAIN_FALLING [CHAINS] = '{{{falling}}};",
-        f"localparam int SEED = {args.seed};",
-    ]
-    lines += macro_pin_lines(netlist, macros)
+    lines = chain_lines(netlist, chains, args.seed) + macro_pin_lines(netlist, macros)
     (out / "scan_netlist.svh").write_text("\n".join(lines) + "\n")
 
     sources = out / "sources.f"
     write_sources(sources, models["cells"] + [models["macro"], models["core"], netlist_file.resolve(),
                                               ROOT / "tests/scan/scan_tb.sv"],
                   defines=["FUNCTIONAL"], include_dirs=[out.resolve()])
+    lengths = ", ".join(f"{chain['length']}{chain['group']}" for chain in chains)
     print(f"scan: {netlist_file}, chains of {args.chains}: {lengths}")
     result = simulate(args.simulate, sources.resolve(), "scan_tb", out / "scan.log")
     return judge("scan shift", "scan", result, out / "scan.log")
 
 
 # Memory BIST
+
+def table_rows(lines, header):
+    """Rows of the reStructuredText simple table whose header row is the given words."""
+    for at, line in enumerate(lines):
+        if [word.strip("`").lower() for word in line.split()] != header:
+            continue
+        rows = []
+        for row in lines[at + 2:]:
+            if re.fullmatch(r"[= ]+", row):
+                return rows
+            rows.append(row.split())
+        break
+    raise CheckError(f"no table with the columns {' '.join(header)}")
+
+
+def read_procedure(path):
+    """Steps of the memory BIST sequence and the range of the mbist_done edge, from the test procedure."""
+    if not path.is_file():
+        raise CheckError(f"test procedure {path} is missing")
+    lines = path.read_text().splitlines()
+    codes = {"0": 0, "1": 1, "X": 2, "result": 3}
+    steps = []
+    for row in table_rows(lines, ["step", "mbist_en", "resets", "cycles", "mbist_done", "mbist_fail"]):
+        if len(row) != 6 or row[1] not in ("0", "1") or row[2] not in ("0", "1") \
+                or not row[3].replace(",", "").isdigit() or row[4] not in codes or row[5] not in codes:
+            raise CheckError(f"{path}: unparsed BIST step {' '.join(row)}")
+        steps.append({"name": row[0], "mbist_en": int(row[1]), "resets": int(row[2]),
+                      "cycles": int(row[3].replace(",", "")), "done": codes[row[4]], "fail": codes[row[5]]})
+    if not steps:
+        raise CheckError(f"{path}: the BIST sequence has no steps")
+    edges = [re.search(r"edge of ``mbist_done``\s+([\d,]+)(?: to ([\d,]+))?\s", line + " ") for line in lines]
+    edges = [match for match in edges if match]
+    if len(edges) != 1:
+        raise CheckError(f"{path}: no single row 'edge of ``mbist_done`` N' or '... N to M'")
+    lowest, highest = edges[0].groups()
+    lowest = int(lowest.replace(",", ""))
+    return steps, (lowest, int(highest.replace(",", "")) if highest else lowest)
+
+
+def span(pair):
+    return str(pair[0]) if pair[0] == pair[1] else f"{pair[0]} to {pair[1]}"
+
+
+def procedure_lines(steps):
+    names = ", ".join(f'"{step["name"]}"' for step in steps)
+    lines = [f"localparam int STEPS = {len(steps)};", f"localparam string STEP_NAME [STEPS] = '{{{names}}};"]
+    for key, name in (("mbist_en", "STEP_MBIST_EN"), ("resets", "STEP_RESET_N"), ("cycles", "STEP_CYCLES"),
+                      ("done", "STEP_DONE"), ("fail", "STEP_FAIL")):
+        values = ", ".join(str(step[key]) for step in steps)
+        lines.append(f"localparam int {name} [STEPS] = '{{{values}}};")
+    return lines
+
 
 def check_bist(args):
     out = prepare_out(args.out)
@@ -252,6 +337,7 @@ def check_bist(args):
     if len(faulty) != 1:
         raise CheckError(f"no single macro named {args.stuck_macro}* in {args.netlist}")
     models = kit_models(macro)
+    steps, edge_range = read_procedure(args.procedure)
 
     address, bit, value = (int(field, 0) for field in args.stuck_cell.split(","))
     path = "dut." + reference(netlist.instances[faulty[0]][1])
@@ -264,25 +350,40 @@ def check_bist(args):
         "`endif",
     ]
     (out / "bist_netlist.svh").write_text("\n".join(lines) + "\n")
+    (out / "bist_procedure.svh").write_text("\n".join(procedure_lines(steps)) + "\n")
 
+    # The good macros at several phases of clk_core, then one stuck cell
     good_model = ROOT / "tests/bist/sram_stuck_cell.v" if args.fault else models["macro"]
-    runs = [
-        ("good", good_model, ["FUNCTIONAL"] + (["STUCK_CELL"] if args.fault else [])),
-        ("stuck", ROOT / "tests/bist/sram_stuck_cell.v", ["FUNCTIONAL", "STUCK_CELL", "EXPECT_FAIL"]),
-    ]
+    good_defines = ["FUNCTIONAL"] + (["STUCK_CELL"] if args.fault else [])
+    runs = [(f"good_{phase}", good_model, good_defines + [f"CORE_PHASE={CORE_PERIOD_NS * phase / args.phases:.4f}"])
+            for phase in range(args.phases)]
+    runs.append(("stuck", ROOT / "tests/bist/sram_stuck_cell.v", ["FUNCTIONAL", "STUCK_CELL", "EXPECT_FAIL"]))
     if args.fault:
-        print(f"bist: deliberate fault, the run that must pass has a stuck cell in {faulty[0]}")
-    print(f"bist: {args.netlist}, {len(macros)} macros; the second run has cell {address:#x} bit {bit} "
-          f"stuck at {value} in {faulty[0]}")
+        print(f"bist: deliberate fault, the runs that must pass have a stuck cell in {faulty[0]}")
+    print(f"bist: {args.netlist}, {len(macros)} macros, {len(steps)} steps of {args.procedure}; "
+          f"{args.phases} runs at clk_core phases from 0 to {CORE_PERIOD_NS * (args.phases - 1) / args.phases:.2f} ns, "
+          f"then one with cell {address:#x} bit {bit} stuck at {value} in {faulty[0]}")
     passed = True
+    edges = []
     for name, model, defines in runs:
         sources = out / f"sources_{name}.f"
         write_sources(sources, models["cells"] + [model, models["core"], args.netlist.resolve(),
                                                   ROOT / "tests/bist/bist_tb.sv"],
                       defines=defines, include_dirs=[out.resolve()])
         result = simulate(args.simulate, sources.resolve(), "bist_tb", out / f"bist_{name}.log")
-        passed &= judge(f"memory BIST, {name} macros", "bist", result, out / f"bist_{name}.log")
-    return passed
+        passed &= judge(f"memory BIST, {name.replace('_', ' at phase ')}", "bist", result, out / f"bist_{name}.log")
+        edges += [int(match) for match in re.findall(r"^bist count: mbist_done rose on clk_pix edge (\d+)",
+                                                      result[1], re.M)]
+
+    # The range of the mbist_done edge over the runs is the one the procedure gives
+    if len(edges) != len(runs):
+        print(f"bist count: FAIL, {len(edges)} of {len(runs)} runs report the mbist_done edge")
+        return False
+    seen = (min(edges), max(edges))
+    verdict = "PASS" if seen == edge_range else "FAIL"
+    print(f"bist count: {verdict}, mbist_done rose on clk_pix edge {span(seen)} after mbist_en "
+          f"(each run: {', '.join(map(str, edges))}), and the procedure gives {span(edge_range)}")
+    return passed and verdict == "PASS"
 
 
 # Reset
@@ -332,16 +433,19 @@ def main():
 
     scan = checks.add_parser("scan", help="shift a random pattern through every chain")
     scan.add_argument("--netlist", type=Path, required=True)
-    scan.add_argument("--chains", type=Path, required=True, help="chain order written by the scan step")
+    scan.add_argument("--chains", type=Path, required=True, help="scan description of the hand-off")
     scan.add_argument("--seed", type=int, default=1)
-    scan.add_argument("--fault", choices=("chain", "enable"),
-                      help="run on a copy of the netlist with one chain broken or one macro enable left open")
+    scan.add_argument("--fault", choices=("chain", "enable", "order"),
+                      help="one chain broken or one macro enable left open in a copy of the netlist, "
+                           "or two flops swapped in the description")
 
     bist = checks.add_parser("bist", help="memory BIST with good macros and with one stuck cell")
     bist.add_argument("--netlist", type=Path, required=True)
     bist.add_argument("--stuck-macro", default="g_ram[7].", help="start of the name of the macro with the stuck cell")
     bist.add_argument("--stuck-cell", default="0xa5,7,0", help="address, bit and value of the stuck cell")
-    bist.add_argument("--fault", action="store_true", help="put the stuck cell into the run that must pass")
+    bist.add_argument("--procedure", type=Path, required=True, help="test procedure with the BIST sequence")
+    bist.add_argument("--phases", type=int, default=8, help="runs with good macros, at as many clk_core phases")
+    bist.add_argument("--fault", action="store_true", help="put the stuck cell into the runs that must pass")
 
     reset = checks.add_parser("reset", help="no output unknown after reset, on the RTL and a netlist")
     reset.add_argument("--netlist", type=Path, required=True)

@@ -1,15 +1,16 @@
 `timescale 1ns/1ps
 
-// Memory BIST on a netlist, watched at the macro pins
+// Memory BIST on a netlist in the sequence of the test procedure, watched at the macro pins
 module bist_tb;
 
     localparam real CORE_PERIOD = 8.695;
     localparam real PIX_PERIOD = 12.121;
+    localparam real PIN_TIME = 2.0;
+    localparam real STROBE_TIME = 11.0;
     localparam int WORDS = 512;
     localparam int BACKGROUNDS = 2;
     // March C- reads and writes five times per word and background
     localparam int MARCH_ACCESSES = 5 * WORDS * BACKGROUNDS;
-    localparam int DONE_LIMIT = 20000;
     localparam int REPORT_LIMIT = 5;
 
 `ifdef EXPECT_FAIL
@@ -17,6 +18,10 @@ module bist_tb;
 `else
     localparam bit EXPECTED_FAIL = 0;
 `endif
+`ifndef CORE_PHASE
+`define CORE_PHASE 0.0
+`endif
+    localparam real CORE_PHASE = `CORE_PHASE;
 
     logic clk_core = 0;
     logic clk_pix = 0;
@@ -45,9 +50,6 @@ module bist_tb;
     wire [7:0] scan_out;
     wire mbist_done;
     wire mbist_fail;
-
-    always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
-    always #(PIX_PERIOD / 2.0) clk_pix = ~clk_pix;
 
     vdb_top dut (
         .clk_core   (clk_core),
@@ -78,8 +80,18 @@ module bist_tb;
         .mbist_fail (mbist_fail)
     );
 
-    // Macros and their pins, written from the netlist
+    // Macros and their pins from the netlist, and the steps of the procedure
     `include "bist_netlist.svh"
+    `include "bist_procedure.svh"
+
+    // clk_core starts CORE_PHASE after clk_pix, since the entry waits for
+    // the core through a synchronizer and the count depends on the phase
+    initial begin
+        #(CORE_PHASE);
+        forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+    end
+
+    always #(PIX_PERIOD / 2.0) clk_pix = ~clk_pix;
 
     localparam string PORT_RULE [4] = '{"A_MEN", "A_BIST_MEN", "B_MEN", "B_BIST_MEN"};
 
@@ -171,62 +183,85 @@ module bist_tb;
         return 1;
     endfunction
 
-    // Reset, BIST and exit
+    // Sequence of the test procedure
+    // Each cycle starts at a rising clk_pix edge. A step sets its pins in
+    // its first cycle, and the outputs are strobed in every cycle.
+    int start;
+    int done_edge;
+    int strobe_errors [STEPS];
+
+    function automatic bit expected(int code, logic value);
+        case (code)
+            0: return value === 1'b0;
+            1: return value === 1'b1;
+            2: return 1;
+            default: return value === EXPECTED_FAIL;
+        endcase
+    endfunction
+
+    function automatic string expectation(int code);
+        case (code)
+            0: return "0";
+            1: return "1";
+            2: return "X";
+            default: return $sformatf("%b", EXPECTED_FAIL);
+        endcase
+    endfunction
+
     initial begin
-        int start;
-        int taken;
-        bit done_seen;
-        bit done_held;
-        logic fail_seen;
+        int sequence_errors;
         int count_errors;
-        bit exit_ok;
         bit failed;
 
-        #2;
-        rst_core_n = 0;
-        rst_pix_n = 0;
-        repeat (8) @(posedge clk_pix);
-        #1.3 rst_core_n = 1;
-        #2.9 rst_pix_n = 1;
-        repeat (20) @(posedge clk_pix);
-        watching = 1;
-        if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
-            $display("bist before the run: FAIL, mbist_done %b and mbist_fail %b, expected 0", mbist_done, mbist_fail);
-            failed = 1;
-        end
+        start = -1;
+        done_edge = -1;
+        for (int step = 0; step < STEPS; step++) begin
+            for (int cycle = 0; cycle < STEP_CYCLES[step]; cycle++) begin
+                @(posedge clk_pix);
+                if (cycle == 0) begin
+                    #(PIN_TIME);
+                    if (STEP_MBIST_EN[step] && !mbist_en) begin
+                        start = pixel_cycles;
+                        watching = 1;
+                    end
+                    mbist_en = STEP_MBIST_EN[step];
+                    rst_core_n = STEP_RESET_N[step];
+                    rst_pix_n = STEP_RESET_N[step];
+                    #(STROBE_TIME - PIN_TIME);
+                end else begin
+                    #(STROBE_TIME);
+                end
 
-        @(negedge clk_pix);
-        mbist_en = 1;
-        start = pixel_cycles;
-        done_seen = 0;
-        while (pixel_cycles - start < DONE_LIMIT && !done_seen) begin
-            @(negedge clk_pix);
-            done_seen = mbist_done === 1'b1;
+                if (start >= 0 && done_edge < 0 && mbist_done === 1'b1) begin
+                    done_edge = pixel_cycles - start;
+                end
+                if (!expected(STEP_DONE[step], mbist_done) || !expected(STEP_FAIL[step], mbist_fail)) begin
+                    strobe_errors[step]++;
+                    if (strobe_errors[step] <= REPORT_LIMIT) begin
+                        $display("bist step %s cycle %0d: mbist_done %b and mbist_fail %b, expected %s and %s",
+                                 STEP_NAME[step], cycle, mbist_done, mbist_fail, expectation(STEP_DONE[step]),
+                                 expectation(STEP_FAIL[step]));
+                    end
+                end
+            end
         end
-        taken = pixel_cycles - start;
-        repeat (4) @(negedge clk_pix);
-        done_held = mbist_done === 1'b1;
-        fail_seen = mbist_fail;
-
-        if (!done_seen) begin
-            $display("bist mbist_done: FAIL, not high after %0d pixel clocks", DONE_LIMIT);
-        end else if (!done_held) begin
-            $display("bist mbist_done: FAIL, high after %0d pixel clocks but not held", taken);
-        end else begin
-            $display("bist mbist_done: PASS, high after %0d pixel clocks", taken);
-        end
-        if (fail_seen === EXPECTED_FAIL) begin
-            $display("bist mbist_fail: PASS, %b as expected%s", fail_seen, EXPECTED_FAIL ? " with the stuck cell" : "");
-        end else begin
-            $display("bist mbist_fail: FAIL, %b where %b was expected", fail_seen, EXPECTED_FAIL);
-        end
-
-        mbist_en = 0;
-        repeat (20) @(posedge clk_pix);
-        exit_ok = mbist_done === 1'b0 && mbist_fail === 1'b0 && all_bist_enables_low();
-        $display("bist exit: %s, mbist_done %b, mbist_fail %b, BIST_EN %s at every macro", exit_ok ? "PASS" : "FAIL",
-                 mbist_done, mbist_fail, all_bist_enables_low() ? "low" : "not low");
         watching = 0;
+
+        sequence_errors = 0;
+        for (int step = 0; step < STEPS; step++) begin
+            sequence_errors += strobe_errors[step];
+        end
+        if (sequence_errors == 0) begin
+            $display("bist sequence: PASS, %0d steps, every strobe of mbist_done and mbist_fail as the procedure expects%s",
+                     STEPS, EXPECTED_FAIL ? " with a faulty macro" : "");
+        end else begin
+            $display("bist sequence: FAIL, %0d strobes differ from the procedure", sequence_errors);
+        end
+        if (done_edge >= 0) begin
+            $display("bist count: mbist_done rose on clk_pix edge %0d after mbist_en", done_edge);
+        end else begin
+            $display("bist count: FAIL, mbist_done never rose");
+        end
 
         count_errors = 0;
         for (int macro = 0; macro < MACROS; macro++) begin
@@ -245,9 +280,13 @@ module bist_tb;
         end else begin
             $display("bist entry and exit: FAIL, %0d samples with an enable high beside a BIST_EN change", rule_errors);
         end
+        if (all_bist_enables_low()) begin
+            $display("bist exit: PASS, BIST_EN low at every macro");
+        end else begin
+            $display("bist exit: FAIL, BIST_EN not low at every macro");
+        end
 
-        failed |= !done_held || fail_seen !== EXPECTED_FAIL || !exit_ok || count_errors != 0
-            || rule_errors != 0;
+        failed = sequence_errors != 0 || done_edge < 0 || count_errors != 0 || rule_errors != 0 || !all_bist_enables_low();
         $display("bist %s", failed ? "FAIL" : "PASS");
         if (failed) begin
             $error("memory BIST check failed");

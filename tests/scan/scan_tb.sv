@@ -1,17 +1,18 @@
 `timescale 1ns/1ps
 
-// Scan shift through every chain of a netlist
+// Scan shift through every chain of a netlist, in the tester cycle of the test procedure
 module scan_tb;
 
-    // In each tester cycle the inputs change at 0 ns, and scan_clk rises at
-    // 10 ns and falls at 30 ns. Group A shifts on the rise and group B on the
-    // fall, so scan_out is strobed once between the edges and once after.
+    // Each 40 ns cycle: scan_clk rises at 0 ns, inputs change at 5 ns,
+    // scan_clk falls at 20 ns and scan_out is strobed at 35 ns. A second
+    // strobe at 15 ns, between the edges, sees group A shifted and group B not.
     localparam real PERIOD = 40.0;
-    localparam real RISE = 10.0;
-    localparam real FALL = 30.0;
-    localparam real MIDDLE_STROBE = 20.0;
+    localparam real INPUT_TIME = 5.0;
+    localparam real MIDDLE_STROBE = 15.0;
+    localparam real FALL = 20.0;
     localparam real LATE_STROBE = 35.0;
     localparam int EXTRA_BITS = 64;
+    localparam int STATE_INTERVAL = 128;
     localparam int REPORT_LIMIT = 5;
 
     logic clk_core = 0;
@@ -71,18 +72,22 @@ module scan_tb;
         .mbist_fail (mbist_fail)
     );
 
-    // Chains, macros and their pins, written from the netlist and chain order
+    // Chains from the scan description, and every flop's output in shift order
     `include "scan_netlist.svh"
 
     localparam string ENABLE_PIN [6] = '{"B_BIST_EN", "A_BIST_EN", "B_BIST_MEN", "A_BIST_MEN", "B_MEN", "A_MEN"};
     localparam string CLOCK_PIN [2] = '{"B_BIST_CLK", "A_BIST_CLK"};
 
-    // Patterns and results
+    // Bits shifted into each chain, oldest first, and what came out
+    bit shifted [CHAINS][$];
     bit pattern [CHAINS][$];
     logic observed [CHAINS][$];
+    int observed_shifts [CHAINS][$];
     int late_errors [CHAINS];
     int middle_errors [CHAINS];
     int first_error [CHAINS];
+    int order_errors [CHAINS];
+    int compared [CHAINS];
     int cycles;
     int watch_errors;
     bit watch_enables;
@@ -92,44 +97,76 @@ module scan_tb;
         return CHAIN_LENGTH[chain] + EXTRA_BITS;
     endfunction
 
-    function automatic void strobe(int cycle, bit late);
+    // Each chain takes scan_in on its own edge, as the description says
+    function automatic void shift(bit falling);
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            if (CHAIN_FALLING[chain] == falling) begin
+                shifted[chain].push_back(scan_in[chain]);
+            end
+        end
+    endfunction
+
+    function automatic void strobe(bit late);
         for (int chain = 0; chain < CHAINS; chain++) begin
             int shifts;
             int index;
 
-            shifts = late || !CHAIN_FALLING[chain] ? cycle + 1 : cycle;
+            shifts = shifted[chain].size();
             index = shifts - CHAIN_LENGTH[chain];
             if (late) begin
                 observed[chain].push_back(scan_out[chain]);
+                observed_shifts[chain].push_back(shifts);
             end
-            if (index >= 0 && index < checked_bits(chain) && scan_out[chain] !== pattern[chain][index]) begin
-                if (late_errors[chain] + middle_errors[chain] == 0) begin
-                    first_error[chain] = shifts;
-                end
-                if (late) begin
-                    late_errors[chain]++;
-                end else begin
-                    middle_errors[chain]++;
+            if (index >= 0 && index < checked_bits(chain)) begin
+                compared[chain] += late;
+                if (scan_out[chain] !== shifted[chain][index]) begin
+                    if (late_errors[chain] + middle_errors[chain] == 0) begin
+                        first_error[chain] = shifts;
+                    end
+                    if (late) begin
+                        late_errors[chain]++;
+                    end else begin
+                        middle_errors[chain]++;
+                    end
                 end
             end
         end
     endfunction
 
-    // The shift count after which the pattern comes out whole, or -1
-    function automatic int emerging_length(int chain);
-        for (int length = 1; length <= cycles; length++) begin
-            int compared = 0;
-            bit same = 1;
+    // Every flop against the bit that the description puts there
+    function automatic void check_order();
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            int shifts;
 
-            for (int cycle = 0; cycle < cycles && same; cycle++) begin
-                int index = cycle + 1 - length;
-
-                if (index >= 0 && index < checked_bits(chain)) begin
-                    compared++;
-                    same = observed[chain][cycle] === pattern[chain][index];
+            shifts = shifted[chain].size();
+            for (int position = 0; position < CHAIN_LENGTH[chain] && position < shifts; position++) begin
+                if (chain_state[CHAIN_START[chain] + position] !== shifted[chain][shifts - 1 - position]) begin
+                    order_errors[chain]++;
+                    if (order_errors[chain] <= REPORT_LIMIT) begin
+                        $display("scan %0.3f ns: chain %0d position %0d (%s) is %b, expected %b", $realtime, chain,
+                                 position, FLOP_NAME[CHAIN_START[chain] + position],
+                                 chain_state[CHAIN_START[chain] + position], shifted[chain][shifts - 1 - position]);
+                    end
                 end
             end
-            if (same && compared >= EXTRA_BITS) begin
+        end
+    endfunction
+
+    // The shift count after which the shifted bits come out whole, or -1
+    function automatic int emerging_length(int chain);
+        for (int length = 1; length <= cycles; length++) begin
+            int matched = 0;
+            bit same = 1;
+
+            for (int sample = 0; sample < observed[chain].size() && same; sample++) begin
+                int index = observed_shifts[chain][sample] - length;
+
+                if (index >= 0 && index < checked_bits(chain)) begin
+                    matched++;
+                    same = observed[chain][sample] === shifted[chain][index];
+                end
+            end
+            if (same && matched >= EXTRA_BITS) begin
                 return length;
             end
         end
@@ -188,6 +225,7 @@ module scan_tb;
         for (int chain = 0; chain < CHAINS; chain++) begin
             cycles = cycles > CHAIN_LENGTH[chain] + checked_bits(chain) ? cycles : CHAIN_LENGTH[chain] + checked_bits(chain);
         end
+        cycles++;
         for (int chain = 0; chain < CHAINS; chain++) begin
             for (int index = 0; index < cycles; index++) begin
                 pattern[chain].push_back($urandom_range(1, 0));
@@ -201,22 +239,27 @@ module scan_tb;
         check_enables();
 
         for (int cycle = 0; cycle < cycles; cycle++) begin
+            scan_clk = 1;
+            shift(0);
+            #(INPUT_TIME);
             for (int chain = 0; chain < CHAINS; chain++) begin
                 scan_in[chain] = pattern[chain][cycle];
             end
-            #(RISE);
-            scan_clk = 1;
-            #(MIDDLE_STROBE - RISE);
-            strobe(cycle, 0);
+            #(MIDDLE_STROBE - INPUT_TIME);
             watch_clocks = 1;
+            strobe(0);
             check_enables();
             check_clocks();
             #(FALL - MIDDLE_STROBE);
             scan_clk = 0;
+            shift(1);
             #(LATE_STROBE - FALL);
-            strobe(cycle, 1);
+            strobe(1);
             check_enables();
             check_clocks();
+            if (cycle % STATE_INTERVAL == STATE_INTERVAL - 1 || cycle == cycles - 1) begin
+                check_order();
+            end
             #(PERIOD - LATE_STROBE);
         end
         watch_enables = 0;
@@ -229,26 +272,30 @@ module scan_tb;
 
             name = $sformatf("scan chain %0d group %s length %0d:", chain, CHAIN_FALLING[chain] ? "B" : "A",
                              CHAIN_LENGTH[chain]);
-            if (late_errors[chain] + middle_errors[chain] == 0) begin
-                $display("%s PASS, %0d bits out bit-exact after %0d shifts", name, checked_bits(chain), CHAIN_LENGTH[chain]);
-            end else if (late_errors[chain] == 0) begin
+            if (late_errors[chain] + middle_errors[chain] + order_errors[chain] == 0 && compared[chain] == checked_bits(chain)) begin
+                $display("%s PASS, %0d bits out bit-exact after %0d shifts, every flop in the described order", name,
+                         compared[chain], CHAIN_LENGTH[chain]);
+            end else if (late_errors[chain] + middle_errors[chain] == 0 && order_errors[chain] == 0) begin
                 failed_chains++;
-                $display("%s FAIL, shifts on the wrong scan_clk edge (%0d bits wrong between the edges)", name,
-                         middle_errors[chain]);
+                $display("%s FAIL, %0d bits compared, %0d expected", name, compared[chain], checked_bits(chain));
+            end else if (late_errors[chain] + middle_errors[chain] == 0) begin
+                failed_chains++;
+                $display("%s FAIL, bits out right but %0d flop samples differ from the described order", name,
+                         order_errors[chain]);
             end else begin
                 int length;
 
                 failed_chains++;
                 length = emerging_length(chain);
-                $display("%s FAIL, %0d of %0d bits wrong, the first after shift %0d; %s", name, late_errors[chain],
-                         checked_bits(chain), first_error[chain],
+                $display("%s FAIL, %0d and %0d of %0d bits wrong at the strobes after and between the edges, the first after shift %0d; %s",
+                         name, late_errors[chain], middle_errors[chain], checked_bits(chain), first_error[chain],
                          length < 0 ? "the pattern never comes out whole"
                                     : $sformatf("the pattern comes out after %0d shifts", length));
             end
         end
 
         if (watch_errors == 0) begin
-            $display("scan macro pins: PASS, MEN, BIST_MEN, BIST_EN and BIST_CLK of both ports low at %0d macros for %0d shifts",
+            $display("scan macro pins: PASS, MEN, BIST_MEN, BIST_EN and BIST_CLK of both ports low at %0d macros for %0d cycles",
                      MACROS, cycles);
         end else begin
             $display("scan macro pins: FAIL, %0d samples with an enable or BIST clock of a macro not low in shift", watch_errors);
