@@ -80,22 +80,25 @@ check-floorplan: $(PLACE_DB)
 	python3 scripts/chain_balance.py $(PLACE_NETLIST)
 
 # Simulation checks: scan shift and memory BIST on a netlist, reset on the RTL
-# and a netlist. CHECK_NETLIST may name the routed netlist. SCAN_FAULT (chain
-# or enable), BIST_FAULT=1 and RESET_FAULT (a patch of tests/faults) run a
-# check on a deliberately bad input, which it must fail.
+# and a netlist. CHECK_NETLIST may name the routed netlist. The scan shift
+# takes its chains from the hand-off scan description, which is written from
+# the final netlist, and memory BIST runs the sequence of the test procedure.
+# SCAN_FAULT (chain, enable or order), BIST_FAULT=1 and RESET_FAULT (a patch
+# of tests/faults) run a check on a deliberately bad input, which it must fail.
 CHECK_NETLIST ?= $(PLACE_NETLIST)
-SCAN_CHAINS ?= $(BUILD_DIR)/scan_stitch/chains.txt
+SCAN_CHAINS ?= $(BUILD_DIR)/handoff/test/$(BLOCK)_scan_chains.json
+BIST_PROCEDURE ?= doc/test_procedure.rst
 CHECK_SIMULATION = python3 scripts/check_simulation.py --simulate '$(call SIMULATE_BENCH,{sources},{top})'
 
 .PHONY: check-scan check-bist check-reset
 
-check-scan: $(CHECK_NETLIST)
+check-scan: $(CHECK_NETLIST) $(SCAN_CHAINS)
 	$(CHECK_SIMULATION) --out $(BUILD_DIR)/check/scan$(if $(SCAN_FAULT),_fault) \
 	    scan --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
 
-check-bist: $(CHECK_NETLIST)
+check-bist: $(CHECK_NETLIST) $(BIST_PROCEDURE)
 	$(CHECK_SIMULATION) --out $(BUILD_DIR)/check/bist$(if $(BIST_FAULT),_fault) \
-	    bist --netlist $(CHECK_NETLIST) $(if $(BIST_FAULT),--fault)
+	    bist --netlist $(CHECK_NETLIST) --procedure $(BIST_PROCEDURE) $(if $(BIST_FAULT),--fault)
 
 check-reset: $(CHECK_NETLIST)
 	$(CHECK_SIMULATION) --out $(BUILD_DIR)/check/reset$(if $(RESET_FAULT),_fault) \
