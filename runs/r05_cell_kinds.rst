@@ -50,6 +50,6 @@ hold cells to registers     369       260
 =========================== ========= ==========
 
 Both corners still close in every mode (84 of 84 slack items). The hold
-slack is now set by register-to-register paths at 55 ps, against a 30 ps
-repair margin, so the step from the router's extraction to sign-off's moved
-it by 25 ps in hand.
+slack is now set by register-to-register paths. The flow's own final timing
+read +0.048 ns there, so sign-off's extraction lies 7 ps on the safe side of
+the flow's, and the 30 ps repair margin is kept at sign-off.
