@@ -58,3 +58,13 @@ cell area without fill.
      - 0
      - 836,239
      - ``r04_release_candidate.rst``
+   * - r05
+     - 0c169b5
+     - GDS, sign-off timing
+     - +1.75
+     - 0
+     - +0.055
+     - 0
+     - -
+     - 50,008 cells
+     - ``r05_cell_kinds.rst``
