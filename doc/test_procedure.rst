@@ -1,0 +1,323 @@
+Test procedure
+==============
+
+``vdb_top`` is tested from its own pins. Every flop of the block is a scan
+flop on one of eight chains, and a memory BIST engine runs March C- on the
+twelve line FIFO SRAMs. The chains shift on ``scan_clk`` in two groups: group
+A on the rising edge and group B on the falling edge, so that only about half
+of the flops switch at each edge.
+
+Pins and modes
+--------------
+
+================= ========= ==============================================
+pin               direction function
+================= ========= ==============================================
+``test_mode``     input     selects ``scan_clk`` at every clock root,
+                            bypasses the reset synchronizers, holds every
+                            SRAM disabled and the BIST clock shut, and
+                            lets ``scan_out`` through
+``scan_en``       input     shift (1) or capture (0), and opens every clock
+                            gate while shifting
+``scan_clk``      input     tester clock of shift and capture, 25 MHz
+``scan_in[7:0]``  input     chain inputs
+``scan_out[7:0]`` output    chain outputs, held low while ``test_mode`` is 0
+``mbist_en``      input     starts memory BIST, synchronized inside
+``mbist_done``    output    BIST finished
+``mbist_fail``    output    BIST found a faulty cell, valid with
+                            ``mbist_done``
+================= ========= ==============================================
+
+======= ============= =========== ============ ========================= ==========================
+mode    ``test_mode`` ``scan_en`` ``mbist_en`` clocks                    resets
+======= ============= =========== ============ ========================= ==========================
+func    0             0           0            ``clk_core``, ``clk_pix`` as needed
+shift   1             1           0            ``scan_clk``              high
+capture 1             0           0            ``scan_clk``              from the pattern
+mbist   0             0           1            ``clk_core``, ``clk_pix`` released before the run
+======= ============= =========== ============ ========================= ==========================
+
+``test_mode`` switches the clock roots between the functional clocks and
+``scan_clk``, so it must only change while ``clk_core``, ``clk_pix`` and
+``scan_clk`` are all low. In test mode ``clk_core`` and ``clk_pix`` are not
+used and should be held low. ``scan_clk`` is held low outside test mode, and
+``mbist_en`` is held low in test mode.
+
+Hand-off files
+--------------
+
+``make handoff-test`` writes these files from the final layout and checks
+them, as described in the sections below.
+
+=============================== ================================================
+file (in ``build/vdb/handoff``) contents
+=============================== ================================================
+``test/vdb_scan.v``             scan netlist, a copy of the final netlist
+``test/vdb_scan_chains.json``   scan chain description
+``test/test_procedure.rst``     this document
+``sdc/vdb_MODE.sdc``            stand-alone constraints of each mode (``func``,
+                                ``mbist``, ``shift``, ``capture``)
+=============================== ================================================
+
+Scan chains
+-----------
+
+Chains 0 to 3 hold core flops of group A, chains 4 to 6 core flops of group
+B, and chain 7 the pixel domain's flops, also in group B. Each chain is in one
+clock domain and one group. The lengths below are those of the final layout
+whose netlist has the SHA-256 ``0d2a5eff…`` (written by ``make handoff-test``
+at commit ``a03e0ba``). The spread is 1.42% of the shortest chain, against a
+limit of 5%.
+
+===== ================= ================== ===== ========= ======
+chain input             output             group domain    length
+===== ================= ================== ===== ========= ======
+0     ``scan_in[0]``    ``scan_out[0]``    A     core      845
+1     ``scan_in[1]``    ``scan_out[1]``    A     core      845
+2     ``scan_in[2]``    ``scan_out[2]``    A     core      844
+3     ``scan_in[3]``    ``scan_out[3]``    A     core      844
+4     ``scan_in[4]``    ``scan_out[4]``    B     core      845
+5     ``scan_in[5]``    ``scan_out[5]``    B     core      844
+6     ``scan_in[6]``    ``scan_out[6]``    B     core      844
+7     ``scan_in[7]``    ``scan_out[7]``    B     pixel     856
+===== ================= ================== ===== ========= ======
+
+The chain description is a JSON file written by
+``scripts/write_scan_description.py``. It traces every chain in the scan
+netlist from its ``scan_in`` port through buffers to its ``scan_out`` port,
+and takes each chain's group and domain from the clock root that every flop
+of the chain reaches. It fails if a chain forks, inverts, loops, mixes clock
+roots or leaves a scan flop out, or if the order differs from the record of
+the stitching step.
+
+==================== =========================================================
+key                  value
+==================== =========================================================
+``netlist``          file name of the scan netlist beside it
+``netlist_sha256``   SHA-256 of that netlist
+``source``           final database that the netlist was written from
+``commit``           repository commit of the run that wrote the file
+``scan_clock``       ``scan_clk``
+``scan_period_ns``   40.0
+``chains``           one entry a chain, in the order of the ``scan_in`` bits
+==================== =========================================================
+
+Each entry of ``chains`` has ``index``, ``scan_in`` and ``scan_out`` (port
+names), ``group`` (A or B), ``edge`` (``rise`` for group A, ``fall`` for group
+B), ``domain`` (``core`` or ``pixel``), ``clock_root`` (the clock root
+instance), ``length`` and ``flops``. The flops are instance names of the scan
+netlist without Verilog's escape, in shift order: the first one is loaded from
+``scan_in`` and the last one drives ``scan_out``.
+
+Shift and capture
+-----------------
+
+Every tester cycle is 40 ns long and holds one rising and one falling
+``scan_clk`` edge. The shift and capture constraints time the tester pins
+against this cycle: inputs change 0 to 10 ns after the rising edge, and
+outputs are valid from 10 ns before the next rising edge until that edge. Both
+windows count from the clock's arrival at the registers, which is 1.32 to
+1.50 ns after the ``scan_clk`` pin at the slow corner, so the times below keep
+at least 3.5 ns inside them.
+
+========= ===================================================================
+time      event
+========= ===================================================================
+0 ns      ``scan_clk`` rises: group A shifts or captures
+5 ns      inputs change (``scan_in``, ``scan_en``, the resets and, in the
+          capture cycle, the functional inputs)
+20 ns     ``scan_clk`` falls: group B shifts or captures
+35 ns     outputs are strobed
+========= ===================================================================
+
+Because inputs change after the rising edge, a group B chain takes a
+``scan_in`` bit at the falling edge of the same cycle, and a group A chain
+takes it at the rising edge that starts the next cycle. At the strobe every
+``scan_out`` shows the last flop of its chain after both edges of the cycle.
+
+One pattern takes N load cycles and one capture cycle, where N is the length
+of the longest chain (856). A chain of n flops takes N - n padding bits first
+and its n pattern bits in the last n load cycles. The unload of one pattern
+runs in the load cycles of the next.
+
+============== ============ ====================== ==================== ==================================
+cycle          ``scan_en``  rising edge            falling edge         strobe at 35 ns
+============== ============ ====================== ==================== ==================================
+0 to N - 1     1            A shifts               B shifts             unload of the previous pattern
+N (capture)    0 from 5 ns  A shifts its last bit  B captures           first captured bit of each B
+                                                                        chain, and the functional outputs
+N + 1          1 from 5 ns  A captures             B shifts             first captured bit of each A
+                                                                        chain, second bit of each B chain
+============== ============ ====================== ==================== ==================================
+
+Cycle N + 1 is also cycle 0 of the next pattern.
+
+Group B therefore captures first, and group A captures 20 ns later. Group B
+captures from the loaded state, while group A sees the values that group B
+has just captured, and the functional outputs strobed in the capture cycle
+also follow group B's captured values. The capture constraints time every
+path between the groups as a half-cycle path of 20 ns. A group A chain gives
+its captured bits one cycle after a group B chain. Before the first pattern
+``scan_in`` must hold a defined value, since the first rising edge shifts it
+into the group A chains.
+
+Capture runs at the 25 MHz of ``scan_clk``, so the functional paths are not
+tested at speed.
+
+Reset in test
+-------------
+
+In test mode the reset synchronizers are bypassed, so ``rst_core_n`` and
+``rst_pix_n`` clear their domain's flops directly and at once. Both must be
+held high in every load and unload cycle, or the chains lose their contents.
+A pattern may drive them low in the capture cycle to test the reset paths.
+They then change at 5 ns like every other input and must be high again at
+5 ns of the next cycle, before group B shifts. The shift and capture
+constraints time the resets as tester inputs against both edges.
+
+What scan leaves out
+--------------------
+
+While ``test_mode`` is high the SRAMs are disabled and their BIST clock is
+shut, so scan never writes or reads them. The read data registers beside each
+macro capture whatever the macro's outputs hold, and pattern generation must
+treat those outputs as unknown. The SRAM arrays and their BIST ports are
+covered by memory BIST.
+
+Memory BIST
+-----------
+
+Memory BIST runs in functional mode on ``clk_pix``. Raising ``mbist_en``
+stops both FIFO ports, switches every macro to its BIST port and runs March C-
+(``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0``) on all
+twelve macros in parallel, first on a background of zeros and then of ones.
+That is 10,240 operations, one a pixel clock. ``mbist_done`` then rises, with
+``mbist_fail`` high if any read of any macro differed. Both hold until
+``mbist_en`` falls, and they clear within a few pixel clocks after it.
+``mbist_fail`` does not tell which macro failed.
+
+The sequence starts from reset, so that no video traffic delays the entry.
+``clk_core`` runs at 115 MHz (8.695 ns) and ``clk_pix`` at 82.5 MHz
+(12.121 ns) throughout, with no relation in phase. ``test_mode``,
+``scan_en``, ``scan_clk`` and the functional inputs are held low.
+
+========= ===================================================================
+time      event
+========= ===================================================================
+0 ns      ``clk_pix`` rises, and a tester cycle starts
+2 ns      ``mbist_en``, ``rst_core_n`` and ``rst_pix_n`` change, in the first
+          cycle of a step
+6.06 ns   ``clk_pix`` falls
+11 ns     ``mbist_done`` and ``mbist_fail`` are strobed
+========= ===================================================================
+
+Each step below sets its pins in its first cycle and holds them for its
+number of cycles. The outputs are strobed in every cycle of the step. X is
+not compared, and ``result`` is 0 when every macro passes and 1 when any cell
+fails.
+
+======= ============ ========== ======= ============== ==============
+step    ``mbist_en`` resets     cycles  ``mbist_done`` ``mbist_fail``
+======= ============ ========== ======= ============== ==============
+reset   0            0          8       0              0
+release 0            1          20      0              0
+run     1            1          10250   0              0
+settle  1            1          4       X              X
+result  1            1          16      1              result
+exit    0            1          4       X              X
+idle    0            1          16      0              0
+======= ============ ========== ======= ============== ==============
+
+Counting the rising ``clk_pix`` edge that starts the cycle in which
+``mbist_en`` rises as edge 0, ``mbist_done`` rises with the edge given below.
+The sequence keeps two cycles of margin on each side of it. A run of the
+whole sequence takes 10,318 pixel clocks, or 125 us.
+
+=========================== ============ ======================================
+figure                      value        run
+=========================== ============ ======================================
+edge of ``mbist_done``      10,252       ``make handoff-test`` at ``a03e0ba`` on
+                                         the scan netlist, with ``clk_core`` at
+                                         eight phases 1.087 ns apart
+=========================== ============ ======================================
+
+The 10,252 edges are the 10,240 operations and 12 cycles for the entry and
+the last compares. Entry waits for the core side to report idle through a
+synchronizer, but every phase of ``clk_core`` gave the same edge. A faulty
+cell leaves the count as it is and raises ``mbist_fail`` (a run with one stuck
+cell, in the same ``make handoff-test``).
+
+Constraints by mode
+-------------------
+
+The project's constraints count every port budget from the mean clock
+arrival at the registers, which a helper of the sign-off tools measures on
+the loaded layout. The hand-off constraints hold that arrival as numbers
+instead, so they read in any timer without the helper. For each clock the
+arrival at the register nearest the mean is written as an early and a late
+value, measured on the final layout with its SPEF at the slow corner
+(1.08 V, 125 C). Each file names that layout and corner in its header, and
+inlines the files that the project's file sources, with every exception and
+its reason.
+
+============ ===================================================== ========= =========
+clock        reference register                                    early     late
+============ ===================================================== ========= =========
+``clk_core`` ``u_sync_separator.hsync_idle_count[7]$_DFFE_PN1P_``  1.575 ns  1.778 ns
+``clk_pix``  ``u_mbist.bist_addr_a[0]$_DFFE_PN0P_``                1.466 ns  1.653 ns
+``scan_clk`` ``u_fifo_write.desc[13]$_DFFE_PN0P_``                 1.320 ns  1.504 ns
+============ ===================================================== ========= =========
+
+``make handoff-test`` reads each written file in openroad on the scan netlist
+with the final SPEF at the slow corner, and compares it with the project's
+file for that mode: the worst setup and hold slack, the worst slack at every
+endpoint of a path from an input or to an output, and the report of
+``check_setup``. Any message while reading fails the check, and so does a
+difference of more than 0.5 ps. With ``SDC_FAULT=offset`` the check moves one
+late arrival by 0.1 ns and must fail.
+
+======= =========== ========== ================ ==========
+mode    setup slack hold slack items compared   largest
+                                                difference
+======= =========== ========== ================ ==========
+func    1.691 ns    0.355 ns   435              0.001 ps
+mbist   1.691 ns    0.355 ns   435              0.001 ps
+shift   2.942 ns    0.396 ns   13,999           0.002 ps
+capture 2.942 ns    0.396 ns   13,999           0.002 ps
+======= =========== ========== ================ ==========
+
+The slacks are the same in the written and the project files, from
+``make handoff-test`` at ``a03e0ba``. The arrivals hold for the slow corner
+only. At the fast corner the clocks reach the registers earlier, so these
+files would give the input ports too much hold margin there. A fast-corner
+hold check of the ports needs the project constraints or arrivals measured at
+that corner.
+
+Checks and what is not covered
+------------------------------
+
+============================== ================================================
+check                          what it runs
+============================== ================================================
+``make check-scan``            shift simulation of the scan netlist in the
+                               tester cycle above, with the chains, groups and
+                               order read from the chain description: every
+                               chain bit-exact after its length, every flop
+                               checked in its described position, and every
+                               SRAM enable and BIST clock low
+``make check-bist``            the BIST sequence above on the scan netlist,
+                               with good SRAM models at eight ``clk_core``
+                               phases and with one stuck cell, each strobe
+                               compared and the ``mbist_done`` edge checked
+                               against the figure above
+``make check-handoff-sdc``     the comparison of the constraints above
+============================== ================================================
+
+``SCAN_FAULT=chain``, ``enable`` or ``order`` (two flops swapped in the
+description), ``BIST_FAULT=1`` (a stuck cell in the runs that must pass) and
+``SDC_FAULT=offset`` feed these checks a bad input, on which each fails.
+
+The simulations use the kit's cell models without delays. The capture cycle
+is not simulated, no test patterns are generated here, and the coverage of
+scan is not measured. The BIST count was simulated at the clock rates above
+only.
