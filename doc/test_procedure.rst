@@ -65,8 +65,8 @@ Scan chains
 Chains 0 to 3 hold core flops of group A, chains 4 to 6 core flops of group
 B, and chain 7 the pixel domain's flops, also in group B. Each chain is in one
 clock domain and one group. The lengths below are those of the final layout
-whose netlist has the SHA-256 ``0d2a5eff…`` (written by ``make handoff-test``
-at commit ``a03e0ba``). The spread is 1.42% of the shortest chain, against a
+whose netlist has the SHA-256 ``8f9f29c0…`` (written by ``make handoff-test``
+at commit ``005c90a``). The spread is 1.42% of the shortest chain, against a
 limit of 5%.
 
 ===== ================= ================== ===== ========= ======
@@ -117,8 +117,8 @@ Every tester cycle is 40 ns long and holds one rising and one falling
 against this cycle: inputs change 0 to 10 ns after the rising edge, and
 outputs are valid from 10 ns before the next rising edge until that edge. Both
 windows count from the clock's arrival at the registers, which is 1.32 to
-1.50 ns after the ``scan_clk`` pin at the slow corner, so the times below keep
-at least 3.5 ns inside them.
+1.51 ns after the ``scan_clk`` pin at the slow corner, so the times below keep
+at least 3.4 ns inside them.
 
 ========= ===================================================================
 time      event
@@ -236,7 +236,7 @@ whole sequence takes 10,318 pixel clocks, or 125 us.
 =========================== ============ ======================================
 figure                      value        run
 =========================== ============ ======================================
-edge of ``mbist_done``      10,252       ``make handoff-test`` at ``a03e0ba`` on
+edge of ``mbist_done``      10,252       ``make handoff-test`` at ``005c90a`` on
                                          the scan netlist, with ``clk_core`` at
                                          eight phases 1.087 ns apart
 =========================== ============ ======================================
@@ -263,9 +263,9 @@ its reason.
 ============ ===================================================== ========= =========
 clock        reference register                                    early     late
 ============ ===================================================== ========= =========
-``clk_core`` ``u_sync_separator.hsync_idle_count[7]$_DFFE_PN1P_``  1.575 ns  1.778 ns
-``clk_pix``  ``u_mbist.bist_addr_a[0]$_DFFE_PN0P_``                1.466 ns  1.653 ns
-``scan_clk`` ``u_fifo_write.desc[13]$_DFFE_PN0P_``                 1.320 ns  1.504 ns
+``clk_core`` ``u_sync_separator.fill_count[1]$_DFFE_PN0P_``        1.577 ns  1.781 ns
+``clk_pix``  ``u_mbist.mismatch[0]$_DFF_PN0_``                     1.466 ns  1.649 ns
+``scan_clk`` ``g_ram[6].u_line_ram.write_data[11]$_DFFE_PN0P_``    1.323 ns  1.508 ns
 ============ ===================================================== ========= =========
 
 ``make handoff-test`` reads each written file in openroad on the scan netlist
@@ -280,18 +280,18 @@ late arrival by 0.1 ns and must fail.
 mode    setup slack hold slack items compared   largest
                                                 difference
 ======= =========== ========== ================ ==========
-func    1.691 ns    0.355 ns   435              0.001 ps
-mbist   1.691 ns    0.355 ns   435              0.001 ps
-shift   2.942 ns    0.396 ns   13,999           0.002 ps
-capture 2.942 ns    0.396 ns   13,999           0.002 ps
+func    1.716 ns    0.222 ns   434              0.001 ps
+mbist   1.716 ns    0.222 ns   434              0.001 ps
+shift   3.359 ns    0.236 ns   13,999           0.004 ps
+capture 3.359 ns    0.236 ns   13,999           0.004 ps
 ======= =========== ========== ================ ==========
 
 The slacks are the same in the written and the project files, from
-``make handoff-test`` at ``a03e0ba``. The arrivals hold for the slow corner
-only. At the fast corner the clocks reach the registers earlier, so these
-files would give the input ports too much hold margin there. A fast-corner
-hold check of the ports needs the project constraints or arrivals measured at
-that corner.
+``make handoff-test`` at ``005c90a`` on the same layout. The arrivals hold for
+the slow corner only. At the fast corner the clocks reach the registers
+earlier, so these files would give the input ports too much hold margin
+there. A fast-corner hold check of the ports needs the project constraints or
+arrivals measured at that corner.
 
 Checks and what is not covered
 ------------------------------
