@@ -3,22 +3,88 @@ Integration notes
 
 ``vdb_top`` is one flat hard block. It sits between the triple ADC of the input
 chip and its scaler, and it needs nothing from the chip beyond its pins, two
-clocks and the supplies.
+clocks and the supplies. The chip takes it as a GDS with a LEF abstract,
+Liberty timing models, netlists, parasitics, constraints by mode and the scan
+hand-off, all written by ``make handoff`` (see Views below).
 
 Placement at the top
 --------------------
 
-The block is about 2.7 by 1.4 mm, wider than tall. The ADC bus and
-``clk_core`` enter on the west edge, the pixel bus, ``clk_pix`` and
+The die is 2,690.40 by 1,372.14 um, with the core 20.16 um inside it on the
+west and east and 22.68 um on the north and south. The outline is frozen, so
+these figures and the pin places below hold for every later layout. The ADC
+bus and ``clk_core`` enter on the west edge, the pixel bus, ``clk_pix`` and
 ``rst_pix_n`` leave on the east edge, and the register port, ``rst_core_n``
 and the test and BIST pins use the north edge through the pin channel between
 the two halves of the north SRAM strip. Place the ADC receivers on the west
-side and the scaler on the east side, since the port budgets assume it.
+side and the scaler on the east side, since the port budgets assume short
+wires there.
 
-Signals use Metal1 to Metal5 inside the block. Metal5, TopMetal1 and
-TopMetal2 carry the power grid. The grid is fed only at three TopMetal2 taps
-per rail on the north edge and three on the south edge, and the chip's supply
-straps must land on those taps.
+Every signal pin lies on the die edge. Coordinates are pin centres in um from
+the die's lower left corner, taken from the final DEF.
+
+=================================== ====== ================ ======================
+pins                                edge   layer            span
+=================================== ====== ================ ======================
+``adc_sample[59:0]``                west   Metal3           y 377.58 to 563.22
+``adc_hsync``, ``adc_vsync``        west   Metal3           y 770.70, 837.06
+``clk_core``                        west   Metal3           y 1,135.26
+``pix_data[71:0]``, ``pix_de``,     east   Metal3           y 910.14 to 1,009.26
+``pix_hsync``, ``pix_vsync``,
+``pix_field``
+``rst_pix_n``, ``clk_pix``          east   Metal3           y 1,064.70, 1,128.54
+register port, ``rst_core_n``,      north  Metal2, Metal4   x 1,300.32 to 1,389.60
+test, scan and BIST pins
+``VDD``, ``VSS``                    north, TopMetal2        x 461.84, 1,345.20,
+                                    south                   2,228.56
+=================================== ====== ================ ======================
+
+The LEF abstract gives every pin's shape, and it carries antenna figures for
+each signal pin (gate area behind each input, diffusion area behind each
+output), so the chip's router can keep the antenna rule across the edge.
+
+Signals use Metal1 to Metal5 inside the block, and the abstract blocks those
+layers as routed. Metal5 over the SRAMs, TopMetal1 and TopMetal2 carry the
+power grid, so the chip can route over the block only on TopMetal2 between
+the block's own straps, and should not.
+
+Supplies
+--------
+
+The grid is fed only at three TopMetal2 taps per rail on the north edge and
+three on the south edge, at a sixth, a half and five sixths of the core width.
+The chip's supply straps must land on all twelve taps. On the north edge the
+VDD taps lie at y 1,363.46 um and the VSS taps at 1,356.46 um, and on the
+south edge at 8.68 um (VDD) and 15.68 um (VSS), each 10 um wide.
+
+The specification allows 2% of static drop per rail at 1.25 times the power of
+1080p60 random full-swing video, and 2% in shift with random data, for the
+block and the chip together. The block's share follows from its own sign-off,
+which feeds the grid at the twelve taps as ideal sources.
+
+============================ ============ ============= =========== ============
+case                         power        current a tap block drop  left to chip
+============================ ============ ============= =========== ============
+workload (active video)      55.5 mW      7.7 mA        0.48%       -
+workload at 1.25 times       69.4 mW      9.6 mA        0.60%       1.40%
+shift, random data           37.0 mW      5.1 mA        0.34%       1.66%
+============================ ============ ============= =========== ============
+
+The workload figures come from ``signoff run --only power,ir`` on the layout of
+commit ``0c169b5``, with the power taken between the workload run's
+``workload_active_start_ns`` and ``workload_active_end_ns``. The drop at 1.25
+times is scaled from it, since static drop is proportional to current. The
+shift figures come from the project's own check (``make check-ir-shift``) in
+run r04 at the typical corner, so they are estimates. The current a tap
+assumes the six taps of a rail share the rail's current evenly.
+
+Fill and metal density
+----------------------
+
+The block has filler cells in every free site but no metal fill, and its
+metal density was not checked. Metal fill and the density rules are left to
+the chip, which fills over the whole die. Keep fill shapes out of the block's
+routing layers only where the chip's fill rules allow it.
 
 Clocks and resets
 -----------------
@@ -33,8 +99,20 @@ pin              requirement
 ``rst_pix_n``    asynchronous, active low; release needs ``clk_pix``
 ================ ======================================================
 
-Each domain may be reset alone at any time. ``doc/plan.rst`` states what the
-other domain does, and ``doc/interface.rst`` what is seen at the ports.
+The two resets need no order. Each domain may be reset alone at any time,
+and ``doc/interface.rst`` gives what the ports show in each case. After power
+on, hold both resets low with the clocks running and release them in either
+order. Both assert asynchronously, and the benches hold each reset low for
+three cycles of its clock or more, so three cycles is the tested minimum. ``clk_pix`` may be started
+after ``clk_core``, and it may stop and start again during operation.
+``test_mode`` and ``mbist_en`` change only while the clocks they affect are
+low (see ``doc/test_procedure.rst``).
+
+The clock trees start at a clock multiplexer right behind each clock pin. The
+insertion delay from the pin to the registers of the final layout is about
+1.6 to 1.8 ns for ``clk_core`` and 1.5 to 1.6 ns for ``clk_pix`` at the slow
+corner (the clock arrivals in the stand-alone constraints, written by ``make
+handoff-test``).
 
 Port timing
 -----------
@@ -56,7 +134,24 @@ tester pins in shift and capture scan_clk    10 ns each way
 ================================ =========== ==============================
 
 Every input is specified as driven by ``sg13g2_buf_4``, and every output
-drives 10 fF.
+drives 10 fF. ``doc/plan.rst`` (Timing budgets) works out how much of each
+period these budgets leave inside the block.
+
+Timing models
+-------------
+
+The Liberty models describe the functional mode at three corners: slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each was
+written in a session of its own with only that corner's libraries and
+parasitics loaded, from constraints without a driving cell on the clock
+pins, so the clock pins' arcs carry no delay of the chip's driver. They hold
+the port-to-register and register-to-port arcs, the clock pins and the test
+pins.
+
+The models were checked by a wrapper that instantiates the block as one cell
+of its LEF and Liberty and times the ports against the same budgets as the
+flat layout. The port slacks of the wrapper and of the flat layout are
+compared at each corner by ``make check-views``.
 
 Bring-up
 --------
@@ -86,17 +181,36 @@ mbist        0         0       1        clk_core, clk_pix
 ============ ========= ======= ======== ==================================
 
 There are eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 3
-are core flops that shift on the rising edge of ``scan_clk`` (group A).
-Chains 4 to 6 are core flops and chain 7 pixel flops, all shifting on the
-falling edge (group B). Apply scan inputs and strobe scan outputs with
-``scan_clk`` low for group A chains and high for group B chains, so the two
-groups never race. The chain order is written by the flow to
-``build/vdb/scan_stitch/chains.txt`` and handed over with the netlist.
+hold core flops that shift on the rising edge of ``scan_clk`` (group A).
+Chains 4 to 6 hold core flops and chain 7 the pixel flops, all shifting on the
+falling edge (group B). In test mode the reset synchronizers are bypassed,
+the SRAMs are disabled and the BIST clock gate stays shut. Memory BIST runs
+from the pins in functional mode: raise ``mbist_en`` with both clocks running
+and wait for ``mbist_done``, with ``mbist_fail`` valid beside it.
 
-In test mode the reset synchronizers are bypassed, so ``rst_core_n`` and
-``rst_pix_n`` reset the flops directly; hold them high while shifting. The
-SRAMs are disabled throughout test mode, and the BIST clock gate stays shut.
+The pin settings, the tester cycle with the order of the two groups, reset
+handling, the chain description format and the BIST sequence with its cycle
+count are given in ``doc/test_procedure.rst``.
 
-Memory BIST runs from the pins in functional mode: raise ``mbist_en`` with
-both clocks running and wait for ``mbist_done``. ``mbist_fail`` is valid with
-it. Both stay until ``mbist_en`` falls.
+Views
+-----
+
+``make handoff`` writes every view from the final database into
+``build/vdb/handoff``, and ``make signoff`` builds them too.
+
+================================ ==========================================
+view                             contents
+================================ ==========================================
+GDS                              the final layout merged with the kit's cells
+                                 and the SRAMs
+LEF abstract                     outline, pins with antenna figures,
+                                 obstructions, supply taps
+Liberty, three corners           functional-mode timing model
+netlists                         final netlist with and without supply pins
+SPEF, three corners              extracted parasitics of the final layout
+constraints by mode              ``func``, ``mbist``, ``shift``, ``capture``,
+                                 standing alone, with the clock arrivals as
+                                 numbers
+scan netlist and description     chain order, groups, domains and lengths
+test procedure                   ``doc/test_procedure.rst``
+================================ ==========================================
