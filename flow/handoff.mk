@@ -24,7 +24,7 @@ TIMED = /usr/bin/time -f "handoff: $(1) took %e s"
 $(HANDOFF_DIR)/%: TOOL_THREADS = $(HANDOFF_THREADS)
 
 HANDOFF_VIEWS := $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(HANDOFF_STEM).v $(HANDOFF_STEM)_pg.v \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(corner).spef)
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(corner).spef $(HANDOFF_STEM)_$(corner).lib)
 
 handoff-views: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
@@ -57,3 +57,9 @@ $(HANDOFF_STEM)_slow.spef $(HANDOFF_STEM)_fast.spef &: $(HANDOFF_WORK)/views.don
 	@$(call TIMED,spef corners) $(PYTHON_EXE) flow/handoff_spef.py $(HANDOFF_STEM)_typ.spef \
 	    --decks $(foreach deck,min nom max,$(HANDOFF_WORK)/kit_$(deck).spef) \
 	    --slow $(HANDOFF_STEM)_slow.spef --fast $(HANDOFF_STEM)_fast.spef
+
+# Timing models of the functional mode, one session per corner
+$(HANDOFF_STEM)_%.lib: $(HANDOFF_STEM)_%.spef flow/handoff_model.tcl flow/setup.tcl $(SDC_FILES)
+	@$(HANDOFF_ENV) CORNERS=$* MODEL_SPEF=$< MODEL_LIB=$@ $(call TIMED,model $*) $(LAYOUT) flow/handoff_model.tcl \
+	    > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+	@grep -E '^  default|^mean clock|took' $(HANDOFF_WORK)/model_$*.log
