@@ -2,9 +2,9 @@
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 
-.PHONY: handoff handoff-views handoff-test
+.PHONY: handoff handoff-views handoff-test check-views check-lef-views check-timing-views
 
-handoff: handoff-views handoff-test
+handoff: handoff-views handoff-test check-views
 
 # The views are taken from the final layout as it stands and never rebuild
 # it: the DEF beside the database stands for it, and make stops if it is
@@ -63,3 +63,47 @@ $(HANDOFF_STEM)_%.lib: $(HANDOFF_STEM)_%.spef flow/handoff_model.tcl flow/setup.
 	@$(HANDOFF_ENV) CORNERS=$* MODEL_SPEF=$< MODEL_LIB=$@ $(call TIMED,model $*) $(LAYOUT) flow/handoff_model.tcl \
 	    > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 	@grep -E '^  default|^mean clock|took' $(HANDOFF_WORK)/model_$*.log
+
+# Checks of the views. The LEF's pins against the GDS's pin shapes and
+# labels, and its outline against the die. Then the port slacks of a wrapper
+# that holds the block as a cell of its LEF and Liberty against those of the
+# flat netlist with its parasitics, at each corner under the functional
+# constraints. LEF_VIEW_FAULT (shift, layer or outline) spoils the LEF in
+# memory, and TIMING_VIEW_FAULT=1 gives each corner's wrapper another
+# corner's model; each must make its check fail.
+HANDOFF_CHECK := $(HANDOFF_DIR)/check
+VIEW_TOLERANCE_PS ?= 50
+VIEW_LIBS_slow := $(SLOW_LIB_FILES)
+VIEW_LIBS_typ := $(TYP_LIB_FILES)
+VIEW_LIBS_fast := $(FAST_LIB_FILES)
+VIEW_CHECK_ENV = DESIGN_NAME=$(DESIGN_NAME) SDC_FILE=$(SDC_FILE) VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS)
+
+check-views: check-lef-views check-timing-views
+
+check-lef-views: $(HANDOFF_STEM).lef $(HANDOFF_STEM).gds
+	@$(call TIMED,lef check) $(PYTHON_EXE) scripts/check_lef_gds.py --lef $(HANDOFF_STEM).lef \
+	    --gds $(HANDOFF_STEM).gds --def $(FINAL_STEM).def --map $(PLATFORM_DIR)/sg13g2.map \
+	    $(if $(LEF_VIEW_FAULT),--fault $(LEF_VIEW_FAULT))
+
+$(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF_STEM).v $(HANDOFF_STEM)_%.spef scripts/check_timing_views.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	@$(VIEW_CHECK_ENV) VIEW_ROLE=flat VIEW_CORNER=$* VIEW_TABLE=$@.new \
+	    VIEW_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" VIEW_LIBS="$(VIEW_LIBS_$*)" \
+	    VIEW_NETLIST=$(HANDOFF_STEM).v VIEW_SPEF=$(HANDOFF_STEM)_$*.spef \
+	    $(call TIMED,flat timing $*) $(LAYOUT_CHECK) scripts/check_timing_views.tcl \
+	    > $(HANDOFF_CHECK)/flat_$*.log 2>&1 || { tail -20 $(HANDOFF_CHECK)/flat_$*.log; exit 1; }
+	@tail -1 $(HANDOFF_CHECK)/flat_$*.log
+	@mv $@.new $@
+
+# The wrapper reads the corner's cell library for the ports' driving cell
+check-timing-views: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_$(corner).txt $(HANDOFF_STEM)_$(corner).lib)
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	    model=$$corner; \
+	    if [ -n "$(TIMING_VIEW_FAULT)" ]; then model=$$([ $$corner = slow ] && echo fast || echo slow); fi; \
+	    case $$corner in slow) libs="$(VIEW_LIBS_slow)";; typ) libs="$(VIEW_LIBS_typ)";; fast) libs="$(VIEW_LIBS_fast)";; esac; \
+	    $(VIEW_CHECK_ENV) VIEW_ROLE=model VIEW_CORNER=$$corner VIEW_TABLE=$(HANDOFF_CHECK)/flat_$$corner.txt \
+	        VIEW_LEFS="$(TECH_LEF) $(HANDOFF_STEM).lef" VIEW_LIBS="$${libs%% *} $(HANDOFF_STEM)_$$model.lib" \
+	        $(LAYOUT_CHECK) scripts/check_timing_views.tcl > $(HANDOFF_CHECK)/model_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|timing-views)' $(HANDOFF_CHECK)/model_$$corner.log | grep -v '^FAIL port'; \
+	    echo "timing-views $$corner: $$(grep -c '^FAIL port' $(HANDOFF_CHECK)/model_$$corner.log) port checks outside the tolerance"; \
+	done; exit $$status
