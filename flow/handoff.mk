@@ -72,6 +72,9 @@ $(HANDOFF_STEM)_%.lib: $(HANDOFF_STEM)_%.spef flow/handoff_model.tcl flow/setup.
 # memory, and TIMING_VIEW_FAULT=1 gives each corner's wrapper another
 # corner's model; each must make its check fail.
 HANDOFF_CHECK := $(HANDOFF_DIR)/check
+
+# A model error within the 50 ps hold uncertainty of the constraints stays
+# covered at the chip, and it is under 1% of either clock period
 VIEW_TOLERANCE_PS ?= 50
 VIEW_LIBS_slow := $(SLOW_LIB_FILES)
 VIEW_LIBS_typ := $(TYP_LIB_FILES)

@@ -76,7 +76,7 @@ def read_cell_antennas(paths):
     return areas
 
 
-def def_statements(path, section):
+def def_statements(path, section, required=True):
     """The statements of one DEF section, each as a list of words."""
     inside = False
     words = []
@@ -91,7 +91,8 @@ def def_statements(path, section):
             if words and words[-1] == ";":
                 yield words
                 words = []
-    sys.exit(f"{path}: no {section} section")
+    if required:
+        sys.exit(f"{path}: no {section} section")
 
 
 def routed_shapes(words, layers, vias, widths, dbu):
@@ -316,7 +317,7 @@ first_metal = next(name for name, layer in layers.items() if layer["type"] == "R
 stack = [name for name, layer in layers.items() if layer["type"] in ("ROUTING", "CUT")]
 stack = stack[stack.index(first_metal):]
 rules = defaultdict(dict)
-for words in def_statements(args.def_file, "NONDEFAULTRULES"):
+for words in def_statements(args.def_file, "NONDEFAULTRULES", required=False):
     for index, word in enumerate(words):
         if word == "LAYER" and words[index + 2] == "WIDTH":
             rules[words[1]][words[index + 1]] = int(words[index + 3])

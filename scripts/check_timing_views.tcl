@@ -192,5 +192,5 @@ if {[llength $unbudgeted]} {
     puts "timing-views $corner: not compared, no port budget: [join $unbudgeted {, }]"
 }
 verdict [expr {$compared > 0 && !$failures}] "timing-views $corner" \
-    "$compared port checks compared, every difference within $::env(VIEW_TOLERANCE_PS) ps"
+    "$compared port checks compared with a tolerance of $::env(VIEW_TOLERANCE_PS) ps"
 exit [expr {$failures ? 1 : 0}]
