@@ -65,12 +65,13 @@ $(HANDOFF_STEM)_%.lib: $(HANDOFF_STEM)_%.spef flow/handoff_model.tcl flow/setup.
 	@grep -E '^  default|^mean clock|took' $(HANDOFF_WORK)/model_$*.log
 
 # Checks of the views. The LEF's pins against the GDS's pin shapes and
-# labels, and its outline against the die. Then the port slacks of a wrapper
-# that holds the block as a cell of its LEF and Liberty against those of the
-# flat netlist with its parasitics, at each corner under the functional
-# constraints. LEF_VIEW_FAULT (shift, layer or outline) spoils the LEF in
-# memory, and TIMING_VIEW_FAULT=1 gives each corner's wrapper another
-# corner's model; each must make its check fail.
+# labels, its outline against the die and its obstructions against the drawn
+# metal. Then the port slacks of a wrapper that holds the block as a cell of
+# its LEF and Liberty against those of the flat netlist with its parasitics,
+# at each corner under the functional constraints. LEF_VIEW_FAULT (shift,
+# layer, outline or obstruction) spoils the LEF in memory, and
+# TIMING_VIEW_FAULT=1 gives each corner's wrapper another corner's model;
+# each must make its check fail.
 HANDOFF_CHECK := $(HANDOFF_DIR)/check
 
 # A model error within the 50 ps hold uncertainty of the constraints stays

@@ -20,7 +20,9 @@ def verdict(ok, item, text):
 def read_lef(path):
     size = origin = None
     pins = {}
+    obstructions = defaultdict(list)
     pin = layer = None
+    in_obs = False
     with open(path) as lef:
         for line in lef:
             words = line.replace(";", " ").split()
@@ -37,17 +39,23 @@ def read_lef(path):
                 pin = None
             elif pin and words[0] == "USE":
                 pins[pin]["use"] = words[1]
-            elif pin and words[0] == "LAYER":
+            elif words[0] == "LAYER":
                 layer = words[1]
             elif pin and words[0] == "RECT":
                 pins[pin]["shapes"].append((layer, tuple(float(value) for value in words[1:5])))
             elif words[0] == "OBS":
                 pin = None
-    return size, origin or (0.0, 0.0), pins
+                in_obs = True
+            elif in_obs and words[0] == "RECT":
+                obstructions[layer].append(tuple(float(value) for value in words[1:5]))
+            elif in_obs and words[0] == "POLYGON":
+                sys.exit(f"{path}: polygons are not read")
+    return size, origin or (0.0, 0.0), pins, obstructions
 
 
 def read_layer_map(path):
-    """GDS layer and datatype of each LEF layer's pin shapes and labels, and of the die."""
+    """GDS layer and datatype of each LEF layer's drawn metal, pin shapes and labels, and of the die."""
+    drawn = {}
     shapes = {}
     labels = {}
     die = None
@@ -64,7 +72,9 @@ def read_layer_map(path):
                 die = number
             elif "PIN" in purposes.split(",") and "NET" not in purposes.split(","):
                 shapes[name] = number
-    return shapes, labels, die
+            elif "NET" in purposes.split(","):
+                drawn[name] = number
+    return drawn, shapes, labels, die
 
 
 def die_area(path):
@@ -85,12 +95,13 @@ parser.add_argument("--lef", required=True)
 parser.add_argument("--gds", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--map", required=True, help="the platform's LEF and DEF to GDS layer map")
-parser.add_argument("--fault", choices=["shift", "layer", "outline"],
-                    help="move the first signal pin by a track, put it on another layer, or widen the outline")
+parser.add_argument("--fault", choices=["shift", "layer", "outline", "obstruction"],
+                    help="move the first signal pin by a track, put it on another layer, widen the outline, "
+                         "or drop the largest obstruction")
 args = parser.parse_args()
 
-size, origin, pins = read_lef(args.lef)
-shape_layers, label_layers, die_layer = read_layer_map(args.map)
+size, origin, pins, obstructions = read_lef(args.lef)
+drawn_layers, shape_layers, label_layers, die_layer = read_layer_map(args.map)
 if size is None or not pins:
     sys.exit(f"{args.lef}: no SIZE or no pins")
 signal = sorted(name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND"))
@@ -103,8 +114,14 @@ elif args.fault == "layer":
     first["shapes"][0] = ("Metal4" if layer != "Metal4" else "Metal3", box)
 elif args.fault == "outline":
     size = (size[0] + 0.48, size[1])
-if args.fault:
-    print(f"fault {args.fault} on pin {signal[0]}" if args.fault != "outline" else "fault: outline widened")
+elif args.fault == "obstruction":
+    largest = max(((layer, box) for layer, boxes in obstructions.items() for box in boxes),
+                  key=lambda item: (item[1][2] - item[1][0]) * (item[1][3] - item[1][1]))
+    obstructions[largest[0]].remove(largest[1])
+if args.fault in ("shift", "layer"):
+    print(f"fault {args.fault} on pin {signal[0]}")
+elif args.fault:
+    print(f"fault {args.fault}")
 
 layout = db.Layout()
 layout.read(args.gds)
@@ -114,6 +131,13 @@ dbu = layout.dbu
 
 def micron_box(box):
     return db.Box(*(round(value / dbu) for value in box))
+
+
+def to_region(boxes):
+    region = db.Region()
+    for box in boxes:
+        region.insert(micron_box(box))
+    return region
 
 
 # Outline: LEF size at the origin, DEF die area, GDS die boundary
@@ -177,6 +201,27 @@ for name, pin in sorted(pins.items()):
     south = len(pin["shapes"]) - north
     verdict(layers == {"TopMetal2"} and north == 3 and south == 3, f"supply {name}",
             f"{north} taps north, {south} south on {', '.join(sorted(layers))} (3 and 3 on TopMetal2)")
+
+# Every drawn shape of each routing layer lies under the layer's obstructions,
+# or beside one of its pins, which the abstract cuts free by the layer's
+# spacing (2 um at most). Each cell counts with its outline on the layer.
+for layer, number in drawn_layers.items():
+    if layer not in obstructions and not any(shape_layer == layer for pin in pins.values()
+                                             for shape_layer, _ in pin["shapes"]):
+        continue
+    index = layout.layer(*number)
+    drawn = db.Region(top.shapes(index))
+    for instance in top.each_inst():
+        box = instance.bbox(index)
+        if not box.empty():
+            drawn.insert(box)
+    free = to_region(obstructions.get(layer, []))
+    free += to_region([box for pin in pins.values() for shape_layer, box in pin["shapes"]
+                       if shape_layer == layer]).sized(round(2.0 / dbu))
+    uncovered = drawn - free
+    verdict(uncovered.is_empty(), f"obstructions {layer}",
+            f"{drawn.count()} drawn shapes and cell outlines, {uncovered.count()} outside the obstructions"
+            + (f", such as {uncovered.bbox()}" if not uncovered.is_empty() else ""))
 
 print(f"{'FAIL' if failures else 'PASS'} lef-gds: {failures} failures")
 sys.exit(1 if failures else 0)
