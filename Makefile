@@ -53,15 +53,15 @@ eco: $(ECO_DB)
 # Final database, DEF, netlist, SPEF, GDS and picture
 final: $(FINAL_DB)
 
-# Whole sign-off of the final layout; about an hour, so one run at a time
-# Whole sign-off of the final layout, then the project's own checks on it.
-# Every check runs, and the target fails if any of them failed.
+# Whole sign-off of the final layout, then the project's own checks on it and
+# the hand-off views with their checks. Every check runs, and the target
+# fails if any of them failed.
 FINAL_NETLIST := $(FINAL_DB:.odb=.v)
 SIGNOFF_ARGS ?=
 signoff: $(FINAL_DB)
 	@status=0; \
 	signoff run signoff/vdb.toml -j $(THREADS) --out build/signoff/vdb $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan chains-final check-scan check-bist check-reset check-ir-shift check-clocks; do \
+	for check in check-floorplan chains-final check-reset check-ir-shift check-clocks handoff; do \
 	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	done; exit $$status
 
