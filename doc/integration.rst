@@ -148,10 +148,37 @@ pins, so the clock pins' arcs carry no delay of the chip's driver. They hold
 the port-to-register and register-to-port arcs, the clock pins and the test
 pins.
 
+Time the models with propagated clocks. Their arcs count from the block's
+clock pins and include the block's own clock trees, while the port budgets
+of the specification count from the mean clock arrival at the port
+registers. At the slow corner that arrival is 1.84 ns (setup) and 1.63 ns
+(hold) for ``clk_core``, and the check logs of ``make check-views`` list it
+for every clock and corner.
+
 The models were checked by a wrapper that instantiates the block as one cell
 of its LEF and Liberty and times the ports against the same budgets as the
-flat layout. The port slacks of the wrapper and of the flat layout are
-compared at each corner by ``make check-views``.
+flat layout, at each corner. In ``make check-views`` on the layout of commit
+``0c169b5`` all 422 port checks of each corner agreed with the flat layout
+within 12.6 ps, against a tolerance of 50 ps (the hold uncertainty of the
+constraints).
+
+================ ================== ==================
+corner           inputs setup/hold  outputs setup/hold
+================ ================== ==================
+slow             +9.5 / -10.8 ps    -12.6 / +9.8 ps
+typical          +7.1 / -6.9 ps     -8.3 / +7.0 ps
+fast             +6.7 / -7.4 ps     -8.0 / +6.3 ps
+================ ================== ==================
+
+Note that the reset pins are left out of that comparison. Their paths are
+bounded by ``set_max_delay -ignore_clock_latency``, and the model's arcs keep
+the block's clock latency, so the models read 1.56 ns (``rst_core_n``) and
+1.46 ns (``rst_pix_n``) more slack at the slow corner than the flat layout.
+Both resets are released through synchronizers inside the block, so the
+chip only needs to bring each release within one period of its clock. The
+models hold no shift, capture or BIST timing, and the slow and fast
+parasitics are the typical extraction scaled by the spread of the kit's
+extraction decks, so those two models are estimates.
 
 Bring-up
 --------
