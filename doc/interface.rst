@@ -173,6 +173,20 @@ increments every core cycle from 0 at the release of the core reset. Sample
 block (edge times, line starts, ``MARK_PAIR``) use this numbering, modulo
 2^20 pairs.
 
+Field
+~~~~~
+
+A field starts with the first broad pulse of a run, or with the active edge
+of VS on the pins. It is field 1 when that start lies at least a quarter and
+less than three quarters of the measured line period after the last accepted
+line edge, and field 0 otherwise. The bounds are ``LINE_PERIOD`` / 4, rounded
+down, and ``LINE_PERIOD`` less that, both in samples with 6 fraction bits. A
+sliced broad pulse is timed to the sample and a VS edge to the pair, as HS
+is. For example, with HS every 2,376 pairs (``LINE_PERIOD`` 304,128) a VS
+edge 1,782 pairs after HS lies on the upper bound and starts field 0, and one
+a pair earlier starts field 1. ``STATUS[9]`` and ``pix_field`` report the
+field, and a field 1 in lock sets ``STATUS[6]``.
+
 Latency probe and throughput counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -209,7 +223,10 @@ later, so the delay must cover ``hstart / 2`` pixel clocks and the pipeline,
 and it must end the read before the next line's writes reach the same
 addresses. The reset value of 256 suits every format of the table at its
 nominal pixel clock. A new ``OUT_DELAY`` times
-the lines from the first line of the next frame on. A descriptor that arrives
+the lines from the first line of the next frame on, that line included, so
+after a longer delay no line of the new frame starts on the old one. The queue
+holds four lines, so a delay of up to about three line periods keeps every
+line, as long as the buffer holds the lines in flight. A descriptor that arrives
 while four lines are queued is dropped and counted in ``STATUS[13]``. ``pix_hsync`` is active for ``OUT_HSYNC`` clocks
 from that start, and ``pix_de`` is high for the line's pair count starting 4
 clocks after it, with one pixel pair on ``pix_data`` each clock. Outside
@@ -217,11 +234,33 @@ clocks after it, with one pixel pair on ``pix_data`` each clock. Outside
 lines starting with a line whose descriptor is the first of a field, and
 ``pix_field`` gives that descriptor's field for the whole line. Before the
 first descriptor, and after a core reset until the next one, the outputs are
-inactive. During the pixel reset the output pins are low, and they take their
-inactive levels at the first pixel clock after it.
+inactive. During the pixel reset, and for the two clocks in which its
+synchronizer releases it, the output pins are low. They take their inactive
+levels (``pix_hsync`` and ``pix_vsync`` high, with the reset values of
+``OUT_HSYNC`` and ``OUT_VSYNC``) at the third rising edge of ``clk_pix`` after
+``rst_pix_n`` rises.
 
-A core reset sets the pixel outputs inactive at once, which can cut short a
-sync pulse in progress. When ``clk_pix`` stops for longer than 64 core cycles,
+A core reset sets the pixel outputs inactive, with ``pix_field`` low, within
+five pixel clocks, which can cut short a sync pulse in progress. The pixel
+side drops the lines that wait in its queue, so no line starts again until one
+whose descriptor was sent after the reset is due. While BIST holds the read
+side no line starts either: ``pix_de`` stays low, a sync pulse in progress
+ends at its full width, ``pix_vsync`` keeps its level until the next line
+start and ``pix_field`` keeps the field of the last line.
+
+The core takes ``clk_pix`` as stopped when its heartbeat, which changes every
+second pixel clock, has not changed for 64 core cycles. A stop shorter than 63
+core cycles less two pixel clocks is therefore never noticed, and one longer
+than 65 core cycles always is. The pins hold their values during any stop.
+After a stop that is not noticed, the pixel side goes on where it stopped. A
+line in progress is completed with all its pairs, and a line whose descriptor
+had arrived before the restart starts later by the part of the stop after that
+arrival, because its delay counts pixel clocks. Later lines keep their timing.
+Nothing is dropped, ``STATUS[10]`` stays set, and no status bit or count
+records the stop. For example, a stop of 48 core cycles (417 ns) that begins
+after a line's descriptor has arrived delays that line by 417 ns.
+
+When ``clk_pix`` stops for longer than 64 core cycles,
 a descriptor in flight is dropped when the clock returns and counted in
 ``STATUS[13]``, unless BIST holds the read side then: a descriptor that
 arrives while BIST holds the read side is dropped without being counted.
@@ -245,6 +284,26 @@ lowering it earlier aborts the test with ``mbist_done`` low. The test runs
 March C- twice, on a background of zeros and then of ones, one operation a
 pixel clock, which takes about 10,250 pixel clocks.
 
+``mbist_fail`` is never high while ``mbist_done`` is low. Both are low during
+the pixel reset and from the third rising edge of ``clk_pix`` that samples
+``mbist_en`` low. The time to ``mbist_done`` is exact when both ports are
+already idle at the first edge that sees ``mbist_en``: two edges of its
+synchronizer, one to stop the read side, one for the read side to report idle,
+one to raise ``BIST_EN`` and one to start, 10,240 operations, and six edges
+until the last read is compared. This is the case when ``mbist_en`` rises while
+``clk_pix`` is stopped, at least 16 core cycles before the clock restarts, and
+no line was being read when it stopped (a line is read from its line start to
+its last ``pix_de``). ``mbist_done`` then rises on the 10,252nd rising edge of
+``clk_pix`` after the restart. With the clock running the core's idle flag
+crosses later, and the test takes a few clocks more.
+
+``BIST_EN`` is a register of the pixel side, so it holds while ``clk_pix`` is
+stopped, and so do ``mbist_done`` and ``mbist_fail``. Lowering ``mbist_en``
+during such a stop keeps the write side stopped over every line start until
+the clock runs again: it sends no descriptor and drops none. Both outputs fall
+on the third edge after the restart, and writing resumes at the first line
+start after the pixel side has lowered ``BIST_EN``.
+
 Requests that meet
 ------------------
 
@@ -262,6 +321,10 @@ in the same cycle
 request while the core is in reset ignored; taken after release if still high
 ``mbist_en`` during traffic        the current line is cut, BIST starts once
                                    both ports are idle
+``mbist_en`` lowered while         BIST ends when the clock runs again; the
+``clk_pix`` is stopped             write side stays stopped until then
+descriptor sent before a clock     dropped when it arrives; not counted if
+stop of more than 64 core cycles   BIST holds the read side then
 ``MARK_PAIR`` written again while  the probe restarts on the new pair
 armed
 pixel reset or stopped clock       pending descriptors and shadow transfers

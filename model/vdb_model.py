@@ -12,6 +12,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 GENERATOR = "model/vdb_model.py vectors"
 
 SAMPLE_RATE = 230e6
+CORE_NS = 2e9 / SAMPLE_RATE
 PHASES = 64
 SCALE = 256
 TAP_COUNTS = (4, 5, 6)
@@ -243,6 +244,16 @@ def detect(lines, lock_lines):
     return states
 
 
+def field_of(offset, line_period):
+    """Field started by a broad pulse or VS edge at offset after the last line edge.
+
+    Both are in samples with 6 fraction bits, as LINE_PERIOD. The middle half of the line, from a
+    quarter (rounded down) up to but not including three quarters, gives field 1.
+    """
+    quarter = line_period >> 2
+    return 1 if quarter <= offset < line_period - quarter else 0
+
+
 # Line FIFO
 
 FIELD_START_LINE = 2
@@ -299,6 +310,50 @@ def output_delay(fmt, pixel_period_ns, hstart=None, hactive=None, step=None, mar
     write_pair_ns = 2 * step * sample_ns
     catch_up = max(0.0, hactive / 2 * (write_pair_ns - pixel_period_ns))
     return int(math.ceil((hstart * step * sample_ns + catch_up + margin_ns) / pixel_period_ns))
+
+
+# Pixel clock stops
+
+HEARTBEAT_TIMEOUT = 64
+
+
+def clock_stop(stop_ns, pixel_ns, core_ns=CORE_NS):
+    """Whether the core notices a stop of clk_pix: never, always or either.
+
+    The heartbeat changes every second pixel clock and the core times it out after 64 core cycles
+    without a change, to within a cycle of its synchronizer.
+    """
+    if stop_ns + 2 * pixel_ns < (HEARTBEAT_TIMEOUT - 1) * core_ns:
+        return "never"
+    if stop_ns > (HEARTBEAT_TIMEOUT + 1) * core_ns:
+        return "always"
+    return "either"
+
+
+def stop_lateness(arrival_ns, stop_ns, length_ns):
+    """How much later a line starts after a stop that is not noticed, from its descriptor's arrival.
+
+    The pixel side counts OUT_DELAY in pixel clocks, so the part of the stop after the arrival
+    adds to the line's start. A line in progress goes on where it stopped, and nothing is dropped.
+    """
+    restart_ns = stop_ns + length_ns
+    return max(0.0, min(length_ns, restart_ns - arrival_ns))
+
+
+# Memory BIST
+
+MARCH_OPERATIONS = 10
+BIST_WORDS = 512
+
+
+def bist_done_edge():
+    """Rising edge of clk_pix at which mbist_done rises, from the first one that sees mbist_en.
+
+    This holds when both ports are idle by then: two edges of the synchronizer, one to stop the read
+    side, one for it to report idle, one to raise BIST_EN and one to start, then March C- on two
+    backgrounds and six edges until the last read has been compared.
+    """
+    return 2 + 1 + 1 + 1 + 1 + 2 * BIST_WORDS * MARCH_OPERATIONS + 6
 
 
 # Source waveform on channel 0
@@ -524,6 +579,14 @@ def show_timing(args):
     print("hsync clocks %d to %d, de clocks %d to %d" % (line["hsync"] + line["de"]))
 
 
+def show_stop(args):
+    print("stop of %.1f ns at a pixel clock of %.3f ns: %s noticed"
+          % (args.length, args.pixel, clock_stop(args.length, args.pixel)))
+    if clock_stop(args.length, args.pixel) == "never":
+        print("line whose descriptor arrived %.1f ns before the stop starts %.1f ns later"
+              % (args.before, stop_lateness(-args.before, 0.0, args.length)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -566,6 +629,20 @@ def main():
     command.add_argument("--hsync", type=int, default=22)
     command.add_argument("--pairs", type=int, default=960)
     command.set_defaults(run=show_timing)
+
+    command = commands.add_parser("stop", help="outcome of a pixel clock stop")
+    command.add_argument("length", type=float, help="stop in ns")
+    command.add_argument("--pixel", type=float, default=12.121, help="pixel clock period in ns")
+    command.add_argument("--before", type=float, default=0.0, help="descriptor arrival, ns before the stop")
+    command.set_defaults(run=show_stop)
+
+    command = commands.add_parser("field", help="field of a field start")
+    command.add_argument("offset", type=int, help="from the last line edge, in 1/64 samples")
+    command.add_argument("period", type=int, help="LINE_PERIOD, in 1/64 samples")
+    command.set_defaults(run=lambda a: print(field_of(a.offset, a.period)))
+
+    command = commands.add_parser("bist", help="clk_pix edge of mbist_done with both ports idle")
+    command.set_defaults(run=lambda a: print(bist_done_edge()))
 
     command = commands.add_parser("coefficients", help="compare the table with plain rounding")
     command.set_defaults(run=lambda a: print("\n".join(compare_tables())))
