@@ -86,12 +86,13 @@ module output_timing (
         end
     end
 
-    // the frame's first line already uses the new set
+    // The frame's first line already uses the new set. The read side starts
+    // timing the next line in that same clock, so it gets the new delay too.
     assign hsync_width = take_shadow ? shadow_word[19:12] : hsync_width_active;
     assign hsync_high  = take_shadow ? shadow_word[20]    : hsync_high_active;
     assign vsync_lines = take_shadow ? shadow_word[24:21] : vsync_lines_active;
     assign vsync_high  = take_shadow ? shadow_word[25]    : vsync_high_active;
-    assign out_delay   = delay_active;
+    assign out_delay   = take_shadow ? shadow_word[11:0]  : delay_active;
     assign frame_delay = (shadow_new || shadow_received) ? shadow_word[11:0] : delay_active;
 
     // horizontal sync
