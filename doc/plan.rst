@@ -451,6 +451,13 @@ for the port buffers, the clock trees, the scan enable tree and the design,
 timing and hold repair. No logic was added or removed to move the count, and
 it stays inside the ceiling of 64,000 cells in ``signoff/vdb.limits.toml``.
 
+The output timing fix of commit ``ece869d`` (a new ``OUT_DELAY`` applies to
+the line that starts with the frame) moved synthesis to 42,210 cells and
+764,721 um2 at the start of placement, which is 51.95% of the frozen core.
+No unit moved by more than 22 cells, so the table below keeps the figures of
+``9db0038``. The layout of ``ece869d`` places 50,136 cells, of which
+``runs/r05_cell_kinds.rst`` gives the kinds.
+
 The table comes from ``scripts/unit_sizes.py`` on the synthesized netlist of
 ``9db0038``. Registers keep their hierarchical names there, so each named cell
 belongs to the unit of its instance path. The other 35,379 cells are
