@@ -49,7 +49,10 @@ test or run that covers it.
        pending. A receiver leaving reset loads its request detector from the
        synchronized level. After a core reset the pixel side's pointer copy
        and read state are invalid until a new descriptor arrives.
-     - Bench runs ``core_reset``, ``pixel_reset`` and ``pixel_clock_stop``.
+     - Bench runs ``core_reset`` (with two active lines queued at the
+       reset), ``pixel_reset`` and ``pixel_clock_stop`` (with stops shorter
+       and longer than the heartbeat timeout), and ``bist`` (a descriptor
+       sent before a pixel clock stop that arrives during BIST).
    * - DR-4
      - An outline sized from the synthesized area starts placement at 54 to
        55% after scan replacement, and one sized with scan shrinks the core
@@ -77,8 +80,9 @@ test or run that covers it.
      - ``mbist_en`` is synchronized into both domains. The functional ports
        stop and report idle before the engine raises ``BIST_EN`` from a
        register. Exit runs in reverse.
-     - Bench run ``bist`` with the datasheet rule asserted in ``line_ram``,
-       and memory BIST on the final netlist.
+     - Bench run ``bist`` (entry in mid-line, and entry and exit with the
+       pixel clock stopped) with the datasheet rule asserted in
+       ``line_ram``, and memory BIST on the final netlist.
    * - DR-7
      - The BIST clock gate had a ``scan_en`` test enable, so random shift data
        accessed the macros through their BIST ports in about a quarter of the

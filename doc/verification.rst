@@ -23,63 +23,109 @@ workload          1080p60 tri-level, random full-swing video, clamp and gain
                   loops on; the activity for power; ``adc_to_fifo_cycles``
 trilevel          720p60, flat fields and ramps, exact pixels
 bilevel           480p with the loop-driven step, copy-protection lines
-rgbhv             XGA60 on the HS and VS pins, pin polarity, vertical sync
+rgbhv             XGA60 on the HS and VS pins, pin polarity, vertical sync,
+                  VS exactly three quarters of a line after HS (field 0)
 interlaced        480i, field detection, ``pix_field``, interlace flag
 format_change     720p60 to 1080p60, loss of signal and relock
-core_reset        core reset alone in mid-traffic, a 3-cycle reset at a
-                  6.75 MHz pixel clock, a register access in the first cycle
-                  after release, a lowered ``OUT_DELAY`` with overdue lines
+core_reset        ``OUT_DELAY`` lengthened to 2.2 lines, core reset alone in
+                  mid-traffic with two active lines queued, a 3-cycle reset
+                  at a 6.75 MHz pixel clock, a register access in the first
+                  cycle after release, a lowered ``OUT_DELAY`` with overdue
+                  lines
 pixel_reset       pixel reset alone in mid-traffic, access after release
-pixel_clock_stop  pixel clock stopped and restarted, stale descriptor dropped
+pixel_clock_stop  two stops of 48 core cycles, below the heartbeat timeout,
+                  then the pixel clock stopped for three lines and
+                  restarted, stale descriptor dropped
 bist              ``mbist_en`` in mid-traffic, done without fail, exit and
-                  resumed traffic
+                  resumed traffic, then entry and exit with the pixel clock
+                  stopped: a stale descriptor arriving during BIST, the
+                  edge of ``mbist_done``, no descriptor before ``BIST_EN``
+                  falls
 registers         reset values and access of every register, W1C, a shadow
                   write against a transfer, ``OUT_DELAY`` of 600 at 1080p60
                   over ten lines without slip
 peak              forced 1080p60, step 1.0, window of 2048: ``pixels_per_cycle``
 ================= =========================================================
 
+Besides the lines, the bench checks the pins in every clock: ``pix_data`` is
+zero outside ``pix_de``, the syncs change only at line starts and have their
+programmed widths, no line starts while BIST holds the read side or after a
+core reset before a new line can be due, the outputs are low in the pixel
+reset and the two clocks after it and inactive on the third, ``mbist_fail``
+is high only with ``mbist_done`` and both are low from the third edge that
+samples ``mbist_en`` low, and ``reg_rdata`` is zero while ``reg_ack`` is low.
+
 The gate-level checks in ``tests/`` run on a netlist: scan shift through all
 eight chains with every macro enable watched (DR-7), memory BIST with a good
 and a faulty SRAM model, and the four-state reset check.
+
+Faults found by the bench
+-------------------------
+
+The ``core_reset`` run lengthens ``OUT_DELAY`` from 479 to 4,033 pixel clocks
+(2.2 lines at 720p60). With the RTL of commit ``7427552`` the second line of
+the next frame started right after the first one, about 1,700 clocks early.
+``fifo_read`` registers the threshold of the next line from ``out_delay`` in
+the clock in which the frame's first line starts, and ``output_timing`` made
+the new set active only one clock later, so that line became due on the old
+delay. ``output_timing`` now passes the new delay in that clock (commit
+``ece869d``), and the run passes. The netlists of the last layout predate
+this change, and gate simulation was not run with the new bench.
 
 Known gaps
 ----------
 
 These weaknesses were found by reasoning or by probes and are not yet closed.
 
-* The core reset run never resets the core while the pixel side holds queued
-  lines, so dropping a non-empty queue (DR-3) is not exercised.
-* For one clock after a frame's first line starts, ``fifo_read`` compares the
-  next line against the old delay threshold. If the new delay is longer, that
-  line could start early. No run lengthens the delay.
 * The first line after each restart sets the bench's reference lag. An
   overdue first line would make later lines fail loudly, not pass silently.
 * The datasheet rule around ``BIST_EN`` (DR-6) and the test-mode holds (DR-7)
   are assertions inside ``line_ram``. The mutant check reads the RTL without
   assertions, so only what reaches the ports counts there.
-* A pixel clock stop shorter than the 64-cycle heartbeat timeout is not
-  noticed, and its descriptor is read late.
+* Every core reset of the bench falls in progressive video, so ``pix_field``
+  is already low when the check after a core reset looks at it. The check
+  was seen to fail only on an RTL changed to drive it high.
+* The field bound is hit on the pins, where HS and VS are timed to the pair.
+  A sliced broad pulse must last more than a quarter of a line, so one that
+  starts three quarters into a line would swallow the next line edge, and
+  the bound is not tested at the 1/64-sample resolution of sliced sync.
+* The edge of ``mbist_done`` is checked exactly only for an entry with the
+  pixel clock stopped. With the clock running it depends on when the core's
+  idle flag crosses, and the bench only waits for it.
 
 Surviving mutants
 -----------------
 
-The mutant check catches 24 of 30 mutants of the general draw (26 are
-needed) and 18 of 20 in control logic. The survivors of the general draw:
+The mutant check of commit ``ece869d`` (sign-off run ``bench_final``)
+catches 28 of 30 mutants of the general draw (26 are needed) and 18 of 20 in
+control logic (14 are needed). Four earlier survivors are now caught: bit 3
+of the three-quarter bound in ``format_detector`` by ``rgbhv``, and
+``fifo_read`` ``read_idle`` stuck at 1, ``fifo_read`` counting a descriptor
+dropped during BIST and ``bist_write_stop`` with ``BIST_EN`` ignored by
+``bist``. The two survivors of the general draw are equivalent at the ports.
 
-* ``fifo_read`` ``read_idle`` stuck at 1: ``BIST_EN`` can then rise on the
-  same edge on which the read enable falls. That line is cut and never
-  shown, and BIST writes every word before reading it, so nothing reaches a
-  port. Only the assertion in ``line_ram`` sees it.
-* ``format_detector`` bit 3 of the three-quarter bound: it moves the end of
-  the middle half of a line, which decides field 1, by 1/8 sample.
-* ``line_lock`` with the ``MEASURE`` state's match inverted: the error it
-  writes is rewritten with the same value before the ``CORRECT`` state reads
-  it, so the mutant is equivalent at the ports.
-* ``phase_accumulator`` ``valid`` never reset: the stale value is replaced a
-  cycle after release, while the write side is still stopped.
-* ``bist_write_stop`` with BIST_EN ignored: the write side restarts while
-  ``BIST_EN`` is still high, but that line's descriptor reaches the pixel side
-  while BIST still holds the read side and is dropped.
-* ``fifo_read`` counting a dropped descriptor during BIST: it differs only for
-  a stale-epoch descriptor arriving during BIST after a pixel clock stop.
+* ``line_lock`` with the ``MEASURE`` state's match inverted: ``error`` then
+  takes the phase error in every state but ``MEASURE``. Its only reader is
+  the ``CORRECT`` state, which always follows ``COMPARE``, and ``COMPARE``
+  writes the value that ``MEASURE`` would have written, because the edge
+  time and the predicted start change only in ``IDLE`` and ``PREDICT``.
+* ``phase_accumulator`` ``valid`` never reset: the core's reset synchronizer
+  keeps the internal reset low over at least one clock edge, and at that
+  edge ``valid`` is loaded from an enable (lock or
+  ``CONTROL.step_override``) that is itself in reset, so it is 0 as in the
+  RTL, and the metadata pipeline behind it is in reset too. Only with
+  ``test_mode`` high, where the pin drives the reset directly, could a reset
+  end between two edges, and no functional run does that.
+
+Both arguments were made by reasoning and then checked by a comparison,
+outside the bench, of every output pin (pixel outputs, BIST pins,
+``reg_ack`` and ``reg_rdata``) in every clock of all twelve runs between the
+RTL and each mutant, built from the mutant check's own mutated netlist. No
+pin differs. The same comparison shows each caught mutant, for example the
+``read_idle`` mutant raises ``mbist_done`` one clock early. The two survivors
+of the control draw (the status receiver's settle count never reset, and
+``result_valid`` inverted as the condition of ``candidate`` in
+``format_detector``) are left, since that bar is met.
+
+The same run gives 98.2% of the lines and 97.1% of the branches, and all
+twelve runs take 22.2 s together in the simulator.
