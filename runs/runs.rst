@@ -68,3 +68,13 @@ cell area without fill.
      - -
      - 50,008 cells
      - ``r05_cell_kinds.rst``
+   * - r06
+     - ece869d
+     - bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r06_bench_closure.rst``
