@@ -67,15 +67,16 @@ case                         power        current a tap block drop  left to chip
 ============================ ============ ============= =========== ============
 workload (active video)      55.5 mW      7.7 mA        0.48%       -
 workload at 1.25 times       69.4 mW      9.6 mA        0.60%       1.40%
-shift, random data           37.0 mW      5.1 mA        0.34%       1.66%
+shift, random data           37.1 mW      5.2 mA        0.33%       1.67%
 ============================ ============ ============= =========== ============
 
 The workload figures come from ``signoff run --only power,ir`` on the layout of
-commit ``0c169b5``, with the power taken between the workload run's
+commit ``0c169b5`` (the same figures on that of ``6d055e1``), with the power taken between the workload run's
 ``workload_active_start_ns`` and ``workload_active_end_ns``. The drop at 1.25
 times is scaled from it, since static drop is proportional to current. The
-shift figures come from the project's own check (``make check-ir-shift``) in
-run r04 at the typical corner, so they are estimates. The current a tap
+shift figures come from the project's own check (``make check-ir-shift``) on
+the layout of ``6d055e1`` at the typical corner (37.1 mW, 0.33%), so they are
+estimates. The current a tap
 assumes the six taps of a rail share the rail's current evenly.
 
 Fill and metal density
@@ -110,7 +111,7 @@ low (see ``doc/test_procedure.rst``).
 
 The clock trees start at a clock multiplexer right behind each clock pin. The
 insertion delay from the pin to the registers of the final layout is about
-1.6 to 1.8 ns for ``clk_core`` and 1.5 to 1.6 ns for ``clk_pix`` at the slow
+1.6 to 1.8 ns for ``clk_core`` and 1.8 to 2.1 ns for ``clk_pix`` at the slow
 corner (the clock arrivals in the stand-alone constraints, written by ``make
 handoff-test``).
 
@@ -151,29 +152,30 @@ pins.
 Time the models with propagated clocks. Their arcs count from the block's
 clock pins and include the block's own clock trees, while the port budgets
 of the specification count from the mean clock arrival at the port
-registers. At the slow corner that arrival is 1.84 ns (setup) and 1.63 ns
+registers. At the slow corner that arrival is 1.91 ns (setup) and 1.67 ns
 (hold) for ``clk_core``, and the check logs of ``make check-views`` list it
 for every clock and corner.
 
 The models were checked by a wrapper that instantiates the block as one cell
 of its LEF and Liberty and times the ports against the same budgets as the
-flat layout, at each corner. In ``make check-views`` on the layout of commit
-``0c169b5`` all 422 port checks of each corner agreed with the flat layout
-within 12.6 ps, against a tolerance of 50 ps (the hold uncertainty of the
+flat layout, at each corner. In ``make handoff`` on the layout of commit
+``6d055e1`` all 422 port checks of each corner agreed with the flat layout
+within 12.8 ps, against a tolerance of 50 ps (the hold uncertainty of the
 constraints).
 
 ================ ================== ==================
 corner           inputs setup/hold  outputs setup/hold
 ================ ================== ==================
-slow             +9.5 / -10.8 ps    -12.6 / +9.8 ps
-typical          +7.1 / -6.9 ps     -8.3 / +7.0 ps
-fast             +6.7 / -7.4 ps     -8.0 / +6.3 ps
+slow             +9.8 / -11.0 ps    -12.8 / +9.7 ps
+typical          +7.4 / -7.1 ps     -8.5 / +7.3 ps
+fast             +6.7 / -7.2 ps     -7.9 / +6.3 ps
 ================ ================== ==================
 
 Note that the reset pins are left out of that comparison. Their paths are
 bounded by ``set_max_delay -ignore_clock_latency``, and the model's arcs keep
 the block's clock latency, so the models read 1.56 ns (``rst_core_n``) and
-1.46 ns (``rst_pix_n``) more slack at the slow corner than the flat layout.
+1.46 ns (``rst_pix_n``) more slack at the slow corner than the flat layout
+(``make check-views`` on the layout of ``0c169b5``).
 Both resets are released through synchronizers inside the block, so the
 chip only needs to bring each release within one period of its clock. The
 models hold no shift, capture or BIST timing, and the slow and fast

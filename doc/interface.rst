@@ -78,91 +78,91 @@ Registers
 Addresses are register numbers (one 32-bit register each). Reset values are
 given in hexadecimal; unnamed bits read zero.
 
-======= ================ ===== ============ ==================================
-address name             access reset       fields
-======= ================ ===== ============ ==================================
-0x00    ID               RO    0x5644_4201  block identifier
-0x01    CONTROL          RW    0x0000_0007  [0] enable: write the FIFO when
-                                            locked. [1] clamp loop on. [2]
-                                            gain loop on. [3] step_override.
-                                            [4] force: take format
-                                            [11:8] as locked. [11:8] format.
-                                            [13:12] sync source: 0 auto, 1
-                                            channel 0, 2 HS and VS pins.
-                                            [14] window override (H_WINDOW,
-                                            V_WINDOW in place of the table)
-0x02    STATUS           RO/W1C 0           [0] signal present. [1] locked.
-                                            [5:2] format. [6] interlaced.
-                                            [8:7] sync type: 0 none, 1
-                                            bi-level, 2 tri-level, 3 pins.
-                                            [9] field. [10] pixel clock
-                                            present. [11] underflow (sticky).
-                                            [12] tag error (sticky). [13]
-                                            descriptor dropped (sticky). [14]
-                                            copy-protection pulse on the last
-                                            line. [15] pixel side in reset.
-                                            [16] BIST active. [17] BIST done.
-                                            [18] BIST fail. Writing 1 to bit
-                                            11, 12 or 13 clears it
-0x03    LINE_PERIOD      RO    0            [21:0] measured line period in
-                                            samples, 6 fraction bits
-0x04    FIELD_LINES      RO    0            [10:0] lines in the last field
-0x05    STEP             RO    0x0001_0000  [21:0] step in use, 16 fraction
-                                            bits, never below 1.0
-0x06    STEP_OVERRIDE    RW    0x0001_0000  [21:0] step when
-                                            CONTROL.step_override is set,
-                                            values below 1.0 act as 1.0
-0x07    LOOP             RW    0x0000_1432  [3:0] clamp shift. [7:4] gain
-                                            shift. [11:8] period filter
-                                            shift. [15:12] reserved
-0x08    CLAMP_LEVEL0     RW    0x0000_0230  [10:0] corrected back-porch
-                                            level of channel 0
-0x09    CLAMP_LEVEL1     RW    0x0000_0400  channel 1
-0x0A    CLAMP_LEVEL2     RW    0x0000_0400  channel 2
-0x0B    GAIN0            RW    0x0000_0400  [11:0] gain with the gain loop
-                                            off, 1.0 = 0x400
-0x0C    GAIN1            RW    0x0000_0400  channel 1
-0x0D    GAIN2            RW    0x0000_0400  channel 2
-0x0E    AGC_DEPTH        RW    0x0000_0200  [10:0] target sync depth in
-                                            corrected codes
-0x0F    SLICE_INIT       RW    0x0000_0100  [10:0] slice level before the
-                                            levels are measured
-0x10    OFFSET0          RO    0            [10:0] offset in use, signed
-0x11    OFFSET1          RO    0            channel 1
-0x12    OFFSET2          RO    0            channel 2
-0x13    GAIN_NOW         RO    0x0000_0400  [11:0] gain of the gain loop
-0x14    LEVELS           RO    0            [10:0] sync tip, [26:16] blank,
-                                            channel 0, corrected
-0x15    H_WINDOW         RW    0            [11:0] hstart, [27:16] hactive
-                                            (at most 2048)
-0x16    V_WINDOW         RW    0            [10:0] vstart, [26:16] vactive
-0x17    LOCK_LINES       RW    0x0000_0010  [7:0] matching lines to lock
-                                            (0 acts as 1)
-0x18    VSYNC_MIN        RW    0x0000_0800  [15:0] broad-pulse length in
-                                            samples before lock
-0x19    OUT_DELAY        RW    0x0000_0100  [11:0] pixel clocks from a
-                                            descriptor's arrival to its
-                                            first read (shadow)
-0x1A    OUT_HSYNC        RW    0x0000_0016  [7:0] width in pixel clocks,
-                                            [8] active high (shadow)
-0x1B    OUT_VSYNC        RW    0x0000_0005  [3:0] lines, [4] active high
-                                            (shadow)
-0x1C    MARK_PAIR        RW    0            [19:0] pair to mark; a write
-                                            arms the latency probe
-0x1D    LATENCY          RO    0            [7:0] cycles from the capture of
-                                            the marked pair to the write of
-                                            its first pixel. [31] valid
-0x1E    PAIR_COUNT       RO    0            [19:0] pair index at the input
-                                            register
-0x1F    PERF_START       WO    0            a write starts a 512-cycle
-                                            window
-0x20    PERF_COUNT       RO    0            [10:0] channel 0 pixels written
-                                            in the window. [31] done
-0x21    OUT_LINES        RO    0            [15:0] lines output by the pixel
-                                            side
-0x22    ERROR_COUNTS     RO    0            [7:0] underflows, [15:8] tag
-                                            errors, each saturating
-======= ================ ===== ============ ==================================
+======= ================ ====== ============ ==================================
+address name             access reset        fields
+======= ================ ====== ============ ==================================
+0x00    ID               RO     0x5644_4201  block identifier
+0x01    CONTROL          RW     0x0000_0007  [0] enable: write the FIFO when
+                                             locked. [1] clamp loop on. [2]
+                                             gain loop on. [3] step_override.
+                                             [4] force: take format
+                                             [11:8] as locked. [11:8] format.
+                                             [13:12] sync source: 0 auto, 1
+                                             channel 0, 2 HS and VS pins.
+                                             [14] window override (H_WINDOW,
+                                             V_WINDOW in place of the table)
+0x02    STATUS           RO/W1C 0            [0] signal present. [1] locked.
+                                             [5:2] format. [6] interlaced.
+                                             [8:7] sync type: 0 none, 1
+                                             bi-level, 2 tri-level, 3 pins.
+                                             [9] field. [10] pixel clock
+                                             present. [11] underflow (sticky).
+                                             [12] tag error (sticky). [13]
+                                             descriptor dropped (sticky). [14]
+                                             copy-protection pulse on the last
+                                             line. [15] pixel side in reset.
+                                             [16] BIST active. [17] BIST done.
+                                             [18] BIST fail. Writing 1 to bit
+                                             11, 12 or 13 clears it
+0x03    LINE_PERIOD      RO     0            [21:0] measured line period in
+                                             samples, 6 fraction bits
+0x04    FIELD_LINES      RO     0            [10:0] lines in the last field
+0x05    STEP             RO     0x0001_0000  [21:0] step in use, 16 fraction
+                                             bits, never below 1.0
+0x06    STEP_OVERRIDE    RW     0x0001_0000  [21:0] step when
+                                             CONTROL.step_override is set,
+                                             values below 1.0 act as 1.0
+0x07    LOOP             RW     0x0000_1432  [3:0] clamp shift. [7:4] gain
+                                             shift. [11:8] period filter
+                                             shift. [15:12] reserved
+0x08    CLAMP_LEVEL0     RW     0x0000_0230  [10:0] corrected back-porch
+                                             level of channel 0
+0x09    CLAMP_LEVEL1     RW     0x0000_0400  channel 1
+0x0A    CLAMP_LEVEL2     RW     0x0000_0400  channel 2
+0x0B    GAIN0            RW     0x0000_0400  [11:0] gain with the gain loop
+                                             off, 1.0 = 0x400
+0x0C    GAIN1            RW     0x0000_0400  channel 1
+0x0D    GAIN2            RW     0x0000_0400  channel 2
+0x0E    AGC_DEPTH        RW     0x0000_0200  [10:0] target sync depth in
+                                             corrected codes
+0x0F    SLICE_INIT       RW     0x0000_0100  [10:0] slice level before the
+                                             levels are measured
+0x10    OFFSET0          RO     0            [10:0] offset in use, signed
+0x11    OFFSET1          RO     0            channel 1
+0x12    OFFSET2          RO     0            channel 2
+0x13    GAIN_NOW         RO     0x0000_0400  [11:0] gain of the gain loop
+0x14    LEVELS           RO     0            [10:0] sync tip, [26:16] blank,
+                                             channel 0, corrected
+0x15    H_WINDOW         RW     0            [11:0] hstart, [27:16] hactive
+                                             (at most 2048)
+0x16    V_WINDOW         RW     0            [10:0] vstart, [26:16] vactive
+0x17    LOCK_LINES       RW     0x0000_0010  [7:0] matching lines to lock
+                                             (0 acts as 1)
+0x18    VSYNC_MIN        RW     0x0000_0800  [15:0] broad-pulse length in
+                                             samples before lock
+0x19    OUT_DELAY        RW     0x0000_0100  [11:0] pixel clocks from a
+                                             descriptor's arrival to its
+                                             first read (shadow)
+0x1A    OUT_HSYNC        RW     0x0000_0016  [7:0] width in pixel clocks,
+                                             [8] active high (shadow)
+0x1B    OUT_VSYNC        RW     0x0000_0005  [3:0] lines, [4] active high
+                                             (shadow)
+0x1C    MARK_PAIR        RW     0            [19:0] pair to mark; a write
+                                             arms the latency probe
+0x1D    LATENCY          RO     0            [7:0] cycles from the capture of
+                                             the marked pair to the write of
+                                             its first pixel. [31] valid
+0x1E    PAIR_COUNT       RO     0            [19:0] pair index at the input
+                                             register
+0x1F    PERF_START       WO     0            a write starts a 512-cycle
+                                             window
+0x20    PERF_COUNT       RO     0            [10:0] channel 0 pixels written
+                                             in the window. [31] done
+0x21    OUT_LINES        RO     0            [15:0] lines output by the pixel
+                                             side
+0x22    ERROR_COUNTS     RO     0            [7:0] underflows, [15:8] tag
+                                             errors, each saturating
+======= ================ ====== ============ ==================================
 
 Pair index
 ~~~~~~~~~~

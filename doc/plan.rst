@@ -202,23 +202,23 @@ or by a field 0 after a field 1, and cleared on unlock. Lines per field,
 interlace and field are measured and reported. They set the vertical window and the tags, not the match, so a
 field of any length can be checked quickly in simulation.
 
-======== ========= ======= ====== ===== ====== ====== ====== ====== ======
-index    format    period  htotal sync  hstart hactive vstart vactive interl.
-======== ========= ======= ====== ===== ====== ====== ====== ====== ======
-0        480i59.94 14618   858    bi    122    720    18     240    yes
-1        576i50    14720   864    bi    132    720    22     288    yes
-2        480p59.94 7309    858    bi    122    720    36     480    no
-3        576p50    7360    864    bi    132    720    44     576    no
-4        720p60    5111    1650   tri   260    1280   25     720    no
-5        720p50    6133    1980   tri   260    1280   25     720    no
-6        1080i60   6815    2200   tri   192    1920   20     540    yes
-7        1080i50   8178    2640   tri   192    1920   20     540    yes
-8        1080p60   3407    2200   tri   192    1920   41     1080   no
-9        1080p50   4089    2640   tri   192    1920   41     1080   no
-10       VGA60     7309    800    hv    144    640    35     480    no
-11       XGA60     4756    1344   hv    296    1024   35     768    no
-12       SXGA60    3595    1688   hv    360    1280   41     1024   no
-======== ========= ======= ====== ===== ====== ====== ====== ====== ======
+===== ========= ====== ====== ==== ====== ======= ====== ======= =======
+index format    period htotal sync hstart hactive vstart vactive interl.
+===== ========= ====== ====== ==== ====== ======= ====== ======= =======
+0     480i59.94 14618  858    bi   122    720     18     240     yes
+1     576i50    14720  864    bi   132    720     22     288     yes
+2     480p59.94 7309   858    bi   122    720     36     480     no
+3     576p50    7360   864    bi   132    720     44     576     no
+4     720p60    5111   1650   tri  260    1280    25     720     no
+5     720p50    6133   1980   tri  260    1280    25     720     no
+6     1080i60   6815   2200   tri  192    1920    20     540     yes
+7     1080i50   8178   2640   tri  192    1920    20     540     yes
+8     1080p60   3407   2200   tri  192    1920    41     1080    no
+9     1080p50   4089   2640   tri  192    1920    41     1080    no
+10    VGA60     7309   800    hv   144    640     35     480     no
+11    XGA60     4756   1344   hv   296    1024    35     768     no
+12    SXGA60    3595   1688   hv   360    1280    41     1024    no
+===== ========= ====== ====== ==== ====== ======= ====== ======= =======
 
 The period is in samples at 230 MSPS, ``htotal``, ``hstart`` and ``hactive``
 in pixels from the timing edge, and ``vstart`` and ``vactive`` in lines from

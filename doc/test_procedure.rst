@@ -65,8 +65,8 @@ Scan chains
 Chains 0 to 3 hold core flops of group A, chains 4 to 6 core flops of group
 B, and chain 7 the pixel domain's flops, also in group B. Each chain is in one
 clock domain and one group. The lengths below are those of the final layout
-whose netlist has the SHA-256 ``8f9f29c0…`` (written by ``make handoff-test``
-at commit ``005c90a``). The spread is 1.42% of the shortest chain, against a
+whose netlist has the SHA-256 ``c18992b3…`` (written by ``make handoff``
+at commit ``6d055e1``). The spread is 1.42% of the shortest chain, against a
 limit of 5%.
 
 ===== ================= ================== ===== ========= ======
@@ -236,7 +236,7 @@ whole sequence takes 10,318 pixel clocks, or 125 us.
 =========================== ============ ======================================
 figure                      value        run
 =========================== ============ ======================================
-edge of ``mbist_done``      10,252       ``make handoff-test`` at ``005c90a`` on
+edge of ``mbist_done``      10,252       ``make handoff`` at ``6d055e1`` on     
                                          the scan netlist, with ``clk_core`` at
                                          eight phases 1.087 ns apart
 =========================== ============ ======================================
@@ -260,13 +260,13 @@ value, measured on the final layout with its SPEF at the slow corner
 inlines the files that the project's file sources, with every exception and
 its reason.
 
-============ ===================================================== ========= =========
-clock        reference register                                    early     late
-============ ===================================================== ========= =========
-``clk_core`` ``u_sync_separator.fill_count[1]$_DFFE_PN0P_``        1.577 ns  1.781 ns
-``clk_pix``  ``u_mbist.mismatch[0]$_DFF_PN0_``                     1.466 ns  1.649 ns
-``scan_clk`` ``g_ram[6].u_line_ram.write_data[11]$_DFFE_PN0P_``    1.323 ns  1.508 ns
-============ ===================================================== ========= =========
+============ ================================================================ ======== ========
+clock        reference register                                               early    late
+============ ================================================================ ======== ========
+``clk_core`` ``u_format_detector.quarter[18]$_DFF_PN0_``                      1.613 ns 1.822 ns
+``clk_pix``  ``u_output_timing.pix_data[20]$_DFF_PN0_``                       1.839 ns 2.062 ns
+``scan_clk`` ``u_resampler.u_phase_accumulator.pending_double[10]$_DFF_PN0_`` 1.569 ns 1.809 ns
+============ ================================================================ ======== ========
 
 ``make handoff-test`` reads each written file in openroad on the scan netlist
 with the final SPEF at the slow corner, and compares it with the project's
@@ -280,14 +280,14 @@ late arrival by 0.1 ns and must fail.
 mode    setup slack hold slack items compared   largest
                                                 difference
 ======= =========== ========== ================ ==========
-func    1.716 ns    0.222 ns   434              0.001 ps
-mbist   1.716 ns    0.222 ns   434              0.001 ps
-shift   3.359 ns    0.236 ns   13,999           0.004 ps
-capture 3.359 ns    0.236 ns   13,999           0.004 ps
+func    1.691 ns    0.313 ns   434              0.001 ps
+mbist   1.691 ns    0.313 ns   434              0.001 ps
+shift   3.126 ns    0.311 ns   13,999           0.002 ps
+capture 3.126 ns    0.311 ns   13,999           0.002 ps
 ======= =========== ========== ================ ==========
 
 The slacks are the same in the written and the project files, from
-``make handoff-test`` at ``005c90a`` on the same layout. The arrivals hold for
+``make handoff`` at ``6d055e1`` on the same layout. The arrivals hold for
 the slow corner only. At the fast corner the clocks reach the registers
 earlier, so these files would give the input ports too much hold margin
 there. A fast-corner hold check of the ports needs the project constraints or
