@@ -78,3 +78,13 @@ cell area without fill.
      - -
      - -
      - ``r06_bench_closure.rst``
+   * - r07
+     - 5f7edf6
+     - GDS, whole sign-off and release
+     - +1.955
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 838,454
+     - ``r07_release.rst``
