@@ -12,60 +12,64 @@ layout with staggered-shift full scan (eight chains) and memory BIST.
 
 ![layout](runs/vdb_layout.png)
 
-The design is **not signed off**: the last whole sign-off run ended in SIGNOFF
-FAIL on items that are listed in `signoff/pending` and `tb/pending` and below.
+Release 1.0 is commit `5f7edf6` (tag `v1.0`). The block is **signed off**: the whole
+sign-off run of that commit from a clean checkout ended in SIGNOFF PASS, every
+own check and hand-off check passed, and `signoff run --release` on the same
+build also gave SIGNOFF PASS (`runs/r07_release.rst`). Later commits change
+only documents and run records.
 
 ## Targets and results
 
-Figures come from two sign-off runs on one layout: the whole run of commit
-`a32af40` (record `runs/r04_release_candidate.rst`, figures in
-`runs/signoff.csv`) and a run of the bench-dependent checks of commit
-`9a71d67`, whose RTL and layout are the same and whose bench is newer. Own
-checks are the project's scripts on that final layout.
+Figures come from the whole sign-off run of the release commit in a clean
+checkout (`make signoff`, record `runs/r07_release.rst`, figures in
+`runs/signoff.csv`), unless the run column names an own check, which the same
+`make signoff` ran on that layout.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| core clock, setup at 1.08 V 125 C with 5% OCV | 8.695 ns | slack +1.727 ns | a32af40 |
-| pixel clock | 12.121 ns | met, in the same slack | a32af40 |
-| scan clock, shift and capture | 40 ns | slack +2.928 ns | a32af40 |
-| hold, every mode, fast corner | 0 | +0.136 ns | a32af40 |
-| port budgets (ADC 4.35, pixels 4.85, register port 3.9 ns) | as given | pass, port skew 0.107 ns | a32af40 |
-| ADC register to FIFO write | at most 12, equal in every run | 12, spread 0 | a32af40, 9a71d67 |
-| pixels per core cycle per channel | at least 2.0 | 2.0 | a32af40, 9a71d67 |
-| placed cells | about 32,000 (ceiling 64,000) | 50,297 placed, 42,159 synthesized: over the plan | a32af40 |
-| outline | about 2:1 | core 2,650.1 x 1,326.8 um, die 2,690.4 x 1,372.1 um | a32af40 |
-| starting utilization | 52% | 51.92% | own check |
-| scan chains | 8, within 5% | 845 to 856 flops, 1.42% apart, pixel share 12.65% | own check |
-| scan shift, all eight chains, final netlist | pass | pass, no macro enable rises | own check |
-| memory BIST, final netlist | pass | done without fail; a stuck cell fails | own check |
+| core clock, setup at 1.08 V 125 C with 5% OCV | 8.695 ns | slack +1.955 ns | r07 |
+| pixel clock | 12.121 ns | met, in the same slack | r07 |
+| scan clock, shift and capture | 40 ns | slack +3.137 ns | r07 |
+| hold, every mode, fast corner (1.32 V, -40 C) | 0 | +0.074 ns | r07 |
+| port budgets (ADC 4.35, pixels 4.85, register port 3.9 ns) | as given | pass, port skew 0.204 ns | r07 |
+| ADC register to FIFO write | at most 12, equal in every run | 12, spread 0 | r07 |
+| pixels per core cycle per channel | at least 2.0 | 2.0 | r07 |
+| placed cells | about 32,000 (ceiling 64,000) | 50,136 placed, 42,198 synthesized: over the plan, see `doc/plan.rst` (Size) | r07 |
+| outline | about 2:1, die at most 3.7 mm2 | core 2,650.08 x 1,326.78 um, die 2,690.40 x 1,372.14 um (3.69 mm2), frozen | r07 |
+| starting utilization | 52% | 51.95% | own check |
+| scan chains | 8, within 5% | 844 to 856 flops, 1.42% apart, pixel share 12.65% | own check |
+| scan shift, all eight chains, final netlist | pass | pass, every flop in the described order, no macro enable rises | own check |
+| memory BIST, final netlist | pass | `mbist_done` on pixel clock 10,252 without fail; a stuck cell fails | own check |
 | four-state reset | no unknown output | pass on RTL and netlist | own check |
-| static IR drop, workload | 1.6% (2% at 1.25 times the power) | 0.47% (5.7 mV) at 55.0 mW | a32af40 |
-| static IR drop, shift with random data | 2% | 0.34% (4.0 mV) at 37.0 mW | own check |
-| clock skew at the flops | 300 ps (own bound) | 98 ps core, 74 ps pixel, slow corner | own check |
-| signal layers | Metal1 to Metal5 | pass | a32af40 |
-| DRC, LVS, antennas | clean | 0, pass, 0 | a32af40 |
-| testbench, twelve runs | pass | pass | 9a71d67 |
-| gate simulation, synthesized and final netlists | pass | 24 of 24 | 9a71d67 |
-| coverage | 90% lines and branches | 98.2% lines, 97.1% branches | 9a71d67 |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20: open | 9a71d67 |
+| static IR drop, workload | 1.6% (2% at 1.25 times the power) | 0.48% (5.7 mV) at 55.5 mW on active video | r07 |
+| static IR drop, shift with random data | 2% | 0.33% (3.9 mV) at 37.1 mW | own check |
+| clock skew at the flops | 300 ps (own bound) | 121 ps core, 116 ps pixel, slow corner | own check |
+| signal layers | Metal1 to Metal5 | pass | r07 |
+| DRC, LVS, antennas | clean | 0 markers (main and extra rules), LVS pass, 0 antenna violations | r07 |
+| testbench, twelve runs | pass | 12 of 12 | r07 |
+| gate simulation, synthesized and final netlists | pass | 24 of 24 | r07 |
+| coverage | 90% lines and branches | 98.2% lines, 97.1% branches | r07 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r07 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan | built by `make handoff`, each checked | own check |
 
-Open items:
+Nothing stands in `signoff/pending` or `tb/pending`. What is left open lies
+outside the sign-off bars, and is written down here and in the documents:
 
-* Mutants: six survivors of the general draw remain, four equivalent at the
-  ports and two out of reach of a short run (`tb/pending`,
-  `doc/verification.rst`).
-* The cell count is 57% over the planned 32,000 placed cells at the smallest
-  `TAPS` (4). It is inside the specification's ceiling.
-* The whole run of `a32af40` ended in SIGNOFF FAIL on the bench, gate
-  simulation, coverage and mutants, all from the bench of that commit. The
-  bench-dependent checks of `9a71d67` pass on the same layout except the
-  mutants, but no whole run of the current commit has been made.
-* The grid's feed points in `signoff/vdb.toml` follow the outline, which
-  follows the synthesized area: an RTL change that moves the area moves them,
-  and the shift IR check then fails until they are updated.
-* Hand-off views beyond the GDS, DEF, netlist and SPEF of `make final` (LEF
-  abstract, Liberty timing models, scan test procedure file) are not built
-  yet.
+* The cell count is over the plan's 32,000 placed cells (42,198 synthesized,
+  50,136 placed) at the smallest `TAPS` of 4, inside the ceiling of 64,000.
+  `doc/plan.rst` (Size) gives the cells by unit, and `runs/r05_cell_kinds.rst`
+  the placed cells by kind.
+* Two mutants of the general draw survive, both equivalent at the ports
+  (`doc/verification.rst`), and the bench's known gaps are listed there.
+* The stand-alone constraints hold the clock arrivals of the slow corner
+  only, the timing models cover the functional mode only and read the reset
+  pins about 1.5 ns optimistic, and their slow and fast parasitics are the
+  typical extraction scaled by the kit's spread (`doc/integration.rst`).
+* The LEF gives each pin's gate and diffusion area for its whole net, without
+  the layer on which the gate is reached.
+* Metal density was not checked; the block has no metal fill, which is left
+  to the chip. Scan capture is not simulated, and no test patterns or fault
+  coverage are made (`doc/test_procedure.rst`).
 
 ## Layout of the repository
 
@@ -94,16 +98,23 @@ installed. Every output goes to `build/`.
 | `make test` | the CI test: lock, design description, testbench, coverage and mutants, then the flow through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL and the early sign-off of the constraints |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement, scan stitching |
 | `make final` | clock trees, routing, ECO, GDS and the layout picture |
-| `make signoff` | the whole sign-off run on the final layout and every own check on it |
+| `make signoff` | the whole sign-off run on the final layout, every own check on it, and the hand-off views with their checks |
+| `make handoff` | the hand-off views in `build/vdb/handoff`: GDS, LEF abstract, Liberty at three corners, netlists, SPEF, constraints by mode, scan netlist and chain description, and the test procedure |
 | `make check-scan check-bist check-reset` | scan shift, memory BIST and four-state reset simulations on a netlist (`CHECK_NETLIST=`) |
+| `make check-views` | the LEF against the GDS and die, and the timing models against the flat layout at each corner |
 | `make check-ir-shift check-clocks` | static IR drop in shift and the clock trees of the final layout |
 
 The RTL is frozen at commit `a32af40`. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+from a report, a review or a failing test, named in its commit; the one
+since then is `ece869d`, found by the bench. The outline is frozen in
+`flow/config.mk`.
 
 The sign-off command is `signoff`, configured by `signoff/vdb.toml`. Only its
 SIGNOFF PASS counts as signed off. The project's own scripts cover what it
 does not measure: the scan shift simulation, memory BIST and the four-state
 reset check on the final netlist, the shift-mode IR drop, chain balance,
-starting utilization and the clock trees. Each of them has a switch that feeds
-it a bad input, on which it fails.
+starting utilization and the clock trees, and the checks of the hand-off
+views (LEF against GDS, timing models against the flat layout, stand-alone
+constraints against the project's). Each of them has a switch that feeds it a
+bad input, on which it fails. The tools that run each step are listed in
+[tools/README.rst](tools/README.rst).
