@@ -3,7 +3,6 @@
 # Everything is read from the final layout as it stands, which these rules
 # never rebuild: a missing final file stops them.
 FINAL_DEF := $(FINAL_DB:.odb=.def)
-FINAL_SPEF := $(FINAL_DB:.odb=.spef)
 STITCH_RECORD := $(BUILD_DIR)/scan_stitch/chains.txt
 
 HANDOFF_TEST_DIR := $(HANDOFF_DIR)/test
@@ -12,14 +11,16 @@ HANDOFF_WORK_DIR := $(BUILD_DIR)/handoff_test
 SCAN_NETLIST := $(HANDOFF_TEST_DIR)/$(BLOCK)_scan.v
 SCAN_DESCRIPTION := $(HANDOFF_TEST_DIR)/$(BLOCK)_scan_chains.json
 TEST_PROCEDURE := $(HANDOFF_TEST_DIR)/test_procedure.rst
-HANDOFF_SDC := $(foreach mode,$(MODES),$(HANDOFF_SDC_DIR)/$(BLOCK)_$(mode).sdc)
-SDC_CHECKS := $(addprefix check-handoff-sdc-,$(MODES))
+SDC_CORNERS := slow fast
+SDC_CASES := $(foreach mode,$(MODES),$(foreach corner,$(SDC_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDC := $(foreach case,$(SDC_CASES),$(HANDOFF_SDC_DIR)/$(BLOCK)_$(case).sdc)
+SDC_CHECKS := $(addprefix check-handoff-sdc-,$(SDC_CASES))
 
-# The sign-off timer reads the constraints in openroad, one session a mode
+# The sign-off timer reads the constraints in openroad, one session a mode and corner
 STA = openroad -exit -no_init -no_splash -threads 1
 
 .PHONY: check-handoff-sdc $(SDC_CHECKS)
-.SECONDARY: $(foreach mode,$(MODES),$(HANDOFF_WORK_DIR)/$(mode).arrivals)
+.SECONDARY: $(foreach case,$(SDC_CASES),$(HANDOFF_WORK_DIR)/$(case).arrivals)
 
 handoff-test: $(SCAN_DESCRIPTION) $(TEST_PROCEDURE) $(HANDOFF_SDC) check-handoff-sdc
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_DESCRIPTION)
@@ -38,34 +39,54 @@ $(TEST_PROCEDURE): doc/test_procedure.rst
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Constraints by mode: clock arrivals measured on the final layout at the
-# slow corner, then the project constraints written out with them
-$(HANDOFF_WORK_DIR)/%.arrivals: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FILES) scripts/write_sdc.tcl
-	@mkdir -p $(@D)
-	SDC_DEF=$(FINAL_DEF) SDC_SPEF=$(FINAL_SPEF) SDC_PROJECT=constraints/$(BLOCK)_$*.sdc SDC_ARRIVALS=$@ \
-	    $(STA) scripts/write_sdc.tcl > $(HANDOFF_WORK_DIR)/$*_arrivals.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK_DIR)/$*_arrivals.log; exit 1; }
-	@grep ' ns, ' $(HANDOFF_WORK_DIR)/$*_arrivals.log
+# Constraints by mode and corner. The clock arrivals are measured on the
+# final layout with the corner's libraries and hand-off SPEF, then the
+# project constraints are written out with them. Every session loads one
+# corner, since the arrival helper mixes the latencies of several.
+SDC_LIBS_slow := $(SLOW_LIB_FILES)
+SDC_LIBS_fast := $(FAST_LIB_FILES)
+SDC_CORNER_slow := slow (1.08 V, 125 C)
+SDC_CORNER_fast := fast (1.32 V, -40 C)
+SDC_OTHER_slow := fast
+SDC_OTHER_fast := slow
 
-$(HANDOFF_SDC_DIR)/$(BLOCK)_%.sdc: $(HANDOFF_WORK_DIR)/%.arrivals scripts/write_sdc.py
-	python3 scripts/write_sdc.py constraints/$(BLOCK)_$*.sdc --arrivals $< \
-	    --layout "$(FINAL_DEF) with $(notdir $(FINAL_SPEF))" --corner "slow (1.08 V, 125 C)" -o $@
+# Each written file is timed against the project constraints of its mode at
+# its corner on the scan netlist: worst slack, slack at every endpoint of a
+# port path and the setup check. SDC_FAULT=offset moves one clock arrival of
+# the written file, and SDC_FAULT=corner hands each corner's check the file of
+# the other corner. Either must make the comparison fail.
+ifneq ($(filter-out offset corner,$(SDC_FAULT)),)
+$(error SDC_FAULT is offset or corner, not '$(SDC_FAULT)')
+endif
 
-# Each written file against the project constraints on the scan netlist:
-# worst slack, slack at every endpoint of a port path and the setup check.
-# SDC_FAULT=offset moves one clock arrival of the written file, which must
-# make the comparison fail.
 check-handoff-sdc: $(SDC_CHECKS)
 
-$(SDC_CHECKS): check-handoff-sdc-%: $(HANDOFF_SDC_DIR)/$(BLOCK)_%.sdc $(SCAN_NETLIST) $(FINAL_SPEF) scripts/check_sdc.tcl
+define sdc_corner
+$(HANDOFF_WORK_DIR)/%_$(1).arrivals: $(FINAL_DEF) $(HANDOFF_STEM)_$(1).spef $(SDC_FILES) scripts/write_sdc.tcl
+	@mkdir -p $$(@D)
+	SDC_LIBS="$(SDC_LIBS_$(1))" SDC_DEF=$(FINAL_DEF) SDC_SPEF=$(HANDOFF_STEM)_$(1).spef \
+	    SDC_PROJECT=constraints/$(BLOCK)_$$*.sdc SDC_ARRIVALS=$$@ \
+	    $(STA) scripts/write_sdc.tcl > $(HANDOFF_WORK_DIR)/$$*_$(1)_arrivals.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK_DIR)/$$*_$(1)_arrivals.log; exit 1; }
+	@grep ' ns, ' $(HANDOFF_WORK_DIR)/$$*_$(1)_arrivals.log | sed 's/^/$$* $(1): /'
+
+$(HANDOFF_SDC_DIR)/$(BLOCK)_%_$(1).sdc: $(HANDOFF_WORK_DIR)/%_$(1).arrivals scripts/write_sdc.py
+	python3 scripts/write_sdc.py constraints/$(BLOCK)_$$*.sdc --arrivals $$< \
+	    --layout "$(FINAL_DEF) with $(notdir $(HANDOFF_STEM)_$(1).spef)" --corner "$(SDC_CORNER_$(1))" -o $$@
+
+$(filter %_$(1),$(SDC_CHECKS)): check-handoff-sdc-%_$(1): $(HANDOFF_SDC_DIR)/$(BLOCK)_%_$(1).sdc \
+    $(HANDOFF_SDC_DIR)/$(BLOCK)_%_$(SDC_OTHER_$(1)).sdc $(SCAN_NETLIST) $(HANDOFF_STEM)_$(1).spef scripts/check_sdc.tcl
 	@mkdir -p $(HANDOFF_WORK_DIR)
-	SDC_NETLIST=$(SCAN_NETLIST) SDC_SPEF=$(FINAL_SPEF) SDC_FILE=constraints/$(BLOCK)_$*.sdc \
-	    SDC_SUMMARY=$(HANDOFF_WORK_DIR)/sdc_$*_project.txt \
-	    $(STA) scripts/check_sdc.tcl > $(HANDOFF_WORK_DIR)/sdc_$*_project.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK_DIR)/sdc_$*_project.log; exit 1; }
+	SDC_LIBS="$(SDC_LIBS_$(1))" SDC_NETLIST=$(SCAN_NETLIST) SDC_SPEF=$(HANDOFF_STEM)_$(1).spef \
+	    SDC_FILE=constraints/$(BLOCK)_$$*.sdc SDC_SUMMARY=$(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_project.txt \
+	    $(STA) scripts/check_sdc.tcl > $(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_project.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_project.log; exit 1; }
 	@status=0; \
-	SDC_NETLIST=$(SCAN_NETLIST) SDC_SPEF=$(FINAL_SPEF) SDC_FILE=$< SDC_FAULT=$(SDC_FAULT) \
-	    SDC_REFERENCE=$(HANDOFF_WORK_DIR)/sdc_$*_project.txt \
-	    SDC_SUMMARY=$(HANDOFF_WORK_DIR)/sdc_$*_handoff$(if $(SDC_FAULT),_fault).txt \
-	    $(STA) scripts/check_sdc.tcl > $(HANDOFF_WORK_DIR)/sdc_$*_handoff.log 2>&1 || status=1; \
-	grep -E '^(check_sdc|worst|Error)' $(HANDOFF_WORK_DIR)/sdc_$*_handoff.log | sed 's/^/$*: /'; exit $$status
+	SDC_LIBS="$(SDC_LIBS_$(1))" SDC_NETLIST=$(SCAN_NETLIST) SDC_SPEF=$(HANDOFF_STEM)_$(1).spef \
+	    SDC_FILE=$(HANDOFF_SDC_DIR)/$(BLOCK)_$$*_$$(if $$(filter corner,$$(SDC_FAULT)),$(SDC_OTHER_$(1)),$(1)).sdc \
+	    SDC_FAULT=$$(SDC_FAULT) SDC_REFERENCE=$(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_project.txt \
+	    SDC_SUMMARY=$(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_handoff$$(if $$(SDC_FAULT),_$$(SDC_FAULT)).txt \
+	    $(STA) scripts/check_sdc.tcl > $(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_handoff$$(if $$(SDC_FAULT),_$$(SDC_FAULT)).log 2>&1 || status=1; \
+	grep -E '^(check_sdc|worst|Error)' $(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_handoff$$(if $$(SDC_FAULT),_$$(SDC_FAULT)).log | sed 's/^/$$* $(1): /'; exit $$$$status
+endef
+$(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_corner,$(corner))))

@@ -2,7 +2,7 @@
 
 set tolerance 0.0005
 
-foreach lib $::env(SLOW_LIB_FILES) {
+foreach lib $::env(SDC_LIBS) {
     read_liberty $lib
 }
 foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {

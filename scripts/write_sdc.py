@@ -155,6 +155,8 @@ def main():
         "# inlined. The clock arrivals are numbers measured on",
         f"# {args.layout}",
         f"# at the {args.corner} corner, and hold for that layout and corner only.",
+        "# Read the file with that corner's libraries and SPEF, and the other",
+        "# corner's file with its own.",
         "",
     ]
     text = re.sub(r"\n{3,}", "\n\n", "\n".join(header + body) + "\n")

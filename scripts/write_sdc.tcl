@@ -1,10 +1,10 @@
-# Clock arrivals of one mode on the final layout, for scripts/write_sdc.py
+# Clock arrivals of one mode at one corner on the final layout, for scripts/write_sdc.py
 
 # This runs in openroad, not in the router, because the sign-off timer reads
 # the constraints there and the arrival procedure that they source picks its
 # reference register differently in each.
 
-foreach lib $::env(SLOW_LIB_FILES) {
+foreach lib $::env(SDC_LIBS) {
     read_liberty $lib
 }
 foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
