@@ -111,9 +111,10 @@ low (see ``doc/test_procedure.rst``).
 
 The clock trees start at a clock multiplexer right behind each clock pin. The
 insertion delay from the pin to the registers of the final layout is about
-1.6 to 1.8 ns for ``clk_core`` and 1.8 to 2.1 ns for ``clk_pix`` at the slow
-corner (the clock arrivals in the stand-alone constraints, written by ``make
-handoff-test``).
+1.7 to 1.9 ns for ``clk_core`` and 1.9 to 2.1 ns for ``clk_pix`` at the slow
+corner, and about 0.66 to 0.76 ns for ``clk_core`` and 0.75 to 0.85 ns for
+``clk_pix`` at the fast corner (the clock arrivals in the stand-alone
+constraints at commit ``329ee00``, see Constraints below).
 
 Port timing
 -----------
@@ -182,6 +183,39 @@ models hold no shift, capture or BIST timing, and the slow and fast
 parasitics are the typical extraction scaled by the spread of the kit's
 extraction decks, so those two models are estimates.
 
+Constraints
+-----------
+
+The hand-off holds the constraints of every mode at both timing corners, as
+``sdc/vdb_MODE_slow.sdc`` and ``sdc/vdb_MODE_fast.sdc`` for ``func``,
+``mbist``, ``shift`` and ``capture``. Each file is the project's file of that
+mode with the files it sources written in, so every exception keeps its
+reason. The port budgets count from the clock arrival at the register
+nearest the mean, and the file gives that arrival as an early and a late
+number measured on the final layout at its corner. Plain SDC has one such
+latency a clock, so a corner's numbers cannot share a file with the other
+corner's. Time each file with the libraries and parasitics of its own corner:
+
+====== ========================== ===================== ===========================
+corner constraints                parasitics            libraries
+====== ========================== ===================== ===========================
+slow   ``sdc/vdb_MODE_slow.sdc``  ``vdb_top_slow.spef`` kit's ``slow_1p08V_125C``
+                                                        cells and SRAM
+fast   ``sdc/vdb_MODE_fast.sdc``  ``vdb_top_fast.spef`` kit's ``fast_1p32V_m40C``
+                                                        cells and
+                                                        ``fast_1p32V_m55C`` SRAM
+====== ========================== ===================== ===========================
+
+Setup is timed with the slow files and hold with both. A file read at the
+other corner gives wrong budgets. The slow file at the fast corner, for
+example, gives the ADC inputs about 1.0 ns more hold slack than they have.
+The arrivals are those of the timing models at the same corner, and they
+rest on the same scaled parasitics, so they are estimates. ``make
+handoff-test`` times every file against the project's constraints at its
+own corner. ``doc/test_procedure.rst`` (Constraints by mode) gives the
+arrivals and that comparison, made at commit ``329ee00`` on the release
+layout, in which all eight files agreed with the project's constraints.
+
 Bring-up
 --------
 
@@ -237,9 +271,9 @@ LEF abstract                     outline, pins with antenna figures,
 Liberty, three corners           functional-mode timing model
 netlists                         final netlist with and without supply pins
 SPEF, three corners              extracted parasitics of the final layout
-constraints by mode              ``func``, ``mbist``, ``shift``, ``capture``,
-                                 standing alone, with the clock arrivals as
-                                 numbers
+constraints by mode and corner   ``func``, ``mbist``, ``shift``, ``capture``
+                                 at the slow and fast corners, standing
+                                 alone, with the clock arrivals as numbers
 scan netlist and description     chain order, groups, domains and lengths
 test procedure                   ``doc/test_procedure.rst``
 ================================ ==========================================

@@ -55,8 +55,9 @@ file (in ``build/vdb/handoff``) contents
 ``test/vdb_scan.v``             scan netlist, a copy of the final netlist
 ``test/vdb_scan_chains.json``   scan chain description
 ``test/test_procedure.rst``     this document
-``sdc/vdb_MODE.sdc``            stand-alone constraints of each mode (``func``,
-                                ``mbist``, ``shift``, ``capture``)
+``sdc/vdb_MODE_CORNER.sdc``     stand-alone constraints of each mode (``func``,
+                                ``mbist``, ``shift``, ``capture``) at the
+                                ``slow`` and ``fast`` corner
 =============================== ================================================
 
 Scan chains
@@ -255,43 +256,63 @@ arrival at the registers, which a helper of the sign-off tools measures on
 the loaded layout. The hand-off constraints hold that arrival as numbers
 instead, so they read in any timer without the helper. For each clock the
 arrival at the register nearest the mean is written as an early and a late
-value, measured on the final layout with its SPEF at the slow corner
-(1.08 V, 125 C). Each file names that layout and corner in its header, and
-inlines the files that the project's file sources, with every exception and
-its reason.
+value. Plain SDC holds one such pair a clock, so every mode has a file for
+the slow corner (1.08 V, 125 C) and one for the fast corner (1.32 V, -40 C).
+Each pair is measured on the final layout in a session that loads only that
+corner's libraries and hand-off SPEF (``vdb_top_slow.spef`` or
+``vdb_top_fast.spef``), because the helper mixes the latencies of the
+corners in a session that holds several. Each file names its layout and
+corner in its header, and inlines the files that the project's file sources,
+with every exception and its reason.
 
-============ ================================================================ ======== ========
-clock        reference register                                               early    late
-============ ================================================================ ======== ========
-``clk_core`` ``u_format_detector.quarter[18]$_DFF_PN0_``                      1.613 ns 1.822 ns
-``clk_pix``  ``u_output_timing.pix_data[20]$_DFF_PN0_``                       1.839 ns 2.062 ns
-``scan_clk`` ``u_resampler.u_phase_accumulator.pending_double[10]$_DFF_PN0_`` 1.569 ns 1.809 ns
-============ ================================================================ ======== ========
+====== ============ ================================================= ======== ========
+corner clock        reference register                                early    late
+====== ============ ================================================= ======== ========
+slow   ``clk_core`` ``g_ram[4].u_line_ram.write_data[3]$_DFFE_PN0P_`` 1.666 ns 1.907 ns
+slow   ``clk_pix``  ``u_output_timing.pix_data[57]$_DFF_PN0_``        1.913 ns 2.147 ns
+slow   ``scan_clk`` ``u_fifo_write.latency[2]$_DFFE_PN0P_``           1.619 ns 1.866 ns
+fast   ``clk_core`` ``u_fifo_write.wr_addr[12]$_DFFE_PN0P_``          0.661 ns 0.764 ns
+fast   ``clk_pix``  ``g_ram[5].u_line_ram.rd_data[1]$_DFFE_PN0P_``    0.750 ns 0.848 ns
+fast   ``scan_clk`` ``u_fifo_write.line_number[6]$_DFFE_PN1P_``       0.655 ns 0.764 ns
+====== ============ ================================================= ======== ========
+
+The ``func`` and ``mbist`` files share the functional clocks' arrivals, and
+the ``shift`` and ``capture`` files that of ``scan_clk``. The slow and fast
+SPEF are the typical extraction scaled by the spread of the kit's decks, so
+these arrivals are estimates. They are the same arrivals that ``make
+check-views`` reports for the slow and fast timing models.
 
 ``make handoff-test`` reads each written file in openroad on the scan netlist
-with the final SPEF at the slow corner, and compares it with the project's
-file for that mode: the worst setup and hold slack, the worst slack at every
-endpoint of a path from an input or to an output, and the report of
-``check_setup``. Any message while reading fails the check, and so does a
-difference of more than 0.5 ps. With ``SDC_FAULT=offset`` the check moves one
-late arrival by 0.1 ns and must fail.
+with the libraries and hand-off SPEF of its corner, and compares it with the
+project's file for that mode at the same corner: the worst setup and hold
+slack, the worst slack at every endpoint of a path from an input or to an
+output, and the report of ``check_setup``. Any message while reading fails
+the check, and so does a difference of more than 0.5 ps. With
+``SDC_FAULT=offset`` the check moves one late arrival by 0.1 ns, and with
+``SDC_FAULT=corner`` it reads the other corner's file. Either must fail.
 
-======= =========== ========== ================ ==========
-mode    setup slack hold slack items compared   largest
-                                                difference
-======= =========== ========== ================ ==========
-func    1.691 ns    0.313 ns   434              0.001 ps
-mbist   1.691 ns    0.313 ns   434              0.001 ps
-shift   3.126 ns    0.311 ns   13,999           0.002 ps
-capture 3.126 ns    0.311 ns   13,999           0.002 ps
-======= =========== ========== ================ ==========
+====== ======= =========== ========== ================ ==========
+corner mode    setup slack hold slack items compared   largest
+                                                       difference
+====== ======= =========== ========== ================ ==========
+slow   func    1.634 ns    0.309 ns   434              0.001 ps
+slow   mbist   1.634 ns    0.309 ns   434              0.001 ps
+slow   shift   2.976 ns    0.323 ns   13,999           0.002 ps
+slow   capture 2.976 ns    0.323 ns   13,999           0.002 ps
+fast   func    3.531 ns    0.073 ns   434              0.002 ps
+fast   mbist   3.531 ns    0.073 ns   434              0.002 ps
+fast   shift   6.512 ns    0.071 ns   13,999           0.002 ps
+fast   capture 6.512 ns    0.071 ns   13,999           0.004 ps
+====== ======= =========== ========== ================ ==========
 
-The slacks are the same in the written and the project files, from
-``make handoff`` at ``6d055e1`` on the same layout. The arrivals hold for
-the slow corner only. At the fast corner the clocks reach the registers
-earlier, so these files would give the input ports too much hold margin
-there. A fast-corner hold check of the ports needs the project constraints or
-arrivals measured at that corner.
+The slacks are the same in the written and the project files. They come
+from ``make check-handoff-sdc`` at commit ``329ee00`` on the release layout
+(the final netlist above), and each deliberate fault failed on that layout.
+``SDC_FAULT=offset`` changed 133 of the 434 items of ``func`` at the slow
+corner and 134 at the fast corner by 0.1 ns. ``SDC_FAULT=corner`` made 424
+of the 434 items of ``func`` at the fast corner differ by up to 1.3 ns. The
+same faults failed in ``shift`` at the fast corner (6,998 and 13,996 of
+13,999 items).
 
 Checks and what is not covered
 ------------------------------
@@ -315,7 +336,8 @@ check                          what it runs
 
 ``SCAN_FAULT=chain``, ``enable`` or ``order`` (two flops swapped in the
 description), ``BIST_FAULT=1`` (a stuck cell in the runs that must pass) and
-``SDC_FAULT=offset`` feed these checks a bad input, on which each fails.
+``SDC_FAULT=offset`` or ``corner`` feed these checks a bad input, on which each
+fails.
 
 The simulations use the kit's cell models without delays. The capture cycle
 is not simulated, no test patterns are generated here, and the coverage of
