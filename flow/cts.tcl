@@ -2,6 +2,80 @@
 # repair in every mode at both corners
 
 source [file join [file dirname [info script]] setup.tcl]
+
+# Repair gives every tied pin a tie cell of its own, and most tied pins are
+# the unused SRAM inputs, four tied high and two tied low in every bit slice
+# of a few microns. Pins of one master and one owner that lie within span
+# microns of each other share a tie cell, up to limit pins, and the shared
+# nets are marked so that later repairs leave them whole.
+proc share_tie_cells {limit span} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pins [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_tie* $master]} {
+            continue
+        }
+        set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set load [lindex $loads 0]
+        set owner [$load getInst]
+        set key [list $master [expr {[[$owner getMaster] isBlock] ? [$owner getName] : ""}]]
+        lassign [$load getAvgXY] found x y
+        dict lappend pins $key [list $x $y $inst $load]
+    }
+
+    # Groups along x, then y
+    set removed 0
+    dict for {key entries} $pins {
+        set groups {}
+        set group {}
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] {
+            set members [concat $group [list $entry]]
+            set xs [lmap member $members { lindex $member 0 }]
+            set ys [lmap member $members { lindex $member 1 }]
+            set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {[llength $group] && ([llength $group] == $limit || $extent > $span * $dbu)} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $entry
+        }
+        lappend groups $group
+
+        # The middle pin's tie cell stays
+        foreach group $groups {
+            if {[llength $group] < 2} {
+                continue
+            }
+            lassign [lindex $group [expr {[llength $group] / 2}]] x y kept_inst kept_load
+            set kept_net [$kept_load getNet]
+            foreach entry $group {
+                lassign $entry x y inst load
+                if {$inst eq $kept_inst} {
+                    continue
+                }
+                set net [$load getNet]
+                $load disconnect
+                $load connect $kept_net
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+            }
+            set_dont_touch [get_nets [$kept_net getName]]
+        }
+    }
+    puts "share_tie_cells: $removed tie cells removed"
+}
+
 read_db $::env(INPUT_DB)
 read_mode_constraints
 set_kit_parasitics
@@ -14,6 +88,7 @@ detailed_placement
 improve_placement
 estimate_parasitics -placement
 repair_design -case_ports
+share_tie_cells 8 40
 detailed_placement
 report_scene_slacks "placed, ideal clocks"
 
