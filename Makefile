@@ -27,7 +27,7 @@ ROUTE_DB := $(BUILD_DIR)/route/$(BLOCK)_route.odb
 ECO_DB := $(BUILD_DIR)/eco/$(BLOCK)_eco.odb
 FINAL_DB := $(BUILD_DIR)/final/$(BLOCK)_final.odb
 
-.PHONY: test function synth floorplan place cts route eco final signoff chains-final ci chains check-floorplan equivalence early FORCE
+.PHONY: test function synth floorplan place cts route eco final signoff chains-final ci chains check-floorplan equivalence early stage-figures FORCE
 
 # The test command of CI: the function checks, then the flow through placement
 test: function ci
@@ -141,6 +141,15 @@ check-clocks:
 	    $(LAYOUT_CHECK) scripts/check_clock_tree.tcl > $(LAYOUT_CHECK_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	    $(CHECK_RESULTS) $(LAYOUT_CHECK_DIR)/clocks_$${mode}_$$corner.log; \
 	done; done; exit $$status
+
+# Cells by kind, area, slack and a power estimate of one stage's database,
+# for judging a change before routing
+STAGE ?= cts
+stage-figures:
+	python3 scripts/cell_kinds.py $(BUILD_DIR)/$(STAGE)/$(BLOCK)_$(STAGE).def
+	INPUT_DB=$(BUILD_DIR)/$(STAGE)/$(BLOCK)_$(STAGE).odb CORNERS="$(TIMING_CORNERS)" $(LAYOUT) scripts/stage_figures.tcl \
+	    > $(BUILD_DIR)/$(STAGE)/figures.log 2>&1 || { tail -20 $(BUILD_DIR)/$(STAGE)/figures.log; exit 1; }
+	@sed -n '/^stage /,$$p' $(BUILD_DIR)/$(STAGE)/figures.log | grep -v WARNING
 
 # Equivalence of the last netlist of the flow with the RTL
 equivalence: $(PLACE_NETLIST)
