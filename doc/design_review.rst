@@ -24,8 +24,8 @@ test or run that covers it.
      - high
      - The count runs from the capture of the pair holding the interpolation
        point. Two look-ahead cycles are reserved inside the 12. The offset
-       subtract shares a stage with the first half of the gain multiply, and
-       round and clip share one with the second.
+       subtract takes one stage, and the gain multiply shares the next with
+       round and clip.
      - Bench figure ``adc_to_fifo_cycles`` in every format's run (limit 12,
        spread 0).
    * - DR-2
