@@ -60,9 +60,10 @@ edge  stage
 2     gain multiply, round and clip to 11 bits
 3     corrected pair enters the sample window and the measurement units
 4, 5  look-ahead, until the pairs that hold the last taps are in the window
-6     tap samples selected per lane and multiplied by their coefficients
-7     sum of the taps, round and clip to 12 bits
-8, 9  pixel held, at the narrowest point of the path
+6     tap samples selected per lane, first half of the tap multiply
+7     second half of the tap multiply
+8     adder tree
+9     final add, round and clip to 12 bits
 10    lane steering, tag and address (``fifo_write``)
 11    transport register beside each macro (``line_ram``, one per bank)
 12    SRAM write edge
@@ -73,15 +74,13 @@ interpolation point, so the window at edge 5 holds pairs n-1 to n+2 around
 the centre pair n. For example, at 1080p60 a lane-0 pixel at position 2n+1.5
 needs samples 2n to 2n+3 with four taps, which arrive with pair n+1.
 
-Each multiply takes one whole stage. The gain multiply (12 by 12 bits)
-shares edge 2 with round and clip, and the tap select and multiply (11 by 10
-bits) have edge 6 to themselves, with the sum of the taps, round and clip at
-edge 7. The gain is registered at edge 1 next to the offset difference, so
-every sample keeps the gain that was in force when it was captured. The
-interpolator is then done at edge 7, two edges before its place in the
-count, and the pixel waits in two 12-bit registers. The pixel is the
-narrowest bus between the window and the FIFO, so the wait costs the fewest
-flops there, and the resampler's metadata delay keeps its length.
+The gain multiply (12 by 12 bits) takes a whole stage and shares edge 2
+with round and clip. The gain is registered at edge 1 next to the offset
+difference, so every sample keeps the gain that was in force when it was
+captured. The tap multiply keeps its two stages, with the coefficient split
+into 5-bit halves. A one-stage tap multiply would save about 790 core flops,
+but the chain plan needs the pixel domain to hold 12.0% to 13.0% of all
+flops (see Scan), so it waits for a pixel domain that shrinks with it.
 
 The phase accumulator does not depend on sample values, so it runs a fixed
 number of cycles ahead of the window. Its outputs are delayed to match. The

@@ -1,8 +1,8 @@
 // Polyphase interpolator of one channel for both pixel lanes. Corrected
 // sample pairs shift through a window of four pairs around the centre pair.
-// Each lane picks its taps by its sample offset and multiplies them by its
-// own full coefficients in one stage, then adds the products, rounds and
-// clips the sum to a 12-bit pixel in the next.
+// Each lane picks its taps by its sample offset, multiplies them by its own
+// coefficients in two halves, adds the products and rounds and clips the sum
+// to a 12-bit pixel.
 module interpolator #(
     parameter TAPS = 4
 ) (
@@ -14,6 +14,7 @@ module interpolator #(
     output wire [23:0]        pixel
 );
 
+    localparam HALF = TAPS / 2;
     localparam FIRST = 3 - TAPS / 2;
 
     // Sample window
@@ -49,14 +50,27 @@ module interpolator #(
                 wire [9:0] coefficient = coefficient_copy[(lane*TAPS+tap)*10 +: 10];
                 wire [10:0] sample = offset_copy[lane] ? samples[(FIRST+tap+1)*11 +: 11] : samples[(FIRST+tap)*11 +: 11];
 
-                reg signed [21:0] product;
+                reg  [15:0] low_product;
+                reg  signed [16:0] high_product;
+                reg  signed [21:0] product;
 
-                // Tap select and product
+                // Tap select and partial products
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        low_product  <= 16'd0;
+                        high_product <= 17'sd0;
+                    end else begin
+                        low_product  <= sample * coefficient[4:0];
+                        high_product <= $signed({1'b0, sample}) * $signed(coefficient[9:5]);
+                    end
+                end
+
+                // Product
                 always @(posedge clk or negedge rst_n) begin
                     if (!rst_n) begin
                         product <= 22'sd0;
                     end else begin
-                        product <= $signed({1'b0, sample}) * $signed(coefficient);
+                        product <= (high_product <<< 5) + $signed({6'd0, low_product});
                     end
                 end
 
@@ -65,24 +79,41 @@ module interpolator #(
         end
     endgenerate
 
-    // Sum of taps, round and clip
+    // Adder tree, rounding constant in the lower half
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_sum
-            /* verilator lint_off UNUSEDSIGNAL */
-            reg signed [23:0] total;
-            /* verilator lint_on UNUSEDSIGNAL */
+            reg signed [23:0] lower_sum;
+            reg signed [23:0] upper_sum;
+            reg signed [23:0] lower;
+            reg signed [23:0] upper;
             reg [11:0] value;
-            reg [11:0] value_delay;
-            reg [11:0] value_out;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire signed [23:0] total = lower + upper;
+            /* verilator lint_on UNUSEDSIGNAL */
             integer k;
 
             always @* begin
-                total = 24'sd64;
-                for (k = 0; k < TAPS; k = k + 1) begin
-                    total = total + {{2{products[(lane*TAPS+k)*22+21]}}, products[(lane*TAPS+k)*22 +: 22]};
+                lower_sum = 24'sd64;
+                for (k = 0; k < HALF; k = k + 1) begin
+                    lower_sum = lower_sum + {{2{products[(lane*TAPS+k)*22+21]}}, products[(lane*TAPS+k)*22 +: 22]};
+                end
+                upper_sum = 24'sd0;
+                for (k = HALF; k < TAPS; k = k + 1) begin
+                    upper_sum = upper_sum + {{2{products[(lane*TAPS+k)*22+21]}}, products[(lane*TAPS+k)*22 +: 22]};
                 end
             end
 
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    lower <= 24'sd0;
+                    upper <= 24'sd0;
+                end else begin
+                    lower <= lower_sum;
+                    upper <= upper_sum;
+                end
+            end
+
+            // Final add, round and clip
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     value <= 12'd0;
@@ -95,20 +126,7 @@ module interpolator #(
                 end
             end
 
-            // The pixel is held two more cycles, where the bus is narrowest,
-            // to keep four cycles from the window to the pixel. The
-            // resampler's metadata delay and the 12-cycle count rest on them.
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    value_delay <= 12'd0;
-                    value_out   <= 12'd0;
-                end else begin
-                    value_delay <= value;
-                    value_out   <= value_delay;
-                end
-            end
-
-            assign pixel[lane*12 +: 12] = value_out;
+            assign pixel[lane*12 +: 12] = value;
         end
     endgenerate
 
