@@ -41,7 +41,7 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sg13g2_*} *]
 read_sdc -read_dir /opt/signoff constraints/vdb_func.sdc
 
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 write_netlist $netlist
 
 # Reports
