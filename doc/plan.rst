@@ -527,37 +527,39 @@ and a partial placement blockage in front of it for the write and read buses.
 
 The outline is about 2:1, wider than tall, at 52% starting utilization,
 counted as the standard-cell area at the start of placement (after scan
-replacement) plus the macro area, over the core area. We size it from the
-synthesis of ``9db0038`` (see Size) and the LEF sizes of the kit. Scan
-replacement turns ``sg13g2_dfrbpq_1`` (12.96 by 3.78 um) into
-``sg13g2_sdfrbpq_1`` (16.80 by 3.78 um), which adds 14.515 um2 a flop, and
-the ``_2`` flops grow by the same amount::
+replacement) plus the macro area, over the core area. Release 1.0 sized it
+from the synthesis of ``9db0038``. Release 1.1 sizes it again from the
+synthesis of its own netlist (see Size), which is 18,500 um2 smaller at the
+start of placement. Scan replacement turns ``sg13g2_dfrbpq_1`` (12.96 by
+3.78 um) into ``sg13g2_sdfrbpq_1`` (16.80 by 3.78 um), which adds 14.515 um2
+a flop, and the floorplan stage adds up every flop at its scan twin's size::
 
-    cells after synthesis     665,689 um2
-    scan replacement          6,767 x 14.515 = 98,224 um2
-    cells at placement        665,689 + 98,224 = 763,913 um2
+    cells after synthesis     648,228 um2 (40,923 cells, 6,683 flops)
+    cells at placement        745,394 um2, as the floorplan stage counts them
     macros                    12 x 402.61 x 219.77 = 1,061,779 um2
-    core area at 52%          (763,913 + 1,061,779) / 0.52 = 3,510,947 um2
-    width at 2:1              sqrt(2 x 3,510,947) = 2,649.9 um, rounded up to 5,521 sites = 2,650.08 um
-    height                    3,510,947 / 2,650.08 = 1,324.8 um, rounded up to 351 rows = 1,326.78 um
-    utilization               1,825,692 / (2,650.08 x 1,326.78) = 51.92%
+    core area at 52%          (745,394 + 1,061,779) / 0.52 = 3,475,333 um2
+    width                     2,650.08 um (5,521 sites), kept from release 1.0 for the strips
+    height                    3,475,333 / 2,650.08 = 1,311.4 um, rounded up to 347 rows = 1,311.66 um
+    utilization               1,807,173 / (2,650.08 x 1,311.66) = 51.99%
 
-The floorplan stage prints the same 763,913 um2 and 51.92%. The core is
-1.997 times as wide as it is tall. The die adds 42 sites (20.16 um) on the
+The floorplan stage prints the same 745,394 um2 and 51.99%. The core is
+2.02 times as wide as it is tall. The die adds 42 sites (20.16 um) on the
 west and east and 6 rows (22.68 um) on the north and south for the ring,
 which needs 4.5 + 5 + 2 + 5 = 16.5 um (offset, two rings of 5 um and their
-spacing), so the die is 2,690.40 by 1,372.14 um (3.692 mm2, under the die
-area goal of 3.7 mm2). These figures are frozen in ``flow/config.mk``. A later
-change of 10,000 um2 in cell area moves the starting utilization by 0.28
-points.
+spacing), so the die is 2,690.40 by 1,357.02 um (3.651 mm2, under the die
+area goal of 3.7 mm2). These figures are frozen in ``flow/config.mk``, and
+the feed points in ``signoff/vdb.toml`` follow the north edge. A later
+change of 10,000 um2 in cell area moves the starting utilization by 0.29
+points. Release 1.0 had a core of 2,650.08 by 1,326.78 um at 51.92%.
 
 The width also has to hold the strips. A strip of six macros with four 10 um
 gaps and the 100 um pin channel is 6 x 402.61 + 4 x 10 + 100 = 2,555.66 um
-long, which leaves 47 um of core at each end. Between the strips the core
-keeps 1,326.78 less 2 x 219.77 = 887.24 um of height, or 847 um of rows once
-the two pin-edge halos are taken off. For example, the bank 0 and bank 1
-macros of one (channel, lane) pair face each other across these 887 um, and
-their write bus runs straight between them.
+long, which leaves 47 um of core at each end, so the width stays and the
+height takes the whole saving. Between the strips the core keeps 1,311.66
+less 2 x 219.77 = 872.12 um of height, or 832 um of rows once the two
+pin-edge halos are taken off. For example, the bank 0 and bank 1 macros of
+one (channel, lane) pair face each other across these 872 um, and their
+write bus runs straight between them.
 
 The logic band follows the data flow: input registers and the front end at
 the west, the phase accumulator, coefficients and multipliers at mid-width,

@@ -22,13 +22,13 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Floorplan
 export MACRO_MASTER = RM_IHPSG13_2P_512x16_c2_bm_bist
-# The outline is frozen at the 52% starting utilization of the frozen RTL
-# (die 2,690.40 x 1,372.14 um), so the taps and feed points stay put. The
-# core is whole sites wide and whole rows tall, inside a ring margin of 42
-# sites and 6 rows.
+# The outline is frozen at the 52% starting utilization of the netlist of
+# release 1.1 (die 2,690.40 x 1,357.02 um), so the taps and feed points stay
+# put. The core is whole sites wide and whole rows tall, inside a ring margin
+# of 42 sites and 6 rows.
 export CORE_UTILIZATION = 52
 export CORE_WIDTH = 2650.08
-export CORE_HEIGHT = 1326.78
+export CORE_HEIGHT = 1311.66
 export CORE_MARGIN_X = 20.16
 export CORE_MARGIN_Y = 22.68
 export MACRO_SPACING = 10

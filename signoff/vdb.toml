@@ -17,9 +17,9 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 # into the ring, at a sixth, a half and five sixths of the core width on the
 # north and south edges
 [power.sources]
-VDD = [["TopMetal2", 461.84, 1363.46], ["TopMetal2", 1345.20, 1363.46], ["TopMetal2", 2228.56, 1363.46],
+VDD = [["TopMetal2", 461.84, 1348.34], ["TopMetal2", 1345.20, 1348.34], ["TopMetal2", 2228.56, 1348.34],
        ["TopMetal2", 461.84, 8.68], ["TopMetal2", 1345.20, 8.68], ["TopMetal2", 2228.56, 8.68]]
-VSS = [["TopMetal2", 461.84, 1356.46], ["TopMetal2", 1345.20, 1356.46], ["TopMetal2", 2228.56, 1356.46],
+VSS = [["TopMetal2", 461.84, 1341.34], ["TopMetal2", 1345.20, 1341.34], ["TopMetal2", 2228.56, 1341.34],
        ["TopMetal2", 461.84, 15.68], ["TopMetal2", 1345.20, 15.68], ["TopMetal2", 2228.56, 15.68]]
 
 # Power and IR drop on the active 1080p60 video of the workload run, after
