@@ -426,20 +426,23 @@ The window follows from the 5% limit. With C core flops in seven chains of
 about C / 7 and P flops in the pixel chain, P must lie between
 (C / 7) / 1.05 and 1.05 x C / 7. As a share of all flops that is
 1 / (1 + 7 x 1.05) = 11.98% to 1.05 / (1.05 + 7) = 13.04%. The synthesis of
-``9db0038`` gives::
+release 1.1 gives::
 
-    flops           6,767 = 5,911 core + 856 pixel
-    pixel share     856 / 6,767 = 12.65%
-    core chains     5,911 / 7 = 844.4, so three chains of 845 and four of 844
+    flops           6,683 = 5,827 core + 856 pixel
+    pixel share     856 / 6,683 = 12.81%
+    core chains     5,827 / 7 = 832.4, so three chains of 833 and four of 832
     pixel chain     856
-    spread          (856 - 844) / 844 = 1.42% of the shortest chain, limit 5%
+    spread          (856 - 832) / 832 = 2.88% of the shortest chain, limit 5%
 
-At 5,911 core flops the pixel chain may hold 804 to 886 flops, which leaves
-the split 30 flops of room above and 52 below. A fifth tap would add 410 core
-flops by the RTL (55 for the new tap in each of the 6 lanes, and 20
-coefficient bits in the table and in each of the 3 copies). The core chains
-would grow to 903, the pixel floor to 860, and 856 would fall out of the
-window. The shift-mode drop is worked under Power. ``scripts/chain_balance.py`` prints these figures for any netlist.
+At 5,827 core flops the pixel chain may hold 793 to 874 flops, which leaves
+the split 18 flops of room above and 63 below. Put the other way, with 856
+pixel flops the core may hold 5,707 to 6,291 flops, so it may lose no more
+than 120 flops unless the pixel domain loses its share with them. The new
+channel correction of release 1.1 took 84 core flops. A fifth tap would add
+410 core flops by the RTL (55 for the new tap in each of the 6 lanes, and 20
+coefficient bits in the table and in each of the 3 copies), and 856 would
+fall out of the window. The shift-mode drop is worked under Power.
+``scripts/chain_balance.py`` prints these figures for any netlist.
 
 Clock gates are wrapped ``sg13g2_slgcp_1`` cells whose test enable is
 ``scan_en``, so they are open in shift. The register file's configuration
@@ -450,67 +453,90 @@ is the exception: it has no test enable and test mode holds it shut.
 Size
 ----
 
-The plan counted about 32,000 placed cells. The RTL of commit ``9db0038``
-at ``TAPS`` = 4 synthesizes to 42,159 cells and 12 macros, with 6,767 flops
-(5,911 core, 856 pixel), and the layout of the same RTL in run r04 places
-50,297 cells. The corrected planned size is therefore about 42,000 cells
-after synthesis and about 50,000 placed. The layout adds about 8,100 cells
-for the port buffers, the clock trees, the scan enable tree and the design,
-timing and hold repair. No logic was added or removed to move the count, and
-it stays inside the ceiling of 64,000 cells in ``signoff/vdb.limits.toml``.
+The plan counted about 32,000 placed cells. Release 1.0 synthesized to
+42,210 cells and placed 50,136. Release 1.1 synthesizes to 40,923 cells (12
+of them macros) with 6,683 flops (5,827 core, 856 pixel), and its layout
+places the figure that ``runs/r09_release_1_1.rst`` records. The new
+planned size is about 41,000 cells after synthesis and 48,000 placed, inside
+the ceiling of 64,000 cells in ``signoff/vdb.limits.toml``. No logic was
+added or removed to move the count.
 
-The output timing fix of commit ``ece869d`` (a new ``OUT_DELAY`` applies to
-the line that starts with the frame) moved synthesis to 42,210 cells and
-764,721 um2 at the start of placement, which is 51.95% of the frozen core.
-No unit moved by more than 22 cells, so the table below keeps the figures of
-``9db0038``. The layout of ``ece869d`` places 50,136 cells, of which
-``runs/r05_cell_kinds.rst`` gives the kinds.
+Release 1.1 took three kinds of step, each judged at the clock tree stage
+with ``make stage-figures`` (``runs/r08_area_recovery.rst``):
+
+* The gain multiply of ``channel_correct`` takes a whole stage after the
+  offset subtract, in place of two 6-bit partial products (84 core flops and
+  582 cells less), and synthesis builds at high effort (705 cells less).
+* Tied SRAM inputs share tie cells, up to 8 pins within 40 um (1,044 cells
+  less in the layout).
+* The outline is sized again at 52%, so only the height falls.
+
+Three limits keep the block above the plan:
+
+* ``set_keep_registers`` keeps 802 registers that are constant or equal to
+  others from reset on, and their 4,668 cells (release 1.0 RTL). Without it
+  the sign-off comparison with the RTL finds 682 RTL registers without a
+  partner, although the equivalence check proves the netlist.
+* The chain plan pins the core flops to 5,707 to 6,291 while the pixel
+  domain holds 856 (see Scan). A one-stage tap multiply saves 792 core flops
+  and about 2,300 cells, and placed 45,179 cells at the clock tree stage
+  with the new channel correction, but it takes the pixel share to 14.9%.
+  It needs about 125 pixel flops to go with it, and the largest pixel group,
+  the 192 read capture flops beside the macros, is also where memory BIST
+  compares all twelve macros at once.
+* The kit's fanout limit of 8 sets the layout's own cells. For 6,683 flops
+  the reset trees take about 1,200 buffers together, the scan enable tree
+  about 1,100 and the clock trees about 1,100, against some 860 for an ideal
+  tree of eight loads a buffer. Hold into the SRAM inputs takes about 700
+  cells, since the macros need up to 0.85 ns of hold at the slow corner and
+  every delay chain into a macro pin ends in a buffer for the pin's slew.
 
 The table comes from ``scripts/unit_sizes.py`` on the synthesized netlist of
-``9db0038``. Registers keep their hierarchical names there, so each named cell
-belongs to the unit of its instance path. The other 35,379 cells are
-anonymous. Each of them goes to the unit whose registers (or output ports) its
-fan-out reaches first, counted at the nearest logic depth. Where two units
-reach the same count there, the following depths decide, and 23 cells that
-stay tied after four depths go to the unit whose name sorts first. Areas are
-the LEF sizes of the kit, before scan replacement. The script names each unit
-by its instance path (``u_resampler.u_interpolator.g_lane`` holds the tap
-multipliers), and it fails when its units do not add up to the netlist.
+release 1.1. Registers keep their hierarchical names there, so each named
+cell belongs to the unit of its instance path. The other 34,215 cells are
+anonymous. Each of them goes to the unit whose registers (or output ports)
+its fan-out reaches first, counted at the nearest logic depth. Where two
+units reach the same count there, the following depths decide, and 34 cells
+that stay tied after four depths go to the unit whose name sorts first.
+Areas are the LEF sizes of the kit, before scan replacement. The script
+names each unit by its instance path (``u_resampler.u_interpolator.g_lane``
+holds the tap multipliers), and it fails when its units do not add up to
+the netlist.
 
 ============================================== ====== ===== ======== =====
 unit                                           cells  flops area um2 share
 ============================================== ====== ===== ======== =====
-``interpolator`` tap multipliers (24 taps)     13,850 1,320 187,310  28.1%
-``interpolator`` adder trees (6 lanes)         2,430  360   38,110   5.7%
-``interpolator`` windows and coefficients (3)  477    477   23,369   3.5%
-``line_lock``                                  2,381  361   36,255   5.4%
-``phase_accumulator``                          1,115  287   21,644   3.3%
-``coefficient_table``                          692    80    9,199    1.4%
-``resampler`` metadata delay                   164    164   8,041    1.2%
-resampler in all                               21,109 3,049 323,928  48.7%
-``channel_correct`` (3)                        4,788  258   55,359   8.3%
-``level_measure``                              3,231  441   47,486   7.1%
-``format_detector``                            2,484  460   41,015   6.2%
-``sync_separator``                             2,371  432   38,598   5.8%
-``fifo_write``                                 1,915  381   32,975   5.0%
-``reg_file``                                   1,877  441   34,343   5.2%
-``line_ram`` wrappers (12)                     1,689  520   35,691   5.4%
-``fifo_read``                                  1,055  342   23,446   3.5%
-``output_timing``                              546    148   10,692   1.6%
-``mbist``                                      515    65    7,541    1.1%
-``status_send``                                261    80    5,694    0.9%
-``adc_capture``                                130    82    4,449    0.7%
-clock roots, resets, synchronizers, handshakes 188    68    4,472    0.7%
-block                                          42,159 6,767 665,689  100%
+``interpolator`` tap multipliers (24 taps)     13,659 1,320 181,342  28.0%
+``interpolator`` adder trees (6 lanes)         2,500  360   38,032   5.9%
+``interpolator`` windows and coefficients (3)  477    477   23,368   3.6%
+``line_lock``                                  2,312  361   35,618   5.5%
+``phase_accumulator``                          1,100  287   21,546   3.3%
+``coefficient_table``                          635    80    8,756    1.4%
+``resampler`` metadata delay                   164    164   8,038    1.2%
+resampler in all                               20,847 3,049 316,700  48.8%
+``channel_correct`` (3)                        4,102  174   46,548   7.2%
+``level_measure``                              3,215  441   47,294   7.3%
+``format_detector``                            2,408  460   40,459   6.2%
+``sync_separator``                             2,281  432   37,859   5.8%
+``fifo_write``                                 1,862  381   32,510   5.0%
+``reg_file``                                   1,859  441   34,608   5.3%
+``line_ram`` wrappers (12)                     1,658  520   36,283   5.6%
+``fifo_read``                                  1,059  342   23,444   3.6%
+``output_timing``                              543    148   10,700   1.7%
+``mbist``                                      486    65    7,210    1.1%
+``status_send``                                268    80    5,715    0.9%
+``adc_capture``                                132    82    4,476    0.7%
+clock roots, resets, synchronizers, handshakes 191    68    4,581    0.7%
+block                                          40,911 6,683 648,389  100%
 ============================================== ====== ===== ======== =====
 
 The resampler holds half of the block, and most of it is multiplication.
 Each of the 24 tap multipliers (3 channels, 2 lanes, 4 taps) selects an
 11-bit sample, multiplies it by each 5-bit half of its 10-bit coefficient in
 one stage and adds the two partial products in the next, with 55 pipeline
-flops. That comes to 13,850 / 24 = 577 cells a tap. The six gain multipliers
-of ``channel_correct`` add 4,788 cells, so the 30 multipliers with their
-registers hold 18,638 cells, 44% of the block. On top of that, the
+flops. That comes to 13,659 / 24 = 569 cells a tap. The six gain multipliers
+of ``channel_correct`` add 4,102 cells, so the 30 multipliers with their
+registers hold 17,761 cells, 43% of the block. On top of that, the
 coefficients reach each channel through a register copy of 80 flops, and
 each lane sums its four 22-bit products in a two-stage adder tree. ``TAPS``
 stays at 4, the value nearest the plan (run r01).

@@ -130,10 +130,13 @@ of the control draw (the status receiver's settle count never reset, and
 The same run gives 98.2% of the lines and 97.1% of the branches, and all
 twelve runs take 22.2 s together in the simulator.
 
-With the one-stage multiplies of commit ``a3446a5`` the mutant check catches
-27 of 30 in the general draw and 18 of 20 in control logic, with 98.2% of
-the lines and 97.1% of the branches. The two survivors above stay, and the
-draw now holds one that is not equivalent at the ports: bit 2 of the gain
+The RTL of release 1.1 (the channel correction of commit ``1402649``, the
+rest as in release 1.0) draws its mutants anew. The mutant check catches 27
+of 30 in the general draw and 18 of 20 in control logic, with 98.2% of the
+lines and 97.1% of the branches (``signoff run --only
+lock,design,bench,coverage,mutants`` at commit ``267fb61``). The two
+survivors above stay, and the draw now holds one that is not equivalent at
+the ports: bit 2 of the gain
 copy of channel 0 in ``channel_correct`` stuck at 0. The gain loop measures
 the sync depth on the corrected channel 0, so it makes up for the lost bit
 itself. In the workload run it settles at 1,040 instead of 1,039, where bit
