@@ -101,6 +101,65 @@ report_cts
 # Port budgets count from the tree's mean arrival from here on
 reread_mode_constraints
 estimate_parasitics -placement
+
+# Group B shifts on the falling edge of scan_clk through two roots, core B
+# and pixel. The pixel trunk runs out to the east edge, so its flops clock
+# later, and the two trees are built apart. Delay cells on the scan leg of
+# the core B root, which functional mode does not use, bring the means of
+# the two trees within 100 ps of each other at the slow corner.
+proc shift_latency {root} {
+    set sinks [dict create]
+    set todo [list [[[[ord::get_db_block] findInst $root.u_mux] findITerm X] getNet]]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                lappend todo [[[$iterm getInst] findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+            } elseif {[is_flop $master]} {
+                dict set sinks $iterm 1
+            }
+        }
+    }
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {![dict exists $sinks [sta::sta_to_db_pin $pin]]} {
+            continue
+        }
+        with_output_to_variable text [list report_arrival -digits 4 -scene shift_slow $pin]
+        if {[regexp -line {^\(scan_clk v\) r (\S+):(\S+)} $text -> early late]} {
+            set total [expr {$total + ($early + $late) / 2.0 - 20.0}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no flop found behind $root"
+    }
+    return [expr {$total / $count}]
+}
+set block [ord::get_db_block]
+set scan_leg [[$block findInst u_core_root_b.u_mux] findITerm A1]
+for {set step 0} {1} {incr step} {
+    set gap [expr {[shift_latency u_pix_root] - [shift_latency u_core_root_b]}]
+    puts [format "group B: pixel tree %.3f ns after the core B tree at the slow corner" $gap]
+    if {$gap <= 0.1} {
+        break
+    }
+    if {$step == 4} {
+        error "group B trees still [format %.3f $gap] ns apart after $step delay cells"
+    }
+    set cell [expr {$gap > 0.5 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.3 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1")}]
+    lassign [$scan_leg getAvgXY] found x y
+    set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins u_core_root_b.u_mux/A1] \
+        -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+        -buffer_name group_b_delay -net_name group_b_scan]
+    $delay setDoNotTouch 1
+    estimate_parasitics -placement
+}
 report_scene_slacks "tree built, before repair"
 
 # Design rules, setup, then hold with its margin

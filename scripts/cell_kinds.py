@@ -9,7 +9,7 @@ from collections import Counter, defaultdict
 # Kinds by the names that synthesis and each repair step give their cells
 KINDS = [
     ("filler", r"^FILLER_"),
-    ("clock tree", r"^(clkbuf_|clkload)"),
+    ("clock tree", r"^(clkbuf_|clkload|group_b_delay)"),
     ("hold", r"^hold\d+$"),
     ("fanout and slew buffers", r"^(rebuffer|fanout|load_slew|max_cap|max_length|wire|split)\d+$"),
     ("port buffers", r"^(input|output)\d+$"),
