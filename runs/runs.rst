@@ -88,3 +88,13 @@ cell area without fill.
      - 0
      - 838,454
      - ``r07_release.rst``
+   * - r08
+     - 015ca96
+     - clock tree stage, five builds
+     - +1.70
+     - 0
+     - +0.031
+     - -
+     - -
+     - 806,793
+     - ``r08_area_recovery.rst``
