@@ -5,34 +5,40 @@ Integration notes
 chip and its scaler, and it needs nothing from the chip beyond its pins, two
 clocks and the supplies. The chip takes it as a GDS with a LEF abstract,
 Liberty timing models, netlists, parasitics, constraints by mode and the scan
-hand-off, all written by ``make handoff`` (see Views below).
+hand-off, all written by ``make handoff`` (see Views below). The figures here
+are those of the release 1.1 layout, and those of release 1.0 stand in this
+document at commit ``5f7edf6``.
 
 Placement at the top
 --------------------
 
-The die is 2,690.40 by 1,372.14 um, with the core 20.16 um inside it on the
-west and east and 22.68 um on the north and south. The outline is frozen, so
-these figures and the pin places below hold for every later layout. The ADC
-bus and ``clk_core`` enter on the west edge, the pixel bus, ``clk_pix`` and
-``rst_pix_n`` leave on the east edge, and the register port, ``rst_core_n``
-and the test and BIST pins use the north edge through the pin channel between
-the two halves of the north SRAM strip. Place the ADC receivers on the west
-side and the scaler on the east side, since the port budgets assume short
-wires there.
+The die is 2,690.40 by 1,357.02 um (3.651 mm2), as in the LEF abstract that
+``make handoff`` wrote at commit ``015ca96``. The core of 2,650.08 by
+1,311.66 um lies 20.16 um inside it on the west and east and 22.68 um on the
+north and south. The outline is frozen from release 1.1 on, so these figures
+hold for every later layout. The floorplan fixes only the edge and span of
+each pin group, so the pin places below are those of the release 1.1 layout,
+and a later layout's LEF gives its own. The ADC bus and ``clk_core`` enter
+on the west edge, the pixel bus, ``clk_pix`` and ``rst_pix_n`` leave on the
+east edge, and the register port, ``rst_core_n`` and the test and BIST pins
+use the north edge through the pin channel between the two halves of the
+north SRAM strip. Place the ADC receivers on the west side and the scaler on
+the east side, since the port budgets assume short wires there.
 
 Every signal pin lies on the die edge. Coordinates are pin centres in um from
-the die's lower left corner, taken from the final DEF.
+the die's lower left corner, taken from the same LEF abstract (the final DEF
+gives the same places).
 
 =================================== ====== ================ ======================
 pins                                edge   layer            span
 =================================== ====== ================ ======================
-``adc_sample[59:0]``                west   Metal3           y 377.58 to 563.22
-``adc_hsync``, ``adc_vsync``        west   Metal3           y 770.70, 837.06
-``clk_core``                        west   Metal3           y 1,135.26
-``pix_data[71:0]``, ``pix_de``,     east   Metal3           y 910.14 to 1,009.26
-``pix_hsync``, ``pix_vsync``,
-``pix_field``
-``rst_pix_n``, ``clk_pix``          east   Metal3           y 1,064.70, 1,128.54
+``adc_sample[59:0]``                west   Metal3           y 366.66 to 488.46
+``adc_hsync``, ``adc_vsync``        west   Metal3           y 681.66, 739.62
+``clk_core``                        west   Metal3           y 1,085.70
+``pix_hsync``, ``pix_vsync``,       east   Metal3           y 727.02, 764.82,
+``pix_field``                                               858.06
+``pix_data[71:0]``, ``pix_de``      east   Metal3           y 996.66 to 1,057.14
+``rst_pix_n``, ``clk_pix``          east   Metal3           y 1,057.98, 1,082.34
 register port, ``rst_core_n``,      north  Metal2, Metal4   x 1,300.32 to 1,389.60
 test, scan and BIST pins
 ``VDD``, ``VSS``                    north, TopMetal2        x 461.84, 1,345.20,
@@ -54,8 +60,9 @@ Supplies
 The grid is fed only at three TopMetal2 taps per rail on the north edge and
 three on the south edge, at a sixth, a half and five sixths of the core width.
 The chip's supply straps must land on all twelve taps. On the north edge the
-VDD taps lie at y 1,363.46 um and the VSS taps at 1,356.46 um, and on the
-south edge at 8.68 um (VDD) and 15.68 um (VSS), each 10 um wide.
+VDD taps lie at y 1,348.34 um and the VSS taps at 1,341.34 um, and on the
+south edge at 8.68 um (VDD) and 15.68 um (VSS), each 10 um wide (from the
+same LEF abstract).
 
 The specification allows 2% of static drop per rail at 1.25 times the power of
 1080p60 random full-swing video, and 2% in shift with random data, for the
@@ -65,19 +72,20 @@ which feeds the grid at the twelve taps as ideal sources.
 ============================ ============ ============= =========== ============
 case                         power        current a tap block drop  left to chip
 ============================ ============ ============= =========== ============
-workload (active video)      55.5 mW      7.7 mA        0.48%       -
-workload at 1.25 times       69.4 mW      9.6 mA        0.60%       1.40%
-shift, random data           37.1 mW      5.2 mA        0.33%       1.67%
+workload (active video)      54.8 mW      7.6 mA        0.47%       -
+workload at 1.25 times       68.5 mW      9.5 mA        0.59%       1.41%
+shift, random data           34.1 mW      4.7 mA        0.31%       1.69%
 ============================ ============ ============= =========== ============
 
-The workload figures come from ``signoff run --only power,ir`` on the layout of
-commit ``0c169b5`` (the same figures on that of ``6d055e1``), with the power taken between the workload run's
-``workload_active_start_ns`` and ``workload_active_end_ns``. The drop at 1.25
-times is scaled from it, since static drop is proportional to current. The
-shift figures come from the project's own check (``make check-ir-shift``) on
-the layout of ``6d055e1`` at the typical corner (37.1 mW, 0.33%), so they are
-estimates. The current a tap
-assumes the six taps of a rail share the rail's current evenly.
+The workload figures come from the power and IR groups of ``signoff run`` on
+the layout of commit ``015ca96`` (54.77 mW, worst drop 5.66 mV on VDD and
+5.48 mV on VSS), with the power taken between the workload run's
+``workload_active_start_ns`` and ``workload_active_end_ns``. The row at 1.25
+times scales that power and drop, since static drop is proportional to
+current. The shift figures come from the project's own check (``make
+check-ir-shift``) on the same layout at the typical corner (34.13 mW, worst
+drop 3.72 mV on VDD and 3.53 mV on VSS), so they are estimates. The current a
+tap assumes the six taps of a rail share the rail's current evenly.
 
 Fill and metal density
 ----------------------
@@ -111,10 +119,11 @@ low (see ``doc/test_procedure.rst``).
 
 The clock trees start at a clock multiplexer right behind each clock pin. The
 insertion delay from the pin to the registers of the final layout is about
-1.7 to 1.9 ns for ``clk_core`` and 1.9 to 2.1 ns for ``clk_pix`` at the slow
-corner, and about 0.66 to 0.76 ns for ``clk_core`` and 0.75 to 0.85 ns for
-``clk_pix`` at the fast corner (the clock arrivals in the stand-alone
-constraints at commit ``329ee00``, see Constraints below).
+1.64 to 1.84 ns for ``clk_core`` and 2.02 to 2.26 ns for ``clk_pix`` at the
+slow corner, and about 0.65 to 0.74 ns for ``clk_core`` and 0.77 to 0.87 ns
+for ``clk_pix`` at the fast corner (the early and late clock arrivals in the
+stand-alone constraints of ``make handoff`` at commit ``015ca96``, see
+Constraints below).
 
 Port timing
 -----------
@@ -153,30 +162,31 @@ pins.
 Time the models with propagated clocks. Their arcs count from the block's
 clock pins and include the block's own clock trees, while the port budgets
 of the specification count from the mean clock arrival at the port
-registers. At the slow corner that arrival is 1.91 ns (setup) and 1.67 ns
+registers. At the slow corner that arrival is 1.84 ns (setup) and 1.64 ns
 (hold) for ``clk_core``, and the check logs of ``make check-views`` list it
 for every clock and corner.
 
 The models were checked by a wrapper that instantiates the block as one cell
 of its LEF and Liberty and times the ports against the same budgets as the
-flat layout, at each corner. In ``make handoff`` on the layout of commit
-``6d055e1`` all 422 port checks of each corner agreed with the flat layout
-within 12.8 ps, against a tolerance of 50 ps (the hold uncertainty of the
-constraints).
+flat layout, at each corner. In ``make handoff`` at commit ``015ca96`` all
+422 port checks of each corner agreed with the flat layout within 15.2 ps,
+against a tolerance of 50 ps (the hold uncertainty of the constraints).
 
 ================ ================== ==================
 corner           inputs setup/hold  outputs setup/hold
 ================ ================== ==================
-slow             +9.8 / -11.0 ps    -12.8 / +9.7 ps
-typical          +7.4 / -7.1 ps     -8.5 / +7.3 ps
-fast             +6.7 / -7.2 ps     -7.9 / +6.3 ps
+slow             +10.6 / -11.5 ps   -15.2 / +11.6 ps
+typical          +7.9 / -7.7 ps     -9.3 / +8.1 ps
+fast             +7.4 / -7.8 ps     -8.6 / +7.5 ps
 ================ ================== ==================
 
 Note that the reset pins are left out of that comparison. Their paths are
 bounded by ``set_max_delay -ignore_clock_latency``, and the model's arcs keep
 the block's clock latency, so the models read 1.56 ns (``rst_core_n``) and
-1.46 ns (``rst_pix_n``) more slack at the slow corner than the flat layout
-(``make check-views`` on the layout of ``0c169b5``).
+1.93 ns (``rst_pix_n``) more setup slack at the slow corner than the flat
+layout. These two figures come from the slow model of ``make handoff`` at
+commit ``015ca96``, timed in the check's wrapper, against the flat slacks in
+the table of that run's ``make check-views``.
 Both resets are released through synchronizers inside the block, so the
 chip only needs to bring each release within one period of its clock. The
 models hold no shift, capture or BIST timing, and the slow and fast
@@ -213,8 +223,8 @@ The arrivals are those of the timing models at the same corner, and they
 rest on the same scaled parasitics, so they are estimates. ``make
 handoff-test`` times every file against the project's constraints at its
 own corner. ``doc/test_procedure.rst`` (Constraints by mode) gives the
-arrivals and that comparison, made at commit ``329ee00`` on the release
-layout, in which all eight files agreed with the project's constraints.
+arrivals and that comparison, made by ``make handoff`` at commit ``015ca96``,
+in which all eight files agreed with the project's constraints.
 
 Bring-up
 --------

@@ -5,7 +5,9 @@ Test procedure
 flop on one of eight chains, and a memory BIST engine runs March C- on the
 twelve line FIFO SRAMs. The chains shift on ``scan_clk`` in two groups: group
 A on the rising edge and group B on the falling edge, so that only about half
-of the flops switch at each edge.
+of the flops switch at each edge. The figures here are those of the release
+1.1 layout, and those of release 1.0 stand in this document at commit
+``5f7edf6``.
 
 Pins and modes
 --------------
@@ -66,20 +68,20 @@ Scan chains
 Chains 0 to 3 hold core flops of group A, chains 4 to 6 core flops of group
 B, and chain 7 the pixel domain's flops, also in group B. Each chain is in one
 clock domain and one group. The lengths below are those of the final layout
-whose netlist has the SHA-256 ``c18992b3…`` (written by ``make handoff``
-at commit ``6d055e1``). The spread is 1.42% of the shortest chain, against a
+whose netlist has the SHA-256 ``c834b1e5…`` (written by ``make handoff`` at
+commit ``015ca96``). The spread is 2.88% of the shortest chain, against a
 limit of 5%.
 
 ===== ================= ================== ===== ========= ======
 chain input             output             group domain    length
 ===== ================= ================== ===== ========= ======
-0     ``scan_in[0]``    ``scan_out[0]``    A     core      845
-1     ``scan_in[1]``    ``scan_out[1]``    A     core      845
-2     ``scan_in[2]``    ``scan_out[2]``    A     core      844
-3     ``scan_in[3]``    ``scan_out[3]``    A     core      844
-4     ``scan_in[4]``    ``scan_out[4]``    B     core      845
-5     ``scan_in[5]``    ``scan_out[5]``    B     core      844
-6     ``scan_in[6]``    ``scan_out[6]``    B     core      844
+0     ``scan_in[0]``    ``scan_out[0]``    A     core      833
+1     ``scan_in[1]``    ``scan_out[1]``    A     core      833
+2     ``scan_in[2]``    ``scan_out[2]``    A     core      832
+3     ``scan_in[3]``    ``scan_out[3]``    A     core      832
+4     ``scan_in[4]``    ``scan_out[4]``    B     core      833
+5     ``scan_in[5]``    ``scan_out[5]``    B     core      832
+6     ``scan_in[6]``    ``scan_out[6]``    B     core      832
 7     ``scan_in[7]``    ``scan_out[7]``    B     pixel     856
 ===== ================= ================== ===== ========= ======
 
@@ -117,9 +119,10 @@ Every tester cycle is 40 ns long and holds one rising and one falling
 ``scan_clk`` edge. The shift and capture constraints time the tester pins
 against this cycle: inputs change 0 to 10 ns after the rising edge, and
 outputs are valid from 10 ns before the next rising edge until that edge. Both
-windows count from the clock's arrival at the registers, which is 1.32 to
-1.51 ns after the ``scan_clk`` pin at the slow corner, so the times below keep
-at least 3.4 ns inside them.
+windows count from the clock's arrival at the registers, which is 1.48 to
+1.72 ns after the ``scan_clk`` pin at the slow corner (the early and late
+arrival of the shift constraints below), so the times below keep at least
+3.2 ns inside them.
 
 ========= ===================================================================
 time      event
@@ -237,7 +240,7 @@ whole sequence takes 10,318 pixel clocks, or 125 us.
 =========================== ============ ======================================
 figure                      value        run
 =========================== ============ ======================================
-edge of ``mbist_done``      10,252       ``make handoff`` at ``6d055e1`` on     
+edge of ``mbist_done``      10,252       ``make handoff`` at ``015ca96`` on
                                          the scan netlist, with ``clk_core`` at
                                          eight phases 1.087 ns apart
 =========================== ============ ======================================
@@ -265,16 +268,16 @@ corners in a session that holds several. Each file names its layout and
 corner in its header, and inlines the files that the project's file sources,
 with every exception and its reason.
 
-====== ============ ================================================= ======== ========
-corner clock        reference register                                early    late
-====== ============ ================================================= ======== ========
-slow   ``clk_core`` ``g_ram[4].u_line_ram.write_data[3]$_DFFE_PN0P_`` 1.666 ns 1.907 ns
-slow   ``clk_pix``  ``u_output_timing.pix_data[57]$_DFF_PN0_``        1.913 ns 2.147 ns
-slow   ``scan_clk`` ``u_fifo_write.latency[2]$_DFFE_PN0P_``           1.619 ns 1.866 ns
-fast   ``clk_core`` ``u_fifo_write.wr_addr[12]$_DFFE_PN0P_``          0.661 ns 0.764 ns
-fast   ``clk_pix``  ``g_ram[5].u_line_ram.rd_data[1]$_DFFE_PN0P_``    0.750 ns 0.848 ns
-fast   ``scan_clk`` ``u_fifo_write.line_number[6]$_DFFE_PN1P_``       0.655 ns 0.764 ns
-====== ============ ================================================= ======== ========
+====== ============ ======================================================= ======== ========
+corner clock        reference register                                      early    late
+====== ============ ======================================================= ======== ========
+slow   ``clk_core`` ``u_level_measure.bp_average1[6]$_DFFE_PN0P_``          1.639 ns 1.844 ns
+slow   ``clk_pix``  ``u_status_send.u_status_tx.data_held[10]$_DFFE_PN0P_`` 2.020 ns 2.261 ns
+slow   ``scan_clk`` ``u_reg_file.out_delay[9]$_DFFE_PN0P_``                 1.481 ns 1.722 ns
+fast   ``clk_core`` ``u_sync_separator.tail_min[3]$_DFFE_PN1P_``            0.647 ns 0.736 ns
+fast   ``clk_pix``  ``u_fifo_read.g_entry[0].arrival[0]$_DFF_PN0_``         0.768 ns 0.870 ns
+fast   ``scan_clk`` ``u_reg_file.out_delay[9]$_DFFE_PN0P_``                 0.599 ns 0.705 ns
+====== ============ ======================================================= ======== ========
 
 The ``func`` and ``mbist`` files share the functional clocks' arrivals, and
 the ``shift`` and ``capture`` files that of ``scan_clk``. The slow and fast
@@ -295,24 +298,24 @@ the check, and so does a difference of more than 0.5 ps. With
 corner mode    setup slack hold slack items compared   largest
                                                        difference
 ====== ======= =========== ========== ================ ==========
-slow   func    1.634 ns    0.309 ns   434              0.001 ps
-slow   mbist   1.634 ns    0.309 ns   434              0.001 ps
-slow   shift   2.976 ns    0.323 ns   13,999           0.002 ps
-slow   capture 2.976 ns    0.323 ns   13,999           0.002 ps
-fast   func    3.531 ns    0.073 ns   434              0.002 ps
-fast   mbist   3.531 ns    0.073 ns   434              0.002 ps
-fast   shift   6.512 ns    0.071 ns   13,999           0.002 ps
-fast   capture 6.512 ns    0.071 ns   13,999           0.004 ps
+slow   func    1.570 ns    0.236 ns   434              0.001 ps
+slow   mbist   1.570 ns    0.236 ns   434              0.001 ps
+slow   shift   3.327 ns    0.293 ns   13,831           0.004 ps
+slow   capture 3.327 ns    0.293 ns   13,831           0.004 ps
+fast   func    3.544 ns    0.066 ns   434              0.002 ps
+fast   mbist   3.544 ns    0.066 ns   434              0.002 ps
+fast   shift   6.650 ns    0.091 ns   13,831           0.002 ps
+fast   capture 6.650 ns    0.091 ns   13,831           0.004 ps
 ====== ======= =========== ========== ================ ==========
 
 The slacks are the same in the written and the project files. They come
-from ``make check-handoff-sdc`` at commit ``329ee00`` on the release layout
-(the final netlist above), and each deliberate fault failed on that layout.
-``SDC_FAULT=offset`` changed 133 of the 434 items of ``func`` at the slow
-corner and 134 at the fast corner by 0.1 ns. ``SDC_FAULT=corner`` made 424
-of the 434 items of ``func`` at the fast corner differ by up to 1.3 ns. The
-same faults failed in ``shift`` at the fast corner (6,998 and 13,996 of
-13,999 items).
+from ``make handoff`` at commit ``015ca96`` (the final netlist above), and
+each deliberate fault, run through the same check script on the files of
+that run, failed. ``SDC_FAULT=offset`` changed 133 of the 434 items of
+``func`` at the slow corner and 134 at the fast corner by 0.1 ns.
+``SDC_FAULT=corner`` made 424 of the 434 items of ``func`` at the fast corner
+differ by up to 1.4 ns. The same faults failed in ``shift`` at the fast
+corner (6,914 and 13,828 of 13,831 items).
 
 Checks and what is not covered
 ------------------------------
