@@ -98,3 +98,13 @@ cell area without fill.
      - -
      - 806,793
      - ``r08_area_recovery.rst``
+   * - r09
+     - 9363dfe
+     - GDS, whole sign-off and release
+     - +1.838
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 807,963
+     - ``r09_release_1_1.rst``
