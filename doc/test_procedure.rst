@@ -255,15 +255,15 @@ Constraints by mode
 -------------------
 
 The project's constraints count every port budget from the mean clock
-arrival at the registers, which a helper of the sign-off tools measures on
-the loaded layout. The hand-off constraints hold that arrival as numbers
-instead, so they read in any timer without the helper. For each clock the
+arrival at the registers, which a procedure of the sign-off tools measures
+on the loaded layout. The hand-off constraints hold that arrival as numbers
+instead, so they read in any timer without that procedure. For each clock the
 arrival at the register nearest the mean is written as an early and a late
 value. Plain SDC holds one such pair a clock, so every mode has a file for
 the slow corner (1.08 V, 125 C) and one for the fast corner (1.32 V, -40 C).
 Each pair is measured on the final layout in a session that loads only that
 corner's libraries and hand-off SPEF (``vdb_top_slow.spef`` or
-``vdb_top_fast.spef``), because the helper mixes the latencies of the
+``vdb_top_fast.spef``), because the procedure mixes the latencies of the
 corners in a session that holds several. Each file names its layout and
 corner in its header, and inlines the files that the project's file sources,
 with every exception and its reason.

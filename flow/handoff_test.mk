@@ -42,7 +42,7 @@ $(TEST_PROCEDURE): doc/test_procedure.rst
 # Constraints by mode and corner. The clock arrivals are measured on the
 # final layout with the corner's libraries and hand-off SPEF, then the
 # project constraints are written out with them. Every session loads one
-# corner, since the arrival helper mixes the latencies of several.
+# corner, since the arrival procedure mixes the latencies of several.
 SDC_LIBS_slow := $(SLOW_LIB_FILES)
 SDC_LIBS_fast := $(FAST_LIB_FILES)
 SDC_CORNER_slow := slow (1.08 V, 125 C)

@@ -8,7 +8,7 @@ layout, and judged each at the clock tree stage with ``make stage-figures``
 every scene with propagated clocks, and a vectorless power estimate at the
 slow corner with inputs toggling at 0.1 a cycle). The power figure is an
 estimate for comparing layouts. Sign-off power comes from the workload run.
-All runs used 8 threads except the helper builds of A1a and A2b (4 threads).
+All runs used 8 threads except the builds of A1a and A2b (4 threads).
 
 Figures at the clock tree stage
 -------------------------------
