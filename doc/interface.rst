@@ -195,8 +195,12 @@ register captures pair ``MARK_PAIR``, a counter starts at 0 and counts core
 edges. It stops at the edge at which the first channel-0 pixel whose
 interpolation point lies in that pair is written into its SRAM, and
 ``LATENCY`` then holds the count with bit 31 set. By design the count is 12.
-If no pixel of the pair is written (blanking, or a step that skips the
-pair), the probe stays armed until the next write to ``MARK_PAIR``.
+The pixel may lie at either sample of the pair. For example, at a step of
+1.0 with the pair whose s0 is sample ``hstart - 1`` and whose s1 is sample
+``hstart`` marked, only the pixel at s1 is written, and ``LATENCY`` reads 12
+with bit 31. If no pixel of the pair is written (blanking, or a step that
+skips the pair), the probe stays armed until the next write to
+``MARK_PAIR``.
 
 A write to ``PERF_START`` clears ``PERF_COUNT`` and counts the channel-0
 pixels written in the next 512 core cycles. At a step of 1.0 inside an active
@@ -264,6 +268,18 @@ When ``clk_pix`` stops for longer than 64 core cycles,
 a descriptor in flight is dropped when the clock returns and counted in
 ``STATUS[13]``, unless BIST holds the read side then: a descriptor that
 arrives while BIST holds the read side is dropped without being counted.
+The core keeps writing the FIFO during such a stop, so the pixel side also
+drops the lines in its queue and the line in progress once the new link
+epoch has crossed, which ends ``pix_de`` at most three pixel clocks after
+the first rising edge of the restart. Each dropped queued line counts in
+``STATUS[13]`` as a dropped descriptor, and the line in progress is cut
+without being counted. The pixel side then resumes as after a pixel reset:
+no line starts until one whose descriptor was sent after the restart is
+due, so every line read after a stop was written after it. For example, at
+720p60 with ``OUT_DELAY`` at its reset value, a stop of 1,280 core cycles
+between a descriptor's arrival and its line start drops that line, sets
+``STATUS[13]``, and the next line out is the first one that the core
+announces after the restart.
 ``ERROR_COUNTS`` and ``OUT_LINES`` change only on their events and on a reset,
 so they keep their values while the pixel clock is stopped.
 
@@ -329,5 +345,8 @@ stop of more than 64 core cycles   BIST holds the read side then
 armed
 pixel reset or stopped clock       pending descriptors and shadow transfers
 during traffic                     are dropped; STATUS[13] counts a dropped
-                                   descriptor
+                                   descriptor; after a stop of more than 64
+                                   core cycles the queued lines are dropped
+                                   and counted, and the line in progress is
+                                   cut
 ================================== ==========================================

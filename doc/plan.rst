@@ -90,7 +90,9 @@ in that lead, outside the count.
 The bench measures the count with the latency probe (``MARK_PAIR`` and
 ``LATENCY`` in ``interface.rst``): the probe starts a counter at the edge that
 captures the marked pair and stops it at the write edge of the first pixel
-whose interpolation point lies in that pair.
+whose interpolation point lies in that pair. That pixel can come from either
+sample of the pair, so the marker travels with both pixel slots of the
+phase accumulator.
 
 Arithmetic
 ~~~~~~~~~~
@@ -250,7 +252,11 @@ sources only, moves the gain of all three channels by
 ``(AGC_DEPTH - depth) >>> LOOP.agc`` where depth is ``blank - tip`` for
 bi-level and ``tip - blank`` for tri-level sync (the positive half), limited
 to 256 .. 4095. Both loops update at the end of the back-porch window, and
-the slice levels follow the new levels from the next line on. The levels are
+the slice levels follow the new levels from the next line on. The clamp
+loop runs on sync-on-video sources only, like the gain loop. With no sync or
+an RGBHV source the offsets are 0, so a change from a YPbPr source to an
+RGBHV one clears them at once, and every RGBHV source gets the same black
+level whatever was connected before. The levels are
 valid after two measured lines of one sync type, and the loops start after
 eight. Both skip a line whose depth is below a quarter of ``AGC_DEPTH``,
 or with any back-porch sample below the slice level (a broad pulse). While searching, a bi-level line that matches no
@@ -385,8 +391,14 @@ transfer while the logic behind it is in reset.
   pixel side drops a descriptor whose epoch differs from the core's epoch as
   synchronized into the pixel domain, and counts it as dropped, so a
   descriptor that was in flight when the clock stopped is not read when it
-  returns. A stop shorter than the heartbeat timeout goes unnoticed, and its
-  descriptor is read late by the length of the stop.
+  returns. The core goes on writing the FIFO during the stop, so the lines
+  that waited in the pixel side's queue and the line being read may have
+  been overwritten. The pixel side therefore also compares the synchronized
+  epoch with the epoch of the last descriptor it received, in every cycle,
+  and while they differ it drops its queue and the line in progress, as the
+  core reset flag does. The first descriptor of the new epoch ends this. A
+  stop shorter than the heartbeat timeout goes unnoticed, and its descriptor
+  is read late by the length of the stop.
 
 A receiver leaving reset loads its request detector from the synchronized
 request level, never from zero, so a release makes no phantom transfer.
