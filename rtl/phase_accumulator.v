@@ -142,7 +142,7 @@ module phase_accumulator (
     reg armed;
     reg mark_hit;
 
-    wire mark_first = armed && mark_hit && take_first && enable;
+    wire mark_taken = armed && mark_hit && take_first && enable;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -152,7 +152,7 @@ module phase_accumulator (
             mark_hit <= (mark_pair == pair_lead) && !mark_arm;
             if (mark_arm) begin
                 armed <= 1'b1;
-            end else if (mark_first) begin
+            end else if (mark_taken) begin
                 armed <= 1'b0;
             end
         end
@@ -171,7 +171,7 @@ module phase_accumulator (
             offset <= {sum_single[16], base[16]};
             phase  <= {sum_single[15:10], base[15:10]};
             index  <= {index_second, count_base};
-            mark   <= mark_first;
+            mark   <= mark_taken;
         end
     end
 

@@ -110,7 +110,11 @@ module resampler #(
 
     assign pix_valid = metadata[(DELAY-1)*27 +: 2];
     assign pix_index = metadata[(DELAY-1)*27+2 +: 24];
-    assign pix_mark  = {1'b0, metadata[(DELAY-1)*27+26]};
+
+    // The accumulator takes both pixels of a cycle from the same pair, so the
+    // pair marker holds for whichever slot is valid. A marked pair whose slot 0
+    // pixel lies before the window is then still caught by its slot 1 pixel.
+    assign pix_mark = pix_valid & {2{metadata[(DELAY-1)*27+26]}};
 
     // Interpolators
     wire [23:0] pixel0;
