@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported faults that they could show. A second reading of the plan added
-R-1 and R-2. Each row gives the failing case, its severity, the fix and the
-test or run that covers it.
+R-1 and R-2, and a reading of release 1.1 added R-3 to R-5. R-3 and R-4 are
+fixed by a metal-only ECO on the base layers of release 1.2, as patches in
+``eco/`` that leave ``rtl/`` as frozen, and R-5 is fixed in those base
+layers. Each row gives the failing case, its severity, the fix and the test
+or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +116,37 @@ test or run that covers it.
      - The queue sits after the handshake and each entry keeps its own
        arrival time, so each line's delay counts from its own start.
      - Bench run ``registers`` (delay 600 at 1080p60 over ten lines).
+   * - R-3
+     - At 720p60 with ``OUT_DELAY`` at its reset value, ``clk_pix`` stopped
+       for about 5.5 lines between a descriptor's arrival and its line start.
+       The core timed the clock out and kept writing the FIFO, but the pixel
+       side flushed only on a core reset or BIST. After the restart it read
+       the queued line from overwritten space as a good line, with
+       ``STATUS[13]`` clear, and a line in progress at the stop went on.
+     - medium
+     - ``fifo_read`` drops its queue and the line in progress while the epoch
+       of the last received descriptor differs from the synchronized link
+       epoch, and counts the dropped queued lines in ``STATUS[13]``. The
+       epoch is already held in the receive register, so no flop is added.
+       Metal-only ECO, ``eco/r1_epoch_flush.patch``.
+     - ``tb/vdb_review_tb.sv``, run ``+case=clock_stop``.
+   * - R-4
+     - Clamp loop on and a YPbPr source whose chroma offsets settle at 7,
+       then an RGBHV source. ``level_measure`` cleared the offsets only with
+       the loop off or with no sync, so the RGBHV picture kept the offsets
+       of the previous source.
+     - high
+     - The offsets are held at 0 on every source that is not sync-on-video.
+       Metal-only ECO, ``eco/r2_offset_clear.patch``.
+     - ``tb/vdb_review_tb.sv``, run ``+case=rgbhv_offset``.
+   * - R-5
+     - At a step of 1.0 with the pair marked whose s0 is pixel ``hstart - 1``
+       and whose s1 is pixel ``hstart``, only the s1 pixel is written. The
+       marker went with slot 0 alone, so the probe stayed armed and
+       ``LATENCY[31]`` stayed 0.
+     - low
+     - Both pixels of an accumulator cycle come from the same pair, so the
+       resampler gives the pair's marker to every valid slot. No flop is
+       added. Fixed in the base layers.
+     - ``tb/vdb_review_tb.sv``, runs ``+case=latency_slot1`` and
+       ``+case=latency_hstart0``.
