@@ -123,7 +123,9 @@ or run that covers it.
        side flushed only on a core reset or BIST. After the restart it read
        the queued line from overwritten space as a good line, with
        ``STATUS[13]`` clear, and a line in progress at the stop went on.
-     - medium
+       With 2,048 pairs or more written during the stop a wrong line went
+       out with no error at all.
+     - high
      - ``fifo_read`` drops its queue and the line in progress while the epoch
        of the last received descriptor differs from the synchronized link
        epoch, and counts the dropped queued lines in ``STATUS[13]``. The
