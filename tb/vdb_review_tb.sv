@@ -1,0 +1,1021 @@
+`timescale 1ns/1fs
+
+// Testbench of vdb_top for the pixel clock stop, the clamp offsets after a change of source and the latency probe
+module vdb_review_tb;
+
+    // Registers
+    localparam logic [7:0] CONTROL = 8'h01;
+    localparam logic [7:0] STATUS = 8'h02;
+    localparam logic [7:0] STEP_OVERRIDE = 8'h06;
+    localparam logic [7:0] OFFSET0 = 8'h10;
+    localparam logic [7:0] GAIN_NOW = 8'h13;
+    localparam logic [7:0] H_WINDOW = 8'h15;
+    localparam logic [7:0] V_WINDOW = 8'h16;
+    localparam logic [7:0] LOCK_LINES = 8'h17;
+    localparam logic [7:0] MARK_PAIR = 8'h1C;
+    localparam logic [7:0] LATENCY = 8'h1D;
+    localparam logic [7:0] PAIR_COUNT = 8'h1E;
+
+    localparam logic [31:0] CONTROL_ENABLE = 32'h1;
+    localparam logic [31:0] CONTROL_LOOPS = 32'h6;
+    localparam logic [31:0] CONTROL_STEP = 32'h8;
+    localparam logic [31:0] CONTROL_WINDOW = 32'h4000;
+    localparam logic [31:0] DROPPED = 32'h2000;
+
+    localparam int FORMAT_720P60 = 4;
+    localparam int FORMAT_1080P60 = 8;
+    localparam int FORMAT_XGA60 = 11;
+    localparam int SYNC_TRI = 2;
+    localparam int SYNC_PINS = 3;
+
+    // Pair clocks: 720p60 at its nominal 37.125 MHz, and the port's limit of 82.5 MHz
+    localparam real PIX_720P = 26.936;
+    localparam real PIX_FAST = 12.121;
+
+    // Clocks and pins
+    real core_period = 8.695;
+    real pix_period = PIX_FAST;
+    bit pix_run = 1;
+
+    logic clk_core = 0;
+    logic clk_pix = 0;
+    logic rst_core_n = 1;
+    logic rst_pix_n = 1;
+    logic reg_req = 0;
+    logic reg_write = 0;
+    logic [7:0] reg_addr = 8'd0;
+    logic [31:0] reg_wdata = 32'd0;
+
+    wire reg_ack;
+    wire [31:0] reg_rdata;
+    wire [71:0] pix_data;
+    wire pix_hsync;
+    wire pix_vsync;
+    wire pix_de;
+    wire pix_field;
+    wire [7:0] scan_out;
+    wire mbist_done;
+    wire mbist_fail;
+    wire [59:0] adc_sample;
+    wire adc_hsync;
+    wire adc_vsync;
+
+    video_source source (
+        .clk        (clk_core),
+        .adc_sample (adc_sample),
+        .adc_hsync  (adc_hsync),
+        .adc_vsync  (adc_vsync)
+    );
+
+    vdb_top dut (
+        .clk_core   (clk_core),
+        .rst_core_n (rst_core_n),
+        .adc_sample (adc_sample),
+        .adc_hsync  (adc_hsync),
+        .adc_vsync  (adc_vsync),
+        .reg_req    (reg_req),
+        .reg_write  (reg_write),
+        .reg_addr   (reg_addr),
+        .reg_wdata  (reg_wdata),
+        .reg_ack    (reg_ack),
+        .reg_rdata  (reg_rdata),
+        .clk_pix    (clk_pix),
+        .rst_pix_n  (rst_pix_n),
+        .pix_data   (pix_data),
+        .pix_hsync  (pix_hsync),
+        .pix_vsync  (pix_vsync),
+        .pix_de     (pix_de),
+        .pix_field  (pix_field),
+        .test_mode  (1'b0),
+        .scan_en    (1'b0),
+        .scan_clk   (1'b0),
+        .scan_in    (8'd0),
+        .scan_out   (scan_out),
+        .mbist_en   (1'b0),
+        .mbist_done (mbist_done),
+        .mbist_fail (mbist_fail)
+    );
+
+    // Clocks. Both resets fall at 1 ns, so they act on any start state before the first edge, and
+    // the pixel clock stops low.
+    bit settings_ready = 0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", core_period))
+            core_period = 8.695;
+        source.core_period = core_period;
+        settings_ready = 1;
+        forever #(core_period / 2.0) clk_core = ~clk_core;
+    end
+
+    initial begin
+        #1.0;
+        rst_core_n = 1'b0;
+        rst_pix_n = 1'b0;
+        forever begin
+            #(pix_period / 2.0);
+            if (pix_run || clk_pix)
+                clk_pix = ~clk_pix;
+        end
+    end
+
+    real core_edge_time = 0.0;
+    always @(posedge clk_core)
+        core_edge_time = $realtime;
+
+    longint pix_edges = 0;
+    always @(posedge clk_pix)
+        pix_edges++;
+
+    // Errors
+    int errors = 0;
+
+    function automatic void fail(input string message);
+        errors++;
+        if (errors <= 40)
+            $display("BENCH ERROR %0t: %s", $realtime, message);
+    endfunction
+
+    function automatic void expect_value(input string what, input longint got, input longint expected);
+        if (got != expected)
+            fail($sformatf("%s is 0x%0h, expected 0x%0h", what, got, expected));
+    endfunction
+
+    // Waits are delays from the last core edge, which costs less than an event control per cycle
+    task automatic to_core_phase(input int edges, input real phase);
+        real target;
+        target = core_edge_time + (real'(edges) + phase) * core_period;
+        if (target <= $realtime)
+            target = target + core_period;
+        #(target - $realtime);
+    endtask
+
+    task automatic wait_cycles(input int cycles);
+        to_core_phase(cycles > 0 ? cycles : 1, 0.3);
+    endtask
+
+    task automatic wait_source_cycle(input longint cycle);
+        if (cycle > source.cycle)
+            wait_cycles(int'(cycle - source.cycle));
+    endtask
+
+    task automatic wait_until_line(input int line);
+        real remaining;
+        while (source.line_global < line) begin
+            remaining = (source.edge_next - source.lead - real'(2 * source.cycle)
+                         + real'(line - source.line_global - 1) * source.line_samples) / 2.0 * core_period;
+            #(remaining > 20.0 ? remaining : 20.0);
+        end
+    endtask
+
+    task automatic wait_lines(input int lines);
+        wait_until_line(source.line_global + lines);
+    endtask
+
+    // Source cycle at a fraction of the current line, from its timing edge
+    task automatic wait_line_fraction(input real fraction);
+        wait_source_cycle(longint'((source.edge_now + fraction * source.line_samples) / 2.0));
+    endtask
+
+    longint ack_cycle = 0;
+
+    // Four-phase register access; inputs change a quarter cycle after an edge
+    task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                              output logic [31:0] value);
+        int edges;
+        to_core_phase(1, 0.25);
+        reg_req = 1'b1;
+        reg_write = write;
+        reg_addr = address;
+        reg_wdata = data;
+        edges = 0;
+        do begin
+            to_core_phase(1, 0.6);
+            edges++;
+        end while (!reg_ack && edges < 40);
+        value = reg_rdata;
+        ack_cycle = source.cycle;
+        if (!reg_ack)
+            fail($sformatf("no reg_ack for address 0x%0h", address));
+        to_core_phase(1, 0.25);
+        reg_req = 1'b0;
+        reg_write = 1'b0;
+        edges = 0;
+        do begin
+            to_core_phase(1, 0.6);
+            edges++;
+        end while (reg_ack && edges < 40);
+        if (reg_ack)
+            fail($sformatf("reg_ack stuck high for address 0x%0h", address));
+    endtask
+
+    task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+        reg_access(1'b0, address, 32'd0, value);
+    endtask
+
+    task automatic reg_write_word(input logic [7:0] address, input logic [31:0] data);
+        logic [31:0] unused;
+        reg_access(1'b1, address, data, unused);
+    endtask
+
+    function automatic int signed_offset(input logic [31:0] value);
+        return value[10] ? int'(value[10:0]) - 2048 : int'(value[10:0]);
+    endfunction
+
+    // Window, step and correction of the reference
+    int hstart = 260;
+    int hactive = 1280;
+    int vstart = 25;
+    int vactive = 720;
+    longint step = 64'd198 << 10;
+    int reference_offset [0:2] = '{0, 0, 0};
+    int alternate_offset [0:2] = '{0, 0, 0};
+    int reference_gain [0:2] = '{1024, 1024, 1024};
+
+    localparam int NO_OFFSET = 0;
+    localparam int REFERENCE_OFFSET = 1;
+    localparam int ALTERNATE_OFFSET = 2;
+
+    // Coefficient tables from the model, by tap count
+    int coefficient [4:6][0:63][0:5];
+    int taps = 0;
+
+    function automatic int signed_ten(input logic [11:0] value);
+        return value[9] ? int'(value[9:0]) - 1024 : int'(value[9:0]);
+    endfunction
+
+    task automatic load_coefficients();
+        logic [11:0] table4 [0:255];
+        logic [11:0] table5 [0:319];
+        logic [11:0] table6 [0:383];
+        table4 = '{default: 12'h5A5};
+        table5 = '{default: 12'h5A5};
+        table6 = '{default: 12'h5A5};
+        $readmemh("tests/cases/coefficients_taps4.hex", table4);
+        $readmemh("tests/cases/coefficients_taps5.hex", table5);
+        $readmemh("tests/cases/coefficients_taps6.hex", table6);
+        if (table4[255] === 12'h5A5 || table5[319] === 12'h5A5 || table6[383] === 12'h5A5)
+            fail("coefficient tables of tests/cases missing or short");
+        for (int phase = 0; phase < 64; phase++)
+            for (int k = 0; k < 6; k++) begin
+                coefficient[4][phase][k] = k < 4 ? signed_ten(table4[phase * 4 + k]) : 0;
+                coefficient[5][phase][k] = k < 5 ? signed_ten(table5[phase * 5 + k]) : 0;
+                coefficient[6][phase][k] = signed_ten(table6[phase * 6 + k]);
+            end
+    endtask
+
+    // Reference pixel: correction, then the polyphase filter at the truncated phase
+    function automatic int corrected(input int channel, input longint index, input int offsets);
+        int code;
+        int offset;
+        longint value;
+        case (channel)
+            0: code = int'(source.raw0[int'(index) & source.BUFFER_MASK]);
+            1: code = int'(source.raw1[int'(index) & source.BUFFER_MASK]);
+            default: code = int'(source.raw2[int'(index) & source.BUFFER_MASK]);
+        endcase
+        offset = offsets == REFERENCE_OFFSET ? reference_offset[channel]
+               : (offsets == ALTERNATE_OFFSET ? alternate_offset[channel] : 0);
+        value = (longint'(code - offset) * longint'(reference_gain[channel]) + 256) >>> 9;
+        return value < 0 ? 0 : (value > 2047 ? 2047 : int'(value));
+    endfunction
+
+    function automatic int reference_pixel(input int tap_count, input int channel, input longint position,
+                                           input int offsets);
+        longint index;
+        int phase;
+        longint acc;
+        longint value;
+        index = position >>> 16;
+        phase = int'((position >>> 10) & 63);
+        acc = 0;
+        for (int k = 0; k < tap_count; k++)
+            acc += longint'(coefficient[tap_count][phase][k])
+                 * longint'(corrected(channel, index - tap_count / 2 + 1 + k, offsets));
+        value = (acc + 64) >>> 7;
+        return value < 0 ? 0 : (value > 4095 ? 4095 : int'(value));
+    endfunction
+
+    // Output line being captured
+    localparam int MAX_PIXELS = 2048;
+    logic [11:0] pixel [0:2][0:MAX_PIXELS-1];
+    int pairs = 0;
+    int expected_pairs = 640;
+
+    function automatic bit pixel_fits(input int tap_count, input int m, input longint start, input int offsets);
+        longint position;
+        position = start + longint'(hstart + m) * step;
+        for (int channel = 0; channel < 3; channel++)
+            if (reference_pixel(tap_count, channel, position, offsets) != int'(pixel[channel][m]))
+                return 0;
+        return 1;
+    endfunction
+
+    function automatic bit line_fits(input int tap_count, input longint start, input int offsets);
+        for (int m = 0; m < 2 * pairs; m++)
+            if (!pixel_fits(tap_count, m, start, offsets))
+                return 0;
+        return 1;
+    endfunction
+
+    // Steepest pixel step of the line, which few starts explain
+    function automatic int anchor_pixel();
+        int best;
+        int anchor;
+        int sum;
+        best = -1;
+        anchor = 0;
+        for (int m = 0; m + 1 < 2 * pairs; m++) begin
+            sum = 0;
+            for (int channel = 0; channel < 3; channel++)
+                sum += int'(pixel[channel][m + 1]) > int'(pixel[channel][m])
+                     ? int'(pixel[channel][m + 1]) - int'(pixel[channel][m])
+                     : int'(pixel[channel][m]) - int'(pixel[channel][m + 1]);
+            if (sum > best) begin
+                best = sum;
+                anchor = m;
+            end
+        end
+        return anchor;
+    endfunction
+
+    // Source line and line start (on the 1/64 grid, within 6 samples of the timing edge) that give
+    // every pixel of the captured line exactly, newest line first; -1 if none does
+    localparam int SEARCH_GRID = 6 * 64;
+    localparam int SEARCH_LINES = 14;
+
+    function automatic int find_source(input int offsets, output longint found_start);
+        int anchor;
+        int line;
+        int slot;
+        int first_tap;
+        int last_tap;
+        longint centre;
+        longint start;
+        found_start = 0;
+        if (pairs == 0)
+            return -1;
+        anchor = anchor_pixel();
+        first_tap = taps == 0 ? 4 : taps;
+        last_tap = taps == 0 ? 6 : taps;
+        for (int tap_count = first_tap; tap_count <= last_tap; tap_count++)
+            for (int back = 0; back < SEARCH_LINES; back++) begin
+                line = source.line_global - back;
+                if (!source.line_logged(line))
+                    continue;
+                slot = line % source.LOG_LINES;
+                if (source.log_edge[slot] + real'(hstart) * real'(step) / 65536.0 - 16.0
+                    < real'(2 * source.cycle - source.BUFFER_MASK))
+                    continue;
+                centre = longint'($floor(source.log_edge[slot] * 64.0));
+                for (int d = 0; d <= 2 * SEARCH_GRID; d++) begin
+                    start = (centre + ((d % 2) == 0 ? longint'(d / 2) : -longint'(d / 2 + 1))) <<< 10;
+                    if (pixel_fits(tap_count, anchor, start, offsets)
+                        && pixel_fits(tap_count, anchor + 1, start, offsets)
+                        && line_fits(tap_count, start, offsets)) begin
+                        if (taps == 0) begin
+                            taps = tap_count;
+                            $display("BENCH NOTE output pixels match the %0d-tap table", taps);
+                        end
+                        found_start = start;
+                        return line;
+                    end
+                end
+            end
+        return -1;
+    endfunction
+
+    // Output lines. Each line starts at the leading edge of pix_hsync (active low at its reset
+    // value) and is matched against the source when pix_de falls.
+    localparam int RECORDS = 256;
+    bit monitor_on = 0;
+    bit match_on = 0;
+    bit hsync_previous = 0;
+    bit de_previous = 0;
+    int line_count = 0;
+    real line_begin = 0.0;
+    bit line_open = 0;
+    int record_source [0:RECORDS-1];
+    longint record_start [0:RECORDS-1];
+    real record_begin [0:RECORDS-1];
+    int record_pairs [0:RECORDS-1];
+    bit record_cut [0:RECORDS-1];
+    int record_other [0:RECORDS-1];
+
+    // Second match of each line, with other offsets: none for a matched line, the alternate ones
+    // for a line that fits no source line
+    bit other_on = 0;
+
+    // Restart of the pixel clock: edges counted from the restart, and the line in progress then
+    real restart_time = 1.0e30;
+    longint restart_edge = 0;
+    bit restart_watch = 0;
+    bit cut_reported = 0;
+    int cut_clocks = 0;
+
+    function automatic void close_line();
+        int slot;
+        longint start;
+        slot = line_count % RECORDS;
+        record_begin[slot] = line_begin;
+        record_pairs[slot] = pairs;
+        record_cut[slot] = restart_watch && line_begin < restart_time;
+        record_source[slot] = -1;
+        record_start[slot] = 0;
+        record_other[slot] = -1;
+        if (record_cut[slot])
+            $display("BENCH NOTE %0t: line in progress at the stop ended after %0d pairs, %0d of them after the restart",
+                     $realtime, pairs, cut_clocks);
+        else if (match_on) begin
+            if (pairs != expected_pairs)
+                record_source[slot] = -2;
+            else
+                record_source[slot] = find_source(REFERENCE_OFFSET, start);
+            record_start[slot] = start;
+            if (other_on && record_source[slot] >= 0)
+                record_other[slot] = find_source(NO_OFFSET, start);
+            else if (other_on && record_source[slot] == -1)
+                record_other[slot] = find_source(ALTERNATE_OFFSET, start);
+        end
+        line_count++;
+        line_open = 0;
+    endfunction
+
+    always @(negedge clk_pix) begin
+        bit hsync_now;
+        if (monitor_on) begin
+            hsync_now = !pix_hsync;
+            if (hsync_now && !hsync_previous) begin
+                if (line_open && pairs > 0)
+                    close_line();
+                line_open = 1;
+                line_begin = $realtime;
+                pairs = 0;
+            end
+            if (pix_de) begin
+                if (pairs < MAX_PIXELS / 2) begin
+                    pixel[0][2 * pairs] = pix_data[11:0];
+                    pixel[1][2 * pairs] = pix_data[23:12];
+                    pixel[2][2 * pairs] = pix_data[35:24];
+                    pixel[0][2 * pairs + 1] = pix_data[47:36];
+                    pixel[1][2 * pairs + 1] = pix_data[59:48];
+                    pixel[2][2 * pairs + 1] = pix_data[71:60];
+                end
+                pairs++;
+            end
+
+            // The line in progress at a noticed stop may keep pix_de for three clocks after the
+            // first rising edge of the restart, and no longer
+            if (restart_watch && pix_edges > restart_edge && line_begin < restart_time && pix_de) begin
+                cut_clocks++;
+                if (pix_edges - restart_edge >= 4 && !cut_reported) begin
+                    cut_reported = 1;
+                    fail($sformatf("pix_de still high after rising edge %0d of the restart, the line in progress must end within three clocks of the first",
+                                   pix_edges - restart_edge));
+                end
+            end
+            if (!pix_de && de_previous && line_open)
+                close_line();
+            hsync_previous = hsync_now;
+            de_previous = pix_de;
+        end
+    end
+
+    // Waits for lines to be recorded
+    task automatic wait_records(input int count, input int limit_lines);
+        int target;
+        int deadline;
+        target = line_count + count;
+        deadline = source.line_global + limit_lines;
+        while (line_count < target && source.line_global < deadline)
+            #(20.0 * pix_period);
+    endtask
+
+    function automatic int complete_since(input int first);
+        int count;
+        count = 0;
+        for (int k = first; k < line_count; k++)
+            if (!record_cut[k % RECORDS])
+                count++;
+        return count;
+    endfunction
+
+    function automatic string describe(input int slot);
+        if (record_source[slot] == -2)
+            return $sformatf("a line of %0d pairs, not %0d", record_pairs[slot], expected_pairs);
+        if (record_source[slot] < 0)
+            return "a line that no recent source line explains";
+        return $sformatf("source line %0d (edge at %.0f ns, start %.4f samples from it)", record_source[slot],
+                         source.log_time[record_source[slot] % source.LOG_LINES],
+                         real'(record_start[slot]) / 65536.0 - source.log_edge[record_source[slot] % source.LOG_LINES]);
+    endfunction
+
+    // Source setup: format, field length and the line of the first field start
+    task automatic start_source(input int format, input int field_lines, input int first_field_line);
+        source.field_lines = field_lines;
+        source.request_line_in_field = field_lines - first_field_line;
+        source.format_request = format;
+        wait_cycles(2);
+    endtask
+
+    task automatic content_window(input int first_pixel, input int pixels, input int first_line, input int lines);
+        source.content_hstart = first_pixel;
+        source.content_hactive = pixels;
+        source.content_vstart = first_line;
+        source.content_vactive = lines;
+    endtask
+
+    task automatic reset_both();
+        rst_core_n = 1'b0;
+        rst_pix_n = 1'b0;
+        wait_cycles(6);
+        #(core_period / 4.0);
+        rst_pix_n = 1'b1;
+        rst_core_n = 1'b1;
+        wait_cycles(4);
+        hsync_previous = 1'b1;
+        de_previous = 1'b0;
+        monitor_on = 1;
+    endtask
+
+    task automatic wait_lock(input int format, input int sync, input int limit_lines);
+        logic [31:0] value;
+        int deadline;
+        deadline = source.line_global + limit_lines;
+        value = 0;
+        while (source.line_global < deadline) begin
+            reg_read(STATUS, value);
+            if (value[1] && value[5:2] == 4'(format) && value[8:7] == 2'(sync))
+                break;
+            wait_cycles(300);
+        end
+        if (!(value[1] && value[5:2] == 4'(format) && value[8:7] == 2'(sync)))
+            fail($sformatf("no lock on format %0d with sync type %0d within %0d lines, STATUS 0x%0h", format, sync,
+                           limit_lines, value));
+    endtask
+
+    // Two consecutive output lines matched to consecutive source lines
+    task automatic wait_matched_pair(input string when, input int limit_lines, output int slot);
+        int deadline;
+        int previous;
+        deadline = source.line_global + limit_lines;
+        slot = -1;
+        previous = line_count;
+        while (source.line_global < deadline) begin
+            wait_records(1, deadline - source.line_global);
+            if (line_count > previous + 1) begin
+                slot = (line_count - 1) % RECORDS;
+                if (record_source[slot] >= 0 && record_source[(line_count - 2) % RECORDS] == record_source[slot] - 1)
+                    return;
+            end
+        end
+        slot = -1;
+        fail($sformatf("%s: no two consecutive output lines matched consecutive source lines within %0d lines, last one is %s",
+                       when, limit_lines, line_count > 0 ? describe((line_count - 1) % RECORDS) : "none"));
+    endtask
+
+    // Pixel clock stop of about five and a half lines, from now until the restart at 0.45 of a line.
+    // The sticky dropped bit, which the core sets for the descriptors it drops during the stop, is
+    // cleared after the last line start before the restart, so that after the restart it shows only
+    // what the pixel side drops.
+    task automatic clock_stop(input string name, input bit queued_line);
+        logic [31:0] value;
+        int stop_line;
+        int first_new;
+        int first_slot;
+        int new_lines;
+        int good_lines;
+        int slot;
+        real stopped;
+        longint written;
+        stop_line = source.line_global;
+        stopped = $realtime;
+        pix_run = 0;
+        $display("BENCH NOTE %0t: %s: pixel clock stopped in source line %0d, %0s", $realtime, name, stop_line,
+                 pix_de ? $sformatf("%0d pairs into an output line", pairs) : "between output lines");
+        wait_cycles(200);
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS pixel clock present during the stop", name), value[10], 0);
+        wait_until_line(stop_line + 5);
+        wait_line_fraction(0.3);
+        reg_write_word(STATUS, DROPPED);
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS descriptor dropped after W1C in the stop", name), value[13], 0);
+        wait_line_fraction(0.45);
+
+        written = 0;
+        for (int line = stop_line + 1; line <= source.line_global; line++)
+            if (source.log_line[line % source.LOG_LINES] >= vstart && source.log_line[line % source.LOG_LINES] < vstart + vactive)
+                written += hactive / 2;
+        restart_time = $realtime;
+        restart_edge = pix_edges;
+        cut_reported = 0;
+        cut_clocks = 0;
+        restart_watch = 1;
+        pix_run = 1;
+        $display("BENCH NOTE %0t: %s: pixel clock restarted after %.0f ns, at least %0d pairs written during the stop",
+                 $realtime, name, $realtime - stopped, written);
+        if (written <= 2048)
+            fail($sformatf("%s: only %0d pairs written during the stop, the case needs more than 2,048", name, written));
+        first_new = source.line_global + 1;
+        first_slot = line_count;
+
+        // Every line out after the restart was captured after it, starting with the first line
+        // that the core announces then, in order
+        while (source.line_global < first_new + 4 && complete_since(first_slot) < 2)
+            #(20.0 * pix_period);
+        new_lines = 0;
+        good_lines = 0;
+        for (int k = first_slot; k < line_count && new_lines < 2; k++) begin
+            slot = k % RECORDS;
+            if (record_cut[slot])
+                continue;
+            if (record_source[slot] < 0 || source.log_time[record_source[slot] % source.LOG_LINES] < restart_time)
+                fail($sformatf("%s: output line %0d after the restart (started %.0f ns after it) carries %s, not a line captured after the restart",
+                               name, new_lines, record_begin[slot] - restart_time, describe(slot)));
+            else if (record_source[slot] != first_new + good_lines)
+                fail($sformatf("%s: output line %0d after the restart carries %s, expected source line %0d", name, new_lines,
+                               describe(slot), first_new + good_lines));
+            else
+                good_lines++;
+            new_lines++;
+        end
+        if (new_lines < 2)
+            fail($sformatf("%s: %0d complete output lines in the two lines after the restart", name, new_lines));
+        else if (good_lines == 2)
+            $display("BENCH NOTE %s: output lines after the restart carry source lines %0d and %0d, the first announced after it",
+                     name, record_source[(line_count - 2) % RECORDS], record_source[(line_count - 1) % RECORDS]);
+        restart_watch = 0;
+
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS pixel clock present after the restart", name), value[10], 1);
+        expect_value($sformatf("%s: STATUS descriptor dropped after the restart, %0s", name,
+                               queued_line ? "a queued line was dropped" : "no line was queued"), value[13], queued_line);
+    endtask
+
+    // R-1: 720p60 with the table window and OUT_DELAY at reset, pixel clock stopped for more than
+    // 2,048 written pairs while a line is read, and again while a line waits in the queue
+    task automatic run_clock_stop();
+        int slot;
+        int line;
+        pix_period = PIX_720P;
+        hstart = source.table_hstart[FORMAT_720P60];
+        hactive = source.table_hactive[FORMAT_720P60];
+        vstart = source.table_vstart[FORMAT_720P60];
+        vactive = source.table_vactive[FORMAT_720P60];
+        expected_pairs = hactive / 2;
+        step = 64'd198 << 10;
+        content_window(hstart, hactive, vstart, vactive);
+        start_source(FORMAT_720P60, 60, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(STEP_OVERRIDE, 32'(step));
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_STEP);
+        wait_lock(FORMAT_720P60, SYNC_TRI, 14);
+        match_on = 1;
+        wait_matched_pair("before the stops", vstart + 14, slot);
+        if (slot < 0)
+            return;
+
+        // Stop in the middle of a line's pixels, with no line queued and the next descriptor due
+        // well after the core has timed the clock out
+        while (!(pix_de && pairs >= 300))
+            #(pix_period);
+        if ((source.edge_next - real'(2 * source.cycle)) / 2.0 < 300.0)
+            fail($sformatf("next timing edge only %.0f cycles after the stop in a line",
+                           (source.edge_next - real'(2 * source.cycle)) / 2.0));
+        clock_stop("stop in a line", 1'b0);
+
+        // Stop after a descriptor has arrived and before its line starts, once the line before
+        // has left the pins
+        wait_lines(1);
+        line = source.line_global;
+        wait_source_cycle(longint'(source.edge_now / 2.0) + 500);
+        slot = (line_count - 1) % RECORDS;
+        if (pix_de || line_open || record_source[slot] != line - 1)
+            fail($sformatf("source line %0d not waiting alone in the queue at the stop, last output line %s, pix_de %0b",
+                           line, describe(slot), pix_de));
+        clock_stop("stop before a line start", 1'b1);
+    endtask
+
+    // R-2: 720p60 YPbPr with the clamp loop at its reset values until the chroma offsets settle away
+    // from 0, then XGA60 on the pins within a line of the last sliced edge
+    task automatic run_rgbhv_offset();
+        logic [31:0] value;
+        logic [31:0] offset_now [0:2];
+        logic [31:0] offset_before [0:2];
+        logic [31:0] gain_now;
+        int held;
+        int deadline;
+        int slot;
+        int first;
+        int matched;
+        bit pins_seen;
+        pix_period = PIX_720P;
+        hstart = 300;
+        hactive = 512;
+        vstart = 4;
+        vactive = 24;
+        expected_pairs = hactive / 2;
+        step = 64'd198 << 10;
+        content_window(250, 700, vstart, vactive);
+        source.chroma_blank = 520;
+        start_source(FORMAT_720P60, 30, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(STEP_OVERRIDE, 32'(step));
+        reg_write_word(H_WINDOW, 32'((hactive << 16) | hstart));
+        reg_write_word(V_WINDOW, 32'((vactive << 16) | vstart));
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_LOOPS | CONTROL_STEP | CONTROL_WINDOW);
+        wait_lock(FORMAT_720P60, SYNC_TRI, 14);
+
+        // Offsets settled once they hold over three lines, read after the back-porch window
+        held = 0;
+        deadline = source.line_global + 40;
+        for (int channel = 0; channel < 3; channel++)
+            offset_before[channel] = 32'hFFFF_FFFF;
+        while (source.line_global < deadline && held < 3) begin
+            wait_lines(1);
+            wait_line_fraction(0.5);
+            for (int channel = 0; channel < 3; channel++)
+                reg_read(OFFSET0 + 8'(channel), offset_now[channel]);
+            if (offset_now == offset_before && offset_now[1][10:0] != 11'd0 && offset_now[2][10:0] != 11'd0)
+                held++;
+            else
+                held = 0;
+            offset_before = offset_now;
+        end
+        $display("BENCH NOTE %0t: 720p60 offsets %0d %0d %0d", $realtime, signed_offset(offset_now[0]),
+                 signed_offset(offset_now[1]), signed_offset(offset_now[2]));
+        if (held < 3) begin
+            fail("720p60 chroma offsets did not settle away from 0 within 40 lines");
+            return;
+        end
+        reg_read(GAIN_NOW, gain_now);
+        for (int channel = 0; channel < 3; channel++) begin
+            reference_offset[channel] = signed_offset(offset_now[channel]);
+            reference_gain[channel] = int'(gain_now[11:0]);
+        end
+
+        // The reference sees the offsets: the 720p60 lines fit with them and not without
+        match_on = 1;
+        other_on = 1;
+        wait_matched_pair("720p60 with the clamp loop", 6, slot);
+        if (slot < 0)
+            return;
+        if (record_other[slot] >= 0)
+            fail("the 720p60 line also fits with offsets of 0, so the pixel check cannot see them");
+        match_on = 0;
+        other_on = 0;
+
+        // XGA60 on the pins: HS comes within a line of the last sliced edge, so the signal stays
+        // present while the sync type goes from tri-level to the pins
+        start_source(FORMAT_XGA60, 30, 12);
+        $display("BENCH NOTE %0t: source changed to XGA60 on the HS and VS pins", $realtime);
+        pins_seen = 0;
+        deadline = source.line_global + 12;
+        while (source.line_global < deadline) begin
+            reg_read(STATUS, value);
+            if (!value[0])
+                fail($sformatf("STATUS signal present low after the change of source, STATUS 0x%0h", value));
+            if (value[8:7] == 2'(SYNC_PINS) && value[1] && value[5:2] == 4'(FORMAT_XGA60)) begin
+                pins_seen = 1;
+                break;
+            end
+            wait_cycles(400);
+        end
+        if (!pins_seen) begin
+            fail($sformatf("no lock on XGA60 on the pins within 12 lines, STATUS 0x%0h", value));
+            return;
+        end
+        $display("BENCH NOTE %0t: locked on XGA60 with sync type 3", $realtime);
+
+        // Offsets of an RGBHV source are 0, as from reset
+        for (int channel = 0; channel < 3; channel++) begin
+            reg_read(OFFSET0 + 8'(channel), value);
+            alternate_offset[channel] = signed_offset(value);
+            expect_value($sformatf("OFFSET%0d on the RGBHV source after YPbPr", channel), value, 0);
+        end
+        reg_read(GAIN_NOW, gain_now);
+        for (int channel = 0; channel < 3; channel++) begin
+            reference_offset[channel] = 0;
+            reference_gain[channel] = int'(gain_now[11:0]);
+        end
+
+        // Pixels with no offset, as the same source gives from reset. A line that does not fit is
+        // tried with the offsets that OFFSET0..2 read.
+        match_on = 1;
+        other_on = 1;
+        matched = 0;
+        first = line_count;
+        deadline = source.line_global + 20;
+        while (matched < 2 && source.line_global < deadline) begin
+            wait_records(1, deadline - source.line_global);
+            for (; first < line_count && matched < 2 && deadline > 0; first++) begin
+                slot = first % RECORDS;
+                if (record_source[slot] >= 0
+                    && source.log_format[record_source[slot] % source.LOG_LINES] == FORMAT_XGA60)
+                    matched++;
+                else begin
+                    fail($sformatf("XGA60 output line is %s with offsets of 0%s", describe(slot), record_other[slot] >= 0
+                                   ? $sformatf(", and fits source line %0d with the offsets %0d %0d %0d of OFFSET0..2",
+                                               record_other[slot], alternate_offset[0], alternate_offset[1], alternate_offset[2])
+                                   : ""));
+                    deadline = 0;
+                end
+            end
+        end
+        if (matched >= 2)
+            $display("BENCH NOTE %0d XGA60 output lines match the source with offsets of 0", matched);
+        else if (deadline > 0)
+            fail($sformatf("only %0d XGA60 output lines within 20 lines of the lock", matched));
+        match_on = 0;
+        other_on = 0;
+    endtask
+
+    // R-3: 1080p60 with an odd whole number of samples a line, so that line starts keep their
+    // fraction and alternate in parity, and a step of 1.0
+    localparam longint LINE_SAMPLES = 3407;
+
+    longint start_reference = 0;
+    int line_reference = 0;
+    longint pair_delta = 0;
+
+    function automatic longint line_start_of(input int line);
+        return start_reference + longint'(line - line_reference) * (LINE_SAMPLES <<< 16);
+    endfunction
+
+    function automatic longint pixel_sample(input int line, input int pixel_number);
+        return (line_start_of(line) + (longint'(pixel_number) <<< 16)) >>> 16;
+    endfunction
+
+    // Probe of one pair, given by the source cycle that drives it; the count is read once the
+    // pair's pixels are written
+    task automatic probe_pair(input longint cycle, input longint delta, output logic [31:0] value);
+        logic [31:0] check;
+        value = 0;
+        if (source.cycle > cycle - 80) begin
+            fail($sformatf("probe of source cycle %0d set too late, at cycle %0d", cycle, source.cycle));
+            return;
+        end
+        wait_source_cycle(cycle - 80);
+        reg_write_word(MARK_PAIR, 32'((cycle - delta) & 64'hFFFFF));
+        reg_read(LATENCY, check);
+        expect_value("LATENCY after arming", check, 0);
+        wait_source_cycle(cycle + 60);
+        reg_read(LATENCY, value);
+    endtask
+
+    function automatic bit active_line(input int line);
+        int field_line;
+        field_line = (source.line_in_field + line - source.line_global) % source.field_lines;
+        return field_line >= vstart + 1 && field_line < vstart + vactive - 1;
+    endfunction
+
+    task automatic run_latency(input int window_start);
+        logic [31:0] value;
+        int slot;
+        int line;
+        longint last_pair;
+        longint delta;
+        longint first;
+        int offset;
+        bit found;
+        bit valid_at [-6:6];
+        bit seen_at [-6:6];
+        pix_period = PIX_FAST;
+        hstart = window_start;
+        hactive = 1024;
+        vstart = 4;
+        vactive = 30;
+        expected_pairs = hactive / 2;
+        step = 64'h10000;
+        content_window(130, 700, vstart, vactive);
+        source.line_length = real'(LINE_SAMPLES);
+        start_source(FORMAT_1080P60, 40, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(STEP_OVERRIDE, 32'(step));
+        reg_write_word(H_WINDOW, 32'((hactive << 16) | hstart));
+        reg_write_word(V_WINDOW, 32'((vactive << 16) | vstart));
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_STEP | CONTROL_WINDOW);
+        wait_lock(FORMAT_1080P60, SYNC_TRI, 14);
+
+        // Line starts from the pixels of two consecutive lines, a whole line period apart
+        match_on = 1;
+        wait_matched_pair("1080p60 at a step of 1.0", vstart + 14, slot);
+        if (slot < 0)
+            return;
+        match_on = 0;
+        line_reference = record_source[slot];
+        start_reference = record_start[slot];
+        if (record_start[slot] - record_start[(line_count - 2) % RECORDS] != (LINE_SAMPLES <<< 16)) begin
+            fail($sformatf("line starts %.4f samples apart, the source's lines are %0d",
+                           real'(record_start[slot] - record_start[(line_count - 2) % RECORDS]) / 65536.0, LINE_SAMPLES));
+            return;
+        end
+        $display("BENCH NOTE source line %0d starts at sample %.4f, %.4f from its timing edge", line_reference,
+                 real'(start_reference) / 65536.0,
+                 real'(start_reference) / 65536.0 - source.log_edge[line_reference % source.LOG_LINES]);
+
+        // Pair numbering of the block against the source's, to a cycle or two from PAIR_COUNT, then
+        // exactly from the last pair of a line that holds a written pixel: the probe is valid there
+        // and not one pair later, whichever slot the pixel takes
+        reg_read(PAIR_COUNT, value);
+        delta = ack_cycle - 2 - longint'(value[19:0]);
+        for (int d = -6; d <= 6; d++) begin
+            valid_at[d] = 0;
+            seen_at[d] = 0;
+        end
+        line = source.line_global + 1;
+        found = 0;
+        offset = 0;
+        while (!found && offset >= -6 && offset <= 6) begin
+            while (!active_line(line) || (pixel_sample(line, hstart + hactive - 1) >>> 1) - 80 < source.cycle)
+                line++;
+            last_pair = pixel_sample(line, hstart + hactive - 1) >>> 1;
+            probe_pair(last_pair, delta + offset, value);
+            $display("BENCH NOTE line %0d: last pair cycle %0d, MARK_PAIR 0x%0h, LATENCY 0x%0h", line, last_pair,
+                     (last_pair - delta - offset) & 64'hFFFFF, value);
+            seen_at[offset] = 1;
+            valid_at[offset] = value[31];
+            if (value[31])
+                expect_value("LATENCY of the last pair of a line", value, 32'h8000_000C);
+            if (value[31] && offset > -6 && seen_at[offset - 1] && !valid_at[offset - 1])
+                found = 1;
+            else if (!value[31] && offset < 6 && seen_at[offset + 1] && valid_at[offset + 1]) begin
+                offset++;
+                found = 1;
+            end else
+                offset = value[31] ? offset - 1 : offset + 1;
+            line++;
+        end
+        if (!found) begin
+            fail("no pair numbering within six cycles of PAIR_COUNT makes the last pair of a line valid and the next one not");
+            return;
+        end
+        delta = delta + offset;
+        pair_delta = delta;
+        $display("BENCH NOTE pair numbering found: source cycle minus PAIR_COUNT is %0d", pair_delta);
+
+        // Pixel hstart in s0 of its pair first, where both slots hold written pixels, then in s1,
+        // where slot 0 holds pixel hstart - 1 outside the window
+        for (int parity = 0; parity < 2; parity++) begin
+            while (!active_line(line) || (pixel_sample(line, hstart) & 1) != parity
+                   || (pixel_sample(line, hstart) >>> 1) - 80 < source.cycle)
+                line++;
+            first = pixel_sample(line, hstart);
+            probe_pair(first >>> 1, pair_delta, value);
+            $display("BENCH NOTE line %0d: pixel %0d at sample %0d (s%0d), MARK_PAIR 0x%0h, LATENCY 0x%0h", line, hstart,
+                     first, parity, ((first >>> 1) - pair_delta) & 64'hFFFFF, value);
+            expect_value($sformatf("LATENCY with pixel %0d in s%0d of the marked pair (slot 0 %s)", hstart, parity,
+                                   parity == 0 ? "written" : $sformatf("pixel %0d, not written", hstart - 1)),
+                         value, 32'h8000_000C);
+            line++;
+        end
+    endtask
+
+    // Watchdog
+    real watchdog_ns = 3.0e6;
+    initial begin
+        while ($realtime < watchdog_ns)
+            #20000.0;
+        fail($sformatf("watchdog: run not finished after %.0f ns", watchdog_ns));
+        finish_run();
+    end
+
+    task automatic finish_run();
+        $display("BENCH SUMMARY %0d output lines, %0d errors", line_count, errors);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    endtask
+
+    initial begin
+        string name;
+        $timeformat(-9, 1, " ns", 10);
+        wait (settings_ready && source.ready);
+        if (!$value$plusargs("case=%s", name))
+            name = "";
+        $display("BENCH run %s, clk_core %.3f ns", name, core_period);
+        for (int r = 0; r < RECORDS; r++) begin
+            record_source[r] = -1;
+            record_start[r] = 0;
+            record_begin[r] = 0.0;
+            record_pairs[r] = 0;
+            record_cut[r] = 0;
+        end
+        load_coefficients();
+        case (name)
+            "clock_stop": run_clock_stop();
+            "rgbhv_offset": run_rgbhv_offset();
+            "latency_slot1": run_latency(192);
+            "latency_hstart0": run_latency(0);
+            default: fail($sformatf("unknown case '%s'", name));
+        endcase
+        finish_run();
+    end
+
+endmodule
