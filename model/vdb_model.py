@@ -340,6 +340,26 @@ def stop_lateness(arrival_ns, stop_ns, length_ns):
     return max(0.0, min(length_ns, restart_ns - arrival_ns))
 
 
+CUT_CLOCKS = 3
+
+
+def noticed_stop(queued, reading, in_flight=0, sent_during=0):
+    """Outcome of a stop of clk_pix that the core notices, from what the pixel side held at the stop.
+
+    The core keeps writing the FIFO during such a stop, so every line that waits for its start may
+    have been overwritten. Once the new link epoch has crossed after the restart, the pixel side drops
+    its queued lines and counts each as a dropped descriptor, and it cuts the line being read, whose
+    pix_de ends at most CUT_CLOCKS pixel clocks after the first rising edge of the restart, without
+    counting it. The core drops the descriptors of the line starts during the stop, and the pixel
+    side drops one that was in flight when it arrives; both count too. The next line out is the first
+    one that the core announces after the restart.
+    """
+    dropped = queued + in_flight + sent_during
+    return {"dropped": dropped, "status_dropped": dropped > 0, "cut": reading,
+            "de_clocks_after_restart": CUT_CLOCKS if reading else 0,
+            "next_line": "the first line announced after the restart"}
+
+
 # Memory BIST
 
 MARCH_OPERATIONS = 10
@@ -585,6 +605,13 @@ def show_stop(args):
     if clock_stop(args.length, args.pixel) == "never":
         print("line whose descriptor arrived %.1f ns before the stop starts %.1f ns later"
               % (args.before, stop_lateness(-args.before, 0.0, args.length)))
+    else:
+        outcome = noticed_stop(args.queued, args.reading, args.in_flight, args.sent)
+        print("if noticed: descriptors dropped and counted %d, STATUS[13] %d" % (outcome["dropped"], outcome["status_dropped"]))
+        if outcome["cut"]:
+            print("line in progress cut, pix_de ends at most %d pixel clocks after the first rising edge"
+                  % outcome["de_clocks_after_restart"])
+        print("next line out: %s" % outcome["next_line"])
 
 
 def main():
@@ -634,6 +661,10 @@ def main():
     command.add_argument("length", type=float, help="stop in ns")
     command.add_argument("--pixel", type=float, default=12.121, help="pixel clock period in ns")
     command.add_argument("--before", type=float, default=0.0, help="descriptor arrival, ns before the stop")
+    command.add_argument("--queued", type=int, default=0, help="lines waiting in the queue at the stop")
+    command.add_argument("--reading", action="store_true", help="a line is being read at the stop")
+    command.add_argument("--in-flight", type=int, default=0, help="descriptors in flight at the stop")
+    command.add_argument("--sent", type=int, default=0, help="line starts during the stop")
     command.set_defaults(run=show_stop)
 
     command = commands.add_parser("field", help="field of a field start")
