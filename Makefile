@@ -18,6 +18,7 @@ FLOORPLAN_DB := $(BUILD_DIR)/floorplan/$(BLOCK)_floorplan.odb
 SCAN_REPLACE_DB := $(BUILD_DIR)/scan_replace/$(BLOCK)_scan_replace.odb
 PDN_DB := $(BUILD_DIR)/pdn/$(BLOCK)_pdn.odb
 PLACE_INITIAL_DB := $(BUILD_DIR)/place_initial/$(BLOCK)_place_initial.odb
+SPARES_DB := $(BUILD_DIR)/spares/$(BLOCK)_spares.odb
 SCAN_STITCH_DB := $(BUILD_DIR)/scan_stitch/$(BLOCK)_scan_stitch.odb
 PLACE_DB := $(BUILD_DIR)/place/$(BLOCK)_place.odb
 PLACE_DEF := $(PLACE_DB:.odb=.def)
@@ -27,7 +28,7 @@ ROUTE_DB := $(BUILD_DIR)/route/$(BLOCK)_route.odb
 ECO_DB := $(BUILD_DIR)/eco/$(BLOCK)_eco.odb
 FINAL_DB := $(BUILD_DIR)/final/$(BLOCK)_final.odb
 
-.PHONY: test function synth floorplan place cts route eco final signoff chains-final ci chains check-floorplan equivalence early stage-figures FORCE
+.PHONY: test function synth floorplan spares place cts route eco final signoff chains-final ci chains check-floorplan equivalence early stage-figures FORCE
 
 # The test command of CI: the function checks, then the flow through placement
 test: function ci
@@ -41,6 +42,8 @@ synth: $(SYNTH_NETLIST)
 	@python3 scripts/chain_balance.py --report-only $(SYNTH_NETLIST)
 
 floorplan: $(FLOORPLAN_DB)
+
+spares: $(SPARES_DB)
 
 place: $(PLACE_DB)
 
@@ -75,7 +78,7 @@ chains: $(SYNTH_NETLIST)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DB)
-	START_DEF=$(PDN_DB:.odb=.def) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	START_DEF=$(PDN_DB:.odb=.def) SPARES_RECORD=$(BUILD_DIR)/spares/spares.txt openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	PLACE_DEF=$(PLACE_DEF) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	python3 scripts/chain_balance.py $(PLACE_NETLIST)
 
@@ -188,7 +191,8 @@ $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),NETLIST
 $(eval $(call layout_stage,scan_replace,flow/scan_replace.tcl,$(FLOORPLAN_DB),INPUT_DB=$(FLOORPLAN_DB)))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(SCAN_REPLACE_DB),INPUT_DB=$(SCAN_REPLACE_DB)))
 $(eval $(call layout_stage,place_initial,flow/place.tcl,$(PDN_DB),INPUT_DB=$(PDN_DB) STAGE=place_initial))
-$(eval $(call layout_stage,scan_stitch,flow/scan_stitch.tcl,$(PLACE_INITIAL_DB),INPUT_DB=$(PLACE_INITIAL_DB)))
+$(eval $(call layout_stage,spares,flow/spares.tcl,$(PLACE_INITIAL_DB),INPUT_DB=$(PLACE_INITIAL_DB)))
+$(eval $(call layout_stage,scan_stitch,flow/scan_stitch.tcl,$(SPARES_DB),INPUT_DB=$(SPARES_DB)))
 $(eval $(call layout_stage,place,flow/place.tcl,$(SCAN_STITCH_DB),INPUT_DB=$(SCAN_STITCH_DB) STAGE=place))
 
 # From the clock tree on, every mode is timed at the slow and fast corners

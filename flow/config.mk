@@ -49,6 +49,15 @@ export SCAN_BALANCE_PCT = 5
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 
+# Spare cells for metal-only fixes: a cluster template of 20 cells, with
+# tie cells of at most 8 loads (the kit's fanout limit), packed into 4 rows
+export SPARE_CLUSTERS = 24
+export SPARE_CELLS = sg13g2_inv_1 4 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 2 \
+                     sg13g2_o21ai_1 2 sg13g2_a22oi_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 \
+                     sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 2
+export SPARE_TIE_FANOUT = 8
+export SPARE_ROWS = 4
+
 # Power grid
 export PDN_RING_WIDTH = 5.0
 export PDN_RING_SPACING = 2.0

@@ -7,14 +7,15 @@ source [file join [file dirname [info script]] setup.tcl]
 # the unused SRAM inputs, four tied high and two tied low in every bit slice
 # of a few microns. Pins of one master and one owner that lie within span
 # microns of each other share a tie cell, up to limit pins, and the shared
-# nets are marked so that later repairs leave them whole.
+# nets are marked so that later repairs leave them whole. The spares' tie
+# cells are dont_touch and stay as they are.
 proc share_tie_cells {limit span} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set pins [dict create]
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {![string match sg13g2_tie* $master]} {
+        if {![string match sg13g2_tie* $master] || [$inst isDoNotTouch]} {
             continue
         }
         set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
@@ -220,5 +221,6 @@ check_placement
 global_connect
 set_mode [lindex $::env(MODES) 0]
 check_placed_design 1
+check_spares
 
 write_checkpoint_files cts

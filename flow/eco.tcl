@@ -75,6 +75,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 puts "eco: [check_antennas] antenna violations, [check_wiring] wiring faults"
+check_spares
 
 # Extraction drops the router's patches, so the database is written first
 write_checkpoint_files eco

@@ -16,6 +16,7 @@ set faults [check_wiring]
 if {$faults} {
     error "$faults wiring faults in the final layout"
 }
+check_spares
 report_design_area
 
 # Extraction drops the router's patches, so the database is written first

@@ -23,6 +23,9 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 check_placed_design [expr {$::env(STAGE) ne "place_initial"}]
+if {$::env(STAGE) ne "place_initial"} {
+    check_spares
+}
 
 write_checkpoint_files $::env(STAGE)
 write_verilog $::env(BUILD_DIR)/$::env(STAGE)/$::env(BLOCK)_$::env(STAGE).v

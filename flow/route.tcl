@@ -98,6 +98,7 @@ close $handle
 set antennas [check_antennas -report_file $report_dir/antenna.rpt]
 set faults [check_wiring]
 puts "route: $violations router violations, $antennas antenna violations, $faults wiring faults"
+check_spares
 
 # Extraction drops the router's patches, so the database is written first
 write_checkpoint_files route

@@ -163,3 +163,68 @@ proc check_placed_design {stitched} {
         error "[llength $open] supply pins unconnected, such as [lindex $open 0]"
     }
 }
+
+# Inputs of a spare cell that its tie net holds low: every input of a
+# gate, and a flop's data input
+proc tied_inputs {master} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"
+            && (![is_flop [$master getName]] || [$mterm getName] eq "D")} {
+            lappend pins [$mterm getName]
+        }
+    }
+    return $pins
+}
+
+# Spare cells keep the master, place and orientation that the spares stage
+# recorded, gates and tie nets their dont_touch, and every tied input a tie
+# net of its own cluster within the fanout limit
+proc check_spares {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set handle [open $::env(BUILD_DIR)/spares/spares.txt]
+    set checked 0
+    set faults {}
+    while {[gets $handle line] >= 0} {
+        if {[lindex $line 0] eq "cluster"} {
+            continue
+        }
+        lassign $line name master x y orient
+        incr checked
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend faults "$name removed"
+            continue
+        }
+        set place [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend faults "$name is [[$inst getMaster] getName]"
+        }
+        if {[$inst getLocation] ne $place || [$inst getOrient] ne $orient || [$inst getPlacementStatus] ne "FIRM"} {
+            lappend faults "$name moved to [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]"
+        }
+        if {![is_flop $master] && ![$inst isDoNotTouch]} {
+            lappend faults "$name lost its dont_touch"
+        }
+        set cluster [lindex [split $name _] 1]
+        if {[string match *_tie_* $name]} {
+            set net [$block findNet ${name}_net]
+            if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getITermCount] - 1 > $::env(SPARE_TIE_FANOUT)} {
+                lappend faults "tie net ${name}_net lost, free or over the fanout limit"
+            }
+            continue
+        }
+        foreach pin [tied_inputs [$inst getMaster]] {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || ![string match spare_${cluster}_tie_*_net [$net getName]]} {
+                lappend faults "$name/$pin is off its cluster's tie nets"
+            }
+        }
+    }
+    close $handle
+    if {$checked == 0 || [llength $faults]} {
+        error "spares: [llength $faults] faults in $checked cells, such as [lindex $faults 0]"
+    }
+    puts "spares: $checked cells at their recorded places, tied within their clusters"
+}

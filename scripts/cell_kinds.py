@@ -16,6 +16,10 @@ KINDS = [
     ("antenna diodes", r"^ANTENNA_"),
     ("scan output gates", r"^scan_out_gate_"),
 ]
+SPARE_KINDS = [
+    ("spare tie cells", r"^spare_c\d+_tie_\d+$"),
+    ("spare cells", r"^spare_c\d+_"),
+]
 
 
 def read_def(path):
@@ -51,6 +55,9 @@ def read_def(path):
 
 
 def kind_of(name, master):
+    for kind, pattern in SPARE_KINDS:
+        if re.match(pattern, name):
+            return kind
     if master.startswith("sg13g2_tie"):
         return "tie cells"
     if not master.startswith("sg13g2_"):

@@ -58,6 +58,36 @@ if {[info exists ::env(START_DEF)]} {
     verdict [expr {abs($start - 52.0) <= 1.0}] utilization [format "%.2f%% at the start of placement (52%% within 1 point), cells %.0f um2, macros %.0f um2" \
         $start [expr {$cells / $dbu / $dbu}] [expr {$macros / $dbu / $dbu}]]
     verdict [expr {$flops > 0 && $plain == 0}] scan "$flops scan flops and $plain plain flops at the start of placement"
+
+    # Spares come after the first placement, so they stand beside the
+    # starting figure and are not in it
+    set template 0
+    foreach {master count} $::env(SPARE_CELLS) {
+        incr template $count
+    }
+    set spares 0
+    set ties 0
+    set spare_area 0.0
+    if {[info exists ::env(SPARES_RECORD)] && [file readable $::env(SPARES_RECORD)]} {
+        set handle [open $::env(SPARES_RECORD)]
+        while {[gets $handle line] >= 0} {
+            lassign $line name master
+            if {$name eq "cluster"} {
+                continue
+            }
+            set size [[ord::get_db] findMaster $master]
+            set spare_area [expr {$spare_area + double([$size getWidth]) * [$size getHeight]}]
+            if {[string match *_tie_* $name]} {
+                incr ties
+            } else {
+                incr spares
+            }
+        }
+        close $handle
+    }
+    set expected [expr {$::env(SPARE_CLUSTERS) * $template}]
+    verdict [expr {$spares == $expected && $ties > 0}] spares [format "%d spare cells (%d clusters of %d) and %d tie cells, %.0f um2, %.2f%% with the start of placement" \
+        $spares $::env(SPARE_CLUSTERS) $template $ties [expr {$spare_area / $dbu / $dbu}] [expr {100.0 * ($cells + $macros + $spare_area) / $core_area}]]
     puts "start of placement check: $failures failed"
     exit [expr {$failures ? 1 : 0}]
 }
