@@ -455,6 +455,8 @@ channel correction of release 1.1 took 84 core flops. A fifth tap would add
 coefficient bits in the table and in each of the 3 copies), and 856 would
 fall out of the window. The shift-mode drop is worked under Power.
 ``scripts/chain_balance.py`` prints these figures for any netlist.
+The spare flops join the chains at layout in proportion to the domains'
+flops, which keeps the pixel share (see Spare cells).
 
 Clock gates are wrapped ``sg13g2_slgcp_1`` cells whose test enable is
 ``scan_en``, so they are open in shift. The register file's configuration
@@ -603,6 +605,172 @@ The logic band follows the data flow: input registers and the front end at
 the west, the phase accumulator, coefficients and multipliers at mid-width,
 write and read registers in front of each macro's pins, and the read side and
 output registers at the east.
+
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a gate-level fix
+after release can be made in the metal layers alone. They stand in 24
+clusters of one template of 20 cells, spread over the logic in proportion to
+it, and every later stage keeps them where and as they were placed. The
+figures below come from ``make final`` at commit ``8cb298e``.
+
+Kinds and count
+~~~~~~~~~~~~~~~
+
+The template follows what the block is built of and what a small fix needs.
+In the synthesis of release 1.1 the most common cells are ``o21ai`` (4,724),
+``a22oi`` (4,249), inverters (4,003), ``nor2`` (3,791), ``nand2`` (3,417),
+``a21oi`` (3,028) and ``xnor2`` (2,525), with ``xor2`` at 1,169. A typical
+fix adds a term to an enable or a select, inverts a condition or compares
+two bits, so each cluster holds inverters, NAND and NOR gates, the AND-OR
+and OR-AND gates ``a21oi``, ``o21ai`` and ``a22oi``, and an XOR and an XNOR.
+A multiplexer gives a bypass or a new source in one cell, and buffers of two
+strengths mend a slow or heavily loaded net. The flops are the block's own
+``sg13g2_sdfrbpq_1`` with reset, so a new register resets and shifts like
+its neighbours.
+
+===================== =========== ========
+cell                  per cluster in all
+===================== =========== ========
+``sg13g2_inv_1``      4           96
+``sg13g2_nand2_1``    2           48
+``sg13g2_nor2_1``     2           48
+``sg13g2_a21oi_1``    2           48
+``sg13g2_o21ai_1``    2           48
+``sg13g2_a22oi_1``    1           24
+``sg13g2_xor2_1``     1           24
+``sg13g2_xnor2_1``    1           24
+``sg13g2_mux2_1``     1           24
+``sg13g2_buf_2``      1           24
+``sg13g2_buf_4``      1           24
+``sg13g2_sdfrbpq_1``  2           48
+spare cells           20          480
+``sg13g2_tielo``      5           120
+===================== =========== ========
+
+The 480 spare cells are 1% of the block's 48,000 or so placed cells. The
+count sets how far a fix must reach: each cluster serves a 24th of the
+logic, about 1,650 cells and 280 flops, and of the logic cells of the first
+placement half lie within 118 um of a cluster (Manhattan distance to its
+centre) and 90% within 188 um, where a Metal2 or Metal3 wire adds a few tens
+of picoseconds. The template is set in ``flow/config.mk`` (``SPARE_CELLS``,
+``SPARE_CLUSTERS``).
+
+Places
+~~~~~~
+
+The stage ``spares`` (``flow/spares.tcl``) runs after the first global
+placement. It splits the placed logic (synthesized cells and flops, the
+placer's buffers left out) into 24 regions of equal cell count by recursive
+bisection. Each cut runs across the axis along which the region's cells
+spread more, so the dense middle of the band gets narrow regions and the
+sparse ends wide ones, and the registers in front of the SRAMs count like
+any other logic. A cluster is four rows of 22.56 um (15.12 um tall), put at
+the free place nearest the centroid of its region's logic: on whole rows,
+clear of the macros, their halos and every placement blockage, the partial
+ones in front of the SRAM pin edges too, since those hold room for the
+buses. Every cluster landed within 3.1 um of its centroid.
+
+A cluster's two flops take a domain from its region. Pixel flops go to
+every cluster whose region holds more pixel than core flops, and to at
+least the pixel domain's share of the clusters (12.81% of 24, so 3), taken
+in order of pixel share. The spare flops then keep the pixel share of the
+flops on which the chain plan rests (see Scan). No region is mostly pixel
+here, since the read capture registers and the read side lie among core
+logic, and clusters 11, 17 and 15 have the largest pixel shares (46%, 38%
+and 33%).
+
+======= ====== ================== ================ ===== ============ ==============
+cluster domain region x (um)      region y (um)    cells flops        place (um)
+                                                         core / pixel
+======= ====== ================== ================ ===== ============ ==============
+00      core   20.2 to 521.2      22.7 to 667.9    1,649 362 / 17     393.6, 529.2
+01      core   521.2 to 792.7     22.7 to 478.9    1,649 164 / 13     630.7, 378.0
+02      core   521.2 to 792.7     478.9 to 667.9   1,648 226 / 0      641.3, 555.7
+03      core   20.2 to 524.4      667.9 to 1,334.3 1,648 357 / 17     422.9, 812.7
+04      core   524.4 to 792.7     667.9 to 883.2   1,649 279 / 0      646.6, 767.3
+05      core   524.4 to 792.7     883.2 to 1,334.3 1,648 226 / 7      650.9, 971.5
+06      core   792.7 to 954.8     22.7 to 617.4    1,649 219 / 3      866.9, 457.4
+07      core   954.8 to 1,096.1   22.7 to 617.4    1,649 135 / 18     1,010.9, 412.0
+08      core   1,096.1 to 1,343.9 22.7 to 617.4    1,648 153 / 24     1,169.3, 461.2
+09      core   792.7 to 969.9     617.4 to 1,334.3 1,648 396 / 11     867.4, 797.6
+10      core   969.9 to 1,343.9   617.4 to 835.6   1,649 323 / 121    1,119.8, 722.0
+11      pixel  969.9 to 1,343.9   835.6 to 1,334.3 1,648 275 / 238    1,144.3, 945.0
+12      core   1,343.9 to 1,532.0 22.7 to 637.5    1,649 231 / 0      1,435.7, 453.6
+13      core   1,532.0 to 1,831.5 22.7 to 451.5    1,649 188 / 0      1,674.2, 374.2
+14      core   1,532.0 to 1,831.5 451.5 to 637.5   1,648 234 / 0      1,649.3, 536.8
+15      pixel  1,343.9 to 1,544.7 637.5 to 1,334.3 1,648 337 / 165    1,431.8, 842.9
+16      core   1,544.7 to 1,831.5 637.5 to 843.7   1,649 248 / 11     1,659.8, 744.7
+17      pixel  1,544.7 to 1,831.5 843.7 to 1,334.3 1,648 163 / 102    1,675.7, 926.1
+18      core   1,831.5 to 1,978.5 22.7 to 635.9    1,648 199 / 8      1,900.3, 468.7
+19      core   1,978.5 to 2,670.2 22.7 to 472.5    1,649 260 / 15     2,116.8, 381.8
+20      core   1,978.5 to 2,670.2 472.5 to 635.9   1,648 212 / 11     2,154.2, 544.3
+21      core   1,831.5 to 1,971.2 635.9 to 1,334.3 1,648 232 / 13     1,880.6, 797.6
+22      core   1,971.2 to 2,670.2 635.9 to 782.0   1,649 194 / 0      2,121.6, 691.7
+23      core   1,971.2 to 2,670.2 782.0 to 1,334.3 1,648 214 / 62     2,112.0, 884.5
+======= ====== ================== ================ ===== ============ ==============
+
+The place is the lower left corner of the cluster, and the cells are the
+logic cells of the region at the first placement.
+
+Connections
+~~~~~~~~~~~
+
+Every gate input and the data input of each flop are tied low by an
+``sg13g2_tielo`` of their own cluster, at most 8 inputs a tie cell (the
+kit's fanout limit), and gate outputs are left open. A spare flop is
+connected like any other register of its domain: ``CLK`` on the clock root
+(the output net of ``u_core_root_a.u_mux`` or ``u_pix_root.u_mux``),
+``RESET_B`` on the synchronized reset (the output net of
+``u_core_reset.u_bypass`` or ``u_pix_reset.u_bypass``) and ``SCE`` on
+``scan_en``. Scan stitching then handles it like every other flop: a core
+spare east of the group split moves to ``u_core_root_b``, and each one joins
+the chain of its place. The tree builder and the repair of the reset and
+scan enable trees buffer the spares with the rest.
+
+=================== ============================ ==========================================
+object              name                         example
+=================== ============================ ==========================================
+spare gate or flop  ``spare_c<NN>_<kind>_<n>``   ``spare_c07_nand2_0``, ``spare_c07_sdfrbpq_1``
+tie cell            ``spare_c<NN>_tie_<n>``      ``spare_c07_tie_0``
+tie net             ``spare_c<NN>_tie_<n>_net``  ``spare_c07_tie_0_net``
+=================== ============================ ==========================================
+
+The kind is the master without ``sg13g2_`` and its drive strength, and n
+counts from 0 within the cluster. A Verilog netlist cannot hold a net and a
+cell of the same name, so a tie net is named after its tie cell with
+``_net`` added.
+
+Gates, tie cells and tie nets are dont_touch, so repair, buffer removal and
+the tie sharing of the clock tree stage leave them alone, and every spare is
+fixed (FIRM), so no placement step moves it. The flops are not dont_touch,
+because the tree builder refuses a dont_touch sink. Repair has no cause to
+resize or remove them either: the data input sits on a dont_touch tie net,
+and the output drives one short scan hop without any slew, load or fanout
+violation. Every stage from the second placement on compares each spare with
+the record ``build/vdb/spares/spares.txt`` (master, place, orientation,
+dont_touch, tie nets of its own cluster within the fanout limit) and stops
+on any difference. Note that the database refuses to connect or disconnect
+a pin of a dont_touch cell or net, so a fix clears dont_touch on the spares
+and tie nets that it uses first.
+
+Utilization and chains
+~~~~~~~~~~~~~~~~~~~~~~
+
+The starting utilization stays a figure of the logic, and the spares are
+counted beside it, since they come after the first placement::
+
+    cells at placement        745,189 um2 (40,894 cells, 6,683 flops)
+    macros                    1,061,779 um2
+    utilization               51.98% at the start of placement
+    spares                    480 cells and 120 tie cells, 7,969 um2
+    with the spares           52.21%
+
+The 48 spare flops (42 core, 6 pixel) take the block to 6,731 flops, with
+5,869 core and 862 pixel flops (12.81%). The chains hold 839, 839, 838 and
+838 flops in group A, 839, 838 and 838 in group B and 862 in the pixel
+chain, a spread of 2.86% (``make chains-final``).
 
 Timing budgets
 --------------
