@@ -481,6 +481,22 @@ module vdb_review_tb;
         end
     end
 
+    // Outputs known once the monitor starts. A netlist run starts from unknown values, and a
+    // comparison with an unknown value would not fail.
+    bit unknown_reported = 0;
+
+    always @(negedge clk_core)
+        if (monitor_on && !unknown_reported && $isunknown({reg_ack, reg_rdata, mbist_done, mbist_fail})) begin
+            unknown_reported = 1;
+            fail($sformatf("unknown value on the register port or the BIST pins, reg_ack %b reg_rdata %h", reg_ack, reg_rdata));
+        end
+
+    always @(negedge clk_pix)
+        if (monitor_on && !unknown_reported && $isunknown({pix_data, pix_hsync, pix_vsync, pix_de, pix_field})) begin
+            unknown_reported = 1;
+            fail($sformatf("unknown value on the pixel outputs, pix_de %b pix_hsync %b pix_data %h", pix_de, pix_hsync, pix_data));
+        end
+
     // Waits for lines to be recorded
     task automatic wait_records(input int count, input int limit_lines);
         int target;
