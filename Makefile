@@ -30,8 +30,9 @@ FINAL_DB := $(BUILD_DIR)/final/$(BLOCK)_final.odb
 
 .PHONY: test function synth floorplan spares place cts route eco final signoff chains-final ci chains check-floorplan equivalence early stage-figures FORCE
 
-# The test command of CI: the function checks, then the flow through placement
-test: function ci
+# The test command of CI: the function checks, the review bench on the RTL,
+# then the flow through placement
+test: function review-rtl ci
 
 # Lock, design description, testbench, coverage and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -64,8 +65,8 @@ SIGNOFF_ARGS ?=
 signoff: $(FINAL_DB)
 	@status=0; \
 	signoff run signoff/vdb.toml -j $(THREADS) --out build/signoff/vdb $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan chains-final check-reset check-ir-shift check-clocks handoff; do \
-	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	for check in check-floorplan chains-final check-reset check-review check-ir-shift check-clocks handoff; do \
+	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(FINAL_NETLIST) REVIEW_CASES="$(REVIEW_BASE_CASES)" || status=1; \
 	done; exit $$status
 
 chains-final: $(FINAL_DB)
@@ -106,6 +107,30 @@ check-bist: $(CHECK_NETLIST) $(BIST_PROCEDURE)
 check-reset: $(CHECK_NETLIST)
 	$(CHECK_SIMULATION) --out $(BUILD_DIR)/check/reset$(if $(RESET_FAULT),_fault) \
 	    reset --netlist $(CHECK_NETLIST) $(if $(RESET_FAULT),--fault $(RESET_FAULT))
+
+# Review bench on a netlist, by default the final one as it stands, which
+# this check never rebuilds. Every case runs and must pass. The base layout
+# lacks the ECO patches of eco/, so on its netlist the clock stop and offset
+# cases fail and only the latency cases are expected to pass
+# (REVIEW_CASES="$(REVIEW_BASE_CASES)"), while the ECO netlist must pass all
+# four. review-rtl runs the latency cases on rtl/, or all four on a patched
+# copy with REVIEW_RTL=FOLDER (the folder that holds its rtl/, such as
+# $(BUILD_DIR)/metal_eco).
+REVIEW_ALL_CASES := clock_stop rgbhv_offset latency_slot1 latency_hstart0
+REVIEW_BASE_CASES := latency_slot1 latency_hstart0
+REVIEW_RTL ?=
+REVIEW_DIR = $(BUILD_DIR)/check/review
+
+.PHONY: check-review review-rtl
+
+check-review: CHECK_NETLIST = $(FINAL_NETLIST)
+check-review: REVIEW_CASES ?= $(REVIEW_ALL_CASES)
+check-review:
+	$(CHECK_SIMULATION) --out $(REVIEW_DIR)_netlist review --netlist $(CHECK_NETLIST) --cases $(REVIEW_CASES)
+
+review-rtl: REVIEW_CASES ?= $(if $(REVIEW_RTL),$(REVIEW_ALL_CASES),$(REVIEW_BASE_CASES))
+review-rtl:
+	$(CHECK_SIMULATION) --out $(REVIEW_DIR)_rtl$(if $(REVIEW_RTL),_copy) review --rtl $(or $(REVIEW_RTL),.) --cases $(REVIEW_CASES)
 
 # Layout checks on the final layout as it stands, which they never rebuild.
 # IR drop in shift with random scan data at the typical corner, then a

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Simulation checks of vdb_top: scan shift and memory BIST on a netlist, reset on the RTL and a netlist."""
+"""Simulation checks of vdb_top: scan shift and memory BIST on a netlist, reset and the review bench on the RTL and a netlist."""
 
 import argparse
 import hashlib
@@ -167,12 +167,13 @@ def simulate(command, sources, top, log):
     return code, output, time.monotonic() - start
 
 
-def judge(name, prefix, result, log):
+def judge(name, prefix, result, log, shown=None):
     """True when the bench ran to its end, reported a pass and the simulator agreed."""
     code, output, seconds = result
     lines = [line for line in output.splitlines() if line.startswith(prefix + " ")]
     for line in lines:
-        print(line)
+        if shown is None or re.match(shown, line):
+            print(line)
     verdict = lines[-1] if lines and lines[-1] in (f"{prefix} PASS", f"{prefix} FAIL") else None
     if code is None:
         print(f"{name}: no end after {TIME_LIMIT_S} s")
@@ -424,6 +425,52 @@ def check_reset(args):
     return passed
 
 
+# Review bench
+
+REVIEW_CASES = ("clock_stop", "rgbhv_offset", "latency_slot1", "latency_hstart0")
+REVIEW_SHOWN = r"BENCH (ERROR|SUMMARY|PASS|FAIL)"
+
+
+def check_review(args):
+    out = prepare_out(args.out)
+    design = json.loads((ROOT / "design.json").read_text())
+    models = kit_models(design["macros"][0])
+    if args.netlist:
+        if not args.netlist.is_file():
+            raise CheckError(f"netlist {args.netlist} is missing")
+        design_files = [args.netlist.resolve()]
+        what = f"netlist {args.netlist}"
+    else:
+        design_files = [(args.rtl / file).resolve() for file in design["files"]]
+        missing = [file for file in design_files if not file.is_file()]
+        if missing:
+            raise CheckError(f"RTL file {missing[0]} is missing")
+        what = "RTL" if args.rtl.resolve() == ROOT else f"RTL in {args.rtl}"
+    unknown = [case for case in args.cases if case not in REVIEW_CASES]
+    if unknown or not args.cases:
+        raise CheckError(f"no such case {' '.join(unknown)}; the cases are {', '.join(REVIEW_CASES)}")
+
+    sources = out / "sources.f"
+    write_sources(sources, models["cells"] + [models["macro"], models["core"]] + design_files
+                  + [ROOT / "tb/video_source.sv", ROOT / "tb/vdb_review_tb.sv"], defines=["FUNCTIONAL"])
+    print(f"review: {what}, cases {', '.join(args.cases)}")
+
+    # The bench must name the case it ran, so a plusarg that went astray fails
+    passed = True
+    verdicts = []
+    for case in args.cases:
+        log = out / f"{case}.log"
+        result = simulate(args.simulate + f" +case={case}", sources.resolve(), "vdb_review_tb", log)
+        case_passed = judge(f"review {case}", "BENCH", result, log, shown=REVIEW_SHOWN)
+        if not re.search(rf"^BENCH run {case},", result[1], re.M):
+            print(f"review {case}: the bench does not report this case; see {log}")
+            case_passed = False
+        verdicts.append(f"{case} {'PASS' if case_passed else 'FAIL'} ({result[2]:.0f} s)")
+        passed &= case_passed
+    print(f"review: {'PASS' if passed else 'FAIL'}, {', '.join(verdicts)}")
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--simulate", required=True,
@@ -451,8 +498,14 @@ def main():
     reset.add_argument("--netlist", type=Path, required=True)
     reset.add_argument("--fault", type=Path, help="patch applied to a copy of the RTL")
 
+    review = checks.add_parser("review", help="cases of the review bench on a netlist or the RTL")
+    source = review.add_mutually_exclusive_group(required=True)
+    source.add_argument("--netlist", type=Path)
+    source.add_argument("--rtl", type=Path, help="folder that holds the RTL files of design.json, such as a patched copy")
+    review.add_argument("--cases", nargs="*", default=[], help=f"cases of {', '.join(REVIEW_CASES)}")
+
     args = parser.parse_args()
-    check = {"scan": check_scan, "bist": check_bist, "reset": check_reset}[args.check]
+    check = {"scan": check_scan, "bist": check_bist, "reset": check_reset, "review": check_review}[args.check]
     try:
         passed = check(args)
     except CheckError as error:
