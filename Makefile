@@ -111,13 +111,13 @@ check-reset: $(CHECK_NETLIST)
 # Review bench on a netlist, by default the final one as it stands, which
 # this check never rebuilds. Every case runs and must pass. The base layout
 # lacks the ECO patches of eco/, so on its netlist the clock stop and offset
-# cases fail and only the latency cases are expected to pass
-# (REVIEW_CASES="$(REVIEW_BASE_CASES)"), while the ECO netlist must pass all
-# four. review-rtl runs the latency cases on rtl/, or all four on a patched
+# cases fail and only the others are expected to pass
+# (REVIEW_CASES="$(REVIEW_BASE_CASES)"), while the ECO netlist must pass them
+# all. review-rtl runs the base cases on rtl/, or all of them on a patched
 # copy with REVIEW_RTL=FOLDER (the folder that holds its rtl/, such as
 # $(BUILD_DIR)/metal_eco).
-REVIEW_ALL_CASES := clock_stop rgbhv_offset latency_slot1 latency_hstart0
-REVIEW_BASE_CASES := latency_slot1 latency_hstart0
+REVIEW_ALL_CASES := clock_stop rgbhv_offset latency_slot1 latency_hstart0 manual_gain
+REVIEW_BASE_CASES := latency_slot1 latency_hstart0 manual_gain
 REVIEW_RTL ?=
 REVIEW_DIR = $(BUILD_DIR)/check/review
 

@@ -13,11 +13,12 @@ gds = "$build/final/vdb_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
-# Second bench of the top: the latency probe with the marked pixel at either sample of its pair
+# Second bench of the top: the latency probe with the marked pixel at either sample of its pair,
+# and pixels at manual gains with bit 2 set
 [[extra_bench]]
 top = "vdb_review_tb"
 files = ["tb/video_source.sv", "tb/vdb_review_tb.sv"]
-plusargs = ["+case=latency_slot1", "+case=latency_hstart0"]
+plusargs = ["+case=latency_slot1", "+case=latency_hstart0", "+case=manual_gain"]
 
 # The grid is fed only at the TopMetal2 taps that the power grid script cuts
 # into the ring, at a sixth, a half and five sixths of the core width on the

@@ -7,6 +7,7 @@ module vdb_review_tb;
     localparam logic [7:0] CONTROL = 8'h01;
     localparam logic [7:0] STATUS = 8'h02;
     localparam logic [7:0] STEP_OVERRIDE = 8'h06;
+    localparam logic [7:0] GAIN0 = 8'h0B;
     localparam logic [7:0] OFFSET0 = 8'h10;
     localparam logic [7:0] GAIN_NOW = 8'h13;
     localparam logic [7:0] H_WINDOW = 8'h15;
@@ -849,6 +850,47 @@ module vdb_review_tb;
         other_on = 0;
     endtask
 
+    // Gains written with the loops off, each with bit 2 set, which no gain of the locked bench has
+    task automatic run_manual_gain();
+        int slot;
+        int gain [0:2];
+        gain = '{1028, 1100, 980};
+        pix_period = PIX_720P;
+        hstart = 300;
+        hactive = 512;
+        vstart = 4;
+        vactive = 24;
+        expected_pairs = hactive / 2;
+        step = 64'd198 << 10;
+        content_window(250, 700, vstart, vactive);
+        start_source(FORMAT_720P60, 30, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(STEP_OVERRIDE, 32'(step));
+        reg_write_word(H_WINDOW, 32'((hactive << 16) | hstart));
+        reg_write_word(V_WINDOW, 32'((vactive << 16) | vstart));
+        for (int channel = 0; channel < 3; channel++) begin
+            reg_write_word(GAIN0 + 8'(channel), 32'(gain[channel]));
+            reference_gain[channel] = gain[channel];
+        end
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_STEP | CONTROL_WINDOW);
+        wait_lock(FORMAT_720P60, SYNC_TRI, 14);
+        match_on = 1;
+        wait_matched_pair("720p60 at gains 1028, 1100 and 980", vstart + 14, slot);
+        match_on = 0;
+        if (slot < 0)
+            return;
+
+        // The pixels of the line just matched, which stay until the next line's pix_de, must not
+        // fit with bit 2 of any gain clear, or the check could not see that bit
+        for (int channel = 0; channel < 3; channel++) begin
+            reference_gain[channel] = gain[channel] & ~4;
+            if (line_fits(taps, record_start[slot], REFERENCE_OFFSET))
+                fail($sformatf("the matched line also fits with gain %0d on channel %0d", reference_gain[channel], channel));
+            reference_gain[channel] = gain[channel];
+        end
+    endtask
+
     // R-3: 1080p60 with an odd whole number of samples a line, so that line starts keep their
     // fraction and alternate in parity, and a step of 1.0
     localparam longint LINE_SAMPLES = 3407;
@@ -1029,6 +1071,7 @@ module vdb_review_tb;
             "rgbhv_offset": run_rgbhv_offset();
             "latency_slot1": run_latency(192);
             "latency_hstart0": run_latency(0);
+            "manual_gain": run_manual_gain();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
