@@ -59,6 +59,103 @@ The gate-level checks in ``tests/`` run on a netlist: scan shift through all
 eight chains with every macro enable watched (DR-7), memory BIST with a good
 and a faulty SRAM model, and the four-state reset check.
 
+Review bench
+------------
+
+The review bench (``tb/vdb_review_tb.sv``) stands beside the locked bench
+and drives the block through the same source model (``tb/video_source.sv``).
+It covers R-3 to R-5 of the design review and the manual gains, in five
+runs, each chosen with ``+case=NAME``. Every output line is matched exactly
+to a source line, as in the locked bench, and from the end of reset on every
+output pin must be known, so that a four-state netlist run cannot pass on an
+unknown value.
+
+=================== ========================================================
+case                what it checks
+=================== ========================================================
+``clock_stop``      720p60 with the table window and ``OUT_DELAY`` at its
+                    reset value. The pixel clock stops for about 5.5 lines,
+                    once in the middle of a line's pixels and once while a
+                    single line waits in the queue, with more than 2,048
+                    pairs written during each stop. ``pix_de`` must be low
+                    from the fourth rising edge after the restart, the first
+                    two lines out must be the first two that the core
+                    announces after it, ``STATUS[10]`` must be clear during
+                    the stop and set after it, and ``STATUS[13]`` must be set
+                    after the stop with the queued line and clear after the
+                    other (R-3).
+``rgbhv_offset``    720p60 YPbPr with the clamp loop on until the chroma
+                    offsets settle away from 0, then XGA60 on the HS and VS
+                    pins. Once the block locks on the pins, ``OFFSET0`` to
+                    ``OFFSET2`` must read 0 and the XGA60 lines must match the
+                    source with offsets of 0 (R-4).
+``latency_slot1``   1080p60 at a step of 1.0 with a window start of 192 and
+                    lines of 3,407 samples, so line starts alternate in
+                    parity. The pair numbering is found from the last pair of
+                    a line, then the pair that holds pixel ``hstart`` in s0
+                    and the pair that holds it in s1 (with pixel
+                    ``hstart - 1``, which is not written, in s0) must both give
+                    ``LATENCY`` 0x8000_000C (R-5).
+``latency_hstart0`` The same with a window start of 0.
+``manual_gain``     720p60 with the loops off and ``GAIN0`` to ``GAIN2`` at
+                    1,028, 1,100 and 980, each with bit 2 set. Two
+                    consecutive lines must match the source at these gains,
+                    and the last one must not match with bit 2 of any gain
+                    clear.
+=================== ========================================================
+
+The cases run in three places. ``make review-rtl`` runs every case but
+``clock_stop`` and ``rgbhv_offset`` on ``rtl/``, and ``make test`` includes
+it. With ``REVIEW_RTL`` naming the folder of a patched copy
+(``build/vdb/metal_eco`` after ``make metal-eco-rtl``) it runs all five. The
+sign-off configuration carries the same three cases as an extra bench, which
+its coverage and mutant checks run on the RTL. ``make check-review`` runs
+the cases on a netlist (``CHECK_NETLIST``, by default the final one) with
+the scan inputs held at 0, and every case that it runs must pass. The base
+layers lack the ECO patches, so ``make signoff`` leaves ``clock_stop`` and
+``rgbhv_offset`` out on the base netlist, while the netlist of the
+metal-only ECO must pass all five. Any failing case, a crash, a time-out, a
+missing netlist or a run that does not end on its own verdict fails the
+check.
+
+================= ============= ============= ============= ============= =============
+case              release 1.1   base RTL      patched RTL   base final    patched RTL
+                  RTL                                         netlist       synthesized
+================= ============= ============= ============= ============= =============
+clock_stop        fail          fail          pass          fail (32 s)   pass (21 s)
+rgbhv_offset      fail          fail          pass          fail (24 s)   pass (17 s)
+latency_slot1     fail          pass          pass          pass (20 s)   pass (10 s)
+latency_hstart0   pass          pass          pass          pass (21 s)   pass (9 s)
+manual_gain       pass          pass          pass          pass (11 s)   pass (8 s)
+================= ============= ============= ============= ============= =============
+
+The release 1.1 RTL is that of ``9363dfe``, and the other RTL that of
+``dbd9712``, with the patches of ``eco/`` applied to a copy for the patched
+columns. The RTL columns come from ``make review-rtl`` with every case,
+where each case takes 1 to 3 s in the simulator, build included. The netlist
+columns come from ``make check-review`` on the final netlist of the base
+layers and on the patched RTL synthesized as the base is, with the time of
+each case. The netlist of the metal-only ECO was not yet built when these
+runs were made, so no case has run on it.
+
+The bench has these known weaknesses:
+
+* Only one sticky ``STATUS[13]`` bit is checked after each stop, not the
+  number of dropped lines, and only one line is queued at the reset value
+  of ``OUT_DELAY``.
+* The bound of three clocks is read as ``pix_de`` low from the fourth rising
+  edge of the restart. The patched RTL ends the line after two.
+* R-4 is tested only from YPbPr to RGBHV. Only channels 1 and 2 have
+  offsets away from 0 there, and the gain is not checked after the change.
+* A window start of 0 cannot show R-5 in this geometry, so
+  ``latency_hstart0`` passes on the release 1.1 RTL too.
+* Pixel matching assumes that the interpolator truncates the phase to 1/64
+  of a sample.
+* With two pixel clocks between two noticed stops, ``STATUS[13]`` stays
+  clear on the patched and unpatched RTL alike, because the status receiver
+  discards transfers while the pixel side is not ready. This is open and
+  lies outside the ECO patches.
+
 Faults found by the bench
 -------------------------
 
@@ -145,3 +242,18 @@ matches. The run only bounds the settled depth (520 to 527), and the manual
 gains of the other runs (960, 1,056, 1,008 and 1,024) all have bit 2 clear.
 A run with the loops off and a channel 0 gain with bit 2 set would catch it.
 The bench is locked, so the survivor stands in ``tb/pending``.
+
+The base RTL of release 1.2 (``dbd9712``, with the latency probe fix of
+R-5) draws its mutants anew. ``signoff run signoff/vdb.toml --only mutants``
+(output folder ``build/signoff/mutants-base``) catches 28 of 30 in the
+general draw and 18 of 20 in control logic, against the bars of 26 and 14,
+with the locked bench alone catching the same. The survivors are the four
+known ones: the ``MEASURE`` match in ``line_lock`` and bit 2 of the channel 0
+gain copy in the general draw, and the status receiver's settle count never
+reset and ``result_valid`` inverted in ``format_detector`` in the control
+draw. The ``phase_accumulator`` ``valid`` survivor of release 1.1 is no
+longer drawn, because the R-5 fix changed the accumulator's text, and no new
+survivor appears. The review bench's ``manual_gain`` case, added to the extra
+bench, catches the gain copy mutant (29 of 30 in the general draw, output
+folder ``build/signoff/mutants-gain``). At a release only the locked bench
+counts, and it still misses that mutant, so its row in ``tb/pending`` stays.
