@@ -613,7 +613,7 @@ From release 1.2 the block carries spare cells, so that a gate-level fix
 after release can be made in the metal layers alone. They stand in 24
 clusters of one template of 20 cells, spread over the logic in proportion to
 it, and every later stage keeps them where and as they were placed. The
-figures below come from ``make final`` at commit ``8cb298e``.
+figures below come from ``make final`` at commit ``dbd9712``.
 
 Kinds and count
 ~~~~~~~~~~~~~~~
