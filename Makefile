@@ -228,6 +228,6 @@ $(eval $(call layout_stage,final,flow/finish.tcl,$(ECO_DB) flow/stream.py,INPUT_
 
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB) ;
 
-include flow/handoff.mk flow/handoff_test.mk
+include flow/handoff.mk flow/handoff_test.mk flow/metal_eco.mk
 
 FORCE:

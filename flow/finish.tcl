@@ -6,8 +6,10 @@ read_mode_constraints
 reread_mode_constraints
 set_kit_parasitics
 
-set folder $::env(BUILD_DIR)/final
-set name $folder/$::env(BLOCK)_final
+# A metal-only ECO finishes its own database under its stage name
+set stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "final"}]
+set folder $::env(BUILD_DIR)/$stage
+set name $folder/$::env(BLOCK)_$stage
 
 # Every cell on its supplies, legal, and wired without opens
 global_connect
@@ -16,11 +18,16 @@ set faults [check_wiring]
 if {$faults} {
     error "$faults wiring faults in the final layout"
 }
-check_spares
+if {[info exists ::env(SPARES_USED)]} {
+    source [file join [file dirname [info script]] metal_eco_spares.tcl]
+    check_spares_after_eco $::env(SPARES_USED)
+} else {
+    check_spares
+}
 report_design_area
 
 # Extraction drops the router's patches, so the database is written first
-write_checkpoint_files final
+write_checkpoint_files $stage
 write_verilog -remove_cells [list {*}$::env(FILL_CELLS)] $name.v
 
 # GDS and picture, by KLayout
@@ -34,5 +41,5 @@ exec klayout -zz -rd def_file=$name.def \
     -r [file join [file dirname [info script]] stream.py] >@ stdout 2>@ stderr
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-report_scene_slacks "final, extracted"
+report_scene_slacks "$stage, extracted"
 write_spef $name.spef

@@ -1,0 +1,137 @@
+# Metal-only ECO of the routed base: the RTL patches of eco/ in a copy of the
+# RTL, its synthesis, the logic patch against the base netlist mapped onto
+# the spare kinds, the rewired layout and its proof
+
+ECO_DIR := $(BUILD_DIR)/metal_eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_JSON := $(ECO_DIR)/design.json
+ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(BLOCK)_synth.v
+ECO_STEM := $(ECO_DIR)/$(BLOCK)_metal_eco
+ECO_PATCH := $(ECO_DIR)/patch.json
+ECO_PATCH_MAPPED := $(ECO_DIR)/patch_mapped.v
+ECO_SPARE_GATES := $(ECO_DIR)/spare_gates.tcl
+ECO_ROUTED_DB := $(ECO_DIR)/$(BLOCK)_metal_eco_routed.odb
+
+# The base is the routed database of this build with its netlist.
+# ECO_BASE_DB may name another build's. The stage reads the base and never
+# rebuilds it, so a change of the base scripts does not reach a frozen base.
+ECO_BASE_DB ?= $(FINAL_DB)
+ECO_BASE_NETLIST ?= $(ECO_BASE_DB:.odb=.v)
+ECO_BASE_FILES = $(ECO_BASE_DB) $(ECO_BASE_NETLIST) $(BUILD_DIR)/spares/spares.txt
+
+.PHONY: metal-eco metal-eco-rtl metal-eco-synth metal-eco-patch equivalence-eco signoff-eco
+
+metal-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done
+
+metal-eco-rtl: $(ECO_DESIGN_JSON)
+
+metal-eco-synth: $(ECO_SYNTH_NETLIST)
+
+metal-eco-patch: $(ECO_DIR)/spare_gates$(if $(ECO_FAULT),_fault).tcl
+
+# RTL copy with the patches applied in name order, and its design description
+$(ECO_DIR)/rtl.sha256: FORCE
+	@test -n "$(ECO_PATCHES)" || { echo "no patch in eco/"; exit 1; }
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(ECO_PATCHES),patches in name order)
+
+$(ECO_DESIGN_JSON): $(ECO_DIR)/rtl.sha256
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)/rtl
+	cp --parents $(RTL_FILES) $(ECO_DIR)/
+	set -e; for patch in $(abspath $(ECO_PATCHES)); do patch -p1 -F 0 -s -d $(ECO_DIR) -i $$patch; done
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(ECO_DIR) $@
+
+# Synthesis of the patched RTL exactly as the base, the reference of the proof
+ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+
+$(ECO_DIR)/synth/inputs.sha256: $(ECO_DESIGN_JSON) FORCE
+	$(call stamp,$(ECO_DESIGN_JSON) $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION) $(THREADS))
+
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth/inputs.sha256
+	$(SYNTHESIZE) $(ECO_DESIGN_JSON) $@ $(THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/domains.rpt
+
+# Patch against the netlist of the routed base, whose nets and load pins
+# are those of the database after repair and scan. Scan stays in its
+# functional state, and the scan outputs that stitching added are not
+# compared.
+ECO_HOLD := scan_en=0 test_mode=0
+ECO_INSERTED := scan_out*
+
+$(ECO_DIR)/base.sha256: FORCE
+	@for file in $(ECO_BASE_FILES); do test -f $$file || { echo "metal-eco: no $$file, the routed base comes from make final"; exit 1; }; done
+	$(call stamp,$(ECO_BASE_FILES),routed base)
+
+$(ECO_DIR)/patch.sha256: $(ECO_DIR)/base.sha256 $(ECO_SYNTH_NETLIST) FORCE
+	$(call stamp,$(ECO_DIR)/base.sha256 $(ECO_SYNTH_NETLIST) scripts/eco_patch.py scripts/netlist.py,$(LIB_FILES) $(ECO_HOLD) $(ECO_INSERTED))
+
+$(ECO_PATCH): $(ECO_DIR)/patch.sha256
+	python3 scripts/eco_patch.py find --base $(ECO_BASE_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+	    $(foreach lib,$(LIB_FILES),--liberty $(lib)) $(foreach item,$(ECO_HOLD),--hold $(item)) \
+	    $(foreach port,$(ECO_INSERTED),--inserted '$(port)') --out $@ --verilog $(ECO_DIR)/patch.v \
+	    > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+	@grep -v '^  changed' $(ECO_DIR)/patch.log
+
+# The patch on the masters of the free spares, then checked again in the
+# base netlist. ECO_FAULT=load leaves one moved load on its base net, which
+# the check must find, so make metal-eco-patch ECO_FAULT=load fails.
+ECO_SPARE_MASTERS = python3 -c 'import json, sys; \
+    print(" ".join(sorted(sum(json.load(open(sys.argv[1]))["spare_masters"].values(), []))))' $(ECO_PATCH)
+
+$(ECO_PATCH_MAPPED): $(ECO_PATCH) tools/map_spares.tcl
+	$(MAP_SPARES) $(ECO_DIR)/patch.v $@ $$($(ECO_SPARE_MASTERS)) > $(ECO_DIR)/map.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/map.log; exit 1; }
+
+ECO_MAP = python3 scripts/eco_patch.py spares --patch $(ECO_PATCH) --mapped $(ECO_PATCH_MAPPED)
+
+$(ECO_SPARE_GATES): $(ECO_PATCH_MAPPED) scripts/eco_patch.py
+	$(ECO_MAP) --out $@
+
+$(ECO_DIR)/spare_gates_fault.tcl: $(ECO_PATCH_MAPPED) scripts/eco_patch.py FORCE
+	$(ECO_MAP) --fault $(ECO_FAULT) --out $@
+
+# Layout: the patch on the spares of the routed base, then the finishing
+# steps of the base under the stage name metal_eco, which write the
+# database, DEF, netlist, GDS, picture and SPEF as $(ECO_STEM).*
+$(ECO_DIR)/routed.sha256: $(ECO_DIR)/base.sha256 $(ECO_SPARE_GATES) FORCE
+	$(call stamp,$(ECO_DIR)/base.sha256 $(ECO_SPARE_GATES) flow/metal_eco.tcl $(STAGE_COMMON) $(SDC_FILES),$(LAYOUT_VERSION) $(THREADS))
+
+$(ECO_ROUTED_DB): $(ECO_DIR)/routed.sha256
+	INPUT_DB=$(ECO_BASE_DB) SPARE_GATES=$(ECO_SPARE_GATES) OUTPUT_DB=$@ CORNERS="$(TIMING_CORNERS)" \
+	    $(LAYOUT) flow/metal_eco.tcl > $(ECO_DIR)/metal_eco.log 2>&1 || { tail -30 $(ECO_DIR)/metal_eco.log; exit 1; }
+	@grep '^metal_eco: [0-9]' $(ECO_DIR)/metal_eco.log
+
+$(ECO_DIR)/finish.sha256: $(ECO_ROUTED_DB) FORCE
+	$(call stamp,$(ECO_ROUTED_DB) flow/finish.tcl flow/metal_eco_spares.tcl flow/stream.py $(STAGE_COMMON) $(SDC_FILES),$(LAYOUT_VERSION) $(THREADS))
+
+$(ECO_STEM).odb: $(ECO_DIR)/finish.sha256
+	FINAL_STAGE=metal_eco SPARES_USED=$(ECO_DIR)/spares_used.txt INPUT_DB=$(ECO_ROUTED_DB) CORNERS="$(TIMING_CORNERS)" \
+	    $(LAYOUT) flow/finish.tcl > $(ECO_DIR)/finish.log 2>&1 || { tail -30 $(ECO_DIR)/finish.log; exit 1; }
+	@sed -n '/^metal_eco, extracted/,/capture_fast/p' $(ECO_DIR)/finish.log
+
+$(ECO_STEM).v $(ECO_STEM).def $(ECO_STEM).spef $(ECO_STEM).gds: $(ECO_STEM).odb ;
+
+# Proof of the ECO netlist against the patched RTL, with the scan handling of
+# the base's check
+$(ECO_DIR)/proof.done: $(ECO_STEM).v $(ECO_SYNTH_NETLIST)
+	$(call run_equivalence,$(ECO_DIR)/equivalence,$(ECO_STEM).v,$(ECO_DIR)/synth/stages,$(ECO_RTL_FILES))
+	@touch $@
+
+equivalence-eco:
+	rm -f $(ECO_DIR)/proof.done
+	$(MAKE) --no-print-directory $(ECO_DIR)/proof.done
+
+# Whole sign-off of the ECO layout, then the project's own checks and the
+# hand-off views on it, in folders of their own
+ECO_CHECKS = CHECK_NETLIST=$(ECO_STEM).v CHECK_DEF=$(ECO_STEM).def CHECK_SPEF=$(ECO_STEM).spef \
+    LAYOUT_CHECK_DIR=$(ECO_DIR)/check FINAL_DB=$(ECO_STEM).odb FINAL_STEM=$(ECO_STEM) \
+    HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK_DIR=$(ECO_DIR)/handoff_test
+
+signoff-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done
+	@status=0; \
+	signoff run signoff/vdb_eco.toml -j $(THREADS) --out build/signoff/vdb-eco $(SIGNOFF_ARGS) || status=1; \
+	for check in check-floorplan chains-final check-reset check-ir-shift check-clocks handoff; do \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; \
+	done; exit $$status
