@@ -1,0 +1,29 @@
+include = ["signoff/vdb.limits.toml", "signoff/vdb_common.toml"]
+name = "vdb-eco"
+
+# The patched RTL and its synthesis, which the ECO layout is proved against
+design = "$build/metal_eco/design.json"
+
+[vars]
+build = "build/vdb"
+
+[files]
+synth = "$build/metal_eco/synth/vdb_synth.v"
+def = "$build/metal_eco/vdb_metal_eco.def"
+gds = "$build/metal_eco/vdb_metal_eco.gds"
+
+# The ECO only rewires spare cells and loads on Metal1 to Metal5, so the
+# cells, their places, the pins, the outline, the clock tree and the two top
+# metals of the grid stay as the routed base has them
+[frozen]
+start = "$build/final/vdb_final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "ports", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only ECO of release 1.2 on the spare cells of the routed base"
+
+# The review bench with every case, the pixel clock stop and RGBHV offset
+# runs too, which only the patched RTL passes
+[[extra_bench]]
+top = "vdb_review_tb"
+files = ["tb/video_source.sv", "tb/vdb_review_tb.sv"]
+plusargs = ["+case=clock_stop", "+case=rgbhv_offset", "+case=latency_slot1", "+case=latency_hstart0", "+case=manual_gain"]
