@@ -287,3 +287,103 @@ constraints by mode and corner   ``func``, ``mbist``, ``shift``, ``capture``
 scan netlist and description     chain order, groups, domains and lengths
 test procedure                   ``doc/test_procedure.rst``
 ================================ ==========================================
+
+Metal-only changes
+------------------
+
+From release 1.2 on, the base layers carry spare cells, so that a later
+logic fix can be made in the metal alone. The spares stage puts 24 clusters
+of 20 cells near the middle of 24 regions that hold equal shares of the
+logic. A cluster holds four
+inverters, two each of NAND2, NOR2, AOI21 and OAI21, one each of AOI22,
+XOR2, XNOR2 and MUX2, two buffers and two scan flops with reset. Every gate
+input is held low by the cluster's own tie cells (at most 8 loads each). The
+spares are fixed, the gates and tie nets are dont_touch, and every stage
+checks them against the record that the spares stage writes
+(``build/vdb/spares/spares.txt``).
+
+A metal-only change starts from an RTL patch in ``eco/`` (for ``patch -p1``
+against ``rtl/``). ``rtl/`` and the flow scripts stay as they are, so that
+``make final`` still rebuilds the frozen base. With the routed base built,
+``make metal-eco`` runs the stage in ``build/vdb/metal_eco``:
+
+1. Every patch of ``eco/`` is applied, in name order, to a copy of the RTL,
+   which is synthesized exactly as the base is.
+2. ``scripts/eco_patch.py`` compares the netlist of the routed base with the
+   new one by simulation from the registers and the input ports. Where a
+   register input differs, it moves the loads of a base net onto the net of
+   the new netlist that gives the right values, and takes the fan-in cone
+   of that net down to nets that the base already has. The patched base is
+   then simulated again against the new netlist at every register input and
+   output port.
+3. The patch is mapped onto the masters of the free spares alone and is
+   checked once more in the base netlist.
+4. ``flow/metal_eco.tcl`` gives each patch gate the free spare of its kind
+   nearest its loads, moves the loads and cuts off the base logic that is
+   left without loads, whose open inputs go to the nearest spare tie net
+   with room. Only the nets whose pins changed are routed again, with the
+   base's routing layers. No cell is added, removed, moved or resized, and
+   the fill stays.
+5. The database is finished as the base is (DEF, netlist, GDS, SPEF). In
+   place of the base's spare check, the used spares must have every input
+   driven and their output read, and every other spare must still be tied
+   and unread.
+6. The ECO netlist is proved equal to the patched RTL, as the base's
+   netlist is proved equal to its RTL.
+
+The stage always starts from the routed base, so the patch covers every
+patch of ``eco/`` at once. A later change adds its own patch file, and
+``make metal-eco`` builds the whole patch again. When a kind runs out, the
+stage stops with the kind that it lacks (``the base lacks free spares``), and
+the change can't be made in the metal alone. A change that adds or removes
+a register stops too, since the patch is built from gates only.
+``ECO_BASE_DB`` names another routed base where needed.
+
+The sign-off configuration of the ECO is ``signoff/vdb_eco.toml``. It
+includes the same locked limits and the settings that the base shares
+(``signoff/vdb_common.toml``), and it judges the patched RTL, its synthesis
+and the ECO layout. Its ``[frozen]`` table starts from the DEF of the
+routed base and keeps the base layers with the fill, the placement, the
+pins, their order, the ports, the outline, the clock tree and the TopMetal1
+and TopMetal2 grid. Run it with
+``signoff run signoff/vdb_eco.toml -j 8 --out build/signoff/vdb-eco``, or
+with ``make signoff-eco``, which adds the project's own checks and the
+hand-off views of the ECO layout (not run yet).
+
+``make metal-eco-patch ECO_FAULT=load`` leaves one moved load on its base
+net. The check after mapping must then fail, and it does (113 register
+inputs wrong, such as ``u_fifo_read.entry_valid[0]/D``).
+
+Release 1.2 is made so, with ``eco/r1_epoch_flush.patch`` and
+``eco/r2_offset_clear.patch`` (R-3 and R-4 in ``doc/design_review.rst``).
+``make metal-eco THREADS=4`` at commit ``363b606``, on the routed base of
+commit ``dbd9712``, gave the figures below. From an empty folder the whole
+stage, synthesis included, took 354 s on a shared machine, and it wrote the
+same DEF and netlist as an earlier run. The slacks come from
+``signoff run signoff/vdb_eco.toml --only timing`` on that layout.
+
+================================== =========================================
+item                               release 1.2 ECO
+================================== =========================================
+register inputs changed            147
+spares used                        10: 4 NOR2, 2 NAND2, 2 inverters, 1 AOI21,
+                                   1 AOI22
+cells reconnected                  15 (10 spares, 5 loads of the base)
+base cells cut off                 3, with 6 inputs moved to spare tie nets
+nets routed again                  37
+cells added, removed, moved        0
+setup slack, slow and fast corner  0.897 ns, 3.501 ns
+hold slack, slow and fast corner   0.378 ns, 0.119 ns
+router violations, antenna faults  0, 0
+================================== =========================================
+
+Of the ECO's sign-off, these checks were run at commit ``394a2e0`` in
+several runs with ``--only``, and all passed: lock, design, bench, coverage
+(which runs the review bench's four cases, and each printed BENCH PASS),
+size, equiv, rtl, structure, crossings, frozen (no cell added, removed,
+resized or moved, 37 nets rerouted), placement, macros, grid, routing,
+antenna, lvs and the whole timing group. The rtl check proved all but 714
+of 22,369 compare points, most of them in the interpolators and the channel
+correction, and ran those on random cycles. Mutants, power, IR drop and the
+project checks (goals, faults, record) were not run on the ECO layout, and
+drc and gatesim had not finished when this was written.
