@@ -28,11 +28,11 @@ ROUTE_DB := $(BUILD_DIR)/route/$(BLOCK)_route.odb
 ECO_DB := $(BUILD_DIR)/eco/$(BLOCK)_eco.odb
 FINAL_DB := $(BUILD_DIR)/final/$(BLOCK)_final.odb
 
-.PHONY: test function synth floorplan spares place cts route eco final signoff chains-final ci chains check-floorplan equivalence early stage-figures FORCE
+.PHONY: test function synth floorplan spares place cts route eco final signoff signoff-base chains-final ci chains check-floorplan equivalence early stage-figures FORCE
 
-# The test command of CI: the function checks, the review bench on the RTL,
-# then the flow through placement
-test: function review-rtl ci
+# The test command of CI: the function checks of the base and of the patched
+# RTL, the review bench on both, then the flow through placement
+test: function function-eco review-rtl review-eco-rtl ci
 
 # Lock, design description, testbench, coverage and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -57,12 +57,16 @@ eco: $(ECO_DB)
 # Final database, DEF, netlist, SPEF, GDS and picture
 final: $(FINAL_DB)
 
-# Whole sign-off of the final layout, then the project's own checks on it and
-# the hand-off views with their checks. Every check runs, and the target
-# fails if any of them failed.
+# The release is the metal-only ECO layout on the base layers: make signoff
+# builds both, runs the whole sign-off of the ECO layout and every own check
+# and hand-off check on it (flow/metal_eco.mk). signoff-base does the same
+# for the base layout, where the review cases of the ECO patches are left out.
+# Every check runs, and the target fails if any of them failed.
 FINAL_NETLIST := $(FINAL_DB:.odb=.v)
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_DB)
+signoff: signoff-eco
+
+signoff-base: $(FINAL_DB)
 	@status=0; \
 	signoff run signoff/vdb.toml -j $(THREADS) --out build/signoff/vdb $(SIGNOFF_ARGS) || status=1; \
 	for check in check-floorplan chains-final check-reset check-review check-ir-shift check-clocks handoff; do \

@@ -19,7 +19,7 @@ ECO_BASE_DB ?= $(FINAL_DB)
 ECO_BASE_NETLIST ?= $(ECO_BASE_DB:.odb=.v)
 ECO_BASE_FILES = $(ECO_BASE_DB) $(ECO_BASE_NETLIST) $(BUILD_DIR)/spares/spares.txt
 
-.PHONY: metal-eco metal-eco-rtl metal-eco-synth metal-eco-patch equivalence-eco signoff-eco
+.PHONY: metal-eco metal-eco-rtl metal-eco-synth metal-eco-patch equivalence-eco signoff-eco review-eco-rtl function-eco
 
 metal-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done
 
@@ -132,6 +132,14 @@ ECO_CHECKS = CHECK_NETLIST=$(ECO_STEM).v CHECK_DEF=$(ECO_STEM).def CHECK_SPEF=$(
 signoff-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done
 	@status=0; \
 	signoff run signoff/vdb_eco.toml -j $(THREADS) --out build/signoff/vdb-eco $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan chains-final check-reset check-ir-shift check-clocks handoff; do \
+	for check in check-floorplan chains-final check-reset check-review check-ir-shift check-clocks handoff; do \
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; \
 	done; exit $$status
+
+# Every review case on the patched RTL, part of the test command
+review-eco-rtl: $(ECO_DESIGN_JSON)
+	$(MAKE) --no-print-directory review-rtl REVIEW_RTL=$(ECO_DIR)
+
+# Lock, design description and testbench of the patched RTL
+function-eco: $(ECO_DESIGN_JSON)
+	signoff run signoff/vdb_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/function-eco
