@@ -380,10 +380,11 @@ router violations, antenna faults  0, 0
 Of the ECO's sign-off, these checks were run at commit ``394a2e0`` in
 several runs with ``--only``, and all passed: lock, design, bench, coverage
 (which runs the review bench's four cases, and each printed BENCH PASS),
-size, equiv, rtl, structure, crossings, frozen (no cell added, removed,
-resized or moved, 37 nets rerouted), placement, macros, grid, routing,
-antenna, lvs and the whole timing group. The rtl check proved all but 714
+gatesim, size, equiv, rtl, structure, crossings, frozen (no cell added,
+removed, resized or moved, 37 nets rerouted), placement, macros, grid,
+routing, antenna, power (55.24 mW on the workload), IR drop (0.47% on VDD
+and VSS), drc (the kit's 862 rules with the extra ones, no marker), lvs
+and the whole timing group. The rtl check proved all but 714
 of 22,369 compare points, most of them in the interpolators and the channel
-correction, and ran those on random cycles. Mutants, power, IR drop and the
-project checks (goals, faults, record) were not run on the ECO layout, and
-drc and gatesim had not finished when this was written.
+correction, and ran those on random cycles. Mutants and the project checks
+(goals, faults, record) were not run on the ECO layout.
