@@ -4,16 +4,16 @@ vdb,bench_adc_to_fifo_cycles,12
 vdb,bench_pixels_per_cycle,2
 vdb,bench_workload_active_end_ns,2.38628e+06
 vdb,bench_workload_active_start_ns,904855
-vdb,cell_area_um2,807963
+vdb,cell_area_um2,823172
 vdb,core_area_um2,3.476e+06
 vdb,die_area_um2,3.65093e+06
 vdb,excepted_endpoints,472
 vdb,exceptions,20
-vdb,hold_slack_ns,0.077138
+vdb,hold_slack_ns,0.120903
 vdb,max_delays_ns,8.695
 vdb,period_ns,8.695
-vdb,power_mw,54.7741
-vdb,setup_slack_ns,1.83828
-vdb,synth_cells,40911
-vdb,timed_endpoints,82338
-vdb,wire_length_um,2.58004e+06
+vdb,power_mw,55.2399
+vdb,setup_slack_ns,1.4301
+vdb,synth_cells,40882
+vdb,timed_endpoints,82722
+vdb,wire_length_um,2.60407e+06
