@@ -28,7 +28,7 @@ ROUTE_DB := $(BUILD_DIR)/route/$(BLOCK)_route.odb
 ECO_DB := $(BUILD_DIR)/eco/$(BLOCK)_eco.odb
 FINAL_DB := $(BUILD_DIR)/final/$(BLOCK)_final.odb
 
-.PHONY: test function synth floorplan spares place cts route eco final signoff signoff-base chains-final ci chains check-floorplan equivalence early stage-figures FORCE
+.PHONY: test function synth floorplan spares place cts route eco final signoff signoff-base checks-base chains-final ci chains check-floorplan equivalence early stage-figures FORCE
 
 # The test command of CI: the function checks of the base and of the patched
 # RTL, the review bench on both, then the flow through placement
@@ -69,7 +69,14 @@ signoff: signoff-eco
 signoff-base: $(FINAL_DB)
 	@status=0; \
 	signoff run signoff/vdb.toml -j $(THREADS) --out build/signoff/vdb $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan chains-final check-reset check-review check-ir-shift check-clocks handoff; do \
+	$(MAKE) --no-print-directory checks-base || status=1; \
+	exit $$status
+
+# The project's own checks and the hand-off views of the base layout
+OWN_CHECKS := check-floorplan chains-final check-reset check-review check-ir-shift check-clocks handoff
+
+checks-base: $(FINAL_DB)
+	@status=0; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(FINAL_NETLIST) REVIEW_CASES="$(REVIEW_BASE_CASES)" || status=1; \
 	done; exit $$status
 

@@ -19,7 +19,7 @@ ECO_BASE_DB ?= $(FINAL_DB)
 ECO_BASE_NETLIST ?= $(ECO_BASE_DB:.odb=.v)
 ECO_BASE_FILES = $(ECO_BASE_DB) $(ECO_BASE_NETLIST) $(BUILD_DIR)/spares/spares.txt
 
-.PHONY: metal-eco metal-eco-rtl metal-eco-synth metal-eco-patch equivalence-eco signoff-eco review-eco-rtl function-eco
+.PHONY: metal-eco metal-eco-rtl metal-eco-synth metal-eco-patch equivalence-eco signoff-eco checks-eco review-eco-rtl function-eco
 
 metal-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done
 
@@ -126,13 +126,17 @@ equivalence-eco:
 # Whole sign-off of the ECO layout, then the project's own checks and the
 # hand-off views on it, in folders of their own
 ECO_CHECKS = CHECK_NETLIST=$(ECO_STEM).v CHECK_DEF=$(ECO_STEM).def CHECK_SPEF=$(ECO_STEM).spef \
-    LAYOUT_CHECK_DIR=$(ECO_DIR)/check FINAL_DB=$(ECO_STEM).odb FINAL_STEM=$(ECO_STEM) \
+    LAYOUT_CHECK_DIR=$(ECO_DIR)/check FINAL_DB=$(ECO_STEM).odb FINAL_STEM=$(ECO_STEM) ECO_BASE_DB=$(ECO_BASE_DB) \
     HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK_DIR=$(ECO_DIR)/handoff_test
 
 signoff-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done
 	@status=0; \
 	signoff run signoff/vdb_eco.toml -j $(THREADS) --out build/signoff/vdb-eco $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan chains-final check-reset check-review check-ir-shift check-clocks handoff; do \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
+	exit $$status
+
+checks-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done
+	@status=0; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; \
 	done; exit $$status
 
