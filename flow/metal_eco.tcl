@@ -315,7 +315,15 @@ if {$violations || $antennas || $faults} {
 }
 check_placement
 
-# No cell added, removed, moved, turned or resized
+# No cell added, removed, moved, turned or resized. ECO_FAULT=move shifts
+# one used spare by a site first, which this check must find.
+if {[info exists ::env(ECO_FAULT)] && $::env(ECO_FAULT) eq "move"} {
+    set spare [lindex [dict values $spare_of] 0]
+    lassign [$spare getLocation] x y
+    $spare setPlacementStatus PLACED
+    $spare setLocation [expr {$x + [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+    $spare setPlacementStatus FIRM
+}
 set places_after [cell_places]
 set changed [lmap name [lsort -unique [concat [dict keys $places_before] [dict keys $places_after]]] {
     expr {[dict exists $places_before $name] && [dict exists $places_after $name]
