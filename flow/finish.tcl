@@ -18,12 +18,7 @@ set faults [check_wiring]
 if {$faults} {
     error "$faults wiring faults in the final layout"
 }
-if {[info exists ::env(SPARES_USED)]} {
-    source [file join [file dirname [info script]] metal_eco_spares.tcl]
-    check_spares_after_eco $::env(SPARES_USED)
-} else {
-    check_spares
-}
+check_spares [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
 report_design_area
 
 # Extraction drops the router's patches, so the database is written first

@@ -178,11 +178,23 @@ proc tied_inputs {master} {
 }
 
 # Spare cells keep the master, place and orientation that the spares stage
-# recorded, gates and tie nets their dont_touch, and every tied input a tie
-# net of its own cluster within the fanout limit
-proc check_spares {} {
+# recorded, gates and tie nets their dont_touch, and tie nets stay within
+# the fanout limit. An unused spare gate has its output open and each tied
+# input on a tie net of its own cluster. After a metal-only ECO, the spares
+# that it used (used_file, a list of names) have every input driven and
+# their output read.
+proc check_spares {{used_file ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set used [dict create]
+    if {$used_file ne ""} {
+        set handle [open $used_file]
+        foreach name [read $handle] {
+            dict set used $name 0
+        }
+        close $handle
+    }
+
     set handle [open $::env(BUILD_DIR)/spares/spares.txt]
     set checked 0
     set faults {}
@@ -215,16 +227,46 @@ proc check_spares {} {
             }
             continue
         }
+
+        # Used spares
+        if {[dict exists $used $name]} {
+            dict set used $name 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm getSigType] ne "SIGNAL"} {
+                    continue
+                } elseif {[$iterm isInputSignal] && ($net eq "NULL" || [$net getFirstOutput] eq "NULL")} {
+                    lappend faults "$name/[[$iterm getMTerm] getName] is not driven"
+                } elseif {[$iterm isOutputSignal] && ($net eq "NULL" || [$net getITermCount] + [$net getBTermCount] < 2)} {
+                    lappend faults "$name/[[$iterm getMTerm] getName] drives nothing"
+                }
+            }
+            continue
+        }
+
+        # Unused spares
         foreach pin [tied_inputs [$inst getMaster]] {
             set net [[$inst findITerm $pin] getNet]
             if {$net eq "NULL" || ![string match spare_${cluster}_tie_*_net [$net getName]]} {
                 lappend faults "$name/$pin is off its cluster's tie nets"
             }
         }
+        if {![is_flop $master]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend faults "$name is unused but drives [[$iterm getNet] getName]"
+                }
+            }
+        }
     }
     close $handle
-    if {$checked == 0 || [llength $faults]} {
-        error "spares: [llength $faults] faults in $checked cells, such as [lindex $faults 0]"
+    dict for {name seen} $used {
+        if {!$seen} {
+            lappend faults "used spare $name is not in the spares record"
+        }
     }
-    puts "spares: $checked cells at their recorded places, tied within their clusters"
+    if {$checked == 0 || ($used_file ne "" && [dict size $used] == 0) || [llength $faults]} {
+        error "spares: [llength $faults] faults in $checked cells with [dict size $used] used, such as [lindex $faults 0]"
+    }
+    puts "spares: $checked cells at their recorded places, [dict size $used] used and connected, the others tied within their clusters"
 }
