@@ -64,7 +64,8 @@ final: $(FINAL_DB)
 # Every check runs, and the target fails if any of them failed.
 FINAL_NETLIST := $(FINAL_DB:.odb=.v)
 SIGNOFF_ARGS ?=
-signoff: signoff-eco
+signoff: $(FINAL_DB)
+	$(MAKE) --no-print-directory signoff-eco
 
 signoff-base: $(FINAL_DB)
 	@status=0; \
