@@ -6,23 +6,26 @@ chip and its scaler, and it needs nothing from the chip beyond its pins, two
 clocks and the supplies. The chip takes it as a GDS with a LEF abstract,
 Liberty timing models, netlists, parasitics, constraints by mode and the scan
 hand-off, all written by ``make handoff`` (see Views below). The figures here
-are those of the release 1.1 layout, and those of release 1.0 stand in this
-document at commit ``5f7edf6``.
+are those of the release 1.2 layout, which is the metal-only ECO on the base
+layers of release 1.2 (see Metal-only changes below). Those of release 1.1
+stand in this document at commit ``d8f61fe``, and those of release 1.0 at
+commit ``5f7edf6``.
 
 Placement at the top
 --------------------
 
 The die is 2,690.40 by 1,357.02 um (3.651 mm2), as in the LEF abstract that
-``make handoff`` wrote at commit ``015ca96``. The core of 2,650.08 by
-1,311.66 um lies 20.16 um inside it on the west and east and 22.68 um on the
-north and south. The outline is frozen from release 1.1 on, so these figures
-hold for every later layout. The floorplan fixes only the edge and span of
-each pin group, so the pin places below are those of the release 1.1 layout,
-and a later layout's LEF gives its own. The ADC bus and ``clk_core`` enter
-on the west edge, the pixel bus, ``clk_pix`` and ``rst_pix_n`` leave on the
-east edge, and the register port, ``rst_core_n`` and the test and BIST pins
-use the north edge through the pin channel between the two halves of the
-north SRAM strip. Place the ADC receivers on the west side and the scaler on
+``make checks-eco`` wrote at commit ``1758f51`` (the ECO layout of release
+1.2), the same outline as in release 1.1. The core of 2,650.08 by 1,311.66 um
+lies 20.16 um inside it on the west and east and 22.68 um on the north and
+south. The outline is frozen from release 1.1 on, so these figures hold for
+every later layout. The floorplan fixes only the edge and span of each pin
+group, so the pin places below are those of the release 1.2 base layout,
+which the metal-only ECO keeps, and a later base layout's LEF gives its own.
+The ADC bus and ``clk_core`` enter on the west edge, the pixel bus,
+``clk_pix`` and ``rst_pix_n`` leave on the east edge, and the register port,
+``rst_core_n`` and the test and BIST pins use the north edge through the pin
+channel between the two halves of the north SRAM strip. Place the ADC receivers on the west side and the scaler on
 the east side, since the port budgets assume short wires there.
 
 Every signal pin lies on the die edge. Coordinates are pin centres in um from
@@ -32,13 +35,13 @@ gives the same places).
 =================================== ====== ================ ======================
 pins                                edge   layer            span
 =================================== ====== ================ ======================
-``adc_sample[59:0]``                west   Metal3           y 366.66 to 488.46
-``adc_hsync``, ``adc_vsync``        west   Metal3           y 681.66, 739.62
-``clk_core``                        west   Metal3           y 1,085.70
-``pix_hsync``, ``pix_vsync``,       east   Metal3           y 727.02, 764.82,
-``pix_field``                                               858.06
-``pix_data[71:0]``, ``pix_de``      east   Metal3           y 996.66 to 1,057.14
-``rst_pix_n``, ``clk_pix``          east   Metal3           y 1,057.98, 1,082.34
+``adc_sample[59:0]``                west   Metal3           y 360.78 to 518.70
+``adc_hsync``, ``adc_vsync``        west   Metal3           y 663.18, 640.50
+``clk_core``                        west   Metal3           y 1,117.62
+``pix_hsync``, ``pix_vsync``,       east   Metal3           y 763.14, 774.06,
+``pix_field``                                               782.46
+``pix_data[71:0]``, ``pix_de``      east   Metal3           y 908.46 to 968.94
+``rst_pix_n``, ``clk_pix``          east   Metal3           y 1,021.86, 1,112.58
 register port, ``rst_core_n``,      north  Metal2, Metal4   x 1,300.32 to 1,389.60
 test, scan and BIST pins
 ``VDD``, ``VSS``                    north, TopMetal2        x 461.84, 1,345.20,
@@ -72,20 +75,22 @@ which feeds the grid at the twelve taps as ideal sources.
 ============================ ============ ============= =========== ============
 case                         power        current a tap block drop  left to chip
 ============================ ============ ============= =========== ============
-workload (active video)      54.8 mW      7.6 mA        0.47%       -
-workload at 1.25 times       68.5 mW      9.5 mA        0.59%       1.41%
-shift, random data           34.1 mW      4.7 mA        0.31%       1.69%
+workload (active video)      55.24 mW     7.7 mA        0.47%       -
+workload at 1.25 times       69.05 mW     9.6 mA        0.59%       1.41%
+shift, random data           34.15 mW     4.7 mA        0.31%       1.69%
 ============================ ============ ============= =========== ============
 
-The workload figures come from the power and IR groups of ``signoff run`` on
-the layout of commit ``015ca96`` (54.77 mW, worst drop 5.66 mV on VDD and
-5.48 mV on VSS), with the power taken between the workload run's
-``workload_active_start_ns`` and ``workload_active_end_ns``. The row at 1.25
-times scales that power and drop, since static drop is proportional to
+The workload figures come from the power and IR groups of the ECO layout's
+sign-off (``signoff run signoff/vdb_eco.toml``, run record-eco, whose figures
+were recorded at commit ``e94cc87``): 55.24 mW, worst drop 5.67 mV (0.47%) on
+VDD and 5.62 mV (0.47%) on VSS, with the power taken between the workload
+run's ``workload_active_start_ns`` and ``workload_active_end_ns``. The row at
+1.25 times scales that power and drop, since static drop is proportional to
 current. The shift figures come from the project's own check (``make
-check-ir-shift``) on the same layout at the typical corner (34.13 mW, worst
-drop 3.72 mV on VDD and 3.53 mV on VSS), so they are estimates. The current a
-tap assumes the six taps of a rail share the rail's current evenly.
+check-ir-shift``, run by ``make checks-eco`` at commit ``1758f51`` on the ECO
+layout) at the typical corner (34.15 mW, worst drop 3.75 mV on VDD and
+3.55 mV on VSS), so they are estimates. The current a tap assumes the six
+taps of a rail share the rail's current evenly.
 
 Fill and metal density
 ----------------------
@@ -119,11 +124,11 @@ low (see ``doc/test_procedure.rst``).
 
 The clock trees start at a clock multiplexer right behind each clock pin. The
 insertion delay from the pin to the registers of the final layout is about
-1.64 to 1.84 ns for ``clk_core`` and 2.02 to 2.26 ns for ``clk_pix`` at the
-slow corner, and about 0.65 to 0.74 ns for ``clk_core`` and 0.77 to 0.87 ns
+1.70 to 1.92 ns for ``clk_core`` and 2.23 to 2.51 ns for ``clk_pix`` at the
+slow corner, and about 0.68 to 0.79 ns for ``clk_core`` and 0.86 to 0.97 ns
 for ``clk_pix`` at the fast corner (the early and late clock arrivals in the
-stand-alone constraints of ``make handoff`` at commit ``015ca96``, see
-Constraints below).
+stand-alone constraints of ``make checks-eco`` at commit ``1758f51``, the ECO
+layout of release 1.2, see Constraints below).
 
 Port timing
 -----------
@@ -162,31 +167,33 @@ pins.
 Time the models with propagated clocks. Their arcs count from the block's
 clock pins and include the block's own clock trees, while the port budgets
 of the specification count from the mean clock arrival at the port
-registers. At the slow corner that arrival is 1.84 ns (setup) and 1.64 ns
+registers. At the slow corner that arrival is 1.92 ns (setup) and 1.70 ns
 (hold) for ``clk_core``, and the check logs of ``make check-views`` list it
 for every clock and corner.
 
 The models were checked by a wrapper that instantiates the block as one cell
 of its LEF and Liberty and times the ports against the same budgets as the
-flat layout, at each corner. In ``make handoff`` at commit ``015ca96`` all
-422 port checks of each corner agreed with the flat layout within 15.2 ps,
-against a tolerance of 50 ps (the hold uncertainty of the constraints).
+flat layout, at each corner. In ``make checks-eco`` at commit ``1758f51``
+(the ECO layout of release 1.2) all 422 port checks of each corner agreed
+with the flat layout within 23.5 ps, against a tolerance of 50 ps (the hold
+uncertainty of the constraints).
 
 ================ ================== ==================
 corner           inputs setup/hold  outputs setup/hold
 ================ ================== ==================
-slow             +10.6 / -11.5 ps   -15.2 / +11.6 ps
-typical          +7.9 / -7.7 ps     -9.3 / +8.1 ps
-fast             +7.4 / -7.8 ps     -8.6 / +7.5 ps
+slow             +11.4 / -12.0 ps   -23.5 / +18.5 ps
+typical          +8.3 / -8.3 ps     -15.1 / +12.7 ps
+fast             +7.7 / -8.1 ps     -11.0 / +10.0 ps
 ================ ================== ==================
 
 Note that the reset pins are left out of that comparison. Their paths are
 bounded by ``set_max_delay -ignore_clock_latency``, and the model's arcs keep
-the block's clock latency, so the models read 1.56 ns (``rst_core_n``) and
-1.93 ns (``rst_pix_n``) more setup slack at the slow corner than the flat
-layout. These two figures come from the slow model of ``make handoff`` at
-commit ``015ca96``, timed in the check's wrapper, against the flat slacks in
-the table of that run's ``make check-views``.
+the block's clock latency, so the models read 1.64 ns (``rst_core_n``) and
+2.10 ns (``rst_pix_n``) more setup slack at the slow corner than the flat
+layout. These two figures come from the slow model that ``make checks-eco``
+wrote at commit ``1758f51``, timed separately in the check's wrapper (8.898
+and 10.204 ns), against the flat slacks in the table of that run's ``make
+check-views`` (7.253 and 8.103 ns).
 Both resets are released through synchronizers inside the block, so the
 chip only needs to bring each release within one period of its clock. The
 models hold no shift, capture or BIST timing, and the slow and fast
@@ -223,8 +230,9 @@ The arrivals are those of the timing models at the same corner, and they
 rest on the same scaled parasitics, so they are estimates. ``make
 handoff-test`` times every file against the project's constraints at its
 own corner. ``doc/test_procedure.rst`` (Constraints by mode) gives the
-arrivals and that comparison, made by ``make handoff`` at commit ``015ca96``,
-in which all eight files agreed with the project's constraints.
+arrivals and that comparison, made by ``make checks-eco`` at commit
+``1758f51`` (the ECO layout of release 1.2), in which all eight files agreed
+with the project's constraints.
 
 Bring-up
 --------
@@ -269,7 +277,9 @@ Views
 -----
 
 ``make handoff`` writes every view from the final database into
-``build/vdb/handoff``, and ``make signoff`` builds them too.
+``build/vdb/handoff``. For the ECO layout, which is the one released,
+``make checks-eco`` writes them from ``build/vdb/metal_eco`` into
+``build/vdb/metal_eco/handoff``, and ``make signoff`` builds them too.
 
 ================================ ==========================================
 view                             contents
@@ -297,10 +307,14 @@ of 20 cells near the middle of 24 regions that hold equal shares of the
 logic. A cluster holds four
 inverters, two each of NAND2, NOR2, AOI21 and OAI21, one each of AOI22,
 XOR2, XNOR2 and MUX2, two buffers and two scan flops with reset. Every gate
-input is held low by the cluster's own tie cells (at most 8 loads each). The
-spares are fixed, the gates and tie nets are dont_touch, and every stage
-checks them against the record that the spares stage writes
-(``build/vdb/spares/spares.txt``).
+input is held low by the cluster's own tie cells (at most 8 loads each).
+The two spare flops of a cluster are wired as flops of its domain, with
+``CLK`` on the domain's clock root, ``RESET_B`` on its synchronized reset,
+``SCE`` on ``scan_en`` and ``D`` tied low. They are stitched into the scan
+chains like every other flop, so the chains hold 48 spare flops, 42 in the
+21 core clusters and 6 in the 3 pixel clusters. The spares are fixed, the
+gates and tie nets are dont_touch, and every stage checks them against the
+record that the spares stage writes (``build/vdb/spares/spares.txt``).
 
 A metal-only change starts from an RTL patch in ``eco/`` (for ``patch -p1``
 against ``rtl/``). ``rtl/`` and the flow scripts stay as they are, so that
@@ -335,8 +349,11 @@ The stage always starts from the routed base, so the patch covers every
 patch of ``eco/`` at once. A later change adds its own patch file, and
 ``make metal-eco`` builds the whole patch again. When a kind runs out, the
 stage stops with the kind that it lacks (``the base lacks free spares``), and
-the change can't be made in the metal alone. A change that adds or removes
-a register stops too, since the patch is built from gates only.
+the change can't be made in the metal alone. A fix that needs a new
+register could take a spare flop only if the patch flow supported it, and
+the current stage does not. It builds the patch from gates alone and stops
+on any change that adds or removes a register, so such a fix can't be made
+in the metal with this flow, and the spare flops stay unused in the chains.
 ``ECO_BASE_DB`` names another routed base where needed.
 
 The sign-off configuration of the ECO is ``signoff/vdb_eco.toml``. It
@@ -348,7 +365,9 @@ pins, their order, the ports, the outline, the clock tree and the TopMetal1
 and TopMetal2 grid. Run it with
 ``signoff run signoff/vdb_eco.toml -j 8 --out build/signoff/vdb-eco``, or
 with ``make signoff-eco``, which adds the project's own checks and the
-hand-off views of the ECO layout (not run yet).
+hand-off views of the ECO layout (``make checks-eco``). Those checks and
+views were run at commit ``1758f51``, and their figures are the ones given
+in the sections above and in ``doc/test_procedure.rst``.
 
 ``make metal-eco-patch ECO_FAULT=load`` leaves one moved load on its base
 net. The check after mapping must then fail, and it does (113 register
@@ -387,4 +406,14 @@ and VSS), drc (the kit's 862 rules with the extra ones, no marker), lvs
 and the whole timing group. The rtl check proved all but 714
 of 22,369 compare points, most of them in the interpolators and the channel
 correction, and ran those on random cycles. Mutants and the project checks
-(goals, faults, record) were not run on the ECO layout.
+(goals, faults, record) were not run in those runs. Sign-off run record-eco
+later ran goals on the ECO layout, which passed, and recorded its figures.
+Mutants and faults have not been run on the ECO layout. The ECO adds
+0.05 pF of new wire to net ``_00666_`` (0.002 pF in the SPEF of the base,
+0.051 pF in that of the ECO layout). That net lies in the format
+detector's cone and is read by the R-4 patch, and its driver (``_34848_``)
+then sets the worst setup path, from ``u_format_detector.line_kind[0]`` to
+``u_fifo_write.window_hlast[12]``. The setup slack at the slow corner falls
+from +1.430 ns on the base (sign-off run r10) to +0.897 ns on the ECO layout
+(sign-off run record-eco). A spare buffer at the tap would take most of it
+back, and none was used.

@@ -6,8 +6,9 @@ flop on one of eight chains, and a memory BIST engine runs March C- on the
 twelve line FIFO SRAMs. The chains shift on ``scan_clk`` in two groups: group
 A on the rising edge and group B on the falling edge, so that only about half
 of the flops switch at each edge. The figures here are those of the release
-1.1 layout, and those of release 1.0 stand in this document at commit
-``5f7edf6``.
+1.2 layout, the metal-only ECO on the base layers of release 1.2. Those of
+release 1.1 stand in this document at commit ``d8f61fe``, and those of
+release 1.0 at commit ``5f7edf6``.
 
 Pins and modes
 --------------
@@ -49,7 +50,8 @@ Hand-off files
 --------------
 
 ``make handoff-test`` writes these files from the final layout and checks
-them, as described in the sections below.
+them, as described in the sections below. For the ECO layout, ``make
+checks-eco`` writes them into ``build/vdb/metal_eco/handoff`` instead.
 
 =============================== ================================================
 file (in ``build/vdb/handoff``) contents
@@ -67,22 +69,24 @@ Scan chains
 
 Chains 0 to 3 hold core flops of group A, chains 4 to 6 core flops of group
 B, and chain 7 the pixel domain's flops, also in group B. Each chain is in one
-clock domain and one group. The lengths below are those of the final layout
-whose netlist has the SHA-256 ``c834b1e5…`` (written by ``make handoff`` at
-commit ``015ca96``). The spread is 2.88% of the shortest chain, against a
-limit of 5%.
+clock domain and one group. The lengths below are those of the ECO layout
+of release 1.2, whose netlist has the SHA-256 ``3ba95c6e…`` (written by
+``make checks-eco`` at commit ``1758f51``, whose code is that of ``e94cc87``,
+the commit that the description records). Every chain holds some of the 48
+spare flops (4 to 8 each, 6 on the pixel chain). The spread is 2.86% of the
+shortest chain, against a limit of 5%.
 
 ===== ================= ================== ===== ========= ======
 chain input             output             group domain    length
 ===== ================= ================== ===== ========= ======
-0     ``scan_in[0]``    ``scan_out[0]``    A     core      833
-1     ``scan_in[1]``    ``scan_out[1]``    A     core      833
-2     ``scan_in[2]``    ``scan_out[2]``    A     core      832
-3     ``scan_in[3]``    ``scan_out[3]``    A     core      832
-4     ``scan_in[4]``    ``scan_out[4]``    B     core      833
-5     ``scan_in[5]``    ``scan_out[5]``    B     core      832
-6     ``scan_in[6]``    ``scan_out[6]``    B     core      832
-7     ``scan_in[7]``    ``scan_out[7]``    B     pixel     856
+0     ``scan_in[0]``    ``scan_out[0]``    A     core      839
+1     ``scan_in[1]``    ``scan_out[1]``    A     core      839
+2     ``scan_in[2]``    ``scan_out[2]``    A     core      838
+3     ``scan_in[3]``    ``scan_out[3]``    A     core      838
+4     ``scan_in[4]``    ``scan_out[4]``    B     core      839
+5     ``scan_in[5]``    ``scan_out[5]``    B     core      838
+6     ``scan_in[6]``    ``scan_out[6]``    B     core      838
+7     ``scan_in[7]``    ``scan_out[7]``    B     pixel     862
 ===== ================= ================== ===== ========= ======
 
 The chain description is a JSON file written by
@@ -119,10 +123,10 @@ Every tester cycle is 40 ns long and holds one rising and one falling
 ``scan_clk`` edge. The shift and capture constraints time the tester pins
 against this cycle: inputs change 0 to 10 ns after the rising edge, and
 outputs are valid from 10 ns before the next rising edge until that edge. Both
-windows count from the clock's arrival at the registers, which is 1.48 to
-1.72 ns after the ``scan_clk`` pin at the slow corner (the early and late
+windows count from the clock's arrival at the registers, which is 1.46 to
+1.67 ns after the ``scan_clk`` pin at the slow corner (the early and late
 arrival of the shift constraints below), so the times below keep at least
-3.2 ns inside them.
+3.3 ns inside them.
 
 ========= ===================================================================
 time      event
@@ -140,7 +144,7 @@ takes it at the rising edge that starts the next cycle. At the strobe every
 ``scan_out`` shows the last flop of its chain after both edges of the cycle.
 
 One pattern takes N load cycles and one capture cycle, where N is the length
-of the longest chain (856). A chain of n flops takes N - n padding bits first
+of the longest chain (862). A chain of n flops takes N - n padding bits first
 and its n pattern bits in the last n load cycles. The unload of one pattern
 runs in the load cycles of the next.
 
@@ -240,16 +244,17 @@ whole sequence takes 10,318 pixel clocks, or 125 us.
 =========================== ============ ======================================
 figure                      value        run
 =========================== ============ ======================================
-edge of ``mbist_done``      10,252       ``make handoff`` at ``015ca96`` on
-                                         the scan netlist, with ``clk_core`` at
-                                         eight phases 1.087 ns apart
+edge of ``mbist_done``      10,252       ``make checks-eco`` at ``1758f51``
+                                         on the scan netlist of the ECO
+                                         layout, with ``clk_core`` at eight
+                                         phases 1.087 ns apart
 =========================== ============ ======================================
 
 The 10,252 edges are the 10,240 operations and 12 cycles for the entry and
 the last compares. Entry waits for the core side to report idle through a
 synchronizer, but every phase of ``clk_core`` gave the same edge. A faulty
 cell leaves the count as it is and raises ``mbist_fail`` (a run with one stuck
-cell, in the same ``make handoff-test``).
+cell, in the same ``make checks-eco``).
 
 Constraints by mode
 -------------------
@@ -268,16 +273,16 @@ corners in a session that holds several. Each file names its layout and
 corner in its header, and inlines the files that the project's file sources,
 with every exception and its reason.
 
-====== ============ ======================================================= ======== ========
-corner clock        reference register                                      early    late
-====== ============ ======================================================= ======== ========
-slow   ``clk_core`` ``u_level_measure.bp_average1[6]$_DFFE_PN0P_``          1.639 ns 1.844 ns
-slow   ``clk_pix``  ``u_status_send.u_status_tx.data_held[10]$_DFFE_PN0P_`` 2.020 ns 2.261 ns
-slow   ``scan_clk`` ``u_reg_file.out_delay[9]$_DFFE_PN0P_``                 1.481 ns 1.722 ns
-fast   ``clk_core`` ``u_sync_separator.tail_min[3]$_DFFE_PN1P_``            0.647 ns 0.736 ns
-fast   ``clk_pix``  ``u_fifo_read.g_entry[0].arrival[0]$_DFF_PN0_``         0.768 ns 0.870 ns
-fast   ``scan_clk`` ``u_reg_file.out_delay[9]$_DFFE_PN0P_``                 0.599 ns 0.705 ns
-====== ============ ======================================================= ======== ========
+====== ============ ============================================================================= ======== ========
+corner clock        reference register                                                            early    late
+====== ============ ============================================================================= ======== ========
+slow   ``clk_core`` ``u_sync_separator.divide_index[6]$_DFFE_PN0P_``                              1.703 ns 1.918 ns
+slow   ``clk_pix``  ``u_output_timing.pix_data[6]$_DFF_PN0_``                                     2.233 ns 2.505 ns
+slow   ``scan_clk`` ``u_fifo_write.perf_cycles[7]$_DFFE_PN0P_``                                   1.464 ns 1.670 ns
+fast   ``clk_core`` ``u_resampler.u_interpolator2.g_lane[1].g_tap[2].high_product[16]$_DFF_PN0_`` 0.678 ns 0.788 ns
+fast   ``clk_pix``  ``u_status_send.u_status_tx.data_held[30]$_DFFE_PN0P_``                       0.858 ns 0.970 ns
+fast   ``scan_clk`` ``g_ram[8].u_line_ram.write_address[3]$_DFFE_PN0P_``                          0.599 ns 0.689 ns
+====== ============ ============================================================================= ======== ========
 
 The ``func`` and ``mbist`` files share the functional clocks' arrivals, and
 the ``shift`` and ``capture`` files that of ``scan_clk``. The slow and fast
@@ -298,24 +303,27 @@ the check, and so does a difference of more than 0.5 ps. With
 corner mode    setup slack hold slack items compared   largest
                                                        difference
 ====== ======= =========== ========== ================ ==========
-slow   func    1.570 ns    0.236 ns   434              0.001 ps
-slow   mbist   1.570 ns    0.236 ns   434              0.001 ps
-slow   shift   3.327 ns    0.293 ns   13,831           0.004 ps
-slow   capture 3.327 ns    0.293 ns   13,831           0.004 ps
-fast   func    3.544 ns    0.066 ns   434              0.002 ps
-fast   mbist   3.544 ns    0.066 ns   434              0.002 ps
-fast   shift   6.650 ns    0.091 ns   13,831           0.002 ps
-fast   capture 6.650 ns    0.091 ns   13,831           0.004 ps
+slow   func    0.521 ns    0.345 ns   434              0.001 ps
+slow   mbist   0.521 ns    0.345 ns   434              0.001 ps
+slow   shift   2.135 ns    0.333 ns   13,927           0.001 ps
+slow   capture 2.135 ns    0.332 ns   13,927           0.001 ps
+fast   func    3.479 ns    0.102 ns   434              0.001 ps
+fast   mbist   3.479 ns    0.102 ns   434              0.001 ps
+fast   shift   6.195 ns    0.112 ns   13,927           0.004 ps
+fast   capture 6.195 ns    0.112 ns   13,927           0.004 ps
 ====== ======= =========== ========== ================ ==========
 
 The slacks are the same in the written and the project files. They come
-from ``make handoff`` at commit ``015ca96`` (the final netlist above), and
-each deliberate fault, run through the same check script on the files of
-that run, failed. ``SDC_FAULT=offset`` changed 133 of the 434 items of
-``func`` at the slow corner and 134 at the fast corner by 0.1 ns.
-``SDC_FAULT=corner`` made 424 of the 434 items of ``func`` at the fast corner
-differ by up to 1.4 ns. The same faults failed in ``shift`` at the fast
-corner (6,914 and 13,828 of 13,831 items).
+from ``make checks-eco`` at commit ``1758f51`` on the ECO layout of release
+1.2 (the scan netlist above). They rest on the scaled SPEF of the hand-off
+and not on the sign-off's extraction, so the slow setup slack (0.521 ns) is
+not the sign-off's figure (0.897 ns). The deliberate faults were not run
+again on the ECO layout. On the files of the release 1.1 layout (``make
+handoff`` at commit ``015ca96``) each of them failed. ``SDC_FAULT=offset``
+changed 133 of the 434 items of ``func`` at the slow corner and 134 at the
+fast corner by 0.1 ns, and ``SDC_FAULT=corner`` made 424 of the 434 items
+of ``func`` at the fast corner differ by up to 1.4 ns. The same faults failed
+in ``shift`` at the fast corner (6,914 and 13,828 of 13,831 items).
 
 Checks and what is not covered
 ------------------------------
