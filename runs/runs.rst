@@ -108,3 +108,23 @@ cell area without fill.
      - 0
      - 807,963
      - ``r09_release_1_1.rst``
+   * - r10
+     - adbfe39
+     - GDS, whole sign-off of the base layers
+     - +1.430
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 823,172
+     - ``r10_release_1_2_base.rst``
+   * - r11
+     - 0c34a34
+     - metal-only ECO, whole sign-off and release
+     - +0.897
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 823,172
+     - ``r11_release_1_2.rst``
