@@ -119,24 +119,25 @@ missing netlist or a run that does not end on its own verdict fails the
 check.
 
 ================= ============= ============= ============= ============= =============
-case              release 1.1   base RTL      patched RTL   base final    patched RTL
-                  RTL                                         netlist       synthesized
+case              release 1.1   base RTL      patched RTL   base final    ECO final
+                  RTL                                         netlist       netlist
 ================= ============= ============= ============= ============= =============
-clock_stop        fail          fail          pass          fail (32 s)   pass (21 s)
-rgbhv_offset      fail          fail          pass          fail (24 s)   pass (17 s)
-latency_slot1     fail          pass          pass          pass (20 s)   pass (10 s)
-latency_hstart0   pass          pass          pass          pass (21 s)   pass (9 s)
-manual_gain       pass          pass          pass          pass (11 s)   pass (8 s)
+clock_stop        fail          fail          pass          fail (32 s)   pass (31 s)
+rgbhv_offset      fail          fail          pass          fail (24 s)   pass (28 s)
+latency_slot1     fail          pass          pass          pass (20 s)   pass (24 s)
+latency_hstart0   pass          pass          pass          pass (21 s)   pass (20 s)
+manual_gain       pass          pass          pass          pass (11 s)   pass (12 s)
 ================= ============= ============= ============= ============= =============
 
 The release 1.1 RTL is that of ``9363dfe``, and the other RTL that of
 ``dbd9712``, with the patches of ``eco/`` applied to a copy for the patched
 columns. The RTL columns come from ``make review-rtl`` with every case,
 where each case takes 1 to 3 s in the simulator, build included. The netlist
-columns come from ``make check-review`` on the final netlist of the base
-layers and on the patched RTL synthesized as the base is, with the time of
-each case. The netlist of the metal-only ECO was not yet built when these
-runs were made, so no case has run on it.
+columns come from ``make check-review`` with the time of each case, on the
+final netlist of the base layers of ``dbd9712`` and on the ECO netlist of
+release 1.2 in its ``make signoff`` (commit ``0c34a34``,
+``runs/r11_release_1_2.rst``). Before the ECO netlist existed, the patched
+RTL synthesized as the base is passed all five cases as well.
 
 The bench has these known weaknesses:
 
