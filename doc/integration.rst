@@ -396,19 +396,11 @@ hold slack, slow and fast corner   0.378 ns, 0.119 ns
 router violations, antenna faults  0, 0
 ================================== =========================================
 
-Of the ECO's sign-off, these checks were run at commit ``394a2e0`` in
-several runs with ``--only``, and all passed: lock, design, bench, coverage
-(which runs the review bench's four cases, and each printed BENCH PASS),
-gatesim, size, equiv, rtl, structure, crossings, frozen (no cell added,
-removed, resized or moved, 37 nets rerouted), placement, macros, grid,
-routing, antenna, power (55.24 mW on the workload), IR drop (0.47% on VDD
-and VSS), drc (the kit's 862 rules with the extra ones, no marker), lvs
-and the whole timing group. The rtl check proved all but 714
-of 22,369 compare points, most of them in the interpolators and the channel
-correction, and ran those on random cycles. Mutants and the project checks
-(goals, faults, record) were not run in those runs. Sign-off run record-eco
-later ran goals on the ECO layout, which passed, and recorded its figures.
-Mutants and faults have not been run on the ECO layout. The ECO adds
+The whole sign-off of the ECO layout, with its frozen check, gave SIGNOFF
+PASS in the ``make signoff`` of release 1.2 from a clean checkout of commit
+``0c34a34``, and so did ``signoff run --release`` on that build
+(``runs/r11_release_1_2.rst``). Its mutant check covers the patched RTL and
+its faults table is empty. The ECO adds
 0.05 pF of new wire to net ``_00666_`` (0.002 pF in the SPEF of the base,
 0.051 pF in that of the ECO layout). That net lies in the format
 detector's cone and is read by the R-4 patch, and its driver (``_34848_``)
