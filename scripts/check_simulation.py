@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Simulation checks of vdb_top: scan shift and memory BIST on a netlist, reset and the review bench on the RTL and a netlist."""
+"""Simulation checks of vdb_top: scan shift, capture and memory BIST on a netlist, reset and the review bench on the RTL and a netlist."""
 
 import argparse
 import hashlib
@@ -387,6 +387,368 @@ def check_bist(args):
     return passed and verdict == "PASS"
 
 
+# Capture
+
+FLOP_MASTER = re.compile(r"sg13g2_s?df\w*$")
+SPARE_FLOP = re.compile(r"spare_c\d+_sdfrbpq_\d+$")
+PORT = re.compile(r"^[ \t]*(input|output)[ \t]+(?:\[(\d+):(\d+)\][ \t]*)?([A-Za-z_]\w*)[ \t]*;", re.M)
+HELD_INPUTS = ("clk_core", "clk_pix", "scan_clk", "scan_en", "test_mode", "mbist_en", "scan_in")
+MODEL_PREFIX = "capture_"
+
+
+def port_widths(netlist):
+    """Input and output ports of a netlist with their widths, in the order of declaration."""
+    found = {"input": {}, "output": {}}
+    for direction, high, low, name in PORT.findall(netlist.text):
+        found[direction][name] = abs(int(high) - int(low)) + 1 if high else 1
+    return found
+
+
+def liberty_group(text, kind, name, path):
+    """Body of the first Liberty group of a kind and name."""
+    start = re.search(r"\b%s\s*\(\s*\"?%s\"?\s*\)\s*\{" % (kind, re.escape(name)), text)
+    if not start:
+        raise CheckError(f"no {kind} {name} in {path}")
+    depth = 0
+    for at in range(start.end() - 1, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[at], 0)
+        if depth == 0:
+            return text[start.end():at]
+    raise CheckError(f"{kind} {name} of {path} does not close")
+
+
+def liberty_expression(expression, master):
+    """A Liberty function as a Verilog expression."""
+    if not re.fullmatch(r"[\w!&|^*+() ]+", expression):
+        raise CheckError(f"unparsed function '{expression}' of {master}")
+    expression = re.sub(r"\s*\*\s*|(?<=\w)\s+(?=[\w!(])", " & ", expression.strip())
+    return expression.replace("+", "|")
+
+
+def liberty_edge(expression, master):
+    """The event and level of a clock, clear or preset given as one pin, maybe negated."""
+    match = re.fullmatch(r"\s*(!?)\s*(\w+)\s*", expression)
+    if not match:
+        raise CheckError(f"unparsed pin expression '{expression}' of {master}")
+    negated, pin = match.groups()
+    return f"{'negedge' if negated else 'posedge'} {pin}", f"{negated}{pin}"
+
+
+def flop_model(lib_text, lib_path, master):
+    """A flop master whose state a bench can set, from the cell's Liberty function."""
+    body = liberty_group(lib_text, "cell", master, lib_path)
+    state = re.search(r"\bff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)\s*\{([^{}]*)\}", body)
+    if not state:
+        raise CheckError(f"{master} of {lib_path} has no ff group")
+    true_name, false_name, group = state.groups()
+    attributes = dict(re.findall(r"(\w+)\s*:\s*\"([^\"]*)\"\s*;", group))
+    if "clocked_on" not in attributes or "next_state" not in attributes:
+        raise CheckError(f"the ff group of {master} lacks clocked_on or next_state")
+    pins = []
+    starts = [match for match in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body)]
+    for index, match in enumerate(starts):
+        chunk = body[match.end():starts[index + 1].start() if index + 1 < len(starts) else len(body)]
+        direction = re.search(r"\bdirection\s*:\s*\"?(\w+)\"?\s*;", chunk)
+        function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"\s*;", chunk)
+        if not direction or direction.group(1) not in ("input", "output"):
+            raise CheckError(f"pin {match.group(1)} of {master} has no input or output direction")
+        pins.append((match.group(1), direction.group(1), function.group(1) if function else None))
+
+    events = [liberty_edge(attributes["clocked_on"], master)[0]]
+    lines = [f"module {MODEL_PREFIX}{master} ({', '.join(pin for pin, _, _ in pins)});"]
+    lines += [f"    {direction} {pin};" for pin, direction, _ in pins]
+    lines += ["    reg state;", f"    wire {true_name} = state;", f"    wire {false_name} = !state;"]
+    for pin, direction, function in pins:
+        if direction == "output":
+            if function is None:
+                raise CheckError(f"output {pin} of {master} has no function")
+            lines.append(f"    assign {pin} = {liberty_expression(function, master)};")
+    actions = []
+    for key, value in (("clear", "1'b0"), ("preset", "1'b1")):
+        if key in attributes:
+            event, level = liberty_edge(attributes[key], master)
+            events.append(event)
+            actions.append(f"if ({level}) state <= {value};")
+    actions.append(f"state <= {liberty_expression(attributes['next_state'], master)};")
+    lines.append(f"    always @({' or '.join(events)})")
+    lines.append("        " + "\n        else ".join(actions))
+    lines.append("endmodule")
+    return "\n".join(lines)
+
+
+def macro_stub(model_path, macro):
+    """The macro's ports with every output unknown, since scan never reads the SRAMs."""
+    text = model_path.read_text()
+    header = re.search(r"\bmodule\s+%s\s*\(([^)]*)\)\s*;" % re.escape(macro), text)
+    if not header:
+        raise CheckError(f"no module {macro} in {model_path}")
+    declarations = re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s*)?(\w+)\s*;", text, re.M)
+    if not declarations:
+        raise CheckError(f"no port declarations of {macro} in {model_path}")
+    lines = [f"module {macro} ({', '.join(name.strip() for name in header.group(1).split(','))});"]
+    for direction, width, name in declarations:
+        lines.append(f"    {direction} {width or ''}{name};")
+    lines += [f"    assign {name} = 'x;" for direction, _, name in declarations if direction == "output"]
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def reference_copy(netlist, chains):
+    """The synthesized netlist with its flops on loadable models and group B's clock moved as at stitching."""
+    flops = {name: netlist.instances[name] for name in netlist.instances if FLOP_MASTER.match(netlist.instances[name][0])}
+    chained = [flop for chain in chains for flop in chain["flops"]]
+    spares = [flop for flop in chained if flop not in flops and SPARE_FLOP.match(flop)]
+    missing = [flop for flop in chained if flop not in flops and not SPARE_FLOP.match(flop)]
+    unchained = sorted(set(flops) - set(chained), key=natural)
+    if missing or unchained:
+        raise CheckError(f"{len(missing)} chain flops are not in {netlist.path} (such as {(missing or ['-'])[0]}), "
+                         f"and {len(unchained)} of its flops are on no chain (such as {(unchained or ['-'])[0]})")
+
+    def root_net(root):
+        if f"{root}.u_mux" not in netlist.instances:
+            raise CheckError(f"no clock root {root}.u_mux in {netlist.path}")
+        return netlist.pin(f"{root}.u_mux", "X")
+
+    root_a, root_b = root_net("u_core_root_a"), root_net("u_core_root_b")
+    clocks = {flop: plain(netlist.pin(flop, "CLK")) for flop in flops}
+    gates = {plain(netlist.pin(name, "GCLK")): name for name, entry in netlist.instances.items() if "gcp" in entry[0]}
+
+    # Each group B unit takes its clock from u_core_root_b, at the flop or
+    # at the clock gate that feeds it, as scan stitching moved it
+    group_b = {flop for chain in chains if chain["group"] == "B" and chain["domain"] == "core"
+               for flop in chain["flops"] if flop in flops}
+    heads = set()
+    for flop in sorted(group_b, key=natural):
+        net = clocks[flop]
+        if net == plain(root_a):
+            heads.add(flop)
+        elif net in gates and plain(netlist.pin(gates[net], "CLK")) == plain(root_a):
+            heads.add(gates[net])
+        else:
+            raise CheckError(f"group B flop {flop} is not clocked from u_core_root_a directly or through one clock gate")
+    for head in heads & set(gates.values()):
+        split = [flop for flop, net in clocks.items() if net == plain(netlist.pin(head, "GCLK")) and flop not in group_b]
+        if split:
+            raise CheckError(f"clock gate {head} feeds group B flops and {len(split)} others, such as {split[0]}")
+
+    statements = {}
+    for name, (master, _, start, end) in flops.items():
+        statements[name] = netlist.text[start:end].replace(master, MODEL_PREFIX + master, 1)
+    for head in heads:
+        start, end = netlist.instances[head][2:]
+        statement = statements.get(head, netlist.text[start:end])
+        statements[head] = re.sub(r"(\.CLK\s*\()\s*(\\\S+\s|[^()\s]+)\s*\)", lambda match: f"{match.group(1)}{root_b} )",
+                                  statement, count=1)
+    pieces = []
+    at = 0
+    for name in sorted(statements, key=lambda name: netlist.instances[name][2]):
+        start, end = netlist.instances[name][2:]
+        pieces += [netlist.text[at:start], statements[name]]
+        at = end
+    pieces.append(netlist.text[at:])
+    masters = sorted({entry[0] for entry in flops.values()})
+    gated = len(heads & set(gates.values()))
+    return "".join(pieces), sorted(flops, key=natural), spares, masters, (len(heads) - gated, gated)
+
+
+def swap_description(chains, index, out):
+    """Two neighbouring flops swapped in one chain of the description, written beside the results."""
+    change = swap_flops(chains, index)
+    (out / "chains_fault.json").write_text(json.dumps({"chains": chains}, indent=1) + "\n")
+    return change
+
+
+def read_patterns(path, chains, inputs):
+    if not path.is_file():
+        raise CheckError(f"pattern file {path} is missing")
+    try:
+        data = json.loads(path.read_text())
+        patterns = data["patterns"]
+        if data["count"] != len(patterns) or not patterns:
+            raise CheckError(f"{path} says {data['count']} patterns and holds {len(patterns)}")
+        for number, pattern in enumerate(patterns):
+            if pattern["index"] != number:
+                raise CheckError(f"pattern {number} of {path} has the index {pattern['index']}")
+            lengths = [len(load) for load in pattern["load"]]
+            if lengths != [chain["length"] for chain in chains] or any(set(load) - set("01") for load in pattern["load"]):
+                raise CheckError(f"pattern {number} of {path} loads {lengths} bits, not the chains' lengths in 0 and 1")
+            widths = {name: len(value) for name, value in pattern["inputs"].items() if not set(value) - set("01")}
+            if widths != inputs:
+                raise CheckError(f"pattern {number} of {path} drives {widths}, not {inputs}")
+    except (ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{path} is no pattern file: {error!r}") from None
+    return data
+
+
+def port_lines(inputs, outputs):
+    """The capture inputs as one vector and the strobed outputs as another, ports in file order."""
+    input_bits = sum(inputs.values())
+    output_bits = sum(outputs.values())
+    names = [f"{name}[{bit}]" if width > 1 else name for name, width in outputs.items() for bit in reversed(range(width))]
+    listed = ",\n    ".join(f'"{name}"' for name in reversed(names))
+    return [
+        f"localparam int INPUT_BITS = {input_bits};",
+        f"localparam int OUTPUT_BITS = {output_bits};",
+        f"localparam string OUTPUT_NAME [OUTPUT_BITS] = '{{\n    {listed}}};",
+        "task automatic apply_inputs(bit [INPUT_BITS - 1:0] value);",
+        f"    {{{', '.join(inputs)}}} = value;",
+        "endtask",
+        f"wire [OUTPUT_BITS - 1:0] functional_outputs = {{{', '.join(outputs)}}};",
+    ]
+
+
+def run_reference(args, out, chains, patterns, inputs, outputs, models):
+    """Expected captures and outputs of every pattern from the synthesized netlist."""
+    netlist = Netlist(args.reference)
+    text, flops, spares, masters, (moved_flops, moved_gates) = reference_copy(netlist, chains)
+    lib_path = Path(models["cells"][1]).parent.parent / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
+    if not lib_path.is_file():
+        raise CheckError(f"kit library {lib_path} is missing")
+    lib_text = lib_path.read_text()
+    macro = design_macro()
+    (out / "reference.v").write_text(text)
+    (out / "reference_models.v").write_text("\n\n".join(flop_model(lib_text, lib_path, master) for master in masters)
+                                            + "\n\n" + macro_stub(models["macro"], macro))
+
+    # Loaded state of every flop in the reference's order, bit 0 first
+    position = {flop: (chain_index, at) for chain_index, chain in enumerate(chains) for at, flop in enumerate(chain["flops"])}
+    load_lines = []
+    for pattern in patterns:
+        state = "".join(pattern["load"][position[flop][0]][position[flop][1]] for flop in flops)
+        load_lines.append(state[::-1])
+    (out / "reference_loads.mem").write_text("\n".join(load_lines) + "\n")
+    (out / "reference_inputs.mem").write_text("\n".join("".join(pattern["inputs"][name] for name in inputs)
+                                                        for pattern in patterns) + "\n")
+    results = out / "reference_results.txt"
+    results.unlink(missing_ok=True)
+
+    lines = [
+        f"localparam int PATTERNS = {len(patterns)};",
+        f"localparam int FLOPS = {len(flops)};",
+        f'localparam string LOAD_FILE = "{(out / "reference_loads.mem").resolve()}";',
+        f'localparam string INPUT_FILE = "{(out / "reference_inputs.mem").resolve()}";',
+        f'localparam string RESULT_FILE = "{results.resolve()}";',
+    ] + port_lines(inputs, outputs)
+    lines.append("wire [FLOPS - 1:0] reference_state;")
+    for index, flop in enumerate(flops):
+        lines.append(f"assign reference_state[{index}] = dut.{reference(netlist.instances[flop][1])}.state;")
+    lines.append("task automatic load_state(bit [FLOPS - 1:0] value);")
+    for index, flop in enumerate(flops):
+        lines.append(f"    dut.{reference(netlist.instances[flop][1])}.state = value[{index}];")
+    lines.append("endtask")
+    (out / "capture_reference.svh").write_text("\n".join(lines) + "\n")
+
+    sources = out / "sources_reference.f"
+    write_sources(sources, models["cells"] + [out / "reference_models.v", out / "reference.v",
+                                              ROOT / "tests/capture/capture_reference_tb.sv"],
+                  defines=["FUNCTIONAL"] + (["SWAP_EDGES"] if args.fault == "edges" else []),
+                  include_dirs=[out.resolve(), ROOT / "tests/capture"])
+    print(f"capture reference: {args.reference}, {len(flops)} flops on models of {', '.join(masters)}, "
+          f"group B clock moved at {moved_flops} flops and {moved_gates} clock gates, "
+          f"{len(spares)} spare flops of the chains absent and expected low")
+    result = simulate(args.simulate, sources.resolve(), "capture_reference_tb", out / "reference.log")
+    if not judge("capture reference", "reference", result, out / "reference.log"):
+        raise CheckError("the reference simulation did not finish")
+
+    # Expected captures by chain position, and the strobed outputs by port
+    captured_by_flop = {flop: "0" for flop in spares}
+    found = {}
+    for line in results.read_text().splitlines():
+        number, state, strobed = line.split()
+        found[int(number)] = (state.upper()[::-1], strobed.upper())
+    if sorted(found) != list(range(len(patterns))):
+        raise CheckError(f"{results} holds {len(found)} of {len(patterns)} patterns")
+    expected = []
+    masked = 0
+    for number in range(len(patterns)):
+        state, strobed = found[number]
+        if len(state) != len(flops) or len(strobed) != sum(outputs.values()) or set(state + strobed) - set("01X"):
+            raise CheckError(f"unparsed result of pattern {number} in {results}")
+        captured_by_flop.update(zip(flops, state))
+        captured = ["".join(captured_by_flop[flop] for flop in chain["flops"]) for chain in chains]
+        ports = {}
+        at = 0
+        for name, width in outputs.items():
+            ports[name] = strobed[at:at + width]
+            at += width
+        masked += sum(text.count("X") for text in captured + list(ports.values()))
+        expected.append({"index": number, "captured": captured, "outputs": ports})
+    return {"patterns": expected, "masked_bits": masked}
+
+
+def bench_lines(netlist, chains, inputs, outputs, out, count):
+    longest = max(chain["length"] for chain in chains)
+    lines = chain_lines(netlist, chains, 0)[:6]
+    lines += [
+        f"localparam int LOAD_CYCLES = {longest};",
+        f"localparam int PATTERNS = {count};",
+        f'localparam string STREAM_FILE = "{(out / "bench_streams.mem").resolve()}";',
+        f'localparam string UNLOAD_FILE = "{(out / "bench_unload.mem").resolve()}";',
+        f'localparam string INPUT_FILE = "{(out / "bench_inputs.mem").resolve()}";',
+        f'localparam string OUTPUT_FILE = "{(out / "bench_outputs.mem").resolve()}";',
+    ] + port_lines(inputs, outputs)
+    return lines
+
+
+def write_bench_data(out, chains, patterns, expected, inputs):
+    """Per pattern and chain: scan_in of each load cycle, and scan_out expected at each strobe from the capture on."""
+    longest = max(chain["length"] for chain in chains)
+    streams = []
+    unloads = []
+    for pattern, result in zip(patterns, expected):
+        for chain, load, captured in zip(chains, pattern["load"], result["captured"]):
+            length = chain["length"]
+            stream = "0" * (longest - length) + load[::-1]
+            streams.append(stream[::-1])
+
+            # Strobe 0 is that of the capture cycle, strobe 1 + j that of load cycle j of the next pattern
+            slots = ["Z"] * (longest + 1)
+            first = 0 if chain["edge"] == "fall" else 1
+            for slot in range(first, first + length):
+                slots[slot] = captured[length - 1 - (slot - first)]
+            unloads.append("".join(slots)[::-1].lower())
+    (out / "bench_streams.mem").write_text("\n".join(streams) + "\n")
+    (out / "bench_unload.mem").write_text("\n".join(unloads) + "\n")
+    (out / "bench_inputs.mem").write_text("\n".join("".join(pattern["inputs"][name] for name in inputs)
+                                                    for pattern in patterns) + "\n")
+    (out / "bench_outputs.mem").write_text("\n".join("".join(result["outputs"].values()).lower()
+                                                     for result in expected) + "\n")
+
+
+def check_capture(args):
+    out = prepare_out(args.out)
+    netlist = Netlist(args.netlist)
+    chains = read_chains(args.chains, netlist)
+    macro = design_macro()
+    models = kit_models(macro)
+    ports = port_widths(netlist)
+    inputs = {name: width for name, width in ports["input"].items() if name not in HELD_INPUTS}
+    outputs = {name: width for name, width in ports["output"].items() if name != "scan_out"}
+    if args.fault == "order":
+        print(f"capture: deliberate fault, {swap_description(chains, 5, out)}, read by the reference and the bench")
+    elif args.fault == "edges":
+        print("capture: deliberate fault, the reference captures group A at the falling edge and group B 20 ns later")
+    data = read_patterns(args.patterns, chains, inputs)
+    patterns = data["patterns"]
+
+    expected = run_reference(args, out, chains, patterns, inputs, outputs, models)
+    (out / "expected.json").write_text(json.dumps(expected, indent=1) + "\n")
+    captured_x = sum(text.count("X") for result in expected["patterns"] for text in result["captured"])
+    print(f"capture reference: {len(patterns)} patterns of {args.patterns} (seed {data.get('seed')}), "
+          f"{expected['masked_bits']} unknown bits masked ({captured_x} captured, "
+          f"{expected['masked_bits'] - captured_x} at the outputs), {out / 'expected.json'}")
+
+    write_bench_data(out, chains, patterns, expected["patterns"], inputs)
+    (out / "capture_netlist.svh").write_text("\n".join(bench_lines(netlist, chains, inputs, outputs, out, len(patterns))) + "\n")
+    sources = out / "sources.f"
+    write_sources(sources, models["cells"] + [models["macro"], models["core"], args.netlist.resolve(),
+                                              ROOT / "tests/capture/capture_tb.sv"],
+                  defines=["FUNCTIONAL"], include_dirs=[out.resolve(), ROOT / "tests/capture"])
+    print(f"capture: {args.netlist}, chains of {args.chains}")
+    result = simulate(args.simulate, sources.resolve(), "capture_tb", out / "capture.log")
+    return judge("capture", "capture", result, out / "capture.log")
+
+
 # Reset
 
 def patched_rtl(files, patch, out):
@@ -486,6 +848,14 @@ def main():
                       help="one chain broken or one macro enable left open in a copy of the netlist, "
                            "or two flops swapped in the description")
 
+    capture = checks.add_parser("capture", help="scan patterns with their capture cycle against the synthesized netlist")
+    capture.add_argument("--netlist", type=Path, required=True, help="scan netlist of the hand-off")
+    capture.add_argument("--chains", type=Path, required=True, help="scan description of the hand-off")
+    capture.add_argument("--reference", type=Path, required=True, help="synthesized netlist of the layout's RTL")
+    capture.add_argument("--patterns", type=Path, required=True, help="patterns written by scripts/capture_patterns.py")
+    capture.add_argument("--fault", choices=("edges", "order"),
+                         help="group edges swapped in the reference, or two flops swapped in the description")
+
     bist = checks.add_parser("bist", help="memory BIST with good macros and with one stuck cell")
     bist.add_argument("--netlist", type=Path, required=True)
     bist.add_argument("--stuck-macro", default="g_ram[7].", help="start of the name of the macro with the stuck cell")
@@ -505,7 +875,7 @@ def main():
     review.add_argument("--cases", nargs="*", default=[], help=f"cases of {', '.join(REVIEW_CASES)}")
 
     args = parser.parse_args()
-    check = {"scan": check_scan, "bist": check_bist, "reset": check_reset, "review": check_review}[args.check]
+    check = {"scan": check_scan, "capture": check_capture, "bist": check_bist, "reset": check_reset, "review": check_review}[args.check]
     try:
         passed = check(args)
     except CheckError as error:
