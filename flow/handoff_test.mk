@@ -24,6 +24,7 @@ STA = openroad -exit -no_init -no_splash -threads 1
 
 handoff-test: $(SCAN_DESCRIPTION) $(TEST_PROCEDURE) $(HANDOFF_SDC) check-handoff-sdc
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_DESCRIPTION)
+	$(MAKE) --no-print-directory check-capture
 	$(MAKE) --no-print-directory check-bist CHECK_NETLIST=$(SCAN_NETLIST) BIST_PROCEDURE=$(TEST_PROCEDURE)
 
 # Scan netlist and its chains, traced in the netlist
@@ -90,3 +91,5 @@ $(filter %_$(1),$(SDC_CHECKS)): check-handoff-sdc-%_$(1): $(HANDOFF_SDC_DIR)/$(B
 	grep -E '^(check_sdc|worst|Error)' $(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_handoff$$(if $$(SDC_FAULT),_$$(SDC_FAULT)).log | sed 's/^/$$* $(1): /'; exit $$$$status
 endef
 $(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_corner,$(corner))))
+
+include flow/capture.mk
