@@ -738,6 +738,17 @@ def check_capture(args):
           f"{expected['masked_bits']} unknown bits masked ({captured_x} captured, "
           f"{expected['masked_bits'] - captured_x} at the outputs), {out / 'expected.json'}")
 
+    # Masked registers by name with the indices left out
+    registers = {}
+    for result in expected["patterns"]:
+        for chain, captured in zip(chains, result["captured"]):
+            for flop, value in zip(chain["flops"], captured):
+                if value == "X":
+                    register = re.sub(r"\[\d+\]", "[]", flop)
+                    registers[register] = registers.get(register, 0) + 1
+    for register, count in sorted(registers.items(), key=lambda item: -item[1]):
+        print(f"capture reference: {count} masked bits in {register}")
+
     write_bench_data(out, chains, patterns, expected["patterns"], inputs)
     (out / "capture_netlist.svh").write_text("\n".join(bench_lines(netlist, chains, inputs, outputs, out, len(patterns))) + "\n")
     sources = out / "sources.f"
