@@ -342,15 +342,49 @@ check                          what it runs
                                phases and with one stuck cell, each strobe
                                compared and the ``mbist_done`` edge checked
                                against the figure above
+``make check-capture``         scan patterns through the shift and capture
+                               cycles above on the scan netlist, every
+                               unloaded bit and every strobed output compared
+                               with the synthesized netlist of the layout's
+                               RTL
 ``make check-handoff-sdc``     the comparison of the constraints above
 ============================== ================================================
 
 ``SCAN_FAULT=chain``, ``enable`` or ``order`` (two flops swapped in the
-description), ``BIST_FAULT=1`` (a stuck cell in the runs that must pass) and
+description), ``BIST_FAULT=1`` (a stuck cell in the runs that must pass),
+``CAPTURE_FAULT=edges`` (group A captures before group B in the expected
+response) or ``order`` (two flops swapped in the description) and
 ``SDC_FAULT=offset`` or ``corner`` feed these checks a bad input, on which each
 fails.
 
-The simulations use the kit's cell models without delays. The capture cycle
-is not simulated, no test patterns are generated here, and the coverage of
-scan is not measured. The BIST count was simulated at the clock rates above
-only.
+The patterns of ``make check-capture`` are written by
+``scripts/capture_patterns.py`` from the chain description: 64 with random
+loads and capture inputs and both resets high, then 8 that also drive a reset
+low in the capture cycle (3 ``rst_core_n``, 3 ``rst_pix_n``, 2 both), from
+seed 1303. The expected response does not come from the scan netlist. We set
+the registers of the synthesized netlist to the loaded state, move group B's
+clock to ``u_core_root_b`` in a copy of it as scan stitching does, and clock
+it once as the capture cycle does, group B on the falling edge and group A
+20 ns later. The spare flops are not in that netlist, and since their data
+inputs are tied low they are expected low. The SRAM outputs are unknown, so
+every bit that depends on them is masked. On both layouts these are exactly
+the read data registers beside the macros.
+
+====== ======== =================== ====== =================== =====
+layout patterns chain bits compared masked output bits compared wrong
+====== ======== =================== ====== =================== =====
+ECO    72       478,104             6,528  7,992               0
+base   72       478,104             6,528  7,992               0
+====== ======== =================== ====== =================== =====
+
+The figures come from ``make check-capture`` at commit ``8cebd61`` on a copy
+of the release 1.2 build, with the ECO layout's hand-off files and its
+synthesized netlist for the ECO row. Each simulation of the scan netlist took
+about 25 s. On the ECO layout ``CAPTURE_FAULT=edges`` made 9,899 chain bits
+and 3,640 output bits wrong, and ``CAPTURE_FAULT=order`` made 337 chain bits
+wrong.
+
+The simulations use the kit's cell models without delays, so the capture
+cycle tests the logic and the order of the group edges but not timing. The
+coverage of the scan patterns is not measured. The BIST count was simulated
+at the clock rates above only.
