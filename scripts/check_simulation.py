@@ -647,7 +647,7 @@ def run_reference(args, out, chains, patterns, inputs, outputs, models):
           f"group B clock moved at {moved_flops} flops and {moved_gates} clock gates, "
           f"{len(spares)} spare flops of the chains absent and expected low")
     result = simulate(args.simulate, sources.resolve(), "capture_reference_tb", out / "reference.log")
-    if not judge("capture reference", "reference", result, out / "reference.log"):
+    if not judge("capture reference simulation", "reference", result, out / "reference.log"):
         raise CheckError("the reference simulation did not finish")
 
     # Expected captures by chain position, and the strobed outputs by port
