@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stuck-at coverage of the capture patterns, by fault simulation of a random sample of faults on the scan netlist."""
+"""Random-pattern stuck-at coverage of the capture patterns on the scan netlist."""
 
 import argparse
 import hashlib
@@ -245,7 +245,7 @@ def expand(expression):
         return [net for part in re.split(r",(?![^\[]*\])", expression[1:-1]) for net in expand(part)]
     if not NET_NAME.match(expression):
         raise CheckError(f"connection '{expression[:60]}' is no net")
-    return [re.sub(r"\s+", "", plain(expression)) if not expression.startswith("\\") else plain(expression)]
+    return [plain(expression) if expression.startswith("\\") else re.sub(r"\s+", "", expression)]
 
 
 def read_netlist(path):
@@ -270,9 +270,10 @@ def read_netlist(path):
         if match:
             kind, _, high, low, names = match.groups()
             for name in (plain(item) for item in names.split(",")):
-                bits = [name] if high is None else \
-                    [f"{name}[{bit}]" for bit in range(int(high), int(low) - 1 if int(high) >= int(low) else int(low) + 1,
-                                                        -1 if int(high) >= int(low) else 1)]
+                bits = [name]
+                if high is not None:
+                    step = -1 if int(high) >= int(low) else 1
+                    bits = [f"{name}[{bit}]" for bit in range(int(high), int(low) + step, step)]
                 if kind in ports:
                     ports[kind].extend(bits)
             continue
