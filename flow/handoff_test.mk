@@ -22,10 +22,15 @@ STA = openroad -exit -no_init -no_splash -threads 1
 .PHONY: check-handoff-sdc $(SDC_CHECKS)
 .SECONDARY: $(foreach case,$(SDC_CASES),$(HANDOFF_WORK_DIR)/$(case).arrivals)
 
+# Every simulation runs, and the target fails if any of them failed. Fault
+# coverage reads the patterns and responses of the capture check.
 handoff-test: $(SCAN_DESCRIPTION) $(TEST_PROCEDURE) $(HANDOFF_SDC) check-handoff-sdc
-	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_DESCRIPTION)
-	$(MAKE) --no-print-directory check-capture
-	$(MAKE) --no-print-directory check-bist CHECK_NETLIST=$(SCAN_NETLIST) BIST_PROCEDURE=$(TEST_PROCEDURE)
+	@status=0; \
+	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_DESCRIPTION) || status=1; \
+	$(MAKE) --no-print-directory check-capture || status=1; \
+	$(MAKE) --no-print-directory fault-coverage || status=1; \
+	$(MAKE) --no-print-directory check-bist CHECK_NETLIST=$(SCAN_NETLIST) BIST_PROCEDURE=$(TEST_PROCEDURE) || status=1; \
+	exit $$status
 
 # Scan netlist and its chains, traced in the netlist
 $(SCAN_NETLIST): $(FINAL_NETLIST)
@@ -92,4 +97,4 @@ $(filter %_$(1),$(SDC_CHECKS)): check-handoff-sdc-%_$(1): $(HANDOFF_SDC_DIR)/$(B
 endef
 $(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_corner,$(corner))))
 
-include flow/capture.mk
+include flow/capture.mk flow/faults.mk

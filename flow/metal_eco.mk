@@ -127,7 +127,7 @@ equivalence-eco:
 # hand-off views on it, in folders of their own
 ECO_CHECKS = CHECK_NETLIST=$(ECO_STEM).v CHECK_DEF=$(ECO_STEM).def CHECK_SPEF=$(ECO_STEM).spef \
     LAYOUT_CHECK_DIR=$(ECO_DIR)/check FINAL_DB=$(ECO_STEM).odb FINAL_STEM=$(ECO_STEM) ECO_BASE_DB=$(ECO_BASE_DB) \
-    HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK_DIR=$(ECO_DIR)/handoff_test
+    HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK_DIR=$(ECO_DIR)/handoff_test CAPTURE_REFERENCE=$(ECO_SYNTH_NETLIST)
 
 signoff-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done
 	@status=0; \
