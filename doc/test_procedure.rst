@@ -325,6 +325,135 @@ fast corner by 0.1 ns, and ``SDC_FAULT=corner`` made 424 of the 434 items
 of ``func`` at the fast corner differ by up to 1.4 ns. The same faults failed
 in ``shift`` at the fast corner (6,914 and 13,828 of 13,831 items).
 
+Capture test
+------------
+
+``make check-capture`` runs scan patterns through the whole procedure above
+on the scan netlist and compares every unloaded bit and every strobed output
+with an expected response. The patterns are written by
+``scripts/capture_patterns.py`` from the chain description, with seed 1303:
+64 with random loads and random functional inputs in the capture cycle and
+both resets high, then 8 that also drive a reset low in the capture cycle
+(3 ``rst_core_n``, 3 ``rst_pix_n``, 2 both). Each pattern file holds, for
+every chain, the value of each flop after the load, and the inputs of the
+capture cycle.
+
+The expected response does not come from the scan netlist. We take the
+synthesized netlist of the layout's RTL (for the ECO layout, that of the
+patched RTL), move group B's clock pins to ``u_core_root_b`` in a copy of it
+as scan stitching does, set its registers to the loaded state through the
+chain description, and clock it once as the capture cycle does: group B on
+the falling edge and group A 20 ns later. The spare flops are not in that
+netlist, and since their data inputs are tied low they are expected low. The
+SRAM outputs are unknown in test mode, so every bit that depends on them is
+masked, as pattern generation must mask it. The check counts the masked bits
+by register, and on both layouts they are exactly the read data registers
+beside the macros.
+
+====== ======== =================== ====== =================== =====
+layout patterns chain bits compared masked output bits compared wrong
+====== ======== =================== ====== =================== =====
+ECO    72       478,104             6,528  7,992               0
+base   72       478,104             6,528  7,992               0
+====== ======== =================== ====== =================== =====
+
+The figures come from ``make check-capture`` at commit ``8cebd61`` on a copy
+of the release 1.2 build, with the ECO layout's hand-off files and its
+synthesized netlist for the ECO row. Each simulation of the scan netlist took
+about 25 s. On the ECO layout ``CAPTURE_FAULT=edges`` (group A captures
+before group B in the expected response) made 9,899 chain bits and 3,640
+output bits wrong, and ``CAPTURE_FAULT=order`` (two neighbouring flops of
+chain 5 swapped in the description) made 337 chain bits wrong. The ECO
+netlist checked against the base layout's synthesized netlist also fails
+(375 chain bits and 110 output bits, in ``u_fifo_read``), so the check sees
+the ECO's change of logic.
+
+Fault coverage
+--------------
+
+No ATPG tool is used here. ``make fault-coverage`` measures how many
+stuck-at faults the 72 patterns of the capture test detect, by fault
+simulation of a uniform random sample of the fault list. The figure is the
+random-pattern coverage of these patterns, not the coverage that generated
+patterns would reach.
+
+The fault list holds stuck-at 0 and stuck-at 1 on every input and output pin
+of every standard cell of the scan netlist. Unused spare cells, tie cells and
+antenna diodes are left out. The spares that the ECO uses are logic and stay
+in. The netlist holds no fill, decap or tap cell, and the SRAM macros are not
+standard cells.
+
+========================= ========= =====
+class                     instances pins
+========================= ========= =====
+unused spare cells        590       1,697
+tie cells                 206       206
+antenna diodes            13        13
+========================= ========= =====
+
+``scripts/fault_sim.cpp`` simulates the scan netlist without delays in three
+values, one pattern a bit lane, in the tester cycle of this procedure. The
+scan flop and the latch clock gate have models of their own, every other
+cell takes its Liberty function, and the SRAM outputs are unknown. Clocks,
+scan enable and resets are signals, so a fault in a clock, enable or reset
+tree acts as it would on the tester. A fault outside the fan-in of every
+flop's scan data, scan enable, clock and reset pin, of every clock gate and
+of the scan outputs can't change shift, and it is simulated from the loaded
+state through the two capture cycles. Every other fault runs through the
+load, the capture and the unload, where each pattern's load starts from the
+fault-free state before it. A fault is detected when an unloaded bit or a
+strobed output differs from the fault-free run where that run knows the
+value. A faulty unknown against a known bit counts as possibly detected, not
+as detected. The fault-free run must agree with the expected response of the
+capture test on every bit that the reference knows, or the target fails.
+
+Before the sample, the target runs faults whose outcome is known: stuck-at
+faults on the scan data net and pin of a flop in the middle of chain 0, on
+the input of the ``scan_out[0]`` buffer and on a data net that toggles
+across the patterns must be detected, and both faults on the output of an
+unused spare must not be. ``COVERAGE_FAULT=order`` swaps two flops of chain 0
+as the simulator reads the description, so that the fault-free run differs
+from the reference and the target fails.
+
+================================= =========================================
+figure                            value
+================================= =========================================
+fault list                        346,370 faults
+sample                            1,000 faults, seed 1307
+detected                          856
+possibly detected                 2
+undetected                        142
+coverage                          85.6%, 95% interval 83.3% to 87.6%
+                                  (Wilson)
+simulated through the whole       209 faults, the other 791 through the
+procedure                         capture cycles
+fault-free run against the        486,096 bits compared, 0 different,
+reference                         6,528 unknown (the masked bits)
+run time                          138 s on 4 threads
+================================= =========================================
+
+The figures come from ``make fault-coverage`` at commit ``9e0ed36`` on a
+copy of the release 1.2 build (the ECO layout's hand-off files), with the
+patterns and expected response of the capture test. Every fault of known
+outcome was judged right, and ``COVERAGE_FAULT=order`` failed with 24 bits
+different from the reference.
+
+Of the 142 undetected faults, 23 sit on the inputs of the SRAMs (write data,
+address, hold buffers and the macro clock leaves), which are disabled in test
+mode, and about 8 behind the SRAM outputs, whose values are masked. Six are in
+the BIST compare, which test mode holds off. Nine are reset pins stuck at 1,
+which only the 5 patterns with the core reset low can show, and most flops
+then load 0 anyway. The rest lie in logic that random loads rarely drive to
+an observable difference: the address decode of register writes, the deep
+gain and offset clip of the channel correction, the interpolators' adder
+trees, the sync separator's serial divider and minimum trackers, the level
+window comparators and the format detector's match counter and format index.
+Nearly all of them were excited by many patterns and never reached a flop or
+output with a difference, so generated patterns, or more random ones, would
+find most of them. The report in ``build/vdb/metal_eco/handoff_test/faults``
+lists each undetected fault with its unit, cell, pin and how often it was
+excited.
+
 Checks and what is not covered
 ------------------------------
 
@@ -342,49 +471,26 @@ check                          what it runs
                                phases and with one stuck cell, each strobe
                                compared and the ``mbist_done`` edge checked
                                against the figure above
-``make check-capture``         scan patterns through the shift and capture
-                               cycles above on the scan netlist, every
-                               unloaded bit and every strobed output compared
-                               with the synthesized netlist of the layout's
-                               RTL
+``make check-capture``         the capture test above, every unloaded bit and
+                               strobed output compared with the synthesized
+                               netlist of the layout's RTL
+``make fault-coverage``        fault simulation of a sample of stuck-at
+                               faults under the capture test's patterns
 ``make check-handoff-sdc``     the comparison of the constraints above
 ============================== ================================================
 
 ``SCAN_FAULT=chain``, ``enable`` or ``order`` (two flops swapped in the
 description), ``BIST_FAULT=1`` (a stuck cell in the runs that must pass),
-``CAPTURE_FAULT=edges`` (group A captures before group B in the expected
-response) or ``order`` (two flops swapped in the description) and
-``SDC_FAULT=offset`` or ``corner`` feed these checks a bad input, on which each
-fails.
+``CAPTURE_FAULT=edges`` or ``order``, ``COVERAGE_FAULT=order`` and
+``SDC_FAULT=offset`` or ``corner`` feed these checks a bad input, on which
+each fails.
 
-The patterns of ``make check-capture`` are written by
-``scripts/capture_patterns.py`` from the chain description: 64 with random
-loads and capture inputs and both resets high, then 8 that also drive a reset
-low in the capture cycle (3 ``rst_core_n``, 3 ``rst_pix_n``, 2 both), from
-seed 1303. The expected response does not come from the scan netlist. We set
-the registers of the synthesized netlist to the loaded state, move group B's
-clock to ``u_core_root_b`` in a copy of it as scan stitching does, and clock
-it once as the capture cycle does, group B on the falling edge and group A
-20 ns later. The spare flops are not in that netlist, and since their data
-inputs are tied low they are expected low. The SRAM outputs are unknown, so
-every bit that depends on them is masked. On both layouts these are exactly
-the read data registers beside the macros.
-
-====== ======== =================== ====== =================== =====
-layout patterns chain bits compared masked output bits compared wrong
-====== ======== =================== ====== =================== =====
-ECO    72       478,104             6,528  7,992               0
-base   72       478,104             6,528  7,992               0
-====== ======== =================== ====== =================== =====
-
-The figures come from ``make check-capture`` at commit ``8cebd61`` on a copy
-of the release 1.2 build, with the ECO layout's hand-off files and its
-synthesized netlist for the ECO row. Each simulation of the scan netlist took
-about 25 s. On the ECO layout ``CAPTURE_FAULT=edges`` made 9,899 chain bits
-and 3,640 output bits wrong, and ``CAPTURE_FAULT=order`` made 337 chain bits
-wrong.
-
-The simulations use the kit's cell models without delays, so the capture
-cycle tests the logic and the order of the group edges but not timing. The
-coverage of the scan patterns is not measured. The BIST count was simulated
-at the clock rates above only.
+The simulations use the kit's cell models without delays, and fault
+simulation is zero-delay too, so the capture test checks the logic and the
+order of the group edges but not timing. Capture runs at 25 MHz, so no path
+is tested at speed, and only stuck-at faults are counted, with no transition
+or bridging faults. The spare flops are expected from the tie at their data
+input rather than simulated in the reference. No pattern set is generated
+for the tester here, and the coverage above is a sampled estimate for the
+random patterns of the capture test. The BIST count was simulated at the
+clock rates above only.
