@@ -23,8 +23,9 @@ TIMED = /usr/bin/time -f "handoff: $(1) took %e s"
 
 $(HANDOFF_DIR)/%: TOOL_THREADS = $(HANDOFF_THREADS)
 
+HANDOFF_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(HANDOFF_STEM).v $(HANDOFF_STEM)_pg.v \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(corner).spef $(HANDOFF_STEM)_$(corner).lib)
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(corner).spef) $(HANDOFF_MODELS)
 
 handoff-views: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
@@ -58,21 +59,45 @@ $(HANDOFF_STEM)_slow.spef $(HANDOFF_STEM)_fast.spef &: $(HANDOFF_WORK)/views.don
 	    --decks $(foreach deck,min nom max,$(HANDOFF_WORK)/kit_$(deck).spef) \
 	    --slow $(HANDOFF_STEM)_slow.spef --fast $(HANDOFF_STEM)_fast.spef
 
-# Timing models of the functional mode, one session per corner
-$(HANDOFF_STEM)_%.lib: $(HANDOFF_STEM)_%.spef flow/handoff_model.tcl flow/setup.tcl $(SDC_FILES)
-	@$(HANDOFF_ENV) CORNERS=$* MODEL_SPEF=$< MODEL_LIB=$@ $(call TIMED,model $*) $(LAYOUT) flow/handoff_model.tcl \
-	    > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
-	@grep -E '^  default|^mean clock|took' $(HANDOFF_WORK)/model_$*.log
+# Hand-off pieces read after a mode's constraints. The functional modes
+# time the reset release at the synchronizers, in the models, the
+# stand-alone constraints and both sides of every comparison. The models of
+# shift and capture also take the test pins that their modes hold constant
+# as tester inputs, and so does the view check of those models.
+HANDOFF_PIECES := $(wildcard constraints/handoff/*.sdc)
+SDC_PIECES_func := constraints/handoff/$(BLOCK)_reset_release.sdc
+SDC_PIECES_mbist := $(SDC_PIECES_func)
+MODEL_PIECES_func := $(SDC_PIECES_func)
+MODEL_PIECES_mbist := $(SDC_PIECES_mbist)
+MODEL_PIECES_shift := constraints/handoff/$(BLOCK)_test_mode_input.sdc
+MODEL_PIECES_capture := $(MODEL_PIECES_shift) constraints/handoff/$(BLOCK)_scan_enable_input.sdc
+
+# Timing models by mode, one session per mode and corner
+define model_corner
+$(HANDOFF_STEM)_%_$(1).lib: $(HANDOFF_STEM)_$(1).spef flow/handoff_model.tcl flow/setup.tcl $(SDC_FILES) $(HANDOFF_PIECES)
+	@$$(HANDOFF_ENV) CORNERS=$(1) MODEL_MODE=$$* MODEL_PIECES="$$(MODEL_PIECES_$$*)" MODEL_SPEF=$$< MODEL_LIB=$$@ \
+	    $$(call TIMED,model $$* $(1)) $$(LAYOUT) flow/handoff_model.tcl \
+	    > $$(HANDOFF_WORK)/model_$$*_$(1).log 2>&1 || { tail -20 $$(HANDOFF_WORK)/model_$$*_$(1).log; exit 1; }
+	@grep -E '^  default|^mean clock|took' $$(HANDOFF_WORK)/model_$$*_$(1).log | sed 's/^/$$* $(1): /'
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_corner,$(corner))))
 
 # Checks of the views. The LEF's pins against the GDS's pin shapes and
 # labels, its outline against the die and its obstructions against the drawn
-# metal. Then the port slacks of a wrapper that holds the block as a cell of
-# its LEF and Liberty against those of the flat netlist with its parasitics,
-# at each corner under the functional constraints. LEF_VIEW_FAULT (shift,
-# layer, outline or obstruction) spoils the LEF in memory, and
-# TIMING_VIEW_FAULT=1 gives each corner's wrapper another corner's model;
-# each must make its check fail.
+# metal. Then, for every mode and corner, the port slacks of a wrapper that
+# holds the block as a cell of its LEF and that mode's Liberty against those
+# of the flat netlist with its parasitics, both under the constraints that
+# the model was written from, and the model's arcs against the scan chains.
+# LEF_VIEW_FAULT (shift, layer, outline or obstruction) spoils the LEF in
+# memory, TIMING_VIEW_FAULT=corner gives each wrapper the model of another
+# corner and TIMING_VIEW_FAULT=mode that of another mode. Each must make its
+# check fail.
 HANDOFF_CHECK := $(HANDOFF_DIR)/check
+SCAN_DESCRIPTION := $(HANDOFF_DIR)/test/$(BLOCK)_scan_chains.json
+
+ifneq ($(filter-out corner mode,$(TIMING_VIEW_FAULT)),)
+$(error TIMING_VIEW_FAULT is corner or mode, not '$(TIMING_VIEW_FAULT)')
+endif
 
 # A model error within the 50 ps hold uncertainty of the constraints stays
 # covered at the chip, and it is under 1% of either clock period
@@ -80,7 +105,17 @@ VIEW_TOLERANCE_PS ?= 50
 VIEW_LIBS_slow := $(SLOW_LIB_FILES)
 VIEW_LIBS_typ := $(TYP_LIB_FILES)
 VIEW_LIBS_fast := $(FAST_LIB_FILES)
-VIEW_CHECK_ENV = DESIGN_NAME=$(DESIGN_NAME) SDC_FILE=$(SDC_FILE) VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS)
+VIEW_CHECK_ENV = DESIGN_NAME=$(DESIGN_NAME) VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS)
+VIEW_CASES := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+VIEW_FAULT_CORNER_slow := fast
+VIEW_FAULT_CORNER_typ := slow
+VIEW_FAULT_CORNER_fast := slow
+VIEW_FAULT_MODE_func := mbist
+VIEW_FAULT_MODE_mbist := func
+VIEW_FAULT_MODE_shift := capture
+VIEW_FAULT_MODE_capture := shift
+
+.PHONY: $(addprefix check-timing-view-,$(VIEW_CASES))
 
 check-views: check-lef-views check-timing-views
 
@@ -89,25 +124,46 @@ check-lef-views: $(HANDOFF_STEM).lef $(HANDOFF_STEM).gds
 	    --gds $(HANDOFF_STEM).gds --def $(FINAL_STEM).def --map $(PLATFORM_DIR)/sg13g2.map \
 	    $(if $(LEF_VIEW_FAULT),--fault $(LEF_VIEW_FAULT))
 
-$(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF_STEM).v $(HANDOFF_STEM)_%.spef scripts/check_timing_views.tcl $(SDC_FILES)
-	@mkdir -p $(@D)
-	@$(VIEW_CHECK_ENV) VIEW_ROLE=flat VIEW_CORNER=$* VIEW_TABLE=$@.new \
-	    VIEW_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" VIEW_LIBS="$(VIEW_LIBS_$*)" \
-	    VIEW_NETLIST=$(HANDOFF_STEM).v VIEW_SPEF=$(HANDOFF_STEM)_$*.spef \
-	    $(call TIMED,flat timing $*) $(LAYOUT_CHECK) scripts/check_timing_views.tcl \
-	    > $(HANDOFF_CHECK)/flat_$*.log 2>&1 || { tail -20 $(HANDOFF_CHECK)/flat_$*.log; exit 1; }
-	@tail -1 $(HANDOFF_CHECK)/flat_$*.log
-	@mv $@.new $@
+# Each case writes its verdict, so that every case runs and reports under
+# make -j before the summary judges them all. A case that can't run leaves
+# FAIL.
+VIEW_SUFFIX := $(if $(TIMING_VIEW_FAULT),_$(TIMING_VIEW_FAULT)_fault)
+view_model = $(HANDOFF_STEM)_$(if $(filter mode,$(TIMING_VIEW_FAULT)),$(VIEW_FAULT_MODE_$(1)),$(1))_$(if \
+    $(filter corner,$(TIMING_VIEW_FAULT)),$(VIEW_FAULT_CORNER_$(2)),$(2)).lib
+
+define view_case
+$(HANDOFF_CHECK)/flat_$(1)_$(2).txt: $(HANDOFF_STEM).v $(HANDOFF_STEM)_$(2).spef scripts/check_timing_views.tcl \
+    $(SDC_FILES) $(HANDOFF_PIECES)
+	@mkdir -p $$(@D)
+	@$$(VIEW_CHECK_ENV) VIEW_ROLE=flat VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_TABLE=$$@.new \
+	    VIEW_SDC_FILES="constraints/$(BLOCK)_$(1).sdc $$(MODEL_PIECES_$(1))" \
+	    VIEW_LEFS="$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)" VIEW_LIBS="$$(VIEW_LIBS_$(2))" \
+	    VIEW_NETLIST=$$(HANDOFF_STEM).v VIEW_SPEF=$$(HANDOFF_STEM)_$(2).spef \
+	    $$(call TIMED,flat timing $(1) $(2)) $$(LAYOUT_CHECK) scripts/check_timing_views.tcl \
+	    > $$(HANDOFF_CHECK)/flat_$(1)_$(2).log 2>&1 || { tail -20 $$(HANDOFF_CHECK)/flat_$(1)_$(2).log; exit 1; }
+	@tail -1 $$(HANDOFF_CHECK)/flat_$(1)_$(2).log
+	@mv $$@.new $$@
 
 # The wrapper reads the corner's cell library for the ports' driving cell
-check-timing-views: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_$(corner).txt $(HANDOFF_STEM)_$(corner).lib)
-	@status=0; for corner in $(HANDOFF_CORNERS); do \
-	    model=$$corner; \
-	    if [ -n "$(TIMING_VIEW_FAULT)" ]; then model=$$([ $$corner = slow ] && echo fast || echo slow); fi; \
-	    case $$corner in slow) libs="$(VIEW_LIBS_slow)";; typ) libs="$(VIEW_LIBS_typ)";; fast) libs="$(VIEW_LIBS_fast)";; esac; \
-	    $(VIEW_CHECK_ENV) VIEW_ROLE=model VIEW_CORNER=$$corner VIEW_TABLE=$(HANDOFF_CHECK)/flat_$$corner.txt \
-	        VIEW_LEFS="$(TECH_LEF) $(HANDOFF_STEM).lef" VIEW_LIBS="$${libs%% *} $(HANDOFF_STEM)_$$model.lib" \
-	        $(LAYOUT_CHECK) scripts/check_timing_views.tcl > $(HANDOFF_CHECK)/model_$$corner.log 2>&1 || status=1; \
-	    grep -E '^(PASS|FAIL|timing-views)' $(HANDOFF_CHECK)/model_$$corner.log | grep -v '^FAIL port'; \
-	    echo "timing-views $$corner: $$(grep -c '^FAIL port' $(HANDOFF_CHECK)/model_$$corner.log) port checks outside the tolerance"; \
+check-timing-view-$(1)_$(2): VIEW_MODEL = $(call view_model,$(1),$(2))
+check-timing-view-$(1)_$(2): VIEW_LOG = $$(HANDOFF_CHECK)/model_$(1)_$(2)$$(VIEW_SUFFIX).log
+check-timing-view-$(1)_$(2): $(HANDOFF_CHECK)/flat_$(1)_$(2).txt $(call view_model,$(1),$(2)) $$(SCAN_DESCRIPTION) \
+    scripts/model_arcs.py
+	@echo FAIL > $$(VIEW_LOG:.log=.verdict)
+	@status=0; libs="$$(VIEW_LIBS_$(2))"; \
+	$$(VIEW_CHECK_ENV) VIEW_ROLE=model VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_TABLE=$$< \
+	    VIEW_SDC_FILES="constraints/$(BLOCK)_$(1).sdc $$(MODEL_PIECES_$(1))" \
+	    VIEW_LEFS="$$(TECH_LEF) $$(HANDOFF_STEM).lef" VIEW_LIBS="$$$${libs%% *} $$(VIEW_MODEL)" \
+	    $$(call TIMED,model check $(1) $(2)) $$(LAYOUT_CHECK) scripts/check_timing_views.tcl > $$(VIEW_LOG) 2>&1 || status=1; \
+	$$(PYTHON_EXE) scripts/model_arcs.py $$(VIEW_MODEL) --mode $(1) --chains $$(SCAN_DESCRIPTION) >> $$(VIEW_LOG) 2>&1 || status=1; \
+	if [ $$$$status = 0 ]; then echo PASS > $$(VIEW_LOG:.log=.verdict); fi
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_case,$(mode),$(corner)))))
+
+check-timing-views: $(addprefix check-timing-view-,$(VIEW_CASES))
+	@status=0; for case in $(VIEW_CASES); do \
+	    log=$(HANDOFF_CHECK)/model_$${case}$(VIEW_SUFFIX).log; \
+	    grep -E '^(PASS|FAIL|timing-views|model-arcs|handoff)' $$log | grep -v -E '^FAIL port|^model-arcs .*\.lib'; \
+	    echo "timing-views $$case: $$(grep -c '^FAIL port' $$log) port checks outside the tolerance, $$(cat $${log%.log}.verdict)"; \
+	    grep -q PASS $${log%.log}.verdict || status=1; \
 	done; exit $$status

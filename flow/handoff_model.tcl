@@ -1,13 +1,14 @@
-# Timing model of vdb_top at one corner, in a session with that corner alone
+# Timing model of vdb_top in one mode at one corner, in a session with that corner alone
 
 source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(CORNERS)
+set mode $::env(MODEL_MODE)
 read_db $::env(FINAL_DB)
 read_spef $::env(MODEL_SPEF)
 
-# Functional constraints without a driving cell on the clock ports, since
-# its delay would enter every arc of the model. The top drives the clocks.
-set constraints $::env(HANDOFF_WORK)/constraints_$corner
+# Mode constraints without a driving cell on the clock ports, since its
+# delay would enter every arc of the model. The top drives the clocks.
+set constraints $::env(HANDOFF_WORK)/constraints_${mode}_$corner
 file mkdir $constraints
 foreach file [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
     file copy -force $file $constraints
@@ -24,10 +25,15 @@ set handle [open $electrical w]
 puts -nonewline $handle $text
 close $handle
 
+# Hand-off pieces after the mode's own file
 set ::clock_tree_built 1
-read_constraints $constraints/[file tail $::env(SDC_FILE)]
-report_scene_slacks "$corner corner, functional mode, [file tail $::env(MODEL_SPEF)]"
-puts "mean clock arrival: clk_core [format %.3f [mean_clock_arrival clk_core]] ns,\
-    clk_pix [format %.3f [mean_clock_arrival clk_pix]] ns"
+read_constraints $constraints/$::env(BLOCK)_$mode.sdc
+foreach piece $::env(MODEL_PIECES) {
+    read_constraints $piece
+}
+report_scene_slacks "$corner corner, $mode mode, [file tail $::env(MODEL_SPEF)]"
+puts "mean clock arrival: [join [lmap clock [all_clocks] {
+    format "%s %.3f ns" [get_name $clock] [mean_clock_arrival [get_name $clock]]
+}] {, }]"
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $::env(MODEL_LIB)
+write_timing_model -library_name $::env(DESIGN_NAME)_${mode}_$corner -cell_name $::env(DESIGN_NAME) $::env(MODEL_LIB)

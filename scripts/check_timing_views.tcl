@@ -1,7 +1,6 @@
-# Port slacks of vdb_top at one corner under the functional constraints:
-# VIEW_ROLE=flat times the final netlist with its parasitics, VIEW_ROLE=model
-# times a wrapper that holds the block as a cell of its LEF and Liberty and
-# compares the two
+# Port slacks of vdb_top in one mode at one corner: VIEW_ROLE=flat times the
+# final netlist with its parasitics, VIEW_ROLE=model times a wrapper that
+# holds the block as a cell of its LEF and Liberty and compares the two
 
 set failures 0
 proc verdict {ok item text} {
@@ -12,9 +11,9 @@ proc verdict {ok item text} {
 }
 
 set role $::env(VIEW_ROLE)
-set corner $::env(VIEW_CORNER)
+set corner "$::env(VIEW_MODE) $::env(VIEW_CORNER)"
 set table $::env(VIEW_TABLE)
-foreach file [list {*}$::env(VIEW_LEFS) {*}$::env(VIEW_LIBS) $::env(SDC_FILE)] {
+foreach file [list {*}$::env(VIEW_LEFS) {*}$::env(VIEW_LIBS) {*}$::env(VIEW_SDC_FILES)] {
     if {![file readable $file]} {
         puts "FAIL timing-views $corner: $file is missing"
         exit 1
@@ -50,7 +49,7 @@ if {$role eq "flat"} {
         }
         lappend ports $name
     }
-    set wrapper [file dirname $table]/wrapper_$corner.v
+    set wrapper [file dirname $table]/wrapper_$::env(VIEW_MODE)_$::env(VIEW_CORNER).v
     set handle [open $wrapper w]
     puts $handle "module $::env(DESIGN_NAME)_wrapper ([join [dict keys $directions] {, }]);"
     dict for {name direction} $directions {
@@ -77,8 +76,12 @@ if {$role eq "flat"} {
 }
 puts "timing-views $corner $role: [join [lmap file $::env(VIEW_LIBS) {file tail $file}] {, }]"
 
-source $::env(SDC_FILE)
+# The mode's constraints, then the hand-off pieces that the model was written with
+foreach file $::env(VIEW_SDC_FILES) {
+    source $file
+}
 set_propagated_clock [all_clocks]
+puts "timing-views $corner: constraints [join $::env(VIEW_SDC_FILES) {, }]"
 
 # Worst setup and hold slack of each port, with the clock of its budget: an
 # input's delay or an output's delay. Unbudgeted ports get "-".
@@ -147,8 +150,10 @@ dict for {clock arrivals} $reference {
 }
 
 set compared 0
+set largest 0.0
 set unbudgeted {}
 set worst {}
+set resets {}
 dict for {port flat_row} $flat {
     if {![dict exists $rows $port]} {
         verdict 0 "port $port" "not in the wrapper"
@@ -174,6 +179,10 @@ dict for {port flat_row} $flat {
         set moved [expr {$input == ($side eq "setup") ? $model_slack - $arrival : $model_slack + $arrival}]
         set difference [expr {$moved - $flat_slack}]
         incr compared
+        set largest [expr {max($largest, abs($difference))}]
+        if {[string match rst_* $port]} {
+            lappend resets "$port $side [format %+.1f [expr {$difference * 1000}]] ps (flat [format %.3f $flat_slack] ns)"
+        }
         set key "[expr {$input ? "input" : "output"}] $side"
         if {![dict exists $worst $key] || abs($difference) > abs([lindex [dict get $worst $key] 0])} {
             dict set worst $key [list $difference $port $flat_slack $moved]
@@ -188,9 +197,15 @@ dict for {key entry} $worst {
     puts "timing-views $corner: $key worst difference [format %+.1f [expr {$difference * 1000}]] ps at $port\
         (flat [format %.3f $flat_slack] ns, model [format %.3f $moved] ns)"
 }
+if {[llength $resets]} {
+    puts "timing-views $corner: reset pins [join $resets {, }]"
+}
+
+# A timed port without a budget would drop out of the comparison unseen
 if {[llength $unbudgeted]} {
-    puts "timing-views $corner: not compared, no port budget: [join $unbudgeted {, }]"
+    verdict 0 "timing-views $corner" "timed without a port budget: [join $unbudgeted {, }]"
 }
 verdict [expr {$compared > 0 && !$failures}] "timing-views $corner" \
-    "$compared port checks compared with a tolerance of $::env(VIEW_TOLERANCE_PS) ps"
+    "$compared port checks compared, largest difference [format %.1f [expr {$largest * 1000}]] ps,\
+    tolerance $::env(VIEW_TOLERANCE_PS) ps"
 exit [expr {$failures ? 1 : 0}]
