@@ -110,10 +110,12 @@ VIEW_CASES := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode
 VIEW_FAULT_CORNER_slow := fast
 VIEW_FAULT_CORNER_typ := slow
 VIEW_FAULT_CORNER_fast := slow
-VIEW_FAULT_MODE_func := mbist
-VIEW_FAULT_MODE_mbist := func
-VIEW_FAULT_MODE_shift := capture
-VIEW_FAULT_MODE_capture := shift
+# The func and mbist models agree within the tolerance, so the mode fault
+# swaps a functional mode with a test mode
+VIEW_FAULT_MODE_func := shift
+VIEW_FAULT_MODE_mbist := capture
+VIEW_FAULT_MODE_shift := func
+VIEW_FAULT_MODE_capture := mbist
 
 .PHONY: $(addprefix check-timing-view-,$(VIEW_CASES))
 
