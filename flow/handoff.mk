@@ -61,16 +61,18 @@ $(HANDOFF_STEM)_slow.spef $(HANDOFF_STEM)_fast.spef &: $(HANDOFF_WORK)/views.don
 
 # Hand-off pieces read after a mode's constraints. The functional modes
 # time the reset release at the synchronizers, in the models, the
-# stand-alone constraints and both sides of every comparison. The models of
-# shift and capture also take the test pins that their modes hold constant
-# as tester inputs, and so does the view check of those models.
+# stand-alone constraints and both sides of every comparison. The capture
+# model also takes scan_en, which its mode holds at 0, as a tester input, and
+# so does the view check of that model. test_mode stays at 1 in both test
+# models: it selects the clock at every root, so it is a static pin without
+# timing arcs.
 HANDOFF_PIECES := $(wildcard constraints/handoff/*.sdc)
 SDC_PIECES_func := constraints/handoff/$(BLOCK)_reset_release.sdc
 SDC_PIECES_mbist := $(SDC_PIECES_func)
 MODEL_PIECES_func := $(SDC_PIECES_func)
 MODEL_PIECES_mbist := $(SDC_PIECES_mbist)
-MODEL_PIECES_shift := constraints/handoff/$(BLOCK)_test_mode_input.sdc
-MODEL_PIECES_capture := $(MODEL_PIECES_shift) constraints/handoff/$(BLOCK)_scan_enable_input.sdc
+MODEL_PIECES_shift :=
+MODEL_PIECES_capture := constraints/handoff/$(BLOCK)_scan_enable_input.sdc
 
 # Timing models by mode, one session per mode and corner
 define model_corner

@@ -86,8 +86,8 @@ def expected_faults(mode, arcs, chains):
         refuse(chain["scan_in"], "scan_clk", f"hold_{other}")
         need(chain["scan_out"], "scan_clk", f"{edge}_edge")
         refuse(chain["scan_out"], "scan_clk", f"{other}_edge")
-    if not by_pin.get("test_mode"):
-        faults.append("test_mode: no arc")
+    if by_pin.get("test_mode"):
+        faults.append("test_mode: arcs in a model that holds the pin at 1")
     if mode == "capture":
         kinds = {kind.split("_")[0] for _, kind in by_pin.get("scan_en", set())}
         if not {"setup", "hold"} <= kinds:
