@@ -4,7 +4,17 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 
 .PHONY: handoff handoff-views handoff-test check-views check-lef-views check-timing-views
 
-handoff: handoff-views handoff-test check-views
+# Views, models and stand-alone constraints are built and compared two jobs
+# at a time, each job on HANDOFF_THREADS. Every part runs, and the target
+# fails if any of them failed.
+HANDOFF_JOBS := 2
+
+handoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views check-handoff-sdc || status=1; \
+	$(MAKE) --no-print-directory handoff-test || status=1; \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) check-views || status=1; \
+	exit $$status
 
 # The views are taken from the final layout as it stands and never rebuild
 # it: the DEF beside the database stands for it, and make stops if it is
