@@ -146,6 +146,9 @@ ports                            clock       external delay
 ``reg_ack``, ``reg_rdata``       clk_core    output 3.9 ns
 ``pix_*``, ``mbist_done``,       clk_pix     output 4.85 ns
 ``mbist_fail``
+``rst_core_n``                   clk_core    release 4.35 ns (see Reset
+                                             release)
+``rst_pix_n``                    clk_pix     release 6.06 ns
 tester pins in shift and capture scan_clk    10 ns each way
 ================================ =========== ==============================
 
@@ -156,49 +159,119 @@ period these budgets leave inside the block.
 Timing models
 -------------
 
-The Liberty models describe the functional mode at three corners: slow
-(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each was
-written in a session of its own with only that corner's libraries and
-parasitics loaded, from constraints without a driving cell on the clock
-pins, so the clock pins' arcs carry no delay of the chip's driver. They hold
-the port-to-register and register-to-port arcs, the clock pins and the test
-pins.
+There is one Liberty model for each mode at each of three corners: slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), named
+``vdb_top_MODE_CORNER.lib``. Each was written in a session of its own with
+only that corner's libraries and parasitics loaded, from the project's
+constraints of its mode without a driving cell on the clock pins, so the
+clock pins' arcs carry no delay of the chip's driver.
+
+======= ============================== ==========================================
+mode    constraints it was written     what it times
+        from
+======= ============================== ==========================================
+func    ``vdb_func.sdc`` and the reset ADC, register and pixel ports on
+        release of the hand-off        ``clk_core`` and ``clk_pix``,
+                                       ``mbist_done`` and ``mbist_fail``, and the
+                                       release of both resets
+mbist   ``vdb_mbist.sdc`` and the      the same pins with ``mbist_en`` held at 1
+        reset release
+shift   ``vdb_shift.sdc``              ``scan_in[i]`` setup and hold and
+                                       ``scan_out[i]`` clock to output on the
+                                       ``scan_clk`` edge of the chain's group
+                                       (rising for chains 0 to 3, falling for 4
+                                       to 7), the resets and the functional
+                                       ports as tester pins
+capture ``vdb_capture.sdc`` and        as shift, and ``scan_en`` setup and hold
+        ``scan_en`` as a tester input  on both edges
+======= ============================== ==========================================
+
+Use the func models for normal operation, the mbist models while memory BIST
+runs, and the shift and capture models for the chip's scan paths to the
+block's test pins. ``test_mode`` has no arc in any model. It selects the
+clock at every root, so it must be static, and it changes only while every
+clock is low (``doc/test_procedure.rst``). Freeing it in the shift and
+capture models gave the clock roots the delay of their worst select state
+and left the timer's arrival procedure without an end. ``mbist_en`` has no
+arc either: it is held constant in every mode and passes a synchronizer
+inside the block.
+
+The func and mbist models time the same pins alike. Given each other's
+model, the comparison below still passes at every corner, while a func or
+mbist wrapper given the shift or capture model fails (``make check-views
+TIMING_VIEW_FAULT=mode``).
 
 Time the models with propagated clocks. Their arcs count from the block's
 clock pins and include the block's own clock trees, while the port budgets
 of the specification count from the mean clock arrival at the port
 registers. At the slow corner that arrival is 1.92 ns (setup) and 1.70 ns
-(hold) for ``clk_core``, and the check logs of ``make check-views`` list it
-for every clock and corner.
+(hold) for ``clk_core`` and 1.67 ns (setup) and 1.46 ns (hold) for
+``scan_clk``, and the check logs of ``make check-views`` list it for every
+clock and corner.
+
+Reset release
+^^^^^^^^^^^^^
+
+In the functional modes each reset pin reaches only the two flops of its
+synchronizer. The check that they need is recovery and removal at those flops
+against the clock pin, and the models, the stand-alone constraints and the
+comparison below all time that one check. Its budget counts from the mean
+clock arrival like every other port's: the release may come up to half a
+period after the clock edge (4.35 ns for ``rst_core_n``, 6.06 ns for
+``rst_pix_n``) and not before it. ``constraints/handoff/vdb_reset_release.sdc``
+holds it, read after the mode's file.
+
+====== ============================== ==============================
+corner ``rst_core_n`` recovery /      ``rst_pix_n`` recovery /
+       removal slack                  removal slack
+====== ============================== ==============================
+slow   2.458 / 0.361 ns               4.801 / 0.227 ns
+typ    3.075 / 0.178 ns               5.147 / 0.110 ns
+fast   3.426 / 0.099 ns               5.344 / 0.050 ns
+====== ============================== ==============================
+
+The layout's own sign-off constraints still bound these paths by
+``set_max_delay -ignore_clock_latency`` with their hold check dropped, which
+is a weaker check than the one above. Changing them would change the
+layout, since synthesis reads the same file (R-6 in
+``doc/design_review.rst``). The flat slacks above come from the flat layout
+under the hand-off check.
+
+Model check
+^^^^^^^^^^^
 
 The models were checked by a wrapper that instantiates the block as one cell
 of its LEF and Liberty and times the ports against the same budgets as the
-flat layout, at each corner. In ``make checks-eco`` at commit ``1758f51``
-(the ECO layout of release 1.2) all 422 port checks of each corner agreed
-with the flat layout within 23.5 ps, against a tolerance of 50 ps (the hold
-uncertainty of the constraints).
+flat layout, in every mode at every corner, the reset pins included. A
+script also reads each model's arcs and checks them against the chain
+description: every ``scan_in`` and ``scan_out`` on its group's edge only, the
+``scan_en`` arcs in capture, both resets in the functional modes, and no
+``test_mode`` arc. Within a tolerance of 50 ps (the hold uncertainty of the
+constraints), every mode and corner agreed:
 
-================ ================== ==================
-corner           inputs setup/hold  outputs setup/hold
-================ ================== ==================
-slow             +11.4 / -12.0 ps   -23.5 / +18.5 ps
-typical          +8.3 / -8.3 ps     -15.1 / +12.7 ps
-fast             +7.7 / -8.1 ps     -11.0 / +10.0 ps
-================ ================== ==================
+======= ====== ================ ================== ==================
+mode    corner port checks      largest difference reset pins, largest
+======= ====== ================ ================== ==================
+func    slow   426              23.5 ps            17.1 ps
+func    typ    426              15.1 ps            11.6 ps
+func    fast   426              11.0 ps            9.9 ps
+mbist   slow   426              23.5 ps            17.1 ps
+mbist   typ    426              15.1 ps            11.6 ps
+mbist   fast   426              11.0 ps            9.9 ps
+shift   slow   458              4.5 ps             1.8 ps
+shift   typ    458              2.3 ps             0.3 ps
+shift   fast   458              1.2 ps             0.8 ps
+capture slow   460              4.6 ps             1.8 ps
+capture typ    460              2.3 ps             0.3 ps
+capture fast   460              1.2 ps             0.8 ps
+======= ====== ================ ================== ==================
 
-Note that the reset pins are left out of that comparison. Their paths are
-bounded by ``set_max_delay -ignore_clock_latency``, and the model's arcs keep
-the block's clock latency, so the models read 1.64 ns (``rst_core_n``) and
-2.10 ns (``rst_pix_n``) more setup slack at the slow corner than the flat
-layout. These two figures come from the slow model that ``make checks-eco``
-wrote at commit ``1758f51``, timed separately in the check's wrapper (8.898
-and 10.204 ns), against the flat slacks in the table of that run's ``make
-check-views`` (7.253 and 8.103 ns).
-Both resets are released through synchronizers inside the block, so the
-chip only needs to bring each release within one period of its clock. The
-models hold no shift, capture or BIST timing, and the slow and fast
-parasitics are the typical extraction scaled by the spread of the kit's
-extraction decks, so those two models are estimates.
+The figures come from ``make check-timing-views`` at commit ``daba84e`` on a
+copy of the release 1.2 build, with the ECO layout's views. With
+``TIMING_VIEW_FAULT=corner`` (each wrapper given another corner's model) and
+``TIMING_VIEW_FAULT=mode`` (another mode's model) every case failed. The slow
+and fast parasitics are the typical extraction scaled by the spread of the
+kit's extraction decks, so the slow and fast models are estimates.
 
 Constraints
 -----------
@@ -207,7 +280,8 @@ The hand-off holds the constraints of every mode at both timing corners, as
 ``sdc/vdb_MODE_slow.sdc`` and ``sdc/vdb_MODE_fast.sdc`` for ``func``,
 ``mbist``, ``shift`` and ``capture``. Each file is the project's file of that
 mode with the files it sources written in, so every exception keeps its
-reason. The port budgets count from the clock arrival at the register
+reason. The func and mbist files carry the reset release above in place of
+the layout's delay bound on the reset pins. The port budgets count from the clock arrival at the register
 nearest the mean, and the file gives that arrival as an early and a late
 number measured on the final layout at its corner. Plain SDC has one such
 latency a clock, so a corner's numbers cannot share a file with the other
@@ -288,7 +362,9 @@ GDS                              the final layout merged with the kit's cells
                                  and the SRAMs
 LEF abstract                     outline, pins with antenna figures,
                                  obstructions, supply taps
-Liberty, three corners           functional-mode timing model
+Liberty, four modes, three       timing models ``vdb_top_MODE_CORNER.lib``
+corners                          of ``func``, ``mbist``, ``shift`` and
+                                 ``capture``
 netlists                         final netlist with and without supply pins
 SPEF, three corners              extracted parasitics of the final layout
 constraints by mode and corner   ``func``, ``mbist``, ``shift``, ``capture``
