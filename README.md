@@ -99,15 +99,23 @@ sign-off bars, and is written down here and in the documents:
   listed in `doc/verification.rst`. With two pixel clocks between two
   noticed pixel clock stops, `STATUS[13]` stays clear, on the patched RTL
   as on the unpatched one.
-* The timing models cover the functional mode only and read the reset pins
-  1.6 to 2.1 ns optimistic, and the slow and fast parasitics are the typical
-  extraction scaled by the kit's spread, so the fast and slow stand-alone
-  constraints and models are estimates (`doc/integration.rst`).
+* The layout's own constraints still bound the reset pins by a delay
+  without clock latency and hold `scan_en` constant in capture (R-6 and R-7
+  in `doc/design_review.rst`). The hand-off views time the reset release
+  and `scan_en` properly, but changing the layout's files re-synthesizes
+  the block, so they wait for its next layout change. The models carry no
+  arc for the static `test_mode` pin or for `mbist_en`, and the slow and fast
+  parasitics are the typical extraction scaled by the kit's spread, so the
+  slow and fast stand-alone constraints and models are estimates
+  (`doc/integration.rst`).
 * The LEF gives each pin's gate and diffusion area for its whole net, without
   the layer on which the gate is reached.
 * Metal density was not checked; the block has no metal fill, which is left
-  to the chip. Scan capture is not simulated, and no test patterns or fault
-  coverage are made (`doc/test_procedure.rst`).
+  to the chip.
+* No ATPG patterns are generated. The stuck-at coverage of the capture
+  test's 72 random patterns is a sampled estimate, capture runs at 25 MHz so
+  nothing is tested at speed, and the SRAM paths are left to memory BIST
+  (`doc/test_procedure.rst`).
 
 ## Layout of the repository
 
@@ -117,10 +125,10 @@ sign-off bars, and is written down here and in the documents:
 | `rtl/` | Verilog, one module per file |
 | `model/` | reference model and the coefficient generator |
 | `tb/` | self-checking top-level testbench, twelve runs |
-| `tests/` | gate-level benches (scan shift, memory BIST, reset), test inputs (`cases/`) and deliberate faults |
-| `constraints/` | SDC by mode: `func`, `mbist`, `shift`, `capture` |
+| `tests/` | gate-level benches (scan shift, scan capture and its reference, memory BIST, reset), test inputs (`cases/`) and deliberate faults |
+| `constraints/` | SDC by mode: `func`, `mbist`, `shift`, `capture`; in `handoff/`, the pieces that the hand-off views read after them |
 | `flow/` | one Tcl script per layout stage, with its settings in `config.mk` |
-| `scripts/` | the project's own checks: floorplan and scan targets, chain balance, simulations, IR drop in shift, clock trees |
+| `scripts/` | the project's own checks: floorplan and scan targets, chain balance, simulations, capture patterns and fault simulation, IR drop in shift, clock trees |
 | `tools/` | tool commands, synthesis script and tool versions, see [tools/README.rst](tools/README.rst) |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and records |
@@ -139,10 +147,12 @@ installed. Every output goes to `build/`.
 | `make metal-eco` | the metal-only ECO of the patches in `eco/` on the routed base, in `build/vdb/metal_eco`, with its proof against the patched RTL |
 | `make signoff` | the release: base and ECO layouts, the whole sign-off run of the ECO layout (`signoff/vdb_eco.toml`), every own check on it, and the hand-off views with their checks |
 | `make signoff-base` | the same for the base layout (`signoff/vdb.toml`); `make checks-base` and `make checks-eco` run the own checks alone |
-| `make handoff` | the hand-off views in `build/vdb/handoff` (of the ECO layout in `build/vdb/metal_eco/handoff` under `make signoff`): GDS, LEF abstract, Liberty at three corners, netlists, SPEF, constraints by mode at the slow and fast corners, scan netlist and chain description, and the test procedure |
+| `make handoff` | the hand-off views in `build/vdb/handoff` (of the ECO layout in `build/vdb/metal_eco/handoff` under `make signoff`): GDS, LEF abstract, Liberty models of every mode at three corners, netlists, SPEF, constraints by mode at the slow and fast corners, scan netlist and chain description, and the test procedure |
 | `make stage-figures STAGE=cts` | placed cells by kind, cell area, slack by scene and a power estimate of one stage's database, for judging a change before routing |
 | `make check-scan check-bist check-reset check-review` | scan shift, memory BIST, four-state reset and review bench simulations on a netlist (`CHECK_NETLIST=`); `make review-rtl` runs the review bench on the RTL |
-| `make check-views` | the LEF against the GDS and die, and the timing models against the flat layout at each corner |
+| `make check-capture` | scan patterns with their capture cycle on the hand-off scan netlist, against the synthesized netlist of the layout's RTL |
+| `make fault-coverage` | stuck-at coverage of the capture patterns, by fault simulation of a sample of 1,000 faults |
+| `make check-views` | the LEF against the GDS and die, and the timing models of every mode against the flat layout at each corner |
 | `make check-ir-shift check-clocks` | static IR drop in shift and the clock trees of the final layout |
 
 The RTL is frozen at commit `a32af40`. A later RTL change needs a reason
@@ -158,8 +168,9 @@ The sign-off command is `signoff`, configured by `signoff/vdb.toml` for the
 base layout and `signoff/vdb_eco.toml` for the ECO layout, which share
 `signoff/vdb_common.toml`. Only its
 SIGNOFF PASS counts as signed off. The project's own scripts cover what it
-does not measure: the scan shift simulation, memory BIST and the four-state
-reset check on the final netlist, the shift-mode IR drop, chain balance,
+does not measure: the scan shift and capture simulations, memory BIST and
+the four-state reset check on the final netlist, the sampled fault coverage
+of the capture patterns, the shift-mode IR drop, chain balance,
 starting utilization and the clock trees, and the checks of the hand-off
 views (LEF against GDS, timing models against the flat layout, stand-alone
 constraints against the project's), the review bench on the final netlist,
