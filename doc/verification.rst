@@ -56,8 +56,11 @@ is high only with ``mbist_done`` and both are low from the third edge that
 samples ``mbist_en`` low, and ``reg_rdata`` is zero while ``reg_ack`` is low.
 
 The gate-level checks in ``tests/`` run on a netlist: scan shift through all
-eight chains with every macro enable watched (DR-7), memory BIST with a good
-and a faulty SRAM model, and the four-state reset check.
+eight chains with every macro enable watched (DR-7), scan patterns with
+their capture cycle against the synthesized netlist of the RTL, memory BIST
+with a good and a faulty SRAM model, and the four-state reset check. A fault
+simulator of our own measures the stuck-at coverage of the capture patterns
+(``doc/test_procedure.rst``).
 
 Review bench
 ------------
@@ -190,6 +193,17 @@ These weaknesses were found by reasoning or by probes and are not yet closed.
 * The edge of ``mbist_done`` is checked exactly only for an entry with the
   pixel clock stopped. With the clock running it depends on when the core's
   idle flag crosses, and the bench only waits for it.
+* The capture check and its reference both use the kit's cell models, so a
+  fault in a model would not show. It masks every bit that the reference
+  does not know, and only its count by register (all of them SRAM read
+  registers today) guards against a wider mask. The spare flops are expected
+  low from the tie at their data input, not simulated, and the strobes of the
+  first load after the reset pulse and the group A bit strobed in the
+  capture cycle are not compared.
+* The fault simulation loads each pattern of a fault in the shift path from
+  the fault-free state before it, holds the functional inputs at 0 while
+  shifting as the capture check does, and counts over the uncollapsed list of
+  pin faults, so its figure is an estimate for these patterns.
 
 Surviving mutants
 -----------------
