@@ -6,9 +6,10 @@ chip and its scaler, and it needs nothing from the chip beyond its pins, two
 clocks and the supplies. The chip takes it as a GDS with a LEF abstract,
 Liberty timing models, netlists, parasitics, constraints by mode and the scan
 hand-off, all written by ``make handoff`` (see Views below). The figures here
-are those of the release 1.2 layout, which is the metal-only ECO on the base
-layers of release 1.2 (see Metal-only changes below). Those of release 1.1
-stand in this document at commit ``d8f61fe``, and those of release 1.0 at
+are those of the release 1.3 build, whose layout is that of release 1.2, the
+metal-only ECO on the base layers of release 1.2 (see Metal-only changes
+below). Those of release 1.2 stand in this document at commit ``553ab2a``,
+those of release 1.1 at commit ``d8f61fe``, and those of release 1.0 at
 commit ``5f7edf6``.
 
 Placement at the top
@@ -266,10 +267,11 @@ capture typ    460              2.3 ps             0.3 ps
 capture fast   460              1.2 ps             0.8 ps
 ======= ====== ================ ================== ==================
 
-The figures come from ``make check-timing-views`` at commit ``daba84e`` on a
-copy of the release 1.2 build, with the ECO layout's views. With
+The figures come from the ``make signoff`` of release 1.3 (commit
+``4724c0e``, run ``r12``), with the ECO layout's views. With
 ``TIMING_VIEW_FAULT=corner`` (each wrapper given another corner's model) and
-``TIMING_VIEW_FAULT=mode`` (another mode's model) every case failed. The slow
+``TIMING_VIEW_FAULT=mode`` (another mode's model) every case failed, in runs
+at commit ``daba84e`` on a copy of the release 1.2 build. The slow
 and fast parasitics are the typical extraction scaled by the spread of the
 kit's extraction decks, so the slow and fast models are estimates.
 

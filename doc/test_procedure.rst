@@ -6,8 +6,9 @@ flop on one of eight chains, and a memory BIST engine runs March C- on the
 twelve line FIFO SRAMs. The chains shift on ``scan_clk`` in two groups: group
 A on the rising edge and group B on the falling edge, so that only about half
 of the flops switch at each edge. The figures here are those of the release
-1.2 layout, the metal-only ECO on the base layers of release 1.2. Those of
-release 1.1 stand in this document at commit ``d8f61fe``, and those of
+1.3 build, whose layout is that of release 1.2, the metal-only ECO on the
+base layers of release 1.2. Those of release 1.2 stand in this document at
+commit ``553ab2a``, those of release 1.1 at commit ``d8f61fe``, and those of
 release 1.0 at commit ``5f7edf6``.
 
 Pins and modes
@@ -303,23 +304,30 @@ the check, and so does a difference of more than 0.5 ps. With
 corner mode    setup slack hold slack items compared   largest
                                                        difference
 ====== ======= =========== ========== ================ ==========
-slow   func    0.521 ns    0.345 ns   434              0.001 ps
-slow   mbist   0.521 ns    0.345 ns   434              0.001 ps
+slow   func    0.521 ns    0.226 ns   434              0.001 ps
+slow   mbist   0.521 ns    0.226 ns   434              0.001 ps
 slow   shift   2.135 ns    0.333 ns   13,927           0.001 ps
 slow   capture 2.135 ns    0.332 ns   13,927           0.001 ps
-fast   func    3.479 ns    0.102 ns   434              0.001 ps
-fast   mbist   3.479 ns    0.102 ns   434              0.001 ps
+fast   func    3.426 ns    0.050 ns   434              0.001 ps
+fast   mbist   3.426 ns    0.050 ns   434              0.001 ps
 fast   shift   6.195 ns    0.112 ns   13,927           0.004 ps
 fast   capture 6.195 ns    0.112 ns   13,927           0.004 ps
 ====== ======= =========== ========== ================ ==========
 
-The slacks are the same in the written and the project files. They come
-from ``make checks-eco`` at commit ``1758f51`` on the ECO layout of release
-1.2 (the scan netlist above). They rest on the scaled SPEF of the hand-off
-and not on the sign-off's extraction, so the slow setup slack (0.521 ns) is
-not the sign-off's figure (0.897 ns). The deliberate faults were not run
-again on the ECO layout. On the files of the release 1.1 layout (``make
-handoff`` at commit ``015ca96``) each of them failed. ``SDC_FAULT=offset``
+The ``func`` and ``mbist`` files time the reset release as recovery and
+removal at the synchronizers (``doc/integration.rst``, Reset release), on
+both sides of the comparison, and that sets their hold slack: 0.050 ns is the
+removal of ``rst_pix_n`` at the fast corner. The slacks are the same in the
+written and the project files. They come from the ``make signoff`` of
+release 1.3 (commit ``4724c0e``, run ``r12``) on the ECO layout (the scan
+netlist above). They rest on the scaled SPEF of the hand-off and not on the
+sign-off's extraction, so the slow setup slack (0.521 ns) is not the
+sign-off's figure (0.897 ns). On the ECO layout at commit ``4724c0e``,
+``SDC_FAULT=offset`` made 136 of the 434 items of ``func`` at the fast corner
+differ by 0.1 ns, and ``SDC_FAULT=corner`` made 432 of them differ by up to
+1.5 ns. On the files of
+the release 1.1 layout (``make handoff`` at commit ``015ca96``) each of them
+failed. ``SDC_FAULT=offset``
 changed 133 of the 434 items of ``func`` at the slow corner and 134 at the
 fast corner by 0.1 ns, and ``SDC_FAULT=corner`` made 424 of the 434 items
 of ``func`` at the fast corner differ by up to 1.4 ns. The same faults failed
@@ -357,10 +365,10 @@ ECO    72       478,104             6,528  7,992               0
 base   72       478,104             6,528  7,992               0
 ====== ======== =================== ====== =================== =====
 
-The figures come from ``make check-capture`` at commit ``8cebd61`` on a copy
-of the release 1.2 build, with the ECO layout's hand-off files and its
-synthesized netlist for the ECO row. Each simulation of the scan netlist took
-about 25 s. On the ECO layout ``CAPTURE_FAULT=edges`` (group A captures
+The ECO row comes from the ``make signoff`` of release 1.3 (commit
+``4724c0e``, run ``r12``), and the base row from ``make check-capture`` at
+commit ``8cebd61`` on a copy of the release 1.2 build, whose layouts are the
+same. Each simulation of the scan netlist took about 25 s. On the ECO layout ``CAPTURE_FAULT=edges`` (group A captures
 before group B in the expected response) made 9,899 chain bits and 3,640
 output bits wrong, and ``CAPTURE_FAULT=order`` (two neighbouring flops of
 chain 5 swapped in the description) made 337 chain bits wrong. The ECO
@@ -429,14 +437,14 @@ simulated through the whole       209 faults, the other 791 through the
 procedure                         capture cycles
 fault-free run against the        486,096 bits compared, 0 different,
 reference                         6,528 unknown (the masked bits)
-run time                          138 s on 4 threads
+run time                          158 s on 4 threads
 ================================= =========================================
 
-The figures come from ``make fault-coverage`` at commit ``9e0ed36`` on a
-copy of the release 1.2 build (the ECO layout's hand-off files), with the
-patterns and expected response of the capture test. Every fault of known
-outcome was judged right, and ``COVERAGE_FAULT=order`` failed with 24 bits
-different from the reference.
+The figures come from the ``make signoff`` of release 1.3 (commit
+``4724c0e``, run ``r12``) on the ECO layout, with the patterns and expected
+response of its capture test. Every fault of known outcome was judged right.
+``COVERAGE_FAULT=order`` failed with 24 bits different from the reference, at
+commit ``9e0ed36`` on a copy of the release 1.2 build.
 
 Of the 142 undetected faults, 23 sit on the inputs of the SRAMs (write data,
 address, hold buffers and the macro clock leaves), which are disabled in test
