@@ -358,12 +358,12 @@ masked, as pattern generation must mask it. The check counts the masked bits
 by register, and on both layouts they are exactly the read data registers
 beside the macros.
 
-====== ======== =================== ====== =================== =====
+====== ======== =================== ====== ==================== =====
 layout patterns chain bits compared masked output bits compared wrong
-====== ======== =================== ====== =================== =====
-ECO    72       478,104             6,528  7,992               0
-base   72       478,104             6,528  7,992               0
-====== ======== =================== ====== =================== =====
+====== ======== =================== ====== ==================== =====
+ECO    72       478,104             6,528  7,992                0
+base   72       478,104             6,528  7,992                0
+====== ======== =================== ====== ==================== =====
 
 The ECO row comes from the ``make signoff`` of release 1.3 (commit
 ``4724c0e``, run ``r12``), and the base row from ``make check-capture`` at
