@@ -128,3 +128,13 @@ cell area without fill.
      - 0
      - 823,172
      - ``r11_release_1_2.rst``
+   * - r12
+     - 4724c0e
+     - release 1.3 (layout of r11), whole sign-off and release
+     - +0.897
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 823,172
+     - ``r12_release_1_3.rst``
