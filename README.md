@@ -12,6 +12,23 @@ layout with staggered-shift full scan (eight chains) and memory BIST.
 
 ![layout](runs/vdb_layout.png)
 
+Release 1.3 is commit `4724c0e` (tag `v1.3`). Its layout is that of release
+1.2, byte for byte, and it completes the test hand-off that chip integration
+needs:
+
+* Liberty models of every mode (`func`, `mbist`, `shift`, `capture`) at the
+  three corners, each checked against the flat layout in its mode, with the
+  scan arcs of both shift groups on their own `scan_clk` edge and the
+  `scan_en` arcs of the capture cycle.
+* The reset pins timed as one check in the models and the stand-alone
+  constraints, recovery and removal at the synchronizers
+  (`doc/integration.rst`, Reset release).
+* The capture cycle of the staggered procedure simulated on the final scan
+  netlist against an independent reference, and the stuck-at coverage of
+  those patterns measured by fault simulation (`doc/test_procedure.rst`).
+
+The block is **signed off** as release 1.3 (`runs/r12_release_1_3.rst`).
+
 Release 1.2 is commit `0c34a34` (tag `v1.2`), with its base layers at commit
 `adbfe39`. It fixes the three defects that a reading review of release 1.1
 found (R-3 to R-5 in `doc/design_review.rst`):
@@ -28,56 +45,61 @@ found (R-3 to R-5 in `doc/design_review.rst`):
   frozen check shows that the base layers did not change. The integration
   notes say how a later metal-only change is made.
 
-The block is **signed off**: the whole sign-off run of the ECO layout of
-that commit from a clean checkout ended in SIGNOFF PASS with its frozen
-check, every own check and hand-off check passed, and `signoff run
---release` on the same build also gave SIGNOFF PASS
+Release 1.2 was signed off in the same way: the whole sign-off run of the
+ECO layout of that commit from a clean checkout ended in SIGNOFF PASS with
+its frozen check, every own check and hand-off check passed, and `signoff
+run --release` on the same build also gave SIGNOFF PASS
 (`runs/r11_release_1_2.rst`). The base layout's own whole
 sign-off is `runs/r10_release_1_2_base.rst`.
 
 Release 1.1 is commit `9363dfe` (tag `v1.1`), signed off in the same way
 (`runs/r09_release_1_1.rst`), and release 1.0 is commit `5f7edf6` (tag
 `v1.0`, `runs/r07_release.rst`). Each builds from its own checkout:
-`git checkout 9363dfe` (or `5f7edf6`), then `make signoff` as below.
+`git checkout 0c34a34` (or `9363dfe`, `5f7edf6`), then `make signoff` as
+below.
 
 ## Targets and results
 
-Figures of release 1.2 come from the whole sign-off run of the ECO layout of
+Figures of release 1.3 come from the whole sign-off run of the ECO layout of
 its release commit in a clean checkout (`make signoff`, record
-`runs/r11_release_1_2.rst`, figures in `runs/signoff.csv` under `vdb-eco`),
+`runs/r12_release_1_3.rst`, figures in `runs/signoff.csv` under `vdb-eco`),
 unless the target names an own check, which the same `make signoff` ran on
-that layout. Those of release 1.1 and 1.0 come from runs r09 and r07 in the
-same way. The base layout of release 1.2 has its own record (`r10`).
+that layout. Those of release 1.2, 1.1 and 1.0 come from runs r11, r09 and
+r07 in the same way. The base layout of release 1.2 has its own record
+(`r10`).
 
-| target | limit | release 1.2 (r11) | release 1.1 (r09) | release 1.0 (r07) |
-| --- | --- | --- | --- | --- |
-| core clock, setup at 1.08 V 125 C with 5% OCV | 8.695 ns | slack +0.897 ns (base +1.430 ns) | slack +1.838 ns | slack +1.955 ns |
-| pixel clock | 12.121 ns | met, in the same slack | met, in the same slack | met, in the same slack |
-| scan clock, shift and capture | 40 ns | slack +2.260 ns | slack +3.488 ns | slack +3.137 ns |
-| hold, every mode, fast corner (1.32 V, -40 C) | 0 | +0.119 ns | +0.077 ns | +0.074 ns |
-| port budgets (ADC 4.35, pixels 4.85, register port 3.9 ns) | as given | pass, port skew 0.265 ns | pass, port skew 0.191 ns | pass, port skew 0.204 ns |
-| ADC register to FIFO write | at most 12, equal in every run | 12, spread 0 | 12, spread 0 | 12, spread 0 |
-| pixels per core cycle per channel | at least 2.0 | 2.0 | 2.0 | 2.0 |
-| placed cells | about 32,000 (ceiling 64,000) | 48,998 placed with 480 spare cells and 120 spare ties, 40,882 synthesized | 47,739 placed, 40,911 synthesized | 50,136 placed, 42,198 synthesized |
-| cell area | - | 823,172 um2, spares 7,969 um2 of it | 807,963 um2 | 838,454 um2 |
-| outline | about 2:1, die at most 3.7 mm2 | frozen: core 2,650.08 x 1,311.66 um, die 2,690.40 x 1,357.02 um (3.65 mm2) | the same | core 2,650.08 x 1,326.78 um, die 2,690.40 x 1,372.14 um (3.69 mm2) |
-| starting utilization (own check) | 52% | 51.98%, 52.21% with the spares | 51.99% | 51.95% |
-| scan chains (own check) | 8, within 5% | 838 to 862 flops, 2.86% apart, pixel share 12.81% | 832 to 856 flops, 2.88% apart, pixel share 12.81% | 844 to 856 flops, 1.42% apart, pixel share 12.65% |
-| scan shift, all eight chains, final netlist (own check) | pass | pass | pass | pass |
-| memory BIST, final netlist (own check) | pass | `mbist_done` on pixel clock 10,252 without fail | `mbist_done` on pixel clock 10,252 without fail | `mbist_done` on pixel clock 10,252 without fail |
-| four-state reset (own check) | no unknown output | pass on RTL and netlist | pass on RTL and netlist | pass on RTL and netlist |
-| review bench, five cases, RTL and final netlist (own check) | pass | pass on the patched RTL and the ECO netlist | - | - |
-| static IR drop, workload | 1.6% (2% at 1.25 times the power) | 0.47% (5.7 mV) at 55.24 mW on active video | 0.47% (5.7 mV) at 54.8 mW on active video | 0.48% (5.7 mV) at 55.5 mW |
-| static IR drop, shift with random data (own check) | 2% | 0.31% (3.8 mV) at 34.15 mW | 0.31% (3.7 mV) at 34.1 mW | 0.33% (3.9 mV) at 37.1 mW |
-| clock skew at the flops (own check) | 300 ps (own bound) | 88 ps core, 94 ps pixel, 201 ps group B in shift, slow corner | 139 ps core, 80 ps pixel, 154 ps group B in shift, slow corner | 121 ps core, 116 ps pixel |
-| signal layers | Metal1 to Metal5 | pass, the ECO routed 37 nets again on Metal1 to Metal5 | pass | pass |
-| DRC, LVS, antennas | clean | 0 markers (main and extra rules), LVS pass, 0 antenna violations | 0 markers (main and extra rules), LVS pass, 0 antenna violations | the same |
-| base layers kept by the ECO | no change | 0 changes in 11 items: base layers, placement, pins, pin order, ports, outline, clock tree, TopVia1 to TopMetal2 | - | - |
-| testbench, twelve runs | pass | 12 of 12 | 12 of 12 | 12 of 12 |
-| gate simulation, synthesized and final netlists | pass | 24 of 24 | 24 of 24 | 24 of 24 |
-| coverage | 90% lines and branches | 98.2% lines, 97.1% branches (patched RTL) | 98.2% lines, 97.1% branches | 98.2% lines, 97.1% branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (28 by the locked bench alone), 18 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan | built by `make signoff` from the ECO layout, each checked | built by `make handoff`, each checked | the same |
+| target | limit | release 1.3 (r12) | release 1.2 (r11) | release 1.1 (r09) | release 1.0 (r07) |
+| --- | --- | --- | --- | --- | --- |
+| core clock, setup at 1.08 V 125 C with 5% OCV | 8.695 ns | slack +0.897 ns (base +1.430 ns) | slack +0.897 ns (base +1.430 ns) | slack +1.838 ns | slack +1.955 ns |
+| pixel clock | 12.121 ns | met, in the same slack | met, in the same slack | met, in the same slack | met, in the same slack |
+| scan clock, shift and capture | 40 ns | slack +2.260 ns | slack +2.260 ns | slack +3.488 ns | slack +3.137 ns |
+| hold, every mode, fast corner (1.32 V, -40 C) | 0 | +0.119 ns | +0.119 ns | +0.077 ns | +0.074 ns |
+| port budgets (ADC 4.35, pixels 4.85, register port 3.9 ns) | as given | pass, port skew 0.265 ns | pass, port skew 0.265 ns | pass, port skew 0.191 ns | pass, port skew 0.204 ns |
+| ADC register to FIFO write | at most 12, equal in every run | 12, spread 0 | 12, spread 0 | 12, spread 0 | 12, spread 0 |
+| pixels per core cycle per channel | at least 2.0 | 2.0 | 2.0 | 2.0 | 2.0 |
+| placed cells | about 32,000 (ceiling 64,000) | 48,998 placed with 480 spare cells and 120 spare ties, 40,882 synthesized | 48,998 placed with 480 spare cells and 120 spare ties, 40,882 synthesized | 47,739 placed, 40,911 synthesized | 50,136 placed, 42,198 synthesized |
+| cell area | - | 823,172 um2, spares 7,969 um2 of it | 823,172 um2, spares 7,969 um2 of it | 807,963 um2 | 838,454 um2 |
+| outline | about 2:1, die at most 3.7 mm2 | frozen: core 2,650.08 x 1,311.66 um, die 2,690.40 x 1,357.02 um (3.65 mm2) | frozen: core 2,650.08 x 1,311.66 um, die 2,690.40 x 1,357.02 um (3.65 mm2) | the same | core 2,650.08 x 1,326.78 um, die 2,690.40 x 1,372.14 um (3.69 mm2) |
+| starting utilization (own check) | 52% | 51.98%, 52.21% with the spares | 51.98%, 52.21% with the spares | 51.99% | 51.95% |
+| scan chains (own check) | 8, within 5% | 838 to 862 flops, 2.86% apart, pixel share 12.81% | 838 to 862 flops, 2.86% apart, pixel share 12.81% | 832 to 856 flops, 2.88% apart, pixel share 12.81% | 844 to 856 flops, 1.42% apart, pixel share 12.65% |
+| scan shift, all eight chains, final netlist (own check) | pass | pass | pass | pass | pass |
+| memory BIST, final netlist (own check) | pass | `mbist_done` on pixel clock 10,252 without fail | `mbist_done` on pixel clock 10,252 without fail | `mbist_done` on pixel clock 10,252 without fail | `mbist_done` on pixel clock 10,252 without fail |
+| four-state reset (own check) | no unknown output | pass on RTL and netlist | pass on RTL and netlist | pass on RTL and netlist | pass on RTL and netlist |
+| review bench, five cases, RTL and final netlist (own check) | pass | pass on the patched RTL and the ECO netlist | pass on the patched RTL and the ECO netlist | - | - |
+| static IR drop, workload | 1.6% (2% at 1.25 times the power) | 0.47% (5.7 mV) at 55.24 mW on active video | 0.47% (5.7 mV) at 55.24 mW on active video | 0.47% (5.7 mV) at 54.8 mW on active video | 0.48% (5.7 mV) at 55.5 mW |
+| static IR drop, shift with random data (own check) | 2% | 0.31% (3.8 mV) at 34.15 mW | 0.31% (3.8 mV) at 34.15 mW | 0.31% (3.7 mV) at 34.1 mW | 0.33% (3.9 mV) at 37.1 mW |
+| clock skew at the flops (own check) | 300 ps (own bound) | 88 ps core, 94 ps pixel, 201 ps group B in shift, slow corner | 88 ps core, 94 ps pixel, 201 ps group B in shift, slow corner | 139 ps core, 80 ps pixel, 154 ps group B in shift, slow corner | 121 ps core, 116 ps pixel |
+| signal layers | Metal1 to Metal5 | pass, the layout of release 1.2 | pass, the ECO routed 37 nets again on Metal1 to Metal5 | pass | pass |
+| DRC, LVS, antennas | clean | 0 markers (main and extra rules), LVS pass, 0 antenna violations | 0 markers (main and extra rules), LVS pass, 0 antenna violations | 0 markers (main and extra rules), LVS pass, 0 antenna violations | the same |
+| base layers kept by the ECO | no change | 0 changes in 11 items: base layers, placement, pins, pin order, ports, outline, clock tree, TopVia1 to TopMetal2 | 0 changes in 11 items: base layers, placement, pins, pin order, ports, outline, clock tree, TopVia1 to TopMetal2 | - | - |
+| testbench, twelve runs | pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
+| gate simulation, synthesized and final netlists | pass | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
+| coverage | 90% lines and branches | 98.2% lines, 97.1% branches (patched RTL) | 98.2% lines, 97.1% branches (patched RTL) | 98.2% lines, 97.1% branches | 98.2% lines, 97.1% branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (28 by the locked bench alone), 18 of 20 | 29 of 30 (28 by the locked bench alone), 18 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan | built by `make signoff` from the ECO layout, each checked; Liberty models of all four modes | built by `make signoff` from the ECO layout, each checked | built by `make handoff`, each checked | the same |
+| timing models against the flat layout, every mode and corner (own check) | 50 ps | 12 cases, largest difference 23.5 ps, reset pins within 17.1 ps | functional mode only, within 23.5 ps, reset pins left out | functional mode only, reset pins left out | functional mode only, within 12.8 ps, reset pins left out |
+| scan capture on the final scan netlist (own check) | no difference | 72 patterns, 478,104 unloaded and 7,992 strobed bits compared, 6,528 masked, 0 wrong | not simulated | not simulated | not simulated |
+| stuck-at coverage of the capture patterns (own check, sampled) | - | 85.6% of 1,000 faults, 95% interval 83.3% to 87.6% | - | - | - |
 
 Nothing stands in `signoff/pending`. What is left open lies outside the
 sign-off bars, and is written down here and in the documents:
