@@ -1,6 +1,7 @@
 # Metal-only ECO of the routed base: the RTL patches of eco/ in a copy of the
 # RTL, its synthesis, the logic patch against the base netlist mapped onto
-# the spare kinds, the rewired layout and its proof
+# the spare kinds, the rewired layout and its proof. With no patch in eco/
+# the stage runs all the same and must leave the base as it is.
 
 ECO_DIR := $(BUILD_DIR)/metal_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -19,7 +20,7 @@ ECO_BASE_DB ?= $(FINAL_DB)
 ECO_BASE_NETLIST ?= $(ECO_BASE_DB:.odb=.v)
 ECO_BASE_FILES = $(ECO_BASE_DB) $(ECO_BASE_NETLIST) $(BUILD_DIR)/spares/spares.txt
 
-.PHONY: metal-eco metal-eco-rtl metal-eco-synth metal-eco-patch equivalence-eco signoff-eco checks-eco review-eco-rtl function-eco
+.PHONY: metal-eco metal-eco-rtl metal-eco-synth metal-eco-patch equivalence-eco signoff-eco checks-eco review-eco-rtl function-eco check-eco-unchanged
 
 metal-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done
 
@@ -31,7 +32,6 @@ metal-eco-patch: $(ECO_DIR)/spare_gates$(if $(ECO_FAULT),_fault).tcl
 
 # RTL copy with the patches applied in name order, and its design description
 $(ECO_DIR)/rtl.sha256: FORCE
-	@test -n "$(ECO_PATCHES)" || { echo "no patch in eco/"; exit 1; }
 	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(ECO_PATCHES),patches in name order)
 
 $(ECO_DESIGN_JSON): $(ECO_DIR)/rtl.sha256
@@ -70,7 +70,7 @@ $(ECO_DIR)/patch.sha256: $(ECO_DIR)/base.sha256 $(ECO_SYNTH_NETLIST) FORCE
 $(ECO_PATCH): $(ECO_DIR)/patch.sha256
 	python3 scripts/eco_patch.py find --base $(ECO_BASE_NETLIST) --new $(ECO_SYNTH_NETLIST) \
 	    $(foreach lib,$(LIB_FILES),--liberty $(lib)) $(foreach item,$(ECO_HOLD),--hold $(item)) \
-	    $(foreach port,$(ECO_INSERTED),--inserted '$(port)') --out $@ --verilog $(ECO_DIR)/patch.v \
+	    $(foreach port,$(ECO_INSERTED),--inserted '$(port)') $(if $(ECO_PATCHES),,--empty) --out $@ --verilog $(ECO_DIR)/patch.v \
 	    > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
 	@grep -v '^  changed' $(ECO_DIR)/patch.log
 
@@ -81,8 +81,12 @@ ECO_SPARE_MASTERS = python3 -c 'import json, sys; \
     print(" ".join(sorted(sum(json.load(open(sys.argv[1]))["spare_masters"].values(), []))))' $(ECO_PATCH)
 
 $(ECO_PATCH_MAPPED): $(ECO_PATCH) tools/map_spares.tcl
+ifneq ($(ECO_PATCHES),)
 	$(MAP_SPARES) $(ECO_DIR)/patch.v $@ $$($(ECO_SPARE_MASTERS)) > $(ECO_DIR)/map.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/map.log; exit 1; }
+else
+	cp $(ECO_DIR)/patch.v $@
+endif
 
 ECO_MAP = python3 scripts/eco_patch.py spares --patch $(ECO_PATCH) --mapped $(ECO_PATCH_MAPPED)
 
@@ -147,3 +151,12 @@ review-eco-rtl: $(ECO_DESIGN_JSON)
 # Lock, design description and testbench of the patched RTL
 function-eco: $(ECO_DESIGN_JSON)
 	signoff run signoff/vdb_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/function-eco
+
+# With no patch in eco/ the stage must keep every cell in place (the layout
+# step checks that) and write the netlist and DEF of the base again, byte
+# for byte. ECO_BASE_NETLIST or ECO_BASE_DB naming another build makes it fail.
+check-eco-unchanged: $(ECO_STEM).odb $(ECO_DIR)/proof.done
+	@test -z "$(ECO_PATCHES)" || { echo "check-eco-unchanged: eco/ holds patches"; exit 1; }
+	cmp $(ECO_BASE_NETLIST) $(ECO_STEM).v
+	cmp $(ECO_BASE_DB:.odb=.def) $(ECO_STEM).def
+	@echo "check-eco-unchanged: the stage with no patch left the netlist and DEF of the base as they were"

@@ -134,8 +134,12 @@ while {[dict size $spare_of] < $gate_count} {
 }
 
 # Edits inside an incremental global route. Spares and tie nets are
-# dont_touch, which the edit lifts for the moment of the change only.
-global_route -start_incremental
+# dont_touch, which the edit lifts for the moment of the change only. With
+# no patch the routed base is kept as it is.
+set edits [expr {[llength $eco_gates] + [llength $eco_loads]}]
+if {$edits} {
+    global_route -start_incremental
+}
 set touched [dict create]
 
 proc patch_net {name} {
@@ -294,19 +298,22 @@ dict for {index spare} $spare_of {
     }
 }
 
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+set violations 0
+if {$edits} {
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
-}
-global_route -end_incremental
+    global_route -end_incremental
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $report_dir/drc.rpt
-set handle [open $report_dir/drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $report_dir/drc.rpt
+    set handle [open $report_dir/drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+}
 set antennas [check_antennas -report_file $report_dir/antenna.rpt]
 set faults [check_wiring]
 puts "metal_eco: $violations router violations, $antennas antenna violations, $faults wiring faults"
@@ -316,9 +323,13 @@ if {$violations || $antennas || $faults} {
 check_placement
 
 # No cell added, removed, moved, turned or resized. ECO_FAULT=move shifts
-# one used spare by a site first, which this check must find.
+# one used spare (with no patch, the first spare) by a site first, which
+# this check must find.
 if {[info exists ::env(ECO_FAULT)] && $::env(ECO_FAULT) eq "move"} {
     set spare [lindex [dict values $spare_of] 0]
+    if {$spare eq ""} {
+        set spare [$block findInst spare_c00_inv_0]
+    }
     lassign [$spare getLocation] x y
     $spare setPlacementStatus PLACED
     $spare setLocation [expr {$x + [[[lindex [$block getRows] 0] getSite] getWidth]}] $y

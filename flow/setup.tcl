@@ -265,7 +265,7 @@ proc check_spares {{used_file ""}} {
             lappend faults "used spare $name is not in the spares record"
         }
     }
-    if {$checked == 0 || ($used_file ne "" && [dict size $used] == 0) || [llength $faults]} {
+    if {$checked == 0 || [llength $faults]} {
         error "spares: [llength $faults] faults in $checked cells with [dict size $used] used, such as [lindex $faults 0]"
     }
     puts "spares: $checked cells at their recorded places, [dict size $used] used and connected, the others tied within their clusters"

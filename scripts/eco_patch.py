@@ -698,6 +698,13 @@ def find(arguments):
     changed = {key for key in shared if base.point_value(key) != new.point_value(key)}
     print(f"find: {len(base.gates)} base gates, {len(new.gates)} new gates, {len(shared)} shared compare points, "
           f"{len(changed)} changed")
+    if arguments.empty:
+        if changed:
+            raise SystemExit(f"find: no patch was given, but the new netlist differs from the base at {len(changed)} "
+                             f"points, such as {point_name(sorted(changed)[0])}")
+        write_empty(arguments)
+        print(f"find: no patch, the new netlist equals the base at all {len(shared)} shared compare points")
+        return
     if not changed:
         raise SystemExit("find: the new netlist computes what the base does, so there is nothing to patch")
 
@@ -748,6 +755,19 @@ def find(arguments):
     moved = sum(len(entry["loads"]) for entry in patch.outputs)
     print(f"find: {len(patch.gates)} gates, {len(patch.inputs)} base inputs, {len(patch.outputs)} outputs taking "
           f"{moved} base loads; the patched base equals the new netlist at all {len(shared)} shared compare points")
+
+
+def write_empty(arguments):
+    record = {
+        "base": arguments.base, "new": arguments.new, "liberty": arguments.liberty, "hold": arguments.hold,
+        "inserted": arguments.inserted, "seed": arguments.seed,
+        "spare_masters": {}, "spare_free": {}, "changed": [], "inputs": [], "gates": [], "outputs": [],
+    }
+    with open(arguments.out, "w") as handle:
+        json.dump(record, handle, indent=1)
+    with open(arguments.verilog, "w") as handle:
+        handle.write("// Empty logic patch of the metal-only ECO, written by scripts/eco_patch.py\n"
+                     "module eco_patch ();\nendmodule\n")
 
 
 # Mapping onto the spare kinds
@@ -823,6 +843,7 @@ def main():
     finder.add_argument("--spares", default="spare_.*", help="cells that only the base has")
     finder.add_argument("--seed", type=int, default=1)
     finder.add_argument("--fault", choices=["load"])
+    finder.add_argument("--empty", action="store_true", help="no patch: the new netlist must equal the base")
     finder.add_argument("--out", required=True)
     finder.add_argument("--verilog", required=True)
     mapper = commands.add_parser("spares")
