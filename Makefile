@@ -28,11 +28,11 @@ ROUTE_DB := $(BUILD_DIR)/route/$(BLOCK)_route.odb
 ECO_DB := $(BUILD_DIR)/eco/$(BLOCK)_eco.odb
 FINAL_DB := $(BUILD_DIR)/final/$(BLOCK)_final.odb
 
-.PHONY: test function synth floorplan spares place cts route eco final signoff signoff-base checks-base chains-final ci chains check-floorplan equivalence early stage-figures FORCE
+.PHONY: test function synth floorplan spares place cts route eco final signoff checks-base chains-final ci chains check-floorplan equivalence early stage-figures FORCE
 
-# The test command of CI: the function checks of the base and of the patched
-# RTL, the review bench on both, then the flow through placement
-test: function function-eco review-rtl review-eco-rtl ci
+# The test command of CI: the function checks, the review bench on the RTL,
+# then the flow through placement
+test: function review-rtl ci
 
 # Lock, design description, testbench, coverage and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -57,20 +57,17 @@ eco: $(ECO_DB)
 # Final database, DEF, netlist, SPEF, GDS and picture
 final: $(FINAL_DB)
 
-# The release is the metal-only ECO layout on the base layers: make signoff
-# builds both, runs the whole sign-off of the ECO layout and every own check
-# and hand-off check on it (flow/metal_eco.mk). signoff-base does the same
-# for the base layout, where the review cases of the ECO patches are left out.
+# The release is the base layout: make signoff builds it, runs its whole
+# sign-off, every own check and hand-off check on it, and the metal-only ECO
+# stage with no patch, which must leave the base as it is (flow/metal_eco.mk).
 # Every check runs, and the target fails if any of them failed.
 FINAL_NETLIST := $(FINAL_DB:.odb=.v)
 SIGNOFF_ARGS ?=
 signoff: $(FINAL_DB)
-	$(MAKE) --no-print-directory signoff-eco
-
-signoff-base: $(FINAL_DB)
 	@status=0; \
 	signoff run signoff/vdb.toml -j $(THREADS) --out build/signoff/vdb $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks-base || status=1; \
+	$(MAKE) --no-print-directory check-eco-unchanged || status=1; \
 	exit $$status
 
 # The project's own checks and the hand-off views of the base layout
@@ -78,7 +75,7 @@ OWN_CHECKS := check-floorplan chains-final check-reset check-review check-ir-shi
 
 checks-base: $(FINAL_DB)
 	@status=0; for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(FINAL_NETLIST) REVIEW_CASES="$(REVIEW_BASE_CASES)" || status=1; \
+	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	done; exit $$status
 
 chains-final: $(FINAL_DB)
@@ -121,26 +118,20 @@ check-reset: $(CHECK_NETLIST)
 	    reset --netlist $(CHECK_NETLIST) $(if $(RESET_FAULT),--fault $(RESET_FAULT))
 
 # Review bench on a netlist, by default the final one as it stands, which
-# this check never rebuilds. Every case runs and must pass. The base layout
-# lacks the ECO patches of eco/, so on its netlist the clock stop and offset
-# cases fail and only the others are expected to pass
-# (REVIEW_CASES="$(REVIEW_BASE_CASES)"), while the ECO netlist must pass them
-# all. review-rtl runs the base cases on rtl/, or all of them on a patched
-# copy with REVIEW_RTL=FOLDER (the folder that holds its rtl/, such as
-# $(BUILD_DIR)/metal_eco).
+# this check never rebuilds, and on the RTL (rtl/, or with REVIEW_RTL=FOLDER
+# the copy in that folder, such as $(BUILD_DIR)/metal_eco). Every case runs
+# and must pass.
 REVIEW_ALL_CASES := clock_stop rgbhv_offset latency_slot1 latency_hstart0 manual_gain
-REVIEW_BASE_CASES := latency_slot1 latency_hstart0 manual_gain
+REVIEW_CASES ?= $(REVIEW_ALL_CASES)
 REVIEW_RTL ?=
 REVIEW_DIR = $(BUILD_DIR)/check/review
 
 .PHONY: check-review review-rtl
 
 check-review: CHECK_NETLIST = $(FINAL_NETLIST)
-check-review: REVIEW_CASES ?= $(REVIEW_ALL_CASES)
 check-review:
 	$(CHECK_SIMULATION) --out $(REVIEW_DIR)_netlist review --netlist $(CHECK_NETLIST) --cases $(REVIEW_CASES)
 
-review-rtl: REVIEW_CASES ?= $(if $(REVIEW_RTL),$(REVIEW_ALL_CASES),$(REVIEW_BASE_CASES))
 review-rtl:
 	$(CHECK_SIMULATION) --out $(REVIEW_DIR)_rtl$(if $(REVIEW_RTL),_copy) review --rtl $(or $(REVIEW_RTL),.) --cases $(REVIEW_CASES)
 

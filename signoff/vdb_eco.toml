@@ -19,10 +19,9 @@ gds = "$build/metal_eco/vdb_metal_eco.gds"
 start = "$build/final/vdb_final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "ports", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only ECO of release 1.2 on the spare cells of the routed base"
+reason = "a metal-only ECO only rewires the spare cells of the routed base"
 
-# The review bench with every case, the pixel clock stop and RGBHV offset
-# runs too, which only the patched RTL passes
+# The review bench with every case, as on the base
 [[extra_bench]]
 top = "vdb_review_tb"
 files = ["tb/video_source.sv", "tb/vdb_review_tb.sv"]
