@@ -353,9 +353,10 @@ Views
 -----
 
 ``make handoff`` writes every view from the final database into
-``build/vdb/handoff``. For the ECO layout, which is the one released,
-``make checks-eco`` writes them from ``build/vdb/metal_eco`` into
-``build/vdb/metal_eco/handoff``, and ``make signoff`` builds them too.
+``build/vdb/handoff``, and ``make signoff`` builds them too. From release
+2.0 the base layout is the one released. For an ECO layout, ``make
+checks-eco`` writes them from ``build/vdb/metal_eco`` into
+``build/vdb/metal_eco/handoff``.
 
 ================================ ==========================================
 view                             contents
@@ -394,10 +395,12 @@ chains like every other flop, so the chains hold 48 spare flops, 42 in the
 gates and tie nets are dont_touch, and every stage checks them against the
 record that the spares stage writes (``build/vdb/spares/spares.txt``).
 
-A metal-only change starts from an RTL patch in ``eco/`` (for ``patch -p1``
-against ``rtl/``). ``rtl/`` and the flow scripts stay as they are, so that
-``make final`` still rebuilds the frozen base. With the routed base built,
-``make metal-eco`` runs the stage in ``build/vdb/metal_eco``:
+The base layers of release 2.0 hold every fix in ``rtl/``, and ``eco/``
+holds no patch. A metal-only change on them starts from an RTL patch in
+``eco/`` (for ``patch -p1`` against ``rtl/``), while ``rtl/`` and the flow
+scripts stay as they are at the release commit, so that ``make final`` still
+rebuilds the frozen base. With the routed base built, ``make metal-eco`` runs
+the stage in ``build/vdb/metal_eco``:
 
 1. Every patch of ``eco/`` is applied, in name order, to a copy of the RTL,
    which is synthesized exactly as the base is.
@@ -443,47 +446,21 @@ pins, their order, the ports, the outline, the clock tree and the TopMetal1
 and TopMetal2 grid. Run it with
 ``signoff run signoff/vdb_eco.toml -j 8 --out build/signoff/vdb-eco``, or
 with ``make signoff-eco``, which adds the project's own checks and the
-hand-off views of the ECO layout (``make checks-eco``). Those checks and
-views were run at commit ``1758f51``, and their figures are the ones given
-in the sections above and in ``doc/test_procedure.rst``.
+hand-off views of the ECO layout (``make checks-eco``).
 
 ``make metal-eco-patch ECO_FAULT=load`` leaves one moved load on its base
-net. The check after mapping must then fail, and it does (113 register
-inputs wrong, such as ``u_fifo_read.entry_valid[0]/D``).
+net, and the check after mapping must then fail (release 1.2: 113 register
+inputs wrong, such as ``u_fifo_read.entry_valid[0]/D``). ``ECO_FAULT=move``
+shifts one spare by a site, which the layout step must refuse.
 
-Release 1.2 is made so, with ``eco/r1_epoch_flush.patch`` and
-``eco/r2_offset_clear.patch`` (R-3 and R-4 in ``doc/design_review.rst``).
-``make metal-eco THREADS=4`` at commit ``363b606``, on the routed base of
-commit ``dbd9712``, gave the figures below. From an empty folder the whole
-stage, synthesis included, took 354 s on a shared machine, and it wrote the
-same DEF and netlist as an earlier run. The slacks come from
-``signoff run signoff/vdb_eco.toml --only timing`` on that layout.
+With no patch in ``eco/`` the stage runs all the same. The patch search
+must find the new netlist equal to the base, the layout step edits and
+routes nothing, and ``make check-eco-unchanged`` compares the netlist and DEF
+that the stage writes with those of the base, byte for byte. ``make
+signoff`` runs it on every release from 2.0 on, so the stage is known to
+work on the frozen base before a change needs it.
 
-================================== =========================================
-item                               release 1.2 ECO
-================================== =========================================
-register inputs changed            147
-spares used                        10: 4 NOR2, 2 NAND2, 2 inverters, 1 AOI21,
-                                   1 AOI22
-cells reconnected                  15 (10 spares, 5 loads of the base)
-base cells cut off                 3, with 6 inputs moved to spare tie nets
-nets routed again                  37
-cells added, removed, moved        0
-setup slack, slow and fast corner  0.897 ns, 3.501 ns
-hold slack, slow and fast corner   0.378 ns, 0.119 ns
-router violations, antenna faults  0, 0
-================================== =========================================
-
-The whole sign-off of the ECO layout, with its frozen check, gave SIGNOFF
-PASS in the ``make signoff`` of release 1.2 from a clean checkout of commit
-``0c34a34``, and so did ``signoff run --release`` on that build
-(``runs/r11_release_1_2.rst``). Its mutant check covers the patched RTL and
-its faults table is empty. The ECO adds
-0.05 pF of new wire to net ``_00666_`` (0.002 pF in the SPEF of the base,
-0.051 pF in that of the ECO layout). That net lies in the format
-detector's cone and is read by the R-4 patch, and its driver (``_34848_``)
-then sets the worst setup path, from ``u_format_detector.line_kind[0]`` to
-``u_fifo_write.window_hlast[12]``. The setup slack at the slow corner falls
-from +1.430 ns on the base (sign-off run r10) to +0.897 ns on the ECO layout
-(sign-off run record-eco). A spare buffer at the tap would take most of it
-back, and none was used.
+Release 1.2 was made with this stage, with the R-3 and R-4 fixes as patches
+(10 spares used, 37 nets routed again, ``runs/r11_release_1_2.rst``). Their
+tap on a net of the format detector cost 0.53 ns of setup slack. Release 2.0
+folds both fixes into ``rtl/``.
