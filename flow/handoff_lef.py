@@ -56,24 +56,64 @@ def read_technology(path):
     return layers, vias
 
 
-def read_cell_antennas(paths):
-    """Gate and diffusion area of every cell pin that has them, in um2."""
+def read_cell_pins(paths):
+    """Gate and diffusion area in um2 and shapes of every cell pin that has an
+    area, and the size of each cell."""
     areas = {}
+    shapes = defaultdict(list)
+    sizes = {}
     for path in paths:
-        macro = pin = None
+        macro = pin = layer = None
         for words in lef_statements(path):
             key = words[0].upper()
             if key == "MACRO":
                 macro = words[1]
+            elif key == "SIZE" and macro and not pin:
+                sizes[macro] = (float(words[1]), float(words[3]))
             elif key == "PIN" and macro:
                 pin = words[1]
             elif key == "END" and pin and len(words) > 1 and words[1] == pin:
                 pin = None
+            elif pin and key == "LAYER":
+                layer = words[1]
+            elif pin and key == "RECT":
+                shapes[(macro, pin)].append((layer, tuple(float(value) for value in words[1:5])))
             elif pin and key in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
                 kind = "gate" if key == "ANTENNAGATEAREA" else "diff"
                 entry = areas.setdefault((macro, pin), {"gate": 0.0, "diff": 0.0})
                 entry[kind] = max(entry[kind], float(words[1]))
-    return areas
+    return areas, {key: shapes[key] for key in areas}, sizes
+
+
+def placements(path):
+    """Master, origin and orientation of every placed component."""
+    placed = {}
+    for words in def_statements(path, "COMPONENTS"):
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                placed[words[1]] = (words[2], int(words[index + 2]), int(words[index + 3]), words[index + 5])
+                break
+        else:
+            placed[words[1]] = (words[2], None, None, None)
+    return placed
+
+
+ORIENTATIONS = {"N": db.Trans.R0, "S": db.Trans.R180, "FN": db.Trans.M90, "FS": db.Trans.M0}
+
+
+def terminal_shapes(component, pin, placed, cell_shapes, sizes, dbu):
+    """Shapes by layer of one instance pin, in DEF units."""
+    master, x, y, orientation = placed[component]
+    if orientation not in ORIENTATIONS:
+        sys.exit(f"component {component} is {orientation or 'not placed'}")
+    width, height = (round(value * dbu) for value in sizes[master])
+    turned = ORIENTATIONS[orientation]
+    corner = turned * db.Box(0, 0, width, height)
+    place = db.Trans(x - corner.left, y - corner.bottom) * turned
+    shapes = defaultdict(db.Region)
+    for layer, box in cell_shapes[(master, pin)]:
+        shapes[layer].insert(place * db.Box(*(round(value * dbu) for value in box)))
+    return shapes
 
 
 def def_statements(path, section, required=True):
@@ -147,8 +187,9 @@ def routed_shapes(words, layers, vias, widths, dbu):
     return metal
 
 
-def partial_areas(shapes, pin_boxes, pin_layer, stack, dbu):
-    """Metal and cut area joined to the pin when each layer above it is made.
+def partial_areas(shapes, pin_boxes, pin_layer, stack, terminals, dbu):
+    """Metal and cut area joined to the pin when each layer above it is made,
+    and the gate and diffusion area of the cell pins then joined to it.
 
     At the step of a metal layer only that layer and the ones below it exist,
     and a cut is made on the metal below it, so each figure counts what the
@@ -166,6 +207,9 @@ def partial_areas(shapes, pin_boxes, pin_layer, stack, dbu):
         pin_region.insert(box)
     seed = merged[pin_layer].interacting(pin_region)
     areas = {}
+    gates = {}
+    diffs = {}
+    joined = set()
     for top in range(start, len(stack), 2):
         allowed = stack[:top + 1]
         reach = {layer: db.Region() for layer in allowed}
@@ -182,14 +226,29 @@ def partial_areas(shapes, pin_boxes, pin_layer, stack, dbu):
                     if metal in merged:
                         reach[metal] = merged[metal].interacting(reach[cut]) + reach[metal]
                         reach[metal] = reach[metal].merged()
+
+        # Cell pins touched on any layer made so far
+        for number, terminal in enumerate(terminals):
+            if number not in joined and any(
+                    layer in reach and not region.interacting(reach[layer]).is_empty()
+                    for layer, region in terminal["shapes"].items()):
+                joined.add(number)
+        gate = sum(terminals[number]["gate"] for number in joined)
+        diff = sum(terminals[number]["diff"] for number in joined)
+
         layer = stack[top]
         if not reach[layer].is_empty():
             areas[layer] = reach[layer].area() / dbu ** 2
+            gates[layer] = gate
+            diffs[layer] = diff
         if top + 1 < len(stack) and stack[top + 1] in merged:
             cuts = merged[stack[top + 1]].interacting(reach[layer])
             if not cuts.is_empty():
                 areas[stack[top + 1]] = cuts.area() / dbu ** 2
-    return areas
+                gates[stack[top + 1]] = gate
+                diffs[stack[top + 1]] = diff
+    missed = [terminal["name"] for number, terminal in enumerate(terminals) if number not in joined]
+    return areas, gates, diffs, missed
 
 
 def read_lef_macro(path):
@@ -260,17 +319,26 @@ def obstruction_lines(regions, order, dbu):
     return lines
 
 
+# Gate and diffusion areas are cumulative by layer, as the chip's router
+# reads them: the figure on a layer counts every cell pin that the block's
+# net joins to the pin through that layer and the ones below it, from the
+# pin's own layer up.
 def pin_figures(figures, layers):
     """Antenna statements of one pin, in the order LEF wants them."""
+    order = list(layers)
+    listed = sorted(figures["metal"], key=order.index)
     lines = []
-    for layer, area in sorted(figures["metal"].items(), key=lambda item: list(layers).index(item[0])):
+    for layer in listed:
         kind = "CUT" if layers[layer]["type"] == "CUT" else "METAL"
-        lines.append(f"    ANTENNAPARTIAL{kind}AREA {area:.4f} LAYER {layer} ;\n")
-    if figures["diff"] > 0:
-        lines.append(f"    ANTENNADIFFAREA {figures['diff']:.4f} ;\n")
-    if figures["gate"] > 0:
+        lines.append(f"    ANTENNAPARTIAL{kind}AREA {figures['metal'][layer]:.4f} LAYER {layer} ;\n")
+    for layer in listed:
+        if figures["diffs"][layer] > 0:
+            lines.append(f"    ANTENNADIFFAREA {figures['diffs'][layer]:.4f} LAYER {layer} ;\n")
+    if any(figures["gates"][layer] > 0 for layer in listed):
         lines.append("    ANTENNAMODEL OXIDE1 ;\n")
-        lines.append(f"    ANTENNAGATEAREA {figures['gate']:.4f} ;\n")
+    for layer in listed:
+        if figures["gates"][layer] > 0:
+            lines.append(f"    ANTENNAGATEAREA {figures['gates'][layer]:.4f} LAYER {layer} ;\n")
     return lines
 
 
@@ -300,7 +368,7 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 layers, vias = read_technology(args.tech_lef)
-cell_areas = read_cell_antennas(args.cell_lefs)
+cell_areas, cell_shapes, cell_sizes = read_cell_pins(args.cell_lefs)
 lines, pins, merged_obs = read_lef_macro(args.merged)
 _, _, grid_obs = read_lef_macro(args.grid)
 
@@ -312,7 +380,7 @@ with open(args.def_file) as handle:
             dbu = int(match.group(1))
             break
 
-masters = {words[1]: words[2] for words in def_statements(args.def_file, "COMPONENTS")}
+placed = placements(args.def_file)
 first_metal = next(name for name, layer in layers.items() if layer["type"] == "ROUTING")
 stack = [name for name, layer in layers.items() if layer["type"] in ("ROUTING", "CUT")]
 stack = stack[stack.index(first_metal):]
@@ -337,19 +405,23 @@ for words in def_statements(args.def_file, "NETS"):
             sys.exit(f"port {port} of the DEF is not a pin of the abstract")
         for layer, box in pins[port]["shapes"]:
             metal[layer].append(db.Box(*(round(value * dbu) for value in box)))
-    gate = diff = 0.0
+    terminals = []
     for owner, pin in ends:
-        if owner != "PIN":
-            area = cell_areas.get((masters[owner], pin), {"gate": 0.0, "diff": 0.0})
-            gate += area["gate"]
-            diff += area["diff"]
+        if owner != "PIN" and (placed[owner][0], pin) in cell_areas:
+            area = cell_areas[(placed[owner][0], pin)]
+            terminals.append({"name": f"{owner}/{pin}", "gate": area["gate"], "diff": area["diff"],
+                              "shapes": terminal_shapes(owner, pin, placed, cell_shapes, cell_sizes, dbu)})
+    gate = sum(terminal["gate"] for terminal in terminals)
+    diff = sum(terminal["diff"] for terminal in terminals)
     for port in ports:
         pin_layers = {layer for layer, _ in pins[port]["shapes"]}
         if len(pin_layers) != 1:
             sys.exit(f"pin {port} has shapes on {len(pin_layers)} layers")
         pin_boxes = [db.Box(*(round(value * dbu) for value in box)) for _, box in pins[port]["shapes"]]
-        areas = partial_areas(metal, pin_boxes, pin_layers.pop(), stack, dbu)
-        figures[port] = {"gate": gate, "diff": diff, "metal": areas}
+        areas, gates, diffs, missed = partial_areas(metal, pin_boxes, pin_layers.pop(), stack, terminals, dbu)
+        if missed:
+            sys.exit(f"pin {port}: the routing reaches no shape of {len(missed)} cell pins of its net, such as {missed[0]}")
+        figures[port] = {"gate": gate, "diff": diff, "metal": areas, "gates": gates, "diffs": diffs}
 
 signal_pins = [name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")]
 missing = [name for name in signal_pins if name not in figures]
