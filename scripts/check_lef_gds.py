@@ -1,7 +1,10 @@
 """The hand-off LEF against the GDS and the DEF: every pin's name, layer and
-place against the GDS pin shapes and labels, and the outline against the die."""
+place against the GDS pin shapes and labels, the outline against the die, and
+the antenna figures of each pin against its routed net."""
 
 import argparse
+import heapq
+import os
 import re
 import sys
 from collections import defaultdict
@@ -34,11 +37,17 @@ def read_lef(path):
                 origin = (float(words[1]), float(words[2]))
             elif words[0] == "PIN":
                 pin = words[1]
-                pins[pin] = {"use": "SIGNAL", "shapes": []}
+                pins[pin] = {"use": "SIGNAL", "shapes": [], "gate": {}, "diff": {}, "unlayered": 0}
             elif pin and words[:2] == ["END", pin]:
                 pin = None
             elif pin and words[0] == "USE":
                 pins[pin]["use"] = words[1]
+            elif pin and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                kind = "gate" if words[0] == "ANTENNAGATEAREA" else "diff"
+                if words[2:3] == ["LAYER"]:
+                    pins[pin][kind][words[3]] = float(words[1])
+                else:
+                    pins[pin]["unlayered"] += 1
             elif words[0] == "LAYER":
                 layer = words[1]
             elif pin and words[0] == "RECT":
@@ -90,15 +99,228 @@ def die_area(path):
     sys.exit(f"{path}: no rectangular DIEAREA")
 
 
+def read_stack(path):
+    """Routing and cut layers from Metal1 up, with wire widths, and the
+    shapes of every via in um."""
+    order = []
+    widths = {}
+    vias = {}
+    current = via = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split("#", 1)[0].replace(";", " ").split()
+            if not words:
+                continue
+            key = words[0].upper()
+            if key == "LAYER" and len(words) == 2 and via is None:
+                current = words[1]
+            elif key == "TYPE" and current and words[1] in ("ROUTING", "CUT"):
+                order.append(current)
+            elif key == "WIDTH" and current and current not in widths and len(words) == 2:
+                widths[current] = float(words[1])
+            elif key == "END" and len(words) == 2 and words[1] in (current, via):
+                current = via = None
+            elif key == "VIA" and len(words) >= 2:
+                via = words[1]
+                vias[via] = []
+                current = None
+            elif via and key == "LAYER":
+                via_layer = words[1]
+            elif via and key == "RECT":
+                vias[via].append((via_layer, tuple(float(value) for value in words[1:5])))
+    while order and order[0] != "Metal1":
+        order.pop(0)
+    return order, widths, vias
+
+
+def read_cell_terminals(paths):
+    """Each cell's size, and for every pin with a gate or diffusion area its
+    largest such areas and its shapes."""
+    sizes = {}
+    terminals = {}
+    for path in paths:
+        macro = pin = layer = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split("#", 1)[0].replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin = words[1], None
+                elif words[0] == "SIZE" and macro and pin is None:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                    terminals[(macro, pin)] = {"gate": 0.0, "diff": 0.0, "shapes": []}
+                elif words[0] == "END" and words[1:] == [pin]:
+                    pin = None
+                elif pin and words[0] == "LAYER":
+                    layer = words[1]
+                elif pin and words[0] == "RECT":
+                    terminals[(macro, pin)]["shapes"].append((layer, tuple(float(value) for value in words[1:5])))
+                elif pin and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                    kind = "gate" if words[0] == "ANTENNAGATEAREA" else "diff"
+                    entry = terminals[(macro, pin)]
+                    entry[kind] = max(entry[kind], float(words[1]))
+    return sizes, {key: entry for key, entry in terminals.items() if entry["gate"] or entry["diff"]}
+
+
+def place_box(box, orientation, x, y, width, height):
+    """A cell's box in um placed at (x, y) um with a DEF orientation."""
+    left, bottom, right, top = box
+    if orientation == "N":
+        return (x + left, y + bottom, x + right, y + top)
+    if orientation == "S":
+        return (x + width - right, y + height - top, x + width - left, y + height - bottom)
+    if orientation == "FN":
+        return (x + width - right, y + bottom, x + width - left, y + top)
+    if orientation == "FS":
+        return (x + left, y + height - top, x + right, y + height - bottom)
+    sys.exit(f"orientation {orientation} is not read")
+
+
+def port_nets(path):
+    """Placements of the components, wire widths of the non-default rules in
+    um, and the routing of every net that has a port, as word lists."""
+    components = {}
+    rules = defaultdict(dict)
+    nets = []
+    section = None
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            if section is None:
+                if line.startswith(("COMPONENTS ", "NETS ", "NONDEFAULTRULES ")):
+                    section = line.split()[0]
+                continue
+            if line.startswith("END " + section):
+                section = None
+                continue
+            statement.extend(line.split())
+            if statement[-1:] != [";"]:
+                continue
+            if section == "COMPONENTS":
+                match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", " ".join(statement))
+                if match:
+                    components[statement[1]] = (statement[2], int(match[1]) / 1000, int(match[2]) / 1000, match[3])
+            elif section == "NONDEFAULTRULES":
+                for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", " ".join(statement)):
+                    rules[statement[1]][layer] = int(width) / 1000
+            elif "PIN" in statement[:statement.index("+") if "+" in statement else len(statement)]:
+                nets.append(statement)
+            statement = []
+    return components, rules, nets
+
+
+def net_graph(words, order, widths, vias, rule_widths):
+    """The routed shapes of a net as nodes (stack index, box in um)."""
+    nodes = []
+    links = []
+    layer = None
+    point = None
+    index = next((index for index, word in enumerate(words) if word in ("ROUTED", "FIXED", "COVER")), len(words))
+    while index < len(words):
+        word = words[index]
+        if word in ("ROUTED", "FIXED", "COVER", "NEW"):
+            layer = words[index + 1]
+            point = None
+            index += 2
+        elif word == "(":
+            x = point[0] if words[index + 1] == "*" else int(words[index + 1]) / 1000
+            y = point[1] if words[index + 2] == "*" else int(words[index + 2]) / 1000
+            close = words.index(")", index)
+            half = rule_widths.get(layer, widths[layer]) / 2
+            extension = int(words[index + 3]) / 1000 if close == index + 4 else half
+            if point is None:
+                point = (x, y)
+            else:
+                grow_x = extension if point[1] == y else half
+                grow_y = extension if point[0] == x else half
+                nodes.append((order.index(layer), (min(point[0], x) - grow_x, min(point[1], y) - grow_y,
+                                                    max(point[0], x) + grow_x, max(point[1], y) + grow_y)))
+                point = (x, y)
+            index = close + 1
+        elif word == "RECT":
+            values = [int(value) / 1000 for value in words[index + 2:index + 6]]
+            nodes.append((order.index(layer), (point[0] + values[0], point[1] + values[1],
+                                                point[0] + values[2], point[1] + values[3])))
+            index += 7
+        elif word in vias:
+            first = len(nodes)
+            for via_layer, box in vias[word]:
+                nodes.append((order.index(via_layer), (point[0] + box[0], point[1] + box[1],
+                                                        point[0] + box[2], point[1] + box[3])))
+            links.extend((first, other) for other in range(first + 1, len(nodes)))
+            layer = next(via_layer for via_layer, _ in vias[word]
+                         if via_layer != layer and order.index(via_layer) % 2 == 0)
+            index += 1
+        elif word in ("+", ";"):
+            break
+        elif word in ("MASK", "STYLE", "TAPERRULE"):
+            index += 2
+        elif word in ("TAPER", "VIRTUAL"):
+            index += 1
+        else:
+            sys.exit(f"unread word {word} in the routing of a net")
+    return nodes, links
+
+
+def overlap(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def joining_levels(nodes, links, start):
+    """For every node, the lowest top layer through which it joins the start
+    nodes, as a stack index (a bottleneck shortest path)."""
+    neighbours = defaultdict(set)
+    for first, second in links:
+        neighbours[first].add(second)
+        neighbours[second].add(first)
+    by_level = defaultdict(list)
+    for number, (level, _) in enumerate(nodes):
+        by_level[level].append(number)
+    for level, members in by_level.items():
+        for position, first in enumerate(members):
+            for second in members[position + 1:]:
+                if overlap(nodes[first][1], nodes[second][1]):
+                    neighbours[first].add(second)
+                    neighbours[second].add(first)
+        # A cut joins the metal below and above it
+        if level % 2 == 1:
+            for cut in members:
+                for metal in by_level.get(level - 1, []) + by_level.get(level + 1, []):
+                    if overlap(nodes[cut][1], nodes[metal][1]):
+                        neighbours[cut].add(metal)
+                        neighbours[metal].add(cut)
+    best = {}
+    queue = [(nodes[number][0], number) for number in start]
+    while queue:
+        level, number = heapq.heappop(queue)
+        if number in best:
+            continue
+        best[number] = level
+        for other in neighbours[number]:
+            if other not in best:
+                heapq.heappush(queue, (max(level, nodes[other][0]), other))
+    return best
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", required=True)
 parser.add_argument("--gds", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--map", required=True, help="the platform's LEF and DEF to GDS layer map")
-parser.add_argument("--fault", choices=["shift", "layer", "outline", "obstruction"],
+parser.add_argument("--tech-lef", default=os.environ.get("TECH_LEF"), help="default $TECH_LEF")
+parser.add_argument("--cell-lefs", nargs="+", default=" ".join(
+    os.environ.get(name, "") for name in ("SC_LEF", "ADDITIONAL_LEFS")).split(),
+                    help="LEFs of the cells and macros, default $SC_LEF $ADDITIONAL_LEFS")
+parser.add_argument("--fault", choices=["shift", "layer", "outline", "obstruction", "antenna-area", "antenna-layer"],
                     help="move the first signal pin by a track, put it on another layer, widen the outline, "
-                         "or drop the largest obstruction")
+                         "drop the largest obstruction, raise the first input's lowest gate area by 10%%, "
+                         "or move that figure a metal layer up")
 args = parser.parse_args()
+if not args.tech_lef or not args.cell_lefs:
+    sys.exit("the technology LEF and the cell LEFs are needed (--tech-lef, --cell-lefs)")
 
 size, origin, pins, obstructions = read_lef(args.lef)
 drawn_layers, shape_layers, label_layers, die_layer = read_layer_map(args.map)
@@ -120,7 +342,7 @@ elif args.fault == "obstruction":
     obstructions[largest[0]].remove(largest[1])
 if args.fault in ("shift", "layer"):
     print(f"fault {args.fault} on pin {signal[0]}")
-elif args.fault:
+elif args.fault in ("outline", "obstruction"):
     print(f"fault {args.fault}")
 
 layout = db.Layout()
@@ -222,6 +444,87 @@ for layer, number in drawn_layers.items():
     verdict(uncovered.is_empty(), f"obstructions {layer}",
             f"{drawn.count()} drawn shapes and cell outlines, {uncovered.count()} outside the obstructions"
             + (f", such as {uncovered.bbox()}" if not uncovered.is_empty() else ""))
+
+# Antenna figures of every signal pin, recomputed from its routed net
+stack, wire_widths, via_shapes = read_stack(args.tech_lef)
+cell_sizes, cell_terminals = read_cell_terminals(args.cell_lefs)
+components, rules, nets = port_nets(args.def_file)
+first_input = next((name for name in signal if pins[name]["gate"]), None)
+if args.fault in ("antenna-area", "antenna-layer") and first_input is None:
+    sys.exit(f"fault {args.fault}: no pin has a gate area by layer")
+if args.fault == "antenna-area":
+    layer = min(pins[first_input]["gate"], key=stack.index)
+    pins[first_input]["gate"][layer] *= 1.1
+    print(f"fault {args.fault} on pin {first_input}, {layer}")
+elif args.fault == "antenna-layer":
+    layer = min(pins[first_input]["gate"], key=stack.index)
+    pins[first_input]["gate"][stack[stack.index(layer) + 2]] = pins[first_input]["gate"].pop(layer)
+    print(f"fault {args.fault} on pin {first_input}, {layer} to {stack[stack.index(layer) + 2]}")
+
+expected = {}
+unjoined = []
+for words in nets:
+    head = words[:words.index("+")] if "+" in words else words
+    ends = [(head[index + 1], head[index + 2]) for index, word in enumerate(head) if word == "("]
+    rule = words[words.index("NONDEFAULTRULE") + 1] if "NONDEFAULTRULE" in words else None
+    nodes, links = net_graph(words, stack, wire_widths, via_shapes, rules.get(rule, {}))
+    ports = {}
+    for owner, name in ends:
+        if owner == "PIN":
+            if name not in pins:
+                sys.exit(f"port {name} of the DEF is not a pin of the LEF")
+            ports[name] = list(range(len(nodes), len(nodes) + len(pins[name]["shapes"])))
+            nodes.extend((stack.index(layer), box) for layer, box in pins[name]["shapes"])
+    terminals = []
+    for owner, name in ends:
+        master, x, y, orientation = components.get(owner, (None,) * 4)
+        if owner == "PIN" or (master, name) not in cell_terminals:
+            continue
+        entry = cell_terminals[(master, name)]
+        width, height = cell_sizes[master]
+        numbers = list(range(len(nodes), len(nodes) + len(entry["shapes"])))
+        nodes.extend((stack.index(layer), place_box(box, orientation, x, y, width, height))
+                     for layer, box in entry["shapes"])
+        terminals.append((f"{owner}/{name}", entry, numbers))
+    for port, start in ports.items():
+        best = joining_levels(nodes, links, start)
+        pin_level = nodes[start[0]][0]
+        listed = sorted({level for number, (level, _) in enumerate(nodes)
+                         if best.get(number) == level and level >= pin_level})
+        joined = []
+        for name, entry, numbers in terminals:
+            reached = [best[number] for number in numbers if number in best]
+            if reached:
+                joined.append((max(min(reached), pin_level), entry))
+            else:
+                unjoined.append(f"{name} of {port}")
+        expected[port] = {kind: {stack[level]: total for level in listed if (total := sum(
+            entry[kind] for joined_level, entry in joined if joined_level <= level)) > 0} for kind in ("gate", "diff")}
+
+# Each figure is written to four decimals
+verdict(not unjoined, "antenna nets", f"{len(unjoined)} cell pins of port nets not joined to their port"
+        + (f", such as {unjoined[0]}" if unjoined else ""))
+unlayered = [name for name in signal if pins[name]["unlayered"]]
+verdict(not unlayered, "antenna layers", f"{len(unlayered)} pins with a gate or diffusion area without a layer"
+        + (f", such as {unlayered[0]}" if unlayered else ""))
+missing = [name for name in signal if name not in expected]
+verdict(not missing, "antenna nets", f"{len(signal) - len(missing)} of {len(signal)} signal pins have a routed net"
+        + (f", not {missing[0]}" if missing else ""))
+for kind, statement in (("gate", "ANTENNAGATEAREA"), ("diff", "ANTENNADIFFAREA")):
+    wrong = []
+    for name in signal:
+        stated = pins[name][kind]
+        wanted = expected.get(name, {}).get(kind, {})
+        if stated.keys() != wanted.keys() or any(
+                abs(stated[layer] - wanted[layer]) > max(1e-4, 1e-3 * wanted[layer]) for layer in wanted):
+            wrong.append(name)
+            if len(wrong) <= 5:
+                print(f"  {name} {statement}: LEF "
+                      + (", ".join(f"{layer} {value:.4f}" for layer, value in stated.items()) or "none")
+                      + ", layout " + (", ".join(f"{layer} {value:.4f}" for layer, value in wanted.items()) or "none"))
+    figures = sum(len(pins[name][kind]) for name in signal)
+    verdict(not wrong, f"antenna {kind}", f"{figures} {statement} figures on {sum(bool(pins[name][kind]) for name in signal)} "
+            f"pins, {len(wrong)} pins unlike the routed layout" + (f", such as {wrong[0]}" if wrong else ""))
 
 print(f"{'FAIL' if failures else 'PASS'} lef-gds: {failures} failures")
 sys.exit(1 if failures else 0)
