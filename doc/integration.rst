@@ -487,3 +487,80 @@ then sets the worst setup path, from ``u_format_detector.line_kind[0]`` to
 from +1.430 ns on the base (sign-off run r10) to +0.897 ns on the ECO layout
 (sign-off run record-eco). A spare buffer at the tap would take most of it
 back, and none was used.
+
+Changes from release 1.3
+------------------------
+
+Release 2.0 keeps the outline, the pins and the obstructions of release 1.3,
+so the chip's floorplan stays as it is. Its views are compared with those of
+release 1.3 by script. ``make compare-release RELEASE_VIEWS=FOLDER`` compares
+the hand-off views of the ECO layout (``build/vdb/metal_eco/handoff``, or the
+folder named by ``COMPARE_VIEWS``) with those in ``FOLDER`` and writes a short
+report to ``build/vdb/compare/release.txt``, with every difference listed one
+a line in ``release_details.txt`` beside it. The target fails only when the
+LEF differs beyond its antenna figures.
+
+================= ===================================== ========================
+view              compared                              reported
+================= ===================================== ========================
+LEF abstract      outline (``SIZE``, ``ORIGIN``) and    every difference, which
+                  the other macro statements, pin       fails the target
+                  names, directions and uses, pin
+                  shapes and layers, obstructions by
+                  layer as areas
+LEF antenna       every antenna statement of each pin   pins whose figures
+figures                                                 changed
+timing models     arcs by pin, related pin, timing      arcs added and removed,
+(all twelve)      type, sense and condition, with their and for each pin the
+                  delay and constraint tables read at   largest change of an
+                  the earlier model's indices           arc that moved by more
+                                                        than 50 ps
+constraints       commands of each mode and corner,     commands added, removed
+(``sdc/``)        with comments dropped, continuations  and changed (same words,
+                  joined and numbers written alike      other numbers)
+scan description  each chain's length and settings,     counts by chain
+                  flops added, removed or moved to
+                  another chain, flops out of order
+test procedure    the text                              lines added and removed,
+                                                        with their sections
+================= ===================================== ========================
+
+The LEF of release 2.0 gives each pin's gate and diffusion area by layer,
+where that of release 1.3 gave the whole net's area without a layer, so the
+antenna figures are the one change that the LEF may show. The figure on a
+layer counts every gate (or diffusion) that the block's net joins to the pin
+through that layer and the layers below it, which is what the chip's router
+needs when it checks the step of that layer. It is given from the pin's own
+layer up to the highest layer on which the net reaches it, and above that
+layer the highest figure holds. A gate that a Metal3 pin reaches only through
+Metal4, for example, is given on Metal4 and not on Metal3. On the release 1.3
+ECO layout, ``adc_sample[0]`` is such a pin, with 0.1092 um2 of gate and
+2.0154 um2 of diffusion on Metal4 (``flow/handoff_lef.py`` run on that
+layout's DEF). ``make check-lef-views`` computes every figure again from the
+routed DEF and the kit's cell LEFs by its own method and compares it with the
+LEF. Run by hand on the release 1.3 ECO layout with the new LEF, the check
+(``scripts/check_lef_gds.py``) passed on all 239 signal pins, and it failed
+with each of its faults ``antenna-area`` (the first input's gate area raised
+by 10%) and ``antenna-layer`` (that figure moved a metal layer up), which
+``LEF_VIEW_FAULT`` selects. It failed too on the LEF of release 1.3 itself,
+whose figures have no layer.
+
+The comparison itself was tried on the views of the release 1.3 ECO layout
+against copies of them:
+
+=================================================== ====== ===================================
+views compared with those of release 1.3            exit   report
+=================================================== ====== ===================================
+the same views                                      0      no difference
+LEF with antenna figures by layer                   0      235 of 241 pins with other antenna
+                                                           figures, nothing else
+LEF with ``reg_ack`` 0.48 um along the edge, one    1      the pin's shape, the arc of
+``pix_data[5]`` delay table 60 ps later, a                 ``pix_data[5]`` at +60.0 ps (func,
+constraint changed and one added, two flops of             slow), 1 command added and 1
+chain 3 swapped, a line added to the procedure             changed, 2 flops out of order,
+                                                           1 line added
+the same views with ``COMPARE_FAULT=pin``           1      ``adc_hsync`` moved
+=================================================== ====== ===================================
+
+The release 1.3 build holds the hand-off views of its ECO layout only, so the
+views of its base layout were not compared.
