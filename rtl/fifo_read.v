@@ -52,8 +52,9 @@ module fifo_read (
     localparam [11:0] MIN_DELAY  = 12'd4;
 
     wire flush;
+    wire epoch_stale;
 
-    assign flush = !core_ready || read_stop;
+    assign flush = !core_ready || read_stop || epoch_stale;
 
     // descriptor receive
     // Only the parity bit of the line number is checked on this side.
@@ -87,6 +88,11 @@ module fifo_read (
     // old link epoch. It can only arrive after the pixel clock has stopped
     // and started again, long after its line start, so it is dropped.
     assign desc_current = desc_epoch == link_epoch;
+
+    // The core goes on writing through a noticed clock stop, so the queue and
+    // the line in progress are stale once the new epoch has crossed. They stay
+    // flushed until the first descriptor of the new epoch arrives.
+    assign epoch_stale = desc_epoch != link_epoch;
 
     // write pointer synchronizers
     wire [10:0] pointer_gray;
@@ -272,11 +278,20 @@ module fifo_read (
         end
     end
 
+    // dropped descriptors
+    // A descriptor counts when it finds the queue full or carries an old
+    // epoch, and the queued lines count when a new epoch flushes them.
+    wire arrival_dropped;
+    wire queue_dropped;
+
+    assign arrival_dropped = desc_received && !read_stop && (entry_valid[queue_tail] || !desc_current);
+    assign queue_dropped   = epoch_stale && core_ready && !read_stop && entry_valid != 4'd0;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             descriptor_dropped <= 1'b0;
         end else begin
-            descriptor_dropped <= desc_received && !read_stop && (entry_valid[queue_tail] || !desc_current);
+            descriptor_dropped <= arrival_dropped || queue_dropped;
         end
     end
 
