@@ -38,10 +38,16 @@ set_output_delay {*}$pixel_clock -min 0.0 $pixel_outputs
 set_output_delay {*}$core_clock -max 3.9 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
-# The resets assert asynchronously and are released through two-flop
-# synchronizers, so only a bounded delay is needed and hold has no meaning.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports {rst_core_n rst_pix_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_pix_n}]
+# Resets
+# Outside test mode each reset pin reaches only the two flops of its
+# synchronizer, so its release is timed there as recovery and removal against
+# the pin's own clock. Like the other ports it gets half a period of that
+# clock from the mean arrival (8.695 / 2 and 12.121 / 2 ns), and it must not
+# come before the edge. The assertion is asynchronous and needs no check.
+set_input_delay {*}$core_clock -max 4.35 [get_ports rst_core_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}$pixel_clock -max 6.06 [get_ports rst_pix_n]
+set_input_delay {*}$pixel_clock -min 0.0 [get_ports rst_pix_n]
 
 # The two clocks are asynchronous. Every crossing is a synchronizer or data
 # held stable behind a synchronized request, so each path is bounded to the

@@ -69,25 +69,12 @@ $(HANDOFF_STEM)_slow.spef $(HANDOFF_STEM)_fast.spef &: $(HANDOFF_WORK)/views.don
 	    --decks $(foreach deck,min nom max,$(HANDOFF_WORK)/kit_$(deck).spef) \
 	    --slow $(HANDOFF_STEM)_slow.spef --fast $(HANDOFF_STEM)_fast.spef
 
-# Hand-off pieces read after a mode's constraints. The functional modes
-# time the reset release at the synchronizers, in the models, the
-# stand-alone constraints and both sides of every comparison. The capture
-# model also takes scan_en, which its mode holds at 0, as a tester input, and
-# so does the view check of that model. test_mode stays at 1 in both test
-# models: it selects the clock at every root, so it is a static pin without
-# timing arcs.
-HANDOFF_PIECES := $(wildcard constraints/handoff/*.sdc)
-SDC_PIECES_func := constraints/handoff/$(BLOCK)_reset_release.sdc
-SDC_PIECES_mbist := $(SDC_PIECES_func)
-MODEL_PIECES_func := $(SDC_PIECES_func)
-MODEL_PIECES_mbist := $(SDC_PIECES_mbist)
-MODEL_PIECES_shift :=
-MODEL_PIECES_capture := constraints/handoff/$(BLOCK)_scan_enable_input.sdc
-
-# Timing models by mode, one session per mode and corner
+# Timing models by mode, one session per mode and corner, from the mode's own
+# constraints. test_mode stays at 1 in both test models: it selects the clock
+# at every root, so it is a static pin without timing arcs.
 define model_corner
-$(HANDOFF_STEM)_%_$(1).lib: $(HANDOFF_STEM)_$(1).spef flow/handoff_model.tcl flow/setup.tcl $(SDC_FILES) $(HANDOFF_PIECES)
-	@$$(HANDOFF_ENV) CORNERS=$(1) MODEL_MODE=$$* MODEL_PIECES="$$(MODEL_PIECES_$$*)" MODEL_SPEF=$$< MODEL_LIB=$$@ \
+$(HANDOFF_STEM)_%_$(1).lib: $(HANDOFF_STEM)_$(1).spef flow/handoff_model.tcl flow/setup.tcl $(SDC_FILES)
+	@$$(HANDOFF_ENV) CORNERS=$(1) MODEL_MODE=$$* MODEL_SPEF=$$< MODEL_LIB=$$@ \
 	    $$(call TIMED,model $$* $(1)) $$(LAYOUT) flow/handoff_model.tcl \
 	    > $$(HANDOFF_WORK)/model_$$*_$(1).log 2>&1 || { tail -20 $$(HANDOFF_WORK)/model_$$*_$(1).log; exit 1; }
 	@grep -E '^  default|^mean clock|took' $$(HANDOFF_WORK)/model_$$*_$(1).log | sed 's/^/$$* $(1): /'
@@ -98,8 +85,9 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_corner,$(corner))))
 # labels, its outline against the die and its obstructions against the drawn
 # metal. Then, for every mode and corner, the port slacks of a wrapper that
 # holds the block as a cell of its LEF and that mode's Liberty against those
-# of the flat netlist with its parasitics, both under the constraints that
-# the model was written from, and the model's arcs against the scan chains.
+# of the flat netlist with its parasitics, both under the mode's own
+# constraints that the model was written from, and the model's arcs against
+# the scan chains.
 # LEF_VIEW_FAULT (shift, layer, outline or obstruction) spoils the LEF in
 # memory, TIMING_VIEW_FAULT=corner gives each wrapper the model of another
 # corner and TIMING_VIEW_FAULT=mode that of another mode. Each must make its
@@ -147,10 +135,10 @@ view_model = $(HANDOFF_STEM)_$(if $(filter mode,$(TIMING_VIEW_FAULT)),$(VIEW_FAU
 
 define view_case
 $(HANDOFF_CHECK)/flat_$(1)_$(2).txt: $(HANDOFF_STEM).v $(HANDOFF_STEM)_$(2).spef scripts/check_timing_views.tcl \
-    $(SDC_FILES) $(HANDOFF_PIECES)
+    $(SDC_FILES)
 	@mkdir -p $$(@D)
 	@$$(VIEW_CHECK_ENV) VIEW_ROLE=flat VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_TABLE=$$@.new \
-	    VIEW_SDC_FILES="constraints/$(BLOCK)_$(1).sdc $$(MODEL_PIECES_$(1))" \
+	    VIEW_SDC=constraints/$(BLOCK)_$(1).sdc \
 	    VIEW_LEFS="$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)" VIEW_LIBS="$$(VIEW_LIBS_$(2))" \
 	    VIEW_NETLIST=$$(HANDOFF_STEM).v VIEW_SPEF=$$(HANDOFF_STEM)_$(2).spef \
 	    $$(call TIMED,flat timing $(1) $(2)) $$(LAYOUT_CHECK) scripts/check_timing_views.tcl \
@@ -166,7 +154,7 @@ check-timing-view-$(1)_$(2): $(HANDOFF_CHECK)/flat_$(1)_$(2).txt $(call view_mod
 	@echo FAIL > $$(VIEW_LOG:.log=.verdict)
 	@status=0; libs="$$(VIEW_LIBS_$(2))"; \
 	$$(VIEW_CHECK_ENV) VIEW_ROLE=model VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_TABLE=$$< \
-	    VIEW_SDC_FILES="constraints/$(BLOCK)_$(1).sdc $$(MODEL_PIECES_$(1))" \
+	    VIEW_SDC=constraints/$(BLOCK)_$(1).sdc \
 	    VIEW_LEFS="$$(TECH_LEF) $$(HANDOFF_STEM).lef" VIEW_LIBS="$$$${libs%% *} $$(VIEW_MODEL)" \
 	    $$(call TIMED,model check $(1) $(2)) $$(LAYOUT_CHECK) scripts/check_timing_views.tcl > $$(VIEW_LOG) 2>&1 || status=1; \
 	$$(PYTHON_EXE) scripts/model_arcs.py $$(VIEW_MODEL) --mode $(1) --chains $$(SCAN_DESCRIPTION) >> $$(VIEW_LOG) 2>&1 || status=1; \

@@ -25,12 +25,9 @@ set handle [open $electrical w]
 puts -nonewline $handle $text
 close $handle
 
-# Hand-off pieces after the mode's own file
+# Mode constraints after the clock tree
 set ::clock_tree_built 1
 read_constraints $constraints/$::env(BLOCK)_$mode.sdc
-foreach piece $::env(MODEL_PIECES) {
-    read_constraints $piece
-}
 report_scene_slacks "$corner corner, $mode mode, [file tail $::env(MODEL_SPEF)]"
 puts "mean clock arrival: [join [lmap clock [all_clocks] {
     format "%s %.3f ns" [get_name $clock] [mean_clock_arrival [get_name $clock]]

@@ -55,10 +55,9 @@ SDC_CORNER_fast := fast (1.32 V, -40 C)
 SDC_OTHER_slow := fast
 SDC_OTHER_fast := slow
 
-# Each written file is timed against the project constraints of its mode and
-# the same hand-off pieces (flow/handoff.mk) at its corner on the scan
-# netlist: worst slack, slack at every endpoint of a port path and the setup
-# check. SDC_FAULT=offset moves one clock arrival of
+# Each written file is timed against the project constraints of its mode at
+# its corner on the scan netlist: worst slack, slack at every endpoint of a
+# port path and the setup check. SDC_FAULT=offset moves one clock arrival of
 # the written file, and SDC_FAULT=corner hands each corner's check the file of
 # the other corner. Either must make the comparison fail.
 ifneq ($(filter-out offset corner,$(SDC_FAULT)),)
@@ -76,21 +75,20 @@ $(HANDOFF_WORK_DIR)/%_$(1).arrivals: $(FINAL_DEF) $(HANDOFF_STEM)_$(1).spef $(SD
 	    || { tail -20 $(HANDOFF_WORK_DIR)/$$*_$(1)_arrivals.log; exit 1; }
 	@grep ' ns, ' $(HANDOFF_WORK_DIR)/$$*_$(1)_arrivals.log | sed 's/^/$$* $(1): /'
 
-$(HANDOFF_SDC_DIR)/$(BLOCK)_%_$(1).sdc: $(HANDOFF_WORK_DIR)/%_$(1).arrivals scripts/write_sdc.py $(HANDOFF_PIECES)
-	python3 scripts/write_sdc.py constraints/$(BLOCK)_$$*.sdc $$(foreach piece,$$(SDC_PIECES_$$*),--piece $$(piece)) --arrivals $$< \
+$(HANDOFF_SDC_DIR)/$(BLOCK)_%_$(1).sdc: $(HANDOFF_WORK_DIR)/%_$(1).arrivals scripts/write_sdc.py
+	python3 scripts/write_sdc.py constraints/$(BLOCK)_$$*.sdc --arrivals $$< \
 	    --layout "$(FINAL_DEF) with $(notdir $(HANDOFF_STEM)_$(1).spef)" --corner "$(SDC_CORNER_$(1))" -o $$@
 
 $(filter %_$(1),$(SDC_CHECKS)): check-handoff-sdc-%_$(1): $(HANDOFF_SDC_DIR)/$(BLOCK)_%_$(1).sdc \
-    $(HANDOFF_SDC_DIR)/$(BLOCK)_%_$(SDC_OTHER_$(1)).sdc $(SCAN_NETLIST) $(HANDOFF_STEM)_$(1).spef scripts/check_sdc.tcl \
-    $(HANDOFF_PIECES)
+    $(HANDOFF_SDC_DIR)/$(BLOCK)_%_$(SDC_OTHER_$(1)).sdc $(SCAN_NETLIST) $(HANDOFF_STEM)_$(1).spef scripts/check_sdc.tcl
 	@mkdir -p $(HANDOFF_WORK_DIR)
 	SDC_LIBS="$(SDC_LIBS_$(1))" SDC_NETLIST=$(SCAN_NETLIST) SDC_SPEF=$(HANDOFF_STEM)_$(1).spef \
-	    SDC_FILES="constraints/$(BLOCK)_$$*.sdc $$(SDC_PIECES_$$*)" SDC_SUMMARY=$(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_project.txt \
+	    SDC_CHECKED=constraints/$(BLOCK)_$$*.sdc SDC_SUMMARY=$(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_project.txt \
 	    $(STA) scripts/check_sdc.tcl > $(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_project.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_project.log; exit 1; }
 	@status=0; \
 	SDC_LIBS="$(SDC_LIBS_$(1))" SDC_NETLIST=$(SCAN_NETLIST) SDC_SPEF=$(HANDOFF_STEM)_$(1).spef \
-	    SDC_FILES=$(HANDOFF_SDC_DIR)/$(BLOCK)_$$*_$$(if $$(filter corner,$$(SDC_FAULT)),$(SDC_OTHER_$(1)),$(1)).sdc \
+	    SDC_CHECKED=$(HANDOFF_SDC_DIR)/$(BLOCK)_$$*_$$(if $$(filter corner,$$(SDC_FAULT)),$(SDC_OTHER_$(1)),$(1)).sdc \
 	    SDC_FAULT=$$(SDC_FAULT) SDC_REFERENCE=$(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_project.txt \
 	    SDC_SUMMARY=$(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_handoff$$(if $$(SDC_FAULT),_$$(SDC_FAULT)).txt \
 	    $(STA) scripts/check_sdc.tcl > $(HANDOFF_WORK_DIR)/sdc_$$*_$(1)_handoff$$(if $$(SDC_FAULT),_$$(SDC_FAULT)).log 2>&1 || status=1; \

@@ -12,10 +12,8 @@ read_verilog $::env(SDC_NETLIST)
 link_design $::env(DESIGN_NAME)
 read_spef $::env(SDC_SPEF)
 
-# A stand-alone file reads nothing from outside. The project's side may
-# add hand-off pieces after the mode's file.
-set files $::env(SDC_FILES)
-set sdc [lindex $files 0]
+# A stand-alone file reads nothing from outside
+set sdc $::env(SDC_CHECKED)
 set standalone [expr {[info exists ::env(SDC_REFERENCE)] && $::env(SDC_REFERENCE) ne ""}]
 if {$standalone} {
     set handle [open $sdc]
@@ -33,7 +31,6 @@ if {$standalone} {
         puts "check_sdc: deliberate fault, '$line' read as '$moved'"
         regsub -line {^set \w+_late [0-9.]+$} $text $moved text
         set sdc [file rootname $::env(SDC_SUMMARY)]_fault.sdc
-        set files [list $sdc]
         set handle [open $sdc w]
         puts -nonewline $handle $text
         close $handle
@@ -42,17 +39,15 @@ if {$standalone} {
 
 # Constraints; any message fails
 set ::clock_tree_built 1
-foreach sdc $files {
-    sta::redirect_string_begin
-    set failed [catch { read_sdc $sdc } result]
-    set messages [sta::redirect_string_end]
-    puts -nonewline $messages
-    if {$failed} {
-        error "$sdc: $result"
-    }
-    if {[string trim $messages] ne ""} {
-        error "$sdc reads with messages"
-    }
+sta::redirect_string_begin
+set failed [catch { read_sdc $sdc } result]
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+if {$failed} {
+    error "$sdc: $result"
+}
+if {[string trim $messages] ne ""} {
+    error "$sdc reads with messages"
 }
 
 # Summary: worst slack, worst slack at each endpoint of a port path, and the

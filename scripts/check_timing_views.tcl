@@ -13,7 +13,7 @@ proc verdict {ok item text} {
 set role $::env(VIEW_ROLE)
 set corner "$::env(VIEW_MODE) $::env(VIEW_CORNER)"
 set table $::env(VIEW_TABLE)
-foreach file [list {*}$::env(VIEW_LEFS) {*}$::env(VIEW_LIBS) {*}$::env(VIEW_SDC_FILES)] {
+foreach file [list {*}$::env(VIEW_LEFS) {*}$::env(VIEW_LIBS) $::env(VIEW_SDC)] {
     if {![file readable $file]} {
         puts "FAIL timing-views $corner: $file is missing"
         exit 1
@@ -76,12 +76,10 @@ if {$role eq "flat"} {
 }
 puts "timing-views $corner $role: [join [lmap file $::env(VIEW_LIBS) {file tail $file}] {, }]"
 
-# The mode's constraints, then the hand-off pieces that the model was written with
-foreach file $::env(VIEW_SDC_FILES) {
-    source $file
-}
+# The mode's own constraints, which the model was written from
+source $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-puts "timing-views $corner: constraints [join $::env(VIEW_SDC_FILES) {, }]"
+puts "timing-views $corner: constraints $::env(VIEW_SDC)"
 
 # Worst setup and hold slack of each port, with the clock of its budget: an
 # input's delay or an output's delay. Unbudgeted ports get "-".

@@ -13,9 +13,6 @@ SCRIPT_DIR = re.compile(r"^\s*set\s+(\w+)\s+\[file dirname \[info script\]\]\s*$
 SOURCE = re.compile(r"^\s*source\s+(.+?)\s*$")
 ARRIVAL = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(.*?)\s*$")
-EXCEPTION = re.compile(r"^\s*(set_false_path|set_max_delay|set_min_delay|set_multicycle_path)\s+(.*?)\s*$")
-UNSET = re.compile(r"^\s*unset_path_exceptions\s+(.*?)\s*$")
-POINTS = ("-from", "-through", "-to")
 NUMBER = re.compile(r"^-?\d+(\.\d*)?$")
 
 
@@ -76,76 +73,6 @@ def delay_lines(indent, command, variable, words, clocks):
     return lines
 
 
-def words(text):
-    """Tcl words at bracket and brace depth 0."""
-    found, depth, word = [], 0, ""
-    for char in text:
-        if char in "[{":
-            depth += 1
-        elif char in "]}":
-            depth -= 1
-        if char.isspace() and depth == 0:
-            if word:
-                found.append(word)
-            word = ""
-        else:
-            word += char
-    if depth != 0:
-        raise SdcError(f"unbalanced brackets in '{text}'")
-    return found + ([word] if word else [])
-
-
-def exception_parts(command, arguments):
-    """Sides (setup, hold) and path points of an exception or of its take-back."""
-    tokens = words(arguments)
-    points = {}
-    for at, token in enumerate(tokens):
-        if token in POINTS:
-            if at + 1 >= len(tokens) or token in points:
-                raise SdcError(f"can't read '{command} {arguments}'")
-            points[token] = tokens[at + 1]
-    if command == "set_max_delay":
-        sides = {"setup"}
-    elif command == "set_min_delay":
-        sides = {"hold"}
-    else:
-        sides = {side for side in ("setup", "hold") if f"-{side}" in tokens} or {"setup", "hold"}
-    return sides, points
-
-
-def take_back(lines, arguments):
-    """Leave out the exceptions that an unset_path_exceptions line removes, as the timer would."""
-    sides, points = exception_parts("unset_path_exceptions", arguments)
-    if not points:
-        raise SdcError(f"unset_path_exceptions {arguments} names no path")
-    removed = []
-    for at, line in enumerate(lines):
-        match = EXCEPTION.match(line)
-        if not match:
-            continue
-        line_sides, line_points = exception_parts(*match.groups())
-        if any(line_points.get(key) != value for key, value in points.items()):
-            continue
-        if not line_sides <= sides:
-            raise SdcError(f"can't take back one side of '{line.strip()}' stand-alone")
-        removed.append(at)
-    if not removed:
-        raise SdcError(f"unset_path_exceptions {arguments} takes back nothing")
-
-    # A paragraph whose every command goes leaves with its comments
-    gone = set(removed)
-    start = 0
-    for end in range(len(lines) + 1):
-        if end == len(lines) or not lines[end].strip():
-            commands = [at for at in range(start, end) if not lines[at].lstrip().startswith("#")]
-            if commands and set(commands) <= gone:
-                gone.update(range(start, end))
-            start = end + 1
-    taken = [lines[at].strip() for at in removed]
-    lines[:] = [line for at, line in enumerate(lines) if at not in gone]
-    return ["# Left out above, since the next lines replace them:"] + [f"#   {line}" for line in taken]
-
-
 def inline(path, arrivals, clocks, written, lines, depth=0):
     """Append the lines of one SDC file, with its sourced files inlined."""
     if depth > 8 or not path.is_file():
@@ -194,14 +121,6 @@ def inline(path, arrivals, clocks, written, lines, depth=0):
                 raise SdcError(f"{where}: {error}") from None
             continue
 
-        match = UNSET.match(line)
-        if match:
-            try:
-                lines += take_back(lines, match.group(1))
-            except SdcError as error:
-                raise SdcError(f"{where}: {error}") from None
-            continue
-
         if re.search(r"info script|at_mean_arrival|mean_clock_arrival|\{\*\}|\bsource\b|\bunset_", line):
             raise SdcError(f"{where}: can't write '{line.strip()}' stand-alone")
         lines.append(line)
@@ -215,8 +134,6 @@ def commit():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sdc", type=Path, help="project constraints of the mode")
-    parser.add_argument("--piece", type=Path, action="append", default=[],
-                        help="hand-off piece read after the mode's constraints, in order")
     parser.add_argument("--arrivals", type=Path, required=True, help="clock arrivals written by write_sdc.tcl")
     parser.add_argument("--layout", required=True, help="layout and parasitics the arrivals come from")
     parser.add_argument("--corner", required=True, help="corner the arrivals come from")
@@ -229,17 +146,14 @@ def main():
         clocks = {}
         written = set()
         inline(args.sdc.resolve(), arrivals, clocks, written, body)
-        for piece in args.piece:
-            body += ["", f"# From {piece.resolve().relative_to(ROOT)}"]
-            inline(piece.resolve(), arrivals, clocks, written, body)
     except SdcError as error:
         print(f"write_sdc: FAIL, {error}")
         return 1
 
     header = [
         "# Stand-alone constraints of vdb_top, written by scripts/write_sdc.py from",
-        f"# {' and '.join(str(path) for path in [args.sdc] + args.piece)} at commit {commit()}",
-        "# with the files that they source inlined. The clock arrivals are numbers measured on",
+        f"# {args.sdc} at commit {commit()}",
+        "# with the files that it sources inlined. The clock arrivals are numbers measured on",
         f"# {args.layout}",
         f"# at the {args.corner} corner, and hold for that layout and corner only.",
         "# Read the file with that corner's libraries and SPEF, and the other",
