@@ -152,6 +152,7 @@ set largest 0.0
 set unbudgeted {}
 set worst {}
 set resets {}
+set reset_checks {}
 dict for {port flat_row} $flat {
     if {![dict exists $rows $port]} {
         verdict 0 "port $port" "not in the wrapper"
@@ -179,6 +180,7 @@ dict for {port flat_row} $flat {
         incr compared
         set largest [expr {max($largest, abs($difference))}]
         if {[string match rst_* $port]} {
+            dict incr reset_checks $port
             lappend resets "$port $side [format %+.1f [expr {$difference * 1000}]] ps (flat [format %.3f $flat_slack] ns)"
         }
         set key "[expr {$input ? "input" : "output"}] $side"
@@ -197,6 +199,15 @@ dict for {key entry} $worst {
 }
 if {[llength $resets]} {
     puts "timing-views $corner: reset pins [join $resets {, }]"
+}
+
+# Both reset pins are timed alike on both sides in every mode, as recovery
+# and removal against a clock, or they would drop out unseen
+foreach port {rst_core_n rst_pix_n} {
+    set checks [expr {[dict exists $reset_checks $port] ? [dict get $reset_checks $port] : 0}]
+    if {$checks != 2} {
+        verdict 0 "timing-views $corner" "$port compared on $checks of its 2 sides"
+    }
 }
 
 # A timed port without a budget would drop out of the comparison unseen

@@ -89,9 +89,9 @@ def expected_faults(mode, arcs, chains):
     if by_pin.get("test_mode"):
         faults.append("test_mode: arcs in a model that holds the pin at 1")
     if mode == "capture":
-        kinds = {kind.split("_")[0] for _, kind in by_pin.get("scan_en", set())}
-        if not {"setup", "hold"} <= kinds:
-            faults.append("scan_en: no setup and hold arcs")
+        for edge in ("rising", "falling"):
+            need("scan_en", "scan_clk", f"setup_{edge}")
+            need("scan_en", "scan_clk", f"hold_{edge}")
     return faults
 
 
