@@ -2,17 +2,18 @@
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 
-.PHONY: handoff handoff-views handoff-test check-views check-lef-views check-timing-views
+.PHONY: handoff handoff-views check-views check-lef-views check-timing-views
 
 # Views, models and stand-alone constraints are built and compared two jobs
-# at a time, each job on HANDOFF_THREADS. Every part runs, and the target
-# fails if any of them failed.
+# at a time, each job on HANDOFF_THREADS. The simulations of handoff-test
+# follow without its constraint comparison, which the first step has run.
+# Every part runs, and the target fails if any of them failed.
 HANDOFF_JOBS := 2
 
 handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views check-handoff-sdc || status=1; \
-	$(MAKE) --no-print-directory handoff-test || status=1; \
+	$(MAKE) --no-print-directory handoff-simulations || status=1; \
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) check-views || status=1; \
 	exit $$status
 

@@ -18,12 +18,14 @@ SDC_CHECKS := $(addprefix check-handoff-sdc-,$(SDC_CASES))
 # The sign-off timer reads the constraints in openroad, one session a mode and corner
 STA = openroad -exit -no_init -no_splash -threads 1
 
-.PHONY: check-handoff-sdc $(SDC_CHECKS)
+.PHONY: handoff-test handoff-simulations check-handoff-sdc $(SDC_CHECKS)
 .SECONDARY: $(foreach case,$(SDC_CASES),$(HANDOFF_WORK_DIR)/$(case).arrivals)
+
+handoff-test: $(SCAN_DESCRIPTION) $(TEST_PROCEDURE) $(HANDOFF_SDC) check-handoff-sdc handoff-simulations
 
 # Every simulation runs, and the target fails if any of them failed. Fault
 # coverage reads the patterns and responses of the capture check.
-handoff-test: $(SCAN_DESCRIPTION) $(TEST_PROCEDURE) $(HANDOFF_SDC) check-handoff-sdc
+handoff-simulations: $(SCAN_DESCRIPTION) $(TEST_PROCEDURE)
 	@status=0; \
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_DESCRIPTION) || status=1; \
 	$(MAKE) --no-print-directory check-capture || status=1; \
