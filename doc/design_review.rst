@@ -8,10 +8,10 @@ R-1 and R-2, and a reading of release 1.1 added R-3 to R-5. R-3 and R-4 are
 fixed by a metal-only ECO on the base layers of release 1.2, as patches in
 ``eco/`` that leave ``rtl/`` as frozen, and R-5 is fixed in those base
 layers. The test-mode models and the capture simulation of release 1.3 found
-R-6 and R-7 in the constraints. Release 1.3 keeps the layout of release 1.2,
-so both are fixed in the hand-off views, and the layout's own constraints
-stay open until its next change. Each row gives the failing case, its severity, the fix and the test
-or run that covers it.
+R-6 and R-7 in the constraints. Release 1.3 kept the layout of release 1.2
+and fixed both in the hand-off views only, and release 2.0 fixes them in the
+layout's own constraints. Each row gives the failing case, its severity, the
+fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -163,27 +163,27 @@ or run that covers it.
        different checks, 1.64 ns and 2.10 ns apart at the slow corner, and
        the removal of the release was timed in neither.
      - low
-     - The hand-off times one check: recovery and removal at the
-       synchronizers, with half a period of budget from the mean clock
-       arrival (``constraints/handoff/vdb_reset_release.sdc``), in the
-       models, the stand-alone constraints and the model check. The flat
-       slacks are positive at every corner (removal 0.050 ns for
-       ``rst_pix_n`` at the fast corner). The layout's file is unchanged:
-       with the check moved into it, synthesis gave 40,955 cells against
-       40,894 and another placement, so it is open for the next layout.
-     - ``make check-timing-views``, reset pins within 17.1 ps in every
-       functional case; the synthesis trial is in
-       ``runs/r12_release_1_3.rst``.
+     - Fixed in the constraints of release 2.0. The func and mbist
+       constraints (``constraints/vdb_functional.sdc``) time the release as
+       recovery and removal at the synchronizers, with half a period of
+       budget from the mean clock arrival, and the delay bound and its hold
+       exception are gone. The layout, its sign-off, the models, the
+       stand-alone constraints and the model check all read that one file.
+       Release 1.3 timed this check in its hand-off views only.
+     - Sign-off ``slack`` (recovery and removal) in the func and mbist modes,
+       and ``make check-timing-views``, which fails a case in which either
+       reset pin is not compared on both sides.
    * - R-7
      - ``scan_en`` falls 5 ns into the capture cycle and rises 5 ns into the
        next one, but the shift and capture constraints hold it constant, so
        no mode timed its path to the flops' scan enables against the group
        edges.
      - low
-     - The capture model and its check time ``scan_en`` as a tester input
-       (``constraints/handoff/vdb_scan_enable_input.sdc``). On the flat
-       layout its setup slack is 2.524 ns at the slow corner and its hold
-       slack 0.204 ns at the fast corner, within the 10 ns tester window.
-       The layout's capture constraints are unchanged, for the same reason
-       as R-6.
-     - ``make check-timing-views``, capture cases.
+     - Fixed in the constraints of release 2.0. The capture constraints
+       (``constraints/vdb_capture.sdc``) time ``scan_en`` as a tester input
+       with the 10 ns window, checked at the rising edge for group A and the
+       falling edge for group B, in place of holding it at 0. Release 1.3
+       timed it in its capture model only.
+     - Sign-off ``slack`` in the capture mode, and ``make
+       check-timing-views``, capture cases, whose arc check wants ``scan_en``
+       setup and hold on both ``scan_clk`` edges.

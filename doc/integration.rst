@@ -163,29 +163,30 @@ Timing models
 There is one Liberty model for each mode at each of three corners: slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), named
 ``vdb_top_MODE_CORNER.lib``. Each was written in a session of its own with
-only that corner's libraries and parasitics loaded, from the project's
+only that corner's libraries and parasitics loaded, from the layout's own
 constraints of its mode without a driving cell on the clock pins, so the
-clock pins' arcs carry no delay of the chip's driver.
+clock pins' arcs carry no delay of the chip's driver. Nothing is added to
+those constraints for the models, so a model times the checks that the
+layout was built and signed off against.
 
-======= ============================== ==========================================
-mode    constraints it was written     what it times
-        from
-======= ============================== ==========================================
-func    ``vdb_func.sdc`` and the reset ADC, register and pixel ports on
-        release of the hand-off        ``clk_core`` and ``clk_pix``,
-                                       ``mbist_done`` and ``mbist_fail``, and the
-                                       release of both resets
-mbist   ``vdb_mbist.sdc`` and the      the same pins with ``mbist_en`` held at 1
-        reset release
-shift   ``vdb_shift.sdc``              ``scan_in[i]`` setup and hold and
-                                       ``scan_out[i]`` clock to output on the
-                                       ``scan_clk`` edge of the chain's group
-                                       (rising for chains 0 to 3, falling for 4
-                                       to 7), the resets and the functional
-                                       ports as tester pins
-capture ``vdb_capture.sdc`` and        as shift, and ``scan_en`` setup and hold
-        ``scan_en`` as a tester input  on both edges
-======= ============================== ==========================================
+======= ==================== ==========================================
+mode    constraints it was   what it times
+        written from
+======= ==================== ==========================================
+func    ``vdb_func.sdc``     ADC, register and pixel ports on
+                             ``clk_core`` and ``clk_pix``,
+                             ``mbist_done`` and ``mbist_fail``, and the
+                             release of both resets
+mbist   ``vdb_mbist.sdc``    the same pins with ``mbist_en`` held at 1
+shift   ``vdb_shift.sdc``    ``scan_in[i]`` setup and hold and
+                             ``scan_out[i]`` clock to output on the
+                             ``scan_clk`` edge of the chain's group
+                             (rising for chains 0 to 3, falling for 4
+                             to 7), the resets and the functional
+                             ports as tester pins
+capture ``vdb_capture.sdc``  as shift, and ``scan_en`` setup and hold
+                             as a tester input on both edges
+======= ==================== ==========================================
 
 Use the func models for normal operation, the mbist models while memory BIST
 runs, and the shift and capture models for the chip's scan paths to the
@@ -215,39 +216,30 @@ Reset release
 
 In the functional modes each reset pin reaches only the two flops of its
 synchronizer. The check that they need is recovery and removal at those flops
-against the clock pin, and the models, the stand-alone constraints and the
-comparison below all time that one check. Its budget counts from the mean
-clock arrival like every other port's: the release may come up to half a
-period after the clock edge (4.35 ns for ``rst_core_n``, 6.06 ns for
-``rst_pix_n``) and not before it. ``constraints/handoff/vdb_reset_release.sdc``
-holds it, read after the mode's file.
+against the clock pin. Its budget counts from the mean clock arrival like
+every other port's: the release may come up to half a period after the clock
+edge (4.35 ns for ``rst_core_n``, 6.06 ns for ``rst_pix_n``) and not before
+it. The assertion is asynchronous and is not timed.
 
-====== ============================== ==============================
-corner ``rst_core_n`` recovery /      ``rst_pix_n`` recovery /
-       removal slack                  removal slack
-====== ============================== ==============================
-slow   2.458 / 0.361 ns               4.801 / 0.227 ns
-typ    3.075 / 0.178 ns               5.147 / 0.110 ns
-fast   3.426 / 0.099 ns               5.344 / 0.050 ns
-====== ============================== ==============================
-
-The layout's own sign-off constraints still bound these paths by
-``set_max_delay -ignore_clock_latency`` with their hold check dropped, which
-is a weaker check than the one above. Changing them would change the
-layout, since synthesis reads the same file (R-6 in
-``doc/design_review.rst``). The flat slacks above come from the flat layout
-under the hand-off check.
+The layout's own constraints carry this check from release 2.0 on
+(``constraints/vdb_functional.sdc``, read by the func and mbist modes), so
+synthesis, the layout, the sign-off, the models, the stand-alone constraints
+and the model check all time the same one. Up to release 1.3 the layout
+bounded these paths by ``set_max_delay -ignore_clock_latency`` without a hold
+check, and only the hand-off views timed recovery and removal (R-6 in
+``doc/design_review.rst``).
 
 Model check
 ^^^^^^^^^^^
 
 The models were checked by a wrapper that instantiates the block as one cell
 of its LEF and Liberty and times the ports against the same budgets as the
-flat layout, in every mode at every corner, the reset pins included. A
+flat layout, in every mode at every corner. Both sides of each reset pin
+must be compared in every case, or the case fails. A
 script also reads each model's arcs and checks them against the chain
 description: every ``scan_in`` and ``scan_out`` on its group's edge only, the
-``scan_en`` arcs in capture, both resets in the functional modes, and no
-``test_mode`` arc. Within a tolerance of 50 ps (the hold uncertainty of the
+``scan_en`` setup and hold arcs on both ``scan_clk`` edges in capture, both
+resets in the functional modes, and no ``test_mode`` arc. Within a tolerance of 50 ps (the hold uncertainty of the
 constraints), every mode and corner agreed:
 
 ======= ====== ================ ================== ==================
@@ -282,8 +274,8 @@ The hand-off holds the constraints of every mode at both timing corners, as
 ``sdc/vdb_MODE_slow.sdc`` and ``sdc/vdb_MODE_fast.sdc`` for ``func``,
 ``mbist``, ``shift`` and ``capture``. Each file is the project's file of that
 mode with the files it sources written in, so every exception keeps its
-reason. The func and mbist files carry the reset release above in place of
-the layout's delay bound on the reset pins. The port budgets count from the clock arrival at the register
+reason and the file times what the layout's sign-off times, the reset release
+and the capture ``scan_en`` included. The port budgets count from the clock arrival at the register
 nearest the mean, and the file gives that arrival as an early and a late
 number measured on the final layout at its corner. Plain SDC has one such
 latency a clock, so a corner's numbers cannot share a file with the other
