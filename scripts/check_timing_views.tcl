@@ -13,7 +13,7 @@ proc verdict {ok item text} {
 set role $::env(VIEW_ROLE)
 set corner "$::env(VIEW_MODE) $::env(VIEW_CORNER)"
 set table $::env(VIEW_TABLE)
-foreach file [list {*}$::env(VIEW_LEFS) {*}$::env(VIEW_LIBS) {*}$::env(VIEW_SDC_FILES)] {
+foreach file [list {*}$::env(VIEW_LEFS) {*}$::env(VIEW_LIBS) $::env(VIEW_SDC)] {
     if {![file readable $file]} {
         puts "FAIL timing-views $corner: $file is missing"
         exit 1
@@ -76,12 +76,10 @@ if {$role eq "flat"} {
 }
 puts "timing-views $corner $role: [join [lmap file $::env(VIEW_LIBS) {file tail $file}] {, }]"
 
-# The mode's constraints, then the hand-off pieces that the model was written with
-foreach file $::env(VIEW_SDC_FILES) {
-    source $file
-}
+# The mode's own constraints, which the model was written from
+source $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-puts "timing-views $corner: constraints [join $::env(VIEW_SDC_FILES) {, }]"
+puts "timing-views $corner: constraints $::env(VIEW_SDC)"
 
 # Worst setup and hold slack of each port, with the clock of its budget: an
 # input's delay or an output's delay. Unbudgeted ports get "-".
@@ -154,6 +152,7 @@ set largest 0.0
 set unbudgeted {}
 set worst {}
 set resets {}
+set reset_checks {}
 dict for {port flat_row} $flat {
     if {![dict exists $rows $port]} {
         verdict 0 "port $port" "not in the wrapper"
@@ -181,6 +180,7 @@ dict for {port flat_row} $flat {
         incr compared
         set largest [expr {max($largest, abs($difference))}]
         if {[string match rst_* $port]} {
+            dict incr reset_checks $port
             lappend resets "$port $side [format %+.1f [expr {$difference * 1000}]] ps (flat [format %.3f $flat_slack] ns)"
         }
         set key "[expr {$input ? "input" : "output"}] $side"
@@ -199,6 +199,15 @@ dict for {key entry} $worst {
 }
 if {[llength $resets]} {
     puts "timing-views $corner: reset pins [join $resets {, }]"
+}
+
+# Both reset pins are timed alike on both sides in every mode, as recovery
+# and removal against a clock, or they would drop out unseen
+foreach port {rst_core_n rst_pix_n} {
+    set checks [expr {[dict exists $reset_checks $port] ? [dict get $reset_checks $port] : 0}]
+    if {$checks != 2} {
+        verdict 0 "timing-views $corner" "$port compared on $checks of its 2 sides"
+    }
 }
 
 # A timed port without a budget would drop out of the comparison unseen
