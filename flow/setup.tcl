@@ -265,6 +265,10 @@ proc check_spares {{used_file ""}} {
             lappend faults "used spare $name is not in the spares record"
         }
     }
+    if {$checked == 0 && $::env(SPARE_CLUSTERS) == 0 && $used_file eq ""} {
+        puts "spares: none in this build"
+        return
+    }
     if {$checked == 0 || ($used_file ne "" && [dict size $used] == 0) || [llength $faults]} {
         error "spares: [llength $faults] faults in $checked cells with [dict size $used] used, such as [lindex $faults 0]"
     }

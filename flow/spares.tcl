@@ -5,6 +5,16 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $::env(INPUT_DB)
 read_constraints
 
+# A build without spares, for measuring their cost, passes the database
+# through with an empty record
+file mkdir $::env(BUILD_DIR)/spares
+if {$::env(SPARE_CLUSTERS) == 0} {
+    close [open $::env(BUILD_DIR)/spares/spares.txt w]
+    puts "spares: none placed"
+    write_checkpoint_files spares
+    exit
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -227,7 +237,6 @@ foreach {domain clock_root reset_root} {core u_core_root_a.u_mux u_core_reset.u_
     }
 }
 
-file mkdir $::env(BUILD_DIR)/spares
 set record [open $::env(BUILD_DIR)/spares/spares.txt w]
 puts [format "%-8s %-6s %21s %21s %7s %11s %19s %7s" cluster domain "region x (um)" "region y (um)" cells "flops c/p" "place (um)" "offset"]
 set number 0
