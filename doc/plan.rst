@@ -672,6 +672,20 @@ clear of the macros, their halos and every placement blockage, the partial
 ones in front of the SRAM pin edges too, since those hold room for the
 buses. Every cluster landed within 3.1 um of its centroid.
 
+The cost of the spares is measured on the same RTL and settings built
+without them, with ``SPARE_CLUSTERS=0`` on the make command line, which
+leaves the spares record empty. The switch is not part of the stage stamps,
+so such a build needs a build folder of its own (``BUILD_DIR``). On the RTL
+of commit ``bbd9116`` at 8 threads, the sign-off setup slack at the slow
+corner is +1.430 ns with the spares and +1.522 ns without, so the spares
+cost 0.09 ns. The flow's own figures differ more at the clock tree stage
+(+0.760 against +1.304 ns), because there the setup repair with the spares
+ended worse than it began and was taken back, and the repair before
+routing then made up most of it (+1.158 against +1.247 ns in the final
+report). Clusters moved to the emptiest place of the first placement
+within 60 um of the centroid read +1.218 ns at the clock tree stage but
++1.352 ns at sign-off, so the centroid stays the place.
+
 A cluster's two flops take a domain from its region. Pixel flops go to
 every cluster whose region holds more pixel than core flops, and to at
 least the pixel domain's share of the clusters (12.81% of 24, so 3), taken
