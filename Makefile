@@ -209,7 +209,7 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 # Layout stages, one script each, with a checkpoint in build/vdb/STAGE
 define layout_stage
 $(BUILD_DIR)/$(1)/inputs.sha256: $(3) FORCE
-	$$(call stamp,$(3) $(2) $(STAGE_COMMON) $(SDC_FILES),$(LAYOUT_VERSION) $(THREADS))
+	$$(call stamp,$(3) $(2) $(STAGE_COMMON) $(SDC_FILES),$(LAYOUT_VERSION) $(THREADS) $(5))
 
 $(BUILD_DIR)/$(1)/$(BLOCK)_$(1).odb: $(BUILD_DIR)/$(1)/inputs.sha256
 	$(4) $(LAYOUT) $(2) > $(BUILD_DIR)/$(1)/$(1).log 2>&1 || { tail -30 $(BUILD_DIR)/$(1)/$(1).log; exit 1; }
@@ -219,7 +219,7 @@ $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),NETLIST
 $(eval $(call layout_stage,scan_replace,flow/scan_replace.tcl,$(FLOORPLAN_DB),INPUT_DB=$(FLOORPLAN_DB)))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(SCAN_REPLACE_DB),INPUT_DB=$(SCAN_REPLACE_DB)))
 $(eval $(call layout_stage,place_initial,flow/place.tcl,$(PDN_DB),INPUT_DB=$(PDN_DB) STAGE=place_initial))
-$(eval $(call layout_stage,spares,flow/spares.tcl,$(PLACE_INITIAL_DB),INPUT_DB=$(PLACE_INITIAL_DB)))
+$(eval $(call layout_stage,spares,flow/spares.tcl,$(PLACE_INITIAL_DB),INPUT_DB=$(PLACE_INITIAL_DB),spare clusters $(SPARE_CLUSTERS)))
 $(eval $(call layout_stage,scan_stitch,flow/scan_stitch.tcl,$(SPARES_DB),INPUT_DB=$(SPARES_DB)))
 $(eval $(call layout_stage,place,flow/place.tcl,$(SCAN_STITCH_DB),INPUT_DB=$(SCAN_STITCH_DB) STAGE=place))
 
