@@ -58,6 +58,18 @@ name = ["mbist_done", "mbist_fail"]
 modes = ["func", "mbist"]
 output_ns = [0.0, 4.85]
 
+# The reset pins are released against their own clock, half a period after
+# its mean arrival at the synchronizers, like the other port budgets
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = ["rst_pix_n"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 6.06]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift", "capture"]
