@@ -89,9 +89,10 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_corner,$(corner))))
 # of the flat netlist with its parasitics, both under the mode's own
 # constraints that the model was written from, and the model's arcs against
 # the scan chains.
-# LEF_VIEW_FAULT (shift, layer, outline or obstruction) spoils the LEF in
-# memory, TIMING_VIEW_FAULT=corner gives each wrapper the model of another
-# corner and TIMING_VIEW_FAULT=mode that of another mode. Each must make its
+# LEF_VIEW_FAULT (shift, layer, outline, obstruction, antenna-area or
+# antenna-layer) spoils the LEF in memory, TIMING_VIEW_FAULT=corner gives each
+# wrapper the model of another corner and TIMING_VIEW_FAULT=mode that of
+# another mode. Each must make its
 # check fail.
 HANDOFF_CHECK := $(HANDOFF_DIR)/check
 SCAN_DESCRIPTION := $(HANDOFF_DIR)/test/$(BLOCK)_scan_chains.json
@@ -125,7 +126,7 @@ check-views: check-lef-views check-timing-views
 check-lef-views: $(HANDOFF_STEM).lef $(HANDOFF_STEM).gds
 	@$(call TIMED,lef check) $(PYTHON_EXE) scripts/check_lef_gds.py --lef $(HANDOFF_STEM).lef \
 	    --gds $(HANDOFF_STEM).gds --def $(FINAL_STEM).def --map $(PLATFORM_DIR)/sg13g2.map \
-	    $(if $(LEF_VIEW_FAULT),--fault $(LEF_VIEW_FAULT))
+	    --tech-lef $(TECH_LEF) --cell-lefs $(SC_LEF) $(ADDITIONAL_LEFS) $(if $(LEF_VIEW_FAULT),--fault $(LEF_VIEW_FAULT))
 
 # Each case writes its verdict, so that every case runs and reports under
 # make -j before the summary judges them all. A case that can't run leaves
