@@ -187,3 +187,20 @@ or run that covers it.
        The layout's capture constraints are unchanged, for the same reason
        as R-6.
      - ``make check-timing-views``, capture cases.
+   * - R-8
+     - 720p60 with a line queued, ``clk_pix`` stopped long enough to be
+       noticed, run for two pixel clocks and stopped again long enough to be
+       noticed. The pixel side drops the queued line and sends the status
+       word with the dropped bit a few clocks after the second restart, but
+       the core's status receiver followed the request while the heartbeat
+       had not yet crossed back, so it discarded the word and ``STATUS[13]``
+       stayed clear. With one pixel clock between the stops the core turns
+       the one-bit epoch back, and a descriptor sent before the first stop
+       arrives in the same clock as the epoch returns on the pixel side, so
+       it was taken as current and read from overwritten space.
+     - high
+     - The core takes status words whenever the pixel side is out of reset,
+       since a stopped clock holds the request and the word. ``fifo_read``
+       takes a descriptor as current only when its epoch matches the
+       synchronized epoch in two clocks in a row (one flop added).
+     - ``tb/vdb_review_tb.sv``, run ``+case=clock_stop_close``.

@@ -87,7 +87,20 @@ module fifo_read (
     // A descriptor sent before the core last lost the pixel side carries the
     // old link epoch. It can only arrive after the pixel clock has stopped
     // and started again, long after its line start, so it is dropped.
-    assign desc_current = desc_epoch == link_epoch;
+    // Two noticed stops a clock or two apart turn the epoch back, and the
+    // other value can then show for a single clock just before such a
+    // descriptor arrives, so the epoch must match in two clocks in a row.
+    reg link_epoch_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            link_epoch_last <= 1'b0;
+        end else begin
+            link_epoch_last <= link_epoch;
+        end
+    end
+
+    assign desc_current = desc_epoch == link_epoch && desc_epoch == link_epoch_last;
 
     // The core goes on writing through a noticed clock stop, so the queue and
     // the line in progress are stale once the new epoch has crossed. They stay

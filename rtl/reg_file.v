@@ -352,6 +352,10 @@ module reg_file (
     end
 
     // status receive
+    // Words are taken whenever the pixel side is out of reset. A stopped clock
+    // holds the request and the word, and the first words after a restart
+    // carry the drops of that stop, while pixel_ready rises only once the
+    // heartbeat has crossed again.
     wire        status_received;
     wire [37:0] pixel_status;
 
@@ -360,7 +364,7 @@ module reg_file (
     ) u_status_rx (
         .clk       (clk),
         .rst_n     (rst_n),
-        .peer_ready(pixel_ready),
+        .peer_ready(!pixel_in_reset),
         .req_toggle(status_req_toggle),
         .data_held (status_held),
         .ack_toggle(status_ack_toggle),
