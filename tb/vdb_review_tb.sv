@@ -13,9 +13,11 @@ module vdb_review_tb;
     localparam logic [7:0] H_WINDOW = 8'h15;
     localparam logic [7:0] V_WINDOW = 8'h16;
     localparam logic [7:0] LOCK_LINES = 8'h17;
+    localparam logic [7:0] OUT_DELAY = 8'h19;
     localparam logic [7:0] MARK_PAIR = 8'h1C;
     localparam logic [7:0] LATENCY = 8'h1D;
     localparam logic [7:0] PAIR_COUNT = 8'h1E;
+    localparam logic [7:0] OUT_LINES = 8'h21;
 
     localparam logic [31:0] CONTROL_ENABLE = 32'h1;
     localparam logic [31:0] CONTROL_LOOPS = 32'h6;
@@ -498,6 +500,20 @@ module vdb_review_tb;
             fail($sformatf("unknown value on the pixel outputs, pix_de %b pix_hsync %b pix_data %h", pix_de, pix_hsync, pix_data));
         end
 
+    // Line starts at the pins, blank lines included
+    int line_starts = 0;
+    real last_start = 0.0;
+    bit start_hsync = 1;
+
+    always @(negedge clk_pix)
+        if (monitor_on) begin
+            if (!pix_hsync && !start_hsync) begin
+                line_starts++;
+                last_start = $realtime;
+            end
+            start_hsync = !pix_hsync;
+        end
+
     // Waits for lines to be recorded
     task automatic wait_records(input int count, input int limit_lines);
         int target;
@@ -713,6 +729,197 @@ module vdb_review_tb;
             fail($sformatf("source line %0d not waiting alone in the queue at the stop, last output line %s, pix_de %0b",
                            line, describe(slot), pix_de));
         clock_stop("stop before a line start", 1'b1);
+    endtask
+
+    // R-8: two noticed stops two pixel clocks apart while three lines wait in the queue. Both stops
+    // fall between 0.3 and 0.65 of a line, away from every timing edge and line start, so no
+    // descriptor is in flight, the core drops none during them and no line is in progress. Only
+    // the queued lines can then set STATUS[13].
+    localparam int CLOSE_DELAY = 3300;
+    localparam int CLOSE_STOP_CYCLES = 250;
+    localparam int CLOSE_STOP_LINE = 20;
+
+    task automatic wait_until_time(input real target);
+        if (target > $realtime)
+            #(target - $realtime);
+    endtask
+
+    // The heartbeat changes every second pixel clock. The first stop begins after an even or an odd
+    // count of rising edges, and the two clocks between the stops keep that parity, so each parity
+    // puts the first change after the second restart on a different edge.
+    task automatic close_stops(input int parity);
+        logic [31:0] value;
+        logic [31:0] lines_before;
+        string name;
+        int slot;
+        int stop_line;
+        int last_out;
+        int queued;
+        int starts_before;
+        int first_slot;
+        int out_lines;
+        longint edges_before;
+        real due;
+        real stop_time;
+        real restart;
+        name = parity == 0 ? "stops after an even edge count" : "stops after an odd edge count";
+        reg_write_word(STATUS, DROPPED);
+
+        // Traffic at 3,300 clocks (2.7 lines) of delay drops nothing
+        while (source.line_in_field != CLOSE_STOP_LINE)
+            wait_lines(1);
+        stop_line = source.line_global;
+        wait_line_fraction(0.15);
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS descriptor dropped in traffic before the stops", name), value[13], 0);
+        expect_value($sformatf("%s: STATUS pixel clock present before the stops", name), value[10], 1);
+        reg_read(OUT_LINES, lines_before);
+        starts_before = line_starts;
+        if (pix_de || $realtime - last_start < 200.0 * pix_period)
+            fail($sformatf("%s: a line started %.0f pixel clocks before OUT_LINES was read, 200 are needed for a settled count",
+                           name, ($realtime - last_start) / pix_period));
+
+        // Lines queued at the stop: announced before it, and due OUT_DELAY pixel clocks after their
+        // timing edge, which is later than the stop
+        wait_line_fraction(0.3);
+        @(negedge clk_pix);
+        if (pix_edges % 2 != parity)
+            @(negedge clk_pix);
+        queued = 0;
+        for (int line = stop_line; line > stop_line - 6; line--) begin
+            due = source.log_time[line % source.LOG_LINES] + real'(CLOSE_DELAY) * pix_period;
+            if (due > $realtime - 50.0 * pix_period && due < $realtime + 50.0 * pix_period)
+                fail($sformatf("%s: source line %0d is due within 50 pixel clocks of the stop", name, line));
+            if (due > $realtime)
+                queued++;
+        end
+        slot = (line_count - 1) % RECORDS;
+        last_out = record_source[slot];
+        if (queued < 2 || last_out != stop_line - queued || pix_de || line_open || line_starts != starts_before
+            || source.line_global != stop_line) begin
+            fail($sformatf("%s: source lines %0d to %0d not waiting alone in the queue at the stop, last output line %s, pix_de %0b",
+                           name, stop_line - queued + 1, stop_line, describe(slot), pix_de));
+            return;
+        end
+
+        // First stop
+        stop_time = $realtime;
+        pix_run = 0;
+        $display("BENCH NOTE %0t: %s: pixel clock stopped after rising edge %0d, in source line %0d with source lines %0d to %0d queued, OUT_LINES %0d",
+                 $realtime, name, pix_edges, stop_line, stop_line - queued + 1, stop_line, lines_before[15:0]);
+        wait_cycles(100);
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS pixel clock present in the first stop", name), value[10], 0);
+        expect_value($sformatf("%s: STATUS descriptor dropped in the first stop, before the clock returns", name), value[13], 0);
+        reg_read(OUT_LINES, value);
+        expect_value($sformatf("%s: OUT_LINES in the first stop", name), value[15:0], lines_before[15:0]);
+        wait_until_time(stop_time + real'(CLOSE_STOP_CYCLES) * core_period);
+
+        // Two rising edges, then the clock stops low again
+        edges_before = pix_edges;
+        pix_run = 1;
+        @(posedge clk_pix);
+        @(posedge clk_pix);
+        pix_run = 0;
+        stop_time = $realtime;
+
+        // Second stop. Whether the queue goes in the two clocks between the stops or after the
+        // second restart is left open, so STATUS[13] is only shown here.
+        wait_cycles(100);
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS pixel clock present in the second stop", name), value[10], 0);
+        $display("BENCH NOTE %0t: %s: STATUS 0x%0h in the second stop", $realtime, name, value);
+        reg_read(OUT_LINES, value);
+        expect_value($sformatf("%s: OUT_LINES in the second stop", name), value[15:0], lines_before[15:0]);
+        wait_until_time(stop_time + real'(CLOSE_STOP_CYCLES) * core_period);
+        if (pix_edges - edges_before != 2)
+            fail($sformatf("%s: %0d rising edges of clk_pix between the stops, the case needs 2", name, pix_edges - edges_before));
+        if (source.line_global != stop_line || (source.edge_next - real'(2 * source.cycle)) / 2.0 < 500.0)
+            fail($sformatf("%s: a timing edge during the stops or within 500 cycles of the second restart", name));
+        restart = $realtime;
+        pix_run = 1;
+        first_slot = line_count;
+        $display("BENCH NOTE %0t: %s: pixel clock restarted", $realtime, name);
+
+        // No line until the next timing edge
+        wait_line_fraction(0.85);
+        reg_read(OUT_LINES, value);
+        expect_value($sformatf("%s: OUT_LINES after the restart, before the next timing edge", name), value[15:0],
+                     lines_before[15:0]);
+        if (line_starts != starts_before)
+            fail($sformatf("%s: %0d lines started between the first stop and the next timing edge", name,
+                           line_starts - starts_before));
+
+        // The first two lines out are the first two announced after the restart, written after it
+        while (line_count < first_slot + 2 && source.line_global < stop_line + 8)
+            #(20.0 * pix_period);
+        if (line_count < first_slot + 2) begin
+            fail($sformatf("%s: %0d complete output lines within 8 lines of the restart", name, line_count - first_slot));
+            return;
+        end
+        for (int k = 0; k < 2; k++) begin
+            slot = (first_slot + k) % RECORDS;
+            if (record_source[slot] < 0 || source.log_time[record_source[slot] % source.LOG_LINES] < restart)
+                fail($sformatf("%s: output line %0d after the stops carries %s, not a line written after them", name, k,
+                               describe(slot)));
+            else if (record_source[slot] != stop_line + 1 + k)
+                fail($sformatf("%s: output line %0d after the stops carries %s, expected source line %0d", name, k,
+                               describe(slot), stop_line + 1 + k));
+        end
+
+        // Lines out against lines announced: of the source lines from the first queued one to the
+        // second one after the restart, only the last two may start
+        #(100.0 * pix_period);
+        reg_read(OUT_LINES, value);
+        out_lines = int'(16'(value[15:0] - lines_before[15:0]));
+        $display("BENCH NOTE %0t: %s: %0d lines announced from source line %0d, %0d line starts at the pins, OUT_LINES up by %0d",
+                 $realtime, name, queued + 2, stop_line - queued + 1, line_starts - starts_before, out_lines);
+        expect_value($sformatf("%s: line starts at the pins from the first stop to the second line after the restart", name),
+                     line_starts - starts_before, 2);
+        expect_value($sformatf("%s: OUT_LINES increase from the first stop to the second line after the restart", name),
+                     out_lines, 2);
+
+        // Every dropped queued line counts, but STATUS[13] is one sticky bit, so it can only show that
+        // at least one did, and the number dropped is taken from the lines above. No time is given for
+        // the bit to be set, so it is read once two lines are out. Traffic after the stops drops nothing.
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS pixel clock present after the restart", name), value[10], 1);
+        expect_value($sformatf("%s: STATUS descriptor dropped after the stops, with %0d queued lines dropped", name, queued),
+                     value[13], 1);
+        reg_write_word(STATUS, DROPPED);
+        wait_lines(2);
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS descriptor dropped two lines after W1C in traffic after the stops", name),
+                     value[13], 0);
+    endtask
+
+    // 1080p60 at the port's limit of 82.5 MHz with a window of 512 pixels, so that the buffer holds
+    // four lines, and the pair of stops in two fields, where the raised delay is in force
+    task automatic run_clock_stop_close();
+        int slot;
+        pix_period = PIX_FAST;
+        hstart = 300;
+        hactive = 512;
+        vstart = 4;
+        vactive = 32;
+        expected_pairs = hactive / 2;
+        step = 64'd99 << 10;
+        content_window(250, 700, vstart, vactive);
+        start_source(FORMAT_1080P60, 40, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(STEP_OVERRIDE, 32'(step));
+        reg_write_word(H_WINDOW, 32'((hactive << 16) | hstart));
+        reg_write_word(V_WINDOW, 32'((vactive << 16) | vstart));
+        reg_write_word(OUT_DELAY, 32'(CLOSE_DELAY));
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_STEP | CONTROL_WINDOW);
+        wait_lock(FORMAT_1080P60, SYNC_TRI, 14);
+        match_on = 1;
+        wait_matched_pair("before the stops", 40 + vstart + 8, slot);
+        if (slot < 0)
+            return;
+        close_stops(0);
+        close_stops(1);
     endtask
 
     // R-2: 720p60 YPbPr with the clamp loop at its reset values until the chroma offsets settle away
@@ -1068,6 +1275,7 @@ module vdb_review_tb;
         load_coefficients();
         case (name)
             "clock_stop": run_clock_stop();
+            "clock_stop_close": run_clock_stop_close();
             "rgbhv_offset": run_rgbhv_offset();
             "latency_slot1": run_latency(192);
             "latency_hstart0": run_latency(0);
