@@ -121,7 +121,7 @@ check-reset: $(CHECK_NETLIST)
 # this check never rebuilds, and on the RTL (rtl/, or with REVIEW_RTL=FOLDER
 # the copy in that folder, such as $(BUILD_DIR)/metal_eco). Every case runs
 # and must pass.
-REVIEW_ALL_CASES := clock_stop rgbhv_offset latency_slot1 latency_hstart0 manual_gain
+REVIEW_ALL_CASES := clock_stop clock_stop_close rgbhv_offset latency_slot1 latency_hstart0 manual_gain
 REVIEW_CASES ?= $(REVIEW_ALL_CASES)
 REVIEW_RTL ?=
 REVIEW_DIR = $(BUILD_DIR)/check/review
@@ -231,6 +231,6 @@ $(eval $(call layout_stage,final,flow/finish.tcl,$(ECO_DB) flow/stream.py,INPUT_
 
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB) ;
 
-include flow/handoff.mk flow/handoff_test.mk flow/metal_eco.mk flow/compare.mk
+include flow/handoff.mk flow/handoff_test.mk flow/metal_eco.mk flow/compare.mk flow/fold_proof.mk
 
 FORCE:
