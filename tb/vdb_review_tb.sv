@@ -850,25 +850,25 @@ module vdb_review_tb;
             fail($sformatf("%s: %0d lines started between the first stop and the next timing edge", name,
                            line_starts - starts_before));
 
-        // The first two lines out are the first two announced after the restart, written after it
-        while (line_count < first_slot + 2 && source.line_global < stop_line + 8)
+        // Up to the second line announced after the restart, the lines out are the first two announced
+        // after it, written after it
+        while (source.line_global < stop_line + 8
+               && !(line_count > first_slot && record_source[(line_count - 1) % RECORDS] >= stop_line + 2))
             #(20.0 * pix_period);
-        if (line_count < first_slot + 2) begin
-            fail($sformatf("%s: %0d complete output lines within 8 lines of the restart", name, line_count - first_slot));
-            return;
-        end
-        for (int k = 0; k < 2; k++) begin
-            slot = (first_slot + k) % RECORDS;
+        if (line_count == first_slot || record_source[(line_count - 1) % RECORDS] < stop_line + 2)
+            fail($sformatf("%s: source line %0d not out within 8 lines of the restart", name, stop_line + 2));
+        for (int k = first_slot; k < line_count; k++) begin
+            slot = k % RECORDS;
             if (record_source[slot] < 0 || source.log_time[record_source[slot] % source.LOG_LINES] < restart)
-                fail($sformatf("%s: output line %0d after the stops carries %s, not a line written after them", name, k,
-                               describe(slot)));
-            else if (record_source[slot] != stop_line + 1 + k)
-                fail($sformatf("%s: output line %0d after the stops carries %s, expected source line %0d", name, k,
-                               describe(slot), stop_line + 1 + k));
+                fail($sformatf("%s: output line %0d after the stops carries %s, not a line written after them", name,
+                               k - first_slot, describe(slot)));
+            else if (record_source[slot] != stop_line + 1 + k - first_slot)
+                fail($sformatf("%s: output line %0d after the stops carries %s, expected source line %0d", name,
+                               k - first_slot, describe(slot), stop_line + 1 + k - first_slot));
         end
 
         // Lines out against lines announced: of the source lines from the first queued one to the
-        // second one after the restart, only the last two may start
+        // second one after the restart, only the last two start
         #(100.0 * pix_period);
         reg_read(OUT_LINES, value);
         out_lines = int'(16'(value[15:0] - lines_before[15:0]));
