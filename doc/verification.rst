@@ -67,45 +67,60 @@ Review bench
 
 The review bench (``tb/vdb_review_tb.sv``) stands beside the locked bench
 and drives the block through the same source model (``tb/video_source.sv``).
-It covers R-3 to R-5 of the design review and the manual gains, in five
-runs, each chosen with ``+case=NAME``. Every output line is matched exactly
-to a source line, as in the locked bench, and from the end of reset on every
-output pin must be known, so that a four-state netlist run cannot pass on an
-unknown value.
+It covers R-3 to R-5 and R-8 of the design review and the manual gains, in
+six runs, each chosen with ``+case=NAME``. Every output line is matched
+exactly to a source line, as in the locked bench, and from the end of reset
+on every output pin must be known, so that a four-state netlist run cannot
+pass on an unknown value.
 
-=================== ========================================================
-case                what it checks
-=================== ========================================================
-``clock_stop``      720p60 with the table window and ``OUT_DELAY`` at its
-                    reset value. The pixel clock stops for about 5.5 lines,
-                    once in the middle of a line's pixels and once while a
-                    single line waits in the queue, with more than 2,048
-                    pairs written during each stop. ``pix_de`` must be low
-                    from the fourth rising edge after the restart, the first
-                    two lines out must be the first two that the core
-                    announces after it, ``STATUS[10]`` must be clear during
-                    the stop and set after it, and ``STATUS[13]`` must be set
-                    after the stop with the queued line and clear after the
-                    other (R-3).
-``rgbhv_offset``    720p60 YPbPr with the clamp loop on until the chroma
-                    offsets settle away from 0, then XGA60 on the HS and VS
-                    pins. Once the block locks on the pins, ``OFFSET0`` to
-                    ``OFFSET2`` must read 0 and the XGA60 lines must match the
-                    source with offsets of 0 (R-4).
-``latency_slot1``   1080p60 at a step of 1.0 with a window start of 192 and
-                    lines of 3,407 samples, so line starts alternate in
-                    parity. The pair numbering is found from the last pair of
-                    a line, then the pair that holds pixel ``hstart`` in s0
-                    and the pair that holds it in s1 (with pixel
-                    ``hstart - 1``, which is not written, in s0) must both give
-                    ``LATENCY`` 0x8000_000C (R-5).
-``latency_hstart0`` The same with a window start of 0.
-``manual_gain``     720p60 with the loops off and ``GAIN0`` to ``GAIN2`` at
-                    1,028, 1,100 and 980, each with bit 2 set. Two
-                    consecutive lines must match the source at these gains,
-                    and the last one must not match with bit 2 of any gain
-                    clear.
-=================== ========================================================
+==================== ========================================================
+case                 what it checks
+==================== ========================================================
+``clock_stop``       720p60 with the table window and ``OUT_DELAY`` at its
+                     reset value. The pixel clock stops for about 5.5 lines,
+                     once in the middle of a line's pixels and once while a
+                     single line waits in the queue, with more than 2,048
+                     pairs written during each stop. ``pix_de`` must be low
+                     from the fourth rising edge after the restart, the first
+                     two lines out must be the first two that the core
+                     announces after it, ``STATUS[10]`` must be clear during
+                     the stop and set after it, and ``STATUS[13]`` must be set
+                     after the stop with the queued line and clear after the
+                     other (R-3).
+``clock_stop_close`` 1080p60 at 82.5 MHz with a window of 512 pixels and
+                     ``OUT_DELAY`` at 3,300 clocks (2.7 lines), so three lines
+                     wait in the queue. Inside one line and away from every
+                     timing edge and line start, the pixel clock stops for
+                     250 core cycles, runs for two rising edges and stops
+                     again for 250 core cycles, once after an even and once
+                     after an odd count of rising edges. None of the queued
+                     lines may start. Up to the second line that the core
+                     announces after the restart, the lines out must be the
+                     first two announced after it, and the line starts at the
+                     pins and ``OUT_LINES`` must both rise by exactly two.
+                     ``STATUS[13]`` must be clear in traffic and in the first
+                     stop, set after the restart and clear again two lines
+                     after a W1C, and ``STATUS[10]`` must be clear in both
+                     stops (R-8).
+``rgbhv_offset``     720p60 YPbPr with the clamp loop on until the chroma
+                     offsets settle away from 0, then XGA60 on the HS and VS
+                     pins. Once the block locks on the pins, ``OFFSET0`` to
+                     ``OFFSET2`` must read 0 and the XGA60 lines must match the
+                     source with offsets of 0 (R-4).
+``latency_slot1``    1080p60 at a step of 1.0 with a window start of 192 and
+                     lines of 3,407 samples, so line starts alternate in
+                     parity. The pair numbering is found from the last pair of
+                     a line, then the pair that holds pixel ``hstart`` in s0
+                     and the pair that holds it in s1 (with pixel
+                     ``hstart - 1``, which is not written, in s0) must both give
+                     ``LATENCY`` 0x8000_000C (R-5).
+``latency_hstart0``  The same with a window start of 0.
+``manual_gain``      720p60 with the loops off and ``GAIN0`` to ``GAIN2`` at
+                     1,028, 1,100 and 980, each with bit 2 set. Two
+                     consecutive lines must match the source at these gains,
+                     and the last one must not match with bit 2 of any gain
+                     clear.
+==================== ========================================================
 
 The cases run in three places. ``make review-rtl`` runs every case but
 ``clock_stop`` and ``rgbhv_offset`` on ``rtl/``, and ``make test`` includes
@@ -119,34 +134,58 @@ layers lack the ECO patches, so ``make signoff`` leaves ``clock_stop`` and
 ``rgbhv_offset`` out on the base netlist, while the netlist of the
 metal-only ECO must pass all five. Any failing case, a crash, a time-out, a
 missing netlist or a run that does not end on its own verdict fails the
-check.
+check. ``clock_stop_close`` is not in the Makefile's case lists or in the
+sign-off configuration yet, so it runs only where ``REVIEW_CASES`` names it,
+for example
+``make review-rtl REVIEW_RTL=FOLDER REVIEW_CASES=clock_stop_close``.
 
-================= ============= ============= ============= ============= =============
-case              release 1.1   base RTL      patched RTL   base final    ECO final
-                  RTL                                         netlist       netlist
-================= ============= ============= ============= ============= =============
-clock_stop        fail          fail          pass          fail (32 s)   pass (31 s)
-rgbhv_offset      fail          fail          pass          fail (24 s)   pass (28 s)
-latency_slot1     fail          pass          pass          pass (20 s)   pass (24 s)
-latency_hstart0   pass          pass          pass          pass (21 s)   pass (20 s)
-manual_gain       pass          pass          pass          pass (11 s)   pass (12 s)
-================= ============= ============= ============= ============= =============
+================= ============= ============= ============= ============= ============= =============
+case              release 1.1   base RTL      patched RTL   R-8 RTL       base final    ECO final
+                  RTL                                                     netlist       netlist
+================= ============= ============= ============= ============= ============= =============
+clock_stop        fail          fail          pass          pass          fail (32 s)   pass (31 s)
+clock_stop_close  fail          fail          fail          pass          not run       not run
+rgbhv_offset      fail          fail          pass          pass          fail (24 s)   pass (28 s)
+latency_slot1     fail          pass          pass          pass          pass (20 s)   pass (24 s)
+latency_hstart0   pass          pass          pass          pass          pass (21 s)   pass (20 s)
+manual_gain       pass          pass          pass          pass          pass (11 s)   pass (12 s)
+================= ============= ============= ============= ============= ============= =============
 
-The release 1.1 RTL is that of ``9363dfe``, and the other RTL that of
-``dbd9712``, with the patches of ``eco/`` applied to a copy for the patched
-columns. The RTL columns come from ``make review-rtl`` with every case,
-where each case takes 1 to 3 s in the simulator, build included. The netlist
-columns come from ``make check-review`` with the time of each case, on the
-final netlist of the base layers of ``dbd9712`` and on the ECO netlist of
-release 1.2 in its ``make signoff`` (commit ``0c34a34``,
-``runs/r11_release_1_2.rst``). Before the ECO netlist existed, the patched
-RTL synthesized as the base is passed all five cases as well.
+The release 1.1 RTL is that of ``9363dfe``, and the base RTL that of
+``dbd9712``, whose RTL and patches release 1.3 (``4724c0e``) keeps, with the
+patches of ``eco/`` applied to a copy for the patched columns. The R-8 RTL
+is that of ``6edfc69``, which carries both patches in ``rtl/`` and the R-8
+fix. The RTL columns come from ``make review-rtl`` with every case, where
+each case takes 1 to 3 s in the simulator, build included. The
+``clock_stop_close`` row and the R-8 column come from the bench of commit
+``b870cd4``, which was run with all six cases on every RTL column (the
+patched one is the copy in the release 1.3 build), and the five older cases
+gave their earlier results again. The netlist columns come from
+``make check-review`` with the time of each case, on the final netlist of
+the base layers of ``dbd9712`` and on the ECO netlist of release 1.2 in its
+``make signoff`` (commit ``0c34a34``, ``runs/r11_release_1_2.rst``). Before
+the ECO netlist existed, the patched RTL synthesized as the base is passed
+all five cases as well.
+
+On the patched copy of release 1.3, ``clock_stop_close`` fails only after
+the even edge count, and only on ``STATUS[13]``::
+
+    BENCH ERROR 489633.7 ns: stops after an even edge count: STATUS descriptor dropped after the stops, with 3 queued lines dropped is 0x0, expected 0x1
+    BENCH SUMMARY 47 output lines, 1 errors
+
+The three queued lines are dropped there, and the first two lines out are
+the first two announced after the restart, so only the report of the drop is
+lost. The unpatched RTL of release 1.3 and of release 1.1 also read the three
+queued lines after the stops at both edge counts, so the line starts at the
+pins and ``OUT_LINES`` rise by 5 instead of 2. On the R-8 RTL all six cases
+pass, ``clock_stop_close`` in 3 s.
 
 The bench has these known weaknesses:
 
-* Only one sticky ``STATUS[13]`` bit is checked after each stop, not the
-  number of dropped lines, and only one line is queued at the reset value
-  of ``OUT_DELAY``.
+* ``clock_stop`` checks only the sticky ``STATUS[13]`` bit after each stop,
+  with one line queued at the reset value of ``OUT_DELAY``.
+  ``clock_stop_close`` counts the dropped lines with three queued, but
+  ``STATUS[13]`` is one bit, so no case sees how many drops were counted.
 * The bound of three clocks is read as ``pix_de`` low from the fourth rising
   edge of the restart. The patched RTL ends the line after two.
 * R-4 is tested only from YPbPr to RGBHV. Only channels 1 and 2 have
@@ -155,10 +194,15 @@ The bench has these known weaknesses:
   ``latency_hstart0`` passes on the release 1.1 RTL too.
 * Pixel matching assumes that the interpolator truncates the phase to 1/64
   of a sample.
-* With two pixel clocks between two noticed stops, ``STATUS[13]`` stays
-  clear on the patched and unpatched RTL alike, because the status receiver
-  discards transfers while the pixel side is not ready. This is open and
-  lies outside the ECO patches.
+* With two pixel clocks between two noticed stops, ``clock_stop_close``
+  fails on the patched release 1.3 RTL with ``STATUS[13]`` clear after the
+  stops, and passes on the R-8 RTL. It fails there only after the even edge
+  count, where the word that reports the drop reaches the core before the
+  heartbeat does. That order rests on the phase of the two clocks at the
+  restart, which the run keeps fixed, so other stop times or clock periods
+  could hide the fault. One pixel clock between the stops, where a
+  descriptor sent before the first stop arrives as the epoch turns back, is
+  not run.
 
 Faults found by the bench
 -------------------------
