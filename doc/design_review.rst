@@ -203,4 +203,6 @@ fix and the test or run that covers it.
        since a stopped clock holds the request and the word. ``fifo_read``
        takes a descriptor as current only when its epoch matches the
        synchronized epoch in two clocks in a row (one flop added).
-     - ``tb/vdb_review_tb.sv``, run ``+case=clock_stop_close``.
+     - ``tb/vdb_review_tb.sv``, run ``+case=clock_stop_close``, with two
+       pixel clocks between the stops (fails on the RTL of release 1.3,
+       passes on that of 2.0). One pixel clock between the stops is not run.
