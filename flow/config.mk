@@ -82,10 +82,13 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
 
-# Repair after the tree. Every hold check keeps 30 ps in hand for the step
-# from estimated to extracted wires, and the SRAM inputs, which need up to
-# 1 ns of hold at the slow corner, keep 100 ps.
-export SETUP_SLACK_MARGIN = 0.0
+# Repair after the tree. Setup is repaired up to 1.5 ns of estimated slack,
+# because with no margin the line lock and format detector paths stay as
+# placement leaves them, about 0.45 ns short of release 1.1's slack at
+# sign-off. Every hold check keeps 30 ps in hand for the step from estimated
+# to extracted wires, and the SRAM inputs, which need up to 1 ns of hold at
+# the slow corner, keep 100 ps.
+export SETUP_SLACK_MARGIN = 1.5
 export HOLD_SLACK_MARGIN = 0.03
 export MACRO_HOLD_MARGIN = 0.1
 
