@@ -85,11 +85,12 @@ export CTS_MAX_SKEW = 0.15
 # Repair after the tree. Setup is repaired up to 1.5 ns of estimated slack,
 # because with no margin the line lock and format detector paths stay as
 # placement leaves them, about 0.45 ns short of release 1.1's slack at
-# sign-off. Every hold check keeps 30 ps in hand for the step from estimated
-# to extracted wires, and the SRAM inputs, which need up to 1 ns of hold at
-# the slow corner, keep 100 ps.
+# sign-off. Every hold check keeps 80 ps in hand, since with 30 ps the ADC
+# input registers read only 88 ps at sign-off, below the 119 ps of release
+# 1.3. The SRAM inputs, which need up to 1 ns of hold at the slow corner,
+# keep 100 ps.
 export SETUP_SLACK_MARGIN = 1.5
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.08
 export MACRO_HOLD_MARGIN = 0.1
 
 # Routing. Global route capacity is cut most on Metal2, where the cells'
