@@ -4,10 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported faults that they could show. A second reading of the plan added
-R-1 and R-2, and a reading of release 1.1 added R-3 to R-5. R-3 and R-4 are
-fixed by a metal-only ECO on the base layers of release 1.2, as patches in
-``eco/`` that leave ``rtl/`` as frozen, and R-5 is fixed in those base
-layers. The test-mode models and the capture simulation of release 1.3 found
+R-1 and R-2, and a reading of release 1.1 added R-3 to R-5. R-3 and R-4
+were fixed by a metal-only ECO on the base layers of release 1.2, as patches
+in ``eco/``, and release 2.0 folds both into ``rtl/``. R-5 is fixed in the
+base layers of release 1.2. A review case of release 2.0 added R-8. The test-mode models and the capture simulation of release 1.3 found
 R-6 and R-7 in the constraints. Release 1.3 kept the layout of release 1.2
 and fixed both in the hand-off views only, and release 2.0 fixes them in the
 layout's own constraints. Each row gives the failing case, its severity, the
@@ -133,7 +133,8 @@ fix and the test or run that covers it.
        of the last received descriptor differs from the synchronized link
        epoch, and counts the dropped queued lines in ``STATUS[13]``. The
        epoch is already held in the receive register, so no flop is added.
-       Metal-only ECO, ``eco/r1_epoch_flush.patch``.
+       Metal-only ECO of release 1.2, in ``rtl/fifo_read.v`` from release
+       2.0.
      - ``tb/vdb_review_tb.sv``, run ``+case=clock_stop``.
    * - R-4
      - Clamp loop on and a YPbPr source whose chroma offsets settle at 7,
@@ -142,7 +143,8 @@ fix and the test or run that covers it.
        of the previous source.
      - high
      - The offsets are held at 0 on every source that is not sync-on-video.
-       Metal-only ECO, ``eco/r2_offset_clear.patch``.
+       Metal-only ECO of release 1.2, in ``rtl/level_measure.v`` from release
+       2.0.
      - ``tb/vdb_review_tb.sv``, run ``+case=rgbhv_offset``.
    * - R-5
      - At a step of 1.0 with the pair marked whose s0 is pixel ``hstart - 1``
