@@ -385,13 +385,18 @@ transfer while the logic behind it is in reset.
   values.
 * Pixel clock stopped. The core detects the missing heartbeat (no change for
   64 core cycles), shows it in ``STATUS``, treats the pixel side as in reset
-  for every crossing, and resumes as after a pixel reset when the heartbeat
-  returns. The core keeps a one-bit link epoch that changes whenever it stops
+  for every crossing but the status words, and resumes as after a pixel
+  reset when the heartbeat returns. Status words are taken whenever the
+  pixel side is out of reset, because a stopped clock holds their request
+  and data, and the first words after a restart report the lines that the
+  stop dropped. The core keeps a one-bit link epoch that changes whenever it stops
   treating the pixel side as ready, and sends it in every descriptor. The
   pixel side drops a descriptor whose epoch differs from the core's epoch as
   synchronized into the pixel domain, and counts it as dropped, so a
   descriptor that was in flight when the clock stopped is not read when it
-  returns. The core goes on writing the FIFO during the stop, so the lines
+  returns. The epochs must agree in two pixel clocks in a row, because two
+  noticed stops a clock apart turn the epoch back and can show the old
+  value for a single clock. The core goes on writing the FIFO during the stop, so the lines
   that waited in the pixel side's queue and the line being read may have
   been overwritten. The pixel side therefore also compares the synchronized
   epoch with the epoch of the last descriptor it received, in every cycle,
