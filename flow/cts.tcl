@@ -177,7 +177,9 @@ report_clock_skew -hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-# The shift enable reaches every scan flop and clock gate through buffers alone
+# The shift enable reaches every scan flop and clock gate through buffers
+# alone. Capture times scan_en as a tester input, so hold repair may put
+# delay cells into the tree, and those count as buffers.
 proc buffer_tree_leaves {port limit} {
     set todo [list [[[ord::get_db_block] findBTerm $port] getNet]]
     set leaves {}
@@ -189,7 +191,7 @@ proc buffer_tree_leaves {port limit} {
         }
         foreach iterm $loads {
             set inst [$iterm getInst]
-            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
                 lappend todo [[lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet]
             } else {
                 lappend leaves $iterm
