@@ -1098,6 +1098,118 @@ module vdb_review_tb;
         end
     endtask
 
+    // Setup of the status reset case after each reset of the core, which clears every register
+    task automatic status_reset_setup();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(STEP_OVERRIDE, 32'(step));
+        reg_write_word(H_WINDOW, 32'((hactive << 16) | hstart));
+        reg_write_word(V_WINDOW, 32'((vactive << 16) | vstart));
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_STEP | CONTROL_WINDOW);
+    endtask
+
+    // A noticed stop while one line waits in the queue, so that the pixel side reports the dropped
+    // line, and a core reset once STATUS[13] shows it and before any line is due again. The reset
+    // clears the sticky bits, and nothing after it drops a line or reports an error, so from the
+    // first access after the release STATUS[11] to STATUS[13] must read 0.
+    localparam int RESET_STOP_CYCLES = 300;
+    localparam int FIELD_LINES = 30;
+    localparam int RESET_READS = 40;
+
+    task automatic status_reset(input int extra_lines);
+        logic [31:0] value;
+        string name;
+        int slot;
+        int line;
+        int reads;
+        real restart;
+        name = $sformatf("core reset after a drop, %0d lines later", extra_lines);
+        reg_write_word(STATUS, DROPPED);
+        wait_lines(1 + extra_lines);
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS descriptor dropped in traffic after W1C", name), value[13], 0);
+        line = source.line_global;
+        wait_source_cycle(longint'(source.edge_now / 2.0) + 500);
+        slot = (line_count - 1) % RECORDS;
+        if (pix_de || line_open || record_source[slot] != line - 1) begin
+            fail($sformatf("%s: source line %0d not waiting alone in the queue at the stop, last output line %s, pix_de %0b",
+                           name, line, describe(slot), pix_de));
+            return;
+        end
+
+        // Noticed stop with the line queued, away from the timing edges
+        pix_run = 0;
+        $display("BENCH NOTE %0t: %s: pixel clock stopped with source line %0d queued", $realtime, name, line);
+        wait_cycles(RESET_STOP_CYCLES);
+        restart = $realtime;
+        pix_run = 1;
+
+        // The drop must be reported before the core reset, and well before the next line is due
+        reads = 0;
+        value = 0;
+        while (!value[13] && reads < RESET_READS) begin
+            reg_read(STATUS, value);
+            reads++;
+        end
+        if (!value[13]) begin
+            fail($sformatf("%s: STATUS[13] still clear %0d reads after the restart, the case needs the drop reported",
+                           name, reads));
+            return;
+        end
+        if (source.line_global != line || (source.edge_next - real'(2 * source.cycle)) / 2.0 < 400.0) begin
+            fail($sformatf("%s: a timing edge passed or is near, %.0f ns after the restart", name, $realtime - restart));
+            return;
+        end
+
+        // Core reset of four cycles, with a read of STATUS requested from the release on
+        match_on = 0;
+        to_core_phase(1, 0.25);
+        rst_core_n = 1'b0;
+        wait_cycles(4);
+        #(core_period / 4.0);
+        rst_core_n = 1'b1;
+        $display("BENCH NOTE %0t: %s: core reset released %.0f ns after the restart", $realtime, name, $realtime - restart);
+        for (int k = 0; k < RESET_READS; k++) begin
+            reg_read(STATUS, value);
+            if (value[13:11] != 3'd0) begin
+                fail($sformatf("%s: STATUS 0x%0h in read %0d after the release of the core reset, bits 11 to 13 must be clear",
+                               name, value, k));
+                break;
+            end
+        end
+
+        // Lock again for the next stop
+        status_reset_setup();
+        wait_lock(FORMAT_720P60, SYNC_TRI, 14);
+        match_on = 1;
+        wait_matched_pair($sformatf("%s: after the reset", name), FIELD_LINES + vstart + 8, slot);
+    endtask
+
+    // 720p60 with a window of 512 pixels and OUT_DELAY at its reset value. The status transfer that
+    // reports the drop can be of either parity, so the stop comes after one and after two more lines
+    // of traffic.
+    task automatic run_status_reset();
+        int slot;
+        pix_period = PIX_720P;
+        hstart = 300;
+        hactive = 512;
+        vstart = 4;
+        vactive = 24;
+        expected_pairs = hactive / 2;
+        step = 64'd198 << 10;
+        content_window(250, 700, vstart, vactive);
+        start_source(FORMAT_720P60, FIELD_LINES, 8);
+        watchdog_ns = 5.0e6;
+        reset_both();
+        status_reset_setup();
+        wait_lock(FORMAT_720P60, SYNC_TRI, 14);
+        match_on = 1;
+        wait_matched_pair("before the stops", vstart + 14, slot);
+        if (slot < 0)
+            return;
+        status_reset(0);
+        status_reset(1);
+    endtask
+
     // R-3: 1080p60 with an odd whole number of samples a line, so that line starts keep their
     // fraction and alternate in parity, and a step of 1.0
     localparam longint LINE_SAMPLES = 3407;
@@ -1280,6 +1392,7 @@ module vdb_review_tb;
             "latency_slot1": run_latency(192);
             "latency_hstart0": run_latency(0);
             "manual_gain": run_manual_gain();
+            "status_reset": run_status_reset();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
