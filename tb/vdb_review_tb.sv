@@ -1210,6 +1210,58 @@ module vdb_review_tb;
         status_reset(1);
     endtask
 
+    // 576i from reset with LOCK_LINES at 2. Until a measured line agrees with the filtered period,
+    // the step of each line is the last measured line over htotal, so from the first line start in
+    // lock STEP must match LINE_PERIOD over 864 pixels. The first line of lock runs on the step
+    // formed on the last line before it, while the detector was still searching.
+    localparam logic [7:0] STEP_REGISTER = 8'h05;
+    localparam logic [7:0] LINE_PERIOD = 8'h03;
+    localparam int FORMAT_576I = 1;
+    localparam int SYNC_BI = 1;
+    localparam int LOCK_STEP_LINES = 4;
+
+    task automatic run_lock_step();
+        logic [31:0] value;
+        logic [31:0] period;
+        logic [31:0] step_read;
+        longint expected;
+        longint tolerance;
+        int htotal;
+        int reads;
+        int line;
+        pix_period = 37.037;
+        htotal = source.table_htotal[FORMAT_576I];
+        start_source(FORMAT_576I, 20, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd2);
+        wait_lock(FORMAT_576I, SYNC_BI, 12);
+
+        // First line start in lock, where STEP leaves 1.0
+        reads = 0;
+        step_read = 32'h0001_0000;
+        while (step_read == 32'h0001_0000 && reads < 200) begin
+            reg_read(STEP_REGISTER, step_read);
+            reads++;
+        end
+        for (int k = 0; k < LOCK_STEP_LINES; k++) begin
+            reg_read(LINE_PERIOD, period);
+            reg_read(STATUS, value);
+            expected = (longint'(period[21:0]) << 10) / longint'(htotal);
+            tolerance = expected / 1000;
+            $display("BENCH NOTE %0t: line %0d of lock: STEP 0x%0h, LINE_PERIOD %.3f samples, expected step 0x%0h",
+                     $realtime, k, step_read[21:0], real'(period[21:0]) / 64.0, expected);
+            expect_value($sformatf("STATUS lock and format on line %0d of lock", k), value[5:0],
+                         longint'((FORMAT_576I << 2) | 3));
+            if (step_read[21:0] > expected + tolerance || step_read[21:0] + tolerance < expected)
+                fail($sformatf("STEP 0x%0h on line %0d of lock is not LINE_PERIOD over %0d pixels, 0x%0h within 0.1%%",
+                               step_read[21:0], k, htotal, expected));
+            line = source.line_global;
+            wait_until_line(line + 1);
+            wait_line_fraction(0.5);
+            reg_read(STEP_REGISTER, step_read);
+        end
+    endtask
+
     // R-3: 1080p60 with an odd whole number of samples a line, so that line starts keep their
     // fraction and alternate in parity, and a step of 1.0
     localparam longint LINE_SAMPLES = 3407;
@@ -1393,6 +1445,7 @@ module vdb_review_tb;
             "latency_hstart0": run_latency(0);
             "manual_gain": run_manual_gain();
             "status_reset": run_status_reset();
+            "lock_step": run_lock_step();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
