@@ -67,8 +67,9 @@ Review bench
 
 The review bench (``tb/vdb_review_tb.sv``) stands beside the locked bench
 and drives the block through the same source model (``tb/video_source.sv``).
-It covers R-3 to R-5 and R-8 of the design review and the manual gains, in
-six runs, each chosen with ``+case=NAME``. Every output line is matched
+It covers R-3 to R-5 and R-8 of the design review, the manual gains, a core
+reset right after a reported drop and the step at lock, in eight runs, each
+chosen with ``+case=NAME``. Every output line is matched
 exactly to a source line, as in the locked bench, and from the end of reset
 on every output pin must be known, so that a four-state netlist run cannot
 pass on an unknown value.
@@ -120,6 +121,20 @@ case                 what it checks
                      consecutive lines must match the source at these gains,
                      and the last one must not match with bit 2 of any gain
                      clear.
+``status_reset``     720p60 with a window of 512 pixels. With one line in the
+                     queue the pixel clock stops for 300 core cycles, and once
+                     ``STATUS[13]`` reports the dropped line, before the next
+                     timing edge, the core is reset for four cycles. From the
+                     first access after the release ``STATUS[11]`` to
+                     ``STATUS[13]`` must read 0 for 40 reads, and the block
+                     must lock again and match two lines. This is done after
+                     one and after two lines of traffic, so that the word
+                     reporting the drop crosses at either parity of the
+                     status handshake.
+``lock_step``        576i from reset with ``LOCK_LINES`` at 2. From the first
+                     line start in lock, and on the three lines after it,
+                     ``STEP`` must equal ``LINE_PERIOD`` over 864 pixels
+                     within 0.1%.
 ==================== ========================================================
 
 The cases run in three places. ``make review-rtl`` runs every case but
@@ -251,6 +266,83 @@ These weaknesses were found by reasoning or by probes and are not yet closed.
 
 Surviving mutants
 -----------------
+
+Release 2.0 (R-3 and R-4 folded into ``rtl/`` and the R-8 fix, branch
+``int`` at ``e75ebee``) leaves the survivors of release 1.2 and 1.3.
+``signoff run signoff/vdb.toml --only mutants`` with the six review cases of
+the extra bench passes both bars in 655 s (29 of 30 and 18 of 20), with the locked bench alone
+catching 93.3% of the general draw and 90.0% of the control draw. Three
+mutants survive it, and the gain copy mutant is caught by ``manual_gain`` as
+before.
+
+=========== ================================================ =====================
+draw        mutant                                           verdict
+=========== ================================================ =====================
+general 13  ``line_lock`` ``MEASURE`` case match inverted    equivalent at the
+                                                             ports
+control 99  ``u_reg_file.u_status_rx.settle`` never reset    caught by
+                                                             ``status_reset``
+control 102 ``result_valid`` inverted as the enable of       caught by
+            ``candidate`` in ``format_detector``             ``lock_step``
+=========== ================================================ =====================
+
+The two new cases were run on the mutant check's own mutated netlist, built
+with its compile command and started as it starts them, with each survivor
+selected in turn. With no mutant both pass, and each fails on its own
+mutant and on no other survivor. On ``rtl/`` all eight cases pass in the
+review check (``make review-rtl`` with every case named), 1 to 3 s each.
+
+The settle count of the status receiver makes the request detector follow
+the synchronized request for three edges after a core reset. Without its
+reset the count stays at 3 from the last transfer, and the receiver reads
+the sender's request level as a new word on the first edge after it
+takes the pixel side as out of reset. When that level is 1, the word still
+held from before the reset is taken again, so any event bit in it sets its
+sticky bit in a core that has just been reset::
+
+    BENCH ERROR 319246.5 ns: core reset after a drop, 0 lines later: STATUS 0x2400 in read 1 after the release of the core reset, bits 11 to 13 must be clear
+
+The count and line fields of that word are the pixel side's current values,
+so ``OUT_LINES`` and ``ERROR_COUNTS`` show nothing. Only the parity of the
+request decides whether the word is taken, which is why the case makes its
+stop once after one line and once after two lines of traffic. On this RTL
+the first one catches the mutant and the second does not.
+
+The candidate of the format detector chooses the table entry used while
+searching. With its enable inverted it takes each new result one cycle
+late, so for one cycle after a first match the selected entry is still the
+previous result. The line loop's serial divider reads ``htotal`` in that
+cycle, at the quotient bit of weight 16. Only the interlaced SD formats
+have a step above 16, so only they are hit. On 576i from reset the previous
+result is entry 0 (480i, 858 pixels) and the first step is formed with
+858 in place of 864 at that bit. With ``LOCK_LINES`` at 2 that step is the
+first step used in lock::
+
+    BENCH ERROR 129921.6 ns: STEP 0x1125ed on line 0 of lock is not LINE_PERIOD over 864 pixels, 0x11097b within 0.1%
+
+The pixels of that line are not written, because lines are numbered from
+a field start in lock, so only ``STEP`` shows the fault. The locked bench
+never locks 576i at ``LOCK_LINES`` 2, and its 480i run follows entry 0,
+which has the same ``htotal``.
+
+The ``MEASURE`` mutant of ``line_lock`` is equivalent at the ports.
+``error`` then takes the phase error in every state but ``MEASURE``. Its
+only reader is the ``CORRECT`` state, which always follows ``COMPARE``, and
+``COMPARE`` writes the value that ``MEASURE`` would have written, because
+the edge time and the predicted start change only in ``IDLE`` and
+``PREDICT``. A comparison of every output pin in every clock of all twelve
+runs of the locked bench, between the RTL and this mutant built from the
+mutant check's own mutated netlist, found no difference.
+
+The two new cases are not in the sign-off configuration's extra bench or in
+the Makefile's case list yet. They run where ``REVIEW_CASES`` names them,
+for example ``make review-rtl REVIEW_CASES="status_reset lock_step"``.
+
+At a release only the locked bench counts, and it still misses the gain copy
+mutant, so its row in ``tb/pending`` stays.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
 
 The mutant check of commit ``ece869d`` (sign-off run ``bench_final``)
 catches 28 of 30 mutants of the general draw (26 are needed) and 18 of 20 in
