@@ -334,9 +334,15 @@ the edge time and the predicted start change only in ``IDLE`` and
 runs of the locked bench, between the RTL and this mutant built from the
 mutant check's own mutated netlist, found no difference.
 
-The two new cases are not in the sign-off configuration's extra bench or in
-the Makefile's case list yet. They run where ``REVIEW_CASES`` names them,
-for example ``make review-rtl REVIEW_CASES="status_reset lock_step"``.
+The same mutant check with ``+case=status_reset`` and ``+case=lock_step``
+added to the extra bench's plusargs (a local run, output folder
+``so-mutants-new``) catches 29 of 30 in the general draw and all 20 in the
+control draw in 720 s, with ``MEASURE`` as the only survivor, and names the
+two new cases as the runs that catch mutants 99 and 102. The two cases are
+not in the committed sign-off configuration or in the Makefile's case list
+yet. Until then they run where ``REVIEW_CASES`` names them, for example
+``make review-rtl REVIEW_CASES="status_reset lock_step"``. Neither was run
+on a netlist.
 
 At a release only the locked bench counts, and it still misses the gain copy
 mutant, so its row in ``tb/pending`` stays.
