@@ -618,7 +618,8 @@ From release 1.2 the block carries spare cells, so that a gate-level fix
 after release can be made in the metal layers alone. They stand in 24
 clusters of one template of 20 cells, spread over the logic in proportion to
 it, and every later stage keeps them where and as they were placed. The
-figures below come from ``make final`` at commit ``dbd9712``.
+figures below come from the ``make signoff`` of release 2.0 (commit
+``3ee2e8a``).
 
 Kinds and count
 ~~~~~~~~~~~~~~~
@@ -675,59 +676,59 @@ any other logic. A cluster is four rows of 22.56 um (15.12 um tall), put at
 the free place nearest the centroid of its region's logic: on whole rows,
 clear of the macros, their halos and every placement blockage, the partial
 ones in front of the SRAM pin edges too, since those hold room for the
-buses. Every cluster landed within 3.1 um of its centroid.
+buses. Every cluster landed within 3.7 um of its centroid.
 
 The cost of the spares is measured on the same RTL and settings built
 without them, with ``SPARE_CLUSTERS=0`` on the make command line, which
-leaves the spares record empty. The switch is not part of the stage stamps,
-so such a build needs a build folder of its own (``BUILD_DIR``). On the RTL
-of commit ``bbd9116`` at 8 threads, the sign-off setup slack at the slow
-corner is +1.430 ns with the spares and +1.522 ns without, so the spares
-cost 0.09 ns. The flow's own figures differ more at the clock tree stage
-(+0.760 against +1.304 ns), because there the setup repair with the spares
-ended worse than it began and was taken back, and the repair before
-routing then made up most of it (+1.158 against +1.247 ns in the final
-report). Clusters moved to the emptiest place of the first placement
-within 60 um of the centroid read +1.218 ns at the clock tree stage but
-+1.352 ns at sign-off, so the centroid stays the place.
+leaves the spares record empty. The cluster count is part of the spares
+stage's stamp, but such a build is best kept in a build folder of its own
+(``BUILD_DIR``). With the settings of release 1.3, on its RTL at 8 threads,
+the sign-off setup slack at the slow corner is +1.430 ns with the spares
+and +1.522 ns without, so the spares cost 0.09 ns there. Clusters moved to
+the emptiest place of the first placement within 60 um of the centroid read
++1.218 ns at the clock tree stage (against +0.760 ns) but +1.352 ns at
+sign-off, so the centroid stays the place. With the repair margins of
+release 2.0 the build with the spares reads +1.956 ns and the one without
++1.927 ns, so no cost is left that another placement would not move as much
+(``runs/r13_release_2_0.rst``).
 
 A cluster's two flops take a domain from its region. Pixel flops go to
 every cluster whose region holds more pixel than core flops, and to at
-least the pixel domain's share of the clusters (12.81% of 24, so 3), taken
+least the pixel domain's share of the clusters (12.82% of 24, so 3), taken
 in order of pixel share. The spare flops then keep the pixel share of the
 flops on which the chain plan rests (see Scan). No region is mostly pixel
 here, since the read capture registers and the read side lie among core
-logic, and clusters 11, 17 and 15 have the largest pixel shares (46%, 38%
-and 33%).
+logic, and clusters 11, 8 and 10 have the largest pixel shares (37%, 34%
+and 32%).
 
 ======= ====== ================== ================ ===== ============ ==============
 cluster domain region x (um)      region y (um)    cells flops        place (um)
                                                          core / pixel
 ======= ====== ================== ================ ===== ============ ==============
-00      core   20.2 to 521.2      22.7 to 667.9    1,649 362 / 17     393.6, 529.2
-01      core   521.2 to 792.7     22.7 to 478.9    1,649 164 / 13     630.7, 378.0
-02      core   521.2 to 792.7     478.9 to 667.9   1,648 226 / 0      641.3, 555.7
-03      core   20.2 to 524.4      667.9 to 1,334.3 1,648 357 / 17     422.9, 812.7
-04      core   524.4 to 792.7     667.9 to 883.2   1,649 279 / 0      646.6, 767.3
-05      core   524.4 to 792.7     883.2 to 1,334.3 1,648 226 / 7      650.9, 971.5
-06      core   792.7 to 954.8     22.7 to 617.4    1,649 219 / 3      866.9, 457.4
-07      core   954.8 to 1,096.1   22.7 to 617.4    1,649 135 / 18     1,010.9, 412.0
-08      core   1,096.1 to 1,343.9 22.7 to 617.4    1,648 153 / 24     1,169.3, 461.2
-09      core   792.7 to 969.9     617.4 to 1,334.3 1,648 396 / 11     867.4, 797.6
-10      core   969.9 to 1,343.9   617.4 to 835.6   1,649 323 / 121    1,119.8, 722.0
-11      pixel  969.9 to 1,343.9   835.6 to 1,334.3 1,648 275 / 238    1,144.3, 945.0
-12      core   1,343.9 to 1,532.0 22.7 to 637.5    1,649 231 / 0      1,435.7, 453.6
-13      core   1,532.0 to 1,831.5 22.7 to 451.5    1,649 188 / 0      1,674.2, 374.2
-14      core   1,532.0 to 1,831.5 451.5 to 637.5   1,648 234 / 0      1,649.3, 536.8
-15      pixel  1,343.9 to 1,544.7 637.5 to 1,334.3 1,648 337 / 165    1,431.8, 842.9
-16      core   1,544.7 to 1,831.5 637.5 to 843.7   1,649 248 / 11     1,659.8, 744.7
-17      pixel  1,544.7 to 1,831.5 843.7 to 1,334.3 1,648 163 / 102    1,675.7, 926.1
-18      core   1,831.5 to 1,978.5 22.7 to 635.9    1,648 199 / 8      1,900.3, 468.7
-19      core   1,978.5 to 2,670.2 22.7 to 472.5    1,649 260 / 15     2,116.8, 381.8
-20      core   1,978.5 to 2,670.2 472.5 to 635.9   1,648 212 / 11     2,154.2, 544.3
-21      core   1,831.5 to 1,971.2 635.9 to 1,334.3 1,648 232 / 13     1,880.6, 797.6
-22      core   1,971.2 to 2,670.2 635.9 to 782.0   1,649 194 / 0      2,121.6, 691.7
-23      core   1,971.2 to 2,670.2 782.0 to 1,334.3 1,648 214 / 62     2,112.0, 884.5
+00      core   20.2 to 536.4      22.7 to 657.3    1,649 351 / 17     419.0, 517.9
+01      core   536.4 to 815.1     22.7 to 475.0    1,649 163 / 0      649.9, 385.6
+02      core   536.4 to 815.1     475.0 to 657.3   1,649 234 / 0      661.0, 551.9
+03      core   20.2 to 547.2      657.3 to 1,334.3 1,649 365 / 38     436.3, 812.7
+04      core   547.2 to 815.1     657.3 to 875.7   1,649 283 / 3      667.2, 763.6
+05      core   547.2 to 815.1     875.7 to 1,334.3 1,649 231 / 16     676.3, 963.9
+06      core   815.1 to 978.1     22.7 to 616.5    1,649 216 / 0      890.9, 453.6
+07      core   978.1 to 1,108.0   22.7 to 616.5    1,649 113 / 27     1,034.4, 412.0
+08      pixel  1,108.0 to 1,345.2 22.7 to 616.5    1,649 146 / 74     1,179.4, 480.1
+09      core   815.1 to 965.7     616.5 to 1,334.3 1,649 356 / 14     875.0, 812.7
+10      pixel  965.7 to 1,345.2   616.5 to 828.9   1,649 300 / 138    1,125.6, 714.4
+11      pixel  965.7 to 1,345.2   828.9 to 1,334.3 1,649 354 / 205    1,150.1, 948.8
+12      core   1,345.2 to 1,571.0 22.7 to 684.3    1,649 241 / 0      1,491.8, 514.1
+13      core   1,571.0 to 1,847.3 22.7 to 480.6    1,649 203 / 0      1,691.0, 385.6
+14      core   1,571.0 to 1,847.3 480.6 to 684.3   1,649 231 / 0      1,689.6, 585.9
+15      core   1,345.2 to 1,552.2 684.3 to 1,334.3 1,649 340 / 154    1,428.5, 854.3
+16      core   1,552.2 to 1,847.3 684.3 to 851.0   1,649 197 / 0      1,675.7, 759.8
+17      core   1,552.2 to 1,847.3 851.0 to 1,334.3 1,649 163 / 62     1,681.4, 926.1
+18      core   1,847.3 to 1,994.7 22.7 to 639.7    1,649 228 / 2      1,904.2, 461.2
+19      core   1,994.7 to 2,670.2 22.7 to 480.0    1,649 202 / 11     2,124.0, 396.9
+20      core   1,994.7 to 2,670.2 480.0 to 639.7   1,649 225 / 6      2,143.2, 559.4
+21      core   1,847.3 to 2,011.2 639.7 to 1,334.3 1,649 271 / 25     1,911.4, 831.6
+22      core   2,011.2 to 2,670.2 639.7 to 811.9   1,649 192 / 9      2,125.9, 714.4
+23      core   2,011.2 to 2,670.2 811.9 to 1,334.3 1,649 222 / 56     2,121.1, 926.1
 ======= ====== ================== ================ ===== ============ ==============
 
 The place is the lower left corner of the cluster, and the cells are the

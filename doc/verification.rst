@@ -137,22 +137,19 @@ case                 what it checks
                      within 0.1%.
 ==================== ========================================================
 
-The cases run in three places. ``make review-rtl`` runs every case but
-``clock_stop`` and ``rgbhv_offset`` on ``rtl/``, and ``make test`` includes
-it. With ``REVIEW_RTL`` naming the folder of a patched copy
-(``build/vdb/metal_eco`` after ``make metal-eco-rtl``) it runs all five. The
-sign-off configuration carries the same three cases as an extra bench, which
-its coverage and mutant checks run on the RTL. ``make check-review`` runs
-the cases on a netlist (``CHECK_NETLIST``, by default the final one) with
-the scan inputs held at 0, and every case that it runs must pass. The base
-layers lack the ECO patches, so ``make signoff`` leaves ``clock_stop`` and
-``rgbhv_offset`` out on the base netlist, while the netlist of the
-metal-only ECO must pass all five. Any failing case, a crash, a time-out, a
-missing netlist or a run that does not end on its own verdict fails the
-check. ``clock_stop_close`` is not in the Makefile's case lists or in the
-sign-off configuration yet, so it runs only where ``REVIEW_CASES`` names it,
-for example
-``make review-rtl REVIEW_RTL=FOLDER REVIEW_CASES=clock_stop_close``.
+The cases run in three places. ``make review-rtl`` runs all eight on
+``rtl/``, and ``make test`` includes it. The sign-off configuration carries
+them as an extra bench, which its coverage and mutant checks run on the
+RTL. ``make check-review`` runs them on a netlist (``CHECK_NETLIST``, by
+default the final one) with the scan inputs held at 0, and ``make
+signoff`` runs it on the final netlist of the base layout. Every case that
+a run names must pass, and any failing case, a crash, a time-out, a missing
+netlist or a run that does not end on its own verdict fails the check. With
+``REVIEW_RTL`` naming the folder of another RTL copy (``build/vdb/metal_eco``
+after ``make metal-eco-rtl``) ``make review-rtl`` runs them there.
+
+The table gives the results of the first six cases on the RTL and netlists
+of earlier releases.
 
 ================= ============= ============= ============= ============= ============= =============
 case              release 1.1   base RTL      patched RTL   R-8 RTL       base final    ECO final
