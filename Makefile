@@ -216,7 +216,7 @@ $(BUILD_DIR)/$(1)/$(BLOCK)_$(1).odb: $(BUILD_DIR)/$(1)/inputs.sha256
 	$(4) $(LAYOUT) $(2) > $(BUILD_DIR)/$(1)/$(1).log 2>&1 || { tail -30 $(BUILD_DIR)/$(1)/$(1).log; exit 1; }
 endef
 
-$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),NETLIST=$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST) $(PIN_POSITIONS),NETLIST=$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,scan_replace,flow/scan_replace.tcl,$(FLOORPLAN_DB),INPUT_DB=$(FLOORPLAN_DB)))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(SCAN_REPLACE_DB),INPUT_DB=$(SCAN_REPLACE_DB)))
 $(eval $(call layout_stage,place_initial,flow/place.tcl,$(PDN_DB),INPUT_DB=$(PDN_DB) STAGE=place_initial))

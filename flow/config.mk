@@ -36,8 +36,9 @@ export MACRO_PIN_CHANNEL = 100
 export MACRO_PIN_HALO = 20
 export MACRO_BUS_BLOCKAGE = 30
 export MACRO_BUS_DENSITY = 50
-export IO_PLACER_H = Metal3
-export IO_PLACER_V = Metal2 Metal4
+# Signal pins at the places of release 1.3, written from its DEF by
+# scripts/pin_positions.py
+export PIN_POSITIONS = flow/pin_positions.tcl
 
 # Scan
 export SCAN_CHAINS_A = 4

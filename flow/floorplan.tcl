@@ -128,30 +128,44 @@ foreach inst $macros {
 }
 
 # Pins: the ADC bus and its clock on the west, the pixel side on the east,
-# register port, test and BIST on the north through the pin channel
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
+# register port, test and BIST on the north through the pin channel. They
+# stand where release 1.3 put them (flow/pin_positions.tcl), so that a chip
+# takes a new abstract of this outline unchanged.
+source $::env(PIN_POSITIONS)
+set frozen [dict create]
+foreach pin $frozen_pins {
+    lassign $pin name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "pin $name of $::env(PIN_POSITIONS) is no port of the netlist"
     }
-    return $names
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    dict set frozen $name 1
 }
 
-set west [port_names {adc_* clk_core}]
-set east [port_names {pix_* clk_pix rst_pix_n}]
-set north [port_names {reg_* rst_core_n test_mode scan_* mbist_*}]
-set die_left [expr {[[$block getDieArea] xMin] / double($dbu)}]
-set channel_from [expr {round($channel_left - $die_left + 5)}]
-set channel_to [expr {round($channel_left - $die_left + $channel - 5)}]
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $north -region top:$channel_from-$channel_to
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+# Every signal port on its side, the north ones inside the pin channel
+set die [$block getDieArea]
+set channel_from [expr {round($channel_left * $dbu)}]
+set channel_to [expr {round(($channel_left + $channel) * $dbu)}]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $frozen $name]} {
+        error "port $name has no position in $::env(PIN_POSITIONS)"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[string match adc_* $name] || $name eq "clk_core"} {
+        set placed [expr {[$box xMin] == [$die xMin]}]
+    } elseif {[string match pix_* $name] || $name in {clk_pix rst_pix_n}} {
+        set placed [expr {[$box xMax] == [$die xMax]}]
+    } else {
+        set placed [expr {[$box yMax] == [$die yMax] && [$box xMin] >= $channel_from && [$box xMax] <= $channel_to}]
+    }
+    if {!$placed} {
+        error "pin $name is off its side"
+    }
+}
 
 # Legal macros
 foreach inst $macros {
