@@ -460,9 +460,9 @@ folds both fixes into ``rtl/``.
 Changes from release 1.3
 ------------------------
 
-Release 2.0 keeps the outline, the pins and the obstructions of release 1.3,
-so the chip's floorplan stays as it is. Its views are compared with those of
-release 1.3 by script. ``make compare-release RELEASE_VIEWS=FOLDER`` compares
+Release 2.0 keeps the outline, the macro places and the pins of release
+1.3, so the chip's floorplan stays as it is. Its views are compared with
+those of release 1.3 by script. ``make compare-release RELEASE_VIEWS=FOLDER`` compares
 the hand-off views of the base layout (``build/vdb/handoff``, or the folder
 named by ``COMPARE_VIEWS``) with those in ``FOLDER`` and writes a short
 report to ``build/vdb/compare/release.txt``, with every difference listed one
@@ -533,3 +533,44 @@ the same views with ``COMPARE_FAULT=pin``           1      ``adc_hsync`` moved
 
 The release 1.3 build holds the hand-off views of its ECO layout only, so the
 views of its base layout were not compared.
+
+``make compare-release`` on the views of the ``make signoff`` of release 2.0
+(commit ``0d1c40d``), against the released views of release 1.3 (those of
+its ECO layout), reported:
+
+===================== =========================================================
+view                  release 2.0 against release 1.3
+===================== =========================================================
+outline, pins         equal: 241 pins, each on its layer with its shape and
+                      place
+obstructions          Metal1, TopMetal1 and TopMetal2 equal. Metal2 to Metal5
+                      differ (400,324, 395,197, 524,231 and 538,126 um2 of
+                      changed area), because the abstract blocks those layers
+                      as routed and every layer was routed again
+antenna figures       changed on 235 of 241 pins, now given by layer
+timing models         no arc added or removed. Arcs of 186 pins (func and
+                      mbist, slow corner) and 230 to 231 pins (shift and
+                      capture) moved by more than 50 ps, most of them port
+                      arcs of ``pix_data``, ``adc_sample`` and the register
+                      port. The largest is the clock-to-output of
+                      ``pix_data[20]``, 1.58 ns shorter at the slow corner.
+                      The reset pins' recovery arcs grew by 0.55 and
+                      0.59 ns (func, slow)
+constraints           func and mbist: 4 commands changed in each corner (the
+                      clock arrivals, which set every port's delay).
+                      Capture: the case analysis of ``scan_en`` is gone and
+                      its input delays added. Shift: 2 commands changed
+scan description      the same eight chains and lengths but chain 7 (863
+                      flops, one more pixel flop from the R-8 fix); the flops'
+                      order follows the new placement
+test procedure        37 lines added and 29 removed, in the constraints by
+                      mode, the capture test and the fault coverage
+===================== =========================================================
+
+The target failed on the four obstruction layers, as it must for a layout
+routed again. A chip that keeps to TopMetal2 over the block, as the section
+on the abstract above asks, sees no change there. The port budgets of the
+specification hold in release 2.0 as in release 1.3, so a chip that was
+timed against the budgets needs no change, while one that was timed against
+the release 1.3 models should be timed again with the new ones.
+
