@@ -139,45 +139,74 @@ case                 what it checks
 
 The cases run in three places. ``make review-rtl`` runs all eight on
 ``rtl/``, and ``make test`` includes it. The sign-off configuration carries
-them as an extra bench, which its coverage and mutant checks run on the
+all eight as an extra bench, which its coverage and mutant checks run on the
 RTL. ``make check-review`` runs them on a netlist (``CHECK_NETLIST``, by
 default the final one) with the scan inputs held at 0, and ``make
-signoff`` runs it on the final netlist of the base layout. Every case that
-a run names must pass, and any failing case, a crash, a time-out, a missing
+signoff`` runs it with all eight cases on the final netlist of the base
+layout. From release 2.0 the base layout is the release, because the fixes
+of R-3, R-4 and R-8 are in ``rtl/`` and ``eco/`` holds no patch. Every case
+that a run names must pass, and any failing case, a crash, a time-out, a missing
 netlist or a run that does not end on its own verdict fails the check. With
 ``REVIEW_RTL`` naming the folder of another RTL copy (``build/vdb/metal_eco``
 after ``make metal-eco-rtl``) ``make review-rtl`` runs them there.
 
-The table gives the results of the first six cases on the RTL and netlists
-of earlier releases.
+The two tables give the results of the cases on the RTL and netlists of
+earlier releases and of release 2.0. A case that was not yet in the bench
+at a run is marked as not run.
 
-================= ============= ============= ============= ============= ============= =============
-case              release 1.1   base RTL      patched RTL   R-8 RTL       base final    ECO final
-                  RTL                                                     netlist       netlist
-================= ============= ============= ============= ============= ============= =============
-clock_stop        fail          fail          pass          pass          fail (32 s)   pass (31 s)
-clock_stop_close  fail          fail          fail          pass          not run       not run
-rgbhv_offset      fail          fail          pass          pass          fail (24 s)   pass (28 s)
-latency_slot1     fail          pass          pass          pass          pass (20 s)   pass (24 s)
-latency_hstart0   pass          pass          pass          pass          pass (21 s)   pass (20 s)
-manual_gain       pass          pass          pass          pass          pass (11 s)   pass (12 s)
-================= ============= ============= ============= ============= ============= =============
+================= ============= ============= ============= ============= =============
+case              release 1.1   base RTL      patched RTL   R-8 RTL       release 2.0
+                  RTL                                                     RTL
+================= ============= ============= ============= ============= =============
+clock_stop        fail          fail          pass          pass          pass
+clock_stop_close  fail          fail          fail          pass          pass
+rgbhv_offset      fail          fail          pass          pass          pass
+latency_slot1     fail          pass          pass          pass          pass
+latency_hstart0   pass          pass          pass          pass          pass
+manual_gain       pass          pass          pass          pass          pass
+status_reset      not run       not run       not run       not run       pass
+lock_step         not run       not run       not run       not run       pass
+================= ============= ============= ============= ============= =============
+
+================= ============= ============= =============
+case              base final    ECO final     release 2.0
+                  netlist       netlist       final netlist
+================= ============= ============= =============
+clock_stop        fail (32 s)   pass (31 s)   pass (30 s)
+clock_stop_close  not run       not run       pass (35 s)
+rgbhv_offset      fail (24 s)   pass (28 s)   pass (23 s)
+latency_slot1     pass (20 s)   pass (24 s)   pass (21 s)
+latency_hstart0   pass (21 s)   pass (20 s)   pass (17 s)
+manual_gain       pass (11 s)   pass (12 s)   pass (11 s)
+status_reset      not run       not run       pass (51 s)
+lock_step         not run       not run       pass (20 s)
+================= ============= ============= =============
 
 The release 1.1 RTL is that of ``9363dfe``, and the base RTL that of
 ``dbd9712``, whose RTL and patches release 1.3 (``4724c0e``) keeps, with the
 patches of ``eco/`` applied to a copy for the patched columns. The R-8 RTL
 is that of ``6edfc69``, which carries both patches in ``rtl/`` and the R-8
-fix. The RTL columns come from ``make review-rtl`` with every case, where
+fix. The earlier RTL columns come from ``make review-rtl`` with every case, where
 each case takes 1 to 3 s in the simulator, build included. The
 ``clock_stop_close`` row and the R-8 column come from the bench of commit
 ``b870cd4``, which was run with all six cases on every RTL column (the
 patched one is the copy in the release 1.3 build), and the five older cases
-gave their earlier results again. The netlist columns come from
+gave their earlier results again. The earlier netlist columns come from
 ``make check-review`` with the time of each case, on the final netlist of
 the base layers of ``dbd9712`` and on the ECO netlist of release 1.2 in its
 ``make signoff`` (commit ``0c34a34``, ``runs/r11_release_1_2.rst``). Before
-the ECO netlist existed, the patched RTL synthesized as the base is passed
-all five cases as well.
+the ECO netlist existed, the patched RTL synthesized as the base passed all
+five cases as well.
+
+The release 2.0 columns come from commit ``0d1c40d``. Its ``rtl/`` is the
+same as that of ``6edfc69``, so the R-8 and release 2.0 RTL columns differ
+only in the bench, which now holds all eight cases. ``make review-rtl``
+passes all eight on it in about 15 s in all. The netlist column comes from ``make
+check-review`` in the ``make signoff`` of that commit
+(``runs/r13_release_2_0.rst``), on the final netlist of the release layout,
+with the time of each case taken from its summary line::
+
+    review: PASS, clock_stop PASS (30 s), clock_stop_close PASS (35 s), rgbhv_offset PASS (23 s), latency_slot1 PASS (21 s), latency_hstart0 PASS (17 s), manual_gain PASS (11 s), status_reset PASS (51 s), lock_step PASS (20 s)
 
 On the patched copy of release 1.3, ``clock_stop_close`` fails only after
 the even edge count, and only on ``STATUS[13]``::
@@ -199,22 +228,16 @@ The bench has these known weaknesses:
   ``clock_stop_close`` counts the dropped lines with three queued, but
   ``STATUS[13]`` is one bit, so no case sees how many drops were counted.
 * The bound of three clocks is read as ``pix_de`` low from the fourth rising
-  edge of the restart. The patched RTL ends the line after two.
+  edge of the restart. The RTL with the R-3 fix ends the line after two.
 * R-4 is tested only from YPbPr to RGBHV. Only channels 1 and 2 have
   offsets away from 0 there, and the gain is not checked after the change.
 * A window start of 0 cannot show R-5 in this geometry, so
   ``latency_hstart0`` passes on the release 1.1 RTL too.
 * Pixel matching assumes that the interpolator truncates the phase to 1/64
   of a sample.
-* With two pixel clocks between two noticed stops, ``clock_stop_close``
-  fails on the patched release 1.3 RTL with ``STATUS[13]`` clear after the
-  stops, and passes on the R-8 RTL. It fails there only after the even edge
-  count, where the word that reports the drop reaches the core before the
-  heartbeat does. That order rests on the phase of the two clocks at the
-  restart, which the run keeps fixed, so other stop times or clock periods
-  could hide the fault. One pixel clock between the stops, where a
-  descriptor sent before the first stop arrives as the epoch turns back, is
-  not run.
+* ``clock_stop_close`` runs two pixel clocks between two noticed stops. No
+  case runs one pixel clock between them, where a descriptor sent before
+  the first stop arrives as the epoch turns back.
 
 Faults found by the bench
 -------------------------
@@ -226,8 +249,10 @@ the next frame started right after the first one, about 1,700 clocks early.
 the clock in which the frame's first line starts, and ``output_timing`` made
 the new set active only one clock later, so that line became due on the old
 delay. ``output_timing`` now passes the new delay in that clock (commit
-``ece869d``), and the run passes. The netlists of the last layout predate
-this change, and gate simulation was not run with the new bench.
+``ece869d``), and the run passes. The netlists of the layout of that time
+predate this change. The gate-level simulation of the release 2.0 sign-off
+(``0d1c40d``) runs the present bench, ``core_reset`` included, on the
+synthesized and final netlists and passes all 24 items.
 
 Known gaps
 ----------
@@ -264,30 +289,35 @@ These weaknesses were found by reasoning or by probes and are not yet closed.
 Surviving mutants
 -----------------
 
-Release 2.0 (R-3 and R-4 folded into ``rtl/`` and the R-8 fix, branch
-``int`` at ``e75ebee``) leaves the survivors of release 1.2 and 1.3.
-``signoff run signoff/vdb.toml --only mutants`` with the six review cases of
-the extra bench passes both bars in 655 s (29 of 30 and 18 of 20), with the locked bench alone
-catching 93.3% of the general draw and 90.0% of the control draw. Three
-mutants survive it, and the gain copy mutant is caught by ``manual_gain`` as
-before.
+Release 2.0 (commit ``0d1c40d``, with R-3 and R-4 folded into ``rtl/`` and
+the R-8 fix) draws its mutants from that RTL. The mutant check of its whole
+sign-off (``make signoff``, ``runs/r13_release_2_0.rst``), with all eight
+review cases in the extra bench, catches 29 of 30 in the general draw and
+all 20 in the control draw, against the bars of 26 and 14. The locked bench
+alone catches 28 (93.3%) and 18 (90.0%), which is what counts at a release.
+The same run gives 98.2% of the lines and 97.1% of the branches by the
+locked bench alone, and its bench and gate-level checks pass 17 of 17 and
+24 of 24 items. One mutant survives, and three are caught only by the
+review bench (``build/signoff/vdb/mutants/mutants.csv`` of that run):
 
 =========== ================================================ =====================
 draw        mutant                                           verdict
 =========== ================================================ =====================
-general 13  ``line_lock`` ``MEASURE`` case match inverted    equivalent at the
-                                                             ports
+general 13  ``line_lock`` ``MEASURE`` case match inverted    survives, equivalent
+                                                             at the ports
+general 18  ``gain_copy[2]`` of channel 0 in                 caught by
+            ``channel_correct`` stuck at 0                   ``manual_gain``
 control 99  ``u_reg_file.u_status_rx.settle`` never reset    caught by
                                                              ``status_reset``
 control 102 ``result_valid`` inverted as the enable of       caught by
             ``candidate`` in ``format_detector``             ``lock_step``
 =========== ================================================ =====================
 
-The two new cases were run on the mutant check's own mutated netlist, built
-with its compile command and started as it starts them, with each survivor
-selected in turn. With no mutant both pass, and each fails on its own
-mutant and on no other survivor. On ``rtl/`` all eight cases pass in the
-review check (``make review-rtl`` with every case named), 1 to 3 s each.
+Before they joined the sign-off, ``status_reset`` and ``lock_step`` were
+run on the mutant check's own mutated netlist, built with its compile
+command and started as it starts them, with each of the three survivors of
+the six-case bench (13, 99 and 102) selected in turn. With no mutant both pass, and each fails
+on its own mutant and on no other survivor.
 
 The settle count of the status receiver makes the request detector follow
 the synchronized request for three edges after a core reset. Without its
@@ -330,16 +360,6 @@ the edge time and the predicted start change only in ``IDLE`` and
 ``PREDICT``. A comparison of every output pin in every clock of all twelve
 runs of the locked bench, between the RTL and this mutant built from the
 mutant check's own mutated netlist, found no difference.
-
-The same mutant check with ``+case=status_reset`` and ``+case=lock_step``
-added to the extra bench's plusargs (a local run, output folder
-``so-mutants-new``) catches 29 of 30 in the general draw and all 20 in the
-control draw in 720 s, with ``MEASURE`` as the only survivor, and names the
-two new cases as the runs that catch mutants 99 and 102. The two cases are
-not in the committed sign-off configuration or in the Makefile's case list
-yet. Until then they run where ``REVIEW_CASES`` names them, for example
-``make review-rtl REVIEW_CASES="status_reset lock_step"``. Neither was run
-on a netlist.
 
 At a release only the locked bench counts, and it still misses the gain copy
 mutant, so its row in ``tb/pending`` stays.
