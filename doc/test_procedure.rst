@@ -5,11 +5,12 @@ Test procedure
 flop on one of eight chains, and a memory BIST engine runs March C- on the
 twelve line FIFO SRAMs. The chains shift on ``scan_clk`` in two groups: group
 A on the rising edge and group B on the falling edge, so that only about half
-of the flops switch at each edge. The figures here are those of the release
-1.3 build, whose layout is that of release 1.2, the metal-only ECO on the
-base layers of release 1.2. Those of release 1.2 stand in this document at
-commit ``553ab2a``, those of release 1.1 at commit ``d8f61fe``, and those of
-release 1.0 at commit ``5f7edf6``.
+of the flops switch at each edge. The figures here are those of release 2.0,
+whose layout is the base layout with no metal-only ECO, from the ``make
+signoff`` of commit ``0d1c40d`` (run ``r13``). Those of release 1.3 stand in
+this document at commit ``bbd9116``, those of release 1.2 at commit
+``553ab2a``, those of release 1.1 at commit ``d8f61fe``, and those of release
+1.0 at commit ``5f7edf6``.
 
 Pins and modes
 --------------
@@ -51,8 +52,10 @@ Hand-off files
 --------------
 
 ``make handoff-test`` writes these files from the final layout and checks
-them, as described in the sections below. For the ECO layout, ``make
-checks-eco`` writes them into ``build/vdb/metal_eco/handoff`` instead.
+them, as described in the sections below. For release 2.0 that is the base
+layout, and the files are written into ``build/vdb/handoff``. ``make
+checks-eco`` writes them into ``build/vdb/metal_eco/handoff`` and is only
+needed for a later metal-only ECO.
 
 =============================== ================================================
 file (in ``build/vdb/handoff``) contents
@@ -70,12 +73,12 @@ Scan chains
 
 Chains 0 to 3 hold core flops of group A, chains 4 to 6 core flops of group
 B, and chain 7 the pixel domain's flops, also in group B. Each chain is in one
-clock domain and one group. The lengths below are those of the ECO layout
-of release 1.2, whose netlist has the SHA-256 ``3ba95c6e…`` (written by
-``make checks-eco`` at commit ``1758f51``, whose code is that of ``e94cc87``,
-the commit that the description records). Every chain holds some of the 48
-spare flops (4 to 8 each, 6 on the pixel chain). The spread is 2.86% of the
-shortest chain, against a limit of 5%.
+clock domain and one group. The lengths below are those of the release 2.0
+layout, whose scan netlist has the SHA-256 ``0ca0abb2…`` (written by the
+``make signoff`` of commit ``0d1c40d``, the commit that the description
+records). Every chain holds some of the 48 spare flops (4 to 8 each, 6 on the
+pixel chain). The spread is 2.98% of the shortest chain, against a limit of
+5%.
 
 ===== ================= ================== ===== ========= ======
 chain input             output             group domain    length
@@ -87,7 +90,7 @@ chain input             output             group domain    length
 4     ``scan_in[4]``    ``scan_out[4]``    B     core      839
 5     ``scan_in[5]``    ``scan_out[5]``    B     core      838
 6     ``scan_in[6]``    ``scan_out[6]``    B     core      838
-7     ``scan_in[7]``    ``scan_out[7]``    B     pixel     862
+7     ``scan_in[7]``    ``scan_out[7]``    B     pixel     863
 ===== ================= ================== ===== ========= ======
 
 The chain description is a JSON file written by
@@ -124,10 +127,12 @@ Every tester cycle is 40 ns long and holds one rising and one falling
 ``scan_clk`` edge. The shift and capture constraints time the tester pins
 against this cycle: inputs change 0 to 10 ns after the rising edge, and
 outputs are valid from 10 ns before the next rising edge until that edge. Both
-windows count from the clock's arrival at the registers, which is 1.46 to
-1.67 ns after the ``scan_clk`` pin at the slow corner (the early and late
+windows count from the clock's arrival at the registers, which is 1.56 to
+1.76 ns after the ``scan_clk`` pin at the slow corner (the early and late
 arrival of the shift constraints below), so the times below keep at least
-3.3 ns inside them.
+3.2 ns inside them. In capture ``scan_en`` is one of these inputs, checked at
+the next edge of each group (rising for group A, falling for group B),
+because it falls for the capture cycle and rises again for the next shift.
 
 ========= ===================================================================
 time      event
@@ -145,7 +150,7 @@ takes it at the rising edge that starts the next cycle. At the strobe every
 ``scan_out`` shows the last flop of its chain after both edges of the cycle.
 
 One pattern takes N load cycles and one capture cycle, where N is the length
-of the longest chain (862). A chain of n flops takes N - n padding bits first
+of the longest chain (863). A chain of n flops takes N - n padding bits first
 and its n pattern bits in the last n load cycles. The unload of one pattern
 runs in the load cycles of the next.
 
@@ -245,17 +250,18 @@ whole sequence takes 10,318 pixel clocks, or 125 us.
 =========================== ============ ======================================
 figure                      value        run
 =========================== ============ ======================================
-edge of ``mbist_done``      10,252       ``make checks-eco`` at ``1758f51``
-                                         on the scan netlist of the ECO
-                                         layout, with ``clk_core`` at eight
-                                         phases 1.087 ns apart
+edge of ``mbist_done``      10,252       ``make signoff`` at ``0d1c40d``
+                                         (run ``r13``) on the scan netlist
+                                         of the base layout, with
+                                         ``clk_core`` at eight phases
+                                         1.087 ns apart
 =========================== ============ ======================================
 
 The 10,252 edges are the 10,240 operations and 12 cycles for the entry and
 the last compares. Entry waits for the core side to report idle through a
 synchronizer, but every phase of ``clk_core`` gave the same edge. A faulty
-cell leaves the count as it is and raises ``mbist_fail`` (a run with one stuck
-cell, in the same ``make checks-eco``).
+cell leaves the count as it is and raises ``mbist_fail`` (a run with bit 7 of
+word ``0xa5`` of ``g_ram[7]`` stuck at 0, in the same ``make signoff``).
 
 Constraints by mode
 -------------------
@@ -277,12 +283,12 @@ with every exception and its reason.
 ====== ============ ============================================================================= ======== ========
 corner clock        reference register                                                            early    late
 ====== ============ ============================================================================= ======== ========
-slow   ``clk_core`` ``u_sync_separator.divide_index[6]$_DFFE_PN0P_``                              1.703 ns 1.918 ns
-slow   ``clk_pix``  ``u_output_timing.pix_data[6]$_DFF_PN0_``                                     2.233 ns 2.505 ns
-slow   ``scan_clk`` ``u_fifo_write.perf_cycles[7]$_DFFE_PN0P_``                                   1.464 ns 1.670 ns
-fast   ``clk_core`` ``u_resampler.u_interpolator2.g_lane[1].g_tap[2].high_product[16]$_DFF_PN0_`` 0.678 ns 0.788 ns
-fast   ``clk_pix``  ``u_status_send.u_status_tx.data_held[30]$_DFFE_PN0P_``                       0.858 ns 0.970 ns
-fast   ``scan_clk`` ``g_ram[8].u_line_ram.write_address[3]$_DFFE_PN0P_``                          0.599 ns 0.689 ns
+slow   ``clk_core`` ``u_fifo_write.wr_ptr_gray[7]$_DFF_PN0_``                                     1.718 ns 1.933 ns
+slow   ``clk_pix``  ``g_ram[2].u_line_ram.rd_data[13]$_DFFE_PN0P_``                               1.875 ns 2.104 ns
+slow   ``scan_clk`` ``g_ram[0].u_line_ram.write_data[13]$_DFFE_PN0P_``                            1.559 ns 1.765 ns
+fast   ``clk_core`` ``u_resampler.u_interpolator0.g_lane[0].g_tap[0].low_product[14]$_DFF_PN0_``  0.685 ns 0.777 ns
+fast   ``clk_pix``  ``u_mbist.fail$_DFFE_PN0P_``                                                  0.723 ns 0.818 ns
+fast   ``scan_clk`` ``u_reg_file.force_index[2]$_DFFE_PN0P_``                                     0.624 ns 0.722 ns
 ====== ============ ============================================================================= ======== ========
 
 The ``func`` and ``mbist`` files share the functional clocks' arrivals, and
@@ -304,29 +310,38 @@ the check, and so does a difference of more than 0.5 ps. With
 corner mode    setup slack hold slack items compared   largest
                                                        difference
 ====== ======= =========== ========== ================ ==========
-slow   func    0.521 ns    0.226 ns   434              0.001 ps
-slow   mbist   0.521 ns    0.226 ns   434              0.001 ps
-slow   shift   2.135 ns    0.333 ns   13,927           0.001 ps
-slow   capture 2.135 ns    0.332 ns   13,927           0.001 ps
-fast   func    3.426 ns    0.050 ns   434              0.001 ps
-fast   mbist   3.426 ns    0.050 ns   434              0.001 ps
-fast   shift   6.195 ns    0.112 ns   13,927           0.004 ps
-fast   capture 6.195 ns    0.112 ns   13,927           0.004 ps
+slow   func    1.667 ns    0.363 ns   434              0.001 ps
+slow   mbist   1.667 ns    0.363 ns   434              0.001 ps
+slow   shift   3.659 ns    0.363 ns   13,929           0.002 ps
+slow   capture 3.659 ns    0.363 ns   27,403           0.002 ps
+fast   func    3.253 ns    0.118 ns   434              0.001 ps
+fast   mbist   3.253 ns    0.118 ns   434              0.001 ps
+fast   shift   6.816 ns    0.120 ns   13,929           0.002 ps
+fast   capture 6.816 ns    0.120 ns   27,403           0.002 ps
 ====== ======= =========== ========== ================ ==========
 
 The ``func`` and ``mbist`` files time the reset release as recovery and
-removal at the synchronizers (``doc/integration.rst``, Reset release), on
-both sides of the comparison, and that sets their hold slack: 0.050 ns is the
-removal of ``rst_pix_n`` at the fast corner. The slacks are the same in the
-written and the project files. They come from the ``make signoff`` of
-release 1.3 (commit ``4724c0e``, run ``r12``) on the ECO layout (the scan
-netlist above). They rest on the scaled SPEF of the hand-off and not on the
-sign-off's extraction, so the slow setup slack (0.521 ns) is not the
-sign-off's figure (0.897 ns). On the ECO layout at commit ``4724c0e``,
-``SDC_FAULT=offset`` made 136 of the 434 items of ``func`` at the fast corner
-differ by 0.1 ns, and ``SDC_FAULT=corner`` made 432 of them differ by up to
-1.5 ns. On the files of
-the release 1.1 layout (``make handoff`` at commit ``015ca96``) each of them
+removal at the synchronizers (``doc/integration.rst``, Reset release). The
+release may come up to 4.35 ns after ``clk_core`` on ``rst_core_n`` and up to
+6.06 ns after ``clk_pix`` on ``rst_pix_n``, and these input delays stand in
+the project's mode constraints themselves, so the written and the project
+files time the same check. At the fast corner the recovery of ``rst_core_n``
+at the second synchronizer flop sets the setup slack of both modes
+(3.253 ns), and the removal of ``rst_pix_n`` keeps 0.120 ns, just above the
+hold slack of an internal path (0.118 ns). The ``capture`` files time
+``scan_en`` as a tester input (Shift and capture, above) in place of holding
+it at 0, which adds 13,474 items at the scan enable pins to those of
+``shift``.
+
+The slacks are the same in the written and the project files. They come from
+the ``make signoff`` of release 2.0 (commit ``0d1c40d``, run ``r13``) on the
+base layout (the scan netlist above). They rest on the scaled SPEF of the
+hand-off and not on the sign-off's extraction, so the slow setup slack
+(1.667 ns) is not the sign-off's figure (1.956 ns). The bad inputs were not
+run on the release 2.0 files. On the ECO layout of release 1.3 (commit
+``4724c0e``) ``SDC_FAULT=offset`` made 136 of the 434 items of ``func`` at the
+fast corner differ by 0.1 ns, and ``SDC_FAULT=corner`` made 432 of them differ
+by up to 1.5 ns. On the files of the release 1.1 layout (``make handoff`` at commit ``015ca96``) each of them
 failed. ``SDC_FAULT=offset``
 changed 133 of the 434 items of ``func`` at the slow corner and 134 at the
 fast corner by 0.1 ns, and ``SDC_FAULT=corner`` made 424 of the 434 items
@@ -347,34 +362,32 @@ every chain, the value of each flop after the load, and the inputs of the
 capture cycle.
 
 The expected response does not come from the scan netlist. We take the
-synthesized netlist of the layout's RTL (for the ECO layout, that of the
-patched RTL), move group B's clock pins to ``u_core_root_b`` in a copy of it
+synthesized netlist of the layout's RTL (for a metal-only ECO layout, that
+of the patched RTL), move group B's clock pins to ``u_core_root_b`` in a copy of it
 as scan stitching does, set its registers to the loaded state through the
 chain description, and clock it once as the capture cycle does: group B on
 the falling edge and group A 20 ns later. The spare flops are not in that
 netlist, and since their data inputs are tied low they are expected low. The
 SRAM outputs are unknown in test mode, so every bit that depends on them is
 masked, as pattern generation must mask it. The check counts the masked bits
-by register, and on both layouts they are exactly the read data registers
-beside the macros.
+by register, and they are exactly the read data registers beside the macros.
 
 ====== ======== =================== ====== ==================== =====
 layout patterns chain bits compared masked output bits compared wrong
 ====== ======== =================== ====== ==================== =====
-ECO    72       478,104             6,528  7,992                0
-base   72       478,104             6,528  7,992                0
+base   72       478,560             6,144  7,992                0
 ====== ======== =================== ====== ==================== =====
 
-The ECO row comes from the ``make signoff`` of release 1.3 (commit
-``4724c0e``, run ``r12``), and the base row from ``make check-capture`` at
-commit ``8cebd61`` on a copy of the release 1.2 build, whose layouts are the
-same. Each simulation of the scan netlist took about 25 s. On the ECO layout ``CAPTURE_FAULT=edges`` (group A captures
-before group B in the expected response) made 9,899 chain bits and 3,640
-output bits wrong, and ``CAPTURE_FAULT=order`` (two neighbouring flops of
-chain 5 swapped in the description) made 337 chain bits wrong. The ECO
-netlist checked against the base layout's synthesized netlist also fails
-(375 chain bits and 110 output bits, in ``u_fifo_read``), so the check sees
-the ECO's change of logic.
+The figures come from the ``make signoff`` of release 2.0 (commit
+``0d1c40d``, run ``r13``), where the simulation of the scan netlist took
+28 s. The bad inputs were not run on release 2.0. On the ECO layout of
+release 1.3 ``CAPTURE_FAULT=edges`` (group A captures before group B in the
+expected response) made 9,899 chain bits and 3,640 output bits wrong, and
+``CAPTURE_FAULT=order`` (two neighbouring flops of chain 5 swapped in the
+description) made 337 chain bits wrong. That ECO netlist checked against the
+synthesized netlist of its base layout also failed (375 chain bits and 110
+output bits, in ``u_fifo_read``), so the check sees a metal-only ECO's
+change of logic.
 
 Fault coverage
 --------------
@@ -387,16 +400,16 @@ patterns would reach.
 
 The fault list holds stuck-at 0 and stuck-at 1 on every input and output pin
 of every standard cell of the scan netlist. Unused spare cells, tie cells and
-antenna diodes are left out. The spares that the ECO uses are logic and stay
-in. The netlist holds no fill, decap or tap cell, and the SRAM macros are not
+antenna diodes are left out. A spare that a metal-only ECO uses is logic and
+stays in, but the release 2.0 layout uses none. The netlist holds no fill, decap or tap cell, and the SRAM macros are not
 standard cells.
 
 ========================= ========= =====
 class                     instances pins
 ========================= ========= =====
-unused spare cells        590       1,697
+unused spare cells        600       1,728
 tie cells                 206       206
-antenna diodes            13        13
+antenna diodes            15        15
 ========================= ========= =====
 
 ``scripts/fault_sim.cpp`` simulates the scan netlist without delays in three
@@ -426,41 +439,41 @@ from the reference and the target fails.
 ================================= =========================================
 figure                            value
 ================================= =========================================
-fault list                        346,370 faults
+fault list                        348,740 faults
 sample                            1,000 faults, seed 1307
-detected                          856
-possibly detected                 2
-undetected                        142
-coverage                          85.6%, 95% interval 83.3% to 87.6%
+detected                          871
+possibly detected                 0
+undetected                        129
+coverage                          87.1%, 95% interval 84.9% to 89.0%
                                   (Wilson)
-simulated through the whole       209 faults, the other 791 through the
+simulated through the whole       219 faults, the other 781 through the
 procedure                         capture cycles
-fault-free run against the        486,096 bits compared, 0 different,
-reference                         6,528 unknown (the masked bits)
-run time                          158 s on 4 threads
+fault-free run against the        486,552 bits compared, 0 different,
+reference                         6,144 unknown (the masked bits)
+run time                          134 s on 4 threads
 ================================= =========================================
 
-The figures come from the ``make signoff`` of release 1.3 (commit
-``4724c0e``, run ``r12``) on the ECO layout, with the patterns and expected
+The figures come from the ``make signoff`` of release 2.0 (commit
+``0d1c40d``, run ``r13``) on the base layout, with the patterns and expected
 response of its capture test. Every fault of known outcome was judged right.
-``COVERAGE_FAULT=order`` failed with 24 bits different from the reference, at
-commit ``9e0ed36`` on a copy of the release 1.2 build.
+``COVERAGE_FAULT=order`` was not run on release 2.0. It failed with 24 bits
+different from the reference at commit ``9e0ed36`` on a copy of the release
+1.2 build.
 
-Of the 142 undetected faults, 23 sit on the inputs of the SRAMs (write data,
-address, hold buffers and the macro clock leaves), which are disabled in test
-mode, and about 8 behind the SRAM outputs, whose values are masked. Six are in
-the BIST compare, which test mode holds off. Nine are reset pins stuck at 1,
-which only the 5 patterns with the core reset low can show, and most flops
-then load 0 anyway. The rest lie in logic that random loads rarely drive to
-an observable difference: the address decode of register writes, the deep
-gain and offset clip of the channel correction, the interpolators' adder
-trees, the sync separator's serial divider and minimum trackers, the level
-window comparators and the format detector's match counter and format index.
-Nearly all of them were excited by many patterns and never reached a flop or
-output with a difference, so generated patterns, or more random ones, would
-find most of them. The report in ``build/vdb/metal_eco/handoff_test/faults``
-lists each undetected fault with its unit, cell, pin and how often it was
-excited.
+Of the 129 undetected faults, 23 sit on the write data and address inputs of
+the SRAMs and their hold buffers, which are disabled in test mode, and 4 sit
+where every pattern leaves the value unknown, behind the SRAM outputs. Five
+are in the BIST engine, which test mode holds off. Seven are reset nets stuck
+at 1. Six of them were excited only by the 5 patterns with the core reset
+low, and most flops then load 0 anyway, and one was never excited. The rest
+lie in logic that random loads rarely drive to an observable difference,
+mostly in the resampler, the channel correction, the level measurement, the
+format detector, the sync separator and both FIFO sides. Of all 129, 115 were
+excited in more than 3 patterns and never reached a flop or output with a
+difference, 2 were excited in at most 3 and 8 never, so generated patterns,
+or more random ones, would find most of them. The report in
+``build/vdb/handoff_test/faults`` lists each undetected fault with its unit,
+cell, pin and how often it was excited.
 
 Checks and what is not covered
 ------------------------------
