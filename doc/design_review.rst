@@ -171,7 +171,10 @@ fix and the test or run that covers it.
        budget from the mean clock arrival, and the delay bound and its hold
        exception are gone. The layout, its sign-off, the models, the
        stand-alone constraints and the model check all read that one file.
-       Release 1.3 timed this check in its hand-off views only.
+       Release 1.3 timed this check in its hand-off views only. On the
+       release 2.0 layout the recovery slack is +1.907 ns (``rst_core_n``)
+       and +4.590 ns (``rst_pix_n``) at the slow corner, and the removal
+       slack +0.180 ns and +0.120 ns at the fast corner (run r13).
      - Sign-off ``slack`` (recovery and removal) in the func and mbist modes,
        and ``make check-timing-views``, which fails a case in which either
        reset pin is not compared on both sides.

@@ -688,9 +688,10 @@ and +1.522 ns without, so the spares cost 0.09 ns there. Clusters moved to
 the emptiest place of the first placement within 60 um of the centroid read
 +1.218 ns at the clock tree stage (against +0.760 ns) but +1.352 ns at
 sign-off, so the centroid stays the place. With the repair margins of
-release 2.0 the build with the spares reads +1.956 ns and the one without
-+1.927 ns, so no cost is left that another placement would not move as much
-(``runs/r13_release_2_0.rst``).
+release 2.0 the release reads +1.950 ns with the spares and +2.037 ns
+without, while an earlier pair, with other pins, read +1.956 ns and
++1.927 ns. The cost is therefore within about 0.1 ns, which is what another
+placement moves (``runs/r13_release_2_0.rst``).
 
 A cluster's two flops take a domain from its region. Pixel flops go to
 every cluster whose region holds more pixel than core flops, and to at

@@ -337,7 +337,7 @@ The slacks are the same in the written and the project files. They come from
 the ``make signoff`` of release 2.0 (commit ``0d1c40d``, run ``r13``) on the
 base layout (the scan netlist above). They rest on the scaled SPEF of the
 hand-off and not on the sign-off's extraction, so the slow setup slack
-(1.667 ns) is not the sign-off's figure (1.956 ns). The bad inputs were not
+(1.667 ns) is not the sign-off's figure (1.950 ns). The bad inputs were not
 run on the release 2.0 files. On the ECO layout of release 1.3 (commit
 ``4724c0e``) ``SDC_FAULT=offset`` made 136 of the 434 items of ``func`` at the
 fast corner differ by 0.1 ns, and ``SDC_FAULT=corner`` made 432 of them differ

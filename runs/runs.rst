@@ -138,3 +138,23 @@ cell area without fill.
      - 0
      - 823,172
      - ``r12_release_1_3.rst``
+   * - r13a
+     - 3ee2e8a
+     - release 2.0 candidate, whole sign-off and release; pins moved
+     - +1.956
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 827,065
+     - ``r13_release_2_0.rst``
+   * - r13
+     - 0d1c40d
+     - release 2.0, whole sign-off and release
+     - +1.950
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 827,011
+     - ``r13_release_2_0.rst``
