@@ -167,7 +167,17 @@ control draw (18 by the locked bench alone, the other two by
 Release run
 -----------
 
-@RELEASE@
+``signoff run signoff/vdb.toml --release`` on the same build, with an
+output folder of its own, started once the whole run had ended and took 22
+minutes. At a release of over 10,000 cells the command leaves out the kit's
+extra DRC rules, which the whole run above had passed::
+
+    PASS  slack        84 of 84 items passed, 485 s
+    PASS  lvs          10 of 10 items passed, 904 s
+    PASS  drc          3 of 3 items passed, 1148 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS vdb: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Own checks and hand-off
 -----------------------
@@ -227,8 +237,12 @@ step                                time
 layout, synthesis to GDS            6 minutes
 whole sign-off run                  76 minutes
 own checks and hand-off, ECO stage  36 minutes, beside the whole run
-release run                         @RELTIME@
+release run                         22 minutes, after the whole run
 =================================== ==============
+
+CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed on the first
+candidate in 13 minutes and on commit ``7880740``, which adds only documents
+to the release, in 9 minutes.
 
 What failed or stayed unchecked
 -------------------------------
