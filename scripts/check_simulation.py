@@ -800,7 +800,7 @@ def check_reset(args):
 
 # Review bench
 
-REVIEW_CASES = ("clock_stop", "clock_stop_close", "rgbhv_offset", "latency_slot1", "latency_hstart0", "manual_gain",
+REVIEW_CASES = ("clock_stop", "clock_stop_close", "clock_stop_one", "rgbhv_offset", "latency_slot1", "latency_hstart0", "manual_gain",
                 "status_reset", "lock_step")
 REVIEW_SHOWN = r"BENCH (ERROR|SUMMARY|PASS|FAIL)"
 

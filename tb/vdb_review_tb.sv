@@ -922,6 +922,231 @@ module vdb_review_tb;
         close_stops(1);
     endtask
 
+    // R-8 with one clock: two stops with a single rising edge of clk_pix between them, three lines
+    // queued and the next line's descriptor in flight. With one edge the two-flop synchronizers
+    // still show the old epoch when the core turns it back, so a descriptor that left before the
+    // first stop can arrive just as the epoch returns. The first stop therefore begins about 20
+    // pixel clocks before that descriptor is due to arrive, measured from the lines before it, so
+    // the descriptor leaves either before the stop or in its first 30 core cycles, when the core
+    // cannot yet have noticed it. At 4,000 clocks of delay (3.27 lines) no line start or pix_de
+    // lies within 600 pixel clocks of the stops.
+    localparam int ONE_DELAY = 4000;
+    localparam int ONE_STOP_CYCLES = 250;
+    localparam int ONE_STOP_LINE = 20;
+    localparam int ONE_STOP_LEAD = 20;
+
+    // STATUS[10] read just after the single edge, by parity of the edge count at the first stop
+    bit one_present [0:1];
+
+    task automatic one_edge_stops(input int parity);
+        logic [31:0] value;
+        logic [31:0] lines_before;
+        string name;
+        int slot;
+        int stop_line;
+        int queued;
+        int starts_before;
+        int first_slot;
+        int out_lines;
+        int measured;
+        longint edges_before;
+        real lag;
+        real lag_min;
+        real lag_max;
+        real edge_expected;
+        real arrival;
+        real due;
+        real stop_time;
+        real restart;
+        name = parity == 0 ? "one edge after an even edge count" : "one edge after an odd edge count";
+        reg_write_word(STATUS, DROPPED);
+
+        // Traffic up to the line before the stops drops nothing
+        while (source.line_in_field != ONE_STOP_LINE - 1)
+            wait_lines(1);
+        stop_line = source.line_global + 1;
+        wait_line_fraction(0.6);
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS descriptor dropped in traffic before the stops", name), value[13], 0);
+        expect_value($sformatf("%s: STATUS pixel clock present before the stops", name), value[10], 1);
+        reg_read(OUT_LINES, lines_before);
+        starts_before = line_starts;
+        if (pix_de || $realtime - last_start < 200.0 * pix_period)
+            fail($sformatf("%s: a line started %.0f pixel clocks before OUT_LINES was read, 200 are needed for a settled count",
+                           name, ($realtime - last_start) / pix_period));
+
+        // Arrival of each recent descriptor, OUT_DELAY clocks before its line start, against the
+        // timing edge of its source line
+        lag_min = 1.0e30;
+        lag_max = -1.0e30;
+        measured = 0;
+        for (int k = line_count - 1; k >= 0 && k >= line_count - 3; k--) begin
+            slot = k % RECORDS;
+            if (record_cut[slot] || record_source[slot] < 0)
+                continue;
+            lag = record_begin[slot] - 0.5 * pix_period - real'(ONE_DELAY) * pix_period
+                  - source.log_time[record_source[slot] % source.LOG_LINES];
+            lag_min = lag < lag_min ? lag : lag_min;
+            lag_max = lag > lag_max ? lag : lag_max;
+            measured++;
+        end
+        if (measured < 3 || lag_max - lag_min > 3.0 * pix_period) begin
+            fail($sformatf("%s: descriptor arrival not measured on three lines within 3 pixel clocks (%0d lines, %.1f to %.1f ns from the timing edge)",
+                           name, measured, lag_min, lag_max));
+            return;
+        end
+        edge_expected = source.log_time[(stop_line - 1) % source.LOG_LINES] + source.line_samples / 2.0 * core_period;
+        arrival = edge_expected + lag_min;
+
+        // Three lines queued, and the first stop on the parity asked for, 20 to 22 clocks before the
+        // arrival of source line stop_line's descriptor
+        wait_until_time(arrival - (real'(ONE_STOP_LEAD) + 2.5) * pix_period);
+        @(negedge clk_pix);
+        if (pix_edges % 2 != parity)
+            @(negedge clk_pix);
+        queued = 0;
+        for (int line = stop_line - 1; line > stop_line - 7; line--) begin
+            due = source.log_time[line % source.LOG_LINES] + real'(ONE_DELAY) * pix_period;
+            if (due > $realtime - 50.0 * pix_period && due < $realtime + 50.0 * pix_period)
+                fail($sformatf("%s: source line %0d is due within 50 pixel clocks of the stop", name, line));
+            if (due > $realtime)
+                queued++;
+        end
+        slot = (line_count - 1) % RECORDS;
+        if (queued != 3 || record_source[slot] != stop_line - 1 - queued || pix_de || line_open
+            || line_starts != starts_before || arrival - $realtime < real'(ONE_STOP_LEAD - 1) * pix_period) begin
+            fail($sformatf("%s: source lines %0d to %0d not waiting alone in the queue with the next descriptor %.1f clocks from arrival, last output line %s, pix_de %0b",
+                           name, stop_line - queued, stop_line - 1, (arrival - $realtime) / pix_period, describe(slot), pix_de));
+            return;
+        end
+
+        // First stop
+        stop_time = $realtime;
+        pix_run = 0;
+        $display("BENCH NOTE %0t: %s: pixel clock stopped after rising edge %0d, %.1f clocks before source line %0d's descriptor arrives (%.1f to %.1f ns after its timing edge), source lines %0d to %0d queued, OUT_LINES %0d",
+                 $realtime, name, pix_edges, (arrival - $realtime) / pix_period, stop_line, lag_min, lag_max,
+                 stop_line - queued, stop_line - 1, lines_before[15:0]);
+        wait_cycles(100);
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS pixel clock present in the first stop", name), value[10], 0);
+        expect_value($sformatf("%s: STATUS descriptor dropped in the first stop, before the clock returns", name), value[13], 0);
+        reg_read(OUT_LINES, value);
+        expect_value($sformatf("%s: OUT_LINES in the first stop", name), value[15:0], lines_before[15:0]);
+        wait_until_time(stop_time + real'(ONE_STOP_CYCLES) * core_period);
+
+        // One rising edge, then the clock stops low again
+        edges_before = pix_edges;
+        pix_run = 1;
+        @(posedge clk_pix);
+        pix_run = 0;
+        stop_time = $realtime;
+
+        // The heartbeat changes on every second edge, so the core sees this edge at one parity only.
+        // The read is done well inside the 63 core cycles in which a change keeps STATUS[10] set.
+        wait_cycles(8);
+        reg_read(STATUS, value);
+        one_present[parity] = value[10];
+        $display("BENCH NOTE %0t: %s: STATUS 0x%0h after the single edge, the core %0s", $realtime, name, value,
+                 value[10] ? "takes the clock as present again and notices a second stop" : "sees one stop");
+
+        // Second stop. Whether the queue goes before or after the second restart is left open.
+        wait_until_time(stop_time + 100.0 * core_period);
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS pixel clock present in the second stop", name), value[10], 0);
+        $display("BENCH NOTE %0t: %s: STATUS 0x%0h in the second stop", $realtime, name, value);
+        reg_read(OUT_LINES, value);
+        expect_value($sformatf("%s: OUT_LINES in the second stop", name), value[15:0], lines_before[15:0]);
+        wait_until_time(stop_time + real'(ONE_STOP_CYCLES) * core_period);
+        if (pix_edges - edges_before != 1)
+            fail($sformatf("%s: %0d rising edges of clk_pix between the stops, the case needs 1", name, pix_edges - edges_before));
+        if (source.line_global != stop_line || (source.edge_next - real'(2 * source.cycle)) / 2.0 < 500.0)
+            fail($sformatf("%s: source line %0d not current at the restart, or its end within 500 cycles", name, stop_line));
+        restart = $realtime;
+        pix_run = 1;
+        first_slot = line_count;
+        $display("BENCH NOTE %0t: %s: pixel clock restarted", $realtime, name);
+
+        // No line before the next timing edge
+        wait_line_fraction(0.85);
+        reg_read(OUT_LINES, value);
+        expect_value($sformatf("%s: OUT_LINES after the restart, before the next timing edge", name), value[15:0],
+                     lines_before[15:0]);
+        if (line_starts != starts_before)
+            fail($sformatf("%s: %0d lines started between the first stop and the next timing edge", name,
+                           line_starts - starts_before));
+
+        // Up to the second line announced after the restart, the lines out are the first two
+        // announced after it. The line whose descriptor was in flight is not one of them.
+        while (source.line_global < stop_line + 8
+               && !(line_count > first_slot && record_source[(line_count - 1) % RECORDS] >= stop_line + 2))
+            #(20.0 * pix_period);
+        if (line_count == first_slot || record_source[(line_count - 1) % RECORDS] < stop_line + 2)
+            fail($sformatf("%s: source line %0d not out within 8 lines of the restart", name, stop_line + 2));
+        for (int k = first_slot; k < line_count; k++) begin
+            slot = k % RECORDS;
+            if (record_source[slot] < 0 || source.log_time[record_source[slot] % source.LOG_LINES] < restart)
+                fail($sformatf("%s: output line %0d after the stops carries %s, not a line written after them", name,
+                               k - first_slot, describe(slot)));
+            else if (record_source[slot] != stop_line + 1 + k - first_slot)
+                fail($sformatf("%s: output line %0d after the stops carries %s, expected source line %0d", name,
+                               k - first_slot, describe(slot), stop_line + 1 + k - first_slot));
+        end
+
+        // Of the source lines from the first queued one to the second one after the restart, only
+        // the last two start
+        #(100.0 * pix_period);
+        reg_read(OUT_LINES, value);
+        out_lines = int'(16'(value[15:0] - lines_before[15:0]));
+        $display("BENCH NOTE %0t: %s: %0d lines announced from source line %0d, %0d line starts at the pins, OUT_LINES up by %0d",
+                 $realtime, name, queued + 3, stop_line - queued, line_starts - starts_before, out_lines);
+        expect_value($sformatf("%s: line starts at the pins from the first stop to the second line after the restart", name),
+                     line_starts - starts_before, 2);
+        expect_value($sformatf("%s: OUT_LINES increase from the first stop to the second line after the restart", name),
+                     out_lines, 2);
+
+        // The queued lines and the descriptor in flight are all dropped and counted
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS pixel clock present after the restart", name), value[10], 1);
+        expect_value($sformatf("%s: STATUS descriptor dropped after the stops, with %0d queued lines and one in flight dropped",
+                               name, queued), value[13], 1);
+        reg_write_word(STATUS, DROPPED);
+        wait_lines(2);
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS descriptor dropped two lines after W1C in traffic after the stops", name),
+                     value[13], 0);
+    endtask
+
+    // The geometry of clock_stop_close with a longer delay, and the pair of stops in two fields
+    task automatic run_clock_stop_one();
+        int slot;
+        pix_period = PIX_FAST;
+        hstart = 300;
+        hactive = 512;
+        vstart = 4;
+        vactive = 32;
+        expected_pairs = hactive / 2;
+        step = 64'd99 << 10;
+        content_window(250, 700, vstart, vactive);
+        start_source(FORMAT_1080P60, 40, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(STEP_OVERRIDE, 32'(step));
+        reg_write_word(H_WINDOW, 32'((hactive << 16) | hstart));
+        reg_write_word(V_WINDOW, 32'((vactive << 16) | vstart));
+        reg_write_word(OUT_DELAY, 32'(ONE_DELAY));
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_STEP | CONTROL_WINDOW);
+        wait_lock(FORMAT_1080P60, SYNC_TRI, 14);
+        match_on = 1;
+        wait_matched_pair("before the stops", 40 + vstart + 8, slot);
+        if (slot < 0)
+            return;
+        one_edge_stops(0);
+        one_edge_stops(1);
+        if (one_present[0] == one_present[1])
+            fail($sformatf("STATUS[10] after the single edge is %0b at both parities, the heartbeat changes on one of two edges",
+                           one_present[0]));
+    endtask
+
     // R-2: 720p60 YPbPr with the clamp loop at its reset values until the chroma offsets settle away
     // from 0, then XGA60 on the pins within a line of the last sliced edge
     task automatic run_rgbhv_offset();
@@ -1440,6 +1665,7 @@ module vdb_review_tb;
         case (name)
             "clock_stop": run_clock_stop();
             "clock_stop_close": run_clock_stop_close();
+            "clock_stop_one": run_clock_stop_one();
             "rgbhv_offset": run_rgbhv_offset();
             "latency_slot1": run_latency(192);
             "latency_hstart0": run_latency(0);
