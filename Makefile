@@ -121,7 +121,7 @@ check-reset: $(CHECK_NETLIST)
 # this check never rebuilds, and on the RTL (rtl/, or with REVIEW_RTL=FOLDER
 # the copy in that folder, such as $(BUILD_DIR)/metal_eco). Every case runs
 # and must pass.
-REVIEW_ALL_CASES := clock_stop clock_stop_close rgbhv_offset latency_slot1 latency_hstart0 manual_gain \
+REVIEW_ALL_CASES := clock_stop clock_stop_close clock_stop_one rgbhv_offset latency_slot1 latency_hstart0 manual_gain \
     status_reset lock_step
 REVIEW_CASES ?= $(REVIEW_ALL_CASES)
 REVIEW_RTL ?=

@@ -25,5 +25,5 @@ reason = "a metal-only ECO only rewires the spare cells of the routed base"
 [[extra_bench]]
 top = "vdb_review_tb"
 files = ["tb/video_source.sv", "tb/vdb_review_tb.sv"]
-plusargs = ["+case=clock_stop", "+case=clock_stop_close", "+case=rgbhv_offset", "+case=latency_slot1", "+case=latency_hstart0", "+case=manual_gain",
-            "+case=status_reset", "+case=lock_step"]
+plusargs = ["+case=clock_stop", "+case=clock_stop_close", "+case=clock_stop_one", "+case=rgbhv_offset", "+case=latency_slot1",
+            "+case=latency_hstart0", "+case=manual_gain", "+case=status_reset", "+case=lock_step"]
