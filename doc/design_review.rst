@@ -210,4 +210,7 @@ fix and the test or run that covers it.
        synchronized epoch in two clocks in a row (one flop added).
      - ``tb/vdb_review_tb.sv``, run ``+case=clock_stop_close``, with two
        pixel clocks between the stops (fails on the RTL of release 1.3,
-       passes on that of 2.0). One pixel clock between the stops is not run.
+       passes on that of 2.0), and run ``+case=clock_stop_one``, with one
+       pixel clock between them and a descriptor in flight (fails without
+       the two-clock epoch match, passes on the RTL and final netlist of
+       2.0).

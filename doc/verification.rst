@@ -68,7 +68,7 @@ Review bench
 The review bench (``tb/vdb_review_tb.sv``) stands beside the locked bench
 and drives the block through the same source model (``tb/video_source.sv``).
 It covers R-3 to R-5 and R-8 of the design review, the manual gains, a core
-reset right after a reported drop and the step at lock, in eight runs, each
+reset right after a reported drop and the step at lock, in nine runs, each
 chosen with ``+case=NAME``. Every output line is matched
 exactly to a source line, as in the locked bench, and from the end of reset
 on every output pin must be known, so that a four-state netlist run cannot
@@ -103,6 +103,23 @@ case                 what it checks
                      stop, set after the restart and clear again two lines
                      after a W1C, and ``STATUS[10]`` must be clear in both
                      stops (R-8).
+``clock_stop_one``   The geometry of ``clock_stop_close`` with ``OUT_DELAY``
+                     at 4,000 clocks (3.27 lines). The pixel clock stops for
+                     250 core cycles, runs for one rising edge and stops
+                     again for 250 core cycles, once after an even and once
+                     after an odd count of rising edges. The first stop
+                     begins 20 to 22 clocks before the next line's
+                     descriptor would arrive, taken as ``OUT_DELAY`` clocks
+                     before the line start on the three lines before, so
+                     that descriptor is in flight with three lines queued.
+                     The heartbeat changes on every second edge, so at one
+                     parity the core takes the clock as present after the
+                     single edge and turns the epoch back in the second
+                     stop, and at the other it sees one stop.
+                     ``STATUS[10]`` read 8 core cycles after the edge must
+                     be set at exactly one parity. The other checks are
+                     those of ``clock_stop_close``, with the line in flight
+                     among the dropped ones (R-8).
 ``rgbhv_offset``     720p60 YPbPr with the clamp loop on until the chroma
                      offsets settle away from 0, then XGA60 on the HS and VS
                      pins. Once the block locks on the pins, ``OFFSET0`` to
@@ -137,12 +154,12 @@ case                 what it checks
                      within 0.1%.
 ==================== ========================================================
 
-The cases run in three places. ``make review-rtl`` runs all eight on
+The cases run in three places. ``make review-rtl`` runs all nine on
 ``rtl/``, and ``make test`` includes it. The sign-off configuration carries
-all eight as an extra bench, which its coverage and mutant checks run on the
+all nine as an extra bench, which its coverage and mutant checks run on the
 RTL. ``make check-review`` runs them on a netlist (``CHECK_NETLIST``, by
 default the final one) with the scan inputs held at 0, and ``make
-signoff`` runs it with all eight cases on the final netlist of the base
+signoff`` runs it with every case on the final netlist of the base
 layout. From release 2.0 the base layout is the release, because the fixes
 of R-3, R-4 and R-8 are in ``rtl/`` and ``eco/`` holds no patch. Every case
 that a run names must pass, and any failing case, a crash, a time-out, a missing
@@ -160,6 +177,7 @@ case              release 1.1   base RTL      patched RTL   R-8 RTL       releas
 ================= ============= ============= ============= ============= =============
 clock_stop        fail          fail          pass          pass          pass
 clock_stop_close  fail          fail          fail          pass          pass
+clock_stop_one    not run       not run       not run       not run       pass
 rgbhv_offset      fail          fail          pass          pass          pass
 latency_slot1     fail          pass          pass          pass          pass
 latency_hstart0   pass          pass          pass          pass          pass
@@ -174,6 +192,7 @@ case              base final    ECO final     release 2.0
 ================= ============= ============= =============
 clock_stop        fail (32 s)   pass (31 s)   pass (30 s)
 clock_stop_close  not run       not run       pass (35 s)
+clock_stop_one    not run       not run       pass (111 s)
 rgbhv_offset      fail (24 s)   pass (28 s)   pass (23 s)
 latency_slot1     pass (20 s)   pass (24 s)   pass (21 s)
 latency_hstart0   pass (21 s)   pass (20 s)   pass (17 s)
@@ -221,6 +240,36 @@ queued lines after the stops at both edge counts, so the line starts at the
 pins and ``OUT_LINES`` rise by 5 instead of 2. On the R-8 RTL all six cases
 pass, ``clock_stop_close`` in 3 s.
 
+The ``clock_stop_one`` row was added after the release. The case was run
+on the ``rtl/`` of commit ``78a5f67``, which is that of ``0d1c40d``, and on
+the final netlist of the base layout rebuilt by ``make final`` at that
+commit, whose RTL and flow are those of ``0d1c40d``. ``make review-rtl``
+passes all nine cases, ``clock_stop_one`` in 4 s, and ``make
+check-review`` on that netlist gives::
+
+    review: PASS, clock_stop_one PASS (111 s)
+
+On both, the odd edge count is the one at which the core takes the clock as
+present after the single edge (``STATUS`` 0x523, then 0x123 in the second
+stop). At either count the three queued lines and the line in flight are
+dropped, ``STATUS[13]`` is set, and the line starts at the pins and
+``OUT_LINES`` rise by 2. The case also passes with ``+seed`` 1 to 3 and
+``+period_ns`` from 8.6 to 8.8, and in the coverage check of the sign-off
+configuration (Verilator, ``+period_ns=8.695``).
+
+To see it fail, the case was run on a copy of ``rtl/`` in which
+``fifo_read`` takes a descriptor as current when its epoch matches the
+synchronized epoch in one clock, as in release 1.3. It fails at the odd
+edge count only, where the descriptor in flight arrives as the epoch turns
+back and is read as a line::
+
+    BENCH ERROR 1089276.0 ns: one edge after an odd edge count: output line 0 after the stops carries source line 68 (edge at 1007756 ns, start -0.0080 samples from it), not a line written after them
+    BENCH ERROR 1090579.9 ns: one edge after an odd edge count: line starts at the pins from the first stop to the second line after the restart is 0x3, expected 0x2
+    BENCH SUMMARY 45 output lines, 5 errors
+
+``clock_stop_close`` passes on that copy, so only the new case covers the
+second part of the R-8 fix.
+
 The bench has these known weaknesses:
 
 * ``clock_stop`` checks only the sticky ``STATUS[13]`` bit after each stop,
@@ -235,9 +284,11 @@ The bench has these known weaknesses:
   ``latency_hstart0`` passes on the release 1.1 RTL too.
 * Pixel matching assumes that the interpolator truncates the phase to 1/64
   of a sample.
-* ``clock_stop_close`` runs two pixel clocks between two noticed stops. No
-  case runs one pixel clock between them, where a descriptor sent before
-  the first stop arrives as the epoch turns back.
+* ``clock_stop_one`` places its first stop at one distance before the
+  descriptor's arrival at each parity. A copy of the bench with that
+  distance set from 3 to 36 clocks gave the same verdicts on ``rtl/`` and on
+  the RTL without the two-clock epoch match, but the committed case runs
+  only the 20 clocks.
 
 Faults found by the bench
 -------------------------
