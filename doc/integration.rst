@@ -120,8 +120,11 @@ on, hold both resets low with the clocks running and release them in either
 order. Both assert asynchronously, and the benches hold each reset low for
 three cycles of its clock or more, so three cycles is the tested minimum. ``clk_pix`` may be started
 after ``clk_core``, and it may stop and start again during operation.
-``test_mode`` and ``mbist_en`` change only while the clocks they affect are
-low (see ``doc/test_procedure.rst``).
+``test_mode`` changes only while ``clk_core``, ``clk_pix`` and ``scan_clk``
+are all low. ``mbist_en`` is asynchronous and synchronized into both
+domains, and in normal use it is raised and lowered with both clocks running.
+``doc/interface.rst`` (Test mode and Memory BIST) gives both rules with their
+entry and exit sequences.
 
 The clock trees start at a clock multiplexer right behind each clock pin. The
 insertion delay from the pin to the registers of the final layout is about
@@ -191,12 +194,12 @@ capture ``vdb_capture.sdc``  as shift, and ``scan_en`` setup and hold
 Use the func models for normal operation, the mbist models while memory BIST
 runs, and the shift and capture models for the chip's scan paths to the
 block's test pins. ``test_mode`` has no arc in any model. It selects the
-clock at every root, so it must be static, and it changes only while every
-clock is low (``doc/test_procedure.rst``). Freeing it in the shift and
-capture models gave the clock roots the delay of their worst select state
+clock at every root, so it is static within a mode and changes only with
+every clock low (``doc/interface.rst``, Test mode). Freeing it in the shift
+and capture models gave the clock roots the delay of their worst select state
 and left the timer's arrival procedure without an end. ``mbist_en`` has no
-arc either: it is held constant in every mode and passes a synchronizer
-inside the block.
+arc either. It is constant within each mode and goes only to a two-flop
+synchronizer in each domain.
 
 The func and mbist models time the same pins alike. Given each other's
 model, the comparison below still passes at every corner, while a func or
@@ -334,7 +337,7 @@ hold core flops that shift on the rising edge of ``scan_clk`` (group A).
 Chains 4 to 6 hold core flops and chain 7 the pixel flops, all shifting on the
 falling edge (group B). In test mode the reset synchronizers are bypassed,
 the SRAMs are disabled and the BIST clock gate stays shut. Memory BIST runs
-from the pins in functional mode: raise ``mbist_en`` with both clocks running
+from the pins in functional mode. Raise ``mbist_en`` with both clocks running
 and wait for ``mbist_done``, with ``mbist_fail`` valid beside it.
 
 The pin settings, the tester cycle with the order of the two groups, reset

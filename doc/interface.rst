@@ -3,8 +3,8 @@ Interface of vdb_top
 
 Everything that can be seen at the ports of ``vdb_top`` is specified here:
 the pins, the register port and its protocol, the registers, the pixel
-output, memory BIST and the outcome wherever two requests meet on one
-register or resource. The function behind them is in ``plan.rst``.
+output, test mode, memory BIST and the outcome wherever two requests meet on
+one register or resource. The function behind them is in ``plan.rst``.
 
 Pins
 ----
@@ -32,12 +32,12 @@ pix_hsync          out   clk_pix   regenerated horizontal sync
 pix_vsync          out   clk_pix   regenerated vertical sync
 pix_de             out   clk_pix   pixel pair valid
 pix_field          out   clk_pix   field of the line being output
-test_mode          in    static    1 in shift and capture
+test_mode          in    static    1 in shift and capture, see Test mode
 scan_en            in    static    1 in shift
 scan_clk           in              scan clock, 25 MHz
 scan_in[7:0]       in    scan_clk  chain inputs
 scan_out[7:0]      out   scan_clk  chain outputs
-mbist_en           in    async     1 runs memory BIST
+mbist_en           in    async     1 runs memory BIST, see Memory BIST
 mbist_done         out   clk_pix   BIST finished
 mbist_fail         out   clk_pix   BIST found a mismatch (valid with done)
 ================== ===== ========= ===========================================
@@ -286,17 +286,67 @@ so they keep their values while the pixel clock is stopped.
 Even pixel k of a line is the pixel numbered ``hstart + 2k`` from the line's
 timing edge, and odd pixel k is ``hstart + 2k + 1``.
 
+Test mode
+---------
+
+``test_mode`` is high in shift and capture and low in the functional and
+memory BIST modes. It selects ``scan_clk`` at every clock root, bypasses both
+reset synchronizers so that the reset pins reach the flops directly, holds
+every SRAM disabled with its BIST clock shut, and lets ``scan_out`` through.
+The clock roots are plain multiplexers, not glitch-free switches, so
+``test_mode`` is static within a mode and may change only while
+``clk_core``, ``clk_pix`` and ``scan_clk`` are all low. ``clk_core`` and
+``clk_pix`` stay low for the whole of test mode, and ``mbist_en`` is low
+while ``test_mode`` is high. Outside test mode ``scan_clk`` reaches no flop.
+
+Test mode is entered from the functional mode:
+
+1. Stop ``clk_core``, ``clk_pix`` and ``scan_clk`` low, with ``mbist_en``
+   low.
+2. Raise ``test_mode``, and ``scan_en`` with it for the first load.
+3. Start ``scan_clk`` one tester cycle (40 ns) later.
+
+Note that the group B roots (chains 4 to 7) take ``scan_clk`` inverted, so
+they rise with ``test_mode`` in step 2 and the group B flops take one edge,
+whose state the first load overwrites.
+
+To leave test mode, stop ``scan_clk`` low, hold ``rst_core_n`` and
+``rst_pix_n`` low and lower ``test_mode`` and ``scan_en``. Then start the
+functional clocks and release the resets as after power on, because every
+flop still holds scan data. The scan shift bench and the capture bench of
+the scan netlist enter test mode as above, once from power on, and no bench
+leaves it.
+
 Memory BIST
 -----------
 
-Raising ``mbist_en`` stops the FIFO, waits until both ports are idle, raises
-``BIST_EN`` on every macro and runs March C- on all twelve macros at the
-pixel clock. ``mbist_done`` rises at the end and stays high with
-``mbist_fail`` until ``mbist_en`` falls. Lowering ``mbist_en`` ends BIST,
-clears both outputs, lowers ``BIST_EN`` and restarts the ports; writing
-resumes at the next line start. A line cut by BIST entry is not completed.
-``mbist_en`` must stay high at least until ``mbist_done`` rises for a result;
-lowering it earlier aborts the test with ``mbist_done`` low. The test runs
+``mbist_en`` is asynchronous. A two-flop synchronizer takes it into each
+domain, one for the core write side and one for the BIST engine on the
+pixel side, so it may change at any time while ``test_mode`` is low. In
+normal use it is raised and lowered with both clocks running and both resets
+released. Entry and exit wait for the core side, so ``clk_core`` must run for
+them to complete. A stopped ``clk_pix`` only delays them, as described at the
+end of this section.
+
+Entry runs in this order:
+
+1. The core stops writing the FIFO and reports idle, and the pixel side
+   stops reading. A line cut by the entry is not completed.
+2. Once both ports are idle, the engine raises ``BIST_EN`` on every macro
+   from a register, with ``MEN`` and ``BIST_MEN`` low in the cycle before.
+3. A cycle later it starts March C- on all twelve macros at the pixel clock.
+   ``mbist_done`` rises at the end and stays high with ``mbist_fail`` until
+   ``mbist_en`` falls.
+
+Exit is sequenced in the same way. Lowering ``mbist_en`` ends BIST and
+clears both outputs, and two pixel clocks after the engine sees the
+synchronized level low it lowers ``BIST_EN``, with every macro enable low
+around the change. The core restarts once it has seen both ``mbist_en`` and
+``BIST_EN`` low, and writing resumes at the next line start. The read side
+restarts after the core has left idle.
+
+``mbist_en`` must stay high at least until ``mbist_done`` rises for a result.
+Lowering it earlier aborts the test with ``mbist_done`` low. The test runs
 March C- twice, on a background of zeros and then of ones, one operation a
 pixel clock, which takes about 10,250 pixel clocks.
 

@@ -27,7 +27,8 @@ pin               direction function
 ``scan_clk``      input     tester clock of shift and capture, 25 MHz
 ``scan_in[7:0]``  input     chain inputs
 ``scan_out[7:0]`` output    chain outputs, held low while ``test_mode`` is 0
-``mbist_en``      input     starts memory BIST, synchronized inside
+``mbist_en``      input     starts memory BIST, asynchronous and
+                            synchronized into both clock domains
 ``mbist_done``    output    BIST finished
 ``mbist_fail``    output    BIST found a faulty cell, valid with
                             ``mbist_done``
@@ -43,10 +44,13 @@ mbist   0             0           1            ``clk_core``, ``clk_pix`` release
 ======= ============= =========== ============ ========================= ==========================
 
 ``test_mode`` switches the clock roots between the functional clocks and
-``scan_clk``, so it must only change while ``clk_core``, ``clk_pix`` and
-``scan_clk`` are all low. In test mode ``clk_core`` and ``clk_pix`` are not
-used and should be held low. ``scan_clk`` is held low outside test mode, and
-``mbist_en`` is held low in test mode.
+``scan_clk``, so it changes only while ``clk_core``, ``clk_pix`` and
+``scan_clk`` are all low. ``clk_core``, ``clk_pix`` and ``mbist_en`` stay low
+in test mode. The tester enters test mode once, with every clock stopped
+low, by raising ``test_mode`` and ``scan_en`` together, and starts
+``scan_clk`` one tester cycle later. ``doc/interface.rst`` (Test mode and
+Memory BIST) gives these rules with the exit from test mode and the entry to
+and exit from memory BIST.
 
 Hand-off files
 --------------
