@@ -12,7 +12,8 @@ line start, with regenerated syncs. The block is built flat in IHP SG13G2 and
 closes at 115 MHz.
 
 Ports and registers are specified in ``interface.rst``. This document covers
-the function, the pipeline, the crossings, the floorplan and the budgets.
+the function, the pipeline, the crossings, the floorplan, the budgets and
+the build flow.
 
 Clocks and resets
 -----------------
@@ -991,3 +992,250 @@ it::
 
 Shift has the full 2% without the factor of 1.25 and draws less current than
 the workload, so the workload case sets the grid.
+
+Build and flow
+--------------
+
+The block builds from its own checkout with make. The tools named in
+``tools/README.rst``, the IHP SG13G2 kit in ``$PDK_ROOT``, the flow scripts
+in ``$FLOW_HOME`` (for the LEF, layer map, RC settings and extraction rules
+of its ihp-sg13g2 platform) and the sign-off command ``signoff`` must be
+installed. Every output goes to ``build/``, with one folder per stage under
+``build/vdb`` that holds the stage's checkpoint (database and DEF) and its
+log. A layout stage runs again only when the content of its input or its
+script changes, or that of ``Makefile``, ``flow/config.mk``,
+``flow/setup.tcl``, ``tools/tools.mk`` or the constraints, or the tool
+version or thread count. Synthesis runs again when the RTL,
+``design.json``, the constraints or the synthesis files of ``tools/``
+change. The make rules in ``flow/*.mk`` are not part of these stamps, so a
+change there rebuilds nothing.
+
+Repository
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - folder
+     - contents
+   * - ``doc/``
+     - this specification, ports and registers (``interface.rst``), design
+       review, integration notes, test procedure and verification notes
+   * - ``rtl/``
+     - Verilog, one module per file, listed in ``design.json``
+   * - ``model/``
+     - reference model and the coefficient generator
+   * - ``tb/``
+     - self-checking top-level testbench with twelve runs, and the review
+       bench
+   * - ``tests/``
+     - gate-level benches (scan shift, scan capture and its reference,
+       memory BIST, reset), test inputs (``cases/``) and deliberate faults
+   * - ``constraints/``
+     - SDC by mode: ``func``, ``mbist``, ``shift``, ``capture``
+   * - ``flow/``
+     - one Tcl script per layout stage with its settings in ``config.mk``,
+       and the make rules of the hand-off, the capture and coverage checks,
+       the metal-only ECO, the release comparison and the fold proof
+   * - ``eco/``
+     - RTL patches of a metal-only change (none in release 2.0)
+   * - ``scripts/``
+     - the project's own checks (floorplan and scan targets, chain balance,
+       simulations, capture patterns and fault simulation, IR drop in
+       shift, clock trees, hand-off views, view comparison)
+   * - ``tools/``
+     - the tool commands, the synthesis script and the tool versions
+   * - ``signoff/``
+     - sign-off configurations and the specification's limits
+   * - ``runs/``
+     - run table, run records and the layout picture of the README
+   * - ``.ci/``
+     - the CI script ``run``, which calls ``make test``
+
+Commands
+~~~~~~~~
+
+Synthesis and the layout stages have targets of their own (``synth``,
+``floorplan``, ``spares``, ``place``, ``cts``, ``route``, ``eco`` and
+``final``), and each builds the stages before it as needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - command
+     - what it does
+   * - ``make test``
+     - the CI test: lock, design description, testbench, coverage and
+       mutants (``make function``), the review bench on the RTL, then the
+       flow through placement with the floorplan and scan check, the
+       equivalence of the placed netlist with the RTL and the early
+       sign-off of the constraints (``make ci``)
+   * - ``make place``
+     - synthesis, floorplan, scan replacement, power grid, first placement,
+       spare cells, scan stitching and placement
+   * - ``make final``
+     - clock trees, routing, repair, then the final database, DEF, netlist,
+       SPEF, GDS and a 1,600 px picture in ``build/vdb/final``
+   * - ``make signoff``
+     - the release: the layout, its whole sign-off run
+       (``signoff/vdb.toml``), every own check and the hand-off views with
+       their checks (``make checks-base``), and the metal-only ECO stage
+       with no patch (``make check-eco-unchanged``)
+   * - ``make checks-base``
+     - the own checks and the hand-off views alone, on the final layout,
+       which make builds first if its inputs changed
+   * - ``make handoff``
+     - the hand-off views in ``build/vdb/handoff`` (GDS, LEF abstract,
+       Liberty models of every mode at three corners, netlists, SPEF,
+       constraints by mode at the slow and fast corners, scan netlist and
+       chain description, test procedure), then their checks and the scan
+       shift, capture, fault coverage and memory BIST simulations on the
+       scan netlist
+   * - ``make compare-release RELEASE_VIEWS=FOLDER``
+     - the hand-off views against those of an earlier release: LEF (fails
+       on any change but the antenna figures), models, constraints, scan
+       description and test procedure
+   * - ``make metal-eco``
+     - a metal-only ECO of the patches in ``eco/`` on the routed base, in
+       ``build/vdb/metal_eco``, with its proof. ``make signoff-eco`` signs
+       it off with ``signoff/vdb_eco.toml`` and runs the own checks on it
+       (``make checks-eco``)
+   * - ``make check-eco-unchanged``
+     - the metal-only ECO stage with no patch, whose netlist and DEF must
+       equal those of the base byte for byte
+   * - ``make equivalence-fold FOLD_REFERENCE=FOLDER``
+     - the synthesis of ``rtl/`` against another RTL copy, and that copy's
+       synthesis against ``rtl/``
+   * - ``make stage-figures STAGE=cts``
+     - placed cells by kind, cell area, slack by scene and a power estimate
+       of one stage's database, for judging a change before routing
+   * - ``make check-scan check-bist check-reset``
+     - scan shift, memory BIST and four-state reset simulations on a
+       netlist (``CHECK_NETLIST``, by default the placed one), the reset
+       check on the RTL too
+   * - ``make check-review``, ``make review-rtl``
+     - the review bench on a netlist (by default the final one) and on the
+       RTL
+   * - ``make check-capture``
+     - scan patterns with their capture cycle on the hand-off scan netlist,
+       against the synthesized netlist of the RTL
+   * - ``make fault-coverage``
+     - stuck-at coverage of the capture patterns, by fault simulation of a
+       sample of 1,000 faults
+   * - ``make check-views``
+     - the LEF against the GDS, die and routed nets, and the timing models
+       of every mode against the flat layout at each corner
+   * - ``make check-ir-shift check-clocks``
+     - static IR drop in shift and the clock trees of the final layout
+
+These variables change a build or a check from the command line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - variable
+     - effect
+   * - ``BUILD_DIR``
+     - build folder, ``build/vdb`` by default
+   * - ``THREADS``
+     - threads of synthesis, layout and the sign-off run, 8 by default.
+       The count is part of every stage's stamp, so another count rebuilds
+       the layout
+   * - ``SPARE_CLUSTERS=0``
+     - the layout without spare cells (see Spare cells)
+   * - ``CHECK_NETLIST``, ``CHECK_DEF``, ``CHECK_SPEF``
+     - the netlist, DEF and SPEF that the simulation and layout checks read
+   * - ``REVIEW_CASES``, ``REVIEW_RTL``
+     - a subset of the review cases, and an RTL copy for ``make
+       review-rtl``
+   * - ``SIGNOFF_ARGS``
+     - further options of the sign-off run of ``make signoff`` and ``make
+       signoff-eco``
+   * - ``ECO_BASE_DB``
+     - the routed base of the metal-only ECO, by default this build's final
+       database
+   * - ``IR_TAPS``
+     - feeds each rail from its first N taps only in ``make
+       check-ir-shift``
+
+Own checks
+~~~~~~~~~~
+
+The sign-off command is ``signoff``, configured by ``signoff/vdb.toml`` for
+the layout and ``signoff/vdb_eco.toml`` for a metal-only ECO on it, which
+share ``signoff/vdb_common.toml``. Only its SIGNOFF PASS counts as signed
+off. The project's own scripts cover what it does not measure, and most of
+them have a switch that feeds them a bad input, on which they must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - target
+     - what it checks
+     - bad input
+   * - ``check-floorplan``
+     - the flow's settings, then starting utilization, outline, macro
+       places and orientation, keep-outs, pin sides, supply taps, grid
+       layers, spare cells and chain balance of the placed design
+     - none
+   * - ``chains``, ``chains-final``
+     - chain balance of the synthesized or final netlist
+     - none
+   * - ``check-scan``
+     - scan shift through every chain, with every macro enable watched
+     - ``SCAN_FAULT=chain``, ``enable`` or ``order``
+   * - ``check-capture``
+     - scan capture against the synthesized netlist
+     - ``CAPTURE_FAULT=edges`` or ``order``
+   * - ``fault-coverage``
+     - sampled stuck-at coverage of the capture patterns
+     - ``COVERAGE_FAULT=order``
+   * - ``check-bist``
+     - memory BIST with good and faulty SRAM models
+     - ``BIST_FAULT=1``
+   * - ``check-reset``
+     - four-state reset on the RTL and a netlist
+     - ``RESET_FAULT=tests/faults/reset_mbist_fail.patch``
+   * - ``check-review``
+     - the review bench on the final netlist
+     - none
+   * - ``check-ir-shift``
+     - static IR drop in shift with random scan data
+     - ``IR_LIMIT_PCT``
+   * - ``check-clocks``
+     - insertion delay and skew of every clock root and the SRAM clock
+       pins, in both modes at both corners
+     - ``CLOCK_SKEW_PS``, ``CLOCK_FAULT=buffer``
+   * - ``check-views``
+     - LEF against GDS and routed nets, timing models against the flat
+       layout
+     - ``LEF_VIEW_FAULT``, ``TIMING_VIEW_FAULT=corner`` or ``mode``
+   * - ``check-handoff-sdc``
+     - stand-alone constraints against the project's
+     - ``SDC_FAULT=offset`` or ``corner``
+   * - ``compare-release``
+     - views against those of an earlier release
+     - ``COMPARE_FAULT=pin``
+   * - ``metal-eco-patch``, ``metal-eco``
+     - the ECO patch after mapping, and that no cell moved
+     - ``ECO_FAULT=load``, ``ECO_FAULT=move``
+   * - ``check-eco-unchanged``
+     - the ECO stage with no patch leaves the base as it is
+     - another base (``ECO_BASE_NETLIST`` or ``ECO_BASE_DB``)
+
+RTL and outline freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``a32af40``. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit:
+``ece869d``, found by the bench, ``1402649``, the channel correction of
+release 1.1, for its area, ``f90f637``, the latency probe fix of release
+1.2 (R-5), ``d289bea``, the R-3 and R-4 fixes of the metal-only ECO folded
+into ``rtl/``, and ``6edfc69``, the R-8 fix, shown by the review bench. The
+outline of release 1.1 is frozen in ``flow/config.mk``, and the macro places
+with it. The signal pins stand at the places of release 1.3 in
+``flow/pin_positions.tcl``.

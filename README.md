@@ -120,69 +120,14 @@ sign-off bars, and is written down here and in the documents:
   nothing is tested at speed, and the SRAM paths are left to memory BIST
   (`doc/test_procedure.rst`).
 
-## Layout of the repository
+## Build and use
 
-| folder | contents |
-| --- | --- |
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), design review, integration notes, test procedure, verification notes |
-| `rtl/` | Verilog, one module per file |
-| `model/` | reference model and the coefficient generator |
-| `tb/` | self-checking top-level testbench with twelve runs, and the review bench |
-| `tests/` | gate-level benches (scan shift, scan capture and its reference, memory BIST, reset), test inputs (`cases/`) and deliberate faults |
-| `constraints/` | SDC by mode: `func`, `mbist`, `shift`, `capture` |
-| `flow/` | one Tcl script per layout stage, with its settings in `config.mk`, and the make rules of the hand-off and the metal-only ECO |
-| `eco/` | RTL patches of a metal-only change (none in release 2.0) |
-| `scripts/` | the project's own checks: floorplan and scan targets, chain balance, simulations, capture patterns and fault simulation, IR drop in shift, clock trees, view comparison |
-| `tools/` | tool commands, synthesis script and tool versions, see [tools/README.rst](tools/README.rst) |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `runs/` | run table and records |
-
-## Use
-
-The tools named in `tools/README.rst`, the IHP SG13G2 kit in `$PDK_ROOT`, the
-flow scripts in `$FLOW_HOME` and the sign-off command `signoff` must be
-installed. Every output goes to `build/`.
-
-| command | what it does |
-| --- | --- |
-| `make test` | the CI test: lock, design description, testbench, coverage and mutants, the review bench on the RTL, then the flow through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL and the early sign-off of the constraints |
-| `make place` | synthesis, floorplan, scan replacement, power grid, first placement, spare cells, scan stitching, placement |
-| `make final` | clock trees, routing, repair, GDS and the layout picture |
-| `make signoff` | the release: the layout, its whole sign-off run (`signoff/vdb.toml`), every own check and the hand-off views with their checks, and the metal-only ECO stage with no patch (`make check-eco-unchanged`) |
-| `make checks-base` | the own checks and the hand-off views alone, on the final layout as it stands |
-| `make handoff` | the hand-off views in `build/vdb/handoff`: GDS, LEF abstract, Liberty models of every mode at three corners, netlists, SPEF, constraints by mode at the slow and fast corners, scan netlist and chain description, and the test procedure |
-| `make compare-release RELEASE_VIEWS=FOLDER` | the hand-off views against those of an earlier release: LEF (fails on any change but the antenna figures), models, constraints, scan description and test procedure |
-| `make metal-eco` | a metal-only ECO of the patches in `eco/` on the routed base, in `build/vdb/metal_eco`, with its proof; `make signoff-eco` signs it off with `signoff/vdb_eco.toml` |
-| `make equivalence-fold FOLD_REFERENCE=FOLDER` | the synthesis of `rtl/` against another RTL copy, and that copy's synthesis against `rtl/` |
-| `make stage-figures STAGE=cts` | placed cells by kind, cell area, slack by scene and a power estimate of one stage's database, for judging a change before routing |
-| `make check-scan check-bist check-reset check-review` | scan shift, memory BIST, four-state reset and review bench simulations on a netlist (`CHECK_NETLIST=`); `make review-rtl` runs the review bench on the RTL |
-| `make check-capture` | scan patterns with their capture cycle on the hand-off scan netlist, against the synthesized netlist of the RTL |
-| `make fault-coverage` | stuck-at coverage of the capture patterns, by fault simulation of a sample of 1,000 faults |
-| `make check-views` | the LEF against the GDS, die and routed nets, and the timing models of every mode against the flat layout at each corner |
-| `make check-ir-shift check-clocks` | static IR drop in shift and the clock trees of the final layout |
-
-`SPARE_CLUSTERS=0` builds the layout without spare cells, for measuring
-their cost in a build folder of its own.
-
-The RTL is frozen at commit `a32af40`. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit: `ece869d`,
-found by the bench, `1402649`, the channel correction of release 1.1, for
-its area, `f90f637`, the latency probe fix of release 1.2 (R-5), `d289bea`,
-the R-3 and R-4 fixes of the metal-only ECO folded into `rtl/`, and
-`6edfc69`, the R-8 fix, shown by the review bench. The outline of release
-1.1 is frozen in `flow/config.mk`, and the pins and macro places with it.
-
-The sign-off command is `signoff`, configured by `signoff/vdb.toml` for the
-layout and `signoff/vdb_eco.toml` for a metal-only ECO on it, which share
-`signoff/vdb_common.toml`. Only its SIGNOFF PASS counts as signed off. The
-project's own scripts cover what it does not measure: the scan shift and
-capture simulations, memory BIST and the four-state reset check on the
-final netlist, the review bench on the final netlist, the sampled fault
-coverage of the capture patterns, the shift-mode IR drop, chain balance,
-starting utilization and the clock trees, the checks of the hand-off views
-(LEF against GDS and the routed nets, timing models against the flat
-layout, stand-alone constraints against the project's), the comparison of
-views between releases, and the ECO stage's patch check, its check that no
-cell moved and its check that with no patch it leaves the base as it is.
-Each of them has a switch that feeds it a bad input, on which it fails. The
-tools that run each step are listed in [tools/README.rst](tools/README.rst).
+`make test` is the test command, and CI runs it through `.ci/run`. `make
+signoff` builds the layout and signs it off with the installed sign-off
+command `signoff`, configured by `signoff/vdb.toml` for the layout and
+`signoff/vdb_eco.toml` for a metal-only ECO on it, and with the project's
+own checks. Only its SIGNOFF PASS counts as signed off. The folders, the
+make targets and their variables, the own checks with their bad-input
+switches and the RTL freeze are described in `doc/plan.rst` (Build and
+flow). The tools that run each step are listed in
+[tools/README.rst](tools/README.rst).
