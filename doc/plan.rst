@@ -1037,13 +1037,15 @@ Repository
    * - ``flow/``
      - one Tcl script per layout stage with its settings in ``config.mk``,
        and the make rules of the hand-off, the capture and coverage checks,
-       the metal-only ECO, the release comparison and the fold proof
+       the metal-only ECO, the release comparison, the fold proof and the
+       layout picture
    * - ``eco/``
      - RTL patches of a metal-only change (none in release 2.0)
    * - ``scripts/``
      - the project's own checks (floorplan and scan targets, chain balance,
        simulations, capture patterns and fault simulation, IR drop in
-       shift, clock trees, hand-off views, view comparison)
+       shift, clock trees, hand-off views, view comparison) and the layout
+       picture
    * - ``tools/``
      - the tool commands, the synthesis script and the tool versions
    * - ``signoff/``
@@ -1129,6 +1131,10 @@ Synthesis and the layout stages have targets of their own (``synth``,
        of every mode against the flat layout at each corner
    * - ``make check-ir-shift check-clocks``
      - static IR drop in shift and the clock trees of the final layout
+   * - ``make layout-picture``
+     - the README's picture, 800 px wide, drawn from the final GDS into
+       ``runs/vdb_layout.png`` (``PICTURE_GDS`` and ``PICTURE`` name other
+       files)
 
 These variables change a build or a check from the command line.
 

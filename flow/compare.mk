@@ -17,3 +17,6 @@ compare-release:
 	@mkdir -p $(dir $(COMPARE_REPORT))
 	@$(PYTHON_EXE) scripts/compare_views.py --old $(RELEASE_VIEWS) --new $(COMPARE_VIEWS) \
 	    --design $(DESIGN_NAME) --block $(BLOCK) --report $(COMPARE_REPORT) $(if $(COMPARE_FAULT),--fault $(COMPARE_FAULT))
+
+# The README's layout picture, drawn from the final GDS
+include flow/picture.mk
