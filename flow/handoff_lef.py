@@ -1,5 +1,6 @@
-"""LEF abstract of the hand-off: the router's abstract with obstructions per
-layer as routed and antenna figures of every signal pin from the final DEF."""
+"""LEF abstract of the hand-off: the router's abstract with the signal layers
+covered whole but for each pin's access, the grid layers as routed, and
+antenna figures of every signal pin from the final DEF."""
 
 import argparse
 import re
@@ -21,7 +22,8 @@ def lef_statements(path):
 
 
 def read_technology(path):
-    """Routing layers with width and spacing, cut layers, and vias by name."""
+    """Routing layers with width, spacing and spacing table, cut layers, and
+    vias by name."""
     layers = {}
     vias = {}
     block = None
@@ -34,7 +36,7 @@ def read_technology(path):
             block = ("other", words[1])
         elif block is None and key == "LAYER" and len(words) >= 2:
             block = ("layer", words[1])
-            layers[words[1]] = {"type": None, "width": None, "spacing": None}
+            layers[words[1]] = {"type": None, "width": None, "spacing": None, "runs": [], "table": []}
         elif block is None and key == "VIA" and len(words) >= 2:
             block = ("via", words[1])
             vias[words[1]] = []
@@ -48,6 +50,10 @@ def read_technology(path):
                 entry["width"] = float(words[1])
             elif key == "SPACING" and entry["spacing"] is None:
                 entry["spacing"] = float(words[1])
+            elif key == "PARALLELRUNLENGTH":
+                entry["runs"] = [float(value) for value in words[1:] if value != ";"]
+            elif key == "WIDTH" and entry["runs"] and len(words) > 3:
+                entry["table"].append([float(value) for value in words[2:] if value != ";"])
         elif block and block[0] == "via":
             if key == "LAYER":
                 layer = words[1]
@@ -302,6 +308,42 @@ def microns(value, dbu):
     return f"{value / dbu:.3f}".rstrip("0").rstrip(".")
 
 
+# Pin access. The chip's router brings a wire of the layer's width straight
+# in from the die edge onto the pin, so the cover leaves open the pin and the
+# strip between it and the edge, widened on its three inner sides by the
+# spacing that this wire needs from the cover. The cover is wider than every
+# WIDTH row of the layer's spacing table, so the last row applies, at a
+# parallel run of the pin's depth plus that spacing. The pins of Metal2 to
+# Metal4 are 0.72 um deep, a run below the 1 um column, which gives 0.21 um.
+def access_spacing(rules, depth):
+    widest = rules["table"][-1] if rules["table"] else [rules["spacing"] or 0.0]
+    runs = rules["runs"] or [0.0]
+    spacing = widest[0]
+    while True:
+        column = max(index for index, run in enumerate(runs) if index == 0 or depth + spacing > run)
+        if widest[column] <= spacing:
+            return spacing
+        spacing = widest[column]
+
+
+def pin_access(box, die, rules, dbu):
+    """The pin's shape and its strip to the die edge that it touches, widened
+    by the access spacing and clipped to the die, in DEF units."""
+    left, bottom, right, top = (round(value * dbu) for value in box)
+    if left <= die.left:
+        left, depth = die.left, right - die.left
+    elif right >= die.right:
+        right, depth = die.right, die.right - left
+    elif bottom <= die.bottom:
+        bottom, depth = die.bottom, top - die.bottom
+    elif top >= die.top:
+        top, depth = die.top, die.top - bottom
+    else:
+        return None, 0
+    spacing = round(access_spacing(rules, depth / dbu) * dbu)
+    return db.Box(left, bottom, right, top).enlarged(spacing, spacing) & die, spacing
+
+
 def obstruction_lines(regions, order, dbu):
     lines = ["  OBS\n"]
     for layer in order:
@@ -309,7 +351,10 @@ def obstruction_lines(regions, order, dbu):
             continue
         lines.append(f"    LAYER {layer} ;\n")
         for polygon in regions[layer].each_merged():
-            for part in polygon.decompose_trapezoids():
+            # Slices across the pin edge, so each gap between two pins is one rectangle
+            parts = min((polygon.decompose_trapezoids(mode) for mode in (db.Polygon.TD_htrapezoids,
+                                                                           db.Polygon.TD_vtrapezoids)), key=len)
+            for part in parts:
                 box = part.bbox()
                 if part.area() != box.area():
                     sys.exit(f"obstruction on {layer} is not rectangular near {box}")
@@ -359,7 +404,7 @@ def compare_with_writer(pins, figures):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--merged", required=True, help="abstract with merged obstructions")
+parser.add_argument("--merged", required=True, help="the router's abstract, for its pins")
 parser.add_argument("--grid", required=True, help="abstract whose shapes are hardly grown")
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--tech-lef", required=True)
@@ -369,16 +414,22 @@ args = parser.parse_args()
 
 layers, vias = read_technology(args.tech_lef)
 cell_areas, cell_shapes, cell_sizes = read_cell_pins(args.cell_lefs)
-lines, pins, merged_obs = read_lef_macro(args.merged)
+lines, pins, _ = read_lef_macro(args.merged)
 _, _, grid_obs = read_lef_macro(args.grid)
 
 dbu = 1000
+die = None
 with open(args.def_file) as handle:
     for line in handle:
         match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
         if match:
             dbu = int(match.group(1))
+        match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+        if match:
+            die = db.Box(*(int(value) for value in match.groups()))
             break
+if die is None:
+    sys.exit(f"{args.def_file}: no rectangular DIEAREA")
 
 placed = placements(args.def_file)
 first_metal = next(name for name, layer in layers.items() if layer["type"] == "ROUTING")
@@ -431,23 +482,37 @@ unfed = [name for name in signal_pins if pins[name]["direction"] == "INPUT" and 
          and figures[name]["diff"] == 0]
 compare_with_writer(pins, figures)
 
-# Obstructions: signal layers from the merged abstract, grid layers from the
-# other, each with the pins of its layer and their spacing cut out
+# Obstructions. The signal layers are covered whole but for the access of
+# their pins, so the cover stays the same whatever the routing. The grid
+# layers come from the abstract whose shapes are hardly grown, with the pins
+# of each layer and their spacing cut out.
 regions = {}
+access_spacings = defaultdict(set)
 for layer in layers:
     if layers[layer]["type"] != "ROUTING":
         continue
-    boxes = (grid_obs if layer in GRID_LAYERS else merged_obs).get(layer, [])
-    if not boxes:
+    if layer in GRID_LAYERS:
+        if not grid_obs.get(layer):
+            continue
+        keep_out = db.Region()
+        spacing = round((layers[layer]["spacing"] or 0) * dbu)
+        for pin in pins.values():
+            for pin_layer, box in pin["shapes"]:
+                if pin_layer == layer:
+                    keep_out.insert(db.Box(*(round(value * dbu) for value in box)).enlarged(spacing, spacing))
+        regions[layer] = to_region(grid_obs[layer], dbu) - keep_out
         continue
-    region = to_region(boxes, dbu)
-    keep_out = db.Region()
-    spacing = round((layers[layer]["spacing"] or 0) * dbu)
-    for pin in pins.values():
-        for pin_layer, box in pin["shapes"]:
-            if pin_layer == layer:
-                keep_out.insert(db.Box(*(round(value * dbu) for value in box)).enlarged(spacing, spacing))
-    regions[layer] = region - keep_out
+    openings = db.Region()
+    for name in signal_pins:
+        for pin_layer, box in pins[name]["shapes"]:
+            if pin_layer != layer:
+                continue
+            opening, spacing = pin_access(box, die, layers[layer], dbu)
+            if opening is None:
+                sys.exit(f"pin {name} on {layer} lies off the die edge")
+            openings.insert(opening)
+            access_spacings[layer].add(spacing)
+    regions[layer] = db.Region(die) - openings
 
 # The abstract with the new antenna statements and obstructions
 out = []
@@ -479,6 +544,18 @@ inputs = [name for name in signal_pins if pins[name]["direction"] == "INPUT"]
 outputs = [name for name in signal_pins if pins[name]["direction"] == "OUTPUT"]
 print(f"lef: {len(signal_pins)} signal pins, gate area on {sum(figures[n]['gate'] > 0 for n in inputs)} "
       f"of {len(inputs)} inputs, diffusion area on {sum(figures[n]['diff'] > 0 for n in outputs)} of {len(outputs)} outputs")
-print(f"lef: obstructions on {', '.join(layer for layer in layers if layer in regions)} -> {args.out}")
+rectangles = defaultdict(int)
+for line in out[out.index("  OBS\n"):]:
+    words = line.split()
+    if words[:1] == ["LAYER"]:
+        layer = words[1]
+    elif words[:1] == ["RECT"]:
+        rectangles[layer] += 1
+covered = [layer for layer in layers if layer in regions and layer not in GRID_LAYERS]
+print(f"lef: {covered[0]} to {covered[-1]} covered but for the access of their signal pins, "
+      + ", ".join(f"{layer} {' '.join(microns(value, dbu) for value in sorted(access_spacings[layer]))} um"
+                  for layer in covered if access_spacings[layer]) + " around each")
+print("lef: obstruction rectangles " + ", ".join(f"{layer} {rectangles[layer]}" for layer in layers if layer in regions)
+      + f" -> {args.out}")
 if unfed:
     print(f"lef: inputs that reach no gate inside the block: {' '.join(unfed)}")

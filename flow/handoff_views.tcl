@@ -5,9 +5,9 @@ set work $::env(HANDOFF_WORK)
 set stem $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)
 file mkdir $work
 
-# Abstracts. Merged shapes keep the signal layers compact; the grid layers are
-# taken from a second abstract whose shapes are hardly grown, so the straps
-# stay as routed and the supply taps stay free.
+# Abstracts. Only the pins are taken from the first, as the signal layers are
+# covered whole. The grid layers are taken from a second abstract whose shapes
+# are hardly grown, so the straps stay as routed and the supply taps stay free.
 write_abstract_lef $work/abstract_merged.lef
 write_abstract_lef -bloat_factor 1 $work/abstract_grid.lef
 
