@@ -83,16 +83,18 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_corner,$(corner))))
 
 # Checks of the views. The LEF's pins against the GDS's pin shapes and
-# labels, its outline against the die and its obstructions against the drawn
-# metal. Then, for every mode and corner, the port slacks of a wrapper that
-# holds the block as a cell of its LEF and that mode's Liberty against those
-# of the flat netlist with its parasitics, both under the mode's own
-# constraints that the model was written from, and the model's arcs against
-# the scan chains.
-# LEF_VIEW_FAULT (shift, layer, outline, obstruction, antenna-area or
-# antenna-layer) spoils the LEF in memory, TIMING_VIEW_FAULT=corner gives each
-# wrapper the model of another corner and TIMING_VIEW_FAULT=mode that of
-# another mode. Each must make its
+# labels, its outline against the die, its cover of Metal1 to Metal5 against
+# the drawn metal and the access of every signal pin from its edge, and the
+# grid layers' obstructions against the drawn straps. Then, for every mode
+# and corner, the port slacks of a wrapper that holds the block as a cell of
+# its LEF and that mode's Liberty against those of the flat netlist with its
+# parasitics, both under the mode's own constraints that the model was
+# written from, and the model's arcs against the scan chains.
+# LEF_VIEW_FAULT (shift, layer, outline, obstruction, uncover, cover-pin,
+# antenna-area or antenna-layer) spoils the LEF in memory: uncover opens the
+# Metal3 cover over one wire and cover-pin closes the first signal pin's
+# access. TIMING_VIEW_FAULT=corner gives each wrapper the model of another
+# corner and TIMING_VIEW_FAULT=mode that of another mode. Each must make its
 # check fail.
 HANDOFF_CHECK := $(HANDOFF_DIR)/check
 SCAN_DESCRIPTION := $(HANDOFF_DIR)/test/$(BLOCK)_scan_chains.json

@@ -1,5 +1,6 @@
 """The hand-off LEF against the GDS and the DEF: every pin's name, layer and
-place against the GDS pin shapes and labels, the outline against the die, and
+place against the GDS pin shapes and labels, the outline against the die, the
+cover of the signal layers against the drawn metal and the pins' access, and
 the antenna figures of each pin against its routed net."""
 
 import argparse
@@ -12,6 +13,7 @@ from collections import defaultdict
 import klayout.db as db
 
 failures = 0
+GRID_LAYERS = ("TopMetal1", "TopMetal2")
 
 
 def verdict(ok, item, text):
@@ -100,10 +102,11 @@ def die_area(path):
 
 
 def read_stack(path):
-    """Routing and cut layers from Metal1 up, with wire widths, and the
-    shapes of every via in um."""
+    """Routing and cut layers from Metal1 up, with wire widths and spacing
+    tables, and the shapes of every via in um."""
     order = []
     widths = {}
+    tables = {}
     vias = {}
     current = via = None
     with open(path) as lef:
@@ -118,6 +121,12 @@ def read_stack(path):
                 order.append(current)
             elif key == "WIDTH" and current and current not in widths and len(words) == 2:
                 widths[current] = float(words[1])
+            elif key == "PARALLELRUNLENGTH" and current:
+                tables[current] = {"runs": [float(value) for value in words[1:]], "rows": []}
+            elif key == "WIDTH" and current in tables and len(words) > 2:
+                tables[current]["rows"].append([float(value) for value in words[2:]])
+            elif key == "SPACING" and current and current not in tables and len(words) == 2:
+                tables[current] = {"runs": [0.0], "rows": [[float(words[1])]]}
             elif key == "END" and len(words) == 2 and words[1] in (current, via):
                 current = via = None
             elif key == "VIA" and len(words) >= 2:
@@ -130,7 +139,7 @@ def read_stack(path):
                 vias[via].append((via_layer, tuple(float(value) for value in words[1:5])))
     while order and order[0] != "Metal1":
         order.pop(0)
-    return order, widths, vias
+    return order, widths, tables, vias
 
 
 def read_cell_terminals(paths):
@@ -163,6 +172,19 @@ def read_cell_terminals(paths):
                     entry = terminals[(macro, pin)]
                     entry[kind] = max(entry[kind], float(words[1]))
     return sizes, {key: entry for key, entry in terminals.items() if entry["gate"] or entry["diff"]}
+
+
+def access_spacing(table, depth):
+    """Spacing that a wire needs from a cover wider than every row of the
+    layer's spacing table, along which it runs for the pin's depth plus that
+    spacing."""
+    widest = table["rows"][-1]
+    spacing = widest[0]
+    while True:
+        column = max(index for index, run in enumerate(table["runs"]) if index == 0 or depth + spacing > run)
+        if widest[column] <= spacing:
+            return spacing
+        spacing = widest[column]
 
 
 def place_box(box, orientation, x, y, width, height):
@@ -314,9 +336,11 @@ parser.add_argument("--tech-lef", default=os.environ.get("TECH_LEF"), help="defa
 parser.add_argument("--cell-lefs", nargs="+", default=" ".join(
     os.environ.get(name, "") for name in ("SC_LEF", "ADDITIONAL_LEFS")).split(),
                     help="LEFs of the cells and macros, default $SC_LEF $ADDITIONAL_LEFS")
-parser.add_argument("--fault", choices=["shift", "layer", "outline", "obstruction", "antenna-area", "antenna-layer"],
+parser.add_argument("--fault", choices=["shift", "layer", "outline", "obstruction", "uncover", "cover-pin",
+                                        "antenna-area", "antenna-layer"],
                     help="move the first signal pin by a track, put it on another layer, widen the outline, "
-                         "drop the largest obstruction, raise the first input's lowest gate area by 10%%, "
+                         "drop the largest obstruction, open the Metal3 cover over the wire nearest the middle, "
+                         "cover the first signal pin, raise the first input's lowest gate area by 10%%, "
                          "or move that figure a metal layer up")
 args = parser.parse_args()
 if not args.tech_lef or not args.cell_lefs:
@@ -340,9 +364,12 @@ elif args.fault == "obstruction":
     largest = max(((layer, box) for layer, boxes in obstructions.items() for box in boxes),
                   key=lambda item: (item[1][2] - item[1][0]) * (item[1][3] - item[1][1]))
     obstructions[largest[0]].remove(largest[1])
-if args.fault in ("shift", "layer"):
+    print(f"fault obstruction: {largest[0]} {' '.join(f'{value:g}' for value in largest[1])} dropped")
+elif args.fault == "cover-pin":
+    obstructions[first["shapes"][0][0]].append(first["shapes"][0][1])
+if args.fault in ("shift", "layer", "cover-pin"):
     print(f"fault {args.fault} on pin {signal[0]}")
-elif args.fault in ("outline", "obstruction"):
+elif args.fault == "outline":
     print(f"fault {args.fault}")
 
 layout = db.Layout()
@@ -424,29 +451,111 @@ for name, pin in sorted(pins.items()):
     verdict(layers == {"TopMetal2"} and north == 3 and south == 3, f"supply {name}",
             f"{north} taps north, {south} south on {', '.join(sorted(layers))} (3 and 3 on TopMetal2)")
 
-# Every drawn shape of each routing layer lies under the layer's obstructions,
-# or beside one of its pins, which the abstract cuts free by the layer's
-# spacing (2 um at most). Each cell counts with its outline on the layer.
-for layer, number in drawn_layers.items():
-    if layer not in obstructions and not any(shape_layer == layer for pin in pins.values()
-                                             for shape_layer, _ in pin["shapes"]):
-        continue
-    index = layout.layer(*number)
+def drawn_region(layer):
+    """Drawn metal of a layer, each cell with its outline on the layer."""
+    index = layout.layer(*drawn_layers[layer])
     drawn = db.Region(top.shapes(index))
     for instance in top.each_inst():
         box = instance.bbox(index)
         if not box.empty():
             drawn.insert(box)
-    free = to_region(obstructions.get(layer, []))
-    free += to_region([box for pin in pins.values() for shape_layer, box in pin["shapes"]
-                       if shape_layer == layer]).sized(round(2.0 / dbu))
-    uncovered = drawn - free
+    return drawn
+
+
+def access_box(box, table):
+    """A pin's shape and its strip to the edge that it touches, widened by the
+    access spacing, inside the outline. None for a pin off the edge."""
+    rect = micron_box(box)
+    if rect.left <= lef_box.left:
+        rect.left, depth = lef_box.left, rect.right - lef_box.left
+    elif rect.right >= lef_box.right:
+        rect.right, depth = lef_box.right, lef_box.right - rect.left
+    elif rect.bottom <= lef_box.bottom:
+        rect.bottom, depth = lef_box.bottom, rect.top - lef_box.bottom
+    elif rect.top >= lef_box.top:
+        rect.top, depth = lef_box.top, lef_box.top - rect.bottom
+    else:
+        return None, 0
+    spacing = round(access_spacing(table, depth * dbu) / dbu)
+    return rect.enlarged(spacing, spacing) & lef_box, spacing
+
+
+# The signal layers are covered whole but for the access of their signal
+# pins: the pin and its strip to the edge, widened by the spacing that a wire
+# of the chip needs from the cover at that run (the last row of the layer's
+# spacing table, since the cover is wider than every row).
+stack, wire_widths, spacing_tables, via_shapes = read_stack(args.tech_lef)
+cover_layers = [layer for layer in stack[::2] if layer not in GRID_LAYERS]
+covers = {layer: to_region(obstructions.get(layer, [])) for layer in cover_layers}
+accesses = defaultdict(list)
+access_spacings = set()
+for name in signal:
+    for layer, box in pins[name]["shapes"]:
+        if layer in cover_layers:
+            access, spacing = access_box(box, spacing_tables[layer])
+            accesses[layer].append((name, micron_box(box), access))
+            if access:
+                access_spacings.add(spacing * dbu)
+
+if args.fault == "uncover":
+    layer = cover_layers[len(cover_layers) // 2]
+    middle = db.Box(lef_box.center(), lef_box.center()).enlarged(round(10 / dbu), round(10 / dbu))
+    wires = db.Region(top.shapes(layout.layer(*drawn_layers[layer])))
+    wires.merged_semantics = False
+    wires = wires.interacting(db.Region(middle))
+    if wires.is_empty():
+        sys.exit(f"fault uncover: no {layer} wire within 10 um of the middle")
+    opened = min((polygon.bbox() for polygon in wires.each()), key=lambda box: (box.left, box.bottom))
+    covers[layer] -= db.Region(opened)
+    print(f"fault uncover: {layer} opened over the wire at {opened}")
+
+# Every drawn shape lies under the cover or a pin of its layer. The block's own
+# wire leaves each pin through the spacing of its access, so metal that touches
+# the pin may lie there, and nothing else.
+for layer in cover_layers:
+    drawn = drawn_region(layer)
+    pin_region = to_region([box for pin in pins.values() for shape_layer, box in pin["shapes"]
+                            if shape_layer == layer])
+    open_region = db.Region([access for _, _, access in accesses[layer] if access])
+    near = drawn & open_region
+    own = db.Region()
+    for _, rect, access in accesses[layer]:
+        if access:
+            own += (near & db.Region(access)).merged().interacting(db.Region(rect))
+    uncovered = drawn - covers[layer] - pin_region - own
+    verdict(uncovered.is_empty(), f"cover {layer}",
+            f"{drawn.count()} drawn shapes and cell outlines, {uncovered.count()} outside the cover and the pins, "
+            f"{(own - pin_region).area() * dbu * dbu:.3f} um2 of the pins' own wires in their access"
+            + (f", such as {uncovered.bbox()}" if not uncovered.is_empty() else ""))
+    beyond = db.Region(lef_box) - covers[layer] - open_region
+    verdict(beyond.is_empty(), f"openings {layer}", f"{beyond.area() * dbu * dbu:.3f} um2 open beyond the access "
+            f"of {len(accesses[layer])} pins" + (f", such as {beyond.bbox()}" if not beyond.is_empty() else ""))
+
+# Every signal pin is reached from its edge without crossing the cover
+blocked = [name for layer, entries in accesses.items() for name, _, access in entries
+           if access is None or not (covers[layer] & db.Region(access)).is_empty()]
+shapes = sum(len(entries) for entries in accesses.values())
+verdict(not blocked, "pin access", f"{shapes - len(blocked)} of {shapes} signal pin shapes open from their edge, "
+        f"{' '.join(f'{value:g}' for value in sorted(access_spacings))} um around"
+        + (f", not {blocked[0]}" if blocked else ""))
+
+# The grid layers keep their straps as routed: every drawn shape lies under
+# the layer's obstructions, or beside one of its pins, which the abstract
+# cuts free by the layer's spacing (2 um at most).
+for layer in drawn_layers:
+    if layer in cover_layers or layer not in obstructions and not any(
+            shape_layer == layer for pin in pins.values() for shape_layer, _ in pin["shapes"]):
+        continue
+    drawn = drawn_region(layer)
+    allowed = to_region(obstructions.get(layer, []))
+    allowed += to_region([box for pin in pins.values() for shape_layer, box in pin["shapes"]
+                          if shape_layer == layer]).sized(round(2.0 / dbu))
+    uncovered = drawn - allowed
     verdict(uncovered.is_empty(), f"obstructions {layer}",
             f"{drawn.count()} drawn shapes and cell outlines, {uncovered.count()} outside the obstructions"
             + (f", such as {uncovered.bbox()}" if not uncovered.is_empty() else ""))
 
 # Antenna figures of every signal pin, recomputed from its routed net
-stack, wire_widths, via_shapes = read_stack(args.tech_lef)
 cell_sizes, cell_terminals = read_cell_terminals(args.cell_lefs)
 components, rules, nets = port_nets(args.def_file)
 first_input = next((name for name in signal if pins[name]["gate"]), None)
