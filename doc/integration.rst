@@ -53,10 +53,49 @@ The LEF abstract gives every pin's shape, and it carries antenna figures for
 each signal pin (gate area behind each input, diffusion area behind each
 output), so the chip's router can keep the antenna rule across the edge.
 
-Signals use Metal1 to Metal5 inside the block, and the abstract blocks those
-layers as routed. Metal5 over the SRAMs, TopMetal1 and TopMetal2 carry the
-power grid, so the chip can route over the block only on TopMetal2 between
-the block's own straps, and should not.
+Signals use Metal1 to Metal5 inside the block, so the block offers the chip
+nothing on those layers, and from release 2.1 the abstract covers each of them
+whole. The cover leaves open only each signal pin and the strip between the
+pin and the die edge, widened by 0.21 um on its three inner sides. A pin is
+0.72 by 0.20 um, so its opening reaches 0.93 um into the block and is 0.62 um
+wide. The spacing comes from the kit's technology LEF. The chip's router
+reaches a pin with a wire of the layer's width straight from the edge. The
+cover is wider than 10 um, so the last row of the layer's spacing table
+applies, and at a parallel run of 0.93 um (below the table's 1 um column)
+that row asks for 0.21 um. The block's own wire leaves each pin through this
+gap, so the gap holds metal of the pin's own net, which the chip may touch.
+The cover depends only on the outline and the pins, so it stays the same from
+one layout to the next.
+
+========== ================== ========================================= ==========
+layer      signal pins        obstructions                              rectangles
+========== ================== ========================================= ==========
+Metal1     none               the whole outline                         1
+Metal2     61, north          the outline less 61 openings              63
+Metal3     63 west, 78 east   the outline less 141 openings             144
+Metal4     37, north          the outline less 37 openings              39
+Metal5     none               the whole outline                         1
+TopMetal1  none               the grid's straps as routed               74
+TopMetal2  supply taps only   the grid's straps and ring as routed,     47
+                              the taps cut free by 2 um
+========== ================== ========================================= ==========
+
+Metal5 over the SRAMs, TopMetal1 and TopMetal2 carry the power grid, so the
+chip can route over the block only on TopMetal2 between the block's own
+straps, and should not. The figures in the table come from the abstract of
+the release 2.0 base layout written at commit ``e64ac3b`` (94,546 bytes,
+against 842,903 for the abstract of release 2.0, whose obstructions followed
+the wiring in 4,300 to 4,900 rectangles a layer on Metal2 to Metal4).
+
+``make check-lef-views`` (``scripts/check_lef_gds.py``) holds the abstract to
+the GDS and the routed DEF. Besides the pins, their labels, the outline and
+the antenna figures, it checks on Metal1 to Metal5 that every drawn shape and
+every cell outline lies under the cover or under a pin of its layer, with only
+metal that touches a pin allowed inside that pin's opening, that nothing
+beyond the openings is left open, and that the opening of every signal pin,
+with the spacing worked out again from the technology LEF, is free of the
+cover. On TopMetal1 and TopMetal2 every drawn shape must lie under the
+obstructions or within 2 um of a pin.
 
 Supplies
 --------
@@ -356,7 +395,8 @@ view                             contents
 GDS                              the final layout merged with the kit's cells
                                  and the SRAMs
 LEF abstract                     outline, pins with antenna figures,
-                                 obstructions, supply taps
+                                 Metal1 to Metal5 covered but for the
+                                 pins, grid obstructions, supply taps
 Liberty, four modes, three       timing models ``vdb_top_MODE_CORNER.lib``
 corners                          of ``func``, ``mbist``, ``shift`` and
                                  ``capture``
@@ -457,12 +497,11 @@ Release 1.2 was made with this stage, with the R-3 and R-4 fixes as patches
 tap on a net of the format detector cost 0.53 ns of setup slack. Release 2.0
 folds both fixes into ``rtl/``.
 
-Changes from release 1.3
+Changes from release 2.0
 ------------------------
 
-Release 2.0 keeps the outline, the macro places and the pins of release
-1.3, so the chip's floorplan stays as it is. Its views are compared with
-those of release 1.3 by script. ``make compare-release RELEASE_VIEWS=FOLDER`` compares
+The views of each release are compared with those of the release before by
+script. ``make compare-release RELEASE_VIEWS=FOLDER`` compares
 the hand-off views of the base layout (``build/vdb/handoff``, or the folder
 named by ``COMPARE_VIEWS``) with those in ``FOLDER`` and writes a short
 report to ``build/vdb/compare/release.txt``, with every difference listed one
@@ -493,6 +532,106 @@ scan description  each chain's length and settings,     counts by chain
 test procedure    the text                              lines added and removed,
                                                         with their sections
 ================= ===================================== ========================
+
+Release 2.1 against release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.1 hands over the layout of release 2.0 with a new LEF abstract, in
+which Metal1 to Metal5 are covered whole but for the pins' openings (see
+Placement at the top). A chip that took release 2.0 sees the obstructions on
+those five layers change this once, from following the wiring to the whole
+cover, and nothing else. ``make compare-release`` at commit ``e64ac3b``
+compared the views of the release 2.0 base layout (built by ``make final`` at
+commit ``78a5f67``) with the views of release 2.0, which the flow of that
+commit writes from the same layout:
+
+===================== =========================================================
+view                  release 2.1 against release 2.0
+===================== =========================================================
+outline, pins         equal: 241 pins, each on its layer with its shape and
+                      place
+obstructions          Metal1 to Metal5 differ (286,065, 1,014,230, 1,054,474,
+                      1,092,111 and 2,214,587 um2 of changed area). Release
+                      2.1 adds all that release 2.0 left free between the
+                      wires, and opens the pins' gaps (17.8, 38.2 and 10.4 um2
+                      on Metal2, Metal3 and Metal4), which release 2.0 covered
+                      up to the pins over their own wires. TopMetal1 and
+                      TopMetal2 are equal
+antenna figures       equal on all 241 pins
+timing models,        equal (the same files, since the layout and the flow that
+constraints, scan     writes them are unchanged)
+description, test
+procedure
+===================== =========================================================
+
+The target failed on the five obstruction layers and on nothing else. A chip
+that keeps to TopMetal2 over the block, as asked above, needs no change of
+its routing, and its timing and constraints stay as they are.
+
+The cover stays put from this release on. To show it, the same commit was
+built with ``SPARE_CLUSTERS=0``, which places and routes the block again, and
+``make compare-release`` compared its views with those of the base layout:
+
+===================== =========================================================
+view                  without spares against the base layout
+===================== =========================================================
+outline, pins,        equal, and the obstructions of the two LEFs are the same
+obstructions          byte for byte
+antenna figures       changed on 230 of 241 pins
+timing models         no arc added or removed. Arcs of 111 to 226 pins a model
+                      moved by more than 50 ps, the largest the clock to
+                      output of ``scan_out[6]`` (3.84 ns at the slow corner in
+                      shift and capture)
+constraints           2 to 4 commands changed in each file (the clock
+                      arrivals)
+scan description      the 48 spare flops gone, 6 flops in another chain,
+                      chains of 832 to 857 flops
+===================== =========================================================
+
+The target passed, with the antenna figures as the only LEF difference. The
+abstract of release 2.0, written by its own flow from the same two layouts,
+differs on Metal2 to Metal5 (285,160, 269,462, 459,877 and 436,260 um2), so
+with it every new layout would fail the comparison. With ``COMPARE_FAULT=pin``
+the comparison of the two layouts failed on the moved pin ``adc_hsync``.
+
+``make check-lef-views`` at commit ``e64ac3b`` gave the following on the
+release 2.0 base layout, and on the layout without spares. The fault runs
+went four at a time, each on one core.
+
+========================================== ==== ================================ ======
+run                                        exit failed checks                    time
+========================================== ==== ================================ ======
+base layout                                0    none (26 passed)                 48.7 s
+layout without spares                      0    none                             43.1 s
+``LEF_VIEW_FAULT=uncover`` (Metal3 cover   2    cover and openings of Metal3     39.5 s
+opened over a 30.4 um wire near the
+middle)
+``LEF_VIEW_FAULT=cover-pin`` (the opening  2    pin access                       41.4 s
+of ``adc_hsync`` covered)
+``LEF_VIEW_FAULT=obstruction``             2    cover and openings of Metal1     40.9 s
+``LEF_VIEW_FAULT=shift``                   2    pins, labels, cover and openings 40.6 s
+                                                of Metal3, pin access, antenna
+                                                nets and figures
+``LEF_VIEW_FAULT=layer``                   2    pins, labels, cover and openings 62.5 s
+                                                of Metal3, pin access
+``LEF_VIEW_FAULT=outline``                 2    outline, edges, openings of      43.2 s
+                                                every layer, cover of Metal3,
+                                                pin access
+``LEF_VIEW_FAULT=antenna-area``            2    antenna gate                     60.7 s
+``LEF_VIEW_FAULT=antenna-layer``           2    antenna gate                     52.7 s
+the LEF of release 2.0, by hand            1    openings of Metal1 to Metal5,    55.6 s
+                                                pin access (0 of 239 open)
+========================================== ==== ================================ ======
+
+With the whole cover the largest obstruction is the cover of Metal1, so the
+``obstruction`` fault now drops the cover of a whole layer. The check of
+release 2.0 took 33.6 s on the same layout.
+
+Release 2.0 against release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 keeps the outline, the macro places and the pins of release
+1.3, so the chip's floorplan stays as it is.
 
 The LEF of release 2.0 gives each pin's gate and diffusion area by layer,
 where that of release 1.3 gave the whole net's area without a layer, so the
@@ -567,9 +706,10 @@ test procedure        37 lines added and 29 removed, in the constraints by
                       mode, the capture test and the fault coverage
 ===================== =========================================================
 
-The target failed on the four obstruction layers, as it must for a layout
-routed again. A chip that keeps to TopMetal2 over the block, as the section
-on the abstract above asks, sees no change there. The port budgets of the
+The target failed on the four obstruction layers, as it had to for a layout
+routed again while the abstract followed the wiring. A chip that keeps to
+TopMetal2 over the block, as the section on the abstract above asks, sees no
+change there. The port budgets of the
 specification hold in release 2.0 as in release 1.3, so a chip that was
 timed against the budgets needs no change, while one that was timed against
 the release 1.3 models should be timed again with the new ones.
