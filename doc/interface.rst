@@ -42,8 +42,11 @@ mbist_done         out   clk_pix   BIST finished
 mbist_fail         out   clk_pix   BIST found a mismatch (valid with done)
 ================== ===== ========= ===========================================
 
-Every input and output is registered at its pin. ``adc_sample`` is captured
-on every ``clk_core`` edge without stalling. In functional mode ``test_mode``,
+Every input and output of the ADC bus, the pixel bus and the register port is
+registered at its pin. The clocks, resets and test pins go to the clock
+roots, the synchronizers and the scan chains (see Test mode and Memory
+BIST). ``adc_sample`` is captured on every ``clk_core`` edge without
+stalling. In functional mode ``test_mode``,
 ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is low.
 
 Register port
