@@ -8,7 +8,7 @@ import re
 
 from netlist import Netlist, plain
 
-WIDTH = 64 * 64
+WIDTH = 64 * 1024
 ONES = (1 << WIDTH) - 1
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", re.M)
@@ -386,6 +386,25 @@ def check(base, new, moves, patch_gates):
     return sorted(wrong)
 
 
+def check_again(base, new, moves, patch_gates):
+    """The check on the values of the search and then on a second draw.
+    A patch net that matched a base net in the search can still differ from
+    it in a rare input combination, such as one register address, and the
+    second draw gives that another chance to show."""
+    wrong = check(base, new, moves, patch_gates)
+    if wrong:
+        return wrong
+    seed = base.seed
+    for design in (base, new):
+        design.seed = seed + 1
+        design.values, _ = design.simulate()
+    wrong = check(base, new, moves, patch_gates)
+    for design in (base, new):
+        design.seed = seed
+        design.values, _ = design.simulate()
+    return wrong
+
+
 # Search for the base nets to replace
 
 class Search:
@@ -733,7 +752,7 @@ def find(arguments):
         dropped = next(iter(moves))
         del moves[dropped]
         print(f"find: deliberate fault, {dropped[0]}/{dropped[1]} keeps its base net")
-    wrong = check(base, new, moves, patch_gates)
+    wrong = check_again(base, new, moves, patch_gates)
     if wrong:
         raise SystemExit(f"find: the patched base differs from the new netlist at {len(wrong)} points, "
                          f"such as {point_name(wrong[0])}")
@@ -810,7 +829,7 @@ def spares(arguments):
         dropped = next(iter(moves))
         del moves[dropped]
         print(f"spares: deliberate fault, {dropped[0]}/{dropped[1]} keeps its base net")
-    wrong = check(base, new, moves, patch_gates)
+    wrong = check_again(base, new, moves, patch_gates)
     if wrong:
         raise SystemExit(f"spares: the mapped patch leaves {len(wrong)} points of the base wrong, "
                          f"such as {point_name(wrong[0])}")
