@@ -1,7 +1,8 @@
 # Metal-only ECO of the routed base: the RTL patches of eco/ in a copy of the
 # RTL, its synthesis, the logic patch against the base netlist mapped onto
-# the spare kinds, the rewired layout and its proof. With no patch in eco/
-# the stage runs all the same and must leave the base as it is.
+# the spare kinds, with each new register on a spare flop of its clock, the
+# rewired layout and its proof. With no patch in eco/ the stage runs all the
+# same and must leave the base as it is.
 
 ECO_DIR := $(BUILD_DIR)/metal_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -18,7 +19,8 @@ ECO_ROUTED_DB := $(ECO_DIR)/$(BLOCK)_metal_eco_routed.odb
 # rebuilds it, so a change of the base scripts does not reach a frozen base.
 ECO_BASE_DB ?= $(FINAL_DB)
 ECO_BASE_NETLIST ?= $(ECO_BASE_DB:.odb=.v)
-ECO_BASE_FILES = $(ECO_BASE_DB) $(ECO_BASE_NETLIST) $(BUILD_DIR)/spares/spares.txt
+ECO_BASE_DEF ?= $(ECO_BASE_DB:.odb=.def)
+ECO_BASE_FILES = $(ECO_BASE_DB) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(BUILD_DIR)/spares/spares.txt
 
 .PHONY: metal-eco metal-eco-rtl metal-eco-synth metal-eco-patch equivalence-eco signoff-eco checks-eco review-eco-rtl function-eco check-eco-unchanged
 
@@ -70,7 +72,8 @@ $(ECO_DIR)/patch.sha256: $(ECO_DIR)/base.sha256 $(ECO_SYNTH_NETLIST) FORCE
 $(ECO_PATCH): $(ECO_DIR)/patch.sha256
 	python3 scripts/eco_patch.py find --base $(ECO_BASE_NETLIST) --new $(ECO_SYNTH_NETLIST) \
 	    $(foreach lib,$(LIB_FILES),--liberty $(lib)) $(foreach item,$(ECO_HOLD),--hold $(item)) \
-	    $(foreach port,$(ECO_INSERTED),--inserted '$(port)') $(if $(ECO_PATCHES),,--empty) --out $@ --verilog $(ECO_DIR)/patch.v \
+	    $(foreach port,$(ECO_INSERTED),--inserted '$(port)') --def $(ECO_BASE_DEF) --spare-record $(BUILD_DIR)/spares/spares.txt \
+	    $(if $(ECO_PATCHES),,--empty) --out $@ --verilog $(ECO_DIR)/patch.v \
 	    > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
 	@grep -v '^  changed' $(ECO_DIR)/patch.log
 
@@ -118,7 +121,9 @@ $(ECO_STEM).odb: $(ECO_DIR)/finish.sha256
 $(ECO_STEM).v $(ECO_STEM).def $(ECO_STEM).spef $(ECO_STEM).gds: $(ECO_STEM).odb ;
 
 # Proof of the ECO netlist against the patched RTL, with the scan handling of
-# the base's check
+# the base's check, at ECO_PROOF_THREADS
+ECO_PROOF_THREADS ?= $(THREADS)
+$(ECO_DIR)/proof.done: private TOOL_THREADS = $(ECO_PROOF_THREADS)
 $(ECO_DIR)/proof.done: $(ECO_STEM).v $(ECO_SYNTH_NETLIST)
 	$(call run_equivalence,$(ECO_DIR)/equivalence,$(ECO_STEM).v,$(ECO_DIR)/synth/stages,$(ECO_RTL_FILES))
 	@touch $@

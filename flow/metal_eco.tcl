@@ -63,6 +63,24 @@ foreach inst [$block getInsts] {
 }
 puts "metal_eco: free spares [join [lmap kind [lsort [dict keys $free]] { list [llength [dict get $free $kind]] $kind }] {, }]"
 
+# Spare flops that take new registers: free (data input on a spare tie
+# net), and keeping their clock, scan enable, scan input and chain output
+if {![info exists eco_flops]} {
+    set eco_flops {}
+}
+set flop_nets [dict create]
+foreach flop $eco_flops {
+    lassign $flop name register
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_c\d+_} $name] || ![is_flop [[$inst getMaster] getName]]} {
+        error "metal_eco: $name is no spare flop of the base"
+    }
+    if {![spare_tie [[$inst findITerm D] getNet]]} {
+        error "metal_eco: spare flop $name is not free"
+    }
+    dict set flop_nets $name [lmap pin {CLK SCE SCD Q} { [$inst findITerm $pin] getNet }]
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -190,6 +208,14 @@ dict for {index spare} $spare_of {
     puts "metal_eco: [$spare getName] ([[$spare getMaster] getName]) drives $output"
 }
 
+foreach flop $eco_flops {
+    lassign $flop name register
+    set spare [$block findInst $name]
+    dict incr used [regsub {^sg13g2_(.*)_\d+$} [[$spare getMaster] getName] {\1}]
+    lappend used_names $name
+    puts "metal_eco: $name ([[$spare getMaster] getName]) takes the register $register"
+}
+
 set moved_loads [dict create]
 set lost_loads {}
 foreach load $eco_loads {
@@ -197,7 +223,9 @@ foreach load $eco_loads {
     set iterm [[$block findInst $name] findITerm $pin]
     lappend lost_loads [$iterm getNet]
     reconnect $iterm [patch_net $net]
-    dict set moved_loads $name 1
+    if {![dict exists $flop_nets $name]} {
+        dict set moved_loads $name 1
+    }
 }
 
 # Replaced logic: gates whose outputs no longer reach a load, followed back
@@ -289,12 +317,20 @@ dict for {name inst} $dead {
 }
 puts "metal_eco: [dict size $dead] replaced cells cut off, $cut_inputs of their inputs tied"
 
-# Every input of a used spare is driven
-dict for {index spare} $spare_of {
+# Every input of a used spare is driven, and each spare flop keeps its
+# clock and its place in the scan chain
+foreach name $used_names {
+    set spare [$block findInst $name]
     foreach iterm [$spare getITerms] {
         if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL")} {
-            error "metal_eco: [$spare getName]/[[$iterm getMTerm] getName] is not driven"
+            error "metal_eco: $name/[[$iterm getMTerm] getName] is not driven"
         }
+    }
+}
+dict for {name nets} $flop_nets {
+    set inst [$block findInst $name]
+    if {[lmap pin {CLK SCE SCD Q} { [$inst findITerm $pin] getNet }] ne $nets} {
+        error "metal_eco: spare flop $name lost its clock, scan enable or chain nets"
     }
 }
 
@@ -351,7 +387,7 @@ close $handle
 set handle [open $report_dir/nets_rerouted.txt w]
 puts $handle [join [lsort [dict keys $touched]] \n]
 close $handle
-puts "metal_eco: [expr {[dict size $spare_of] + [dict size $moved_loads]}] cells reconnected\
-([dict size $spare_of] spares, [dict size $moved_loads] loads), spares used\
+puts "metal_eco: [expr {[llength $used_names] + [dict size $moved_loads]}] cells reconnected\
+([llength $used_names] spares, [dict size $moved_loads] loads), spares used\
 [join [lmap kind [lsort [dict keys $used]] { list [dict get $used $kind] $kind }] {, }],\
 [dict size $touched] nets rerouted, [expr {[clock seconds] - $started}] s"

@@ -33,6 +33,8 @@ class LibraryCell:
         self.inputs = []
         self.outputs = {}
         self.sequential = False
+        self.clock_gate = False
+        self.clock_pin = None
         self.evaluate = {}
 
     def combinational(self):
@@ -68,6 +70,9 @@ def read_liberty(paths):
                 name, value = item.group("name"), item.group("value").strip().strip('"')
                 if name == "clock_gating_integrated_cell":
                     cell.sequential = True
+                    cell.clock_gate = True
+                elif name == "clocked_on" and stack[-1] == "ff":
+                    cell.clock_pin = value.lstrip("!")
                 elif pin and stack[-1] in ("pin", "bus") and stack[-2] == "cell":
                     if name == "direction" and value == "input":
                         cell.inputs.append(pin)
@@ -336,6 +341,22 @@ class Design:
             if load in self.load_key:
                 compare[self.load_key[load]] = net
         return values, compare
+
+    def adopt(self, instances):
+        """Registers of the base that stand for registers of the new netlist
+        (instance: key), so that both sides share their boundary and compare points."""
+        for instance, key in instances.items():
+            old = REGISTER_SUFFIX.sub("", instance)
+            del self.registers[old]
+            self.registers[key] = instance
+            for net, point in list(self.boundary.items()):
+                if point[0] == "q" and point[1] == old:
+                    self.boundary[net] = ("q", key) + point[2:]
+            for load, point in list(self.load_key.items()):
+                if load[0] == instance:
+                    self.load_key[load] = ("d", key) + point[2:]
+                    self.compare[self.load_key[load]] = self.compare.pop(point)
+        self.values, _ = self.simulate()
 
     def value(self, net):
         return self.values.get(net, 0)
@@ -697,12 +718,171 @@ def point_load(entry):
     return f"{instance}/{pin}"
 
 
-def load_designs(liberty, hold, inserted, seed, base_path, new_path):
+def load_designs(liberty, hold, inserted, seed, base_path, new_path, flops=()):
     library = read_liberty(liberty)
     levels = {name: int(level) for name, _, level in (item.partition("=") for item in hold)}
     base = Design(base_path, library, levels, inserted, seed)
     new = Design(new_path, library, levels, inserted, seed)
+    if flops:
+        base.adopt({flop["spare"]: flop["register"] for flop in flops})
     return library, base, new
+
+
+# Spare flops for the registers that the new netlist adds
+
+def read_places(path):
+    """Origin of every component and port of a DEF, in um."""
+    places, scale, section, port = {}, 1000.0, None, None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                scale = float(words[3])
+            elif words[0] in ("COMPONENTS", "PINS"):
+                section = words[0]
+            elif words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "PINS"):
+                section = None
+            elif section and words[0] == "-":
+                port = words[1].replace("\\", "")
+            if section and port and ("PLACED" in words or "FIXED" in words):
+                at = words.index("(")
+                places[(section, port)] = (int(words[at + 1]) / scale, int(words[at + 2]) / scale)
+    return places
+
+
+def read_spare_record(path):
+    """Cluster domain of each spare cell in the spares stage's record."""
+    domains, domain = {}, None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "cluster":
+                domain = words[2]
+            elif words:
+                domains[words[0]] = domain
+    return domains
+
+
+def clock_name(design, value):
+    for name, key in design.boundary.items():
+        if key[0] == "port" and design.start_value(name) == value:
+            return name
+        if key[0] == "port" and design.start_value(name) == ONES ^ value:
+            return f"the falling edge of {name}"
+    return None
+
+
+def clock_gate_behind(design, library, net):
+    """The clock gate whose output reaches this clock net, if any."""
+    for current in design.fanin([net]):
+        key = design.boundary.get(current)
+        if key and key[0] == "q":
+            instance = design.registers.get(key[1])
+            if instance and library[design.cells[instance][0]].clock_gate:
+                return instance
+    return None
+
+
+def register_pins(design, library, instance):
+    master, pins = design.cells[instance]
+    cell = library[master]
+    outputs = sorted(pin for pin in cell.outputs if pins.get(pin))
+    inputs = sorted(pin for pin in cell.inputs if pins.get(pin))
+    return cell, inputs, outputs
+
+
+def connected_places(base, new, key, places):
+    """Places in the base layout of the registers, macros and ports that feed
+    the new register's data input and that its output reaches."""
+    ends = set()
+    data = [new.compare[point] for point in new.compare if point[:3] == ("d", key, "D")]
+    for net in new.fanin(data):
+        point = new.boundary.get(net)
+        if point and point[0] == "port":
+            ends.add(("PINS", point[1]))
+        elif point and point[1] in base.registers:
+            ends.add(("COMPONENTS", base.registers[point[1]]))
+    outputs = [net for net, point in new.boundary.items() if point[0] == "q" and point[1] == key]
+    _, points = new.fanout(outputs)
+    for point in points:
+        if point[0] == "port":
+            ends.add(("PINS", point[1]))
+        elif point[1] in base.registers:
+            ends.add(("COMPONENTS", base.registers[point[1]]))
+    return [places[end] for end in sorted(ends) if end in places]
+
+
+def map_flops(base, new, library, only_new, def_path, record_path):
+    """A free spare flop on the same clock for each new register, nearest the
+    logic that the register connects to. Stops where none fits."""
+    spares, free = {}, set()
+    for instance, (master, pins) in base.cells.items():
+        cell = library[master]
+        if not SPARE.fullmatch(instance) or cell.clock_pin is None:
+            continue
+        spares[instance] = base.point_value(("d", REGISTER_SUFFIX.sub("", instance), cell.clock_pin, 0))
+        tie = base.driver.get(pins.get("D"))
+        if tie is not None and SPARE_TIE.fullmatch(base.gates[tie]["name"]):
+            free.add(instance)
+    if not spares:
+        raise SystemExit(f"find: the new netlist adds {len(only_new)} registers, such as {only_new[0]}, "
+                         f"and the base has no spare flop")
+    spare_cell = library[base.cells[next(iter(spares))][0]]
+
+    wanted = {}
+    for key in only_new:
+        instance = new.registers[key]
+        cell, inputs, outputs = register_pins(new, library, instance)
+        if cell.clock_gate or cell.clock_pin is None:
+            raise SystemExit(f"find: {instance} is a {cell.name}, and a metal-only ECO can only add flip-flops")
+        missing = [pin for pin in inputs + outputs if pin not in spare_cell.inputs and pin not in spare_cell.outputs]
+        if missing:
+            raise SystemExit(f"find: the new register {key} ({cell.name}) uses pin {missing[0]}, "
+                             f"which the spare flop {spare_cell.name} lacks")
+        clock_net = new.compare[("d", key, cell.clock_pin, 0)]
+        clock = new.point_value(("d", key, cell.clock_pin, 0))
+        if clock not in spares.values():
+            gate = clock_gate_behind(new, library, clock_net)
+            if gate:
+                raise SystemExit(f"find: the new register {key} is clocked through the clock gate {gate}, "
+                                 f"and every spare flop has an ungated clock")
+            clocks = sorted({clock_name(base, value) or "an internal net" for value in spares.values()})
+            raise SystemExit(f"find: the new register {key} is clocked by {clock_name(new, clock) or 'net ' + clock_net}, "
+                             f"which no spare flop has (they are on {' and '.join(clocks)})")
+        wanted.setdefault(clock, []).append(key)
+
+    domains = read_spare_record(record_path)
+    for clock, keys in wanted.items():
+        left = sorted(spare for spare in free if spares[spare] == clock)
+        if len(keys) > len(left):
+            raise SystemExit(f"find: {len(keys)} new registers on {clock_name(new, clock)}, but the base has only "
+                             f"{len(left)} free spare flops on that clock"
+                             + (f" ({', '.join(left)})" if left else "")
+                             + ", so the change can't be made in the metal alone")
+
+    places = read_places(def_path)
+    chosen = []
+    for clock, keys in sorted(wanted.items(), key=lambda item: sorted(item[1])):
+        left = sorted(spare for spare in free if spares[spare] == clock)
+        for key in sorted(keys):
+            ends = connected_places(base, new, key, places)
+            if not ends:
+                raise SystemExit(f"find: the new register {key} connects to no register or port of the base")
+            x = sum(place[0] for place in ends) / len(ends)
+            y = sum(place[1] for place in ends) / len(ends)
+            distance, spare = min((abs(places[("COMPONENTS", spare)][0] - x) + abs(places[("COMPONENTS", spare)][1] - y),
+                                   spare) for spare in left)
+            left.remove(spare)
+            chosen.append({"register": key, "instance": new.registers[key], "spare": spare,
+                           "cluster": spare.split("_")[1], "domain": domains.get(spare),
+                           "clock": clock_name(new, clock), "target": [round(x, 3), round(y, 3)],
+                           "ends": len(ends), "distance_um": round(distance, 3)})
+            print(f"find: new register {key} on {chosen[-1]['clock']} takes {spare} of cluster "
+                  f"{chosen[-1]['cluster']} ({chosen[-1]['domain']}), {distance:.1f} um from the middle of the "
+                  f"{len(ends)} base cells and ports that it connects to")
+    return chosen
 
 
 def find(arguments):
@@ -710,9 +890,13 @@ def find(arguments):
                                       arguments.base, arguments.new)
     only_new = sorted(set(new.registers) - set(base.registers))
     only_base = sorted(key for key in set(base.registers) - set(new.registers) if not re.fullmatch(arguments.spares, key))
-    if only_new or only_base:
+    if only_base or only_new and arguments.empty:
         raise SystemExit(f"find: {len(only_new)} registers only in the new netlist, {len(only_base)} only in the "
-                         f"base, such as {(only_new + only_base)[0]}; a metal-only ECO keeps every register")
+                         f"base, such as {(only_base + only_new)[0]}; a metal-only ECO keeps every register")
+    flops = []
+    if only_new:
+        flops = map_flops(base, new, library, only_new, arguments.def_file, arguments.spare_record)
+        base.adopt({flop["spare"]: flop["register"] for flop in flops})
     shared = set(base.compare) & set(new.compare)
     changed = {key for key in shared if base.point_value(key) != new.point_value(key)}
     print(f"find: {len(base.gates)} base gates, {len(new.gates)} new gates, {len(shared)} shared compare points, "
@@ -742,8 +926,12 @@ def find(arguments):
         print(f"find: the {-loads} loads of {', '.join(roots)} take {net} ({-cost} gates), {fixes} points fixed")
         search.apply(net, roots, reads)
         remaining = search.wrong(remaining)
+    new_registers = {flop["register"] for flop in flops}
     for key in sorted(remaining):
-        print(f"find: no base net fits {point_name(key)}, which takes its whole cone")
+        if key[0] == "d" and key[1] in new_registers:
+            print(f"find: {point_name(key)} of the new register takes its whole cone")
+        else:
+            print(f"find: no base net fits {point_name(key)}, which takes its whole cone")
         search.pin_fix(key)
 
     patch = Patch(search)
@@ -756,11 +944,18 @@ def find(arguments):
     if wrong:
         raise SystemExit(f"find: the patched base differs from the new netlist at {len(wrong)} points, "
                          f"such as {point_name(wrong[0])}")
+    for flop in flops:
+        if (flop["spare"], "D", 0) not in moves and not arguments.fault:
+            raise SystemExit(f"find: the new register {flop['register']} keeps the tied data input of "
+                             f"{flop['spare']}, so it holds a constant")
+        flop["reset"] = "moved" if (flop["spare"], "RESET_B", 0) in moves else "kept"
+        print(f"find: {flop['spare']} takes the data input of {flop['register']} and "
+              + ("a reset of its own" if flop["reset"] == "moved" else "keeps the reset of its domain"))
 
     record = {
         "base": arguments.base, "new": arguments.new, "liberty": arguments.liberty, "hold": arguments.hold,
         "inserted": arguments.inserted, "seed": arguments.seed,
-        "spare_masters": masters, "spare_free": free,
+        "spare_masters": masters, "spare_free": free, "flops": flops,
         "changed": [point_name(key) for key in sorted(changed)],
         "inputs": [{"port": port, "net": net} for net, port in patch.inputs.items()],
         "gates": [{"name": gate["name"], "cell": gate["cell"], "inputs": gate["inputs"], "output": gate["output"]}
@@ -780,7 +975,7 @@ def write_empty(arguments):
     record = {
         "base": arguments.base, "new": arguments.new, "liberty": arguments.liberty, "hold": arguments.hold,
         "inserted": arguments.inserted, "seed": arguments.seed,
-        "spare_masters": {}, "spare_free": {}, "changed": [], "inputs": [], "gates": [], "outputs": [],
+        "spare_masters": {}, "spare_free": {}, "flops": [], "changed": [], "inputs": [], "gates": [], "outputs": [],
     }
     with open(arguments.out, "w") as handle:
         json.dump(record, handle, indent=1)
@@ -795,7 +990,7 @@ def spares(arguments):
     with open(arguments.patch) as handle:
         record = json.load(handle)
     library, base, new = load_designs(record["liberty"], record["hold"], record["inserted"], record["seed"],
-                                      record["base"], record["new"])
+                                      record["base"], record["new"], record.get("flops", []))
     mapped = Netlist(arguments.mapped)
     inputs = {entry["port"]: entry["net"] for entry in record["inputs"]}
 
@@ -843,9 +1038,15 @@ def spares(arguments):
     for (instance, pin, _), net in sorted(moves.items()):
         lines.append(f"    {{{{{instance}}} {pin} {{{net}}}}}")
     lines.append("}")
+    lines += ["", "# spare flop: instance, the new register that it takes", "set eco_flops {"]
+    for flop in record.get("flops", []):
+        lines.append(f"    {{{flop['spare']} {{{flop['register']}}}}}")
+    lines.append("}")
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     summary = ", ".join(f"{count} {kind}" for kind, count in sorted(used.items()))
+    if record.get("flops"):
+        summary += f"), {len(record['flops'])} spare flops ({', '.join(flop['spare'] for flop in record['flops'])}"
     print(f"spares: {len(gates)} spare gates ({summary}), {len(moves)} loads moved; "
           f"the mapped patch in the base equals the new netlist at every compare point")
 
@@ -860,6 +1061,8 @@ def main():
     finder.add_argument("--hold", action="append", default=[], help="PORT=0 or PORT=1")
     finder.add_argument("--inserted", action="append", default=[], help="output ports that only the base drives")
     finder.add_argument("--spares", default="spare_.*", help="cells that only the base has")
+    finder.add_argument("--def", dest="def_file", help="DEF of the base, for the places of spare flops")
+    finder.add_argument("--spare-record", help="record of the spares stage")
     finder.add_argument("--seed", type=int, default=1)
     finder.add_argument("--fault", choices=["load"])
     finder.add_argument("--empty", action="store_true", help="no patch: the new netlist must equal the base")
