@@ -22,7 +22,7 @@ ECO_BASE_NETLIST ?= $(ECO_BASE_DB:.odb=.v)
 ECO_BASE_DEF ?= $(ECO_BASE_DB:.odb=.def)
 ECO_BASE_FILES = $(ECO_BASE_DB) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(BUILD_DIR)/spares/spares.txt
 
-.PHONY: metal-eco metal-eco-rtl metal-eco-synth metal-eco-patch equivalence-eco signoff-eco checks-eco review-eco-rtl function-eco check-eco-unchanged
+.PHONY: metal-eco metal-eco-rtl metal-eco-synth metal-eco-patch equivalence-eco signoff-eco checks-eco review-eco-rtl function-eco check-eco-unchanged eco-spare-test
 
 metal-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done
 
@@ -165,3 +165,22 @@ check-eco-unchanged: $(ECO_STEM).odb $(ECO_DIR)/proof.done
 	cmp $(ECO_BASE_NETLIST) $(ECO_STEM).v
 	cmp $(ECO_BASE_DB:.odb=.def) $(ECO_STEM).def
 	@echo "check-eco-unchanged: the stage with no patch left the netlist and DEF of the base as they were"
+
+# The stage on a test patch that adds registers, in a build folder of its
+# own that holds the base's DEF and spare record beside the ECO, so that the
+# ECO sign-off finds both with -D build=$(ECO_TEST_DIR). The base is read
+# where it stands. ECO_TEST_FAULT=flops takes a patch with more new pixel
+# registers than the base has free pixel spare flops, on which the stage
+# must stop.
+ifneq ($(filter-out flops,$(ECO_TEST_FAULT)),)
+$(error ECO_TEST_FAULT is flops, not '$(ECO_TEST_FAULT)')
+endif
+ECO_TEST_DIR := build/eco_spare_test$(if $(ECO_TEST_FAULT),_fault)
+ECO_TEST_PATCH := tests/cases/eco_spare_flops$(if $(ECO_TEST_FAULT),_short).patch
+
+eco-spare-test:
+	@mkdir -p $(ECO_TEST_DIR)/final $(ECO_TEST_DIR)/spares
+	@cmp -s $(ECO_BASE_DEF) $(ECO_TEST_DIR)/final/$(BLOCK)_final.def || cp $(ECO_BASE_DEF) $(ECO_TEST_DIR)/final/$(BLOCK)_final.def
+	@cmp -s $(BUILD_DIR)/spares/spares.txt $(ECO_TEST_DIR)/spares/spares.txt || cp $(BUILD_DIR)/spares/spares.txt $(ECO_TEST_DIR)/spares/
+	$(MAKE) --no-print-directory metal-eco BUILD_DIR=$(ECO_TEST_DIR) ECO_PATCHES=$(ECO_TEST_PATCH) \
+	    ECO_BASE_DB=$(ECO_BASE_DB) ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) ECO_BASE_DEF=$(ECO_BASE_DEF)
