@@ -359,11 +359,13 @@ if {$violations || $antennas || $faults} {
 check_placement
 
 # No cell added, removed, moved, turned or resized. ECO_FAULT=move shifts
-# one used spare (with no patch, the first spare) by a site first, which
-# this check must find.
+# one used spare (a spare flop if the patch takes one, with no patch the
+# first spare) by a site first, which this check must find.
 if {[info exists ::env(ECO_FAULT)] && $::env(ECO_FAULT) eq "move"} {
     set spare [lindex [dict values $spare_of] 0]
-    if {$spare eq ""} {
+    if {[dict size $flop_nets]} {
+        set spare [$block findInst [lindex [dict keys $flop_nets] 0]]
+    } elseif {$spare eq ""} {
         set spare [$block findInst spare_c00_inv_0]
     }
     lassign [$spare getLocation] x y
