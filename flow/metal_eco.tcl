@@ -160,6 +160,32 @@ if {$edits} {
 }
 set touched [dict create]
 
+# Nearest spare tie net with room, for an input that must be held low
+proc nearest_tie {inst} {
+    set block [ord::get_db_block]
+    lassign [center $inst] x y
+    set best ""
+    foreach tie [$block getInsts] {
+        if {![regexp {^spare_c\d+_tie_\d+$} [$tie getName]]} {
+            continue
+        }
+        set net [$block findNet [$tie getName]_net]
+        if {$net eq "NULL" || [$net getITermCount] - 1 >= $::env(SPARE_TIE_FANOUT)} {
+            continue
+        }
+        lassign [center $tie] tie_x tie_y
+        set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "metal_eco: no spare tie net has room for the inputs of [$inst getName]"
+    }
+    return $best
+}
+
 proc patch_net {name} {
     set block [ord::get_db_block]
     set net [$block findNet $name]
@@ -199,8 +225,11 @@ set used [dict create]
 set used_names {}
 dict for {index spare} $spare_of {
     lassign [lindex $eco_gates $index] kind pins output_pin output
+    # A spare input that the patch holds low stays on its own tie net
     foreach {pin name} $pins {
-        reconnect [$spare findITerm $pin] [patch_net $name]
+        if {$name ne "@tie"} {
+            reconnect [$spare findITerm $pin] [patch_net $name]
+        }
     }
     reconnect [$spare findITerm $output_pin] [patch_net $output]
     dict incr used $kind
@@ -222,7 +251,7 @@ foreach load $eco_loads {
     lassign $load name pin net
     set iterm [[$block findInst $name] findITerm $pin]
     lappend lost_loads [$iterm getNet]
-    reconnect $iterm [patch_net $net]
+    reconnect $iterm [expr {$net eq "@tie" ? [nearest_tie [$block findInst $name]] : [patch_net $net]}]
     if {![dict exists $flop_nets $name]} {
         dict set moved_loads $name 1
     }
@@ -276,31 +305,6 @@ while {[llength $queue]} {
 # Cut at the border of the replaced logic: each input that a live cell
 # drives moves to the nearest spare tie net with room, so that no gate
 # input is left open
-proc nearest_tie {inst} {
-    set block [ord::get_db_block]
-    lassign [center $inst] x y
-    set best ""
-    foreach tie [$block getInsts] {
-        if {![regexp {^spare_c\d+_tie_\d+$} [$tie getName]]} {
-            continue
-        }
-        set net [$block findNet [$tie getName]_net]
-        if {$net eq "NULL" || [$net getITermCount] - 1 >= $::env(SPARE_TIE_FANOUT)} {
-            continue
-        }
-        lassign [center $tie] tie_x tie_y
-        set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "metal_eco: no spare tie net has room for the inputs of [$inst getName]"
-    }
-    return $best
-}
-
 set cut_inputs 0
 dict for {name inst} $dead {
     foreach iterm [$inst getITerms] {

@@ -14,6 +14,7 @@ REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", re.M)
 SPARE = re.compile(r"spare_c\d+_(\w+)_\d+")
 SPARE_TIE = re.compile(r"spare_c\d+_tie_\d+")
+TIE_LOW = "@tie"
 SEARCH_COST = 40
 NEAREST = 8
 
@@ -630,6 +631,13 @@ class Patch:
             return self.wires[net]
         new = self.search.new
         position = new.driver.get(net)
+
+        # A tie cell of the new netlist, such as the inactive reset of a
+        # register without one, becomes a spare tie net, inverted for a 1
+        if position is not None and not new.gates[position]["pins"]:
+            port = self.inputs.setdefault(TIE_LOW, f"in{len(self.inputs)}")
+            self.wires[net] = port if new.value(net) == 0 else f"~{port}"
+            return self.wires[net]
         candidate, inverted = self.representative(net) if net not in self.top or position is None else (None, False)
         if candidate is not None:
             port = self.inputs.setdefault(candidate, f"in{len(self.inputs)}")
@@ -677,7 +685,7 @@ class Patch:
         lines.append(");")
         lines.append("")
         for net, port in self.inputs.items():
-            lines.append(f"    // {port}: {net}")
+            lines.append(f"    // {port}: {'a spare tie net' if net == TIE_LOW else net}")
         for entry in self.outputs:
             lines.append(f"    // {entry['port']}: loads of {entry['replaces'] or point_load(entry)}")
         lines.append("")
