@@ -402,7 +402,9 @@ the stage in ``build/vdb/metal_eco``:
    the new netlist that gives the right values, and takes the fan-in cone
    of that net down to nets that the base already has. The patched base is
    then simulated again against the new netlist at every register input and
-   output port.
+   output port, on the 65,536 random patterns of the search and on a second
+   draw. A register that only the new netlist has takes a spare flop first
+   (see Fixes that need registers below).
 3. The patch is mapped onto the masters of the free spares alone and is
    checked once more in the base netlist.
 4. ``flow/metal_eco.tcl`` gives each patch gate the free spare of its kind
@@ -412,9 +414,9 @@ the stage in ``build/vdb/metal_eco``:
    base's routing layers. No cell is added, removed, moved or resized, and
    the fill stays.
 5. The database is finished as the base is (DEF, netlist, GDS, SPEF). In
-   place of the base's spare check, the used spares must have every input
-   driven and their output read, and every other spare must still be tied
-   and unread.
+   place of the base's spare check, the used spares (``spares_used.txt``)
+   must have every input driven and their output read, and every other
+   spare must still be tied and unread.
 6. The ECO netlist is proved equal to the patched RTL, as the base's
    netlist is proved equal to its RTL.
 
@@ -422,12 +424,9 @@ The stage always starts from the routed base, so the patch covers every
 patch of ``eco/`` at once. A later change adds its own patch file, and
 ``make metal-eco`` builds the whole patch again. When a kind runs out, the
 stage stops with the kind that it lacks (``the base lacks free spares``), and
-the change can't be made in the metal alone. A fix that needs a new
-register could take a spare flop only if the patch flow supported it, and
-the current stage does not. It builds the patch from gates alone and stops
-on any change that adds or removes a register, so such a fix can't be made
-in the metal with this flow, and the spare flops stay unused in the chains.
-``ECO_BASE_DB`` names another routed base where needed.
+the change can't be made in the metal alone. A change that removes a
+register stops the stage as well. ``ECO_BASE_DB`` names another routed base
+where needed.
 
 The sign-off configuration of the ECO is ``signoff/vdb_eco.toml``. It
 includes the same locked limits and the settings that the base shares
@@ -456,6 +455,144 @@ Release 1.2 was made with this stage, with the R-3 and R-4 fixes as patches
 (10 spares used, 37 nets routed again, ``runs/r11_release_1_2.rst``). Their
 tap on a net of the format detector cost 0.53 ns of setup slack. Release 2.0
 folds both fixes into ``rtl/``.
+
+Fixes that need registers
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A fix may add registers, as long as each of them can take a spare flop.
+Before it searches the patch, ``scripts/eco_patch.py find`` gives every
+register that only the patched netlist has a free spare flop, and the
+search then treats the two as one register. The choice follows these rules.
+
+================ =========================================================
+rule             what the stage does
+================ =========================================================
+domain           The spare's ``CLK`` must carry the register's clock in
+                 functional mode (``scan_en`` and ``test_mode`` low). Both
+                 clock pins are compared by simulation, so a flop of a core
+                 cluster takes only a ``clk_core`` register and a flop of
+                 a pixel cluster only a ``clk_pix`` register. The spare's
+                 clock net is never changed.
+ungated clock    The spare flops hang on the clock roots without a gate. A
+                 register behind a clock gate (such as ``u_config_gate`` of
+                 the register file), on a falling edge or on another clock
+                 stops the stage. Such a register has to be written with
+                 its enable in the data path, as a hold mux.
+reset            ``RESET_B`` stays on the domain's synchronized reset for a
+                 register with that reset. For a register without reset a
+                 spare inverter on a tie net holds ``RESET_B`` high, and a
+                 register with another reset gets it through the patch.
+nearest cluster  Of the free flops on that clock, the one nearest to the
+                 middle of the base registers, macros and ports that the
+                 register reads and feeds (as the base DEF places them) is
+                 taken, which is a flop of the nearest cluster of the
+                 domain. Each patch gate takes the free spare of its kind
+                 nearest to its loads, so the gates that drive ``D`` sit
+                 beside the flop.
+chain kept       The flop keeps ``CLK``, ``SCE``, ``SCD`` and the ``Q`` net
+                 to the next flop of its chain. The patch connects ``D``,
+                 and the register's loads read ``Q``, so the chains, their
+                 description and the shift test of the base still hold. The
+                 layout step stops if any of these four nets changed.
+================ =========================================================
+
+A free spare flop has ``D`` on a tie net of its cluster. A used one is
+listed in ``spares_used.txt`` with the gates, so the finish step wants its
+``D`` driven and its ``Q`` read, and the fault coverage of an ECO hand-off
+counts it as logic. The equivalence checker proves the ECO netlist with
+free registers and pairs a used flop with its RTL register by behaviour, so
+the netlist keeps the spare's name.
+
+When a clock has fewer free spare flops than the fix adds registers on it,
+the stage stops before any layout work, and the fix needs new base layers::
+
+    find: 7 new registers on clk_pix, but the base has only 6 free spare
+    flops on that clock (spare_c08_sdfrbpq_0, ..., spare_c17_sdfrbpq_1), so
+    the change can't be made in the metal alone
+
+``make eco-spare-test`` runs the stage on ``tests/cases/eco_spare_flops.patch``
+in a build folder of its own, ``build/eco_spare_test``, with a copy of the
+base's DEF and spare record beside it, so that ``signoff run
+signoff/vdb_eco.toml -D build=build/eco_spare_test`` judges that ECO layout
+against its base. The patch adds one register in each domain: a sticky
+copy-protection bit in ``u_reg_file`` (``STATUS[19]``, set by ``cp_line``
+and cleared by writing 1), and in ``u_status_send`` the fail of the last
+BIST run, which then stays in ``STATUS[18]`` after ``mbist_en`` falls until
+the next run or a pixel reset. ``make eco-spare-test ECO_TEST_FAULT=flops``
+takes ``tests/cases/eco_spare_flops_short.patch`` instead, with seven new
+pixel registers, and must stop with the message above. The released layout
+carries neither patch.
+
+The test ran on the release 2.0 base at commit ``7b96991``, whose stage
+writes the ECO netlist and DEF that these checks judged again, byte for
+byte:
+
+================================ =========================================
+item                             result
+================================ =========================================
+``u_reg_file.cp_sticky``         ``spare_c15_sdfrbpq_1``, core cluster c15,
+                                 437 um from the middle of its 14 base
+                                 cells and ports, chain 3, reset kept
+``u_status_send.bist_failed``    ``spare_c11_sdfrbpq_1``, pixel cluster
+                                 c11, 225 um from its 5 base cells, chain
+                                 7, reset kept
+patch                            19 gates, mapped onto 26 spare gates in
+                                 clusters c08 to c11 and c15, 5 loads
+                                 moved, 7 base cells cut off
+layout step                      90 nets routed again, 0 router, antenna
+                                 and wiring faults, no cell moved, 6 s
+proof against the patched RTL    EQUIVALENT (exit 0), 77 s at 4 threads
+whole stage                      4 min 33 s, synthesis of the patched
+                                 RTL included
+scan shift of the ECO netlist    PASS on all eight chains with the base's
+                                 chain description
+``--only slack,lvs,drc``         slack PASS (84 items, 362 s), LVS PASS
+                                 (10 items, 1,784 s), DRC PASS (3 items,
+                                 3,889 s), 65 minutes at ``-j 4``
+``--only frozen``                PASS (11 items, 109 s)
+``--only lock,design,bench``     PASS on the patched RTL, with the eight
+                                 review cases
+================================ =========================================
+
+Trial patches outside the test showed the other cases. A register behind
+``u_config_gate`` and one on the falling edge of ``clk_core`` stopped the
+stage in the search, and an unreset register took ``spare_c09_sdfrbpq_0``
+with ``RESET_B`` on ``spare_c09_inv_0`` and was proved equivalent. A
+register with a reset of its own was not tried. ``ECO_FAULT=move`` on the
+test patch moved ``spare_c15_sdfrbpq_1`` by a site, and the layout step
+stopped on it.
+
+The flop distances are measured along x and y. At the slow corner the new
+paths keep 2.30 ns of setup slack at ``read_captured[19]`` and 3.12 ns at
+the core spare flop. The sign-off figures of the ECO layout are +1.948 ns
+setup and +0.124 ns hold, against +1.950 ns and +0.124 ns for the base in
+run r13. The whole ECO sign-off and the own checks other than the scan
+shift were not run on the test layout.
+
+Spares left
+^^^^^^^^^^^
+
+Release 2.0 uses no spare, so all of them are free. The spare record of the
+base (``build/vdb/spares/spares.txt``) gives 21 core clusters and 3 pixel
+clusters (c08, c11 and c17). The gates serve either domain, and the
+clusters differ only in their place and in the clock of their flops.
+
+========================== ========== ============= ============== =======
+kind                       a cluster  core clusters pixel clusters all
+========================== ========== ============= ============== =======
+``sg13g2_inv_1``           4          84            12             96
+``sg13g2_nand2_1``         2          42            6              48
+``sg13g2_nor2_1``          2          42            6              48
+``sg13g2_a21oi_1``         2          42            6              48
+``sg13g2_o21ai_1``         2          42            6              48
+``sg13g2_a22oi_1``         1          21            3              24
+``sg13g2_xor2_1``          1          21            3              24
+``sg13g2_xnor2_1``         1          21            3              24
+``sg13g2_mux2_1``          1          21            3              24
+``sg13g2_buf_2``           1          21            3              24
+``sg13g2_buf_4``           1          21            3              24
+``sg13g2_sdfrbpq_1``       2          42            6              48
+========================== ========== ============= ============== =======
 
 Changes from release 1.3
 ------------------------
