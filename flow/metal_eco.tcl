@@ -63,6 +63,24 @@ foreach inst [$block getInsts] {
 }
 puts "metal_eco: free spares [join [lmap kind [lsort [dict keys $free]] { list [llength [dict get $free $kind]] $kind }] {, }]"
 
+# Spare flops that take new registers: free (data input on a spare tie
+# net), and keeping their clock, scan enable, scan input and chain output
+if {![info exists eco_flops]} {
+    set eco_flops {}
+}
+set flop_nets [dict create]
+foreach flop $eco_flops {
+    lassign $flop name register
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_c\d+_} $name] || ![is_flop [[$inst getMaster] getName]]} {
+        error "metal_eco: $name is no spare flop of the base"
+    }
+    if {![spare_tie [[$inst findITerm D] getNet]]} {
+        error "metal_eco: spare flop $name is not free"
+    }
+    dict set flop_nets $name [lmap pin {CLK SCE SCD Q} { [$inst findITerm $pin] getNet }]
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -142,6 +160,32 @@ if {$edits} {
 }
 set touched [dict create]
 
+# Nearest spare tie net with room, for an input that must be held low
+proc nearest_tie {inst} {
+    set block [ord::get_db_block]
+    lassign [center $inst] x y
+    set best ""
+    foreach tie [$block getInsts] {
+        if {![regexp {^spare_c\d+_tie_\d+$} [$tie getName]]} {
+            continue
+        }
+        set net [$block findNet [$tie getName]_net]
+        if {$net eq "NULL" || [$net getITermCount] - 1 >= $::env(SPARE_TIE_FANOUT)} {
+            continue
+        }
+        lassign [center $tie] tie_x tie_y
+        set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "metal_eco: no spare tie net has room for the inputs of [$inst getName]"
+    }
+    return $best
+}
+
 proc patch_net {name} {
     set block [ord::get_db_block]
     set net [$block findNet $name]
@@ -181,13 +225,24 @@ set used [dict create]
 set used_names {}
 dict for {index spare} $spare_of {
     lassign [lindex $eco_gates $index] kind pins output_pin output
+    # A spare input that the patch holds low stays on its own tie net
     foreach {pin name} $pins {
-        reconnect [$spare findITerm $pin] [patch_net $name]
+        if {$name ne "@tie"} {
+            reconnect [$spare findITerm $pin] [patch_net $name]
+        }
     }
     reconnect [$spare findITerm $output_pin] [patch_net $output]
     dict incr used $kind
     lappend used_names [$spare getName]
     puts "metal_eco: [$spare getName] ([[$spare getMaster] getName]) drives $output"
+}
+
+foreach flop $eco_flops {
+    lassign $flop name register
+    set spare [$block findInst $name]
+    dict incr used [regsub {^sg13g2_(.*)_\d+$} [[$spare getMaster] getName] {\1}]
+    lappend used_names $name
+    puts "metal_eco: $name ([[$spare getMaster] getName]) takes the register $register"
 }
 
 set moved_loads [dict create]
@@ -196,8 +251,10 @@ foreach load $eco_loads {
     lassign $load name pin net
     set iterm [[$block findInst $name] findITerm $pin]
     lappend lost_loads [$iterm getNet]
-    reconnect $iterm [patch_net $net]
-    dict set moved_loads $name 1
+    reconnect $iterm [expr {$net eq "@tie" ? [nearest_tie [$block findInst $name]] : [patch_net $net]}]
+    if {![dict exists $flop_nets $name]} {
+        dict set moved_loads $name 1
+    }
 }
 
 # Replaced logic: gates whose outputs no longer reach a load, followed back
@@ -248,31 +305,6 @@ while {[llength $queue]} {
 # Cut at the border of the replaced logic: each input that a live cell
 # drives moves to the nearest spare tie net with room, so that no gate
 # input is left open
-proc nearest_tie {inst} {
-    set block [ord::get_db_block]
-    lassign [center $inst] x y
-    set best ""
-    foreach tie [$block getInsts] {
-        if {![regexp {^spare_c\d+_tie_\d+$} [$tie getName]]} {
-            continue
-        }
-        set net [$block findNet [$tie getName]_net]
-        if {$net eq "NULL" || [$net getITermCount] - 1 >= $::env(SPARE_TIE_FANOUT)} {
-            continue
-        }
-        lassign [center $tie] tie_x tie_y
-        set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "metal_eco: no spare tie net has room for the inputs of [$inst getName]"
-    }
-    return $best
-}
-
 set cut_inputs 0
 dict for {name inst} $dead {
     foreach iterm [$inst getITerms] {
@@ -289,12 +321,20 @@ dict for {name inst} $dead {
 }
 puts "metal_eco: [dict size $dead] replaced cells cut off, $cut_inputs of their inputs tied"
 
-# Every input of a used spare is driven
-dict for {index spare} $spare_of {
+# Every input of a used spare is driven, and each spare flop keeps its
+# clock and its place in the scan chain
+foreach name $used_names {
+    set spare [$block findInst $name]
     foreach iterm [$spare getITerms] {
         if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL")} {
-            error "metal_eco: [$spare getName]/[[$iterm getMTerm] getName] is not driven"
+            error "metal_eco: $name/[[$iterm getMTerm] getName] is not driven"
         }
+    }
+}
+dict for {name nets} $flop_nets {
+    set inst [$block findInst $name]
+    if {[lmap pin {CLK SCE SCD Q} { [$inst findITerm $pin] getNet }] ne $nets} {
+        error "metal_eco: spare flop $name lost its clock, scan enable or chain nets"
     }
 }
 
@@ -323,11 +363,13 @@ if {$violations || $antennas || $faults} {
 check_placement
 
 # No cell added, removed, moved, turned or resized. ECO_FAULT=move shifts
-# one used spare (with no patch, the first spare) by a site first, which
-# this check must find.
+# one used spare (a spare flop if the patch takes one, with no patch the
+# first spare) by a site first, which this check must find.
 if {[info exists ::env(ECO_FAULT)] && $::env(ECO_FAULT) eq "move"} {
     set spare [lindex [dict values $spare_of] 0]
-    if {$spare eq ""} {
+    if {[dict size $flop_nets]} {
+        set spare [$block findInst [lindex [dict keys $flop_nets] 0]]
+    } elseif {$spare eq ""} {
         set spare [$block findInst spare_c00_inv_0]
     }
     lassign [$spare getLocation] x y
@@ -351,7 +393,7 @@ close $handle
 set handle [open $report_dir/nets_rerouted.txt w]
 puts $handle [join [lsort [dict keys $touched]] \n]
 close $handle
-puts "metal_eco: [expr {[dict size $spare_of] + [dict size $moved_loads]}] cells reconnected\
-([dict size $spare_of] spares, [dict size $moved_loads] loads), spares used\
+puts "metal_eco: [expr {[llength $used_names] + [dict size $moved_loads]}] cells reconnected\
+([llength $used_names] spares, [dict size $moved_loads] loads), spares used\
 [join [lmap kind [lsort [dict keys $used]] { list [dict get $used $kind] $kind }] {, }],\
 [dict size $touched] nets rerouted, [expr {[clock seconds] - $started}] s"
