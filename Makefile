@@ -60,6 +60,7 @@ final: $(FINAL_DB)
 # The release is the base layout: make signoff builds it, runs its whole
 # sign-off, every own check and hand-off check on it, and the metal-only ECO
 # stage with no patch, which must leave the base as it is (flow/metal_eco.mk).
+# Then every check must fail on its bad input (flow/bad_inputs.mk).
 # Every check runs, and the target fails if any of them failed.
 FINAL_NETLIST := $(FINAL_DB:.odb=.v)
 SIGNOFF_ARGS ?=
@@ -68,6 +69,7 @@ signoff: $(FINAL_DB)
 	signoff run signoff/vdb.toml -j $(THREADS) --out build/signoff/vdb $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks-base || status=1; \
 	$(MAKE) --no-print-directory check-eco-unchanged || status=1; \
+	$(MAKE) --no-print-directory check-bad-inputs || status=1; \
 	exit $$status
 
 # The project's own checks and the hand-off views of the base layout
