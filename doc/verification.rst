@@ -286,6 +286,108 @@ These weaknesses were found by reasoning or by probes and are not yet closed.
   shifting as the capture check does, and counts over the uncollapsed list of
   pin faults, so its figure is an estimate for these patterns.
 
+Bad inputs
+----------
+
+Each check we wrote ourselves, and each check of the hand-off views, has a
+switch that feeds it a deliberately bad input, on which it must fail. ``make
+check-bad-inputs`` (``flow/bad_inputs.mk``) runs each switch once on one
+build: the base layout, or the ECO layout with ``make
+check-bad-inputs-eco``, which passes the variables of ``make checks-eco``. A
+switch counts only when its check exits with an error and prints its own
+failure line, such as ``scan FAIL`` or ``check_sdc: FAIL``. A check that
+passes, stops without that line (a crash or a missing tool), or lacks one of
+its input files fails the target. ``make signoff`` runs it last, after the
+checks that write those files. Each switch writes to a folder of its own in
+``build/vdb/check/bad_inputs`` and prints one line with its verdict and
+time. Two switches run side by side on up to 4 threads each, and
+``BAD_INPUTS="scan-chain bist"`` runs only the switches named.
+
+============================ ================================== =======================
+switch                       what it spoils                     check that fails
+============================ ================================== =======================
+``SDC_FAULT=offset``         one clock arrival of the written   ``check-handoff-sdc``
+                             constraints, by 0.1 ns
+``SDC_FAULT=corner``         the corner, as each check reads    ``check-handoff-sdc``
+                             the other corner's file
+``IR_LIMIT_PCT=0.2``         the limit, below the 0.33% drop in ``check-ir-shift``
+                             shift
+``CLOCK_SKEW_PS=50``         the skew bound, below the 66 to 90 ``check-clocks``
+                             ps measured
+``CLOCK_FAULT=buffer``       one leaf buffer of the group A     ``check-clocks``
+                             tree, removed in memory
+``ECO_FAULT=load``           one moved load of the test patch,  ``metal-eco-patch``
+                             left on its base net
+``ECO_FAULT=move``           one spare, moved by a site before  ``metal-eco-step``
+                             the layout step's cell check
+``ECO_BASE_DB``              the base of the ECO stage, the     ``check-eco-unchanged``
+                             placed database in place of the
+                             final one
+``COVERAGE_FAULT=order``     two flops of chain 0, swapped as   ``fault-coverage``
+                             the fault simulator reads them
+``BIST_FAULT=1``             the SRAM model of the runs that    ``check-bist``
+                             must pass, given a stuck cell
+``CAPTURE_FAULT=edges``      the group edges of the reference,  ``check-capture``
+                             swapped
+``CAPTURE_FAULT=order``      two neighbouring flops of one      ``check-capture``
+                             chain in the description, swapped
+``SCAN_FAULT=chain``         one chain of a copy of the         ``check-scan``
+                             netlist, broken
+``SCAN_FAULT=enable``        one SRAM enable of a copy of the   ``check-scan``
+                             netlist, driven from a flop
+``SCAN_FAULT=order``         two flops of the description,      ``check-scan``
+                             swapped
+``RESET_FAULT``              the reset of the BIST fail flag,   ``check-reset``
+                             left out of a copy of the RTL
+``LEF_VIEW_FAULT``           the LEF in memory: a pin shifted   ``check-lef-views``
+                             or on another layer, the outline,
+                             an obstruction, or a pin's antenna
+                             area or layer (six switches)
+``TIMING_VIEW_FAULT=corner`` the model of each wrapper, that of ``check-timing-views``
+                             another corner
+``TIMING_VIEW_FAULT=mode``   the model of each wrapper, that of ``check-timing-views``
+                             another mode
+``COMPARE_FAULT=pin``        one pin of the views compared with ``compare-release``
+                             themselves, moved a track
+``START_DEF``                the start of placement, taken      ``check-floorplan-def``
+                             before scan replacement
+``PLACE_DEF``                the placed layout, taken without   ``check-floorplan-def``
+                             its grid
+``CHAIN_LIMIT_PCT=2``        the limit, below the 2.98% spread  ``chains-limit``
+                             of the chains
+``UNIT_FAULT=drop``          one cell, left out of the units    ``unit-sizes``
+``UNIT_FAULT=master``        one cell, given an unknown master  ``unit-sizes``
+============================ ================================== =======================
+
+``ECO_FAULT=load`` needs a patch that moves a load, and release 2.0 has none
+in ``eco/``, so it runs on the one-gate test patch
+``tests/faults/eco_read_idle.patch`` (one ``nor2`` spare, one load moved) in
+a stage folder of its own. ``RESET_FAULT`` applies
+``tests/faults/reset_mbist_fail.patch``. The floorplan check has no switch,
+so it is handed the floorplan stage's DEF, and the chain balance and unit
+size scripts are reached through ``make chains-limit`` and ``make
+unit-sizes``.
+
+On the release 2.0 base layout (the layout of ``0d1c40d``, rebuilt from
+``main`` at ``78a5f67``) all 30 switches failed as expected, in 805 s two at
+a time (commit ``7487d45``). The longest were the two constraint faults (249
+and 254 s, with all eight modes and corners failing), the IR limit (216 s)
+and the coverage fault (150 s). The timing-view faults failed in all twelve
+cases each. This was the first run of ``SDC_FAULT``, ``CAPTURE_FAULT``,
+``COVERAGE_FAULT`` and ``TIMING_VIEW_FAULT`` on a release 2.0 build. On the
+ECO layout of the same base with no patch all 30 failed as expected too, in
+830 s (commit ``6576bd8``). A run with the chain limit set back to 5%
+reported ``NOT seen, the check passed`` and failed, one with
+``ECO_FAULT=load`` and no patch stopped in the spare mapping without its
+failure line and failed, and one on the ECO layout before its hand-off views
+existed reported the missing files and failed.
+
+The fold proof against a wrong reference (``flow/fold_proof.mk``) is left
+out, because it takes about 28 minutes and ends undecided rather than on a
+counterexample. The floorplan stage's stop on a port without a position or
+a pin off its side has no switch and was seen to fail by hand in release 2.0
+(``runs/r13_release_2_0.rst``).
+
 Surviving mutants
 -----------------
 
