@@ -59,7 +59,8 @@ final: $(FINAL_DB)
 
 # The release is the base layout: make signoff builds it, runs its whole
 # sign-off, every own check and hand-off check on it, and the metal-only ECO
-# stage with no patch, which must leave the base as it is (flow/metal_eco.mk).
+# stage with no patch, which must leave the base as it is, and on its test
+# patch with new registers (flow/metal_eco.mk).
 # Then every check must fail on its bad input (flow/bad_inputs.mk).
 # Every check runs, and the target fails if any of them failed.
 FINAL_NETLIST := $(FINAL_DB:.odb=.v)
@@ -69,6 +70,7 @@ signoff: $(FINAL_DB)
 	signoff run signoff/vdb.toml -j $(THREADS) --out build/signoff/vdb $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks-base || status=1; \
 	$(MAKE) --no-print-directory check-eco-unchanged || status=1; \
+	$(MAKE) --no-print-directory check-eco-spare-test || status=1; \
 	$(MAKE) --no-print-directory check-bad-inputs || status=1; \
 	exit $$status
 

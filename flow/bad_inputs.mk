@@ -50,6 +50,7 @@ $(call bad_input,clock-buffer,check-clocks CLOCK_FAULT=buffer LAYOUT_CHECK_DIR=$
 # Metal-only ECO stage. With no patch in eco/ no load moves, so the patch
 # check gets a one-gate test patch in a stage folder of its own.
 $(call bad_input,eco-load,metal-eco-patch ECO_FAULT=load ECO_DIR=$$(BAD_OUT) ECO_PATCHES=tests/faults/eco_read_idle.patch THREADS=$(BAD_INPUT_THREADS),spares: the mapped patch leaves [1-9][0-9]* points,$(ECO_BASE_FILES) tests/faults/eco_read_idle.patch)
+$(call bad_input,eco-flops,eco-spare-test ECO_TEST_FAULT=flops THREADS=$(BAD_INPUT_THREADS),^find: [0-9]+ new registers on clk_pix. but the base has only,$(ECO_BASE_FILES) tests/cases/eco_spare_flops_short.patch)
 $(call bad_input,eco-move,metal-eco-step ECO_FAULT=move ECO_STEP_DB=$$(BAD_OUT)/$(BLOCK)_metal_eco_routed.odb,metal_eco: [1-9][0-9]* cells added,$(ECO_BASE_DB) $(ECO_SPARE_GATES))
 $(call bad_input,eco-base,check-eco-unchanged ECO_BASE_DB=$(PLACE_DB),differ: byte,$(ECO_STEM).odb $(ECO_STEM).v $(ECO_STEM).def $(ECO_DIR)/proof.done $(PLACE_DB) $(PLACE_NETLIST) $(PLACE_DEF))
 
@@ -72,6 +73,8 @@ $(call bad_input,lef-shift,check-lef-views LEF_VIEW_FAULT=shift,^FAIL lef-gds: [
 $(call bad_input,lef-layer,check-lef-views LEF_VIEW_FAULT=layer,^FAIL lef-gds: [1-9],$(LEF_NEEDS))
 $(call bad_input,lef-outline,check-lef-views LEF_VIEW_FAULT=outline,^FAIL lef-gds: [1-9],$(LEF_NEEDS))
 $(call bad_input,lef-obstruction,check-lef-views LEF_VIEW_FAULT=obstruction,^FAIL lef-gds: [1-9],$(LEF_NEEDS))
+$(call bad_input,lef-uncover,check-lef-views LEF_VIEW_FAULT=uncover,^FAIL lef-gds: [1-9],$(LEF_NEEDS))
+$(call bad_input,lef-cover-pin,check-lef-views LEF_VIEW_FAULT=cover-pin,^FAIL lef-gds: [1-9],$(LEF_NEEDS))
 $(call bad_input,lef-antenna-area,check-lef-views LEF_VIEW_FAULT=antenna-area,^FAIL lef-gds: [1-9],$(LEF_NEEDS))
 $(call bad_input,lef-antenna-layer,check-lef-views LEF_VIEW_FAULT=antenna-layer,^FAIL lef-gds: [1-9],$(LEF_NEEDS))
 $(call bad_input,timing-view-corner,check-timing-views TIMING_VIEW_FAULT=corner,^timing-views [a-z_]+: [1-9][0-9]* port checks outside,$(VIEW_NEEDS))

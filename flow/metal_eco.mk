@@ -22,7 +22,7 @@ ECO_BASE_NETLIST ?= $(ECO_BASE_DB:.odb=.v)
 ECO_BASE_DEF ?= $(ECO_BASE_DB:.odb=.def)
 ECO_BASE_FILES = $(ECO_BASE_DB) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(BUILD_DIR)/spares/spares.txt
 
-.PHONY: metal-eco metal-eco-rtl metal-eco-synth metal-eco-patch equivalence-eco signoff-eco checks-eco review-eco-rtl function-eco check-eco-unchanged eco-spare-test
+.PHONY: metal-eco metal-eco-rtl metal-eco-synth metal-eco-patch equivalence-eco signoff-eco checks-eco review-eco-rtl function-eco check-eco-unchanged eco-spare-test check-eco-spare-test
 
 metal-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done
 
@@ -184,3 +184,9 @@ eco-spare-test:
 	@cmp -s $(BUILD_DIR)/spares/spares.txt $(ECO_TEST_DIR)/spares/spares.txt || cp $(BUILD_DIR)/spares/spares.txt $(ECO_TEST_DIR)/spares/
 	$(MAKE) --no-print-directory metal-eco BUILD_DIR=$(ECO_TEST_DIR) ECO_PATCHES=$(ECO_TEST_PATCH) \
 	    ECO_BASE_DB=$(ECO_BASE_DB) ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) ECO_BASE_DEF=$(ECO_BASE_DEF)
+
+# The test ECO's netlist must shift through the chains of the base's scan
+# description, since every spare flop it used keeps its place in its chain
+check-eco-spare-test: eco-spare-test
+	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(ECO_TEST_DIR)/metal_eco/$(BLOCK)_metal_eco.v \
+	    SCAN_CHAINS=$(SCAN_CHAINS) BUILD_DIR=$(ECO_TEST_DIR)
