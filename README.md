@@ -26,39 +26,39 @@ run --release` on the same build also gave SIGNOFF PASS
 Each column comes from the `make signoff` run of the release commit.
 Older releases' figures are in their records in `runs/`.
 
-| target | limit | 2.1 | 2.0 (r13) |
-| --- | --- | --- | --- |
-| core clock setup, 1.08 V 125 C, 5% OCV | 8.695 ns | @21@ | +1.950 ns |
-| pixel clock setup | 12.121 ns | @21@ | met, in the same slack |
-| scan clock, shift and capture | 40 ns | @21@ | +3.746 ns |
-| hold, every mode, fast corner (1.32 V, -40 C) | 0 | @21@ | +0.124 ns |
-| reset release at the synchronizers | half a period | @21@ | recovery +1.907 and +4.590 ns (slow), removal +0.180 and +0.120 ns (fast) |
-| port budgets (ADC 4.35, pixels 4.85, register port 3.9 ns) | as given | @21@ | pass, port skew 0.126 ns |
-| ADC register to FIFO write | at most 12, equal in every run | @21@ | 12, spread 0 |
-| pixels per core cycle per channel | at least 2.0 | @21@ | 2.0 |
-| placed cells | about 32,000 (ceiling 64,000) | @21@ | 49,618 with 480 spare cells and 120 spare ties, 40,937 synthesized |
-| cell area | - | @21@ | 827,011 um2, spares 7,969 um2 of it |
-| outline | about 2:1, die at most 3.7 mm2 | @21@ | core 2,650.08 x 1,311.66 um, die 2,690.40 x 1,357.02 um (3.65 mm2), pins of release 1.3 |
-| starting utilization (own check) | 52% | @21@ | 51.97% |
-| scan chains (own check) | 8, within 5% | @21@ | 838 to 863 flops, 2.98% apart, pixel share 12.82% |
-| scan shift, final netlist (own check) | pass | @21@ | pass |
-| memory BIST, final netlist (own check) | pass | @21@ | `mbist_done` on pixel clock 10,252, no fail |
-| four-state reset (own check) | no unknown output | @21@ | pass on RTL and netlist |
-| review bench (own check) | pass | @21@ | eight cases pass on `rtl/` and the final netlist |
-| static IR drop, workload | 1.6% | @21@ | 0.47% (5.6 mV) at 55.28 mW |
-| static IR drop, shift (own check) | 2% | @21@ | 0.33% (4.0 mV) at 34.90 mW |
-| clock skew at the flops (own check) | 300 ps | @21@ | 109 ps core, 84 ps pixel, 154 ps group B in shift |
-| signal layers | Metal1 to Metal5 | @21@ | pass |
-| DRC, LVS, antennas | clean | @21@ | 0 markers, LVS pass, 0 antenna violations |
-| testbench, twelve runs | pass | @21@ | 12 of 12 |
-| gate simulation, both netlists | pass | @21@ | 24 of 24 |
-| coverage | 90% lines and branches | @21@ | 98.2% lines, 97.1% branches |
-| mutants | 26 of 30, 14 of 20 in control | @21@ | 29 of 30, 20 of 20 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan | @21@ | built and checked |
-| timing models against flat layout (own check) | 50 ps | @21@ | 14.8 ps at most in 12 cases |
-| scan capture, final scan netlist (own check) | no difference | @21@ | 72 patterns, 0 wrong |
-| stuck-at coverage of capture (own check) | - | @21@ | 87.1% of 1,000 sampled faults |
-| ECO stage with no patch (own check) | base unchanged | @21@ | netlist and DEF equal to the base |
+| target | limit | 2.0 (r13) |
+| --- | --- | --- |
+| core clock setup, 1.08 V 125 C, 5% OCV | 8.695 ns | +1.950 ns |
+| pixel clock setup | 12.121 ns | met, in the same slack |
+| scan clock, shift and capture | 40 ns | +3.746 ns |
+| hold, every mode, fast corner (1.32 V, -40 C) | 0 | +0.124 ns |
+| reset release at the synchronizers | half a period | recovery +1.907 and +4.590 ns (slow), removal +0.180 and +0.120 ns (fast) |
+| port budgets (ADC 4.35, pixels 4.85, register port 3.9 ns) | as given | pass, port skew 0.126 ns |
+| ADC register to FIFO write | at most 12, equal in every run | 12, spread 0 |
+| pixels per core cycle per channel | at least 2.0 | 2.0 |
+| placed cells | about 32,000 (ceiling 64,000) | 49,618 with 480 spare cells and 120 spare ties, 40,937 synthesized |
+| cell area | - | 827,011 um2, spares 7,969 um2 of it |
+| outline | about 2:1, die at most 3.7 mm2 | core 2,650.08 x 1,311.66 um, die 2,690.40 x 1,357.02 um (3.65 mm2), pins of release 1.3 |
+| starting utilization (own check) | 52% | 51.97% |
+| scan chains (own check) | 8, within 5% | 838 to 863 flops, 2.98% apart, pixel share 12.82% |
+| scan shift, final netlist (own check) | pass | pass |
+| memory BIST, final netlist (own check) | pass | `mbist_done` on pixel clock 10,252, no fail |
+| four-state reset (own check) | no unknown output | pass on RTL and netlist |
+| review bench (own check) | pass | eight cases pass on `rtl/` and the final netlist |
+| static IR drop, workload | 1.6% | 0.47% (5.6 mV) at 55.28 mW |
+| static IR drop, shift (own check) | 2% | 0.33% (4.0 mV) at 34.90 mW |
+| clock skew at the flops (own check) | 300 ps | 109 ps core, 84 ps pixel, 154 ps group B in shift |
+| signal layers | Metal1 to Metal5 | pass |
+| DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna violations |
+| testbench, twelve runs | pass | 12 of 12 |
+| gate simulation, both netlists | pass | 24 of 24 |
+| coverage | 90% lines and branches | 98.2% lines, 97.1% branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan | built and checked |
+| timing models against flat layout (own check) | 50 ps | 14.8 ps at most in 12 cases |
+| scan capture, final scan netlist (own check) | no difference | 72 patterns, 0 wrong |
+| stuck-at coverage of capture (own check) | - | 87.1% of 1,000 sampled faults |
+| ECO stage with no patch (own check) | base unchanged | netlist and DEF equal to the base |
 
 ## What stays open
 
@@ -66,11 +66,6 @@ Nothing stands in `signoff/pending`. Outside the sign-off bars:
 
 * The cell count is over the plan's 32,000 at the smallest `TAPS` of 4,
   inside the ceiling (`doc/plan.rst`, Size).
-* The LEF obstructions on Metal2 to Metal5 follow the routing, so `make
-  compare-release` against release 1.3 fails on them
-  (`doc/integration.rst`, Changes from release 1.3).
-* An ECO patch is built from gates only, so the spare flops can't be used
-  yet.
 * `tb/pending` lists one mutant that the locked bench misses, and
   `doc/verification.rst` the bench's known gaps.
 * The models carry no arc for `test_mode` or `mbist_en`, and the slow and
