@@ -186,7 +186,10 @@ eco-spare-test:
 	    ECO_BASE_DB=$(ECO_BASE_DB) ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) ECO_BASE_DEF=$(ECO_BASE_DEF)
 
 # The test ECO's netlist must shift through the chains of the base's scan
-# description, since every spare flop it used keeps its place in its chain
+# description, since every spare flop it used keeps its place in its chain.
+# The shift writes into the test folder, whose netlist it must not remake.
+ECO_TEST_NETLIST = $(ECO_TEST_DIR)/metal_eco/$(BLOCK)_metal_eco.v
+
 check-eco-spare-test: eco-spare-test
-	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(ECO_TEST_DIR)/metal_eco/$(BLOCK)_metal_eco.v \
+	$(MAKE) --no-print-directory -o $(ECO_TEST_NETLIST) check-scan CHECK_NETLIST=$(ECO_TEST_NETLIST) \
 	    SCAN_CHAINS=$(SCAN_CHAINS) BUILD_DIR=$(ECO_TEST_DIR)
