@@ -1037,10 +1037,10 @@ Repository
    * - ``flow/``
      - one Tcl script per layout stage with its settings in ``config.mk``,
        and the make rules of the hand-off, the capture and coverage checks,
-       the metal-only ECO, the release comparison, the fold proof and the
-       layout picture
+       the metal-only ECO, the release comparison, the fold proof, the
+       layout picture and the bad inputs
    * - ``eco/``
-     - RTL patches of a metal-only change (none in release 2.0)
+     - RTL patches of a metal-only change (none in releases 2.0 and 2.1)
    * - ``scripts/``
      - the project's own checks (floorplan and scan targets, chain balance,
        simulations, capture patterns and fault simulation, IR drop in
@@ -1083,8 +1083,11 @@ Synthesis and the layout stages have targets of their own (``synth``,
    * - ``make signoff``
      - the release: the layout, its whole sign-off run
        (``signoff/vdb.toml``), every own check and the hand-off views with
-       their checks (``make checks-base``), and the metal-only ECO stage
-       with no patch (``make check-eco-unchanged``)
+       their checks (``make checks-base``), the metal-only ECO stage with
+       no patch (``make check-eco-unchanged``) and on its test patch
+       (``make check-eco-spare-test``), and last every bad input (``make
+       check-bad-inputs``). Every part runs, and the target fails if one
+       of them failed
    * - ``make checks-base``
      - the own checks and the hand-off views alone, on the final layout,
        which make builds first if its inputs changed
@@ -1107,6 +1110,18 @@ Synthesis and the layout stages have targets of their own (``synth``,
    * - ``make check-eco-unchanged``
      - the metal-only ECO stage with no patch, whose netlist and DEF must
        equal those of the base byte for byte
+   * - ``make eco-spare-test``
+     - the metal-only ECO stage on the test patch
+       ``tests/cases/eco_spare_flops.patch``, which adds one core register
+       (``STATUS[19]``) and one pixel register (``STATUS[18]``), each mapped
+       onto a free spare flop of its clock, with its proof. It runs in
+       ``build/eco_spare_test`` beside a copy of the base's DEF and spare
+       record, so ``signoff/vdb_eco.toml`` can judge it with ``-D
+       build=build/eco_spare_test``. The base is read where it stands
+   * - ``make check-eco-spare-test``
+     - ``make eco-spare-test``, then the scan shift of that ECO netlist
+       through the chains of the base's scan description, since every
+       spare flop that the patch takes keeps its place in its chain
    * - ``make equivalence-fold FOLD_REFERENCE=FOLDER``
      - the synthesis of ``rtl/`` against another RTL copy, and that copy's
        synthesis against ``rtl/``
@@ -1131,6 +1146,13 @@ Synthesis and the layout stages have targets of their own (``synth``,
        of every mode against the flat layout at each corner
    * - ``make check-ir-shift check-clocks``
      - static IR drop in shift and the clock trees of the final layout
+   * - ``make check-bad-inputs``
+     - every bad-input switch run once on the base layout
+       (``flow/bad_inputs.mk``), each in a folder of its own below
+       ``build/vdb/check/bad_inputs``. Each must fail with its check's own
+       failure line. The files that a switch reads must exist already, and
+       no file of the good flow is rebuilt. ``make check-bad-inputs-eco``
+       runs them on the ECO layout
    * - ``make layout-picture``
      - the README's picture, 800 px wide, drawn from the final GDS into
        ``runs/vdb_layout.png`` (``PICTURE_GDS`` and ``PICTURE`` name other
@@ -1166,6 +1188,9 @@ These variables change a build or a check from the command line.
    * - ``IR_TAPS``
      - feeds each rail from its first N taps only in ``make
        check-ir-shift``
+   * - ``BAD_INPUTS``
+     - the switches that ``make check-bad-inputs`` runs, by name (such as
+       ``BAD_INPUTS="scan-chain bist"``), all of them by default
 
 Own checks
 ~~~~~~~~~~
@@ -1173,8 +1198,11 @@ Own checks
 The sign-off command is ``signoff``, configured by ``signoff/vdb.toml`` for
 the layout and ``signoff/vdb_eco.toml`` for a metal-only ECO on it, which
 share ``signoff/vdb_common.toml``. Only its SIGNOFF PASS counts as signed
-off. The project's own scripts cover what it does not measure, and most of
-them have a switch that feeds them a bad input, on which they must fail.
+off. The project's own scripts cover what it does not measure. Each of them
+but the review bench has a bad input, on which it must fail, and ``make
+check-bad-inputs`` runs every one of them. The table gives the switches by
+check. ``doc/verification.rst`` (Bad inputs) lists each switch with what it
+spoils and its runs.
 
 .. list-table::
    :header-rows: 1
@@ -1187,10 +1215,17 @@ them have a switch that feeds them a bad input, on which they must fail.
      - the flow's settings, then starting utilization, outline, macro
        places and orientation, keep-outs, pin sides, supply taps, grid
        layers, spare cells and chain balance of the placed design
-     - none
+     - the floorplan stage's DEF, read by the same script as the start of
+       placement (``START_DEF``, no scan flops) and as the placed layout
+       (``PLACE_DEF``, no grid), through ``make check-floorplan-def``
    * - ``chains``, ``chains-final``
      - chain balance of the synthesized or final netlist
-     - none
+     - ``CHAIN_LIMIT_PCT=2``, through ``make chains-limit`` on the final
+       netlist
+   * - ``unit-sizes``
+     - cells, flops and area per unit of the synthesized netlist, which
+       must add up to the netlist with a LEF size for every master
+     - ``UNIT_FAULT=drop`` or ``master``
    * - ``check-scan``
      - scan shift through every chain, with every macro enable watched
      - ``SCAN_FAULT=chain``, ``enable`` or ``order``
@@ -1208,7 +1243,9 @@ them have a switch that feeds them a bad input, on which they must fail.
      - ``RESET_FAULT=tests/faults/reset_mbist_fail.patch``
    * - ``check-review``
      - the review bench on the final netlist
-     - none
+     - none. Every case but ``latency_hstart0`` was seen to fail on
+       faulty RTL instead (that of an earlier release, a changed copy of
+       ``rtl/`` or a mutant), as ``doc/verification.rst`` records
    * - ``check-ir-shift``
      - static IR drop in shift with random scan data
      - ``IR_LIMIT_PCT``
@@ -1217,9 +1254,11 @@ them have a switch that feeds them a bad input, on which they must fail.
        pins, in both modes at both corners
      - ``CLOCK_SKEW_PS``, ``CLOCK_FAULT=buffer``
    * - ``check-views``
-     - LEF against GDS and routed nets, timing models against the flat
-       layout
-     - ``LEF_VIEW_FAULT``, ``TIMING_VIEW_FAULT=corner`` or ``mode``
+     - LEF against GDS and routed nets, with the cover of Metal1 to Metal5
+       and the pins' openings, timing models against the flat layout
+     - ``LEF_VIEW_FAULT=shift``, ``layer``, ``outline``, ``obstruction``,
+       ``uncover``, ``cover-pin``, ``antenna-area`` or ``antenna-layer``,
+       ``TIMING_VIEW_FAULT=corner`` or ``mode``
    * - ``check-handoff-sdc``
      - stand-alone constraints against the project's
      - ``SDC_FAULT=offset`` or ``corner``
@@ -1228,7 +1267,13 @@ them have a switch that feeds them a bad input, on which they must fail.
      - ``COMPARE_FAULT=pin``
    * - ``metal-eco-patch``, ``metal-eco``
      - the ECO patch after mapping, and that no cell moved
-     - ``ECO_FAULT=load``, ``ECO_FAULT=move``
+     - ``ECO_FAULT=load`` (on the one-gate test patch
+       ``tests/faults/eco_read_idle.patch``), ``ECO_FAULT=move``
+   * - ``eco-spare-test``, ``check-eco-spare-test``
+     - new registers on free spare flops of their clocks, the proof, and
+       the scan shift of the ECO netlist with the base's chains
+     - ``ECO_TEST_FAULT=flops``, seven new pixel registers against the six
+       pixel spare flops, on which the stage must stop
    * - ``check-eco-unchanged``
      - the ECO stage with no patch leaves the base as it is
      - another base (``ECO_BASE_NETLIST`` or ``ECO_BASE_DB``)
