@@ -5,33 +5,35 @@ Integration notes
 chip and its scaler, and it needs nothing from the chip beyond its pins, two
 clocks and the supplies. The chip takes it as a GDS with a LEF abstract,
 Liberty timing models, netlists, parasitics, constraints by mode and the scan
-hand-off, all written by ``make handoff`` (see Views below). The figures here
-are those of the release 1.3 build, whose layout is that of release 1.2, the
-metal-only ECO on the base layers of release 1.2 (see Metal-only changes
-below). Those of release 1.2 stand in this document at commit ``553ab2a``,
-those of release 1.1 at commit ``d8f61fe``, and those of release 1.0 at
-commit ``5f7edf6``.
+hand-off, all written by ``make handoff`` (see Views below). These notes
+describe release 2.1. Its layout is that of release 2.0, built again from the
+same RTL and scripts, and its LEF abstract is new (see Changes from release
+2.0). Several of the measured figures below still come from the ECO layout
+that releases 1.2 and 1.3 shipped, with the run that made them, and the
+``make signoff`` of release 2.1 measures them again. The notes of release 2.0
+stand in this document at commit ``78a5f67``, those of release 1.3 at commit
+``bbd9116``, those of release 1.2 at ``553ab2a``, those of release 1.1 at
+``d8f61fe``, and those of release 1.0 at ``5f7edf6``.
 
 Placement at the top
 --------------------
 
-The die is 2,690.40 by 1,357.02 um (3.651 mm2), as in the LEF abstract that
-``make checks-eco`` wrote at commit ``1758f51`` (the ECO layout of release
-1.2), the same outline as in release 1.1. The core of 2,650.08 by 1,311.66 um
-lies 20.16 um inside it on the west and east and 22.68 um on the north and
-south. The outline is frozen from release 1.1 on, so these figures hold for
-every later layout. The floorplan fixes only the edge and span of each pin
-group, so the pin places below are those of the release 1.2 base layout,
-which the metal-only ECO keeps, and a later base layout's LEF gives its own.
-The ADC bus and ``clk_core`` enter on the west edge, the pixel bus,
+The die is 2,690.40 by 1,357.02 um (3.651 mm2). The core of 2,650.08 by
+1,311.66 um lies 20.16 um inside it on the west and east and 22.68 um on the
+north and south. The outline has been frozen since release 1.1
+(``flow/config.mk``), so these figures hold for every later layout. The
+signal pins are fixed as well. The floorplan puts each of them at the place
+that ``flow/pin_positions.tcl`` gives, so a new layout keeps the pin places
+below. The ADC bus and ``clk_core`` enter on the west edge, the pixel bus,
 ``clk_pix`` and ``rst_pix_n`` leave on the east edge, and the register port,
 ``rst_core_n`` and the test and BIST pins use the north edge through the pin
-channel between the two halves of the north SRAM strip. Place the ADC receivers on the west side and the scaler on
-the east side, since the port budgets assume short wires there.
+channel between the two halves of the north SRAM strip. Place the ADC
+receivers on the west side and the scaler on the east side, since the port
+budgets assume short wires there.
 
 Every signal pin lies on the die edge. Coordinates are pin centres in um from
-the die's lower left corner, taken from the same LEF abstract (the final DEF
-gives the same places).
+the die's lower left corner, and the LEF abstract and the final DEF give the
+same places.
 
 =================================== ====== ================ ======================
 pins                                edge   layer            span
@@ -104,8 +106,9 @@ The grid is fed only at three TopMetal2 taps per rail on the north edge and
 three on the south edge, at a sixth, a half and five sixths of the core width.
 The chip's supply straps must land on all twelve taps. On the north edge the
 VDD taps lie at y 1,348.34 um and the VSS taps at 1,341.34 um, and on the
-south edge at 8.68 um (VDD) and 15.68 um (VSS), each 10 um wide (from the
-same LEF abstract).
+south edge at 8.68 um (VDD) and 15.68 um (VSS), each 10 um wide. The grid
+script places them from the outline and the ring, so every layout has them
+there.
 
 The specification allows 2% of static drop per rail at 1.25 times the power of
 1080p60 random full-swing video, and 2% in shift with random data, for the
@@ -340,9 +343,9 @@ The arrivals are those of the timing models at the same corner, and they
 rest on the same scaled parasitics, so they are estimates. ``make
 handoff-test`` times every file against the project's constraints at its
 own corner. ``doc/test_procedure.rst`` (Constraints by mode) gives the
-arrivals and that comparison, made by ``make checks-eco`` at commit
-``1758f51`` (the ECO layout of release 1.2), in which all eight files agreed
-with the project's constraints.
+arrivals and that comparison, made by the ``make signoff`` of release 2.0
+(commit ``0d1c40d``, run ``r13``), in which all eight files agreed with the
+project's constraints.
 
 Bring-up
 --------
