@@ -4,19 +4,19 @@ vdb,bench_adc_to_fifo_cycles,12
 vdb,bench_pixels_per_cycle,2
 vdb,bench_workload_active_end_ns,2.38628e+06
 vdb,bench_workload_active_start_ns,904855
-vdb,cell_area_um2,827065
+vdb,cell_area_um2,827011
 vdb,core_area_um2,3.476e+06
 vdb,die_area_um2,3.65093e+06
 vdb,excepted_endpoints,448
 vdb,exceptions,17
-vdb,hold_slack_ns,0.127605
+vdb,hold_slack_ns,0.124171
 vdb,max_delays_ns,8.695
 vdb,period_ns,8.695
-vdb,power_mw,54.7596
-vdb,setup_slack_ns,1.95562
+vdb,power_mw,55.2839
+vdb,setup_slack_ns,1.9502
 vdb,synth_cells,40937
 vdb,timed_endpoints,89467
-vdb,wire_length_um,2.60112e+06
+vdb,wire_length_um,2.60615e+06
 vdb-eco,adc_to_fifo_spread_cycles,0
 vdb-eco,bench_adc_to_fifo_cycles,12
 vdb-eco,bench_pixels_per_cycle,2
