@@ -250,7 +250,7 @@ What failed or stayed unchecked
 * The first candidate's pins (above). The LEF comparison with release 1.3
   still fails on the obstructions of Metal2 to Metal5, which follow the new
   routing. The outline, the pins, Metal1, TopMetal1 and TopMetal2 are equal
-  (``doc/integration.rst``, Changes from release 1.3).
+  (``doc/integration.rst``, Changes from release 2.0, Release 2.0 against release 1.3).
 * The figures of the spares' cost rest on single placements each, and two
   pairs disagree in sign, so only the bound of about 0.1 ns is known.
 * ``clock_stop_close`` runs two pixel clocks between the stops. The case of

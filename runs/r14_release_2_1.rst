@@ -1,5 +1,5 @@
 Release 2.1: a fixed LEF cover, spare flops for the ECO stage, whole sign-off of commit 90aef4a
-==============================================================================================
+===============================================================================================
 
 Release 2.1 keeps the base layers of release 2.0. Its RTL, constraints and
 layout scripts are those of 2.0, so ``make final`` builds the same layout
@@ -13,7 +13,10 @@ threads and ran the whole sign-off, every own and hand-off check, the ECO
 stage with no patch and with its test patch, and every bad input. Then
 ``signoff run signoff/vdb.toml --release`` ran on the same build.
 
-@RELEASE@
+The layout is the same: the final netlist and DEF of the release build have
+the same SHA-256 as those of a build of ``78a5f67`` (the last commit of
+release 2.0), and the whole run measured every figure of release 2.0 again
+(setup +1.950 ns, hold +0.124 ns, 55.28 mW).
 
 The LEF cover
 -------------
@@ -122,7 +125,9 @@ clock gate and on one clocked on the falling edge, and a register without a
 reset was proved equal with its ``RESET_B`` held by a spare inverter. A new
 register with a reset of its own was not tried. The released layout carries
 no patch: ``eco/`` holds none, and ``make check-eco-unchanged`` still finds
-the stage's netlist and DEF equal to the base. @ECOTEST@
+the stage's netlist and DEF equal to the base. In the release's ``make signoff`` (``make check-eco-spare-test``) the stage
+on the test patch ran from an empty folder, its proof ended ``EQUIVALENT
+(exit 0)``, and the scan shift of its netlist passed all eight chains.
 
 R-8 with one pixel clock between the stops
 ------------------------------------------
@@ -157,4 +162,133 @@ R-9. Seeds 1 to 3 at core periods of 8.6 to 8.8 ns, and stop distances of 3
 to 36 pixel clocks in a copy of the bench, passed too; the committed case
 runs one distance per parity.
 
-@WHOLE@
+Whole run
+---------
+
+In a clean clone of ``90aef4a`` with an empty ``build/``, ``make signoff
+SIGNOFF_ARGS=--record`` built the layout in 6 minutes at 8 threads
+(07:15 to 07:20) and ran the whole sign-off, which took 75 minutes (to
+08:35), the DRC check with the kit's extra rules most of it::
+
+    PASS  slack        84 of 84 items passed, 516 s
+    PASS  lvs          10 of 10 items passed, 904 s
+    PASS  ir           2 of 2 items passed, 1438 s
+    PASS  mutants      2 of 2 items passed, 1724 s
+    PASS  drc          3 of 3 items passed, 4483 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vdb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+With ``--record`` the run writes its figures into ``runs/signoff.csv`` in
+place of comparing them, so the file now holds the release's own figures
+(in place of those of the 2.0 candidate ``3ee2e8a``). The mutant check
+caught 29 of 30 in the general draw and 20 of 20 in the control draw, with
+the ``line_lock`` ``MEASURE`` survivor of every release, and coverage was
+98.2% of lines and 97.1% of branches, as in release 2.0.
+
+=================================== ==================== ====================
+figure                              release 2.1          release 2.0 (r13)
+=================================== ==================== ====================
+setup slack, slow, functional       +1.950 ns            +1.950 ns
+hold slack, fast                    +0.124 ns            +0.124 ns
+setup slack, shift                  +3.746 ns            +3.746 ns
+port skew                           0.126 ns             0.126 ns
+placed cells                        49,618               49,618
+cell area                           827,011 um2          827,011 um2
+workload power                      55.28 mW             55.28 mW
+IR drop, workload                   0.47% (5.63 mV)      0.47% (5.63 mV)
+DRC, LVS, antennas                  0, pass, 0           0, pass, 0
+=================================== ==================== ====================
+
+Own checks and hand-off
+-----------------------
+
+``make checks-base`` followed in the same ``make signoff`` (08:35 to about
+09:07), then ``make check-eco-unchanged`` and ``make check-eco-spare-test``,
+and every one passed:
+
+=========================================== ===================================================
+check                                       release 2.1
+=========================================== ===================================================
+starting utilization                        51.97% at the start of placement
+chain balance                               839, 839, 838, 838, 839, 838, 838 and 863 flops,
+                                            2.98% apart
+scan shift, eight chains                    pass
+memory BIST                                 ``mbist_done`` on pixel clock 10,252, no fail, at
+                                            every phase
+four-state reset, RTL and netlist           pass
+review bench, final netlist                 nine cases pass, ``clock_stop_one`` in 105 s
+IR drop in shift, random data               0.33% (4.00 mV VDD, 3.96 mV VSS)
+clock skew at the flops                     109 ps core, 84 ps pixel, 154 ps group B in shift
+LEF check                                   0 failures
+timing models against the flat layout       14.8 ps at most (func and mbist slow), reset pins
+                                            within 11.3 ps, 0 missing arcs
+scan capture                                72 patterns, 478,560 + 7,992 bits, 6,144 masked,
+                                            0 wrong
+stuck-at coverage of capture                87.1% of 1,000 sampled faults (84.9% to 89.0%)
+ECO stage, no patch                         netlist and DEF equal to the base
+ECO stage, test patch                       proof EQUIVALENT, scan shift pass
+=========================================== ===================================================
+
+The vectorless functional IR estimate, printed but not judged, read 2.02%
+on VDD and 1.99% on VSS at 1.25 times an every-flop-toggles power of
+182.59 mW, as on release 2.0.
+
+``make compare-release`` on the release build: against the views of
+release 2.0 (2.0's LEF writer on the same layout) it failed on the
+obstructions of Metal1 to Metal5 alone (5 LEF differences, 0 antenna, model,
+constraint or scan differences; the test procedure differs by the rewritten
+paragraph on the test pins). Against the build without spares it passed
+with the antenna figures of 230 pins different.
+
+Bad inputs
+----------
+
+``make check-bad-inputs`` ran last in the same ``make signoff`` and ended::
+
+    check-bad-inputs: 33 of 33 switches failed as expected, 0 did not, in 790 s with 2 at a time
+
+These were the first runs on a release build of ``SDC_FAULT``,
+``CAPTURE_FAULT``, ``COVERAGE_FAULT`` and ``TIMING_VIEW_FAULT`` since
+release 1.3, and the first of ``LEF_VIEW_FAULT=uncover``, ``cover-pin`` and
+``ECO_TEST_FAULT=flops``. The switches and what each spoils are listed in
+``doc/verification.rst`` (Bad inputs). ``make signoff`` exited 0 after 134
+minutes.
+
+Release run
+-----------
+
+``signoff run signoff/vdb.toml --release`` on the same build, with an
+output folder of its own, started once the whole run and the hand-off had
+ended (09:09) and took 21 minutes. At a release of over 10,000 cells the
+command leaves out the kit's extra DRC rules, which the whole run passed::
+
+    PASS  slack        84 of 84 items passed, 428 s
+    PASS  drc          3 of 3 items passed, 937 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          10 of 10 items passed, 1226 s
+    SIGNOFF PASS vdb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its record check compared the figures with the renewed
+``runs/signoff.csv`` and passed.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``3b4a4ed`` (before the spare flop and
+bad-input merges) with an empty ``HOME`` passed in 10 minutes, and on a clean
+clone of the release commit ``90aef4a`` in 8 minutes.
+
+Left open
+---------
+
+* The review bench repeats the checks after the restart in
+  ``clock_stop_close`` and ``clock_stop_one``, about 37 lines.
+* ``scripts/eco_patch.py`` stops with a bare ``StopIteration`` where
+  ``ECO_FAULT=load`` meets an empty patch, not with a plain message.
+* The ECO stage does not turn the enable of a gated register into a data
+  mux, and a new register with a reset of its own was not tried.
+* The pin spacing of the LEF cover comes from the technology rules alone;
+  no chip router was run against the abstract.
+* The fold proof's bad input is left out of ``make check-bad-inputs`` (28
+  minutes, undecided).
+

@@ -158,3 +158,13 @@ cell area without fill.
      - 0
      - 827,011
      - ``r13_release_2_0.rst``
+   * - r14
+     - 90aef4a
+     - release 2.1 (layout of r13), whole sign-off and release
+     - +1.950
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 827,011
+     - ``r14_release_2_1.rst``
