@@ -371,6 +371,9 @@ switch                       what it spoils                     check that fails
                              left on its base net
 ``ECO_FAULT=move``           one spare, moved by a site before  ``metal-eco-step``
                              the layout step's cell check
+``ECO_TEST_FAULT=flops``     the stage's test patch, with seven ``eco-spare-test``
+                             new pixel registers against six
+                             free pixel spare flops
 ``ECO_BASE_DB``              the base of the ECO stage, the     ``check-eco-unchanged``
                              placed database in place of the
                              final one
@@ -392,8 +395,11 @@ switch                       what it spoils                     check that fails
                              left out of a copy of the RTL
 ``LEF_VIEW_FAULT``           the LEF in memory: a pin shifted   ``check-lef-views``
                              or on another layer, the outline,
-                             an obstruction, or a pin's antenna
-                             area or layer (six switches)
+                             an obstruction, a pin's antenna
+                             area or layer, part of the wiring
+                             uncovered (``uncover``) or a pin
+                             covered (``cover-pin``), eight
+                             switches
 ``TIMING_VIEW_FAULT=corner`` the model of each wrapper, that of ``check-timing-views``
                              another corner
 ``TIMING_VIEW_FAULT=mode``   the model of each wrapper, that of ``check-timing-views``
@@ -432,6 +438,12 @@ reported ``NOT seen, the check passed`` and failed, one with
 ``ECO_FAULT=load`` and no patch stopped in the spare mapping without its
 failure line and failed, and one on the ECO layout before its hand-off views
 existed reported the missing files and failed.
+
+Release 2.1 adds ``LEF_VIEW_FAULT=uncover``, ``LEF_VIEW_FAULT=cover-pin``
+and ``ECO_TEST_FAULT=flops``, 33 switches in all. The three new ones failed
+as expected on a copy of the 2.0 base build at commit ``750b9c9`` (40, 40
+and 92 s). In the ``make signoff`` of release 2.1 (commit ``90aef4a``, run r14) all 33
+failed as expected, in 790 s two at a time.
 
 The fold proof against a wrong reference (``flow/fold_proof.mk``) is left
 out, because it takes about 28 minutes and ends undecided rather than on a
