@@ -62,25 +62,50 @@ final: $(FINAL_DB)
 # stage with no patch, which must leave the base as it is, and on its test
 # patch with new registers (flow/metal_eco.mk).
 # Then every check must fail on its bad input (flow/bad_inputs.mk).
-# Every check runs, and the target fails if any of them failed.
+# Every part runs, and the target fails if any of them failed. At the end it
+# lists each part's verdict with the folder that holds its results, also
+# kept in RELEASE_SUMMARY.
 FINAL_NETLIST := $(FINAL_DB:.odb=.v)
 SIGNOFF_ARGS ?=
+RELEASE_SUMMARY = $(LAYOUT_CHECK_DIR)/release.txt
+
 signoff: $(FINAL_DB)
-	@status=0; \
-	signoff run signoff/vdb.toml -j $(THREADS) --out build/signoff/vdb $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks-base || status=1; \
-	$(MAKE) --no-print-directory check-eco-unchanged || status=1; \
-	$(MAKE) --no-print-directory check-eco-spare-test || status=1; \
-	$(MAKE) --no-print-directory check-bad-inputs || status=1; \
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@rm -f $(RELEASE_SUMMARY); status=0; \
+	part() { what=$$1; results=$$2; shift 2; \
+	    if "$$@"; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    printf '%-32s %-5s %s\n' "$$what" $$verdict "$$results" >> $(RELEASE_SUMMARY); }; \
+	part "sign-off, base layout" build/signoff/vdb \
+	    signoff run signoff/vdb.toml -j $(THREADS) --out build/signoff/vdb $(SIGNOFF_ARGS); \
+	part "own checks, base layout" "$(LAYOUT_CHECK_DIR) $(HANDOFF_DIR) $(HANDOFF_WORK_DIR)" \
+	    $(MAKE) --no-print-directory checks-base; \
+	part "ECO stage with no patch" $(ECO_DIR) $(MAKE) --no-print-directory check-eco-unchanged; \
+	part "ECO stage on its test patch" "$(ECO_TEST_DIR)/metal_eco $(ECO_TEST_CHECK_DIR)" \
+	    $(MAKE) --no-print-directory check-eco-spare-test; \
+	part "bad inputs, base layout" $(BAD_INPUT_DIR) $(MAKE) --no-print-directory check-bad-inputs; \
+	echo "Release run of $(FINAL_DB):"; \
+	cat $(RELEASE_SUMMARY); \
+	echo "Own checks of the base layout ($(LAYOUT_CHECK_DIR)/verdicts.txt):"; \
+	cat $(LAYOUT_CHECK_DIR)/verdicts.txt; \
 	exit $$status
 
-# The project's own checks and the hand-off views of the base layout
+# The project's own checks and the hand-off views of the base layout. Every
+# check runs, and its verdict goes into verdicts.txt of the layout's check
+# folder, $(2).
 OWN_CHECKS := check-floorplan chains-final check-reset check-review check-ir-shift check-clocks handoff
 
+define own_checks
+	@mkdir -p $(2)
+	@+rm -f $(2)/verdicts.txt; status=0; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check $(1); then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    printf '%-16s %s\n' $$check $$verdict >> $(2)/verdicts.txt; \
+	done; \
+	cat $(2)/verdicts.txt; exit $$status
+endef
+
 checks-base: $(FINAL_DB)
-	@status=0; for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
-	done; exit $$status
+	$(call own_checks,CHECK_NETLIST=$(FINAL_NETLIST),$(LAYOUT_CHECK_DIR))
 
 chains-final: $(FINAL_DB)
 	python3 scripts/chain_balance.py $(FINAL_NETLIST)
@@ -96,6 +121,12 @@ check-floorplan: $(PLACE_DB)
 	PLACE_DEF=$(PLACE_DEF) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	python3 scripts/chain_balance.py $(PLACE_NETLIST)
 
+# Results of every check of a layout go below LAYOUT_CHECK_DIR, by default
+# the check folder of the build. The metal-only ECO and its spare test pass
+# folders of their own (flow/metal_eco.mk), so they never overwrite the base
+# layout's results.
+LAYOUT_CHECK_DIR ?= $(BUILD_DIR)/check
+
 # Simulation checks: scan shift and memory BIST on a netlist, reset on the RTL
 # and a netlist. CHECK_NETLIST may name the routed netlist. The scan shift
 # takes its chains from the hand-off scan description, which is written from
@@ -110,15 +141,15 @@ CHECK_SIMULATION = python3 scripts/check_simulation.py --simulate '$(call SIMULA
 .PHONY: check-scan check-bist check-reset
 
 check-scan: $(CHECK_NETLIST) $(SCAN_CHAINS)
-	$(CHECK_SIMULATION) --out $(BUILD_DIR)/check/scan$(if $(SCAN_FAULT),_fault) \
+	$(CHECK_SIMULATION) --out $(LAYOUT_CHECK_DIR)/scan$(if $(SCAN_FAULT),_fault) \
 	    scan --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
 
 check-bist: $(CHECK_NETLIST) $(BIST_PROCEDURE)
-	$(CHECK_SIMULATION) --out $(BUILD_DIR)/check/bist$(if $(BIST_FAULT),_fault) \
+	$(CHECK_SIMULATION) --out $(LAYOUT_CHECK_DIR)/bist$(if $(BIST_FAULT),_fault) \
 	    bist --netlist $(CHECK_NETLIST) --procedure $(BIST_PROCEDURE) $(if $(BIST_FAULT),--fault)
 
 check-reset: $(CHECK_NETLIST)
-	$(CHECK_SIMULATION) --out $(BUILD_DIR)/check/reset$(if $(RESET_FAULT),_fault) \
+	$(CHECK_SIMULATION) --out $(LAYOUT_CHECK_DIR)/reset$(if $(RESET_FAULT),_fault) \
 	    reset --netlist $(CHECK_NETLIST) $(if $(RESET_FAULT),--fault $(RESET_FAULT))
 
 # Review bench on a netlist, by default the final one as it stands, which
@@ -129,7 +160,7 @@ REVIEW_ALL_CASES := clock_stop clock_stop_close clock_stop_one rgbhv_offset late
     status_reset lock_step
 REVIEW_CASES ?= $(REVIEW_ALL_CASES)
 REVIEW_RTL ?=
-REVIEW_DIR = $(BUILD_DIR)/check/review
+REVIEW_DIR = $(LAYOUT_CHECK_DIR)/review
 
 .PHONY: check-review review-rtl
 
@@ -154,7 +185,6 @@ CHECK_SPEF ?= $(BUILD_DIR)/final/$(BLOCK)_final.spef
 TYPICAL_LIB_FILES ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                      $(KIT_DIR)/sg13g2_sram/lib/$(MACRO_MASTER)_typ_1p20V_25C.lib
 CHECK_RESULTS = grep -E '^(PASS|FAIL|ir-|estimate|clocks)'
-LAYOUT_CHECK_DIR ?= $(BUILD_DIR)/check
 
 .PHONY: check-ir-shift check-clocks
 

@@ -1010,6 +1010,32 @@ version or thread count. Synthesis runs again when the RTL,
 change. The make rules in ``flow/*.mk`` are not part of these stamps, so a
 change there rebuilds nothing.
 
+The checks write their results apart from the stages, in folders of the
+layout that they check, so a check of an ECO layout never overwrites a
+result of the base. ``LAYOUT_CHECK_DIR`` names the check folder of a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - layout
+     - results
+   * - base
+     - ``build/vdb/check`` (own checks, simulations and bad inputs),
+       ``build/vdb/handoff`` and ``build/vdb/handoff_test`` (hand-off views
+       and their checks)
+   * - metal-only ECO
+     - ``check``, ``handoff`` and ``handoff_test`` below
+       ``build/vdb/metal_eco``
+   * - ECO spare test
+     - ``build/eco_spare_test/metal_eco`` (the stage) and its ``check``
+       folder (scan shift)
+
+``make checks-base`` and ``make checks-eco`` write the verdict of each check
+into ``verdicts.txt`` of the check folder. ``make signoff`` lists, at its
+end, the verdict of each of its parts with the folders that hold its
+results, and keeps the list in ``build/vdb/check/release.txt``.
+
 Repository
 ~~~~~~~~~~
 
@@ -1087,7 +1113,8 @@ Synthesis and the layout stages have targets of their own (``synth``,
        no patch (``make check-eco-unchanged``) and on its test patch
        (``make check-eco-spare-test``), and last every bad input (``make
        check-bad-inputs``). Every part runs, and the target fails if one
-       of them failed
+       of them failed. At its end it lists each part's verdict and results
+       folders
    * - ``make checks-base``
      - the own checks and the hand-off views alone, on the final layout,
        which make builds first if its inputs changed
@@ -1176,6 +1203,8 @@ These variables change a build or a check from the command line.
      - the layout without spare cells (see Spare cells)
    * - ``CHECK_NETLIST``, ``CHECK_DEF``, ``CHECK_SPEF``
      - the netlist, DEF and SPEF that the simulation and layout checks read
+   * - ``LAYOUT_CHECK_DIR``
+     - the folder of the checks' results, ``build/vdb/check`` by default
    * - ``REVIEW_CASES``, ``REVIEW_RTL``
      - a subset of the review cases, and an RTL copy for ``make
        review-rtl``

@@ -55,20 +55,20 @@ $(call bad_input,eco-move,metal-eco-step ECO_FAULT=move ECO_STEP_DB=$$(BAD_OUT)/
 $(call bad_input,eco-base,check-eco-unchanged ECO_BASE_DB=$(PLACE_DB),differ: byte,$(ECO_STEM).odb $(ECO_STEM).v $(ECO_STEM).def $(ECO_DIR)/proof.done $(PLACE_DB) $(PLACE_NETLIST) $(PLACE_DEF))
 
 # Simulations on the hand-off scan netlist and the final netlist. They write
-# below BUILD_DIR/check, so each gets a BUILD_DIR of its own and its inputs
-# by name.
+# below LAYOUT_CHECK_DIR, so each is given the switch's folder there and its
+# inputs by name.
 $(call bad_input,coverage-order,fault-coverage COVERAGE_FAULT=order FAULT_DIR=$$(BAD_OUT),^fault-coverage: FAIL: fault-free run: [1-9],$(COVERAGE_NEEDS))
-$(call bad_input,bist,check-bist CHECK_NETLIST=$(SCAN_NETLIST) BIST_PROCEDURE=$(TEST_PROCEDURE) BIST_FAULT=1 BUILD_DIR=$$(BAD_OUT),^bist FAIL,$(SCAN_NETLIST) $(TEST_PROCEDURE))
+$(call bad_input,bist,check-bist CHECK_NETLIST=$(SCAN_NETLIST) BIST_PROCEDURE=$(TEST_PROCEDURE) BIST_FAULT=1 LAYOUT_CHECK_DIR=$$(BAD_OUT),^bist FAIL,$(SCAN_NETLIST) $(TEST_PROCEDURE))
 $(call bad_input,capture-edges,check-capture CAPTURE_FAULT=edges HANDOFF_WORK_DIR=$$(BAD_OUT),^capture FAIL,$(SCAN_NEEDS) $(CAPTURE_REFERENCE))
 $(call bad_input,capture-order,check-capture CAPTURE_FAULT=order HANDOFF_WORK_DIR=$$(BAD_OUT),^capture FAIL,$(SCAN_NEEDS) $(CAPTURE_REFERENCE))
-$(call bad_input,scan-chain,$(SCAN_GOAL) SCAN_FAULT=chain BUILD_DIR=$$(BAD_OUT),^scan FAIL,$(SCAN_NEEDS))
-$(call bad_input,scan-enable,$(SCAN_GOAL) SCAN_FAULT=enable BUILD_DIR=$$(BAD_OUT),^scan FAIL,$(SCAN_NEEDS))
-$(call bad_input,scan-order,$(SCAN_GOAL) SCAN_FAULT=order BUILD_DIR=$$(BAD_OUT),^scan FAIL,$(SCAN_NEEDS))
-$(call bad_input,reset,check-reset CHECK_NETLIST=$(FINAL_NETLIST) RESET_FAULT=tests/faults/reset_mbist_fail.patch BUILD_DIR=$$(BAD_OUT),^reset FAIL,$(FINAL_NETLIST) tests/faults/reset_mbist_fail.patch)
+$(call bad_input,scan-chain,$(SCAN_GOAL) SCAN_FAULT=chain LAYOUT_CHECK_DIR=$$(BAD_OUT),^scan FAIL,$(SCAN_NEEDS))
+$(call bad_input,scan-enable,$(SCAN_GOAL) SCAN_FAULT=enable LAYOUT_CHECK_DIR=$$(BAD_OUT),^scan FAIL,$(SCAN_NEEDS))
+$(call bad_input,scan-order,$(SCAN_GOAL) SCAN_FAULT=order LAYOUT_CHECK_DIR=$$(BAD_OUT),^scan FAIL,$(SCAN_NEEDS))
+$(call bad_input,reset,check-reset CHECK_NETLIST=$(FINAL_NETLIST) RESET_FAULT=tests/faults/reset_mbist_fail.patch LAYOUT_CHECK_DIR=$$(BAD_OUT),^reset FAIL,$(FINAL_NETLIST) tests/faults/reset_mbist_fail.patch)
 
-# Hand-off views. The timing-view check keeps its fault logs beside the good
-# ones, under names of their own (model_func_slow_corner_fault.log), and
-# writes its wrappers there too, so its two faults run one after the other.
+# Hand-off views. The timing-view check keeps its fault logs and wrappers
+# beside the good ones, under names of their own
+# (model_func_slow_corner_fault.log), so its two faults can run side by side.
 $(call bad_input,lef-shift,check-lef-views LEF_VIEW_FAULT=shift,^FAIL lef-gds: [1-9],$(LEF_NEEDS))
 $(call bad_input,lef-layer,check-lef-views LEF_VIEW_FAULT=layer,^FAIL lef-gds: [1-9],$(LEF_NEEDS))
 $(call bad_input,lef-outline,check-lef-views LEF_VIEW_FAULT=outline,^FAIL lef-gds: [1-9],$(LEF_NEEDS))
@@ -79,7 +79,6 @@ $(call bad_input,lef-antenna-area,check-lef-views LEF_VIEW_FAULT=antenna-area,^F
 $(call bad_input,lef-antenna-layer,check-lef-views LEF_VIEW_FAULT=antenna-layer,^FAIL lef-gds: [1-9],$(LEF_NEEDS))
 $(call bad_input,timing-view-corner,check-timing-views TIMING_VIEW_FAULT=corner,^timing-views [a-z_]+: [1-9][0-9]* port checks outside,$(VIEW_NEEDS))
 $(call bad_input,timing-view-mode,check-timing-views TIMING_VIEW_FAULT=mode,^timing-views [a-z_]+: [1-9][0-9]* port checks outside,$(VIEW_NEEDS))
-bad-input-timing-view-mode: | bad-input-timing-view-corner
 $(call bad_input,compare-pin,compare-release COMPARE_FAULT=pin RELEASE_VIEWS=$(HANDOFF_DIR) COMPARE_VIEWS=$(HANDOFF_DIR) COMPARE_REPORT=$$(BAD_OUT)/release.txt,^FAIL compare-views: [1-9],$(HANDOFF_STEM).lef $(HANDOFF_MODELS) $(HANDOFF_SDC) $(SCAN_DESCRIPTION) $(TEST_PROCEDURE))
 
 # Floorplan, chain balance and unit sizes

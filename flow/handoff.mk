@@ -150,7 +150,8 @@ $(HANDOFF_CHECK)/flat_$(1)_$(2).txt: $(HANDOFF_STEM).v $(HANDOFF_STEM)_$(2).spef
 	@tail -1 $$(HANDOFF_CHECK)/flat_$(1)_$(2).log
 	@mv $$@.new $$@
 
-# The wrapper reads the corner's cell library for the ports' driving cell
+# The wrapper, written beside its log, reads the corner's cell library for
+# the ports' driving cell
 check-timing-view-$(1)_$(2): VIEW_MODEL = $(call view_model,$(1),$(2))
 check-timing-view-$(1)_$(2): VIEW_LOG = $$(HANDOFF_CHECK)/model_$(1)_$(2)$$(VIEW_SUFFIX).log
 check-timing-view-$(1)_$(2): $(HANDOFF_CHECK)/flat_$(1)_$(2).txt $(call view_model,$(1),$(2)) $$(SCAN_DESCRIPTION) \
@@ -158,7 +159,7 @@ check-timing-view-$(1)_$(2): $(HANDOFF_CHECK)/flat_$(1)_$(2).txt $(call view_mod
 	@echo FAIL > $$(VIEW_LOG:.log=.verdict)
 	@status=0; libs="$$(VIEW_LIBS_$(2))"; \
 	$$(VIEW_CHECK_ENV) VIEW_ROLE=model VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_TABLE=$$< \
-	    VIEW_SDC=constraints/$(BLOCK)_$(1).sdc \
+	    VIEW_SDC=constraints/$(BLOCK)_$(1).sdc VIEW_WRAPPER=$$(VIEW_LOG:.log=_wrapper.v) \
 	    VIEW_LEFS="$$(TECH_LEF) $$(HANDOFF_STEM).lef" VIEW_LIBS="$$$${libs%% *} $$(VIEW_MODEL)" \
 	    $$(call TIMED,model check $(1) $(2)) $$(LAYOUT_CHECK) scripts/check_timing_views.tcl > $$(VIEW_LOG) 2>&1 || status=1; \
 	$$(PYTHON_EXE) scripts/model_arcs.py $$(VIEW_MODEL) --mode $(1) --chains $$(SCAN_DESCRIPTION) >> $$(VIEW_LOG) 2>&1 || status=1; \

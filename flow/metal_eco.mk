@@ -133,7 +133,7 @@ equivalence-eco:
 	$(MAKE) --no-print-directory $(ECO_DIR)/proof.done
 
 # Whole sign-off of the ECO layout, then the project's own checks and the
-# hand-off views on it, in folders of their own
+# hand-off views on it, in folders of their own below $(ECO_DIR)
 ECO_CHECKS = CHECK_NETLIST=$(ECO_STEM).v CHECK_DEF=$(ECO_STEM).def CHECK_SPEF=$(ECO_STEM).spef \
     LAYOUT_CHECK_DIR=$(ECO_DIR)/check FINAL_DB=$(ECO_STEM).odb FINAL_STEM=$(ECO_STEM) ECO_BASE_DB=$(ECO_BASE_DB) \
     HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK_DIR=$(ECO_DIR)/handoff_test CAPTURE_REFERENCE=$(ECO_SYNTH_NETLIST)
@@ -145,13 +145,11 @@ signoff-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done
 	exit $$status
 
 checks-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done
-	@status=0; for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; \
-	done; exit $$status
+	$(call own_checks,$(ECO_CHECKS),$(ECO_DIR)/check)
 
 # Every review case on the patched RTL, part of the test command
 review-eco-rtl: $(ECO_DESIGN_JSON)
-	$(MAKE) --no-print-directory review-rtl REVIEW_RTL=$(ECO_DIR)
+	$(MAKE) --no-print-directory review-rtl REVIEW_RTL=$(ECO_DIR) LAYOUT_CHECK_DIR=$(ECO_DIR)/check
 
 # Lock, design description and testbench of the patched RTL
 function-eco: $(ECO_DESIGN_JSON)
@@ -187,9 +185,12 @@ eco-spare-test:
 
 # The test ECO's netlist must shift through the chains of the base's scan
 # description, since every spare flop it used keeps its place in its chain.
-# The shift writes into the test folder, whose netlist it must not remake.
+# The shift runs in the test build, whose netlist it must not remake, and
+# writes into the check folder of the test ECO, as checks-eco does for the
+# ECO of this build.
 ECO_TEST_NETLIST = $(ECO_TEST_DIR)/metal_eco/$(BLOCK)_metal_eco.v
+ECO_TEST_CHECK_DIR = $(ECO_TEST_DIR)/metal_eco/check
 
 check-eco-spare-test: eco-spare-test
 	$(MAKE) --no-print-directory -o $(ECO_TEST_NETLIST) check-scan CHECK_NETLIST=$(ECO_TEST_NETLIST) \
-	    SCAN_CHAINS=$(SCAN_CHAINS) BUILD_DIR=$(ECO_TEST_DIR)
+	    SCAN_CHAINS=$(SCAN_CHAINS) BUILD_DIR=$(ECO_TEST_DIR) LAYOUT_CHECK_DIR=$(ECO_TEST_CHECK_DIR)

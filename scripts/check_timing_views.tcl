@@ -49,7 +49,7 @@ if {$role eq "flat"} {
         }
         lappend ports $name
     }
-    set wrapper [file dirname $table]/wrapper_$::env(VIEW_MODE)_$::env(VIEW_CORNER).v
+    set wrapper $::env(VIEW_WRAPPER)
     set handle [open $wrapper w]
     puts $handle "module $::env(DESIGN_NAME)_wrapper ([join [dict keys $directions] {, }]);"
     dict for {name direction} $directions {
