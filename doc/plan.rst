@@ -1240,6 +1240,10 @@ spoils and its runs.
    * - target
      - what it checks
      - bad input
+   * - ``floorplan``
+     - the stage stops on a port without a position or a pin off its side
+     - ``FLOORPLAN_FAULT=side`` or ``drop``, through ``make
+       floorplan-fault``, with spoiled pin positions
    * - ``check-floorplan``
      - the flow's settings, then starting utilization, outline, macro
        places and orientation, keep-outs, pin sides, supply taps, grid

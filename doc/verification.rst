@@ -406,6 +406,10 @@ switch                       what it spoils                     check that fails
                              another mode
 ``COMPARE_FAULT=pin``        one pin of the views compared with ``compare-release``
                              themselves, moved a track
+``FLOORPLAN_FAULT=side``     the pin positions, with            ``floorplan-fault``
+                             ``adc_hsync`` on the east edge
+``FLOORPLAN_FAULT=drop``     the pin positions, with            ``floorplan-fault``
+                             ``adc_hsync`` left out
 ``START_DEF``                the start of placement, taken      ``check-floorplan-def``
                              before scan replacement
 ``PLACE_DEF``                the placed layout, taken without   ``check-floorplan-def``
@@ -447,8 +451,17 @@ failed as expected, in 790 s two at a time.
 
 The fold proof against a wrong reference (``flow/fold_proof.mk``) is left
 out, because it takes about 28 minutes and ends undecided rather than on a
-counterexample. The floorplan stage's stop on a port without a position or
-a pin off its side has no switch and was seen to fail by hand in release 2.0
+counterexample.
+
+The floorplan stage stops on a port without a position and on a pin off its
+side. ``make floorplan-fault`` runs the stage script as it stands on the
+synthesized netlist, with the pin positions of
+``tests/faults/pin_positions_side.tcl`` or ``pin_positions_drop.tcl``, in a
+folder of its own, so the good floorplan and its stamp are left as they
+are. Both switches stopped the stage with its own message on the release
+2.1 layout (``pin adc_hsync is off its side`` and ``port adc_hsync has no
+position in tests/faults/pin_positions_drop.tcl``), each in under a second.
+Until then this stop had been seen to fail by hand only, in release 2.0
 (``runs/r13_release_2_0.rst``).
 
 Surviving mutants

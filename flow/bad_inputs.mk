@@ -81,7 +81,9 @@ $(call bad_input,timing-view-corner,check-timing-views TIMING_VIEW_FAULT=corner,
 $(call bad_input,timing-view-mode,check-timing-views TIMING_VIEW_FAULT=mode,^timing-views [a-z_]+: [1-9][0-9]* port checks outside,$(VIEW_NEEDS))
 $(call bad_input,compare-pin,compare-release COMPARE_FAULT=pin RELEASE_VIEWS=$(HANDOFF_DIR) COMPARE_VIEWS=$(HANDOFF_DIR) COMPARE_REPORT=$$(BAD_OUT)/release.txt,^FAIL compare-views: [1-9],$(HANDOFF_STEM).lef $(HANDOFF_MODELS) $(HANDOFF_SDC) $(SCAN_DESCRIPTION) $(TEST_PROCEDURE))
 
-# Floorplan, chain balance and unit sizes
+# Floorplan stage, floorplan check, chain balance and unit sizes
+$(call bad_input,floorplan-side,floorplan-fault FLOORPLAN_FAULT=side FLOORPLAN_FAULT_DIR=$$(BAD_OUT),pin adc_hsync is off its side,$(SYNTH_NETLIST) $(PIN_POSITIONS))
+$(call bad_input,floorplan-drop,floorplan-fault FLOORPLAN_FAULT=drop FLOORPLAN_FAULT_DIR=$$(BAD_OUT),port adc_hsync has no position in,$(SYNTH_NETLIST) $(PIN_POSITIONS))
 $(call bad_input,floorplan-start,check-floorplan-def START_DEF=$(FLOORPLAN_DEF) SPARES_RECORD=$(BUILD_DIR)/spares/spares.txt,^FAIL scan: ,$(FLOORPLAN_DEF) $(BUILD_DIR)/spares/spares.txt)
 $(call bad_input,floorplan-placed,check-floorplan-def PLACE_DEF=$(FLOORPLAN_DEF),^FAIL grid: ,$(FLOORPLAN_DEF))
 $(call bad_input,chain-limit,chains-limit CHAIN_LIMIT_PCT=2,^FAIL chains [0-9.]+% apart,$(FINAL_NETLIST))
@@ -91,7 +93,7 @@ $(call bad_input,unit-master,unit-sizes UNIT_FAULT=master,^FAIL [0-9]+ cells of 
 # Left out: the fold proof against a wrong reference (flow/fold_proof.mk)
 # takes about 28 minutes and ends undecided, not on a counterexample.
 
-.PHONY: check-bad-inputs check-bad-inputs-eco check-floorplan-def chains-limit unit-sizes metal-eco-step
+.PHONY: check-bad-inputs check-bad-inputs-eco floorplan-fault check-floorplan-def chains-limit unit-sizes metal-eco-step
 
 # Every switch runs, and the target fails if one of them passed, stopped
 # without its check's own failure line or lacked a file
@@ -131,6 +133,22 @@ bad-input-%:
 	    verdict="NOT seen, stopped without its failure line"; \
 	fi; \
 	printf '%-20s %-44s %5d s\n' $* "$$verdict" $$(( $$(date +%s) - start )) | tee $(BAD_OUT).verdict
+
+# The floorplan stage on spoiled pin positions, with the synthesized netlist
+# of this build, in a folder of its own. FLOORPLAN_FAULT=side moves adc_hsync
+# to the east edge and FLOORPLAN_FAULT=drop leaves it without a position
+# (tests/faults/pin_positions_*.tcl), and the stage must stop on either. The
+# good stage script runs unchanged, so its stamp stays as it is.
+ifneq ($(filter-out side drop,$(FLOORPLAN_FAULT)),)
+$(error FLOORPLAN_FAULT is side or drop, not '$(FLOORPLAN_FAULT)')
+endif
+FLOORPLAN_FAULT_DIR ?= $(BUILD_DIR)/floorplan_fault
+
+floorplan-fault:
+	@test -n "$(FLOORPLAN_FAULT)" || { echo "floorplan-fault: set FLOORPLAN_FAULT to side or drop"; exit 1; }
+	@mkdir -p $(FLOORPLAN_FAULT_DIR)
+	BUILD_DIR=$(FLOORPLAN_FAULT_DIR) NETLIST=$(SYNTH_NETLIST) PIN_POSITIONS=tests/faults/pin_positions_$(FLOORPLAN_FAULT).tcl \
+	    $(LAYOUT) flow/floorplan.tcl > $(FLOORPLAN_FAULT_DIR)/floorplan.log 2>&1 || { tail -5 $(FLOORPLAN_FAULT_DIR)/floorplan.log; exit 1; }
 
 # Scripts without a make switch of their own. The floorplan check is handed
 # the floorplan stage's DEF, taken before scan replacement and the grid, as
