@@ -1301,7 +1301,8 @@ spoils and its runs.
    * - ``metal-eco-patch``, ``metal-eco``
      - the ECO patch after mapping, and that no cell moved
      - ``ECO_FAULT=load`` (on the one-gate test patch
-       ``tests/faults/eco_read_idle.patch``), ``ECO_FAULT=move``
+       ``tests/faults/eco_read_idle.patch``, and with no patch),
+       ``ECO_FAULT=move``
    * - ``eco-spare-test``, ``check-eco-spare-test``
      - new registers on free spare flops of their clocks, the proof, and
        the scan shift of the ECO netlist with the base's chains

@@ -369,6 +369,9 @@ switch                       what it spoils                     check that fails
                              tree, removed in memory
 ``ECO_FAULT=load``           one moved load of the test patch,  ``metal-eco-patch``
                              left on its base net
+``ECO_FAULT=load``, no patch the stage with no patch, where no  ``metal-eco-patch``
+                             load moves, so the fault has none
+                             to leave
 ``ECO_FAULT=move``           one spare, moved by a site before  ``metal-eco-step``
                              the layout step's cell check
 ``ECO_TEST_FAULT=flops``     the stage's test patch, with seven ``eco-spare-test``
@@ -423,7 +426,11 @@ switch                       what it spoils                     check that fails
 ``ECO_FAULT=load`` needs a patch that moves a load, and release 2.0 has none
 in ``eco/``, so it runs on the one-gate test patch
 ``tests/faults/eco_read_idle.patch`` (one ``nor2`` spare, one load moved) in
-a stage folder of its own. ``RESET_FAULT`` applies
+a stage folder of its own. With no patch (``ECO_PATCHES`` empty, as with an
+empty ``eco/``) the same fault used to end the spare mapping in a bare
+``StopIteration``. It now stops with ``spares: the load fault needs a patch
+that moves a load, and this patch moves none``, and that case is a switch
+of its own (``eco-load-empty``). ``RESET_FAULT`` applies
 ``tests/faults/reset_mbist_fail.patch``. The floorplan check has no switch,
 so it is handed the floorplan stage's DEF, and the chain balance and unit
 size scripts are reached through ``make chains-limit`` and ``make

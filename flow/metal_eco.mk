@@ -79,7 +79,8 @@ $(ECO_PATCH): $(ECO_DIR)/patch.sha256
 
 # The patch on the masters of the free spares, then checked again in the
 # base netlist. ECO_FAULT=load leaves one moved load on its base net, which
-# the check must find, so make metal-eco-patch ECO_FAULT=load fails.
+# the check must find, so make metal-eco-patch ECO_FAULT=load fails. With no
+# patch no load moves, and the fault stops the mapping with a message.
 ECO_SPARE_MASTERS = python3 -c 'import json, sys; \
     print(" ".join(sorted(sum(json.load(open(sys.argv[1]))["spare_masters"].values(), []))))' $(ECO_PATCH)
 

@@ -893,6 +893,15 @@ def map_flops(base, new, library, only_new, def_path, record_path):
     return chosen
 
 
+def drop_load(moves, step):
+    """The load fault: the first moved load stays on its base net."""
+    if not moves:
+        raise SystemExit(f"{step}: the load fault needs a patch that moves a load, and this patch moves none")
+    dropped = next(iter(moves))
+    del moves[dropped]
+    print(f"{step}: deliberate fault, {dropped[0]}/{dropped[1]} keeps its base net")
+
+
 def find(arguments):
     library, base, new = load_designs(arguments.liberty, arguments.hold, arguments.inserted, arguments.seed,
                                       arguments.base, arguments.new)
@@ -945,9 +954,7 @@ def find(arguments):
     patch = Patch(search)
     moves, patch_gates = patch.simulation()
     if arguments.fault == "load":
-        dropped = next(iter(moves))
-        del moves[dropped]
-        print(f"find: deliberate fault, {dropped[0]}/{dropped[1]} keeps its base net")
+        drop_load(moves, "find")
     wrong = check_again(base, new, moves, patch_gates)
     if wrong:
         raise SystemExit(f"find: the patched base differs from the new netlist at {len(wrong)} points, "
@@ -1029,9 +1036,7 @@ def spares(arguments):
                 raise SystemExit(f"spares: output port {load[1]} would change its driver")
             moves[tuple(load)] = layout_net(entry["port"])
     if arguments.fault == "load":
-        dropped = next(iter(moves))
-        del moves[dropped]
-        print(f"spares: deliberate fault, {dropped[0]}/{dropped[1]} keeps its base net")
+        drop_load(moves, "spares")
     wrong = check_again(base, new, moves, patch_gates)
     if wrong:
         raise SystemExit(f"spares: the mapped patch leaves {len(wrong)} points of the base wrong, "
