@@ -54,14 +54,14 @@ LEF of release 2.0 the new check fails (openings on Metal1 to Metal5, 0 of
 239 pins reachable).
 
 Between spins. The same commit built with ``SPARE_CLUSTERS=0`` (another
-placement and routing, ``/var/cache`` build of ``78a5f67``, whose layout
-scripts are those of the release) gave a LEF whose obstruction section is
-byte for byte that of the release layout. ``make compare-release`` of the
-two hand-off folders passed: outline, pins and obstructions equal, antenna
-figures different on 230 of 241 pins, and 2,103 model, 24 constraint and 62
-scan description differences reported without failing. The 2.0 writer on
-the same two layouts differed on Metal2 to Metal5 by 285,160, 269,462,
-459,877 and 436,260 um2.
+placement and routing, in a second build folder of a clone of ``78a5f67``,
+whose layout scripts are those of the release) gave a LEF whose
+obstruction section is byte for byte that of the release layout. ``make
+compare-release`` of the two hand-off folders passed: outline, pins and
+obstructions equal, antenna figures different on 230 of 241 pins, and
+2,103 model, 24 constraint and 62 scan description differences reported
+without failing. The 2.0 writer on the same two layouts differed on Metal2
+to Metal5 by 285,160, 269,462, 459,877 and 436,260 um2.
 
 Against release 2.0. ``make compare-release`` of the 2.1 views against the
 2.0 LEF fails on the obstructions of Metal1 to Metal5 only, as it must once:
