@@ -744,6 +744,72 @@ module vdb_review_tb;
             #(target - $realtime);
     endtask
 
+    // Restart after the second stop. No line starts before the next timing edge, the lines out are
+    // then the first two announced after the restart, written after it, and of the lines announced
+    // from the first queued one only those two start. Every dropped queued line counts, but
+    // STATUS[13] is one sticky bit, so it can only show that at least one did, and the number dropped
+    // is taken from the lines above. No time is given for the bit to be set, so it is read once two
+    // lines are out. Traffic after the stops drops nothing.
+    task automatic restart_checks(input string name, input int stop_line, input logic [31:0] lines_before,
+                                  input int starts_before, input int announced, input int first_announced,
+                                  input string dropped);
+        logic [31:0] value;
+        int slot;
+        int first_slot;
+        int out_lines;
+        real restart;
+        restart = $realtime;
+        pix_run = 1;
+        first_slot = line_count;
+        $display("BENCH NOTE %0t: %s: pixel clock restarted", $realtime, name);
+
+        // No line until the next timing edge
+        wait_line_fraction(0.85);
+        reg_read(OUT_LINES, value);
+        expect_value($sformatf("%s: OUT_LINES after the restart, before the next timing edge", name), value[15:0],
+                     lines_before[15:0]);
+        if (line_starts != starts_before)
+            fail($sformatf("%s: %0d lines started between the first stop and the next timing edge", name,
+                           line_starts - starts_before));
+
+        // Lines out up to the second line announced after the restart
+        while (source.line_global < stop_line + 8
+               && !(line_count > first_slot && record_source[(line_count - 1) % RECORDS] >= stop_line + 2))
+            #(20.0 * pix_period);
+        if (line_count == first_slot || record_source[(line_count - 1) % RECORDS] < stop_line + 2)
+            fail($sformatf("%s: source line %0d not out within 8 lines of the restart", name, stop_line + 2));
+        for (int k = first_slot; k < line_count; k++) begin
+            slot = k % RECORDS;
+            if (record_source[slot] < 0 || source.log_time[record_source[slot] % source.LOG_LINES] < restart)
+                fail($sformatf("%s: output line %0d after the stops carries %s, not a line written after them", name,
+                               k - first_slot, describe(slot)));
+            else if (record_source[slot] != stop_line + 1 + k - first_slot)
+                fail($sformatf("%s: output line %0d after the stops carries %s, expected source line %0d", name,
+                               k - first_slot, describe(slot), stop_line + 1 + k - first_slot));
+        end
+
+        // Lines out against lines announced
+        #(100.0 * pix_period);
+        reg_read(OUT_LINES, value);
+        out_lines = int'(16'(value[15:0] - lines_before[15:0]));
+        $display("BENCH NOTE %0t: %s: %0d lines announced from source line %0d, %0d line starts at the pins, OUT_LINES up by %0d",
+                 $realtime, name, announced, first_announced, line_starts - starts_before, out_lines);
+        expect_value($sformatf("%s: line starts at the pins from the first stop to the second line after the restart", name),
+                     line_starts - starts_before, 2);
+        expect_value($sformatf("%s: OUT_LINES increase from the first stop to the second line after the restart", name),
+                     out_lines, 2);
+
+        // Drop shown once, then cleared
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS pixel clock present after the restart", name), value[10], 1);
+        expect_value($sformatf("%s: STATUS descriptor dropped after the stops, with %s", name, dropped), value[13], 1);
+        reg_write_word(STATUS, DROPPED);
+        wait_lines(2);
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS descriptor dropped two lines after W1C in traffic after the stops", name),
+                     value[13], 0);
+    endtask
+
     // The heartbeat changes every second pixel clock. The first stop begins after an even or an odd
     // count of rising edges, and the two clocks between the stops keep that parity, so each parity
     // puts the first change after the second restart on a different edge.
@@ -756,12 +822,9 @@ module vdb_review_tb;
         int last_out;
         int queued;
         int starts_before;
-        int first_slot;
-        int out_lines;
         longint edges_before;
         real due;
         real stop_time;
-        real restart;
         name = parity == 0 ? "stops after an even edge count" : "stops after an odd edge count";
         reg_write_word(STATUS, DROPPED);
 
@@ -836,67 +899,14 @@ module vdb_review_tb;
             fail($sformatf("%s: %0d rising edges of clk_pix between the stops, the case needs 2", name, pix_edges - edges_before));
         if (source.line_global != stop_line || (source.edge_next - real'(2 * source.cycle)) / 2.0 < 500.0)
             fail($sformatf("%s: a timing edge during the stops or within 500 cycles of the second restart", name));
-        restart = $realtime;
-        pix_run = 1;
-        first_slot = line_count;
-        $display("BENCH NOTE %0t: %s: pixel clock restarted", $realtime, name);
-
-        // No line until the next timing edge
-        wait_line_fraction(0.85);
-        reg_read(OUT_LINES, value);
-        expect_value($sformatf("%s: OUT_LINES after the restart, before the next timing edge", name), value[15:0],
-                     lines_before[15:0]);
-        if (line_starts != starts_before)
-            fail($sformatf("%s: %0d lines started between the first stop and the next timing edge", name,
-                           line_starts - starts_before));
-
-        // Up to the second line announced after the restart, the lines out are the first two announced
-        // after it, written after it
-        while (source.line_global < stop_line + 8
-               && !(line_count > first_slot && record_source[(line_count - 1) % RECORDS] >= stop_line + 2))
-            #(20.0 * pix_period);
-        if (line_count == first_slot || record_source[(line_count - 1) % RECORDS] < stop_line + 2)
-            fail($sformatf("%s: source line %0d not out within 8 lines of the restart", name, stop_line + 2));
-        for (int k = first_slot; k < line_count; k++) begin
-            slot = k % RECORDS;
-            if (record_source[slot] < 0 || source.log_time[record_source[slot] % source.LOG_LINES] < restart)
-                fail($sformatf("%s: output line %0d after the stops carries %s, not a line written after them", name,
-                               k - first_slot, describe(slot)));
-            else if (record_source[slot] != stop_line + 1 + k - first_slot)
-                fail($sformatf("%s: output line %0d after the stops carries %s, expected source line %0d", name,
-                               k - first_slot, describe(slot), stop_line + 1 + k - first_slot));
-        end
-
-        // Lines out against lines announced: of the source lines from the first queued one to the
-        // second one after the restart, only the last two start
-        #(100.0 * pix_period);
-        reg_read(OUT_LINES, value);
-        out_lines = int'(16'(value[15:0] - lines_before[15:0]));
-        $display("BENCH NOTE %0t: %s: %0d lines announced from source line %0d, %0d line starts at the pins, OUT_LINES up by %0d",
-                 $realtime, name, queued + 2, stop_line - queued + 1, line_starts - starts_before, out_lines);
-        expect_value($sformatf("%s: line starts at the pins from the first stop to the second line after the restart", name),
-                     line_starts - starts_before, 2);
-        expect_value($sformatf("%s: OUT_LINES increase from the first stop to the second line after the restart", name),
-                     out_lines, 2);
-
-        // Every dropped queued line counts, but STATUS[13] is one sticky bit, so it can only show that
-        // at least one did, and the number dropped is taken from the lines above. No time is given for
-        // the bit to be set, so it is read once two lines are out. Traffic after the stops drops nothing.
-        reg_read(STATUS, value);
-        expect_value($sformatf("%s: STATUS pixel clock present after the restart", name), value[10], 1);
-        expect_value($sformatf("%s: STATUS descriptor dropped after the stops, with %0d queued lines dropped", name, queued),
-                     value[13], 1);
-        reg_write_word(STATUS, DROPPED);
-        wait_lines(2);
-        reg_read(STATUS, value);
-        expect_value($sformatf("%s: STATUS descriptor dropped two lines after W1C in traffic after the stops", name),
-                     value[13], 0);
+        restart_checks(name, stop_line, lines_before, starts_before, queued + 2, stop_line - queued + 1,
+                       $sformatf("%0d queued lines dropped", queued));
     endtask
 
     // 1080p60 at the port's limit of 82.5 MHz with a window of 512 pixels, so that the buffer holds
-    // four lines, and the pair of stops in two fields, where the raised delay is in force
-    task automatic run_clock_stop_close();
-        int slot;
+    // four lines, and the pair of stops in two fields, where the raised delay is in force. Traffic
+    // up to the first matched pair, which sets slot, or -1 without one.
+    task automatic stop_pair_traffic(input int delay, output int slot);
         pix_period = PIX_FAST;
         hstart = 300;
         hactive = 512;
@@ -911,11 +921,16 @@ module vdb_review_tb;
         reg_write_word(STEP_OVERRIDE, 32'(step));
         reg_write_word(H_WINDOW, 32'((hactive << 16) | hstart));
         reg_write_word(V_WINDOW, 32'((vactive << 16) | vstart));
-        reg_write_word(OUT_DELAY, 32'(CLOSE_DELAY));
+        reg_write_word(OUT_DELAY, 32'(delay));
         reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_STEP | CONTROL_WINDOW);
         wait_lock(FORMAT_1080P60, SYNC_TRI, 14);
         match_on = 1;
         wait_matched_pair("before the stops", 40 + vstart + 8, slot);
+    endtask
+
+    task automatic run_clock_stop_close();
+        int slot;
+        stop_pair_traffic(CLOSE_DELAY, slot);
         if (slot < 0)
             return;
         close_stops(0);
@@ -946,8 +961,6 @@ module vdb_review_tb;
         int stop_line;
         int queued;
         int starts_before;
-        int first_slot;
-        int out_lines;
         int measured;
         longint edges_before;
         real lag;
@@ -957,7 +970,6 @@ module vdb_review_tb;
         real arrival;
         real due;
         real stop_time;
-        real restart;
         name = parity == 0 ? "one edge after an even edge count" : "one edge after an odd edge count";
         reg_write_word(STATUS, DROPPED);
 
@@ -1061,83 +1073,17 @@ module vdb_review_tb;
             fail($sformatf("%s: %0d rising edges of clk_pix between the stops, the case needs 1", name, pix_edges - edges_before));
         if (source.line_global != stop_line || (source.edge_next - real'(2 * source.cycle)) / 2.0 < 500.0)
             fail($sformatf("%s: source line %0d not current at the restart, or its end within 500 cycles", name, stop_line));
-        restart = $realtime;
-        pix_run = 1;
-        first_slot = line_count;
-        $display("BENCH NOTE %0t: %s: pixel clock restarted", $realtime, name);
 
-        // No line before the next timing edge
-        wait_line_fraction(0.85);
-        reg_read(OUT_LINES, value);
-        expect_value($sformatf("%s: OUT_LINES after the restart, before the next timing edge", name), value[15:0],
-                     lines_before[15:0]);
-        if (line_starts != starts_before)
-            fail($sformatf("%s: %0d lines started between the first stop and the next timing edge", name,
-                           line_starts - starts_before));
-
-        // Up to the second line announced after the restart, the lines out are the first two
-        // announced after it. The line whose descriptor was in flight is not one of them.
-        while (source.line_global < stop_line + 8
-               && !(line_count > first_slot && record_source[(line_count - 1) % RECORDS] >= stop_line + 2))
-            #(20.0 * pix_period);
-        if (line_count == first_slot || record_source[(line_count - 1) % RECORDS] < stop_line + 2)
-            fail($sformatf("%s: source line %0d not out within 8 lines of the restart", name, stop_line + 2));
-        for (int k = first_slot; k < line_count; k++) begin
-            slot = k % RECORDS;
-            if (record_source[slot] < 0 || source.log_time[record_source[slot] % source.LOG_LINES] < restart)
-                fail($sformatf("%s: output line %0d after the stops carries %s, not a line written after them", name,
-                               k - first_slot, describe(slot)));
-            else if (record_source[slot] != stop_line + 1 + k - first_slot)
-                fail($sformatf("%s: output line %0d after the stops carries %s, expected source line %0d", name,
-                               k - first_slot, describe(slot), stop_line + 1 + k - first_slot));
-        end
-
-        // Of the source lines from the first queued one to the second one after the restart, only
-        // the last two start
-        #(100.0 * pix_period);
-        reg_read(OUT_LINES, value);
-        out_lines = int'(16'(value[15:0] - lines_before[15:0]));
-        $display("BENCH NOTE %0t: %s: %0d lines announced from source line %0d, %0d line starts at the pins, OUT_LINES up by %0d",
-                 $realtime, name, queued + 3, stop_line - queued, line_starts - starts_before, out_lines);
-        expect_value($sformatf("%s: line starts at the pins from the first stop to the second line after the restart", name),
-                     line_starts - starts_before, 2);
-        expect_value($sformatf("%s: OUT_LINES increase from the first stop to the second line after the restart", name),
-                     out_lines, 2);
-
-        // The queued lines and the descriptor in flight are all dropped and counted
-        reg_read(STATUS, value);
-        expect_value($sformatf("%s: STATUS pixel clock present after the restart", name), value[10], 1);
-        expect_value($sformatf("%s: STATUS descriptor dropped after the stops, with %0d queued lines and one in flight dropped",
-                               name, queued), value[13], 1);
-        reg_write_word(STATUS, DROPPED);
-        wait_lines(2);
-        reg_read(STATUS, value);
-        expect_value($sformatf("%s: STATUS descriptor dropped two lines after W1C in traffic after the stops", name),
-                     value[13], 0);
+        // The line whose descriptor was in flight is not one of the two lines out after the restart,
+        // and it is dropped and counted with the queued ones
+        restart_checks(name, stop_line, lines_before, starts_before, queued + 3, stop_line - queued,
+                       $sformatf("%0d queued lines and one in flight dropped", queued));
     endtask
 
     // The geometry of clock_stop_close with a longer delay, and the pair of stops in two fields
     task automatic run_clock_stop_one();
         int slot;
-        pix_period = PIX_FAST;
-        hstart = 300;
-        hactive = 512;
-        vstart = 4;
-        vactive = 32;
-        expected_pairs = hactive / 2;
-        step = 64'd99 << 10;
-        content_window(250, 700, vstart, vactive);
-        start_source(FORMAT_1080P60, 40, 8);
-        reset_both();
-        reg_write_word(LOCK_LINES, 32'd3);
-        reg_write_word(STEP_OVERRIDE, 32'(step));
-        reg_write_word(H_WINDOW, 32'((hactive << 16) | hstart));
-        reg_write_word(V_WINDOW, 32'((vactive << 16) | vstart));
-        reg_write_word(OUT_DELAY, 32'(ONE_DELAY));
-        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_STEP | CONTROL_WINDOW);
-        wait_lock(FORMAT_1080P60, SYNC_TRI, 14);
-        match_on = 1;
-        wait_matched_pair("before the stops", 40 + vstart + 8, slot);
+        stop_pair_traffic(ONE_DELAY, slot);
         if (slot < 0)
             return;
         one_edge_stops(0);
