@@ -262,7 +262,7 @@ $(eval $(call layout_stage,place,flow/place.tcl,$(SCAN_STITCH_DB),INPUT_DB=$(SCA
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACE_DB),INPUT_DB=$(PLACE_DB) CORNERS="$(TIMING_CORNERS)"))
 $(eval $(call layout_stage,route,flow/route.tcl,$(CTS_DB),INPUT_DB=$(CTS_DB) CORNERS="$(TIMING_CORNERS)"))
 $(eval $(call layout_stage,eco,flow/eco.tcl,$(ROUTE_DB),INPUT_DB=$(ROUTE_DB) CORNERS="$(TIMING_CORNERS)"))
-$(eval $(call layout_stage,final,flow/finish.tcl,$(ECO_DB) flow/stream.py,INPUT_DB=$(ECO_DB) CORNERS="$(TIMING_CORNERS)"))
+$(eval $(call layout_stage,final,flow/finish.tcl,$(ECO_DB) flow/stream.py flow/layout_view.py,INPUT_DB=$(ECO_DB) CORNERS="$(TIMING_CORNERS)"))
 
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB) ;
 

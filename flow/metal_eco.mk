@@ -112,7 +112,7 @@ $(ECO_ROUTED_DB): $(ECO_DIR)/routed.sha256
 	@grep '^metal_eco: [0-9]' $(ECO_DIR)/metal_eco.log
 
 $(ECO_DIR)/finish.sha256: $(ECO_ROUTED_DB) FORCE
-	$(call stamp,$(ECO_ROUTED_DB) flow/finish.tcl flow/stream.py $(STAGE_COMMON) $(SDC_FILES),$(LAYOUT_VERSION) $(THREADS))
+	$(call stamp,$(ECO_ROUTED_DB) flow/finish.tcl flow/stream.py flow/layout_view.py $(STAGE_COMMON) $(SDC_FILES),$(LAYOUT_VERSION) $(THREADS))
 
 $(ECO_STEM).odb: $(ECO_DIR)/finish.sha256
 	FINAL_STAGE=metal_eco SPARES_USED=$(ECO_DIR)/spares_used.txt INPUT_DB=$(ECO_ROUTED_DB) CORNERS="$(TIMING_CORNERS)" \

@@ -1,6 +1,12 @@
 # GDS of the final DEF with the kit's cell and SRAM layouts, and a picture of it
+import os
+import sys
+
 import klayout.db as db
-import klayout.lay as lay
+
+# KLayout runs this file as a script, so the picture module beside it is found by path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_view import save_picture
 
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
@@ -36,17 +42,6 @@ for cell in layout.top_cells():
 layout.write(out_gds)
 print(f"stream: {out_gds}, {len(list(top_cell.each_inst()))} instances, {layout.cells()} cells")
 
-# Picture: metals and pins above the cells' outlines
-view = lay.LayoutView()
-view.load_layer_props(layer_properties)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-index = view.create_layout(True)
-view.cellview(index).layout().assign(layout)
-view.select_cell(top_cell.cell_index(), index)
-view.add_missing_layers()
-view.max_hier()
-view.zoom_fit()
-view.save_image(out_png, 1600, int(1600 * top_cell.dbbox().height() / top_cell.dbbox().width()))
+# Picture
+save_picture(layout, top_cell, layer_properties, out_png, 1600)
 print(f"picture: {out_png}")

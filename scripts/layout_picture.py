@@ -1,6 +1,12 @@
 # Picture of the final layout for the README, drawn from its GDS as the final stage draws it
+import os
+import sys
+
 import klayout.db as db
-import klayout.lay as lay
+
+# KLayout runs this file as a script, so the picture module of flow/ is found by path
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from layout_view import save_picture
 
 layout = db.Layout()
 layout.read(gds_file)
@@ -8,19 +14,6 @@ top_cell = layout.cell(top)
 if top_cell is None:
     raise SystemExit(f"no cell {top} in {gds_file}")
 
-view = lay.LayoutView()
-view.load_layer_props(layer_properties)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-index = view.create_layout(True)
-view.cellview(index).layout().assign(layout)
-view.select_cell(top_cell.cell_index(), index)
-view.add_missing_layers()
-view.max_hier()
-view.zoom_fit()
-
 width = int(width)
-height = round(width * top_cell.dbbox().height() / top_cell.dbbox().width())
-view.save_image(out_png, width, height)
+height = save_picture(layout, top_cell, layer_properties, out_png, width)
 print(f"picture: {out_png}, {width} x {height} px of {gds_file}")
