@@ -270,6 +270,17 @@ back and is read as a line::
 ``clock_stop_close`` passes on that copy, so only the new case covers the
 second part of the R-8 fix.
 
+After release 2.1, ``clock_stop_close`` and ``clock_stop_one`` share their
+checks after the second restart (``restart_checks``) and their 1080p60
+traffic up to the stops (``stop_pair_traffic``). Both cases print the same
+``BENCH`` lines as the bench of ``8dda545``, on ``rtl/`` and on the final
+netlist of the release 2.1 layout (a rebuild whose netlist has the
+release's SHA-256, ``0ca0abb2...``), and ``clock_stop_one`` still fails on
+the copy with the one-clock epoch match. ``make review-rtl`` passes all
+nine cases in 7 s, and ``make check-review`` on that netlist gives::
+
+    review: PASS, clock_stop PASS (14 s), clock_stop_close PASS (15 s), clock_stop_one PASS (45 s), rgbhv_offset PASS (11 s), latency_slot1 PASS (7 s), latency_hstart0 PASS (6 s), manual_gain PASS (5 s), status_reset PASS (24 s), lock_step PASS (6 s)
+
 The bench has these known weaknesses:
 
 * ``clock_stop`` checks only the sticky ``STATUS[13]`` bit after each stop,
@@ -456,6 +467,37 @@ as expected on a copy of the 2.0 base build at commit ``750b9c9`` (40, 40
 and 92 s). In the ``make signoff`` of release 2.1 (commit ``90aef4a``, run r14) all 33
 failed as expected, in 790 s two at a time.
 
+After release 2.1, ``FLOORPLAN_FAULT=side`` and ``drop`` and
+``ECO_FAULT=load`` with no patch (``eco-load-empty``) were added, 36
+switches in all. On a rebuild of the release 2.1 layout (final netlist
+``0ca0abb2...``) they ran one at a time with ``make check-bad-inputs
+BAD_INPUTS="..." THREADS=4``, beside the switches whose folders or files
+changed with them, and each failed as expected:
+
+======================= ===== =============================================
+switch                  time  failure line
+======================= ===== =============================================
+``floorplan-side``      0 s   ``pin adc_hsync is off its side``
+``floorplan-drop``      0 s   ``port adc_hsync has no position in ...``
+``eco-load-empty``      43 s  ``spares: the load fault needs a patch that
+                              moves a load, and this patch moves none``
+``eco-load``            49 s  ``spares: the mapped patch leaves ... points``
+``timing-view-corner``  8 s   12 of 12 cases with port checks outside
+``timing-view-mode``    8 s   12 of 12 cases with port checks outside
+``scan-chain``          2 s   ``scan FAIL``
+``scan-enable``         3 s   ``scan FAIL``
+``scan-order``          2 s   ``scan FAIL``
+``bist``                20 s  ``bist FAIL``
+``reset``               0 s   ``reset FAIL``
+======================= ===== =============================================
+
+The five simulation switches now write below ``LAYOUT_CHECK_DIR`` in place
+of a build folder of their own. The two timing-view faults write their
+wrappers beside their own logs, so they no longer share a wrapper with the
+good check, and the good check passed all twelve cases again (14.8 ps at
+most) with the fault wrappers beside its own. The whole set of 36 was not
+run together on this change.
+
 The fold proof against a wrong reference (``flow/fold_proof.mk``) is left
 out, because it takes about 28 minutes and ends undecided rather than on a
 counterexample.
@@ -465,11 +507,8 @@ side. ``make floorplan-fault`` runs the stage script as it stands on the
 synthesized netlist, with the pin positions of
 ``tests/faults/pin_positions_side.tcl`` or ``pin_positions_drop.tcl``, in a
 folder of its own, so the good floorplan and its stamp are left as they
-are. Both switches stopped the stage with its own message on the release
-2.1 layout (``pin adc_hsync is off its side`` and ``port adc_hsync has no
-position in tests/faults/pin_positions_drop.tcl``), each in under a second.
-Until then this stop had been seen to fail by hand only, in release 2.0
-(``runs/r13_release_2_0.rst``).
+are. Before these switches the stop had been seen to fail by hand only, in
+release 2.0 (``runs/r13_release_2_0.rst``).
 
 Surviving mutants
 -----------------
