@@ -236,6 +236,7 @@ $(eval $(call layout_stage,final,flow/finish.tcl,$(ECO_DB) flow/stream.py,INPUT_
 
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB) ;
 
-include flow/handoff.mk flow/handoff_test.mk flow/metal_eco.mk flow/compare.mk flow/fold_proof.mk flow/bad_inputs.mk
+include flow/handoff.mk flow/handoff_test.mk flow/metal_eco.mk flow/compare.mk flow/fold_proof.mk flow/fill_timing.mk \
+    flow/bad_inputs.mk
 
 FORCE:
