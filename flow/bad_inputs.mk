@@ -47,6 +47,11 @@ $(call bad_input,ir-limit,check-ir-shift IR_LIMIT_PCT=0.2 LAYOUT_CHECK_DIR=$$(BA
 $(call bad_input,clock-skew,check-clocks CLOCK_SKEW_PS=50 LAYOUT_CHECK_DIR=$$(BAD_OUT),^FAIL skew ,$(CHECK_DEF) $(CHECK_SPEF))
 $(call bad_input,clock-buffer,check-clocks CLOCK_FAULT=buffer LAYOUT_CHECK_DIR=$$(BAD_OUT),^FAIL clocks .* flops on a root,$(CHECK_DEF) $(CHECK_SPEF))
 
+# Timing with the GDS's fill, with no fill loaded and with a slack bar above
+# the fast corner's hold slack
+$(call bad_input,fill-unseen,fill-timing FILL_TIMING_FAULT=unseen FILL_TIMING_DIR=$$(BAD_OUT),^FAIL fill-timing: the extraction did not see the fill,$(FILL_GDS) $(FINAL_DB))
+$(call bad_input,fill-slack,fill-timing FILL_SLACK_MIN_NS=1 FILL_TIMING_DIR=$$(BAD_OUT),^FAIL fill-timing: [1-9][0-9]* slacks with fill below,$(FILL_GDS) $(FINAL_DB))
+
 # Metal-only ECO stage. With no patch in eco/ no load moves, so the patch
 # check gets a one-gate test patch in a stage folder of its own.
 $(call bad_input,eco-load,metal-eco-patch ECO_FAULT=load ECO_DIR=$$(BAD_OUT) ECO_PATCHES=tests/faults/eco_read_idle.patch THREADS=$(BAD_INPUT_THREADS),spares: the mapped patch leaves [1-9][0-9]* points,$(ECO_BASE_FILES) tests/faults/eco_read_idle.patch)
