@@ -63,9 +63,9 @@ close $handle
 
 # Fill goes in as special wires of a ground net of its own. The extraction
 # counts them as grounded metal, which bounds the load of floating fill from
-# above. Fill objects (dbFill) are counted as well, but on a trial fill they
-# added only 40% as much capacitance, by a model that the extraction does
-# not document.
+# above. Fill objects (dbFill) are counted as well, but added only about
+# half as much capacitance on the fills tried, by a model that the
+# extraction does not document.
 set fill_net [odb::dbNet_create $block metal_fill]
 $fill_net setSpecial
 $fill_net setSigType GROUND
