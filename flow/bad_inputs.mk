@@ -47,6 +47,11 @@ $(call bad_input,ir-limit,check-ir-shift IR_LIMIT_PCT=0.2 LAYOUT_CHECK_DIR=$$(BA
 $(call bad_input,clock-skew,check-clocks CLOCK_SKEW_PS=50 LAYOUT_CHECK_DIR=$$(BAD_OUT),^FAIL skew ,$(CHECK_DEF) $(CHECK_SPEF))
 $(call bad_input,clock-buffer,check-clocks CLOCK_FAULT=buffer LAYOUT_CHECK_DIR=$$(BAD_OUT),^FAIL clocks .* flops on a root,$(CHECK_DEF) $(CHECK_SPEF))
 
+# Timing with the GDS's fill, with no fill loaded and with a slack bar above
+# the fast corner's hold slack
+$(call bad_input,fill-unseen,fill-timing FILL_TIMING_FAULT=unseen FILL_TIMING_DIR=$$(BAD_OUT),^FAIL fill-timing: the extraction did not see the fill,$(FILL_GDS) $(FINAL_DB))
+$(call bad_input,fill-slack,fill-timing FILL_SLACK_MIN_NS=1 FILL_TIMING_DIR=$$(BAD_OUT),^FAIL fill-timing: [1-9][0-9]* slacks with fill below,$(FILL_GDS) $(FINAL_DB))
+
 # Metal-only ECO stage. With no patch in eco/ no load moves, so the patch
 # check gets a one-gate test patch in a stage folder of its own. With no
 # patch at all the load fault has nothing to leave behind and must say so.
