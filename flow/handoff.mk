@@ -41,8 +41,11 @@ HANDOFF_VIEWS := $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(HANDOFF_STEM).v $(HAN
 handoff-views: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
-# GDS, already merged with the kit's cell and SRAM layouts
-$(HANDOFF_STEM).gds: $(FINAL_STEM).gds
+# GDS with its fill, already merged with the kit's cell and SRAM layouts. The
+# ECO's checks name the ECO's filled GDS.
+HANDOFF_GDS ?= $(BUILD_DIR)/fill/$(BLOCK)_filled.gds
+
+$(HANDOFF_STEM).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	@$(call TIMED,gds) cp $< $@
 
@@ -61,7 +64,7 @@ $(VIEWS_PRODUCTS): $(HANDOFF_WORK)/views.done ;
 # Abstract with obstructions per layer and the antenna figures of each pin
 $(HANDOFF_STEM).lef: $(HANDOFF_WORK)/views.done flow/handoff_lef.py
 	@$(call TIMED,lef) $(PYTHON_EXE) flow/handoff_lef.py --merged $(HANDOFF_WORK)/abstract_merged.lef \
-	    --grid $(HANDOFF_WORK)/abstract_grid.lef --def $(FINAL_STEM).def --tech-lef $(TECH_LEF) \
+	    --def $(FINAL_STEM).def --tech-lef $(TECH_LEF) \
 	    --cell-lefs $(SC_LEF) $(ADDITIONAL_LEFS) --out $@
 
 # Slow and fast parasitics: the typical ones scaled by the kit decks' spread
@@ -84,8 +87,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_corner,$(corner))))
 
 # Checks of the views. The LEF's pins against the GDS's pin shapes and
 # labels, its outline against the die, its cover of Metal1 to Metal5 against
-# the drawn metal and the access of every signal pin from its edge, and the
-# grid layers' obstructions against the drawn straps. Then, for every mode
+# the drawn metal and fill and the access of every signal pin from its edge,
+# and the cover of the grid layers against their straps and fill. Then, for every mode
 # and corner, the port slacks of a wrapper that holds the block as a cell of
 # its LEF and that mode's Liberty against those of the flat netlist with its
 # parasitics, both under the mode's own constraints that the model was

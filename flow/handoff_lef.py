@@ -1,6 +1,6 @@
-"""LEF abstract of the hand-off: the router's abstract with the signal layers
-covered whole but for each pin's access, the grid layers as routed, and
-antenna figures of every signal pin from the final DEF."""
+"""LEF abstract of the hand-off: the router's abstract with every routing layer
+covered whole but for each pin's access (the supply taps on the grid layers),
+and antenna figures of every signal pin from the final DEF."""
 
 import argparse
 import re
@@ -405,7 +405,6 @@ def compare_with_writer(pins, figures):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--merged", required=True, help="the router's abstract, for its pins")
-parser.add_argument("--grid", required=True, help="abstract whose shapes are hardly grown")
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--cell-lefs", nargs="+", required=True)
@@ -415,7 +414,6 @@ args = parser.parse_args()
 layers, vias = read_technology(args.tech_lef)
 cell_areas, cell_shapes, cell_sizes = read_cell_pins(args.cell_lefs)
 lines, pins, _ = read_lef_macro(args.merged)
-_, _, grid_obs = read_lef_macro(args.grid)
 
 dbu = 1000
 die = None
@@ -484,23 +482,21 @@ compare_with_writer(pins, figures)
 
 # Obstructions. The signal layers are covered whole but for the access of
 # their pins, so the cover stays the same whatever the routing. The grid
-# layers come from the abstract whose shapes are hardly grown, with the pins
-# of each layer and their spacing cut out.
+# layers carry metal fill between the straps, so they are covered whole too,
+# with only the supply taps and their spacing left open.
 regions = {}
 access_spacings = defaultdict(set)
 for layer in layers:
     if layers[layer]["type"] != "ROUTING":
         continue
     if layer in GRID_LAYERS:
-        if not grid_obs.get(layer):
-            continue
         keep_out = db.Region()
         spacing = round((layers[layer]["spacing"] or 0) * dbu)
         for pin in pins.values():
             for pin_layer, box in pin["shapes"]:
                 if pin_layer == layer:
                     keep_out.insert(db.Box(*(round(value * dbu) for value in box)).enlarged(spacing, spacing))
-        regions[layer] = to_region(grid_obs[layer], dbu) - keep_out
+        regions[layer] = db.Region(die) - keep_out
         continue
     openings = db.Region()
     for name in signal_pins:
@@ -555,6 +551,7 @@ covered = [layer for layer in layers if layer in regions and layer not in GRID_L
 print(f"lef: {covered[0]} to {covered[-1]} covered but for the access of their signal pins, "
       + ", ".join(f"{layer} {' '.join(microns(value, dbu) for value in sorted(access_spacings[layer]))} um"
                   for layer in covered if access_spacings[layer]) + " around each")
+print(f"lef: {' and '.join(layer for layer in GRID_LAYERS if layer in regions)} covered but for the supply taps")
 print("lef: obstruction rectangles " + ", ".join(f"{layer} {rectangles[layer]}" for layer in layers if layer in regions)
       + f" -> {args.out}")
 if unfed:

@@ -5,11 +5,8 @@ set work $::env(HANDOFF_WORK)
 set stem $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)
 file mkdir $work
 
-# Abstracts. Only the pins are taken from the first, as the signal layers are
-# covered whole. The grid layers are taken from a second abstract whose shapes
-# are hardly grown, so the straps stay as routed and the supply taps stay free.
+# Abstract, of which only the pins are taken, as every layer is covered whole
 write_abstract_lef $work/abstract_merged.lef
-write_abstract_lef -bloat_factor 1 $work/abstract_grid.lef
 
 # Netlists without and with supplies; fill cells carry no logic
 write_verilog -remove_cells $::env(FILL_CELLS) $stem.v

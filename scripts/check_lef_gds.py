@@ -14,6 +14,7 @@ import klayout.db as db
 
 failures = 0
 GRID_LAYERS = ("TopMetal1", "TopMetal2")
+FILL_DATATYPE = 22
 
 
 def verdict(ok, item, text):
@@ -452,9 +453,10 @@ for name, pin in sorted(pins.items()):
             f"{north} taps north, {south} south on {', '.join(sorted(layers))} (3 and 3 on TopMetal2)")
 
 def drawn_region(layer):
-    """Drawn metal of a layer, each cell with its outline on the layer."""
+    """Drawn metal and fill of a layer, each cell with its outline on the layer."""
     index = layout.layer(*drawn_layers[layer])
     drawn = db.Region(top.shapes(index))
+    drawn += db.Region(top.shapes(layout.layer(drawn_layers[layer][0], FILL_DATATYPE)))
     for instance in top.each_inst():
         box = instance.bbox(index)
         if not box.empty():
@@ -539,21 +541,24 @@ verdict(not blocked, "pin access", f"{shapes - len(blocked)} of {shapes} signal 
         f"{' '.join(f'{value:g}' for value in sorted(access_spacings))} um around"
         + (f", not {blocked[0]}" if blocked else ""))
 
-# The grid layers keep their straps as routed: every drawn shape lies under
-# the layer's obstructions, or beside one of its pins, which the abstract
-# cuts free by the layer's spacing (2 um at most).
+# The grid layers are covered whole but for the supply taps, which the
+# abstract cuts free by the layer's spacing (2 um at most): every drawn shape
+# lies under the cover or within that spacing of a tap, and nothing further
+# from a tap is left open.
 for layer in drawn_layers:
     if layer in cover_layers or layer not in obstructions and not any(
             shape_layer == layer for pin in pins.values() for shape_layer, _ in pin["shapes"]):
         continue
     drawn = drawn_region(layer)
-    allowed = to_region(obstructions.get(layer, []))
-    allowed += to_region([box for pin in pins.values() for shape_layer, box in pin["shapes"]
-                          if shape_layer == layer]).sized(round(2.0 / dbu))
-    uncovered = drawn - allowed
+    cover = to_region(obstructions.get(layer, []))
+    taps = to_region([box for pin in pins.values() for shape_layer, box in pin["shapes"] if shape_layer == layer])
+    uncovered = drawn - cover - taps.sized(round(2.0 / dbu))
     verdict(uncovered.is_empty(), f"obstructions {layer}",
-            f"{drawn.count()} drawn shapes and cell outlines, {uncovered.count()} outside the obstructions"
+            f"{drawn.count()} drawn shapes, fill and cell outlines, {uncovered.count()} outside the obstructions"
             + (f", such as {uncovered.bbox()}" if not uncovered.is_empty() else ""))
+    beyond = db.Region(lef_box) - cover - taps.sized(round(2.0 / dbu))
+    verdict(beyond.is_empty(), f"openings {layer}", f"{beyond.area() * dbu * dbu:.3f} um2 open beyond "
+            f"{taps.count()} supply taps" + (f", such as {beyond.bbox()}" if not beyond.is_empty() else ""))
 
 # Antenna figures of every signal pin, recomputed from its routed net
 cell_sizes, cell_terminals = read_cell_terminals(args.cell_lefs)
