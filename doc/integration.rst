@@ -77,17 +77,20 @@ Metal2     61, north          the outline less 61 openings              63
 Metal3     63 west, 78 east   the outline less 141 openings             144
 Metal4     37, north          the outline less 37 openings              39
 Metal5     none               the whole outline                         1
-TopMetal1  none               the grid's straps as routed               74
-TopMetal2  supply taps only   the grid's straps and ring as routed,     47
-                              the taps cut free by 2 um
+TopMetal1  none               the whole outline                         1
+TopMetal2  supply taps only   the outline less the 12 taps, each cut    10
+                              free by 2 um
 ========== ================== ========================================= ==========
 
-Metal5 over the SRAMs, TopMetal1 and TopMetal2 carry the power grid, so the
-chip can route over the block only on TopMetal2 between the block's own
-straps, and should not. The figures in the table come from the abstract of
-the release 2.0 base layout written at commit ``e64ac3b`` (94,546 bytes,
-against 842,903 for the abstract of release 2.0, whose obstructions followed
-the wiring in 4,300 to 4,900 rectangles a layer on Metal2 to Metal4).
+Metal5 over the SRAMs, TopMetal1 and TopMetal2 carry the power grid, and the
+block's fill lies between the grid's straps on TopMetal1 and TopMetal2, so
+the chip routes nothing over the block on any layer. The chip's own supply
+straps end on the TopMetal2 taps. The Metal1 to Metal5 rows of the table come
+from the abstract of the release 2.0 base layout written at commit
+``e64ac3b`` (94,546 bytes, against 842,903 for the abstract of release 2.0,
+whose obstructions followed the wiring in 4,300 to 4,900 rectangles a layer
+on Metal2 to Metal4), and the TopMetal1 and TopMetal2 rows from that of
+commit ``bda65b8`` (89,956 bytes).
 
 ``make check-lef-views`` (``scripts/check_lef_gds.py``) holds the abstract to
 the GDS and the routed DEF. Besides the pins, their labels, the outline and
@@ -96,8 +99,9 @@ every cell outline lies under the cover or under a pin of its layer, with only
 metal that touches a pin allowed inside that pin's opening, that nothing
 beyond the openings is left open, and that the opening of every signal pin,
 with the spacing worked out again from the technology LEF, is free of the
-cover. On TopMetal1 and TopMetal2 every drawn shape must lie under the
-obstructions or within 2 um of a pin.
+cover. Fill shapes count as drawn metal. On TopMetal1 and TopMetal2 every
+drawn shape and fill shape must lie under the obstructions or within 2 um of
+a supply tap, and nothing further from a tap may be left open.
 
 Supplies
 --------
