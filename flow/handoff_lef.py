@@ -344,6 +344,36 @@ def pin_access(box, die, rules, dbu):
     return db.Box(left, bottom, right, top).enlarged(spacing, spacing) & die, spacing
 
 
+def read_die(path):
+    """Database units and die box of a DEF, in DEF units."""
+    dbu = 1000
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                dbu = int(match.group(1))
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                return dbu, db.Box(*(int(value) for value in match.groups()))
+    sys.exit(f"{path}: no rectangular DIEAREA")
+
+
+def pin_openings(pins, names, layer, die, rules, dbu):
+    """Access of the named pins on one layer, and the spacings used."""
+    openings = db.Region()
+    spacings = set()
+    for name in names:
+        for pin_layer, box in pins[name]["shapes"]:
+            if pin_layer != layer:
+                continue
+            opening, spacing = pin_access(box, die, rules, dbu)
+            if opening is None:
+                sys.exit(f"pin {name} on {layer} lies off the die edge")
+            openings.insert(opening)
+            spacings.add(spacing)
+    return openings, spacings
+
+
 def obstruction_lines(regions, order, dbu):
     lines = ["  OBS\n"]
     for layer in order:
@@ -403,159 +433,145 @@ def compare_with_writer(pins, figures):
         print(f"lef: gate and diffusion areas agree with the abstract writer's own on {agree} of {given} pins")
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--merged", required=True, help="the router's abstract, for its pins")
-parser.add_argument("--grid", required=True, help="abstract whose shapes are hardly grown")
-parser.add_argument("--def", dest="def_file", required=True)
-parser.add_argument("--tech-lef", required=True)
-parser.add_argument("--cell-lefs", nargs="+", required=True)
-parser.add_argument("--out", required=True)
-args = parser.parse_args()
 
-layers, vias = read_technology(args.tech_lef)
-cell_areas, cell_shapes, cell_sizes = read_cell_pins(args.cell_lefs)
-lines, pins, _ = read_lef_macro(args.merged)
-_, _, grid_obs = read_lef_macro(args.grid)
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--merged", required=True, help="the router's abstract, for its pins")
+    parser.add_argument("--grid", required=True, help="abstract whose shapes are hardly grown")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lefs", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
 
-dbu = 1000
-die = None
-with open(args.def_file) as handle:
-    for line in handle:
-        match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-        if match:
-            dbu = int(match.group(1))
-        match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-        if match:
-            die = db.Box(*(int(value) for value in match.groups()))
-            break
-if die is None:
-    sys.exit(f"{args.def_file}: no rectangular DIEAREA")
+    layers, vias = read_technology(args.tech_lef)
+    cell_areas, cell_shapes, cell_sizes = read_cell_pins(args.cell_lefs)
+    lines, pins, _ = read_lef_macro(args.merged)
+    _, _, grid_obs = read_lef_macro(args.grid)
 
-placed = placements(args.def_file)
-first_metal = next(name for name, layer in layers.items() if layer["type"] == "ROUTING")
-stack = [name for name, layer in layers.items() if layer["type"] in ("ROUTING", "CUT")]
-stack = stack[stack.index(first_metal):]
-rules = defaultdict(dict)
-for words in def_statements(args.def_file, "NONDEFAULTRULES", required=False):
-    for index, word in enumerate(words):
-        if word == "LAYER" and words[index + 2] == "WIDTH":
-            rules[words[1]][words[index + 1]] = int(words[index + 3])
+    dbu, die = read_die(args.def_file)
 
-# Antenna figures of each port's net
-figures = {}
-for words in def_statements(args.def_file, "NETS"):
-    head = words[:words.index("+")] if "+" in words else words
-    ends = [(head[index + 1], head[index + 2]) for index, word in enumerate(head) if word == "("]
-    ports = [pin for owner, pin in ends if owner == "PIN"]
-    if not ports:
-        continue
-    widths = rules[words[words.index("NONDEFAULTRULE") + 1]] if "NONDEFAULTRULE" in words else {}
-    metal = routed_shapes(words, layers, vias, widths, dbu)
-    for port in ports:
-        if port not in pins:
-            sys.exit(f"port {port} of the DEF is not a pin of the abstract")
-        for layer, box in pins[port]["shapes"]:
-            metal[layer].append(db.Box(*(round(value * dbu) for value in box)))
-    terminals = []
-    for owner, pin in ends:
-        if owner != "PIN" and (placed[owner][0], pin) in cell_areas:
-            area = cell_areas[(placed[owner][0], pin)]
-            terminals.append({"name": f"{owner}/{pin}", "gate": area["gate"], "diff": area["diff"],
-                              "shapes": terminal_shapes(owner, pin, placed, cell_shapes, cell_sizes, dbu)})
-    gate = sum(terminal["gate"] for terminal in terminals)
-    diff = sum(terminal["diff"] for terminal in terminals)
-    for port in ports:
-        pin_layers = {layer for layer, _ in pins[port]["shapes"]}
-        if len(pin_layers) != 1:
-            sys.exit(f"pin {port} has shapes on {len(pin_layers)} layers")
-        pin_boxes = [db.Box(*(round(value * dbu) for value in box)) for _, box in pins[port]["shapes"]]
-        areas, gates, diffs, missed = partial_areas(metal, pin_boxes, pin_layers.pop(), stack, terminals, dbu)
-        if missed:
-            sys.exit(f"pin {port}: the routing reaches no shape of {len(missed)} cell pins of its net, such as {missed[0]}")
-        figures[port] = {"gate": gate, "diff": diff, "metal": areas, "gates": gates, "diffs": diffs}
+    placed = placements(args.def_file)
+    first_metal = next(name for name, layer in layers.items() if layer["type"] == "ROUTING")
+    stack = [name for name, layer in layers.items() if layer["type"] in ("ROUTING", "CUT")]
+    stack = stack[stack.index(first_metal):]
+    rules = defaultdict(dict)
+    for words in def_statements(args.def_file, "NONDEFAULTRULES", required=False):
+        for index, word in enumerate(words):
+            if word == "LAYER" and words[index + 2] == "WIDTH":
+                rules[words[1]][words[index + 1]] = int(words[index + 3])
 
-signal_pins = [name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")]
-missing = [name for name in signal_pins if name not in figures]
-if missing:
-    sys.exit(f"{len(missing)} signal pins have no net in the DEF, such as {missing[0]}")
-unfed = [name for name in signal_pins if pins[name]["direction"] == "INPUT" and figures[name]["gate"] == 0
-         and figures[name]["diff"] == 0]
-compare_with_writer(pins, figures)
-
-# Obstructions. The signal layers are covered whole but for the access of
-# their pins, so the cover stays the same whatever the routing. The grid
-# layers come from the abstract whose shapes are hardly grown, with the pins
-# of each layer and their spacing cut out.
-regions = {}
-access_spacings = defaultdict(set)
-for layer in layers:
-    if layers[layer]["type"] != "ROUTING":
-        continue
-    if layer in GRID_LAYERS:
-        if not grid_obs.get(layer):
+    # Antenna figures of each port's net
+    figures = {}
+    for words in def_statements(args.def_file, "NETS"):
+        head = words[:words.index("+")] if "+" in words else words
+        ends = [(head[index + 1], head[index + 2]) for index, word in enumerate(head) if word == "("]
+        ports = [pin for owner, pin in ends if owner == "PIN"]
+        if not ports:
             continue
-        keep_out = db.Region()
-        spacing = round((layers[layer]["spacing"] or 0) * dbu)
-        for pin in pins.values():
-            for pin_layer, box in pin["shapes"]:
-                if pin_layer == layer:
-                    keep_out.insert(db.Box(*(round(value * dbu) for value in box)).enlarged(spacing, spacing))
-        regions[layer] = to_region(grid_obs[layer], dbu) - keep_out
-        continue
-    openings = db.Region()
-    for name in signal_pins:
-        for pin_layer, box in pins[name]["shapes"]:
-            if pin_layer != layer:
+        widths = rules[words[words.index("NONDEFAULTRULE") + 1]] if "NONDEFAULTRULE" in words else {}
+        metal = routed_shapes(words, layers, vias, widths, dbu)
+        for port in ports:
+            if port not in pins:
+                sys.exit(f"port {port} of the DEF is not a pin of the abstract")
+            for layer, box in pins[port]["shapes"]:
+                metal[layer].append(db.Box(*(round(value * dbu) for value in box)))
+        terminals = []
+        for owner, pin in ends:
+            if owner != "PIN" and (placed[owner][0], pin) in cell_areas:
+                area = cell_areas[(placed[owner][0], pin)]
+                terminals.append({"name": f"{owner}/{pin}", "gate": area["gate"], "diff": area["diff"],
+                                  "shapes": terminal_shapes(owner, pin, placed, cell_shapes, cell_sizes, dbu)})
+        gate = sum(terminal["gate"] for terminal in terminals)
+        diff = sum(terminal["diff"] for terminal in terminals)
+        for port in ports:
+            pin_layers = {layer for layer, _ in pins[port]["shapes"]}
+            if len(pin_layers) != 1:
+                sys.exit(f"pin {port} has shapes on {len(pin_layers)} layers")
+            pin_boxes = [db.Box(*(round(value * dbu) for value in box)) for _, box in pins[port]["shapes"]]
+            areas, gates, diffs, missed = partial_areas(metal, pin_boxes, pin_layers.pop(), stack, terminals, dbu)
+            if missed:
+                sys.exit(f"pin {port}: the routing reaches no shape of {len(missed)} cell pins of its net, such as {missed[0]}")
+            figures[port] = {"gate": gate, "diff": diff, "metal": areas, "gates": gates, "diffs": diffs}
+
+    signal_pins = [name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")]
+    missing = [name for name in signal_pins if name not in figures]
+    if missing:
+        sys.exit(f"{len(missing)} signal pins have no net in the DEF, such as {missing[0]}")
+    unfed = [name for name in signal_pins if pins[name]["direction"] == "INPUT" and figures[name]["gate"] == 0
+             and figures[name]["diff"] == 0]
+    compare_with_writer(pins, figures)
+
+    # Obstructions. The signal layers are covered whole but for the access of
+    # their pins, so the cover stays the same whatever the routing. The grid
+    # layers come from the abstract whose shapes are hardly grown, with the pins
+    # of each layer and their spacing cut out.
+    regions = {}
+    access_spacings = defaultdict(set)
+    for layer in layers:
+        if layers[layer]["type"] != "ROUTING":
+            continue
+        if layer in GRID_LAYERS:
+            if not grid_obs.get(layer):
                 continue
-            opening, spacing = pin_access(box, die, layers[layer], dbu)
-            if opening is None:
-                sys.exit(f"pin {name} on {layer} lies off the die edge")
-            openings.insert(opening)
-            access_spacings[layer].add(spacing)
-    regions[layer] = db.Region(die) - openings
+            keep_out = db.Region()
+            spacing = round((layers[layer]["spacing"] or 0) * dbu)
+            for pin in pins.values():
+                for pin_layer, box in pin["shapes"]:
+                    if pin_layer == layer:
+                        keep_out.insert(db.Box(*(round(value * dbu) for value in box)).enlarged(spacing, spacing))
+            regions[layer] = to_region(grid_obs[layer], dbu) - keep_out
+            continue
+        openings, spacings = pin_openings(pins, signal_pins, layer, die, layers[layer], dbu)
+        access_spacings[layer].update(spacings)
+        regions[layer] = db.Region(die) - openings
 
-# The abstract with the new antenna statements and obstructions
-out = []
-pin = None
-skipping = False
-for line in lines:
-    words = line.replace(";", " ").split()
-    if words[:1] == ["PIN"]:
-        pin = words[1]
-    elif pin and words[:1] == ["END"] and words[1:] == [pin]:
-        pin = None
-    if pin and words and words[0].startswith("ANTENNA"):
-        continue
-    if words[:1] == ["OBS"]:
-        skipping = True
-        out.extend(obstruction_lines(regions, list(layers), dbu))
-        continue
-    if skipping:
-        skipping = words != ["END"]
-        continue
-    out.append(line)
-    if pin in figures and words[:1] == ["USE"]:
-        out.extend(pin_figures(figures[pin], layers))
+    # The abstract with the new antenna statements and obstructions
+    out = []
+    pin = None
+    skipping = False
+    for line in lines:
+        words = line.replace(";", " ").split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif pin and words[:1] == ["END"] and words[1:] == [pin]:
+            pin = None
+        if pin and words and words[0].startswith("ANTENNA"):
+            continue
+        if words[:1] == ["OBS"]:
+            skipping = True
+            out.extend(obstruction_lines(regions, list(layers), dbu))
+            continue
+        if skipping:
+            skipping = words != ["END"]
+            continue
+        out.append(line)
+        if pin in figures and words[:1] == ["USE"]:
+            out.extend(pin_figures(figures[pin], layers))
 
-with open(args.out, "w") as lef:
-    lef.writelines(out)
+    with open(args.out, "w") as lef:
+        lef.writelines(out)
 
-inputs = [name for name in signal_pins if pins[name]["direction"] == "INPUT"]
-outputs = [name for name in signal_pins if pins[name]["direction"] == "OUTPUT"]
-print(f"lef: {len(signal_pins)} signal pins, gate area on {sum(figures[n]['gate'] > 0 for n in inputs)} "
-      f"of {len(inputs)} inputs, diffusion area on {sum(figures[n]['diff'] > 0 for n in outputs)} of {len(outputs)} outputs")
-rectangles = defaultdict(int)
-for line in out[out.index("  OBS\n"):]:
-    words = line.split()
-    if words[:1] == ["LAYER"]:
-        layer = words[1]
-    elif words[:1] == ["RECT"]:
-        rectangles[layer] += 1
-covered = [layer for layer in layers if layer in regions and layer not in GRID_LAYERS]
-print(f"lef: {covered[0]} to {covered[-1]} covered but for the access of their signal pins, "
-      + ", ".join(f"{layer} {' '.join(microns(value, dbu) for value in sorted(access_spacings[layer]))} um"
-                  for layer in covered if access_spacings[layer]) + " around each")
-print("lef: obstruction rectangles " + ", ".join(f"{layer} {rectangles[layer]}" for layer in layers if layer in regions)
-      + f" -> {args.out}")
-if unfed:
-    print(f"lef: inputs that reach no gate inside the block: {' '.join(unfed)}")
+    inputs = [name for name in signal_pins if pins[name]["direction"] == "INPUT"]
+    outputs = [name for name in signal_pins if pins[name]["direction"] == "OUTPUT"]
+    print(f"lef: {len(signal_pins)} signal pins, gate area on {sum(figures[n]['gate'] > 0 for n in inputs)} "
+          f"of {len(inputs)} inputs, diffusion area on {sum(figures[n]['diff'] > 0 for n in outputs)} of {len(outputs)} outputs")
+    rectangles = defaultdict(int)
+    for line in out[out.index("  OBS\n"):]:
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            rectangles[layer] += 1
+    covered = [layer for layer in layers if layer in regions and layer not in GRID_LAYERS]
+    print(f"lef: {covered[0]} to {covered[-1]} covered but for the access of their signal pins, "
+          + ", ".join(f"{layer} {' '.join(microns(value, dbu) for value in sorted(access_spacings[layer]))} um"
+                      for layer in covered if access_spacings[layer]) + " around each")
+    print("lef: obstruction rectangles " + ", ".join(f"{layer} {rectangles[layer]}" for layer in layers if layer in regions)
+          + f" -> {args.out}")
+    if unfed:
+        print(f"lef: inputs that reach no gate inside the block: {' '.join(unfed)}")
+
+
+if __name__ == "__main__":
+    main()
