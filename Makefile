@@ -27,6 +27,9 @@ CTS_DB := $(BUILD_DIR)/cts/$(BLOCK)_cts.odb
 ROUTE_DB := $(BUILD_DIR)/route/$(BLOCK)_route.odb
 ECO_DB := $(BUILD_DIR)/eco/$(BLOCK)_eco.odb
 FINAL_DB := $(BUILD_DIR)/final/$(BLOCK)_final.odb
+# GDS with metal and device fill (flow/fill.mk)
+FILL_DIR ?= $(BUILD_DIR)/fill
+FILL_GDS = $(FILL_DIR)/$(BLOCK)_filled.gds
 
 .PHONY: test function synth floorplan spares place cts route eco final signoff checks-base chains-final ci chains check-floorplan equivalence early stage-figures FORCE
 
@@ -57,15 +60,15 @@ eco: $(ECO_DB)
 # Final database, DEF, netlist, SPEF, GDS and picture
 final: $(FINAL_DB)
 
-# The release is the base layout: make signoff builds it, runs its whole
-# sign-off, every own check and hand-off check on it, and the metal-only ECO
-# stage with no patch, which must leave the base as it is, and on its test
-# patch with new registers (flow/metal_eco.mk).
+# The release is the base layout: make signoff builds it and its fill, runs
+# its whole sign-off on the filled GDS, every own check and hand-off check
+# on it, and the metal-only ECO stage with no patch, which must leave the
+# base as it is, and on its test patch with new registers (flow/metal_eco.mk).
 # Then every check must fail on its bad input (flow/bad_inputs.mk).
 # Every check runs, and the target fails if any of them failed.
 FINAL_NETLIST := $(FINAL_DB:.odb=.v)
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_DB)
+signoff: $(FINAL_DB) $(FILL_GDS)
 	@status=0; \
 	signoff run signoff/vdb.toml -j $(THREADS) --out build/signoff/vdb $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks-base || status=1; \
@@ -236,6 +239,6 @@ $(eval $(call layout_stage,final,flow/finish.tcl,$(ECO_DB) flow/stream.py,INPUT_
 
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB) ;
 
-include flow/handoff.mk flow/handoff_test.mk flow/metal_eco.mk flow/compare.mk flow/fold_proof.mk flow/bad_inputs.mk
+include flow/fill.mk flow/handoff.mk flow/handoff_test.mk flow/metal_eco.mk flow/compare.mk flow/fold_proof.mk flow/bad_inputs.mk
 
 FORCE:
