@@ -1,6 +1,6 @@
-# Fill stage: metal and device fill in the final GDS
+# Fill stage: metal and device fill in the final GDS, and the density table
 
-.PHONY: fill check-fill
+.PHONY: fill density check-fill
 
 PYTHON_EXE ?= python3
 FILL_STEM := $(BUILD_DIR)/final/$(BLOCK)_final
@@ -46,3 +46,17 @@ check-fill:
 	    --extra-rules $(KIT_EXTRA_RULES) --threads $(FILL_THREADS) > $(FILL_DIR)/check_fill.log 2>&1 \
 	    || { tail -30 $(FILL_DIR)/check_fill.log; exit 1; }
 	@grep -E '^(PASS|FAIL|check-fill)' $(FILL_DIR)/check_fill.log
+
+# Density of each counted layer before and after fill, against the kit's
+# limits. The final GDS is only reported; the filled one must meet every
+# limit. DENSITY_FAULT=LAYER leaves that layer's fill out of the table.
+DENSITY_DIR ?= $(FILL_DIR)
+DENSITY = $(PYTHON_EXE) scripts/density_table.py --rules $(KIT_RULES) --threads $(FILL_THREADS)
+
+density:
+	@test -f $(FILL_STEM).gds || { echo "FAIL density: no $(FILL_STEM).gds"; exit 1; }
+	@test -f $(FILL_GDS) || { echo "FAIL density: no $(FILL_GDS), run make fill"; exit 1; }
+	@mkdir -p $(DENSITY_DIR)
+	@$(DENSITY) $(FILL_STEM).gds --title "(before fill)" --out $(DENSITY_DIR)/density_before --report-only
+	@echo
+	@$(DENSITY) $(FILL_GDS) --title "(after fill)" --out $(DENSITY_DIR)/density_after $(if $(DENSITY_FAULT),--fault $(DENSITY_FAULT))
