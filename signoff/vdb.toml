@@ -8,7 +8,11 @@ build = "build/vdb"
 [files]
 synth = "$build/synth/vdb_synth.v"
 def = "$build/final/vdb_final.def"
-gds = "$build/final/vdb_final.gds"
+gds = "$build/fill/vdb_filled.gds"
+
+# The kit's density rules, on the GDS with its fill
+[decks]
+density = true
 
 # Second bench of the top: the review cases, with the pixel clock stops (one,
 # two with two clocks between them, and two with one clock between them and a
