@@ -27,6 +27,9 @@ CTS_DB := $(BUILD_DIR)/cts/$(BLOCK)_cts.odb
 ROUTE_DB := $(BUILD_DIR)/route/$(BLOCK)_route.odb
 ECO_DB := $(BUILD_DIR)/eco/$(BLOCK)_eco.odb
 FINAL_DB := $(BUILD_DIR)/final/$(BLOCK)_final.odb
+# GDS with metal and device fill (flow/fill.mk)
+FILL_DIR ?= $(BUILD_DIR)/fill
+FILL_GDS = $(FILL_DIR)/$(BLOCK)_filled.gds
 
 .PHONY: test function synth floorplan spares place cts route eco final signoff checks-base chains-final ci chains check-floorplan equivalence early stage-figures FORCE
 
@@ -57,10 +60,10 @@ eco: $(ECO_DB)
 # Final database, DEF, netlist, SPEF, GDS and picture
 final: $(FINAL_DB)
 
-# The release is the base layout: make signoff builds it, runs its whole
-# sign-off, every own check and hand-off check on it, and the metal-only ECO
-# stage with no patch, which must leave the base as it is, and on its test
-# patch with new registers (flow/metal_eco.mk).
+# The release is the base layout: make signoff builds it and its fill, runs
+# its whole sign-off on the filled GDS, every own check and hand-off check
+# on it, and the metal-only ECO stage with no patch, which must leave the
+# base as it is, and on its test patch with new registers (flow/metal_eco.mk).
 # Then every check must fail on its bad input (flow/bad_inputs.mk).
 # Every part runs, and the target fails if any of them failed. At the end it
 # lists each part's verdict with the folder that holds its results, also
