@@ -9,6 +9,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN_JSON := $(ECO_DIR)/design.json
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(BLOCK)_synth.v
 ECO_STEM := $(ECO_DIR)/$(BLOCK)_metal_eco
+ECO_FILL_GDS := $(ECO_STEM)_filled.gds
 ECO_PATCH := $(ECO_DIR)/patch.json
 ECO_PATCH_MAPPED := $(ECO_DIR)/patch_mapped.v
 ECO_SPARE_GATES := $(ECO_DIR)/spare_gates.tcl
@@ -24,7 +25,7 @@ ECO_BASE_FILES = $(ECO_BASE_DB) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(BUILD_DIR)
 
 .PHONY: metal-eco metal-eco-rtl metal-eco-synth metal-eco-patch equivalence-eco signoff-eco checks-eco review-eco-rtl function-eco check-eco-unchanged eco-spare-test check-eco-spare-test
 
-metal-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done
+metal-eco: $(ECO_STEM).odb $(ECO_DIR)/proof.done $(ECO_FILL_GDS)
 
 metal-eco-rtl: $(ECO_DESIGN_JSON)
 
@@ -121,6 +122,26 @@ $(ECO_STEM).odb: $(ECO_DIR)/finish.sha256
 
 $(ECO_STEM).v $(ECO_STEM).def $(ECO_STEM).spef $(ECO_STEM).gds: $(ECO_STEM).odb ;
 
+# Fill of the ECO layout: the base's fill on every layer, with Metal1 to
+# Metal5 taken out and filled again where the ECO changed their metal, then
+# the fill check. With no patch the fill is the base's.
+ECO_BASE_GDS ?= $(ECO_BASE_DB:.odb=.gds)
+ECO_BASE_FILLED ?= $(patsubst %/final/$(BLOCK)_final.odb,%/fill/$(BLOCK)_filled.gds,$(ECO_BASE_DB))
+
+$(ECO_DIR)/fill.sha256: $(ECO_STEM).odb FORCE
+	@for file in $(ECO_BASE_GDS) $(ECO_BASE_FILLED); do test -f $$file || { echo "metal-eco: no $$file, the filled base comes from make fill"; exit 1; }; done
+	$(call stamp,$(ECO_STEM).gds $(ECO_STEM).def $(ECO_BASE_GDS) $(ECO_BASE_FILLED) flow/eco_fill.py flow/fill.py flow/handoff_lef.py scripts/check_fill.py,eco fill)
+
+$(ECO_FILL_GDS): $(ECO_DIR)/fill.sha256
+	@rm -f $@
+	$(PYTHON_EXE) flow/eco_fill.py --gds $(ECO_STEM).gds --def $(ECO_STEM).def --base-gds $(ECO_BASE_GDS) \
+	    --base-filled $(ECO_BASE_FILLED) --tech-lef $(TECH_LEF) --cell-lefs $(SC_LEF) --macro-lefs $(ADDITIONAL_LEFS) \
+	    --out $(ECO_DIR)/$(BLOCK)_metal_eco_unchecked.gds > $(ECO_DIR)/fill.log 2>&1 || { tail -20 $(ECO_DIR)/fill.log; exit 1; }
+	@grep '^eco fill' $(ECO_DIR)/fill.log
+	@$(MAKE) --no-print-directory check-fill CHECK_FILL_GDS=$(ECO_DIR)/$(BLOCK)_metal_eco_unchecked.gds \
+	    FILL_STEM=$(ECO_STEM) FILL_DIR=$(ECO_DIR)
+	@mv $(ECO_DIR)/$(BLOCK)_metal_eco_unchecked.gds $@
+
 # Proof of the ECO netlist against the patched RTL, with the scan handling of
 # the base's check, at ECO_PROOF_THREADS
 ECO_PROOF_THREADS ?= $(THREADS)
@@ -136,6 +157,8 @@ equivalence-eco:
 # Whole sign-off of the ECO layout, then the project's own checks and the
 # hand-off views on it, in folders of their own below $(ECO_DIR)
 ECO_CHECKS = CHECK_NETLIST=$(ECO_STEM).v CHECK_DEF=$(ECO_STEM).def CHECK_SPEF=$(ECO_STEM).spef \
+    HANDOFF_GDS=$(ECO_FILL_GDS) FILL_GDS=$(ECO_FILL_GDS) FILL_STEM=$(ECO_STEM) DENSITY_DIR=$(ECO_DIR)/density \
+    FILL_TIMING_DB=$(ECO_STEM).odb FILL_TIMING_DIR=$(ECO_DIR)/fill_timing \
     LAYOUT_CHECK_DIR=$(ECO_DIR)/check FINAL_DB=$(ECO_STEM).odb FINAL_STEM=$(ECO_STEM) ECO_BASE_DB=$(ECO_BASE_DB) \
     HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK_DIR=$(ECO_DIR)/handoff_test CAPTURE_REFERENCE=$(ECO_SYNTH_NETLIST)
 
@@ -158,12 +181,14 @@ function-eco: $(ECO_DESIGN_JSON)
 
 # With no patch in eco/ the stage must keep every cell in place (the layout
 # step checks that) and write the netlist and DEF of the base again, byte
-# for byte. ECO_BASE_NETLIST or ECO_BASE_DB naming another build makes it fail.
-check-eco-unchanged: $(ECO_STEM).odb $(ECO_DIR)/proof.done
+# for byte, and its fill must be the base's, shape for shape.
+# ECO_BASE_NETLIST or ECO_BASE_DB naming another build makes it fail.
+check-eco-unchanged: $(ECO_STEM).odb $(ECO_DIR)/proof.done $(ECO_FILL_GDS)
 	@test -z "$(ECO_PATCHES)" || { echo "check-eco-unchanged: eco/ holds patches"; exit 1; }
 	cmp $(ECO_BASE_NETLIST) $(ECO_STEM).v
 	cmp $(ECO_BASE_DB:.odb=.def) $(ECO_STEM).def
-	@echo "check-eco-unchanged: the stage with no patch left the netlist and DEF of the base as they were"
+	strmcmp $(ECO_BASE_FILLED) $(ECO_FILL_GDS)
+	@echo "check-eco-unchanged: the stage with no patch left the netlist, DEF and filled GDS of the base as they were"
 
 # The stage on a test patch that adds registers, in a build folder of its
 # own that holds the base's DEF and spare record beside the ECO, so that the

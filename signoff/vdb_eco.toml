@@ -10,7 +10,11 @@ build = "build/vdb"
 [files]
 synth = "$build/metal_eco/synth/vdb_synth.v"
 def = "$build/metal_eco/vdb_metal_eco.def"
-gds = "$build/metal_eco/vdb_metal_eco.gds"
+gds = "$build/metal_eco/vdb_metal_eco_filled.gds"
+
+# The kit's density rules on the filled GDS
+[decks]
+density = true
 
 # The ECO only rewires spare cells and loads on Metal1 to Metal5, so the
 # cells, their places, the pins, the outline, the clock tree and the two top
