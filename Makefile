@@ -65,27 +65,36 @@ final: $(FINAL_DB)
 # on it, and the metal-only ECO stage with no patch, which must leave the
 # base as it is, and on its test patch with new registers (flow/metal_eco.mk).
 # Then every check must fail on its bad input (flow/bad_inputs.mk).
-# Every part runs, and the target fails if any of them failed. At the end it
-# lists each part's verdict with the folder that holds its results, also
-# kept in RELEASE_SUMMARY.
+# The sign-off runs beside the other parts on SIGNOFF_JOBS threads, since
+# most of its time goes into the kit's DRC on one core, and its report is
+# printed when it ends. Every part runs, and the target fails if any of them
+# failed. At the end it lists each part's verdict with the folder that holds
+# its results, also kept in RELEASE_SUMMARY.
 FINAL_NETLIST := $(FINAL_DB:.odb=.v)
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS := 6
+SIGNOFF_LOG = build/signoff/vdb.log
 RELEASE_SUMMARY = $(LAYOUT_CHECK_DIR)/release.txt
 
-signoff: $(FINAL_DB)
-	@mkdir -p $(LAYOUT_CHECK_DIR)
+signoff: $(FINAL_DB) $(FILL_GDS)
+	@mkdir -p $(LAYOUT_CHECK_DIR) $(dir $(SIGNOFF_LOG))
 	@rm -f $(RELEASE_SUMMARY); status=0; \
 	part() { what=$$1; results=$$2; shift 2; \
 	    if "$$@"; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	    printf '%-32s %-5s %s\n' "$$what" $$verdict "$$results" >> $(RELEASE_SUMMARY); }; \
-	part "sign-off, base layout" build/signoff/vdb \
-	    signoff run signoff/vdb.toml -j $(THREADS) --out build/signoff/vdb $(SIGNOFF_ARGS); \
+	part "sign-off, base layout" "build/signoff/vdb $(SIGNOFF_LOG)" \
+	    signoff run signoff/vdb.toml -j $(SIGNOFF_JOBS) --out build/signoff/vdb $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & \
+	sign_off=$$!; \
 	part "own checks, base layout" "$(LAYOUT_CHECK_DIR) $(HANDOFF_DIR) $(HANDOFF_WORK_DIR)" \
 	    $(MAKE) --no-print-directory checks-base; \
 	part "ECO stage with no patch" $(ECO_DIR) $(MAKE) --no-print-directory check-eco-unchanged; \
 	part "ECO stage on its test patch" "$(ECO_TEST_DIR)/metal_eco $(ECO_TEST_CHECK_DIR)" \
 	    $(MAKE) --no-print-directory check-eco-spare-test; \
 	part "bad inputs, base layout" $(BAD_INPUT_DIR) $(MAKE) --no-print-directory check-bad-inputs; \
+	wait $$sign_off; \
+	echo "Sign-off of the base layout ($(SIGNOFF_LOG)):"; \
+	cat $(SIGNOFF_LOG); \
+	grep -q ' FAIL ' $(RELEASE_SUMMARY) && status=1; \
 	echo "Release run of $(FINAL_DB):"; \
 	cat $(RELEASE_SUMMARY); \
 	echo "Own checks of the base layout ($(LAYOUT_CHECK_DIR)/verdicts.txt):"; \
@@ -95,7 +104,7 @@ signoff: $(FINAL_DB)
 # The project's own checks and the hand-off views of the base layout. Every
 # check runs, and its verdict goes into verdicts.txt of the layout's check
 # folder, $(2).
-OWN_CHECKS := check-floorplan chains-final check-reset check-review check-ir-shift check-clocks handoff
+OWN_CHECKS := check-floorplan chains-final check-reset check-review check-ir-shift check-clocks density fill-timing handoff
 
 define own_checks
 	@mkdir -p $(2)
@@ -269,7 +278,7 @@ $(eval $(call layout_stage,final,flow/finish.tcl,$(ECO_DB) flow/stream.py flow/l
 
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB) ;
 
-include flow/handoff.mk flow/handoff_test.mk flow/metal_eco.mk flow/compare.mk flow/fold_proof.mk flow/fill_timing.mk \
+include flow/fill.mk flow/handoff.mk flow/handoff_test.mk flow/metal_eco.mk flow/compare.mk flow/fold_proof.mk flow/fill_timing.mk \
     flow/bad_inputs.mk
 
 FORCE:

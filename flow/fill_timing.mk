@@ -1,6 +1,5 @@
 # Timing of the final layout with the metal fill that only the GDS carries
 
-FILL_GDS ?= $(BUILD_DIR)/fill/$(BLOCK)_filled.gds
 FILL_TIMING_DB ?= $(FINAL_DB)
 FILL_TIMING_DIR ?= $(BUILD_DIR)/fill_timing
 FILL_TIMING_FAULT ?=
