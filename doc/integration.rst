@@ -139,13 +139,32 @@ layout) at the typical corner (34.15 mW, worst drop 3.75 mV on VDD and
 3.55 mV on VSS), so they are estimates. The current a tap assumes the six
 taps of a rail share the rail's current evenly.
 
-Fill and metal density
-----------------------
+Fill and density
+----------------
 
-The block has filler cells in every free site but no metal fill, and its
-metal density was not checked. Metal fill and the density rules are left to
-the chip, which fills over the whole die. Keep fill shapes out of the block's
-routing layers only where the chip's fill rules allow it.
+The block is handed over filled, and the kit's density rules pass over its
+outline (``doc/plan.rst``, Fill). Its GDS carries fill on every layer that
+the rules count, as shapes on datatype 22 in the top cell ``vdb_top``:
+Activ and GatPoly in the ring margin, the macro halos and the channels,
+never over a cell or a macro, Metal1 to Metal5 between the wires, and
+TopMetal1 and TopMetal2 between the grid's straps. The fill is floating and
+carries no current, so the grid and the IR drop figures above stay as they
+are.
+
+On TopMetal1 and TopMetal2 the fill is squares of up to 10 um at 3 um from
+the straps and from each other, about 27% of the outline on each layer. The
+abstract therefore covers both layers whole, with only the twelve supply taps
+cut free, and the chip routes nothing over the block (see the abstract
+above). The chip's own fill must keep out of the block's outline, which the
+GDS gives as one prBoundary rectangle (layer 189, datatype 0) in ``vdb_top``,
+equal to the abstract's ``SIZE``. Fill that the chip added over the block
+would change coupling that the block's timing was not measured with.
+
+The timing effect of the fill is measured with the fill on Metal1 to Metal5
+modelled as grounded metal, which bounds its capacitance from above (``make
+fill-timing``, ``doc/plan.rst``, Fill). The sign-off's own extraction reads
+the DEF, which holds no fill, so its slacks are those of the layout without
+fill.
 
 Clocks and resets
 -----------------
