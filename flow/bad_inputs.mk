@@ -42,6 +42,15 @@ UNIT_NETLIST ?= $(CAPTURE_REFERENCE)
 $(call bad_input,sdc-offset,check-handoff-sdc -j $(BAD_INPUT_THREADS) SDC_FAULT=offset HANDOFF_WORK_DIR=$$(BAD_OUT),check_sdc: FAIL,$(SDC_NEEDS))
 $(call bad_input,sdc-corner,check-handoff-sdc -j $(BAD_INPUT_THREADS) SDC_FAULT=corner HANDOFF_WORK_DIR=$$(BAD_OUT),check_sdc: FAIL,$(SDC_NEEDS))
 
+# Fill check and density table. The fill runs write into the switch's own
+# folder, and the density table gets the fill without its Metal3 shapes, or
+# parasitics in place of a layout.
+FILL_NEEDS = $(FINAL_DB) $(FILL_STEM).gds $(FILL_STEM).def
+$(call bad_input,fill-spacing,fill FILL_FAULT=spacing FILL_DIR=$$(BAD_OUT),^FAIL check-fill: .*Metal2 M2Fil\.b,$(FILL_NEEDS))
+$(call bad_input,fill-macro,fill FILL_FAULT=macro FILL_DIR=$$(BAD_OUT),^FAIL check-fill: .*Metal3 over a macro,$(FILL_NEEDS))
+$(call bad_input,density-layer,density DENSITY_FAULT=Metal3 DENSITY_DIR=$$(BAD_OUT),^FAIL density: Metal3 outside,$(FILL_STEM).gds $(FILL_GDS))
+$(call bad_input,density-file,density FILL_GDS=$(FILL_STEM).spef DENSITY_DIR=$$(BAD_OUT),^FAIL density: cannot read,$(FILL_STEM).gds $(FILL_STEM).spef)
+
 # Layout checks of the final layout
 $(call bad_input,ir-limit,check-ir-shift IR_LIMIT_PCT=0.2 LAYOUT_CHECK_DIR=$$(BAD_OUT),^FAIL ir-shift: V(DD|SS) worst drop,$(CHECK_DEF) $(CHECK_SPEF))
 $(call bad_input,clock-skew,check-clocks CLOCK_SKEW_PS=50 LAYOUT_CHECK_DIR=$$(BAD_OUT),^FAIL skew ,$(CHECK_DEF) $(CHECK_SPEF))
