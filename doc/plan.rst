@@ -993,6 +993,126 @@ it::
 Shift has the full 2% without the factor of 1.25 and draws less current than
 the workload, so the workload case sets the grid.
 
+Fill
+----
+
+The kit's density rules count Activ, GatPoly, Metal1 to Metal5 and both top
+metals over the die, globally and in 800 um windows at a 400 um step. The
+routed layout alone misses every one of them but GatPoly (table below), so
+the fill stage (``make fill``, ``flow/fill.py``) adds fill to the final GDS
+and writes ``build/vdb/fill/vdb_filled.gds``, which sign-off reads. The
+DEF and the netlist stay as routed. Fill exists only in the GDS, as shapes
+on datatype 22 of each layer in ``vdb_top``, with one prBoundary (189/0)
+rectangle of the die, over which the density deck measures.
+
+Fill keeps out of these places on every layer:
+
+- each macro and 3 um around it. That is the largest space that any fill
+  must keep from drawn shapes, so nothing inside the macro needs reading;
+- the pin openings of the LEF abstract (each signal pin and its strip to
+  the die edge, widened by 0.21 um), taken from the functions of
+  ``flow/handoff_lef.py``, so the chip's wire to a pin meets no fill on its
+  own layer or beside it in the layers above and below;
+- a band along the die edge as wide as the layer's keep-out, so shapes of
+  the chip that touch the edge stay clear of it.
+
+Activ and GatPoly fill never lie over a cell, filler cells included,
+because sign-off allows no device layer over a cell. They go into the ring
+margin, the macro halos, the channels between the macros and the pin
+channel, which hold no cell. Metal fill
+may lie over cells wherever the space rules allow, for example Metal1
+between the followpins of the filler cells.
+
+========== =========== ===== ========================================== ======================
+layer      shape um    gap   keep-out from drawn shapes (um)            kit rules
+========== =========== ===== ========================================== ======================
+Activ      1.0 to 5.0  0.42  Activ 0.42, Cont and GatPoly 1.1, NWell,   AFil.a, a1, b, c, c1,
+                             pSD, TRANS 1.0, PWell:block 1.5            d, e, i
+GatPoly    0.7 to 5.0  0.8   Activ, GatPoly, Cont, pSD, NWell, Activ    GFil.a, b, c, d, e, f
+                             fill 1.1
+Metal1-5   1.0 to 5.0  0.42  the same metal 1.0, 0.7 or 0.42 by tile    MnFil.a1, a2, b, c, d
+TopMetal   5.0 to 10.0 3.0   the same metal 3.0                         TMnFil.a, a1, b, c, d
+========== =========== ===== ========================================== ======================
+
+Each layer's fill is cut from its free area by a grid of gaps at the
+largest shape plus the gap, laid from the die origin, so no shape is
+larger than the rule allows and two runs of the same layer line up. Parts
+narrower than the minimum width are opened away, and only rectangles are
+kept. Where the opening parts a piece at a short neck, the two halves can
+lie closer than the gap, so both are dropped. The first sign-off run with
+fill found 208 such pairs on Metal2 to Metal5 (MnFil.b), which the fill
+check now finds too. Activ fill stays outside NWell and pSD, so every
+shape is bare substrate and needs no well or implant enclosure.
+
+Fill beside a signal wire adds to its capacitance, so metal fill keeps
+more than the kit's 0.42 um from drawn metal where the density allows.
+Each 400 um tile of the die starts at a keep-out of 1.0 um, about four
+times the wire spacing, so a fill shape never sits on the next track. As
+long as a window holding the tile stays under 30% (the 25% limit plus 5
+points), or the layer's global density under 38% (35% plus 3), the
+emptiest such tile goes down to 0.7 um and then to 0.42 um. In the run
+below Metal1, Metal4 and Metal5 keep 1.0 um everywhere, Metal3 takes
+0.7 um in 2 tiles and 0.42 um in 3, and Metal2 takes 0.42 um in 12 of the
+28 tiles. Its worst window, at (400, 400), reaches 26.2% with all four of
+its tiles at 0.42 um. The timing effect of the fill is measured
+separately.
+
+The GatPoly of the cells alone is 21.4% of the die against a minimum of
+15%, with no window rule, so GatPoly fill gets only what the Activ fill
+leaves, 1.1 um away from it so that no fill forms a gate. TopMetal fill
+stays off the macros as the other layers do, and still reaches about 34%
+against a minimum of 25%.
+
+``fill_area`` in ``flow/fill.py`` fills one layer inside a given region,
+clear of the fill kept around it. A metal-only change is meant to remove
+the Metal1 to Metal5 fill where it reroutes and call it for those places,
+with Activ, GatPoly and TopMetal fill left as they are.
+
+The stage takes about 95 s on 6 threads (Metal1 and Metal2 about 85 s
+each, the other layers under 20 s), and its check about 20 s.
+``scripts/check_fill.py`` then holds every fill shape to the die, the
+macros, the pin openings and, for Activ and GatPoly, the cells, and to the
+kit's width and space rules, among fill and to drawn shapes, with the values
+read from the kit's rule file and its table of extra rules. Only then does
+the file take its name. ``make density`` (``scripts/density_table.py``)
+measures every counted layer, drawn plus fill, globally and in every window
+that the kit's deck places, against the limits read from the kit at run
+time.
+
+Density of the final GDS of release 2.1 (DEF ``56fe6807``) before fill and
+after ``make fill`` at commit ``74d017e``, from ``make density``, in
+percent of the die of 3,650,927 um2:
+
+========== ====== ====== ====== ====== ============ ============
+layer      global before after  window windows      windows
+           limit                limit  before       after
+========== ====== ====== ====== ====== ============ ============
+Activ      35-55  31.26  40.41  25-65  28.7 to 34.3 37.5 to 44.5
+GatPoly    >= 15  21.41  21.46
+Metal1     35-60  24.96  39.43  25-75  21.4 to 28.4 38.2 to 41.3
+Metal2     35-60  14.90  38.08  25-75  7.7 to 20.4  26.3 to 45.2
+Metal3     35-60  17.95  41.23  25-75  9.4 to 24.7  30.4 to 47.8
+Metal4     35-60  16.66  42.99  25-75  7.9 to 23.4  31.7 to 50.7
+Metal5     35-60  9.14   38.28  25-75  5.6 to 11.4  32.3 to 48.4
+TopMetal1  25-70  6.38   34.46
+TopMetal2  25-70  7.11   34.70
+========== ====== ====== ====== ====== ============ ============
+
+The final GDS has no prBoundary, so the table measures it over its extent,
+which is the die. The tables stand in ``build/vdb/fill/density_before`` and
+``density_after`` (text and CSV).
+
+On that filled GDS, ``signoff run signoff/vdb.toml --only drc -j 6`` passed
+all 3 items in 1,637 s with the density deck on (862 rules, no marker). The
+deck's own global figures agree with the table within 0.03 points (Activ
+40.44%, Metal1 39.45%). The run before it, on a fill without the drop of
+close pairs, failed only on MnFil.b (98 markers on Metal2, 71 on Metal3, 26
+on Metal4 and 13 on Metal5), the same counts that the fill check then gave
+on that file. ``signoff run signoff/vdb.toml --only lvs -j 4`` passed all 10
+items in 374 s. The four bad inputs of the fill check and the density table
+each failed as expected (``make check-bad-inputs`` with ``BAD_INPUTS`` set to
+them). The rest of ``make signoff`` was not run on the filled GDS.
+
 Build and flow
 --------------
 
@@ -1036,16 +1156,16 @@ Repository
      - SDC by mode: ``func``, ``mbist``, ``shift``, ``capture``
    * - ``flow/``
      - one Tcl script per layout stage with its settings in ``config.mk``,
-       and the make rules of the hand-off, the capture and coverage checks,
-       the metal-only ECO, the release comparison, the fold proof, the
-       layout picture and the bad inputs
+       the fill script, and the make rules of the fill, the hand-off, the
+       capture and coverage checks, the metal-only ECO, the release
+       comparison, the fold proof, the layout picture and the bad inputs
    * - ``eco/``
      - RTL patches of a metal-only change (none in releases 2.0 and 2.1)
    * - ``scripts/``
      - the project's own checks (floorplan and scan targets, chain balance,
        simulations, capture patterns and fault simulation, IR drop in
-       shift, clock trees, hand-off views, view comparison) and the layout
-       picture
+       shift, clock trees, hand-off views, view comparison, fill and
+       density) and the layout picture
    * - ``tools/``
      - the tool commands, the synthesis script and the tool versions
    * - ``signoff/``
@@ -1080,9 +1200,15 @@ Synthesis and the layout stages have targets of their own (``synth``,
    * - ``make final``
      - clock trees, routing, repair, then the final database, DEF, netlist,
        SPEF, GDS and a 1,600 px picture in ``build/vdb/final``
+   * - ``make fill``
+     - metal and device fill of the final GDS in
+       ``build/vdb/fill/vdb_filled.gds``, with its check (see Fill)
+   * - ``make density``
+     - the density table of every counted layer, before and after fill,
+       against the kit's limits
    * - ``make signoff``
-     - the release: the layout, its whole sign-off run
-       (``signoff/vdb.toml``), every own check and the hand-off views with
+     - the release: the layout and its fill, the whole sign-off run
+       (``signoff/vdb.toml``) on the filled GDS, every own check and the hand-off views with
        their checks (``make checks-base``), the metal-only ECO stage with
        no patch (``make check-eco-unchanged``) and on its test patch
        (``make check-eco-spare-test``), and last every bad input (``make
@@ -1259,6 +1385,16 @@ spoils and its runs.
      - ``LEF_VIEW_FAULT=shift``, ``layer``, ``outline``, ``obstruction``,
        ``uncover``, ``cover-pin``, ``antenna-area`` or ``antenna-layer``,
        ``TIMING_VIEW_FAULT=corner`` or ``mode``
+   * - ``check-fill``
+     - every fill shape inside the die, off the macros, the pin openings
+       and, for Activ and GatPoly, the cells, and within the kit's width
+       and space rules
+     - ``FILL_FAULT=spacing`` or ``macro``, through ``make fill`` into a
+       folder of their own
+   * - ``density``
+     - density of every counted layer after fill against the kit's limits
+     - ``DENSITY_FAULT=Metal3`` (its fill left out), and the SPEF handed
+       over as the filled GDS
    * - ``check-handoff-sdc``
      - stand-alone constraints against the project's
      - ``SDC_FAULT=offset`` or ``corner``
