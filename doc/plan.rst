@@ -1054,8 +1054,8 @@ emptiest such tile goes down to 0.7 um and then to 0.42 um. In the run
 below Metal1, Metal4 and Metal5 keep 1.0 um everywhere, Metal3 takes
 0.7 um in 2 tiles and 0.42 um in 3, and Metal2 takes 0.42 um in 12 of the
 28 tiles. Its worst window, at (400, 400), reaches 26.2% with all four of
-its tiles at 0.42 um. The timing effect of the fill is measured
-separately.
+its tiles at 0.42 um. The timing effect of the fill is measured by ``make
+fill-timing`` (below).
 
 The GatPoly of the cells alone is 21.4% of the die against a minimum of
 15%, with no window rule, so GatPoly fill gets only what the Activ fill
@@ -1064,9 +1064,14 @@ stays off the macros as the other layers do, and still reaches about 34%
 against a minimum of 25%.
 
 ``fill_area`` in ``flow/fill.py`` fills one layer inside a given region,
-clear of the fill kept around it. A metal-only change is meant to remove
-the Metal1 to Metal5 fill where it reroutes and call it for those places,
-with Activ, GatPoly and TopMetal fill left as they are.
+clear of the fill kept around it. The metal-only ECO stage uses it
+(``flow/eco_fill.py``). It keeps the base's Activ, GatPoly and TopMetal fill
+as they are, and on each of Metal1 to Metal5 it takes out every fill shape
+within 6 um (the largest shape and its keep-out) of metal that the ECO
+added or removed, then fills that area again at the 1.0 um keep-out, clear
+of the fill that stays. The fill check runs on the result as on the base.
+With no patch nothing changes, and ``make check-eco-unchanged`` holds the
+ECO's filled GDS to the base's with ``strmcmp``.
 
 The stage takes about 95 s on 6 threads (Metal1 and Metal2 about 85 s
 each, the other layers under 20 s), and its check about 20 s.
@@ -1097,6 +1102,48 @@ Metal5     35-60  9.14   38.28  25-75  5.6 to 11.4  32.3 to 48.4
 TopMetal1  25-70  6.38   34.46
 TopMetal2  25-70  7.11   34.70
 ========== ====== ====== ====== ====== ============ ============
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+The sign-off extracts its parasitics from the DEF, which holds no fill, so
+its slacks are those of the layout without fill. ``make fill-timing``
+(``flow/fill_timing.tcl``) measures what the fill does. It reads the final
+database with the four modes at the slow and fast corners, extracts once
+without fill, then adds the Metal1 to Metal5 fill of the filled GDS
+(``scripts/fill_rectangles.py``) as special wires of a grounded net of its
+own and extracts again. Grounded fill bounds the load of floating fill from
+above. The router's extraction also counts fill given as fill objects of the
+database, but it added only about half as much capacitance that way, so the
+grounded form is the one used. The check fails if any slack with fill is
+negative, or if the extraction did not see the fill (no rise of total
+capacitance, or a layer with fill that added none).
+
+Both extractions use the flow's single rules file at both corners, so the
+slacks below are the flow's, not the sign-off's (whose functional setup
+slack reads +1.950 ns). The change is the figure to read. Run on the fill
+above:
+
+============= ======= ========= ======== ======= ========= ========
+mode, corner  setup   with fill change   hold    with fill change
+============= ======= ========= ======== ======= ========= ========
+func, slow    1.736   1.720     -0.017   0.352   0.352     -0.000
+func, fast    3.226   3.171     -0.056   0.122   0.120     -0.002
+mbist, slow   1.736   1.720     -0.017   0.352   0.352     -0.000
+mbist, fast   3.226   3.171     -0.056   0.122   0.120     -0.002
+shift, slow   3.827   3.578     -0.249   0.361   0.352     -0.009
+shift, fast   6.771   6.673     -0.097   0.122   0.120     -0.002
+capture, slow 3.827   3.578     -0.249   0.361   0.352     -0.009
+capture, fast 6.771   6.673     -0.097   0.122   0.120     -0.002
+============= ======= ========= ======== ======= ========= ========
+
+Total net capacitance rises from 372.1 to 408.7 pF (9.8%), on 46,259 of
+49,483 nets, most on Metal4 and Metal5 (10.7 and 10.8 pF), where the fill
+keeps 1.0 um from the wires. The largest change, 0.249 ns in shift and
+capture at the slow corner, is on the recovery path from ``rst_core_n``
+through a chain of small reset buffers into the SRAM write registers. Every
+change is far inside the repair margins of the flow (1.5 ns of setup and
+80 ps of hold), and every slack stays positive. The run takes about 25 s.
 
 The final GDS has no prBoundary, so the table measures it over its extent,
 which is the die. The tables stand in ``build/vdb/fill/density_before`` and
