@@ -372,6 +372,16 @@ switch                       what it spoils                     check that fails
                              constraints, by 0.1 ns
 ``SDC_FAULT=corner``         the corner, as each check reads    ``check-handoff-sdc``
                              the other corner's file
+``FILL_FAULT=spacing``       one Metal2 fill shape, 0.2 um      ``check-fill``
+                             beside another
+``FILL_FAULT=macro``         one Metal3 fill shape over a macro ``check-fill``
+``DENSITY_FAULT=Metal3``     the filled GDS's Metal3 fill, left ``density``
+                             out of the table
+``FILL_GDS``                 the filled GDS, given as the SPEF  ``density``
+``FILL_TIMING_FAULT=unseen`` the fill, not loaded before the    ``fill-timing``
+                             second extraction
+``FILL_SLACK_MIN_NS=1``      the slack bar, above the 0.12 ns   ``fill-timing``
+                             of hold at the fast corner
 ``IR_LIMIT_PCT=0.2``         the limit, below the 0.33% drop in ``check-ir-shift``
                              shift
 ``CLOCK_SKEW_PS=50``         the skew bound, below the 66 to 90 ``check-clocks``
@@ -391,6 +401,8 @@ switch                       what it spoils                     check that fails
 ``ECO_BASE_DB``              the base of the ECO stage, the     ``check-eco-unchanged``
                              placed database in place of the
                              final one
+``ECO_BASE_FILLED``          the base's fill, the unfilled      ``check-eco-unchanged``
+                             final GDS in its place
 ``COVERAGE_FAULT=order``     two flops of chain 0, swapped as   ``fault-coverage``
                              the fault simulator reads them
 ``BIST_FAULT=1``             the SRAM model of the runs that    ``check-bist``
