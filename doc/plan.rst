@@ -1279,10 +1279,13 @@ Synthesis and the layout stages have targets of their own (``synth``,
    * - ``make density``
      - the density table of every counted layer, before and after fill,
        against the kit's limits
+   * - ``make fill-timing``
+     - slack of every mode and corner without and with the fill (see Fill)
    * - ``make signoff``
      - the release: the layout and its fill, the whole sign-off run
-       (``signoff/vdb.toml``) on the filled GDS, every own check and the hand-off views with
-       their checks (``make checks-base``), the metal-only ECO stage with
+       (``signoff/vdb.toml``) on the filled GDS on 6 threads beside
+       every own check and the hand-off views with their checks (``make
+       checks-base``), the metal-only ECO stage with
        no patch (``make check-eco-unchanged``) and on its test patch
        (``make check-eco-spare-test``), and last every bad input (``make
        check-bad-inputs``). Every part runs, and the target fails if one
@@ -1304,12 +1307,13 @@ Synthesis and the layout stages have targets of their own (``synth``,
        description and test procedure
    * - ``make metal-eco``
      - a metal-only ECO of the patches in ``eco/`` on the routed base, in
-       ``build/vdb/metal_eco``, with its proof. ``make signoff-eco`` signs
+       ``build/vdb/metal_eco``, with its proof and its fill. ``make signoff-eco`` signs
        it off with ``signoff/vdb_eco.toml`` and runs the own checks on it
        (``make checks-eco``)
    * - ``make check-eco-unchanged``
      - the metal-only ECO stage with no patch, whose netlist and DEF must
-       equal those of the base byte for byte
+       equal those of the base byte for byte, and its filled GDS the base's
+       shape for shape
    * - ``make eco-spare-test``
      - the metal-only ECO stage on the test patch
        ``tests/cases/eco_spare_flops.patch``, which adds one core register
@@ -1475,6 +1479,12 @@ spoils and its runs.
      - density of every counted layer after fill against the kit's limits
      - ``DENSITY_FAULT=Metal3`` (its fill left out), and the SPEF handed
        over as the filled GDS
+   * - ``fill-timing``
+     - setup and hold slack of every mode at both corners with the Metal1
+       to Metal5 fill taken as grounded, all positive, and that the
+       extraction saw the fill
+     - ``FILL_TIMING_FAULT=unseen`` (no fill loaded),
+       ``FILL_SLACK_MIN_NS=1``
    * - ``check-handoff-sdc``
      - stand-alone constraints against the project's
      - ``SDC_FAULT=offset`` or ``corner``
@@ -1492,8 +1502,10 @@ spoils and its runs.
      - ``ECO_TEST_FAULT=flops``, seven new pixel registers against the six
        pixel spare flops, on which the stage must stop
    * - ``check-eco-unchanged``
-     - the ECO stage with no patch leaves the base as it is
-     - another base (``ECO_BASE_NETLIST`` or ``ECO_BASE_DB``)
+     - the ECO stage with no patch leaves the base's netlist, DEF and
+       filled GDS as they are
+     - another base (``ECO_BASE_NETLIST`` or ``ECO_BASE_DB``), the
+       unfilled GDS as the base's fill (``ECO_BASE_FILLED``)
 
 RTL and outline freeze
 ~~~~~~~~~~~~~~~~~~~~~~
