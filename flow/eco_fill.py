@@ -8,7 +8,7 @@ import time
 import klayout.db as db
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from fill import BOUNDARY, DRAWN, FILL, FILL_DATATYPE, METAL_KEEP_OUTS, METALS, Layout, fill_area, microns  # noqa: E402
+from fill import DRAWN, FILL, FILL_DATATYPE, METAL_KEEP_OUTS, METALS, Layout, fill_area, microns  # noqa: E402
 
 
 def drawn_metal(layout, top, name):
@@ -71,10 +71,7 @@ def main():
         print(f"eco fill: {name:9s} {changed.area() / 1e6:10.3f} um2 changed, {removed.count():5d} fill shapes "
               f"taken out, {added.count():5d} added, {kept.count():7d} kept")
 
-    layout.top.shapes(layout.layout.layer(*BOUNDARY)).insert(layout.die)
-    options = db.SaveLayoutOptions()
-    options.gds2_write_timestamps = False
-    layout.layout.write(args.out, options)
+    layout.write(args.out)
     print(f"eco fill: {args.out} in {time.time() - start:.0f} s")
 
 

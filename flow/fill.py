@@ -115,6 +115,14 @@ class Layout:
             self.drawn_cache[name] = region
         return self.drawn_cache[name]
 
+    def write(self, path):
+        """The layout with its prBoundary, without time stamps, so the same
+        fill gives the same file."""
+        self.top.shapes(self.layout.layer(*BOUNDARY)).insert(self.die)
+        options = db.SaveLayoutOptions()
+        options.gds2_write_timestamps = False
+        self.layout.write(path, options)
+
     def fill_layer(self, name):
         return self.layout.layer(DRAWN[name][0], FILL_DATATYPE)
 
@@ -402,11 +410,7 @@ def main():
         layout.top.shapes(layout.fill_layer("Metal3")).insert(db.Box(center.x, center.y, center.x + 2000, center.y + 2000))
         print(f"fill: fault, a Metal3 fill shape over the macro at {microns_box(box)}")
 
-    layout.top.shapes(layout.layout.layer(*BOUNDARY)).insert(layout.die)
-    # No time stamps, so the same fill gives the same file
-    options = db.SaveLayoutOptions()
-    options.gds2_write_timestamps = False
-    layout.layout.write(args.out, options)
+    layout.write(args.out)
     print(f"fill: {args.out} written in {time.time() - start:.0f} s")
 
 
