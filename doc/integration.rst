@@ -6,12 +6,14 @@ chip and its scaler, and it needs nothing from the chip beyond its pins, two
 clocks and the supplies. The chip takes it as a GDS with a LEF abstract,
 Liberty timing models, netlists, parasitics, constraints by mode and the scan
 hand-off, all written by ``make handoff`` (see Views below). These notes
-describe release 2.1. Its layout is that of release 2.0, built again from the
-same RTL and scripts, and its LEF abstract is new (see Changes from release
-2.0). Several of the measured figures below still come from the ECO layout
-that releases 1.2 and 1.3 shipped, with the run that made them, and the
-``make signoff`` of release 2.1 measures them again. The notes of release 2.0
-stand in this document at commit ``78a5f67``, those of release 1.3 at commit
+describe release 2.2. Its layout is that of releases 2.0 and 2.1, built again
+from the same RTL and scripts, now with fill in its GDS, and its LEF abstract
+covers every routing layer whole (see Changes between releases). Several of
+the measured figures below still come from the ECO layout that releases 1.2
+and 1.3 shipped, with the run that made them, and the ``make signoff`` of
+release 2.2 measures them again. The notes of release 2.1 stand in this
+document at commit ``8dda545``, those of release 2.0 at commit ``78a5f67``,
+those of release 1.3 at commit
 ``bbd9116``, those of release 1.2 at ``553ab2a``, those of release 1.1 at
 ``d8f61fe``, and those of release 1.0 at ``5f7edf6``.
 
@@ -663,7 +665,7 @@ kind                       a cluster  core clusters pixel clusters all
 ``sg13g2_sdfrbpq_1``       2          42            6              48
 ========================== ========== ============= ============== =======
 
-Changes from release 2.0
+Changes between releases
 ------------------------
 
 The views of each release are compared with those of the release before by
@@ -698,6 +700,37 @@ scan description  each chain's length and settings,     counts by chain
 test procedure    the text                              lines added and removed,
                                                         with their sections
 ================= ===================================== ========================
+
+Release 2.2 against release 2.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.2 hands over the layout of release 2.1 with fill on every counted
+layer (see Fill and density). The GDS gains the fill and a prBoundary of the
+outline, and the LEF abstract covers TopMetal1 and TopMetal2 whole but for
+the supply taps. A chip that took release 2.1 sees those two obstructions
+change and nothing else. ``make compare-release`` compared the views of the
+release build with those of release 2.1, written by the flow of commit
+``90aef4a`` from the same layout:
+
+===================== =========================================================
+view                  release 2.2 against release 2.1
+===================== =========================================================
+outline, pins         equal: 241 pins, each on its layer with its shape and
+                      place
+obstructions          Metal1 to Metal5 equal. TopMetal1 and TopMetal2 differ
+                      (3,412,851 and 3,380,350 um2 of changed area), now
+                      covered whole but for the twelve taps
+antenna figures       equal on all 241 pins
+timing models,        equal: no arc added, removed or moved, the same commands
+constraints, scan     and chains, no line of the test procedure changed
+description, test
+procedure
+===================== =========================================================
+
+The target failed on the two TopMetal obstructions and on nothing else. A
+chip that routed over the block on TopMetal2 between the straps must route
+round it now, since the fill lies there. Timing, constraints and the scan
+chains stay as they are.
 
 Release 2.1 against release 2.0
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
