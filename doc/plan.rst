@@ -1158,7 +1158,9 @@ on Metal4 and 13 on Metal5), the same counts that the fill check then gave
 on that file. ``signoff run signoff/vdb.toml --only lvs -j 4`` passed all 10
 items in 374 s. The four bad inputs of the fill check and the density table
 each failed as expected (``make check-bad-inputs`` with ``BAD_INPUTS`` set to
-them). The rest of ``make signoff`` was not run on the filled GDS.
+them). The ``make signoff`` of release 2.2 (commit ``083cb66``, run r15)
+gave the same density table and a fill of the same bytes, and its whole
+sign-off passed with the density deck on (drc in 1,924 s).
 
 Build and flow
 --------------

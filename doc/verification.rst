@@ -510,6 +510,14 @@ good check, and the good check passed all twelve cases again (14.8 ps at
 most) with the fault wrappers beside its own. The whole set of 36 was not
 run together on this change.
 
+Release 2.2 adds the fill check (``FILL_FAULT=spacing`` and ``macro``), the
+density table (``DENSITY_FAULT=Metal3`` and a SPEF given as the filled GDS),
+the timing with fill (``FILL_TIMING_FAULT=unseen`` and
+``FILL_SLACK_MIN_NS=1``) and the ECO's fill held to the unfilled base GDS
+(``eco-fill``), 43 switches in all. In the ``make signoff`` of release 2.2
+(commit ``083cb66``, run r15) all 43 failed as expected, in 676 s two at a
+time.
+
 The fold proof against a wrong reference (``flow/fold_proof.mk``) is left
 out, because it takes about 28 minutes and ends undecided rather than on a
 counterexample.
