@@ -168,3 +168,13 @@ cell area without fill.
      - 0
      - 827,011
      - ``r14_release_2_1.rst``
+   * - r15
+     - 083cb66
+     - release 2.2 (layout of r13 with fill), whole sign-off with density and release
+     - +1.950
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 827,011
+     - ``r15_release_2_2.rst``
