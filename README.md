@@ -36,7 +36,7 @@ Older releases' figures are in their records in `runs/`.
 | pixel clock setup | 12.121 ns | met, in the same slack | met, in the same slack |
 | scan clock, shift and capture | 40 ns | +3.746 ns | +3.746 ns |
 | hold, every mode, fast corner (1.32 V, -40 C) | 0 | +0.124 ns | +0.124 ns |
-| timing with fill, grounded (own check) | no slack below 0 | setup -0.017 ns func, -0.249 ns shift at most; hold -0.009 ns at most | not measured |
+| timing with fill, grounded (own check) | no slack below 0 | every slack positive; setup 0.017 ns (func) to 0.249 ns (shift) less, hold 9 ps less at most | not measured |
 | reset release at the synchronizers | half a period | recovery +1.907 and +4.590 ns (slow), removal +0.180 and +0.120 ns (fast) | the same |
 | port budgets (ADC 4.35, pixels 4.85, register port 3.9 ns) | as given | pass, port skew 0.126 ns | pass, port skew 0.126 ns |
 | ADC register to FIFO write | at most 12, equal in every run | 12, spread 0 | 12, spread 0 |
@@ -67,7 +67,7 @@ Older releases' figures are in their records in `runs/`.
 | scan capture, final scan netlist (own check) | no difference | 72 patterns, 0 wrong | 72 patterns, 0 wrong |
 | stuck-at coverage of capture (own check) | - | 87.1% of 1,000 sampled faults | the same |
 | ECO stage with no patch (own check) | base unchanged | netlist, DEF and filled GDS equal to the base | netlist and DEF equal to the base |
-| ECO test patch with fill (own check) | refill passes the fill check and density | frozen, drc with density, lvs and slack pass | not filled |
+| ECO test patch with fill (own check) | refill passes the fill check and density | frozen, drc with density, lvs and slack pass (a run of its own, r15) | not filled |
 
 ## What stays open
 
