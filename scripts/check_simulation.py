@@ -800,8 +800,9 @@ def check_reset(args):
 
 # Review bench
 
-REVIEW_CASES = ("clock_stop", "clock_stop_close", "clock_stop_one", "rgbhv_offset", "latency_slot1", "latency_hstart0", "manual_gain",
-                "status_reset", "lock_step")
+# Case names as the bench's case list gives them
+REVIEW_BENCH = ROOT / "tb/vdb_review_tb.sv"
+REVIEW_CASES = tuple(re.findall(r'^\s*"(\w+)": run_\w+\(', REVIEW_BENCH.read_text(), re.M))
 REVIEW_SHOWN = r"BENCH (ERROR|SUMMARY|PASS|FAIL)"
 
 
@@ -826,7 +827,7 @@ def check_review(args):
 
     sources = out / "sources.f"
     write_sources(sources, models["cells"] + [models["macro"], models["core"]] + design_files
-                  + [ROOT / "tb/video_source.sv", ROOT / "tb/vdb_review_tb.sv"], defines=["FUNCTIONAL"])
+                  + [ROOT / "tb/video_source.sv", REVIEW_BENCH], defines=["FUNCTIONAL"])
     print(f"review: {what}, cases {', '.join(args.cases)}")
 
     # The bench must name the case it ran, so a plusarg that went astray fails

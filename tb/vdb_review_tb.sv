@@ -70,12 +70,23 @@ module vdb_review_tb;
         .adc_vsync  (adc_vsync)
     );
 
+    // Own stimulus, for cases that the source can't draw. A case sets own_drive and updates own_sample,
+    // own_hsync and own_vsync on each core edge with nonblocking assignments, as the source does.
+    bit own_drive = 0;
+    logic [59:0] own_sample = 60'd0;
+    logic own_hsync = 1'b1;
+    logic own_vsync = 1'b1;
+
+    wire [59:0] dut_sample = own_drive ? own_sample : adc_sample;
+    wire dut_hsync = own_drive ? own_hsync : adc_hsync;
+    wire dut_vsync = own_drive ? own_vsync : adc_vsync;
+
     vdb_top dut (
         .clk_core   (clk_core),
         .rst_core_n (rst_core_n),
-        .adc_sample (adc_sample),
-        .adc_hsync  (adc_hsync),
-        .adc_vsync  (adc_vsync),
+        .adc_sample (dut_sample),
+        .adc_hsync  (dut_hsync),
+        .adc_vsync  (dut_vsync),
         .reg_req    (reg_req),
         .reg_write  (reg_write),
         .reg_addr   (reg_addr),
