@@ -175,7 +175,7 @@ Clocks and resets
 pin              requirement
 ================ ======================================================
 ``clk_core``     115 MHz, from the ADC's sample-pair clock
-``clk_pix``      up to 82.5 MHz, asynchronous to ``clk_core``; may stop
+``clk_pix``      4 to 82.5 MHz, asynchronous to ``clk_core``; may stop
 ``scan_clk``     25 MHz in shift and capture, low otherwise
 ``rst_core_n``   asynchronous, active low; release needs ``clk_core``
 ``rst_pix_n``    asynchronous, active low; release needs ``clk_pix``
@@ -186,7 +186,10 @@ and ``doc/interface.rst`` gives what the ports show in each case. After power
 on, hold both resets low with the clocks running and release them in either
 order. Both assert asynchronously, and the benches hold each reset low for
 three cycles of its clock or more, so three cycles is the tested minimum. ``clk_pix`` may be started
-after ``clk_core``, and it may stop and start again during operation.
+after ``clk_core``, and it may stop and start again during operation. Below
+about 3.6 MHz two pixel clocks outlast the heartbeat timeout of 64 core
+cycles, so the core takes a running ``clk_pix`` as stopped and no line is
+read.
 ``test_mode`` changes only while ``clk_core``, ``clk_pix`` and ``scan_clk``
 are all low. ``mbist_en`` is asynchronous and synchronized into both
 domains, and in normal use it is raised and lowered with both clocks running.

@@ -24,7 +24,7 @@ reg_addr[7:0]      in    clk_core  register address
 reg_wdata[31:0]    in    clk_core  write data
 reg_ack            out   clk_core  register acknowledge
 reg_rdata[31:0]    out   clk_core  read data, valid while reg_ack is high
-clk_pix            in              pixel-pair clock, up to 82.5 MHz, may stop
+clk_pix            in              pixel-pair clock, 4 to 82.5 MHz, may stop
 rst_pix_n          in    async     pixel reset, active low
 pix_data[71:0]     out   clk_pix   [35:0] even pixel, [71:36] odd pixel, each
                                    {ch2, ch1, ch0} of 12 bits
@@ -86,14 +86,17 @@ address name             access reset        fields
 ======= ================ ====== ============ ==================================
 0x00    ID               RO     0x5644_4201  block identifier
 0x01    CONTROL          RW     0x0000_0007  [0] enable: write the FIFO when
-                                             locked. [1] clamp loop on. [2]
+                                             locked, from the next line start,
+                                             so lines are written whole. [1]
+                                             clamp loop on. [2]
                                              gain loop on. [3] step_override.
                                              [4] force: take format
                                              [11:8] as locked. [11:8] format.
                                              [13:12] sync source: 0 auto, 1
                                              channel 0, 2 HS and VS pins.
                                              [14] window override (H_WINDOW,
-                                             V_WINDOW in place of the table)
+                                             V_WINDOW in place of the table,
+                                             from the next line start)
 0x02    STATUS           RO/W1C 0            [0] signal present. [1] locked.
                                              [5:2] format. [6] interlaced.
                                              [8:7] sync type: 0 none, 1
@@ -104,7 +107,10 @@ address name             access reset        fields
                                              descriptor dropped (sticky). [14]
                                              copy-protection pulse on the last
                                              line. [15] pixel side in reset.
-                                             [16] BIST active. [17] BIST done.
+                                             [16] BIST active, from the entry
+                                             until the exit after ``mbist_en``
+                                             falls, so also while BIST done is
+                                             set. [17] BIST done.
                                              [18] BIST fail. Writing 1 to bit
                                              11, 12 or 13 clears it
 0x03    LINE_PERIOD      RO     0            [21:0] measured line period in
@@ -117,9 +123,11 @@ address name             access reset        fields
                                              values below 1.0 act as 1.0
 0x07    LOOP             RW     0x0000_1432  [3:0] clamp shift. [7:4] gain
                                              shift. [11:8] period filter
-                                             shift. [15:12] reserved
+                                             shift. [15:12] reserved, stored
+                                             and read back, without effect
 0x08    CLAMP_LEVEL0     RW     0x0000_0230  [10:0] corrected back-porch
-                                             level of channel 0
+                                             level of channel 0 (limits under
+                                             AGC_DEPTH)
 0x09    CLAMP_LEVEL1     RW     0x0000_0400  channel 1
 0x0A    CLAMP_LEVEL2     RW     0x0000_0400  channel 2
 0x0B    GAIN0            RW     0x0000_0400  [11:0] gain with the gain loop
@@ -127,7 +135,12 @@ address name             access reset        fields
 0x0C    GAIN1            RW     0x0000_0400  channel 1
 0x0D    GAIN2            RW     0x0000_0400  channel 2
 0x0E    AGC_DEPTH        RW     0x0000_0200  [10:0] target sync depth in
-                                             corrected codes
+                                             corrected codes. Values above
+                                             CLAMP_LEVEL0, and for tri-level
+                                             sync values above 2047 less
+                                             CLAMP_LEVEL0, are not allowed,
+                                             because the sync tip clips and
+                                             edges are lost
 0x0F    SLICE_INIT       RW     0x0000_0100  [10:0] slice level before the
                                              levels are measured
 0x10    OFFSET0          RO     0            [10:0] offset in use, signed
@@ -137,8 +150,13 @@ address name             access reset        fields
 0x14    LEVELS           RO     0            [10:0] sync tip, [26:16] blank,
                                              channel 0, corrected
 0x15    H_WINDOW         RW     0            [11:0] hstart, [27:16] hactive
-                                             (at most 2048)
-0x16    V_WINDOW         RW     0            [10:0] vstart, [26:16] vactive
+                                             (at most 2048). A write takes
+                                             effect at the next line start,
+                                             and a line keeps the window it
+                                             started with
+0x16    V_WINDOW         RW     0            [10:0] vstart, [26:16] vactive,
+                                             taken at the next line start as
+                                             H_WINDOW
 0x17    LOCK_LINES       RW     0x0000_0010  [7:0] matching lines to lock
                                              (0 acts as 1)
 0x18    VSYNC_MIN        RW     0x0000_0800  [15:0] broad-pulse length in
@@ -163,18 +181,23 @@ address name             access reset        fields
                                              in the window. [31] done
 0x21    OUT_LINES        RO     0            [15:0] lines output by the pixel
                                              side
-0x22    ERROR_COUNTS     RO     0            [7:0] underflows, [15:8] tag
-                                             errors, each saturating
+0x22    ERROR_COUNTS     RO     0            [7:0] lines with one or more
+                                             underflows, [15:8] lines with
+                                             one or more tag errors, each
+                                             saturating
 ======= ================ ====== ============ ==================================
 
 Pair index
 ~~~~~~~~~~
 
 The input register holds pair number ``PAIR_COUNT``, a 20-bit count that
-increments every core cycle from 0 at the release of the core reset. Sample
-``2n`` is s0 of pair n and ``2n+1`` is s1. All sample positions in the
-block (edge times, line starts, ``MARK_PAIR``) use this numbering, modulo
-2^20 pairs.
+increments every core cycle. Pair 0 is the pair at the pins at the edge at
+which the core leaves reset (the input register still holds its reset value
+then), and the next edge captures pair 1. Sample ``2n`` is s0 of pair n and
+``2n+1`` is s1. All sample positions in the block (edge times, line starts,
+``MARK_PAIR``) use this numbering, modulo 2^20 pairs. A read of
+``PAIR_COUNT`` returns the pair captured at the edge after the one that first
+samples ``reg_req`` high.
 
 Field
 ~~~~~
@@ -206,7 +229,9 @@ skips the pair), the probe stays armed until the next write to
 ``MARK_PAIR``.
 
 A write to ``PERF_START`` clears ``PERF_COUNT`` and counts the channel-0
-pixels written in the next 512 core cycles. At a step of 1.0 inside an active
+pixels written in a window of 512 core cycles. The window starts within three
+cycles of the edge at which the write takes effect, and the exact edge is
+free. At a step of 1.0 inside an active
 line the count is 1024, that is 2.0 pixels a cycle.
 
 Shadow registers
@@ -220,6 +245,12 @@ so the pixel side always ends with the last written values. A write in the
 cycle in which a transfer is taken leaves the old values in that transfer
 and sends the new ones next. After a pixel reset the set is sent again.
 
+Line 1 of a field comes out before the frame start, which is flagged on line
+2, so it is timed by the set in force before that frame start, which after a
+pixel reset is the reset set. If the first line of a frame is dropped, whether a set waiting for it becomes active then
+is free, and it becomes active at a later frame start at the latest. In a
+frame with dropped lines the number of ``pix_vsync`` lines is free.
+
 Pixel output
 ------------
 
@@ -231,10 +262,11 @@ and it must end the read before the next line's writes reach the same
 addresses. The reset value of 256 suits every format of the table at its
 nominal pixel clock. A new ``OUT_DELAY`` times
 the lines from the first line of the next frame on, that line included, so
-after a longer delay no line of the new frame starts on the old one. The queue
-holds four lines, so a delay of up to about three line periods keeps every
-line, as long as the buffer holds the lines in flight. A descriptor that arrives
-while four lines are queued is dropped and counted in ``STATUS[13]``. ``pix_hsync`` is active for ``OUT_HSYNC`` clocks
+after a longer delay no line of the new frame starts on the old one. A line
+leaves the queue when it starts, so four lines can wait behind the one on the
+pins, and a delay of up to about four line periods keeps every line, as long
+as the buffer holds the lines in flight. A descriptor that arrives while four
+lines wait is dropped and counted in ``STATUS[13]``. ``pix_hsync`` is active for ``OUT_HSYNC`` clocks
 from that start, and ``pix_de`` is high for the line's pair count starting 4
 clocks after it, with one pixel pair on ``pix_data`` each clock. Outside
 ``pix_de``, ``pix_data`` is zero. ``pix_vsync`` is active for ``OUT_VSYNC``
@@ -250,7 +282,12 @@ levels (``pix_hsync`` and ``pix_vsync`` high, with the reset values of
 A core reset sets the pixel outputs inactive, with ``pix_field`` low, within
 five pixel clocks, which can cut short a sync pulse in progress. The pixel
 side drops the lines that wait in its queue, so no line starts again until one
-whose descriptor was sent after the reset is due. While BIST holds the read
+whose descriptor was sent after the reset is due. The core's copies of
+``OUT_LINES`` and ``ERROR_COUNTS`` read 0 after a core reset until the pixel
+side's next status word brings back its running totals. ``OUT_DELAY``,
+``OUT_HSYNC`` and ``OUT_VSYNC`` return to their reset values, which are sent to
+the pixel side and become active at its next output frame start. Until then
+the pixel side keeps its set. While BIST holds the read
 side no line starts either: ``pix_de`` stays low, a sync pulse in progress
 ends at its full width, ``pix_vsync`` keeps its level until the next line
 start and ``pix_field`` keeps the field of the last line.
@@ -363,8 +400,12 @@ until the last read is compared. This is the case when ``mbist_en`` rises while
 ``clk_pix`` is stopped, at least 16 core cycles before the clock restarts, and
 no line was being read when it stopped (a line is read from its line start to
 its last ``pix_de``). ``mbist_done`` then rises on the 10,252nd rising edge of
-``clk_pix`` after the restart. With the clock running the core's idle flag
-crosses later, and the test takes a few clocks more.
+``clk_pix`` after the restart. With both clocks running from reset and no
+traffic, it rises on the 10,252nd edge after ``mbist_en`` rises, or on the
+10,253rd at some phases of ``clk_core``. The core's idle flag rises on the
+fourth ``clk_core`` edge after the change of ``mbist_en``, and when that edge
+comes after the third ``clk_pix`` edge the entry waits one clock more. After
+traffic the entry can take up to two clocks more.
 
 ``BIST_EN`` is a register of the pixel side, so it holds while ``clk_pix`` is
 stopped, and so do ``mbist_done`` and ``mbist_fail``. Lowering ``mbist_en``

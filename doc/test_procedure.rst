@@ -247,9 +247,11 @@ idle    0            1          16      0              0
 ======= ============ ========== ======= ============== ==============
 
 Counting the rising ``clk_pix`` edge that starts the cycle in which
-``mbist_en`` rises as edge 0, ``mbist_done`` rises with the edge given below.
-The sequence keeps two cycles of margin on each side of it. A run of the
-whole sequence takes 10,318 pixel clocks, or 125 us.
+``mbist_en`` rises as edge 0, ``mbist_done`` rises on edge 10,252, or on
+10,253 at some phases of ``clk_core``. Both lie inside the settle step
+(edges 10,250 to 10,253), and the strobes pass for a rise on any edge from
+10,250 to 10,254. A run of the whole sequence takes 10,318 pixel clocks, or
+125 us.
 
 =========================== ============ ======================================
 figure                      value        run
@@ -263,7 +265,11 @@ edge of ``mbist_done``      10,252       ``make signoff`` at ``0d1c40d``
 
 The 10,252 edges are the 10,240 operations and 12 cycles for the entry and
 the last compares. Entry waits for the core side to report idle through a
-synchronizer, but every phase of ``clk_core`` gave the same edge. A faulty
+synchronizer. The core's idle flag rises on the fourth ``clk_core`` edge after
+``mbist_en`` changes, and when that edge comes after edge 3 the entry takes
+one cycle more. In the timing above this happens when the first ``clk_core``
+edge after the change comes 8.3 ns or more after it, a window of about
+0.4 ns that none of the eight phases of the run falls in. A faulty
 cell leaves the count as it is and raises ``mbist_fail`` (a run with bit 7 of
 word ``0xa5`` of ``g_ram[7]`` stuck at 0, in the same ``make signoff``).
 
