@@ -143,8 +143,11 @@ pixel 0 at the scheduled fraction.
 The loop works once a line on each accepted line edge E (sample position with
 a 6-bit phase):
 
-* the period estimate T is filtered, ``T += (E - E_prev - T) >>> LOOP.period``;
-* the step is ``T / htotal``, formed by a serial divider within the line;
+* the period estimate T is filtered, ``T += (E - E_prev - T) >>> LOOP.period``,
+  where T and the measured period ``E - E_prev`` carry 16 fraction bits of a
+  sample and the shift rounds toward minus infinity at that precision;
+* the step is ``T / htotal``, truncated to 16 fraction bits and formed by a
+  serial divider within the line;
 * the next start is ``E + T``, corrected by the phase error of the previous
   prediction, ``(E - predicted) >>> 1``.
 
@@ -156,7 +159,8 @@ its own line, which holds for the whole line. Before lock, and in lock until
 a measured line agrees with the filtered period within 2 samples, the period
 is the last measured line, without the filter and the phase correction. A
 phase error of more than 1,024 samples drops the loop back to that state.
-``STEP`` reads 1.0 until the first line start after reset.
+``STEP`` reads 1.0 until the first line start after reset. ``LINE_PERIOD``
+is the last measured line, not T.
 
 Front end
 ---------
@@ -188,8 +192,10 @@ A sync pulse longer than a quarter of the format's line period (or longer than
 ``VSYNC_MIN`` samples before lock) is a broad pulse. The first broad pulse of
 a run starts a field. A field whose first broad pulse begins within the
 middle half of a line is field 1, otherwise field 0. Edges closer than three
-quarters of the line period to the previous accepted edge (equalizing and
-serration pulses) are not accepted as line edges once locked.
+quarters of the selected format's table period to the previous accepted edge
+(equalizing and serration pulses) are not accepted as line edges once locked.
+This half-line guard holds for a forced format too, so a forced source faster
+than 4/3 of the table rate loses every other line.
 
 Format detection
 ~~~~~~~~~~~~~~~~
@@ -203,15 +209,17 @@ consecutive lines that do not match, or when no edge arrives within twice the
 locked period. A forced format (``CONTROL.force``) is taken as locked as long
 as edges arrive. While searching, a broad pulse restarts the count of
 matching lines, because the half-line pulses around it look like a format of
-half the period (the equalizing pulses of 480i match 480p). The signal is
-taken as lost after 65,536 pairs without an edge. Once locked, an edge that
+half the period (the equalizing pulses of 480i match 480p). A VS on the pins
+does the same, so a field must hold at least ``LOCK_LINES`` lines to lock.
+The signal is taken as lost after 65,536 pairs without an edge. Once locked, an edge that
 the half-line guard rejects counts as a line that does not match, so a source
 that changes to a format of one and a half times the line rate (720p60 to
 1080p60) unlocks. A forced format counts as locked only on edges of its own
-sync type. Interlace is measured only while locked: it is set by a field 1,
-or by a field 0 after a field 1, and cleared on unlock. Lines per field,
-interlace and field are measured and reported. They set the vertical window and the tags, not the match, so a
-field of any length can be checked quickly in simulation.
+sync type. Interlace is measured only while locked. At each field start in
+lock the flag is set when that field or the one before it in the same lock is
+a field 1, and cleared otherwise. A field seen before the lock does not count,
+and unlock clears the flag. Lines per field, interlace and field are measured
+and reported. They set the vertical window and the tags, not the match.
 
 ===== ========= ====== ====== ==== ====== ======= ====== ======= =======
 index format    period htotal sync hstart hactive vstart vactive interl.
@@ -253,17 +261,27 @@ sources only, moves the gain of all three channels by
 ``(AGC_DEPTH - depth) >>> LOOP.agc`` where depth is ``blank - tip`` for
 bi-level and ``tip - blank`` for tri-level sync (the positive half), limited
 to 256 .. 4095. Both loops update at the end of the back-porch window, and
-the slice levels follow the new levels from the next line on. The clamp
+the slice levels follow the new levels from the next line on. An update uses
+``CLAMP_LEVELn``, ``AGC_DEPTH`` and ``LOOP`` as written before the end of its
+back-porch window, and a write within a few cycles of that end counts from
+this update or the next. The clamp
 loop runs on sync-on-video sources only, like the gain loop. With no sync or
 an RGBHV source the offsets are 0, so a change from a YPbPr source to an
-RGBHV one clears them at once, and every RGBHV source gets the same black
-level whatever was connected before. The levels are
-valid after two measured lines of one sync type, and the loops start after
-eight. Both skip a line whose depth is below a quarter of ``AGC_DEPTH``,
-or with any back-porch sample below the slice level (a broad pulse). While searching, a bi-level line that matches no
-format is not measured, and a tri-level line right after a broad pulse gets
-no window. The loops return to an offset of 0 and a gain of 1.0 when the
-signal is lost.
+RGBHV one clears them as soon as the sync type reads 3 (pins), and every
+RGBHV source gets the same black level whatever was connected before. The
+levels are valid after two measured lines of one sync type, and the loops
+start after eight. A bi-level source shows sync type 1 from its first edge,
+``LEVELS`` from its third and the first loop update at its ninth. A
+tri-level source counts as bi-level until four pulses agree, so it shows
+sync type 2 from its fifth edge, where the counts restart, ``LEVELS`` from
+its fifth and the first update at its eleventh. Both loops skip a line whose
+depth is below a quarter of ``AGC_DEPTH``, or with any back-porch sample
+below the slice level (a broad pulse). While searching, a bi-level line that
+matches no format is not measured. Locked or not, a tri-level line that
+starts during a run of broad pulses, or in the two lines after it, gets no
+window. When the signal is lost the offsets return to 0 and ``GAIN_NOW`` to
+1.0, while the gain in use comes from ``GAIN0`` .. ``GAIN2``, as with no sync,
+an RGBHV source or the gain loop off.
 
 With the reset values blank sits at code 560 and the sync is 512 codes deep.
 Picture white lies 7/3 of the sync depth above blank, so bi-level tips (48),
@@ -272,7 +290,8 @@ in which channel 0 rises more than ``AGC_DEPTH`` above blank between the tip
 window and the end of the back-porch window carries a copy-protection pulse,
 and the gain loop skips it. With
 the loops off (``CONTROL``) the offsets are 0 and the gains come from
-``GAIN0`` .. ``GAIN2``.
+``GAIN0`` .. ``GAIN2``. Switched on again, the clamp loop starts from offsets
+of 0 and the gain loop from the gain it had when it was switched off.
 
 Line FIFO
 ---------
@@ -286,17 +305,25 @@ start of line (bit 12), end of line (bit 13), field (bit 14) and line parity
 
 Lines are numbered from the line in which the field's first broad pulse (or
 VS) begins, line 0. The detector knows a broad pulse only once it has lasted
-long enough, so it reports the field start with the next line edge. The
+long enough, so it reports the field start with the next line edge, and it
+does the same for VS on the pins. Line 0 is therefore the line in which VS
+begins, wherever in the line it begins. The
 write side takes a line that started within 255 cycles before the field
 start as line 1 (the HS and VS pins can report the field start a few cycles
 ahead of the line), and otherwise the next line to start. The descriptor
 flagged first of field is therefore that of line 2. Lines are numbered only
 while the format is locked: lines before the first field start with lock,
-and lines after lock is lost, are not written.
+and lines after lock is lost, are not written. Without
+``CONTROL.step_override`` a line in progress when lock is lost is cut. The
+rest of its pairs are not written, so the pixel side reads them stale and
+counts one underflow and one tag error. With the override set that line is
+written to its end.
 
 ``fifo_write`` writes the pixels of each active line, that is pixel numbers
 ``hstart`` to ``hstart + hactive - 1`` of lines ``vstart`` to
-``vstart + vactive - 1``. Active pixel k of a line goes to lane ``k mod 2`` at
+``vstart + vactive - 1``. Line 0 has started before the field start is
+known, so a vstart of 0 (``V_WINDOW``) writes lines 1 to ``vactive - 1``.
+Active pixel k of a line goes to lane ``k mod 2`` at
 pair address ``base + k / 2``, where base is the write pointer at the line's
 start. Two pixels of one cycle are always of different parity, so each macro
 sees at most one write a cycle. At the start of every line, active or not,
@@ -324,8 +351,9 @@ the longest delay that the buffer can hold for any format of the table.
 
 Each line is timed by the ``OUT_DELAY`` in force when it reaches the head of
 the queue, and the first line of a frame by the new set that it takes at its
-own start. A line starts at its due time, or if that has passed, on the clock
-after the previous line's sync pulse and last pixel pair have left.
+own start. A line starts at its due time, or if that has passed, on the
+second clock after the previous line's sync pulse and last pixel pair have
+left the pins, so one clock lies between them.
 
 ``output_timing`` restarts its horizontal counter at each read start. It
 drives ``pix_hsync`` for ``OUT_HSYNC.width`` clocks, ``pix_de`` for the pair
@@ -377,7 +405,12 @@ transfer while the logic behind it is in reset.
   drops its queue and marks its write pointer copy invalid. It clears the flag
   once the core has left reset, after it has reloaded its request detectors
   from the synchronized request levels. Reading then resumes with the first
-  new descriptor, and the outputs stay inactive until then.
+  new descriptor, and the outputs stay inactive until then. The core's copies
+  of ``OUT_LINES`` and ``ERROR_COUNTS`` read 0 until the pixel side's next
+  status word brings back its running totals. The reset values of
+  ``OUT_DELAY``, ``OUT_HSYNC`` and ``OUT_VSYNC`` are sent to the pixel side and
+  become active at its next output frame start, and until then the pixel side
+  keeps its set.
 * Pixel reset. The pixel side returns to its reset state: outputs low, queue
   empty, BIST idle. The core sees the synchronized reset state, drops a
   pending descriptor or shadow transfer, keeps writing the FIFO, and sends
