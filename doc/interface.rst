@@ -247,9 +247,10 @@ and sends the new ones next. After a pixel reset the set is sent again.
 
 Line 1 of a field comes out before the frame start, which is flagged on line
 2, so it is timed by the set in force before that frame start, which after a
-pixel reset is the reset set. If the first line of a frame is dropped, whether a set waiting for it becomes active then
-is free, and it becomes active at a later frame start at the latest. In a
-frame with dropped lines the number of ``pix_vsync`` lines is free.
+pixel reset is the reset set. If the first line of a frame is dropped,
+whether a set waiting for it becomes active then is free, and it becomes
+active at a later frame start at the latest. In a frame with dropped lines
+the number of ``pix_vsync`` lines is free.
 
 Pixel output
 ------------
@@ -402,10 +403,8 @@ no line was being read when it stopped (a line is read from its line start to
 its last ``pix_de``). ``mbist_done`` then rises on the 10,252nd rising edge of
 ``clk_pix`` after the restart. With both clocks running from reset and no
 traffic, it rises on the 10,252nd edge after ``mbist_en`` rises, or on the
-10,253rd at some phases of ``clk_core``. The core's idle flag rises on the
-fourth ``clk_core`` edge after the change of ``mbist_en``, and when that edge
-comes after the third ``clk_pix`` edge the entry waits one clock more. After
-traffic the entry can take up to two clocks more.
+10,253rd at some phases of ``clk_core``, when the core's idle flag arrives
+after the third ``clk_pix`` edge (``doc/test_procedure.rst``, Memory BIST).
 
 ``BIST_EN`` is a register of the pixel side, so it holds while ``clk_pix`` is
 stopped, and so do ``mbist_done`` and ``mbist_fail``. Lowering ``mbist_en``
