@@ -166,10 +166,9 @@ check-reset: $(CHECK_NETLIST)
 
 # Review bench on a netlist, by default the final one as it stands, which
 # this check never rebuilds, and on the RTL (rtl/, or with REVIEW_RTL=FOLDER
-# the copy in that folder, such as $(BUILD_DIR)/metal_eco). Every case runs
-# and must pass.
-REVIEW_ALL_CASES := clock_stop clock_stop_close clock_stop_one rgbhv_offset latency_slot1 latency_hstart0 manual_gain \
-    status_reset lock_step
+# the copy in that folder, such as $(BUILD_DIR)/metal_eco). The cases are
+# those of the bench's case list, and every one runs and must pass.
+REVIEW_ALL_CASES := $(shell sed -n 's/^ *"\([a-z0-9_]*\)": run_.*/\1/p' tb/vdb_review_tb.sv)
 REVIEW_CASES ?= $(REVIEW_ALL_CASES)
 REVIEW_RTL ?=
 REVIEW_DIR = $(LAYOUT_CHECK_DIR)/review
