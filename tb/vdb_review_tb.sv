@@ -1604,6 +1604,279 @@ module vdb_review_tb;
         $finish;
     endtask
 
+    // Clamp and gain loops with channel-0 levels other than the source's. Channel 0 of the source
+    // (blank 280, sync 256 deep) is redrawn with another blank and depth, or held flat at its blank.
+    localparam logic [7:0] LOOPS_CLAMP_LEVEL0 = 8'h08;
+    localparam logic [7:0] LOOPS_SLICE_INIT = 8'h0F;
+    localparam logic [7:0] LOOPS_LEVELS = 8'h14;
+    localparam int LOOPS_FORMAT_480P = 2;
+    localparam int LOOPS_SOURCE_BLANK = 280;
+    localparam int LOOPS_SOURCE_DEPTH = 256;
+    localparam real LOOPS_PIX_480P = 74.074;
+
+    bit loops_redraw = 0;
+    bit loops_flat = 0;
+    int loops_blank = LOOPS_SOURCE_BLANK;
+    int loops_depth = LOOPS_SOURCE_DEPTH;
+
+    function automatic logic [9:0] loops_code(input logic [9:0] code);
+        int value;
+        if (loops_flat)
+            value = loops_blank;
+        else
+            value = loops_blank + int'($floor(real'((int'(code) - LOOPS_SOURCE_BLANK) * loops_depth)
+                                              / real'(LOOPS_SOURCE_DEPTH) + 0.5));
+        return value < 0 ? 10'd0 : (value > 1023 ? 10'd1023 : 10'(value));
+    endfunction
+
+    // The redrawn pins lag the source by one cycle
+    always @(posedge clk_core)
+        if (loops_redraw) begin
+            own_sample <= {adc_sample[59:20], loops_code(adc_sample[19:10]), loops_code(adc_sample[9:0])};
+            own_hsync <= adc_hsync;
+            own_vsync <= adc_vsync;
+        end
+
+    // Pair clock at the format's nominal rate, which OUT_DELAY at its reset value suits
+    function automatic real loops_pix_period(input int format);
+        return format == LOOPS_FORMAT_480P ? LOOPS_PIX_480P : PIX_720P;
+    endfunction
+
+    task automatic loops_source(input int blank, input int depth);
+        loops_blank = blank;
+        loops_depth = depth;
+        loops_flat = 0;
+        loops_redraw = 1;
+        own_drive = 1;
+    endtask
+
+    function automatic string loops_levels_text(input logic [31:0] value);
+        return $sformatf("tip %0d, blank %0d", value[10:0], value[26:16]);
+    endfunction
+
+    // Lock held over a number of source lines, read three times a line; the count of reads that
+    // find it lost or on another format
+    task automatic loops_hold(input int format, input int sync, input int lines, output int lost);
+        logic [31:0] value;
+        int deadline;
+        lost = 0;
+        deadline = source.line_global + lines;
+        while (source.line_global < deadline) begin
+            reg_read(STATUS, value);
+            if (!(value[1] && value[5:2] == 4'(format) && value[8:7] == 2'(sync))) begin
+                if (lost == 0)
+                    fail($sformatf("lock lost at source line %0d, STATUS 0x%0h", source.line_global, value));
+                lost++;
+            end
+            wait_cycles(int'(source.line_samples / 6.0));
+        end
+    endtask
+
+    // Loops at their end: blank at CLAMP_LEVEL0 and depth at AGC_DEPTH, each within a tolerance
+    task automatic loops_settled(input string what, input int clamp_level, input int agc_depth, input int tolerance);
+        logic [31:0] levels;
+        logic [31:0] offset;
+        logic [31:0] gain;
+        int blank;
+        int depth;
+        reg_read(LOOPS_LEVELS, levels);
+        reg_read(OFFSET0, offset);
+        reg_read(GAIN_NOW, gain);
+        blank = int'(levels[26:16]);
+        depth = blank > int'(levels[10:0]) ? blank - int'(levels[10:0]) : int'(levels[10:0]) - blank;
+        $display("BENCH NOTE %0t: %s: LEVELS %s, OFFSET0 %0d, GAIN_NOW %0d", $realtime, what,
+                 loops_levels_text(levels), signed_offset(offset), gain[11:0]);
+        if (blank > clamp_level + tolerance || blank + tolerance < clamp_level)
+            fail($sformatf("%s: blank %0d, not within %0d of CLAMP_LEVEL0 %0d", what, blank, tolerance, clamp_level));
+        if (depth > agc_depth + tolerance || depth + tolerance < agc_depth)
+            fail($sformatf("%s: sync depth %0d, not within %0d of AGC_DEPTH %0d", what, depth, tolerance, agc_depth));
+    endtask
+
+    // 480p with blank at ADC 150 and sync 100 deep, so that the first clamp step (offset -65)
+    // raises blank by 130, more than half the corrected depth of 200. The loops must bring blank to
+    // 560 and the depth to 512 and keep the lock over every step. The gain loop closes slowly on so
+    // shallow a sync (about 40 lines a time constant), hence the 200 lines.
+    task automatic run_loops_first_step();
+        int lost;
+        watchdog_ns = 9.0e6;
+        pix_period = LOOPS_PIX_480P;
+        loops_source(150, 100);
+        start_source(LOOPS_FORMAT_480P, 60, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd4);
+        reg_write_word(CONTROL, 32'h1007);
+        wait_lock(LOOPS_FORMAT_480P, SYNC_BI, 20);
+        loops_hold(LOOPS_FORMAT_480P, SYNC_BI, 200, lost);
+        if (lost > 0)
+            fail($sformatf("unlocked on %0d reads over 200 lines", lost));
+        loops_settled("480p, blank 150 and depth 100 after 200 lines", 560, 512, 8);
+    endtask
+
+    // CLAMP_LEVEL0 written in traffic with a step of 640 corrected codes, more than half the depth
+    // of 512, on the source's own levels (blank 560, depth 512 from reset)
+    task automatic loops_clamp_write(input int format, input int sync);
+        int lost;
+        watchdog_ns = 6.0e6;
+        pix_period = loops_pix_period(format);
+        start_source(format, 60, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd4);
+        reg_write_word(CONTROL, 32'h1007);
+        wait_lock(format, sync, 20);
+        wait_lines(12);
+        loops_settled("before the CLAMP_LEVEL0 write", 560, 512, 2);
+        reg_write_word(LOOPS_CLAMP_LEVEL0, 32'd1200);
+        loops_hold(format, sync, 60, lost);
+        if (lost > 0)
+            fail($sformatf("unlocked on %0d reads over 60 lines after CLAMP_LEVEL0 went from 560 to 1200", lost));
+        loops_settled("60 lines after CLAMP_LEVEL0 1200", 1200, 512, 4);
+    endtask
+
+    task automatic run_loops_clamp_bi();
+        loops_clamp_write(LOOPS_FORMAT_480P, SYNC_BI);
+    endtask
+
+    task automatic run_loops_clamp_tri();
+        loops_clamp_write(FORMAT_720P60, SYNC_TRI);
+    endtask
+
+    // Signal loss with the loops away from 0 and 1.0: channel 0 goes flat at its blank code, and
+    // STATUS[0] must clear 65,536 pairs after the last edge and stay clear. The offset and gain
+    // return to 0 and GAIN0 there, which must make no edge.
+    task automatic loops_loss(input string what, input int format, input int sync, input int blank, input int depth,
+                              input int slice_init, input int slice_late);
+        logic [31:0] value;
+        logic [31:0] offset;
+        logic [31:0] gain;
+        longint stop;
+        longint cleared;
+        longint present;
+        int lost;
+        watchdog_ns = 6.0e6;
+        pix_period = loops_pix_period(format);
+        loops_source(blank, depth);
+        start_source(format, 60, 8);
+        reset_both();
+        reg_write_word(LOOPS_SLICE_INIT, 32'(slice_init));
+        wait_lock(format, sync, 40);
+        wait_lines(40);
+        reg_read(OFFSET0, offset);
+        reg_read(GAIN_NOW, gain);
+        reg_read(LOOPS_LEVELS, value);
+        $display("BENCH NOTE %0t: %s: OFFSET0 %0d, GAIN_NOW %0d, LEVELS %s before the loss", $realtime, what,
+                 signed_offset(offset), gain[11:0], loops_levels_text(value));
+        if (signed_offset(offset) == 0 || gain[11:0] == 12'h400)
+            fail($sformatf("%s: the loops did not move before the loss", what));
+        if (slice_late >= 0)
+            reg_write_word(LOOPS_SLICE_INIT, 32'(slice_late));
+
+        // Flat from the next line on: the last edge is the timing edge of the line before
+        wait_lines(1);
+        wait_line_fraction(0.5);
+        stop = source.cycle + 1;
+        loops_flat = 1;
+        cleared = -1;
+        present = -1;
+        while (source.cycle < stop + 140000) begin
+            reg_read(STATUS, value);
+            if (!value[0] && cleared < 0)
+                cleared = source.cycle;
+            if (value[0] && cleared >= 0 && present < 0)
+                present = source.cycle;
+            wait_cycles(500);
+        end
+        $display("BENCH NOTE %0t: %s: STATUS[0] clear %0d cycles after channel 0 went flat%s", $realtime, what,
+                 cleared - stop, present >= 0 ? $sformatf(", set again %0d cycles after", present - stop) : "");
+        if (cleared < 0)
+            fail($sformatf("%s: STATUS[0] still set 140,000 cycles after channel 0 went flat", what));
+        else if (cleared > stop + 65536 + 1000)
+            fail($sformatf("%s: STATUS[0] cleared %0d cycles after channel 0 went flat, %0d after 65,536 pairs",
+                           what, cleared - stop, cleared - stop - 65536));
+        if (present >= 0)
+            fail($sformatf("%s: STATUS[0] set again %0d cycles after channel 0 went flat, so the return made an edge",
+                           what, present - stop));
+    endtask
+
+    task automatic run_loops_loss_tri();
+        loops_loss("720p60", FORMAT_720P60, SYNC_TRI, 330, 180, 480, -1);
+    endtask
+
+    task automatic run_loops_loss_bi();
+        loops_loss("480p", LOOPS_FORMAT_480P, SYNC_BI, 330, 180, 480, -1);
+    endtask
+
+    // Blank at ADC 150 and sync 100 deep, so that the loops raise blank from 300 to about 560, and
+    // SLICE_INIT written in lock between the two
+    task automatic run_loops_loss_init();
+        loops_loss("480p with SLICE_INIT 400 in lock", LOOPS_FORMAT_480P, SYNC_BI, 150, 100, 256, 400);
+    endtask
+
+    // 480p with the source's levels, measured, then channel 0 flat until the signal is lost, then
+    // blank at ADC 150 and sync 100 deep. Blank then lies at 300, below the old slice level of 304,
+    // and the new source must be measured from SLICE_INIT.
+    task automatic loops_new_source(input bit loops);
+        logic [31:0] value;
+        longint deadline;
+        int line;
+        bit moved;
+        watchdog_ns = 6.0e6;
+        pix_period = LOOPS_PIX_480P;
+        loops_source(LOOPS_SOURCE_BLANK, LOOPS_SOURCE_DEPTH);
+        start_source(LOOPS_FORMAT_480P, 60, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd4);
+        reg_write_word(CONTROL, loops ? 32'h0000_1007 : 32'h0000_1001);
+        wait_lock(LOOPS_FORMAT_480P, SYNC_BI, 20);
+        wait_lines(4);
+        reg_read(LOOPS_LEVELS, value);
+        expect_value("LEVELS of the first source", value, 32'h0230_0030);
+
+        loops_flat = 1;
+        deadline = source.cycle + 80000;
+        value = 32'h1;
+        while (value[0] && source.cycle < deadline) begin
+            reg_read(STATUS, value);
+            wait_cycles(500);
+        end
+        if (value[0]) begin
+            fail("STATUS[0] still set 80,000 cycles after channel 0 went flat");
+            return;
+        end
+        $display("BENCH NOTE %0t: signal lost, now blank at ADC 150 and sync 100 deep", $realtime);
+        loops_source(150, 100);
+        wait_lock(LOOPS_FORMAT_480P, SYNC_BI, 30);
+
+        // LEVELS from the first two measured lines on, and the loops moving from the eighth
+        line = source.line_global;
+        wait_lines(3);
+        reg_read(LOOPS_LEVELS, value);
+        expect_value("LEVELS three lines after the lock on the new source", value, 32'h012C_0064);
+        moved = 0;
+        while (!moved && source.line_global < line + 30) begin
+            wait_lines(1);
+            reg_read(OFFSET0, value);
+            moved = value[10:0] != 11'd0;
+            reg_read(GAIN_NOW, value);
+            moved = moved || value[11:0] != 12'h400;
+        end
+        if (loops && !moved)
+            fail("OFFSET0 0 and GAIN_NOW 1024 for 30 lines after the lock on the new source");
+        if (!loops && moved)
+            fail("OFFSET0 or GAIN_NOW moved with the loops off");
+        if (!loops) begin
+            reg_read(LOOPS_LEVELS, value);
+            expect_value("LEVELS 30 lines after the lock with the loops off", value, 32'h012C_0064);
+        end
+    endtask
+
+    task automatic run_loops_new_source();
+        loops_new_source(1);
+    endtask
+
+    task automatic run_loops_new_manual();
+        loops_new_source(0);
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -1629,6 +1902,14 @@ module vdb_review_tb;
             "manual_gain": run_manual_gain();
             "status_reset": run_status_reset();
             "lock_step": run_lock_step();
+            "loops_first_step": run_loops_first_step();
+            "loops_clamp_bi": run_loops_clamp_bi();
+            "loops_clamp_tri": run_loops_clamp_tri();
+            "loops_loss_tri": run_loops_loss_tri();
+            "loops_loss_bi": run_loops_loss_bi();
+            "loops_loss_init": run_loops_loss_init();
+            "loops_new_source": run_loops_new_source();
+            "loops_new_manual": run_loops_new_manual();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
