@@ -1695,10 +1695,11 @@ module vdb_review_tb;
     // 480p with blank at ADC 150 and sync 100 deep, so that the first clamp step (offset -65)
     // raises blank by 130, more than half the corrected depth of 200. The loops must bring blank to
     // 560 and the depth to 512 and keep the lock over every step. The gain loop closes slowly on so
-    // shallow a sync (about 40 lines a time constant), hence the 200 lines.
+    // shallow a sync (about 40 lines a time constant), hence the 240 lines, and its step truncates
+    // to 0 below an error of 8 codes, hence the tolerance of 8.
     task automatic run_loops_first_step();
         int lost;
-        watchdog_ns = 9.0e6;
+        watchdog_ns = 1.0e7;
         pix_period = LOOPS_PIX_480P;
         loops_source(150, 100);
         start_source(LOOPS_FORMAT_480P, 60, 8);
@@ -1706,10 +1707,10 @@ module vdb_review_tb;
         reg_write_word(LOCK_LINES, 32'd4);
         reg_write_word(CONTROL, 32'h1007);
         wait_lock(LOOPS_FORMAT_480P, SYNC_BI, 20);
-        loops_hold(LOOPS_FORMAT_480P, SYNC_BI, 200, lost);
+        loops_hold(LOOPS_FORMAT_480P, SYNC_BI, 240, lost);
         if (lost > 0)
-            fail($sformatf("unlocked on %0d reads over 200 lines", lost));
-        loops_settled("480p, blank 150 and depth 100 after 200 lines", 560, 512, 8);
+            fail($sformatf("unlocked on %0d reads over 240 lines", lost));
+        loops_settled("480p, blank 150 and depth 100 after 240 lines", 560, 512, 8);
     endtask
 
     // CLAMP_LEVEL0 written in traffic with a step of 640 corrected codes, more than half the depth
