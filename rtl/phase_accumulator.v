@@ -46,7 +46,10 @@ module phase_accumulator (
 
     // A start that is already behind the accumulator restarts it at once,
     // so a late prediction cannot leave the line running for 2^20 pairs.
-    wire start_due = start_pending && (start_distance == 20'd0 || start_distance[19]);
+    // A start still pending when the loop schedules the next one is taken at
+    // once too, with its own step, so that an edge displaced by more than the
+    // loop's latency still gives exactly one line start.
+    wire start_due = start_pending && (start_valid || start_distance == 20'd0 || start_distance[19]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

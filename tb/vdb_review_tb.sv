@@ -1604,6 +1604,234 @@ module vdb_review_tb;
         $finish;
     endtask
 
+    // Displaced HS edge on the pins. The bench's own stimulus draws XGA60 on the HS and VS pins
+    // (active low, HS every 2,378 pairs) in fields of 8 lines with the window on lines 2 to 5, and
+    // moves the HS edge of line 3 of one field early or late, after which the lines go on at the
+    // period from that edge. Every line is flat, with its line in the field coded on channel 0 and
+    // its field on channel 1, so the middle pixel of an output line names the source line it carries.
+    localparam int DISPLACED_PERIOD = 2378;
+    localparam int DISPLACED_HS_WIDTH = 240;
+    localparam int DISPLACED_VS_DELAY = 238;
+    localparam int DISPLACED_VS_LINES = 2;
+    localparam int DISPLACED_FIELD_LINES = 8;
+    localparam int DISPLACED_LINE = 3;
+    localparam int DISPLACED_VSTART = 2;
+    localparam int DISPLACED_VACTIVE = 4;
+    localparam int DISPLACED_HSTART = 296;
+    localparam int DISPLACED_HACTIVE = 1024;
+    localparam int DISPLACED_MIDDLE = 256;
+    localparam int DISPLACED_RECORDS = 512;
+    localparam int DISPLACED_BLACK = 40;
+    localparam real PIX_XGA = 30.769;
+    localparam logic [7:0] ERROR_COUNTS_REGISTER = 8'h22;
+    localparam logic [31:0] CONTROL_PINS = 32'h2000;
+
+    bit displaced_run = 0;
+    longint displaced_cycle = 0;
+    longint displaced_edge = 0;
+    longint displaced_next = 0;
+    int displaced_in_field = DISPLACED_VS_LINES;
+    int displaced_field = 0;
+    int displaced_target = -1;
+    int displaced_pairs = 0;
+
+    // Flat code of a line number or field number, 100 to 800, and back from an output pixel (4 times
+    // the code at unit gain and no offset); -1 for a pixel that is no such code
+    function automatic int displaced_code(input int number);
+        return 100 + 100 * (((number % 8) + 8) % 8);
+    endfunction
+
+    function automatic int displaced_number(input logic [11:0] value);
+        if (value % 400 != 0 || value < 400)
+            return -1;
+        return int'(value / 400) - 1;
+    endfunction
+
+    function automatic longint displaced_global();
+        return longint'(displaced_field) * DISPLACED_FIELD_LINES + displaced_in_field;
+    endfunction
+
+    always @(posedge clk_core)
+        if (displaced_run) begin
+            int code0;
+            int code1;
+            bit vs;
+            if (displaced_cycle == displaced_next) begin
+                displaced_edge = displaced_cycle;
+                displaced_in_field++;
+                if (displaced_in_field == DISPLACED_FIELD_LINES) begin
+                    displaced_in_field = 0;
+                    displaced_field++;
+                end
+                displaced_next = displaced_cycle + DISPLACED_PERIOD;
+                if (displaced_field == displaced_target && displaced_in_field == DISPLACED_LINE - 1) begin
+                    displaced_next += displaced_pairs;
+                    $display("BENCH NOTE %0t: HS edge of line %0d of field %0d %0d pairs %0s, %0d pairs after the edge before it",
+                             $realtime + real'(displaced_next - displaced_cycle) * core_period, DISPLACED_LINE, displaced_field,
+                             displaced_pairs < 0 ? -displaced_pairs : displaced_pairs, displaced_pairs < 0 ? "early" : "late",
+                             displaced_next - displaced_cycle);
+                end
+            end
+            code0 = displaced_code(displaced_in_field);
+            code1 = displaced_code(displaced_field);
+            vs = (displaced_in_field == 0 && displaced_cycle - displaced_edge >= DISPLACED_VS_DELAY)
+                 || (displaced_in_field > 0 && displaced_in_field < DISPLACED_VS_LINES)
+                 || (displaced_in_field == DISPLACED_VS_LINES && displaced_cycle - displaced_edge < DISPLACED_VS_DELAY);
+            own_hsync <= displaced_cycle - displaced_edge >= DISPLACED_HS_WIDTH;
+            own_vsync <= !vs;
+            own_sample <= {10'(DISPLACED_BLACK), 10'(DISPLACED_BLACK), 10'(code1), 10'(code1), 10'(code0), 10'(code0)};
+            displaced_cycle++;
+        end
+
+    // Output lines at the pins: each starts at the leading edge of pix_hsync, with pix_vsync as it
+    // is then, and is named by its middle pixel pair
+    bit displaced_watch = 0;
+    bit displaced_hsync_low = 0;
+    int displaced_lines = 0;
+    bit displaced_vsync [0:DISPLACED_RECORDS-1];
+    int displaced_out_pairs [0:DISPLACED_RECORDS-1];
+    int displaced_out_line [0:DISPLACED_RECORDS-1];
+    int displaced_out_field [0:DISPLACED_RECORDS-1];
+
+    always @(negedge clk_pix)
+        if (displaced_watch) begin
+            int slot;
+            if (!pix_hsync && !displaced_hsync_low) begin
+                slot = displaced_lines % DISPLACED_RECORDS;
+                displaced_vsync[slot] = !pix_vsync;
+                displaced_out_pairs[slot] = 0;
+                displaced_out_line[slot] = -1;
+                displaced_out_field[slot] = -1;
+                displaced_lines++;
+            end
+            if (pix_de && displaced_lines > 0) begin
+                slot = (displaced_lines - 1) % DISPLACED_RECORDS;
+                if (displaced_out_pairs[slot] == DISPLACED_MIDDLE) begin
+                    displaced_out_line[slot] = displaced_number(pix_data[11:0]);
+                    displaced_out_field[slot] = displaced_number(pix_data[23:12]);
+                end
+                displaced_out_pairs[slot]++;
+            end
+            displaced_hsync_low = !pix_hsync;
+        end
+
+    // Waits for a point of the own stimulus: a line of a field and a fraction of the line after its edge
+    task automatic displaced_wait(input int field, input int line, input real fraction);
+        longint target;
+        longint remaining;
+        target = longint'(field) * DISPLACED_FIELD_LINES + line;
+        while (displaced_global() < target)
+            wait_cycles(40);
+        remaining = displaced_edge + longint'(fraction * real'(DISPLACED_PERIOD)) - displaced_cycle;
+        if (remaining > 0)
+            wait_cycles(int'(remaining));
+    endtask
+
+    // Output frame of one field, from its pix_vsync start: a line start for every HS edge (8), lines 2
+    // to 5 of that field with their pixels, then four blank lines
+    task automatic displaced_frame(input string name, input int field);
+        int first;
+        int next;
+        int slot;
+        int starts;
+        first = -1;
+        for (int k = displaced_lines - 1; k > 0 && k >= displaced_lines - DISPLACED_RECORDS + 1 && first < 0; k--) begin
+            slot = k % DISPLACED_RECORDS;
+            if (displaced_vsync[slot] && !displaced_vsync[(k - 1) % DISPLACED_RECORDS]
+                && displaced_out_field[slot] == ((field % 8) + 8) % 8 && displaced_out_line[slot] == DISPLACED_VSTART)
+                first = k;
+        end
+        if (first < 0) begin
+            fail($sformatf("%s: no output frame starts with line %0d of field %0d", name, DISPLACED_VSTART, field));
+            return;
+        end
+        next = -1;
+        for (int k = first + 1; k < displaced_lines && next < 0; k++)
+            if (displaced_vsync[k % DISPLACED_RECORDS] && !displaced_vsync[(k - 1) % DISPLACED_RECORDS])
+                next = k;
+        if (next < 0) begin
+            fail($sformatf("%s: output frame of field %0d not followed by the next frame start", name, field));
+            return;
+        end
+        starts = next - first;
+        if (starts != DISPLACED_FIELD_LINES)
+            fail($sformatf("%s: output frame of field %0d has %0d line starts at pix_hsync, the source gave %0d HS edges",
+                           name, field, starts, DISPLACED_FIELD_LINES));
+        for (int position = 0; position < starts && position < DISPLACED_FIELD_LINES; position++) begin
+            slot = (first + position) % DISPLACED_RECORDS;
+            if (position < DISPLACED_VACTIVE) begin
+                if (displaced_out_pairs[slot] != DISPLACED_HACTIVE / 2 || displaced_out_line[slot] != DISPLACED_VSTART + position
+                    || displaced_out_field[slot] != ((field % 8) + 8) % 8)
+                    fail($sformatf("%s: output line %0d of the frame of field %0d has %0d pairs and carries line %0d of field %0d (modulo 8), expected %0d pairs of line %0d of field %0d",
+                                   name, position, field, displaced_out_pairs[slot], displaced_out_line[slot],
+                                   displaced_out_field[slot], DISPLACED_HACTIVE / 2, DISPLACED_VSTART + position,
+                                   ((field % 8) + 8) % 8));
+            end else if (displaced_out_pairs[slot] != 0)
+                fail($sformatf("%s: output line %0d of the frame of field %0d has %0d pairs, expected a blank line",
+                               name, position, field, displaced_out_pairs[slot]));
+        end
+        if (starts == DISPLACED_FIELD_LINES)
+            $display("BENCH NOTE %s: output frame of field %0d has %0d line starts and lines %0d to %0d in order", name, field,
+                     starts, DISPLACED_VSTART, DISPLACED_VSTART + DISPLACED_VACTIVE - 1);
+    endtask
+
+    // One displaced edge in the field after next. OUT_LINES and the line starts at the pins are taken
+    // from line 6 of the field before to line 6 of the field after, 16 HS edges, at 0.8 of the line,
+    // clear of every output line start and end.
+    task automatic displaced_edge_case(input int pairs);
+        logic [31:0] lines_before;
+        logic [31:0] lines_after;
+        logic [31:0] value;
+        logic [31:0] counts_before;
+        string name;
+        int field;
+        int starts_before;
+        name = $sformatf("HS edge %0d pairs %0s", pairs < 0 ? -pairs : pairs, pairs < 0 ? "early" : "late");
+        field = displaced_field + 2;
+        displaced_pairs = pairs;
+        displaced_target = field;
+        displaced_wait(field - 1, 6, 0.8);
+        reg_read(OUT_LINES, lines_before);
+        reg_read(ERROR_COUNTS_REGISTER, counts_before);
+        starts_before = displaced_lines;
+        displaced_wait(field + 1, 6, 0.8);
+        reg_read(OUT_LINES, lines_after);
+        expect_value($sformatf("%s: line starts at pix_hsync over 16 HS edges", name), displaced_lines - starts_before,
+                     2 * DISPLACED_FIELD_LINES);
+        expect_value($sformatf("%s: OUT_LINES increase over 16 HS edges", name), 16'(lines_after[15:0] - lines_before[15:0]),
+                     2 * DISPLACED_FIELD_LINES);
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS lock, format and sync type after the edge", name),
+                     {value[8:7], value[5:1]}, {2'(SYNC_PINS), 4'(FORMAT_XGA60), 1'b1});
+        reg_read(ERROR_COUNTS_REGISTER, value);
+        $display("BENCH NOTE %0t: %s: ERROR_COUNTS 0x%0h before the field, 0x%0h after it", $realtime, name,
+                 counts_before, value);
+        displaced_wait(field + 2, 4, 0.0);
+        displaced_frame(name, field - 1);
+        displaced_frame(name, field);
+        displaced_frame(name, field + 1);
+    endtask
+
+    task automatic run_displaced_edge(input int shifts [0:3]);
+        logic [31:0] window;
+        pix_period = PIX_XGA;
+        watchdog_ns = 8.0e6;
+        own_drive = 1;
+        displaced_run = 1;
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(H_WINDOW, 32'((DISPLACED_HACTIVE << 16) | DISPLACED_HSTART));
+        window = 32'((DISPLACED_VACTIVE << 16) | DISPLACED_VSTART);
+        reg_write_word(V_WINDOW, window);
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_PINS | CONTROL_WINDOW);
+        wait_lock(FORMAT_XGA60, SYNC_PINS, 40);
+        displaced_watch = 1;
+        displaced_wait(displaced_field + 2, 4, 0.0);
+        displaced_frame("before the displaced edges", displaced_field - 1);
+        for (int k = 0; k < 4; k++)
+            displaced_edge_case(shifts[k]);
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -1629,6 +1857,8 @@ module vdb_review_tb;
             "manual_gain": run_manual_gain();
             "status_reset": run_status_reset();
             "lock_step": run_lock_step();
+            "line_start_early": run_displaced_edge('{-100, -590, -44, -43});
+            "line_start_late": run_displaced_edge('{600, 80, 300, 78});
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
