@@ -81,10 +81,13 @@ module fifo_write (
     // on the sync type. A line that started within START_WINDOW cycles before
     // the field start is taken as line 1, otherwise the next line start is.
     // Lines are numbered only while locked, because before lock the half-line
-    // pulses around a broad pulse start lines too.
+    // pulses around a broad pulse start lines too. After a loss of lock the
+    // count waits for a field start, because no line starts while unlocked
+    // and the old count would go on from where the lock was lost.
     localparam [7:0] START_WINDOW = 8'd255;
 
     reg  [7:0]  line_age;
+    reg         count_stale;
     reg  [10:0] line_number;
     reg         line_field;
     reg         one_pending;
@@ -98,6 +101,7 @@ module fifo_write (
     wire [10:0] counted_number   = (&line_number) ? line_number : line_number + 11'd1;
 
     wire [10:0] following_number = !locked ? 11'h7FF :
+                                   (count_stale && !field_start) ? 11'h7FF :
                                    field_start ? (started_recently ? 11'd2 : 11'd1) :
                                    one_pending ? 11'd1 :
                                    two_pending ? 11'd2 : counted_number;
@@ -110,6 +114,16 @@ module fifo_write (
             line_age <= 8'd0;
         end else if (line_age != START_WINDOW) begin
             line_age <= line_age + 8'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_stale <= 1'b1;
+        end else if (!locked) begin
+            count_stale <= 1'b1;
+        end else if (field_start) begin
+            count_stale <= 1'b0;
         end
     end
 

@@ -1604,6 +1604,70 @@ module vdb_review_tb;
         $finish;
     endtask
 
+    // 1080p60 with fields of 30 lines, a window on lines 4 to 23 and the loop's own step, and the
+    // signal lost for three lines from line 10 of a field, so that lock is lost and regained within
+    // the field. The accumulator stops without lock, so no line starts in the gap. Lines written
+    // after the relock and before the next field start would carry numbers counted on from the
+    // loss, so none may come out until that field start, and lines of the next field must.
+    localparam int RELOCK_FIELD_LINES = 30;
+    localparam int RELOCK_LOSS_LINE = 10;
+
+    task automatic run_relock_numbering();
+        logic [31:0] value;
+        int first_slot;
+        int relock_line;
+        pix_period = PIX_FAST;
+        hstart = 300;
+        hactive = 512;
+        vstart = 4;
+        vactive = 20;
+        content_window(250, 700, vstart, vactive);
+        start_source(FORMAT_1080P60, RELOCK_FIELD_LINES, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(H_WINDOW, 32'((hactive << 16) | hstart));
+        reg_write_word(V_WINDOW, 32'((vactive << 16) | vstart));
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_WINDOW);
+        wait_lock(FORMAT_1080P60, SYNC_TRI, 2 * RELOCK_FIELD_LINES);
+        while (source.line_in_field != 0)
+            wait_lines(1);
+        while (source.line_in_field != RELOCK_LOSS_LINE)
+            wait_lines(1);
+        if (line_count < 3)
+            fail($sformatf("only %0d lines out in the field before the loss of signal", line_count));
+
+        // Three lines without signal
+        source.no_signal = 1;
+        wait_lines(3);
+        reg_read(STATUS, value);
+        if (value[1]) begin
+            fail($sformatf("still locked after three lines without signal, STATUS 0x%0h", value));
+            return;
+        end
+        source.no_signal = 0;
+        wait_lock(FORMAT_1080P60, SYNC_TRI, 10);
+        relock_line = source.line_in_field;
+        if (relock_line >= RELOCK_FIELD_LINES - 4 || relock_line < RELOCK_LOSS_LINE) begin
+            fail($sformatf("relock in line %0d of the field, the case needs it within the field", relock_line));
+            return;
+        end
+
+        // Nothing out from the relock to the next field start, then lines of the new field
+        first_slot = line_count;
+        while (source.line_in_field != 0)
+            wait_lines(1);
+        $display("BENCH NOTE %0t: relocked in line %0d of the field, %0d lines out before the next field start", $realtime,
+                 relock_line, line_count - first_slot);
+        if (line_count != first_slot)
+            fail($sformatf("%0d lines out after the relock in line %0d and before the next field start, the first with %0d pairs",
+                           line_count - first_slot, relock_line, record_pairs[first_slot % RECORDS]));
+        first_slot = line_count;
+        while (source.line_in_field < vstart + 4)
+            wait_lines(1);
+        if (line_count - first_slot < 2)
+            fail($sformatf("%0d lines out in lines 0 to %0d of the field after the relock", line_count - first_slot, vstart + 3));
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -1629,6 +1693,7 @@ module vdb_review_tb;
             "manual_gain": run_manual_gain();
             "status_reset": run_status_reset();
             "lock_step": run_lock_step();
+            "relock_numbering": run_relock_numbering();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
