@@ -62,11 +62,13 @@ module format_detector (
     reg [1:0]  line_kind;
     reg [26:0] interval;
     reg        interval_ready;
+    reg        rejected_seen;
 
     // Edge acceptance, equalizing and serration edges rejected once locked
     wire [26:0] since_last   = edge_time - last_time;
     wire [26:0] past_reject  = edge_time - reject_until;
     wire        accept       = edge_valid && !(locked && past_reject >= 27'h4000000);
+    wire        rejected     = edge_valid && !accept;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -79,6 +81,7 @@ module format_detector (
             line_kind       <= 2'd0;
             interval        <= 27'd0;
             interval_ready  <= 1'b0;
+            rejected_seen   <= 1'b0;
         end else begin
             line_edge_valid <= accept;
             interval_ready  <= accept && have_last;
@@ -89,6 +92,9 @@ module format_detector (
                 have_last      <= 1'b1;
                 line_kind      <= edge_kind;
                 interval       <= since_last;
+                rejected_seen  <= 1'b0;
+            end else if (rejected) begin
+                rejected_seen  <= 1'b1;
             end
             reject_until    <= last_time + {5'd0, reject_distance};
         end
@@ -259,14 +265,16 @@ module format_detector (
 
     wire [1:0] table_sync_type;
 
-    // Lock state machine. Once locked, an edge inside the guard counts as a
-    // line that does not match, or a format of a shorter period could hide
-    // behind the guard (1080p60 broad pulses leave accepted edges 1.5 lines
-    // apart, the period of 720p60). A forced format counts as locked only on
-    // edges of its own sync type, so that the line loop starts after the
-    // separator has told tri-level from bi-level sync.
+    // Lock state machine. Once locked, the first edge inside the guard in a
+    // line counts as a line that does not match, or a format of a shorter
+    // period could hide behind the guard (1080p60 broad pulses leave accepted
+    // edges 1.5 lines apart, the period of 720p60). Later edges in the same
+    // line do not count, because the pseudo-sync pulses of a copy-protected
+    // source put several into a line that matches. A forced format counts as
+    // locked only on edges of its own sync type, so that the line loop starts
+    // after the separator has told tri-level from bi-level sync.
     wire       forced_kind = line_edge_valid && line_kind == table_sync_type;
-    wire       rejected    = edge_valid && !accept;
+    wire       guard_miss  = rejected && !rejected_seen;
     wire [7:0] lock_target = (lock_lines == 8'd0) ? 8'd1 : lock_lines;
     wire       same_entry  = result_found && result_index == candidate && match_count != 8'd0;
     wire [7:0] count_step  = (match_count == 8'hFF) ? match_count : match_count + 8'd1;
@@ -306,7 +314,7 @@ module format_detector (
                     end else if (line_timeout) begin
                         state       <= STATE_SEARCH;
                         match_count <= 8'd0;
-                    end else if (result_valid || rejected) begin
+                    end else if (result_valid || guard_miss) begin
                         if (result_valid && format_hit) begin
                             miss_count <= 2'd0;
                         end else if (miss_count == 2'd3) begin

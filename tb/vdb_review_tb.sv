@@ -1604,6 +1604,207 @@ module vdb_review_tb;
         $finish;
     endtask
 
+    // Pseudo-sync pulses of an AGC copy-protected source on lines 5 to 8 of every field: four to
+    // six a line, each 520 samples at the sync tip, at 0.18, 0.28, 0.38 ... of the line period
+    // after the line's timing edge. The DUT takes the source's samples a cycle late, with channel 0
+    // at the tip code (source blank 280 less its sync depth 256) during each pulse.
+    localparam int PSEUDO_TIP = 24;
+    localparam int PSEUDO_LENGTH = 520;
+    localparam int PSEUDO_FIRST_LINE = 5;
+    localparam int PSEUDO_LAST_LINE = 8;
+    localparam int PSEUDO_FIELD_LINES = 12;
+    localparam int PSEUDO_FIELDS = 4;
+    localparam int PSEUDO_FORMATS [0:3] = '{0, 1, 2, 3};
+
+    bit pseudo_on = 0;
+    bit pseudo_previous = 0;
+    int pseudo_pulses = 0;
+
+    function automatic string format_label(input int format);
+        case (format)
+            0: return "480i";
+            1: return "576i";
+            2: return "480p";
+            3: return "576p";
+            4: return "720p60";
+            8: return "1080p60";
+            default: return $sformatf("format %0d", format);
+        endcase
+    endfunction
+
+    function automatic int pseudo_count(input int line);
+        return 4 + line % 3;
+    endfunction
+
+    function automatic bit pseudo_level(input longint index);
+        int line;
+        int slot;
+        real tau;
+        real first;
+        line = source.line_global;
+        while (source.line_logged(line) && source.log_edge[line % source.LOG_LINES] > real'(index))
+            line--;
+        if (!source.line_logged(line))
+            return 0;
+        slot = line % source.LOG_LINES;
+        if (source.log_line[slot] < PSEUDO_FIRST_LINE || source.log_line[slot] > PSEUDO_LAST_LINE)
+            return 0;
+        tau = real'(index) - source.log_edge[slot];
+        for (int k = 0; k < pseudo_count(line); k++) begin
+            first = (0.18 + 0.1 * real'(k)) * source.line_samples;
+            if (tau >= first && tau < first + real'(PSEUDO_LENGTH))
+                return 1;
+        end
+        return 0;
+    endfunction
+
+    // Own stimulus: the source's pins of the last edge, with the pulses laid over channel 0
+    task automatic pseudo_drive();
+        logic [59:0] sample;
+        longint index;
+        bit level0;
+        bit level1;
+        forever begin
+            @(posedge clk_core);
+            sample = adc_sample;
+            index = 2 * (source.cycle - 1);
+            level0 = pseudo_on && pseudo_level(index);
+            level1 = pseudo_on && pseudo_level(index + 1);
+            if (level0)
+                sample[9:0] = 10'(PSEUDO_TIP);
+            if (level1)
+                sample[19:10] = 10'(PSEUDO_TIP);
+            if ((level0 && !pseudo_previous) || (level1 && !level0))
+                pseudo_pulses++;
+            pseudo_previous = level1;
+            own_sample <= sample;
+            own_hsync <= adc_hsync;
+            own_vsync <= adc_vsync;
+        end
+    endtask
+
+    // STATUS read about every 300 cycles over a number of source lines. A line counts as unlocked
+    // when a read that starts in it shows lock off or another format.
+    int unlocked_first_line = -1;
+    logic [31:0] unlocked_first_status = 0;
+
+    task automatic count_unlocked_lines(input int format, input int lines, output int unlocked);
+        logic [31:0] value;
+        int first;
+        int line;
+        int last_bad;
+        first = source.line_global;
+        unlocked = 0;
+        last_bad = -1;
+        unlocked_first_line = -1;
+        while (source.line_global < first + lines) begin
+            line = source.line_global;
+            reg_read(STATUS, value);
+            if (!(value[1] && value[5:2] == 4'(format))) begin
+                if (line != last_bad)
+                    unlocked++;
+                last_bad = line;
+                if (unlocked_first_line < 0) begin
+                    unlocked_first_line = line;
+                    unlocked_first_status = value;
+                end
+            end
+            wait_cycles(300);
+        end
+    endtask
+
+    // Each SD format locked from reset on clean fields of 12 lines, then four whole fields with the
+    // pulses, through which the lock must hold
+    task automatic pseudo_sync_format(input int format);
+        int unlocked;
+        int watched;
+        pseudo_on = 0;
+        start_source(format, PSEUDO_FIELD_LINES, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        wait_lock(format, SYNC_BI, 3 * PSEUDO_FIELD_LINES);
+        while (source.line_in_field != 0)
+            wait_lines(1);
+        watched = PSEUDO_FIELDS * PSEUDO_FIELD_LINES;
+        pseudo_pulses = 0;
+        pseudo_on = 1;
+        count_unlocked_lines(format, watched, unlocked);
+        pseudo_on = 0;
+        $display("BENCH NOTE %0t: %s: %0d pseudo-sync pulses in %0d fields, %0d of %0d lines unlocked", $realtime,
+                 format_label(format), pseudo_pulses, PSEUDO_FIELDS, unlocked, watched);
+        // At least four pulses on each of four lines a field
+        if (pseudo_pulses < PSEUDO_FIELDS * 4 * 4)
+            fail($sformatf("%s: only %0d pseudo-sync pulses driven in %0d fields", format_label(format), pseudo_pulses,
+                           PSEUDO_FIELDS));
+        if (unlocked > 0)
+            fail($sformatf("%s: lock lost in %0d of %0d lines with four to six pseudo-sync pulses on lines 5 to 8 of each field, first in line %0d of its field, STATUS 0x%0h",
+                           format_label(format), unlocked, watched,
+                           source.log_line[unlocked_first_line % source.LOG_LINES], unlocked_first_status));
+    endtask
+
+    task automatic run_pseudo_sync();
+        watchdog_ns = 20.0e6;
+        pix_period = PIX_FAST;
+        own_drive = 1;
+        fork
+            pseudo_drive();
+        join_none
+        foreach (PSEUDO_FORMATS[k])
+            pseudo_sync_format(PSEUDO_FORMATS[k]);
+    endtask
+
+    // 720p60 locked, then 1080p60, one and a half times the line rate, from 0.37 of a line, with
+    // fields of 10 lines whose vertical interval starts on the second new line. Every other 1080p60
+    // edge falls inside the 720p60 guard. A line outside the vertical interval then holds two
+    // 1080p60 lines and counts twice, for its rejected edge and its period, while the broad pulses
+    // leave lines of one and a half 1080p60 lines that match 720p60 and clear the count. So after
+    // the line of the change and the 6 lines of the interval, the fourth count ends the second
+    // such line, 11 lines in, and the lock must be off within 12 lines.
+    localparam int RATE_FIELD_LINES = 10;
+    localparam int RATE_FIRST_FIELD = 1;
+    localparam int RATE_UNLOCK_LINES = 12;
+
+    task automatic run_line_rate_change();
+        logic [31:0] value;
+        int unlocked;
+        int first_new;
+        int unlock_line;
+        pix_period = PIX_720P;
+        start_source(FORMAT_720P60, 12, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        wait_lock(FORMAT_720P60, SYNC_TRI, 30);
+        count_unlocked_lines(FORMAT_720P60, 24, unlocked);
+        if (unlocked > 0)
+            fail($sformatf("720p60: lock lost in %0d of 24 lines before the change, STATUS 0x%0h", unlocked,
+                           unlocked_first_status));
+
+        // Change, and the lines until lock is off
+        wait_line_fraction(0.37);
+        start_source(FORMAT_1080P60, RATE_FIELD_LINES, RATE_FIRST_FIELD);
+        while (source.log_format[source.line_global % source.LOG_LINES] != FORMAT_1080P60)
+            wait_cycles(10);
+        first_new = source.line_global;
+        unlock_line = -1;
+        while (source.line_global < first_new + RATE_UNLOCK_LINES + 10) begin
+            reg_read(STATUS, value);
+            if (!(value[1] && value[5:2] == 4'(FORMAT_720P60))) begin
+                unlock_line = source.line_global - first_new;
+                break;
+            end
+            wait_cycles(200);
+        end
+        $display("BENCH NOTE %0t: 1080p60 from source line %0d, 720p60 lock %0s", $realtime, first_new,
+                 unlock_line < 0 ? "kept" : $sformatf("off in new line %0d, STATUS 0x%0h", unlock_line, value));
+        if (unlock_line < 0)
+            fail($sformatf("still locked on 720p60 %0d lines into 1080p60 at one and a half times its line rate, STATUS 0x%0h",
+                           RATE_UNLOCK_LINES + 10, value));
+        else if (unlock_line >= RATE_UNLOCK_LINES)
+            fail($sformatf("720p60 lock off only in line %0d of 1080p60 at one and a half times its line rate, expected within %0d lines",
+                           unlock_line, RATE_UNLOCK_LINES));
+        wait_lock(FORMAT_1080P60, SYNC_TRI, 3 * RATE_FIELD_LINES);
+    endtask
+
     // 1080p60 with fields of 30 lines, a window on lines 4 to 23 and the loop's own step, and the
     // signal lost for three lines from line 10 of a field, so that lock is lost and regained within
     // the field. The accumulator stops without lock, so no line starts in the gap. Lines written
@@ -1693,6 +1894,8 @@ module vdb_review_tb;
             "manual_gain": run_manual_gain();
             "status_reset": run_status_reset();
             "lock_step": run_lock_step();
+            "pseudo_sync": run_pseudo_sync();
+            "line_rate_change": run_line_rate_change();
             "relock_numbering": run_relock_numbering();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
