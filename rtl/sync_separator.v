@@ -230,7 +230,6 @@ module sync_separator (
 
     reg        hsync_last;
     reg        hsync_active_last;
-    reg        vsync_active_last;
     reg        hsync_active_high;
     reg        vsync_active_high;
     reg [11:0] polarity_count;
@@ -240,30 +239,31 @@ module sync_separator (
     reg        vsync_last;
     reg [15:0] vsync_run;
     reg [15:0] vsync_other;
-    reg [1:0]  vsync_changes;
+    reg        vsync_changed;
 
     // Pin polarity over 4096 cycles, and HS activity. A VS pulse of a few
     // lines outlasts the window, which would then take its active level as
     // the idle one. So VS takes the window only until its first change, and
-    // after that the shorter of its last two runs (runs saturate at 65,535
-    // cycles) is the active level.
-    wire hsync_pin     = hsync_delay[2];
-    wire vsync_pin     = vsync_delay[2];
-    wire window_end    = polarity_count == 12'd4095;
-    wire hsync_active  = hsync_pin ~^ hsync_active_high;
-    wire vsync_active  = vsync_pin ~^ vsync_active_high;
-    wire hsync_rise    = primed && hsync_active && !hsync_active_last;
-    wire vsync_rise    = primed && vsync_active && !vsync_active_last;
-    wire vsync_change  = primed && vsync_pin != vsync_last;
-    wire vsync_shorter = vsync_run < vsync_other;
-    wire pins_active   = hsync_idle_count != 13'h1FFF;
-    wire use_pins      = (sync_source == SOURCE_PINS) || (sync_source == SOURCE_AUTO && pins_active);
+    // from its second change on the shorter of its last two runs (runs
+    // saturate at 65,535 cycles) is the active level, the first run counted
+    // from the release of the reset. Each change is judged by the level that
+    // it decides.
+    wire hsync_pin      = hsync_delay[2];
+    wire vsync_pin      = vsync_delay[2];
+    wire window_end     = polarity_count == 12'd4095;
+    wire hsync_active   = hsync_pin ~^ hsync_active_high;
+    wire hsync_rise     = primed && hsync_active && !hsync_active_last;
+    wire vsync_change   = primed && vsync_pin != vsync_last;
+    wire vsync_shorter  = vsync_run < vsync_other;
+    wire vsync_high_now = vsync_changed ? vsync_last == vsync_shorter : vsync_active_high;
+    wire vsync_rise     = vsync_change && vsync_pin == vsync_high_now;
+    wire pins_active    = hsync_idle_count != 13'h1FFF;
+    wire use_pins       = (sync_source == SOURCE_PINS) || (sync_source == SOURCE_AUTO && pins_active);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hsync_last        <= 1'b0;
             hsync_active_last <= 1'b0;
-            vsync_active_last <= 1'b0;
             hsync_active_high <= 1'b0;
             vsync_active_high <= 1'b0;
             polarity_count    <= 12'd0;
@@ -273,17 +273,16 @@ module sync_separator (
             vsync_last        <= 1'b0;
             vsync_run         <= 16'd0;
             vsync_other       <= 16'd0;
-            vsync_changes     <= 2'd0;
+            vsync_changed     <= 1'b0;
         end else begin
             hsync_last        <= hsync_pin;
             vsync_last        <= vsync_pin;
             hsync_active_last <= hsync_active;
-            vsync_active_last <= vsync_active;
             polarity_count    <= polarity_count + 12'd1;
 
             if (window_end) begin
                 hsync_active_high <= hsync_high_count < 13'd2048;
-                if (vsync_changes == 2'd0) begin
+                if (!vsync_changed) begin
                     vsync_active_high <= vsync_high_count < 13'd2048;
                 end
                 hsync_high_count  <= {12'd0, hsync_pin};
@@ -299,16 +298,10 @@ module sync_separator (
                 hsync_idle_count <= hsync_idle_count + 13'd1;
             end
 
-            // The first run after reset is cut, so VS runs decide from the
-            // third change on
             if (vsync_change) begin
-                vsync_run   <= 16'd0;
-                vsync_other <= vsync_run;
-                if (vsync_changes != 2'd2) begin
-                    vsync_changes <= vsync_changes + 2'd1;
-                end else begin
-                    vsync_active_high <= vsync_last == vsync_shorter;
-                end
+                vsync_run     <= 16'd0;
+                vsync_other   <= vsync_run;
+                vsync_changed <= 1'b1;
             end else if (vsync_run != 16'hFFFF) begin
                 vsync_run <= vsync_run + 16'd1;
             end

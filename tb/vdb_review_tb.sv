@@ -1878,6 +1878,216 @@ module vdb_review_tb;
         loops_new_source(0);
     endtask
 
+    // HS and VS pins. Each source line is a whole number of pairs, so the loop's step is exactly
+    // T / htotal, every line start keeps one offset from its timing edge, and a line that departs
+    // from the source fails the pixel match. VS begins 10 pairs before an HS edge.
+    localparam int FORMAT_SXGA60 = 12;
+    localparam real PINS_XGA_SAMPLES = 4756.0;
+    localparam real PINS_SXGA_SAMPLES = 3594.0;
+    localparam int PINS_VSYNC_LEAD = 21;
+    localparam logic [31:0] PINS_CONTROL = 32'h0000_6001;
+    localparam logic [7:0] PINS_OUT_HSYNC = 8'h1A;
+    localparam logic [7:0] PINS_OUT_VSYNC = 8'h1B;
+
+    // Output lines from each pix_vsync start to the first pix_de after it
+    int pins_out_lines = 0;
+    int pins_vsync_line = -1;
+    int pins_de_lines = -1;
+    real pins_vsync_time = 0.0;
+    bit pins_hsync_before = 0;
+    bit pins_vsync_before = 0;
+    bit pins_de_before = 0;
+
+    always @(negedge clk_pix)
+        if (monitor_on) begin
+            if (!pix_hsync && !pins_hsync_before)
+                pins_out_lines++;
+            if (!pix_vsync && !pins_vsync_before) begin
+                pins_vsync_line = pins_out_lines;
+                pins_vsync_time = $realtime;
+                pins_de_lines = -1;
+            end
+            if (pix_de && !pins_de_before && pins_vsync_line >= 0 && pins_de_lines < 0)
+                pins_de_lines = pins_out_lines - pins_vsync_line;
+            pins_hsync_before = !pix_hsync;
+            pins_vsync_before = !pix_vsync;
+            pins_de_before = pix_de;
+        end
+
+    // Source on the pins, window of 512 pixels and the loop's step
+    task automatic pins_source(input int format, input real samples, input bit hsync_high, input bit vsync_high,
+                               input int field_lines, input int first_field_line, input int first_active,
+                               input int active_lines);
+        pix_period = PIX_720P;
+        hstart = 300;
+        hactive = 512;
+        vstart = first_active;
+        vactive = active_lines;
+        expected_pairs = hactive / 2;
+        step = (longint'(samples) <<< 16) / longint'(source.table_htotal[format]);
+        content_window(250, 700, 0, field_lines);
+        source.line_length = samples;
+        source.hsync_active_high = hsync_high;
+        source.vsync_active_high = vsync_high;
+        source.vsync_start = 1.0 - real'(PINS_VSYNC_LEAD) / samples;
+        start_source(format, field_lines, first_field_line);
+    endtask
+
+    // Registers after each reset of the core: the pins, the window and the loop's own step
+    task automatic pins_setup(input int lock_lines);
+        reg_write_word(LOCK_LINES, 32'(lock_lines));
+        reg_write_word(H_WINDOW, 32'((hactive << 16) | hstart));
+        reg_write_word(V_WINDOW, 32'((vactive << 16) | vstart));
+        reg_write_word(CONTROL, PINS_CONTROL);
+    endtask
+
+    // Core reset whose release lets the core leave reset at the edge that starts a given source
+    // cycle, with the pixel reset released beside it when asked
+    task automatic pins_release(input longint cycle, input bit pixel_too, output real release_time);
+        wait_source_cycle(cycle - 8);
+        to_core_phase(1, 0.25);
+        rst_core_n = 1'b0;
+        if (pixel_too)
+            rst_pix_n = 1'b0;
+        wait_source_cycle(cycle - 2);
+        to_core_phase(0, 0.25);
+        rst_core_n = 1'b1;
+        if (pixel_too)
+            rst_pix_n = 1'b1;
+        release_time = $realtime;
+        $display("BENCH NOTE %0t: core reset released in source cycle %0d, line %0d of the field", $realtime,
+                 source.cycle, source.line_in_field);
+    endtask
+
+    // Cycle at which VS ends in the field whose line 0 has its timing edge at sample edge0
+    function automatic longint pins_vsync_end(input real edge0);
+        return longint'((edge0 + 6.0 * source.line_samples - real'(PINS_VSYNC_LEAD) + 1.0) / 2.0);
+    endfunction
+
+    // The first field whose VS begins after a time: its lines vstart to vstart + vactive - 1 are the
+    // first lines written from first_slot on, in order, each at the offset from its timing edge of the
+    // first, with pix_vsync vstart - 2 lines ahead of the first and STEP at T / htotal
+    task automatic pins_first_field(input string name, input real after, input int first_slot, input int limit_lines);
+        logic [31:0] value;
+        int deadline;
+        int field_start;
+        int expected;
+        int slot;
+        int line;
+        real vsync_time;
+        real offset;
+        real first_offset;
+        deadline = source.line_global + limit_lines;
+        while (line_count < first_slot + vactive && source.line_global < deadline)
+            #(20.0 * pix_period);
+        field_start = -1;
+        for (int g = source.line_global; g >= 0 && g > source.line_global - source.LOG_LINES; g--)
+            if (source.line_logged(g) && source.log_line[g % source.LOG_LINES] == 0) begin
+                vsync_time = source.log_time[g % source.LOG_LINES]
+                           + (source.line_samples - real'(PINS_VSYNC_LEAD)) / 2.0 * core_period;
+                if (vsync_time > after)
+                    field_start = g;
+            end
+        if (field_start < 0) begin
+            fail($sformatf("%s: no field began after %.0f ns", name, after));
+            return;
+        end
+        $display("BENCH NOTE %0t: %s: first field with VS after %.0f ns starts at source line %0d", $realtime, name,
+                 after, field_start);
+        if (line_count < first_slot + vactive) begin
+            fail($sformatf("%s: %0d lines written within %0d source lines, expected %0d", name, line_count - first_slot,
+                           limit_lines, vactive));
+            return;
+        end
+
+        first_offset = 0.0;
+        for (int k = 0; k < vactive; k++) begin
+            slot = (first_slot + k) % RECORDS;
+            expected = field_start + vstart + k;
+            line = record_source[slot];
+            if (line != expected) begin
+                fail($sformatf("%s: written line %0d carries %s%s, expected source line %0d (line %0d of the field from line %0d)",
+                               name, k, describe(slot),
+                               line >= 0 ? $sformatf(", line %0d of its field", source.log_line[line % source.LOG_LINES]) : "",
+                               expected, vstart + k, field_start));
+                continue;
+            end
+            offset = real'(record_start[slot]) / 65536.0 - source.log_edge[line % source.LOG_LINES];
+            if (k == 0)
+                first_offset = offset;
+            else if (offset > first_offset + 1.0 / 128.0 || offset < first_offset - 1.0 / 128.0)
+                fail($sformatf("%s: source line %0d starts %.4f samples from its timing edge, the first line of the field %.4f",
+                               name, line, offset, first_offset));
+        end
+        if (pins_vsync_time < after || pins_de_lines != vstart - 2)
+            fail($sformatf("%s: pix_vsync %s, expected it %0d lines ahead of the first written line", name,
+                           pins_vsync_time < after ? "did not start after the reset"
+                                                   : $sformatf("started %0d lines ahead of the first written line", pins_de_lines),
+                           vstart - 2));
+        reg_read(STEP_REGISTER, value);
+        expect_value($sformatf("%s: STEP after the field", name), value[21:0], step);
+    endtask
+
+    // VS active high, 106 cycles from its end when the core leaves reset, then low for about seven
+    // lines up to the next pulse. The rise that follows must start the first field.
+    task automatic run_vsync_cut_high();
+        longint end_cycle;
+        real release_time;
+        int first_slot;
+        pins_source(FORMAT_XGA60, PINS_XGA_SAMPLES, 1'b0, 1'b1, 12, 7, 6, 4);
+        wait_cycles(12);
+        if (source.line_in_field != 5) begin
+            fail($sformatf("source in line %0d of its field, the case starts in line 5", source.line_in_field));
+            return;
+        end
+        end_cycle = pins_vsync_end(source.edge_now - 5.0 * source.line_samples);
+        pins_release(end_cycle - 106, 1'b1, release_time);
+        wait_cycles(4);
+        hsync_previous = 1'b1;
+        de_previous = 1'b0;
+        monitor_on = 1;
+        first_slot = line_count;
+        pins_setup(2);
+        wait_lock(FORMAT_XGA60, SYNC_PINS, 12);
+        match_on = 1;
+        pins_first_field("VS high for 106 cycles after reset", release_time, first_slot, 24);
+    endtask
+
+    // VS active low, and a core reset in mid-traffic that the core leaves 5,287 cycles before the end
+    // of a VS pulse, so the first window lies inside the pulse. The fall that starts the next pulse
+    // must start the first field.
+    task automatic run_vsync_reset_pulse();
+        longint end_cycle;
+        real release_time;
+        int slot;
+        int first_slot;
+        pins_source(FORMAT_SXGA60, PINS_SXGA_SAMPLES, 1'b0, 1'b0, 13, 4, 6, 4);
+        reset_both();
+        pins_setup(2);
+        wait_lock(FORMAT_SXGA60, SYNC_PINS, 14);
+        match_on = 1;
+        wait_matched_pair("before the reset", 30, slot);
+        if (slot < 0)
+            return;
+
+        while (source.line_in_field != 0)
+            wait_lines(1);
+        end_cycle = pins_vsync_end(source.edge_now);
+        pins_release(end_cycle - 5287, 1'b0, release_time);
+        #(20.0 * pix_period);
+        first_slot = line_count;
+        pins_setup(2);
+
+        // The shadow set is written again. The set that the core sends at its release can reach the
+        // pixel side while it still sees the core in reset, which drops it, and the word that the
+        // reset itself leaves on the link (all zero) then stands.
+        reg_write_word(OUT_DELAY, 32'h100);
+        reg_write_word(PINS_OUT_HSYNC, 32'h16);
+        reg_write_word(PINS_OUT_VSYNC, 32'h05);
+        wait_lock(FORMAT_SXGA60, SYNC_PINS, 14);
+        pins_first_field("core reset 5,287 cycles before the end of a VS pulse", release_time, first_slot, 28);
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -1911,6 +2121,8 @@ module vdb_review_tb;
             "loops_loss_init": run_loops_loss_init();
             "loops_new_source": run_loops_new_source();
             "loops_new_manual": run_loops_new_manual();
+            "vsync_cut_high": run_vsync_cut_high();
+            "vsync_reset_pulse": run_vsync_reset_pulse();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
