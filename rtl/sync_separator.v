@@ -229,8 +229,9 @@ module sync_separator (
     end
 
     reg        hsync_last;
-    reg        hsync_active_last;
     reg        hsync_active_high;
+    reg        hsync_measured;
+    reg        hsync_settling;
     reg        vsync_active_high;
     reg [11:0] polarity_count;
     reg [12:0] hsync_high_count;
@@ -241,18 +242,22 @@ module sync_separator (
     reg [15:0] vsync_other;
     reg        vsync_changed;
 
-    // Pin polarity over 4096 cycles, and HS activity. A VS pulse of a few
-    // lines outlasts the window, which would then take its active level as
-    // the idle one. So VS takes the window only until its first change, and
-    // from its second change on the shorter of its last two runs (runs
-    // saturate at 65,535 cycles) is the active level, the first run counted
-    // from the release of the reset. Each change is judged by the level that
-    // it decides.
+    // Pin polarity over 4096 cycles, and HS activity. HS edges wait for the
+    // first window, and a window that changes the HS polarity in lock holds
+    // them off until lock is lost, so that the line loop never measures a line
+    // across a change of the edge used. A VS pulse of a few lines outlasts the
+    // window, which would then take its active level as the idle one. So VS
+    // takes the window only until its first change, and from its second change
+    // on the shorter of its last two runs (runs saturate at 65,535 cycles) is
+    // the active level, the first run counted from the release of the reset.
+    // Each change is judged by the level that it decides.
     wire hsync_pin      = hsync_delay[2];
     wire vsync_pin      = vsync_delay[2];
     wire window_end     = polarity_count == 12'd4095;
-    wire hsync_active   = hsync_pin ~^ hsync_active_high;
-    wire hsync_rise     = primed && hsync_active && !hsync_active_last;
+    wire hsync_high_now = hsync_high_count < 13'd2048;
+    wire hsync_flip     = window_end && hsync_measured && hsync_high_now != hsync_active_high;
+    wire hsync_change   = primed && hsync_pin != hsync_last;
+    wire hsync_rise     = hsync_change && hsync_pin == hsync_active_high && hsync_measured && !hsync_settling;
     wire vsync_change   = primed && vsync_pin != vsync_last;
     wire vsync_shorter  = vsync_run < vsync_other;
     wire vsync_high_now = vsync_changed ? vsync_last == vsync_shorter : vsync_active_high;
@@ -263,8 +268,9 @@ module sync_separator (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hsync_last        <= 1'b0;
-            hsync_active_last <= 1'b0;
             hsync_active_high <= 1'b0;
+            hsync_measured    <= 1'b0;
+            hsync_settling    <= 1'b0;
             vsync_active_high <= 1'b0;
             polarity_count    <= 12'd0;
             hsync_high_count  <= 13'd0;
@@ -277,11 +283,11 @@ module sync_separator (
         end else begin
             hsync_last        <= hsync_pin;
             vsync_last        <= vsync_pin;
-            hsync_active_last <= hsync_active;
             polarity_count    <= polarity_count + 12'd1;
 
             if (window_end) begin
-                hsync_active_high <= hsync_high_count < 13'd2048;
+                hsync_active_high <= hsync_high_now;
+                hsync_measured    <= 1'b1;
                 if (!vsync_changed) begin
                     vsync_active_high <= vsync_high_count < 13'd2048;
                 end
@@ -292,7 +298,13 @@ module sync_separator (
                 vsync_high_count  <= vsync_high_count + {12'd0, vsync_pin};
             end
 
-            if (primed && hsync_pin != hsync_last) begin
+            if (hsync_flip && locked) begin
+                hsync_settling <= 1'b1;
+            end else if (!locked) begin
+                hsync_settling <= 1'b0;
+            end
+
+            if (hsync_change) begin
                 hsync_idle_count <= 13'd0;
             end else if (pins_active) begin
                 hsync_idle_count <= hsync_idle_count + 13'd1;

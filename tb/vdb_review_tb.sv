@@ -2088,6 +2088,117 @@ module vdb_review_tb;
         pins_first_field("core reset 5,287 cycles before the end of a VS pulse", release_time, first_slot, 28);
     endtask
 
+    // HS active high from reset with LOCK_LINES at 1: every line written follows the source, and STEP
+    // stays at T / htotal from the first line start after lock
+    task automatic run_hsync_high_lock();
+        logic [31:0] value;
+        int slot;
+        int line;
+        int previous;
+        real offset;
+        real first_offset;
+        pins_source(FORMAT_SXGA60, PINS_SXGA_SAMPLES, 1'b1, 1'b0, 12, 6, 3, 5);
+        reset_both();
+        pins_setup(1);
+        wait_lock(FORMAT_SXGA60, SYNC_PINS, 8);
+        match_on = 1;
+        $display("BENCH NOTE %0t: locked in source line %0d", $realtime, source.line_global);
+
+        // STEP through the first lines of lock
+        for (int k = 0; k < 6; k++) begin
+            wait_lines(1);
+            wait_line_fraction(0.5);
+            reg_read(STEP_REGISTER, value);
+            if (value[21:0] != 22'h01_0000 || k > 1)
+                expect_value($sformatf("STEP %0d lines after lock", k + 1), value[21:0], step);
+        end
+
+        // The first two fields written
+        while (line_count < 2 * vactive && source.line_global < 40)
+            #(20.0 * pix_period);
+        if (line_count < 2 * vactive)
+            fail($sformatf("%0d lines written within 40 source lines, expected %0d", line_count, 2 * vactive));
+        previous = -1;
+        first_offset = 0.0;
+        for (int k = 0; k < line_count && k < 2 * vactive; k++) begin
+            slot = k % RECORDS;
+            line = record_source[slot];
+            if (line < 0) begin
+                fail($sformatf("written line %0d after lock is %s", k, describe(slot)));
+                continue;
+            end
+            if (source.log_line[line % source.LOG_LINES] < vstart
+                || source.log_line[line % source.LOG_LINES] >= vstart + vactive)
+                fail($sformatf("written line %0d carries source line %0d, line %0d of its field, outside the window", k,
+                               line, source.log_line[line % source.LOG_LINES]));
+            if (previous >= 0 && line != previous + 1 && source.log_line[line % source.LOG_LINES] != vstart)
+                fail($sformatf("written line %0d carries source line %0d after source line %0d", k, line, previous));
+            offset = real'(record_start[slot]) / 65536.0 - source.log_edge[line % source.LOG_LINES];
+            if (previous < 0)
+                first_offset = offset;
+            else if (offset > first_offset + 1.0 / 128.0 || offset < first_offset - 1.0 / 128.0)
+                fail($sformatf("source line %0d starts %.4f samples from its timing edge, the first written line %.4f",
+                               line, offset, first_offset));
+            previous = line;
+        end
+        reg_read(STEP_REGISTER, value);
+        expect_value("STEP after two fields", value[21:0], step);
+    endtask
+
+    // HS active low until lock, then active high from the middle of a line, one to two lines before
+    // a polarity window ends. The lines up to that window use a stale polarity and are not checked.
+    // The window must drop lock, and after the new lock the first field follows the source.
+    task automatic run_hsync_flip_lock();
+        logic [31:0] value;
+        longint delta;
+        longint window_cycle;
+        real after;
+        int slot;
+        int first_slot;
+        int deadline;
+        bit lost;
+        pins_source(FORMAT_SXGA60, PINS_SXGA_SAMPLES, 1'b0, 1'b0, 12, 6, 3, 5);
+        reset_both();
+        pins_setup(1);
+        wait_lock(FORMAT_SXGA60, SYNC_PINS, 12);
+        match_on = 1;
+        wait_matched_pair("before the change of polarity", 30, slot);
+        if (slot < 0)
+            return;
+
+        // Source cycle of the next window end, from PAIR_COUNT
+        reg_read(PAIR_COUNT, value);
+        delta = ack_cycle - 2 - longint'(value[19:0]);
+        window_cycle = delta + ((longint'(value[19:0]) + 4096) / 4096) * 4096 + 4095;
+        while (window_cycle - source.cycle < longint'(2.0 * source.line_samples / 2.0))
+            window_cycle += 4096;
+        do begin
+            wait_line_fraction(0.5);
+            if (window_cycle - source.cycle > longint'(source.line_samples))
+                wait_lines(1);
+        end while (window_cycle - source.cycle > longint'(source.line_samples));
+        wait_line_fraction(0.5);
+        source.hsync_active_high = 1'b1;
+        $display("BENCH NOTE %0t: HS active high from source cycle %0d, the window ends near cycle %0d", $realtime,
+                 source.cycle, window_cycle);
+
+        // Lock lost within four lines of the window's end
+        wait_source_cycle(window_cycle);
+        lost = 0;
+        deadline = source.line_global + 4;
+        while (!lost && source.line_global < deadline) begin
+            reg_read(STATUS, value);
+            lost = !value[1];
+            wait_cycles(200);
+        end
+        if (!lost)
+            fail($sformatf("lock held for four lines after the window that measured HS active high, STATUS 0x%0h", value));
+        wait_lock(FORMAT_SXGA60, SYNC_PINS, 12);
+        after = $realtime;
+        first_slot = line_count;
+        pins_first_field("after the change of HS polarity", after, first_slot, 30);
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -2123,6 +2234,8 @@ module vdb_review_tb;
             "loops_new_manual": run_loops_new_manual();
             "vsync_cut_high": run_vsync_cut_high();
             "vsync_reset_pulse": run_vsync_reset_pulse();
+            "hsync_high_lock": run_hsync_high_lock();
+            "hsync_flip_lock": run_hsync_flip_lock();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
