@@ -32,7 +32,7 @@ module fifo_read (
     output reg          read_idle,
 
     // to the output timing
-    output reg          line_start,
+    output wire         line_start,
     output reg          line_field,
     output reg          line_first,
     input  wire         hsync_busy,
@@ -45,9 +45,9 @@ module fifo_read (
     output reg          descriptor_dropped
 );
 
-    // The line start is registered one clock before the first read, and the
-    // due flag one clock before that, so a due flag set at elapsed time
-    // OUT_DELAY - 3 puts the output line start at exactly OUT_DELAY.
+    // A line is taken from the queue when its elapsed time reaches OUT_DELAY - 3,
+    // held for a clock, and then registered as the line start, one clock before
+    // the first read, so the output line start falls at exactly OUT_DELAY.
     localparam [11:0] START_LEAD = 12'd3;
     localparam [11:0] MIN_DELAY  = 12'd4;
 
@@ -172,9 +172,13 @@ module fifo_read (
     reg  [1:0]  queue_head;
     reg  [1:0]  queue_tail;
     reg         head_due;
+    wire        head_ready;
     wire        accept;
     wire        start;
     wire        line_busy;
+    reg         start_pending;
+    reg  [1:0]  start_slot;
+    reg         line_begin;
     reg  [10:0] pairs_left;
     reg  [3:0]  stage_valid;
 
@@ -182,9 +186,12 @@ module fifo_read (
 
     // A line starts once its delay has passed and the previous line has left
     // the pins, its sync pulse ended and its last pair out of the read
-    // pipeline, so that overdue lines still come out whole.
-    assign line_busy = pairs_left != 11'd0 || stage_valid != 4'd0 || line_start || hsync_busy;
-    assign start     = entry_valid[queue_head] && head_due && !line_busy && !flush;
+    // pipeline, so that overdue lines still come out whole. The start is
+    // taken a clock ahead of the line start, so the busy terms look one clock
+    // ahead too: a pair in the last stage and the last clock of a sync pulse
+    // are gone by then.
+    assign line_busy = start_pending || pairs_left != 11'd0 || stage_valid[2:0] != 3'd0 || hsync_busy;
+    assign start     = entry_valid[queue_head] && head_ready && !line_busy && !flush;
 
     integer slot;
 
@@ -267,12 +274,16 @@ module fifo_read (
     // line of a frame takes the output timing set at its own start, so it is
     // already timed by that set's delay. The threshold is registered from the
     // head of the previous clock, or from a descriptor stored into an empty
-    // queue, so it is used only when that clock had the same head.
+    // queue, so it is used only when that clock had the same head. After a
+    // line is taken the next head waits for the clock of its line start too,
+    // in which a frame start makes the new delay visible.
     wire        head_first   = (accept && queue_tail == queue_head) ? desc_first : entry_first[queue_head];
     wire [11:0] head_delay   = head_first ? frame_delay : out_delay;
     wire [12:0] head_elapsed = now - entry_arrival[queue_head];
     reg  [11:0] head_threshold;
     reg         head_timed;
+
+    assign head_ready = head_due || (head_timed && head_elapsed >= {1'b0, head_threshold});
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -285,20 +296,21 @@ module fifo_read (
             end else begin
                 head_threshold <= head_delay - START_LEAD;
             end
-            head_timed <= !start && !flush;
-            head_due   <= entry_valid[queue_head] && !start && !flush
-                          && (head_due || (head_timed && head_elapsed >= {1'b0, head_threshold}));
+            head_timed <= !start && !start_pending && !flush;
+            head_due   <= entry_valid[queue_head] && !start && !flush && head_ready;
         end
     end
 
     // dropped descriptors
     // A descriptor counts when it finds the queue full or carries an old
-    // epoch, and the queued lines count when a new epoch flushes them.
+    // epoch, and the queued lines count when a new epoch flushes them, with a
+    // line taken from the queue that has not reached the output timing yet.
     wire arrival_dropped;
     wire queue_dropped;
 
     assign arrival_dropped = desc_received && !read_stop && (entry_valid[queue_tail] || !desc_current);
-    assign queue_dropped   = epoch_stale && core_ready && !read_stop && entry_valid != 4'd0;
+    assign queue_dropped   = epoch_stale && core_ready && !read_stop
+                             && (entry_valid != 4'd0 || start_pending || line_begin);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -308,15 +320,33 @@ module fifo_read (
         end
     end
 
+    // line taken from the queue
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_pending <= 1'b0;
+            start_slot    <= 2'd0;
+        end else begin
+            start_pending <= start;
+            start_slot    <= queue_head;
+        end
+    end
+
     // line start and read position
+    // After a noticed clock stop the new epoch needs two clocks of the restart
+    // to cross, and until then a line that was due at the stop can still be
+    // taken. The clock between taking a line and its start, and the flush on
+    // the line start itself, let the crossed epoch drop such a line before
+    // the output timing sees it.
     reg [10:0] read_position;
     reg        first_pair;
     reg        current_field;
     reg        current_parity;
 
+    assign line_start = line_begin && !flush;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            line_start     <= 1'b0;
+            line_begin     <= 1'b0;
             line_field     <= 1'b0;
             line_first     <= 1'b0;
             read_position  <= 11'd0;
@@ -325,19 +355,19 @@ module fifo_read (
             current_field  <= 1'b0;
             current_parity <= 1'b0;
         end else if (flush) begin
-            line_start <= 1'b0;
+            line_begin <= 1'b0;
             pairs_left <= 11'd0;
-        end else if (start) begin
-            line_start     <= 1'b1;
-            line_field     <= entry_field[queue_head];
-            line_first     <= entry_first[queue_head];
-            read_position  <= entry_base[queue_head];
-            pairs_left     <= entry_pairs[queue_head];
+        end else if (start_pending) begin
+            line_begin     <= 1'b1;
+            line_field     <= entry_field[start_slot];
+            line_first     <= entry_first[start_slot];
+            read_position  <= entry_base[start_slot];
+            pairs_left     <= entry_pairs[start_slot];
             first_pair     <= 1'b1;
-            current_field  <= entry_field[queue_head];
-            current_parity <= entry_parity[queue_head];
+            current_field  <= entry_field[start_slot];
+            current_parity <= entry_parity[start_slot];
         end else begin
-            line_start <= 1'b0;
+            line_begin <= 1'b0;
             if (pairs_left != 11'd0) begin
                 read_position <= read_position + 11'd1;
                 pairs_left    <= pairs_left - 11'd1;

@@ -141,7 +141,8 @@ module output_timing (
         end
     end
 
-    assign hsync_busy = hsync_left != 8'd0;
+    // busy while the pulse lasts past the next clock
+    assign hsync_busy = line_start ? hsync_width[7:1] != 7'd0 : hsync_left[7:1] != 7'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

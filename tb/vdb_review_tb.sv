@@ -1604,6 +1604,204 @@ module vdb_review_tb;
         $finish;
     endtask
 
+    // Pixel clock stopped just before a queued line is due. XGA60 on the pins at its nominal pair
+    // clock of 32.5 MHz (672 clocks a line) with OUT_DELAY 1,200, so that the line due next and the
+    // one after it wait in the queue. Every stop is noticed, and the new link epoch needs two rising
+    // edges of the restart to cross. A line due on those two edges can't be held back by then and
+    // is noted. From the third edge on, no line starts and pix_de stays low until the first line
+    // announced after the restart is due.
+    localparam real PIX_XGA = 30.769;
+    localparam int DUE_DELAY = 1200;
+    localparam int DUE_FIELD_LINES = 20;
+    localparam int DUE_EARLY_EDGES = 2;
+
+    bit due_on = 0;
+    bit due_hsync_previous = 0;
+    bit due_watch = 0;
+    bit due_done = 0;
+    longint due_restart_edge = 0;
+    real due_restart_time = 0.0;
+    real due_lag [0:2] = '{0.0, 0.0, 0.0};
+    int due_lags = 0;
+    int due_early = 0;
+    bit due_late = 0;
+    string due_name = "";
+
+    // Lag of a line start from its source line's timing edge, less the delay
+    function automatic real due_lag_of(input real start_time, output int line);
+        line = source.line_near_time(start_time - real'(DUE_DELAY) * pix_period,
+                                     0.3 * source.line_samples * core_period / 2.0);
+        if (line < 0)
+            return 1.0e30;
+        return start_time - real'(DUE_DELAY) * pix_period - source.log_time[line % source.LOG_LINES];
+    endfunction
+
+    function automatic real due_lag_low();
+        return due_lag[0] < due_lag[1] ? (due_lag[0] < due_lag[2] ? due_lag[0] : due_lag[2])
+                                       : (due_lag[1] < due_lag[2] ? due_lag[1] : due_lag[2]);
+    endfunction
+
+    function automatic real due_lag_high();
+        return due_lag[0] > due_lag[1] ? (due_lag[0] > due_lag[2] ? due_lag[0] : due_lag[2])
+                                       : (due_lag[1] > due_lag[2] ? due_lag[1] : due_lag[2]);
+    endfunction
+
+    // First line announced after the restart: the first timing edge after it
+    function automatic int due_first_new();
+        for (int line = source.line_global - 4; line <= source.line_global; line++)
+            if (source.line_logged(line) && source.log_time[line % source.LOG_LINES] > due_restart_time)
+                return line;
+        return -1;
+    endfunction
+
+    // Pins on every falling edge of clk_pix, which sees what the rising edge before it drove
+    always @(negedge clk_pix) begin
+        bit active;
+        longint edge_index;
+        int line;
+        int first_new;
+        real start_time;
+        real lag;
+        real due;
+        if (due_on) begin
+            active = !pix_hsync;
+            edge_index = pix_edges - due_restart_edge;
+            start_time = $realtime - 0.5 * pix_period;
+            if (due_watch && pix_de) begin
+                fail($sformatf("%s: pix_de on rising edge %0d after the restart, before the first line announced after it",
+                               due_name, edge_index));
+                due_watch = 0;
+                due_done = 1;
+            end
+            if (active && !due_hsync_previous) begin
+                if (due_watch && edge_index <= DUE_EARLY_EDGES) begin
+                    due_early++;
+                    $display("BENCH NOTE %0t: %s: line start on rising edge %0d after the restart, while the new epoch crosses",
+                             $realtime, due_name, edge_index);
+                end else if (due_watch) begin
+                    first_new = due_first_new();
+                    due = first_new < 0 ? 1.0e30
+                        : source.log_time[first_new % source.LOG_LINES] + real'(DUE_DELAY) * pix_period + due_lag_low();
+                    if (first_new < 0)
+                        fail($sformatf("%s: line start on rising edge %0d after the restart, before any line is announced after it",
+                                       due_name, edge_index));
+                    else if (start_time < due - 1.5 * pix_period)
+                        fail($sformatf("%s: line start on rising edge %0d after the restart, %.1f clocks before source line %0d, the first announced after it, is due",
+                                       due_name, edge_index, (due - start_time) / pix_period, first_new));
+                    else if (start_time > due + 3.5 * pix_period)
+                        fail($sformatf("%s: first line start after the restart on rising edge %0d, %.1f clocks after source line %0d is due",
+                                       due_name, edge_index, (start_time - due) / pix_period, first_new));
+                    else begin
+                        due_late = 1;
+                        $display("BENCH NOTE %0t: %s: first line start after the restart on rising edge %0d, source line %0d at its due time",
+                                 $realtime, due_name, edge_index, first_new);
+                    end
+                    due_watch = 0;
+                    due_done = 1;
+                end else begin
+                    lag = due_lag_of(start_time, line);
+                    if (line >= 0) begin
+                        due_lag[due_lags % 3] = lag;
+                        due_lags++;
+                    end
+                end
+            end
+            due_hsync_previous = active;
+        end
+    end
+
+    // One stop whose last rising edge lies edges_before edges ahead of the due edge of the next
+    // queued line, restarted restart_cycles core cycles later
+    task automatic due_stop(input int edges_before, input int restart_cycles);
+        int line;
+        int lags_before;
+        int early_before;
+        longint edges_left;
+        real due;
+        real stop_time;
+        due_name = $sformatf("stop %0d edges before the due edge, restart after %0d core cycles", edges_before,
+                             restart_cycles);
+
+        // Three line starts with the delay, within two clocks of each other
+        lags_before = due_lags;
+        line = source.line_global + 12;
+        while (due_lags < lags_before + 3 || due_lag_high() - due_lag_low() > 2.0 * pix_period) begin
+            if (source.line_global > line) begin
+                fail($sformatf("%s: line starts not settled at the delay, lags %.1f to %.1f ns", due_name, due_lag_low(),
+                               due_lag_high()));
+                return;
+            end
+            #(20.0 * pix_period);
+        end
+
+        // Next line due at least 40 clocks ahead
+        due = 0.0;
+        for (line = source.line_global - 3; line <= source.line_global; line++) begin
+            due = source.log_time[line % source.LOG_LINES] + real'(DUE_DELAY) * pix_period + 0.5 * (due_lag_low() + due_lag_high());
+            if (due > $realtime + 40.0 * pix_period)
+                break;
+        end
+        if (due <= $realtime + 40.0 * pix_period) begin
+            fail($sformatf("%s: no queued line due ahead", due_name));
+            return;
+        end
+        wait_until_time(due - (real'(edges_before) + 6.0) * pix_period);
+        do begin
+            @(negedge clk_pix);
+            edges_left = longint'((due - ($realtime - 0.5 * pix_period)) / pix_period + 0.5);
+        end while (edges_left > edges_before);
+        if (pix_de || !pix_hsync || $realtime - last_start < 100.0 * pix_period) begin
+            fail($sformatf("%s: a line in progress at the stop", due_name));
+            return;
+        end
+
+        stop_time = $realtime;
+        pix_run = 0;
+        $display("BENCH NOTE %0t: %s: pixel clock stopped after rising edge %0d, %.1f clocks before source line %0d is due",
+                 $realtime, due_name, pix_edges, (due - stop_time + 0.5 * pix_period) / pix_period, line);
+        wait_cycles(restart_cycles);
+        early_before = due_early;
+        due_late = 0;
+        due_restart_edge = pix_edges;
+        due_restart_time = $realtime;
+        due_done = 0;
+        due_watch = 1;
+        pix_run = 1;
+        while (!due_done && $realtime < due_restart_time + 4.0 * source.line_samples * core_period / 2.0)
+            #(20.0 * pix_period);
+        if (!due_done) begin
+            fail($sformatf("%s: no line start within four lines of the restart", due_name));
+            due_watch = 0;
+        end
+        if (due_early == early_before && due_late)
+            $display("BENCH NOTE %s: no line start before the first line announced after the restart", due_name);
+    endtask
+
+    task automatic run_clock_stop_due();
+        int positions [0:7] = '{1, 2, 3, 4, 2, 3, 4, 5};
+        int restarts [0:7] = '{70, 70, 70, 70, 300, 300, 300, 300};
+        pix_period = PIX_XGA;
+        hstart = source.table_hstart[FORMAT_XGA60];
+        hactive = source.table_hactive[FORMAT_XGA60];
+        vstart = 4;
+        vactive = 12;
+        content_window(hstart, hactive, vstart, vactive);
+        start_source(FORMAT_XGA60, DUE_FIELD_LINES, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(H_WINDOW, 32'((hactive << 16) | hstart));
+        reg_write_word(V_WINDOW, 32'((vactive << 16) | vstart));
+        reg_write_word(OUT_DELAY, 32'(DUE_DELAY));
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_LOOPS | CONTROL_WINDOW);
+        wait_lock(FORMAT_XGA60, SYNC_PINS, 14);
+        due_hsync_previous = !pix_hsync;
+        due_on = 1;
+        for (int k = 0; k < 8; k++)
+            due_stop(positions[k], restarts[k]);
+        $display("BENCH NOTE %0d of 8 stops with a line start while the new epoch crossed", due_early);
+        due_on = 0;
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -1629,6 +1827,7 @@ module vdb_review_tb;
             "manual_gain": run_manual_gain();
             "status_reset": run_status_reset();
             "lock_step": run_lock_step();
+            "clock_stop_due": run_clock_stop_due();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
