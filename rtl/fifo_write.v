@@ -81,11 +81,15 @@ module fifo_write (
     // on the sync type. A line that started within START_WINDOW cycles before
     // the field start is taken as line 1, otherwise the next line start is.
     // Lines are numbered only while locked, because before lock the half-line
-    // pulses around a broad pulse start lines too.
+    // pulses around a broad pulse start lines too. No line starts while
+    // unlocked, so the first line after a relock would count on from the line
+    // before the unlock. A loss of lock since the last line start therefore
+    // stops the count until the next field start.
     localparam [7:0] START_WINDOW = 8'd255;
 
     reg  [7:0]  line_age;
     reg  [10:0] line_number;
+    reg         lock_lost;
     reg         line_field;
     reg         one_pending;
     reg         two_pending;
@@ -95,7 +99,7 @@ module fifo_write (
     reg         next_active;
 
     wire        started_recently = line_start || line_age != START_WINDOW;
-    wire [10:0] counted_number   = (&line_number) ? line_number : line_number + 11'd1;
+    wire [10:0] counted_number   = (&line_number || lock_lost) ? 11'h7FF : line_number + 11'd1;
 
     wire [10:0] following_number = !locked ? 11'h7FF :
                                    field_start ? (started_recently ? 11'd2 : 11'd1) :
@@ -110,6 +114,16 @@ module fifo_write (
             line_age <= 8'd0;
         end else if (line_age != START_WINDOW) begin
             line_age <= line_age + 8'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lock_lost <= 1'b0;
+        end else if (!locked) begin
+            lock_lost <= 1'b1;
+        end else if (line_start) begin
+            lock_lost <= 1'b0;
         end
     end
 

@@ -1802,6 +1802,229 @@ module vdb_review_tb;
         due_on = 0;
     endtask
 
+    // Loss of lock in mid-field. XGA60 on the pins in fields of 8 lines with the window on lines 2
+    // to 6, driven from the bench's own stimulus: the source's samples, with HS and VS changed. In
+    // line 2 of a field HS gets four extra pulses, or goes missing for some periods and returns at
+    // its old phase, and VS stays off from then until the format has locked again. From the unlock
+    // to the first field start after the relock no line may be written, so every output line of
+    // those source lines is blank; the field after it is written again.
+    localparam int RELOCK_FIELD_LINES = 8;
+    localparam int RELOCK_VSTART = 2;
+    localparam int RELOCK_VACTIVE = 5;
+    localparam logic [31:0] CONTROL_SYNC_PINS = 32'h2000;
+
+    bit relock_copy = 0;
+    int relock_extra_line = -1;
+    int relock_missing_line = -1;
+    int relock_missing_count = 0;
+    bit relock_vsync_hold = 0;
+    bit relock_vsync_off = 0;
+    int relock_vsync_line = -1;
+
+    // Own stimulus, one core cycle behind the source. VS is active high for the rest of line 0 from
+    // its start, so that it is the shorter level, and it is switched off or on only in lines 6 and 7
+    // of a field.
+    always @(posedge clk_core) begin
+        real position;
+        bit extra;
+        bit missing;
+        bit vsync;
+        if (relock_copy) begin
+            position = real'(2 * source.cycle) - source.edge_now;
+            extra = source.line_global == relock_extra_line
+                    && ((position >= 0.20 * source.line_samples && position < 0.20 * source.line_samples + source.sync_width)
+                        || (position >= 0.35 * source.line_samples && position < 0.35 * source.line_samples + source.sync_width)
+                        || (position >= 0.50 * source.line_samples && position < 0.50 * source.line_samples + source.sync_width)
+                        || (position >= 0.65 * source.line_samples && position < 0.65 * source.line_samples + source.sync_width));
+            missing = relock_missing_line >= 0 && source.line_global >= relock_missing_line
+                      && source.line_global < relock_missing_line + relock_missing_count;
+            if (source.line_in_field >= 6)
+                relock_vsync_off <= relock_vsync_hold;
+            vsync = !relock_vsync_off && adc_vsync && source.line_in_field == 0;
+            if (vsync && !own_vsync)
+                relock_vsync_line <= source.line_global;
+            own_sample <= adc_sample;
+            own_hsync <= extra ? 1'b0 : (missing ? 1'b1 : adc_hsync);
+            own_vsync <= vsync;
+        end
+    end
+
+    // Output lines: start, pairs and the source line whose timing edge lies OUT_DELAY before
+    bit relock_on = 0;
+    bit relock_hsync_previous = 0;
+    bit relock_line_open = 0;
+    int relock_pairs = 0;
+    int relock_source = -1;
+    int relock_last_source = -1;
+    int relock_last_pairs = 0;
+    int relock_lines_out = 0;
+    int relock_unlock_line = -1;
+    int relock_field_line = -1;
+    string relock_name = "";
+
+    function automatic void relock_close();
+        int in_field;
+        relock_last_source = relock_source;
+        relock_last_pairs = relock_pairs;
+        relock_lines_out++;
+        relock_line_open = 0;
+        if (relock_source < 0 || relock_unlock_line < 0 || relock_pairs == 0)
+            return;
+        in_field = source.log_line[relock_source % source.LOG_LINES];
+        if (relock_source > relock_unlock_line && (relock_field_line < 0 || relock_source < relock_field_line))
+            fail($sformatf("%s: source line %0d (line %0d of its field), after the unlock in line %0d and before the first field start after the relock, written with %0d pairs",
+                           relock_name, relock_source, in_field, relock_unlock_line, relock_pairs));
+    endfunction
+
+    always @(negedge clk_pix) begin
+        bit active;
+        if (relock_on) begin
+            active = !pix_hsync;
+            if (active && !relock_hsync_previous) begin
+                if (relock_line_open)
+                    relock_close();
+                relock_line_open = 1;
+                relock_pairs = 0;
+                relock_source = source.line_near_time($realtime - 256.0 * pix_period,
+                                                      0.3 * source.line_samples * core_period / 2.0);
+            end
+            if (pix_de)
+                relock_pairs++;
+            relock_hsync_previous = active;
+        end
+    end
+
+    // Written lines of one field, given by its line 0: each window line out with its pairs
+    task automatic relock_written(input string when, input int field_line);
+        int seen;
+        int wanted;
+        wanted = field_line + RELOCK_VSTART;
+        seen = 0;
+        while (wanted < field_line + RELOCK_VSTART + RELOCK_VACTIVE
+               && source.line_global < field_line + 2 * RELOCK_FIELD_LINES) begin
+            #(20.0 * pix_period);
+            if (relock_lines_out > seen) begin
+                seen = relock_lines_out;
+                if (relock_last_source == wanted) begin
+                    if (relock_last_pairs != hactive / 2)
+                        fail($sformatf("%s: source line %0d (window line %0d) out with %0d pairs, expected %0d", relock_name,
+                                       wanted, wanted - field_line, relock_last_pairs, hactive / 2));
+                    wanted++;
+                end
+            end
+        end
+        if (wanted < field_line + RELOCK_VSTART + RELOCK_VACTIVE)
+            fail($sformatf("%s: %s, window line %0d of the field from source line %0d not out", relock_name, when,
+                           wanted - field_line, field_line));
+    endtask
+
+    // One loss of lock in line 2 of the next field: four extra HS pulses (missing_periods 0), or HS
+    // missing for missing_periods periods
+    task automatic relock_case(input int missing_periods, input int lock_lines);
+        logic [31:0] value;
+        int line;
+        int deadline;
+        int relock_line;
+        relock_name = missing_periods == 0 ? $sformatf("four extra HS pulses, LOCK_LINES %0d", lock_lines)
+                                           : $sformatf("HS missing for %0d periods, LOCK_LINES %0d", missing_periods, lock_lines);
+        reg_write_word(LOCK_LINES, 32'(lock_lines));
+
+        // Locked, with the field before written
+        while (source.line_in_field != 0)
+            wait_lines(1);
+        line = source.line_global + RELOCK_VSTART;
+        reg_read(STATUS, value);
+        expect_value($sformatf("%s: STATUS locked before the loss", relock_name), value[1], 1);
+
+        // Loss in line 2, VS off from the next field until the relock
+        relock_unlock_line = line;
+        relock_field_line = -1;
+        if (missing_periods == 0)
+            relock_extra_line = line;
+        else begin
+            relock_missing_count = missing_periods;
+            relock_missing_line = line;
+        end
+        relock_vsync_hold = 1;
+        $display("BENCH NOTE %0t: %s: HS disturbed from source line %0d (line %0d of its field)", $realtime, relock_name, line,
+                 RELOCK_VSTART);
+        wait_until_line(line);
+        deadline = line + 4 * RELOCK_FIELD_LINES;
+        value = 32'h2;
+        while (value[1] && source.line_global < deadline) begin
+            wait_cycles(100);
+            reg_read(STATUS, value);
+        end
+        if (value[1]) begin
+            fail($sformatf("%s: lock not lost", relock_name));
+            relock_vsync_hold = 0;
+            return;
+        end
+        $display("BENCH NOTE %0t: %s: unlocked in source line %0d", $realtime, relock_name, source.line_global);
+        while (!value[1] && source.line_global < deadline) begin
+            wait_cycles(100);
+            reg_read(STATUS, value);
+        end
+        relock_vsync_hold = 0;
+        relock_line = source.line_global;
+        if (!value[1]) begin
+            fail($sformatf("%s: no relock within %0d lines", relock_name, 4 * RELOCK_FIELD_LINES));
+            return;
+        end
+        $display("BENCH NOTE %0t: %s: locked again in source line %0d (line %0d of its field)", $realtime, relock_name,
+                 relock_line, source.line_in_field);
+
+        // First field start after the relock, then its window lines written
+        while (relock_vsync_line < relock_line && source.line_global < relock_line + 2 * RELOCK_FIELD_LINES)
+            wait_lines(1);
+        if (relock_vsync_line < relock_line) begin
+            fail($sformatf("%s: no VS after the relock", relock_name));
+            return;
+        end
+        relock_field_line = relock_vsync_line;
+        $display("BENCH NOTE %0t: %s: first field start after the relock in source line %0d", $realtime, relock_name,
+                 relock_field_line);
+        relock_written("after the relock", relock_field_line);
+        relock_extra_line = -1;
+        relock_missing_line = -1;
+        relock_unlock_line = -1;
+    endtask
+
+    task automatic run_relock_field();
+        pix_period = PIX_XGA;
+        hstart = source.table_hstart[FORMAT_XGA60];
+        hactive = 512;
+        vstart = RELOCK_VSTART;
+        vactive = RELOCK_VACTIVE;
+        content_window(hstart, hactive, 0, RELOCK_FIELD_LINES);
+        start_source(FORMAT_XGA60, RELOCK_FIELD_LINES, 4);
+        own_hsync = 1'b1;
+        own_vsync = 1'b0;
+        relock_copy = 1;
+        wait_cycles(2);
+        own_drive = 1;
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(H_WINDOW, 32'((hactive << 16) | hstart));
+        reg_write_word(V_WINDOW, 32'((vactive << 16) | vstart));
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_LOOPS | CONTROL_WINDOW | CONTROL_SYNC_PINS);
+        wait_lock(FORMAT_XGA60, SYNC_PINS, 3 * RELOCK_FIELD_LINES);
+        relock_hsync_previous = !pix_hsync;
+        relock_on = 1;
+        watchdog_ns = 6.0e6;
+        wait_lines(1);
+        while (source.line_in_field != 0)
+            wait_lines(1);
+        relock_name = "first field in lock";
+        relock_written("before the losses", source.line_global);
+        relock_case(0, 1);
+        relock_case(0, 4);
+        relock_case(2, 5);
+        relock_case(5, 2);
+        relock_case(3, 3);
+        relock_on = 0;
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -1828,6 +2051,7 @@ module vdb_review_tb;
             "status_reset": run_status_reset();
             "lock_step": run_lock_step();
             "clock_stop_due": run_clock_stop_due();
+            "relock_field": run_relock_field();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
