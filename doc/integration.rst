@@ -388,7 +388,8 @@ VS pins. A typical start:
 3. Set ``OUT_DELAY`` for the scaler's line timing, within the limits given in
    ``interface.rst``.
 4. Poll ``STATUS`` until ``locked`` is set. Writing to the FIFO starts at the
-   next field.
+   next field, and after a later loss of lock again at the first field after
+   the relock.
 
 Test
 ----

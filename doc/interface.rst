@@ -148,7 +148,9 @@ address name             access reset        fields
 0x12    OFFSET2          RO     0            channel 2
 0x13    GAIN_NOW         RO     0x0000_0400  [11:0] gain of the gain loop
 0x14    LEVELS           RO     0            [10:0] sync tip, [26:16] blank,
-                                             channel 0, corrected
+                                             channel 0, measured and corrected
+                                             with the offset and gain in use,
+                                             so a loop step shows at once
 0x15    H_WINDOW         RW     0            [11:0] hstart, [27:16] hactive
                                              (at most 2048). A write takes
                                              effect at the next line start,
@@ -314,9 +316,13 @@ drops the lines in its queue and the line in progress once the new link
 epoch has crossed, which ends ``pix_de`` at most three pixel clocks after
 the first rising edge of the restart. Each dropped queued line counts in
 ``STATUS[13]`` as a dropped descriptor, and the line in progress is cut
-without being counted. The pixel side then resumes as after a pixel reset:
-no line starts until one whose descriptor was sent after the restart is
-due, so every line read after a stop was written after it. For example, at
+without being counted. The pixel side then resumes as after a pixel reset.
+From the third rising edge of the restart on, no line starts until one whose
+descriptor was sent after the restart is due, so every line read after a
+stop was written after it. A line that was due on the first or second rising
+edge after the stop began still starts there with its full sync pulse,
+because the new epoch has not crossed yet. It has no ``pix_de`` and, like
+the line in progress, is not counted. For example, at
 720p60 with ``OUT_DELAY`` at its reset value, a stop of 1,280 core cycles
 between a descriptor's arrival and its line start drops that line, sets
 ``STATUS[13]``, and the next line out is the first one that the core

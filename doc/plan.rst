@@ -138,7 +138,13 @@ The accumulator numbers pixels from 0 at each line start. The line loop
 (``line_lock``) gives it the line start as an absolute sample position one
 line ahead, so every correction is applied at a sample index. When the pair
 counter reaches the pair of a scheduled start, the accumulator restarts at
-pixel 0 at the scheduled fraction.
+pixel 0 at the scheduled fraction. It holds one scheduled start. If the loop
+schedules the next start while one is still pending, the pending start is
+taken at once, at its own fraction and with the step of its own line, and
+the new one takes its place. This happens when an edge comes more than about
+43 pairs (the loop's latency) before its own scheduled start, or when the
+phase correction after a late edge puts a start past the next edge. Every
+accepted edge therefore gives exactly one line start.
 
 The loop works once a line on each accepted line edge E (sample position with
 a 6-bit phase):
@@ -176,8 +182,17 @@ Sync separation works on the corrected channel 0 at edge 3.
 * RGBHV: the timing edge is the active edge of the ``adc_hsync`` pin, with
   phase 0, so its time has the resolution of one pair. The active level of
   HS is the one held for less than half of the time, measured over 4,096
-  cycles. VS pulses outlast that window, so VS uses it only until its first
-  change and then takes the shorter of its last two runs as active.
+  cycles. HS edges are used from the end of the first window after reset, so
+  the first edge comes at least 4,096 cycles after the release. A window that
+  changes the HS polarity while locked holds the HS edges off until lock is
+  lost, so no line is measured across a change of the edge used. VS pulses
+  outlast that window, so VS follows it (active low until the first window
+  ends) only until its first change. From its second change on, VS takes the
+  shorter of its last two runs as active, the run cut by the reset counted
+  from the release, and each change is judged by the polarity that it
+  decides. A reset less than one VS pulse before a pulse, or inside a pulse
+  that outlasts the window, can take the end of that pulse as a field start,
+  and the next field starts right.
 
 The sub-sample phase of a sliced edge is ``64 * (a - L) / (a - b)``, for the
 samples a and b on either side of the slice level L, from a six-step serial
@@ -185,7 +200,7 @@ divider. Before the levels are valid the slice level comes from ``SLICE_INIT``,
 which then stands in for blank too. After any edge, new edges are ignored for
 32 pairs. In auto mode (``CONTROL`` sync source 0) the pins are used while
 ``adc_hsync`` has changed within the last 8,191 cycles. Pin polarity is
-measured again every 4,096 cycles and starts as active low. A tri-level
+measured again every 4,096 cycles. A tri-level
 source is told from a bi-level one after four pulses that agree.
 
 A sync pulse longer than a quarter of the format's line period (or longer than
@@ -204,17 +219,22 @@ The detector measures the line period between accepted edges, the lines per
 field and the field order, and looks the period and the sync type up in the
 format table. An entry matches when the period lies within 0.25% of its
 nominal value and the sync type is the entry's. The detector locks after
-``LOCK_LINES`` consecutive matching lines and drops lock after four
-consecutive lines that do not match, or when no edge arrives within twice the
+``LOCK_LINES`` consecutive matching lines and drops lock after four misses
+with no matching line between them, or when no edge arrives within twice the
 locked period. A forced format (``CONTROL.force``) is taken as locked as long
 as edges arrive. While searching, a broad pulse restarts the count of
 matching lines, because the half-line pulses around it look like a format of
 half the period (the equalizing pulses of 480i match 480p). A VS on the pins
 does the same, so a field must hold at least ``LOCK_LINES`` lines to lock.
-The signal is taken as lost after 65,536 pairs without an edge. Once locked, an edge that
-the half-line guard rejects counts as a line that does not match, so a source
-that changes to a format of one and a half times the line rate (720p60 to
-1080p60) unlocks. A forced format counts as locked only on edges of its own
+The signal is taken as lost after 65,536 pairs without an edge. Once locked,
+a line runs from one accepted edge to the next, and it gives a miss when its
+period does not match the locked format. The first edge in a line that the
+half-line guard rejects gives a miss too, and later ones in the same line
+give none. A line that matches clears the misses, whatever edges were
+rejected inside it, so the pseudo-sync pulses of a copy-protected source
+never unlock it. A source that changes to a format of one and a half times
+the line rate (720p60 to 1080p60) gives two misses for every two of its lines
+and unlocks within four of its lines outside its vertical interval. A forced format counts as locked only on edges of its own
 sync type. Interlace is measured only while locked. At each field start in
 lock the flag is set when that field or the one before it in the same lock is
 a field 1, and cleared otherwise. A field seen before the lock does not count,
@@ -260,8 +280,14 @@ loop moves each channel's offset by ``(average - CLAMP_LEVEL) >>> LOOP.clamp``
 sources only, moves the gain of all three channels by
 ``(AGC_DEPTH - depth) >>> LOOP.agc`` where depth is ``blank - tip`` for
 bi-level and ``tip - blank`` for tri-level sync (the positive half), limited
-to 256 .. 4095. Both loops update at the end of the back-porch window, and
-the slice levels follow the new levels from the next line on. An update uses
+to 256 .. 4095. Both loops update at the same edge, at the end of the
+back-porch window. The slice levels come from the tip and blank of channel 0
+averaged also in input codes (over the same windows, three pairs later,
+before correction) and corrected with the offset and gain in use, in two
+stages like the samples. Every change of the correction (a loop step,
+``GAIN0``, ``CONTROL`` or the return at a signal loss) so reaches the slice
+levels at the same edge as the first sample that it corrects, and a flat
+signal stays on its side of them. An update uses
 ``CLAMP_LEVELn``, ``AGC_DEPTH`` and ``LOOP`` as written before the end of its
 back-porch window, and a write within a few cycles of that end counts from
 this update or the next. The clamp
@@ -276,12 +302,16 @@ tri-level source counts as bi-level until four pulses agree, so it shows
 sync type 2 from its fifth edge, where the counts restart, ``LEVELS`` from
 its fifth and the first update at its eleventh. Both loops skip a line whose
 depth is below a quarter of ``AGC_DEPTH``, or with any back-porch sample
-below the slice level (a broad pulse). While searching, a bi-level line that
+below the slice level in force, which is ``SLICE_INIT`` until the levels are
+valid (a broad pulse). While searching, a bi-level line that
 matches no format is not measured. Locked or not, a tri-level line that
 starts during a run of broad pulses, or in the two lines after it, gets no
 window. When the signal is lost the offsets return to 0 and ``GAIN_NOW`` to
 1.0, while the gain in use comes from ``GAIN0`` .. ``GAIN2``, as with no sync,
-an RGBHV source or the gain loop off.
+an RGBHV source or the gain loop off. The offsets and the gain in use change
+at one edge, and the slicer keeps the levels corrected with the returned
+values for three edges before it takes ``SLICE_INIT``, so the return makes
+no edge and ``STATUS[0]`` clears 65,536 pairs after the last sync edge.
 
 With the reset values blank sits at code 560 and the sync is 512 codes deep.
 Picture white lies 7/3 of the sync depth above blank, so bi-level tips (48),
@@ -312,8 +342,10 @@ write side takes a line that started within 255 cycles before the field
 start as line 1 (the HS and VS pins can report the field start a few cycles
 ahead of the line), and otherwise the next line to start. The descriptor
 flagged first of field is therefore that of line 2. Lines are numbered only
-while the format is locked: lines before the first field start with lock,
-and lines after lock is lost, are not written. Without
+while the format is locked. Lines before the first field start with lock are
+not written, and after a loss of lock no line is written until the first
+field start after lock returns, because the count does not carry over the
+unlock. Without
 ``CONTROL.step_override`` a line in progress when lock is lost is cut. The
 rest of its pairs are not written, so the pixel side reads them stale and
 counts one underflow and one tag error. With the override set that line is
@@ -327,7 +359,7 @@ Active pixel k of a line goes to lane ``k mod 2`` at
 pair address ``base + k / 2``, where base is the write pointer at the line's
 start. Two pixels of one cycle are always of different parity, so each macro
 sees at most one write a cycle. At the start of every line, active or not,
-``fifo_write`` sends a line descriptor to the pixel side: base address, pair
+and so once for every accepted line edge, ``fifo_write`` sends a line descriptor to the pixel side: base address, pair
 count (0 for a blank line), field, line number and a flag for the first line
 of a field. The write pointer then advances by the pair count, and its Gray
 code goes to the pixel side through two-flop synchronizers.
@@ -353,7 +385,11 @@ Each line is timed by the ``OUT_DELAY`` in force when it reaches the head of
 the queue, and the first line of a frame by the new set that it takes at its
 own start. A line starts at its due time, or if that has passed, on the
 second clock after the previous line's sync pulse and last pixel pair have
-left the pins, so one clock lies between them.
+left the pins, so one clock lies between them. The head is taken from the
+queue three clocks before its due time and held for a clock before its line
+start, which the read side suppresses while it flushes. A link epoch that
+crosses in the first two clocks of a restart therefore drops the line before
+its sync pulse begins.
 
 ``output_timing`` restarts its horizontal counter at each read start. It
 drives ``pix_hsync`` for ``OUT_HSYNC.width`` clocks, ``pix_de`` for the pair
@@ -435,7 +471,8 @@ transfer while the logic behind it is in reset.
   been overwritten. The pixel side therefore also compares the synchronized
   epoch with the epoch of the last descriptor it received, in every cycle,
   and while they differ it drops its queue and the line in progress, as the
-  core reset flag does. The first descriptor of the new epoch ends this. A
+  core reset flag does. A line taken from the queue but not yet started is
+  dropped with them and counted. The first descriptor of the new epoch ends this. A
   stop shorter than the heartbeat timeout goes unnoticed, and its descriptor
   is read late by the length of the stop.
 
