@@ -173,11 +173,15 @@ module sync_separator (
     reg       tri_mode;
     reg [1:0] disagree_count;
 
-    // Sync type vote over 96 pairs after each normal pulse. Until the levels
-    // are valid, blank is the lowest sample in the last 32 pairs of that
-    // window and the depth is taken from the dip, so a wrong type never sets
-    // its own levels. The positive tri-level pulse and the picture, which
-    // may start inside the window, both lie above blank.
+    // Sync type vote after each normal pulse. The positive tri-level half
+    // must pass blank + depth / 2 within nine pairs of the rise out of the
+    // dip, because a copy-protection pulse after a bi-level sync starts only
+    // once the signal has settled at blank. Until the levels are valid the
+    // dip is sliced at SLICE_INIT, which may lie near the tip, so the rise
+    // gets twelve pairs. Blank is then the lowest sample in the last 32 of 96
+    // pairs after the dip and the depth is taken from the dip, so a wrong
+    // type never sets its own levels. The positive tri-level pulse and the
+    // picture, which may start inside those 96 pairs, both lie above blank.
     wire [10:0] pair_max      = (sample1 > sample0) ? sample1 : sample0;
     wire [10:0] peak_now      = (pair_max > peak) ? pair_max : peak;
     wire [10:0] tail_now      = (pair_min < tail_min) ? pair_min : tail_min;
@@ -185,7 +189,8 @@ module sync_separator (
     wire [11:0] high_estimate = {1'b0, tail_now} + (dip_depth >> 1);
     wire        check_done    = checking && check_count == 7'd95;
     wire        vote_valid    = check_done && !falling;
-    wire        vote_tri      = peak_now > (levels_valid ? level_high : high_initial);
+    wire [10:0] high_now      = levels_valid ? level_high : high_initial;
+    wire        vote_tri      = peak > high_now;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -206,7 +211,9 @@ module sync_separator (
                 checking <= 1'b0;
             end else if (checking) begin
                 check_count <= check_count + 7'd1;
-                peak        <= peak_now;
+                if (check_count < (levels_valid ? 7'd8 : 7'd11)) begin
+                    peak <= peak_now;
+                end
                 if (check_count >= 7'd64) begin
                     tail_min <= tail_now;
                 end

@@ -3097,6 +3097,144 @@ module vdb_review_tb;
         relock_on = 0;
     endtask
 
+    // Channel 0 of the source redrawn a cycle late, for sync shapes that the source can't draw:
+    // copy-protection pulses on chosen lines after a bi-level sync. The other channels and the
+    // pins pass through.
+    localparam int FORMAT_480P = 2;
+    localparam int FORMAT_576P = 3;
+    localparam logic [31:0] CONTROL_CHANNEL0 = 32'h1000;
+    localparam int PULSE_FIRST_LINE = 5;
+    localparam int PULSE_LAST_LINE = 8;
+    localparam real PULSE_DELAY = 30.0;
+    localparam real PULSE_LENGTH = 60.0;
+    localparam int PULSE_ABOVE_DEPTH = 24;
+
+    bit draw_on = 0;
+    bit draw_pulse = 0;
+    longint draw_cycle = 0;
+
+    // Latest logged source line whose samples have begun by a sample index
+    function automatic int drawn_line(input longint index);
+        int line;
+        for (int back = 0; back < 3; back++) begin
+            line = source.line_global - back;
+            if (source.line_logged(line) && source.log_edge[line % source.LOG_LINES] - source.lead <= real'(index))
+                return line;
+        end
+        return -1;
+    endfunction
+
+    function automatic int drawn_code(input longint index, input int code);
+        int line;
+        int slot;
+        real tau;
+        real half;
+        line = drawn_line(index);
+        if (line < 0)
+            return code;
+        slot = line % source.LOG_LINES;
+        tau = real'(index) - source.log_edge[slot];
+        half = source.rise_samples_of(source.format_index) / 2.0;
+
+        // Pulse to blank + depth + 24 from 30 to 90 samples after the sync tip ends
+        if (draw_pulse && source.log_line[slot] >= PULSE_FIRST_LINE && source.log_line[slot] <= PULSE_LAST_LINE
+            && tau >= source.sync_width - half + PULSE_DELAY && tau < source.sync_width - half + PULSE_DELAY + PULSE_LENGTH)
+            return source.Y_BLANK + source.SYNC_DEPTH + PULSE_ABOVE_DEPTH;
+
+        return code;
+    endfunction
+
+    // At core edge n the source's output still holds pair n - 1
+    always @(posedge clk_core) begin
+        int code0;
+        int code1;
+        if (draw_on) begin
+            code0 = drawn_code(2 * (draw_cycle - 1), int'(adc_sample[9:0]));
+            code1 = drawn_code(2 * (draw_cycle - 1) + 1, int'(adc_sample[19:10]));
+            own_sample <= {adc_sample[59:20], 10'(code1), 10'(code0)};
+            own_hsync <= adc_hsync;
+            own_vsync <= adc_vsync;
+        end
+        draw_cycle++;
+    end
+
+    // Lock, format and bi-level sync type on every read over a number of lines, three reads a
+    // line, and the copy-protection flag at mid-line set exactly on the lines that carry a pulse.
+    // The cases start it a field after lock, once the levels that the flag needs are valid.
+    task automatic watch_pulse_lines(input int format, input int lines, input int first_pulse, input int last_pulse);
+        logic [31:0] value;
+        int unlocked;
+        int flagged;
+        int line;
+        int in_field;
+        bit expected_flag;
+        unlocked = 0;
+        flagged = 0;
+        for (int k = 0; k < lines; k++) begin
+            line = source.line_global;
+            in_field = source.line_in_field;
+            expected_flag = in_field >= first_pulse && in_field <= last_pulse;
+            for (int point = 0; point < 3; point++) begin
+                wait_line_fraction(0.2 + 0.3 * real'(point));
+                reg_read(STATUS, value);
+                if (!(value[1] && value[5:2] == 4'(format) && value[8:7] == 2'(SYNC_BI))) begin
+                    unlocked++;
+                    if (unlocked <= 6)
+                        fail($sformatf("source line %0d (line %0d of its field) at %.1f of the line: STATUS 0x%0h, not locked on format %0d with bi-level sync",
+                                       line, in_field, 0.2 + 0.3 * real'(point), value, format));
+                end
+                if (point == 1) begin
+                    if (value[14])
+                        flagged++;
+                    if (value[14] != expected_flag)
+                        fail($sformatf("source line %0d (line %0d of its field): STATUS[14] is %0b, the line %s copy-protection pulse",
+                                       line, in_field, value[14], expected_flag ? "carries a" : "carries no"));
+                end
+            end
+            wait_until_line(line + 1);
+        end
+        $display("BENCH NOTE %0t: %0d of %0d STATUS reads not locked as bi-level, STATUS[14] set on %0d of %0d lines",
+                 $realtime, unlocked, 3 * lines, flagged, lines);
+        if (unlocked > 6)
+            fail($sformatf("%0d of %0d STATUS reads in all not locked as bi-level", unlocked, 3 * lines));
+    endtask
+
+    // 576p50 with a pulse after the sync on lines 5 to 8 of each field of 20, from the bench's own
+    // drive. Four such lines in a row used to vote the sync type to tri-level.
+    task automatic run_cp_four_lines();
+        watchdog_ns = 6.0e6;
+        start_source(FORMAT_576P, 20, 8);
+        draw_pulse = 1;
+        draw_on = 1;
+        wait_cycles(2);
+        own_drive = 1;
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd2);
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_LOOPS | CONTROL_CHANNEL0);
+        wait_lock(FORMAT_576P, SYNC_BI, 30);
+        wait_until_line(source.line_global + 20);
+        watch_pulse_lines(FORMAT_576P, 60, PULSE_FIRST_LINE, PULSE_LAST_LINE);
+    endtask
+
+    // 480p59.94 with the source's own copy-protection pulse on every line after the broad pulses.
+    // Those lines also have a tip 8 codes deeper, so the gain would move if the loop took them.
+    task automatic run_cp_every_line();
+        logic [31:0] gain_now;
+        watchdog_ns = 6.0e6;
+        source.cp_every = 1;
+        start_source(FORMAT_480P, 20, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd2);
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_LOOPS | CONTROL_CHANNEL0);
+        wait_lock(FORMAT_480P, SYNC_BI, 30);
+        if (errors > 0)
+            return;
+        wait_until_line(source.line_global + 20);
+        watch_pulse_lines(FORMAT_480P, 60, source.VSYNC_LINES, 1000);
+        reg_read(GAIN_NOW, gain_now);
+        expect_value("GAIN_NOW after 60 lines that all carry a pulse", gain_now[11:0], 12'h400);
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -3141,6 +3279,8 @@ module vdb_review_tb;
             "hsync_flip_lock": run_hsync_flip_lock();
             "clock_stop_due": run_clock_stop_due();
             "relock_field": run_relock_field();
+            "cp_four_lines": run_cp_four_lines();
+            "cp_every_line": run_cp_every_line();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
