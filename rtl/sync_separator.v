@@ -1,7 +1,8 @@
 // Sync separator on the corrected channel 0, or on the HS and VS pins of an
 // RGBHV source. A bi-level edge is the falling crossing of the slice level,
 // and a tri-level edge the rising crossing of blank after a dip below the
-// slice level. A six-step serial divider gives the sub-sample phase. After
+// slice level, which after a broad pulse must carry on into the positive
+// half. A six-step serial divider gives the sub-sample phase. Straight after
 // each normal sync pulse we look for a rise above blank + depth / 2, and four
 // pulses in a row that disagree with the current sync type change it.
 module sync_separator (
@@ -357,11 +358,18 @@ module sync_separator (
     reg [4:0]  quotient;
     reg [20:0] divide_index;
     reg [1:0]  divide_kind;
+    reg        positive;
 
     // Phase divider, one quotient bit a cycle
     wire [11:0] shifted = {remainder, 1'b0};
     wire        fits    = shifted >= {1'b0, divisor};
     wire [10:0] reduced = shifted[10:0] - divisor;
+
+    // A tri-level edge out of a broad pulse is dropped unless the signal
+    // passes blank + depth / 2 by the last divider step, because a broad
+    // pulse that ends at blank also rises across it, with noise or overshoot.
+    wire pair_high = pair_max > high_now;
+    wire confirmed = divide_kind != KIND_TRI || positive || pair_high;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -372,6 +380,7 @@ module sync_separator (
             quotient     <= 5'd0;
             divide_index <= 21'd0;
             divide_kind  <= 2'd0;
+            positive     <= 1'b0;
         end else if (start_divide) begin
             busy         <= 1'b1;
             step         <= 3'd0;
@@ -379,7 +388,9 @@ module sync_separator (
             divisor      <= denominator;
             divide_index <= index_a;
             divide_kind  <= tri_mode ? KIND_TRI : KIND_BI;
+            positive     <= pair_high || !broad_seen;
         end else if (busy) begin
+            positive  <= positive || pair_high;
             remainder <= fits ? reduced : shifted[10:0];
             quotient  <= {quotient[3:0], fits};
             step      <= step + 3'd1;
@@ -399,7 +410,7 @@ module sync_separator (
             broad_time  <= 27'd0;
         end else begin
             edge_valid <= 1'b0;
-            if (busy && step == 3'd5) begin
+            if (busy && step == 3'd5 && confirmed) begin
                 edge_valid <= 1'b1;
                 edge_time  <= {divide_index, quotient, fits};
                 edge_kind  <= divide_kind;

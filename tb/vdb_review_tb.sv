@@ -3098,20 +3098,29 @@ module vdb_review_tb;
     endtask
 
     // Channel 0 of the source redrawn a cycle late, for sync shapes that the source can't draw:
-    // copy-protection pulses on chosen lines after a bi-level sync. The other channels and the
-    // pins pass through.
+    // copy-protection pulses on chosen lines after a bi-level sync, tri-level broad pulses that
+    // end at blank before the next sync, and noise. The other channels and the pins pass through.
     localparam int FORMAT_480P = 2;
     localparam int FORMAT_576P = 3;
+    localparam int FORMAT_1080I60 = 6;
+    localparam int FORMAT_1080I50 = 7;
     localparam logic [31:0] CONTROL_CHANNEL0 = 32'h1000;
     localparam int PULSE_FIRST_LINE = 5;
     localparam int PULSE_LAST_LINE = 8;
     localparam real PULSE_DELAY = 30.0;
     localparam real PULSE_LENGTH = 60.0;
     localparam int PULSE_ABOVE_DEPTH = 24;
+    localparam real BROAD_END = -216.0;
+    localparam real OVERSHOOT_LENGTH = 12.0;
 
     bit draw_on = 0;
     bit draw_pulse = 0;
+    bit draw_broad_end = 0;
+    int broad_end_lines = 0;
+    int draw_overshoot = 0;
+    int draw_noise = 0;
     longint draw_cycle = 0;
+    int unsigned noise_state = 32'h2545_F491;
 
     // Latest logged source line whose samples have begun by a sample index
     function automatic int drawn_line(input longint index);
@@ -3127,12 +3136,15 @@ module vdb_review_tb;
     function automatic int drawn_code(input longint index, input int code);
         int line;
         int slot;
+        int kind;
         real tau;
         real half;
+        real level;
         line = drawn_line(index);
         if (line < 0)
             return code;
         slot = line % source.LOG_LINES;
+        kind = source.log_kind[slot];
         tau = real'(index) - source.log_edge[slot];
         half = source.rise_samples_of(source.format_index) / 2.0;
 
@@ -3141,7 +3153,35 @@ module vdb_review_tb;
             && tau >= source.sync_width - half + PULSE_DELAY && tau < source.sync_width - half + PULSE_DELAY + PULSE_LENGTH)
             return source.Y_BLANK + source.SYNC_DEPTH + PULSE_ABOVE_DEPTH;
 
-        return code;
+        // A field 1 broad pulse runs into the sync of the next line. Before lines 1 to
+        // broad_end_lines of the field it rises back to blank 216 samples ahead of that line's
+        // edge instead, with an overshoot.
+        if (!draw_broad_end)
+            return code;
+        if (tau >= 0.0 && (kind & source.LINE_BROAD_SECOND) != 0 && source.log_line[slot] < broad_end_lines)
+            tau = tau - source.line_samples;
+        else if (tau >= 0.0 || (kind & source.LINE_AFTER_BROAD) == 0 || source.log_line[slot] > broad_end_lines)
+            return code;
+        if (tau < BROAD_END - half)
+            return code;
+        if (tau >= -source.sync_width - half)
+            return source.quantize(source.wave_ch0(source.format_index, kind & ~source.LINE_AFTER_BROAD, tau));
+        level = source.ramp(tau, BROAD_END - half, BROAD_END + half, real'(source.Y_BLANK - source.SYNC_DEPTH),
+                            real'(source.Y_BLANK));
+        if (tau > BROAD_END + half && tau < BROAD_END + half + OVERSHOOT_LENGTH)
+            level = level + real'(draw_overshoot);
+        return source.quantize(level);
+    endfunction
+
+    function automatic int noisy_code(input int code);
+        int noisy;
+        if (draw_noise == 0)
+            return code;
+        noise_state ^= noise_state << 13;
+        noise_state ^= noise_state >> 17;
+        noise_state ^= noise_state << 5;
+        noisy = code + int'(noise_state % 32'(2 * draw_noise + 1)) - draw_noise;
+        return noisy < 0 ? 0 : (noisy > 1023 ? 1023 : noisy);
     endfunction
 
     // At core edge n the source's output still holds pair n - 1
@@ -3149,8 +3189,8 @@ module vdb_review_tb;
         int code0;
         int code1;
         if (draw_on) begin
-            code0 = drawn_code(2 * (draw_cycle - 1), int'(adc_sample[9:0]));
-            code1 = drawn_code(2 * (draw_cycle - 1) + 1, int'(adc_sample[19:10]));
+            code0 = noisy_code(drawn_code(2 * (draw_cycle - 1), int'(adc_sample[9:0])));
+            code1 = noisy_code(drawn_code(2 * (draw_cycle - 1) + 1, int'(adc_sample[19:10])));
             own_sample <= {adc_sample[59:20], 10'(code1), 10'(code0)};
             own_hsync <= adc_hsync;
             own_vsync <= adc_vsync;
@@ -3235,6 +3275,65 @@ module vdb_review_tb;
         expect_value("GAIN_NOW after 60 lines that all carry a pulse", gain_now[11:0], 12'h400);
     endtask
 
+    // Every read of LINE_PERIOD at mid-line within 4 samples of the source's line, and lock on
+    // the format with tri-level sync on every read. The case starts it a field after lock,
+    // because edges move by a few samples when the levels become valid.
+    task automatic watch_line_period(input int format, input int lines);
+        logic [31:0] period;
+        logic [31:0] value;
+        real measured;
+        int wrong;
+        int line;
+        wrong = 0;
+        for (int k = 0; k < lines; k++) begin
+            line = source.line_global;
+            wait_line_fraction(0.5);
+            reg_read(LINE_PERIOD, period);
+            reg_read(STATUS, value);
+            measured = real'(period[21:0]) / 64.0;
+            if (measured > source.line_samples + 4.0 || measured < source.line_samples - 4.0
+                || !(value[1] && value[5:2] == 4'(format) && value[8:7] == 2'(SYNC_TRI))) begin
+                wrong++;
+                if (wrong <= 8)
+                    fail($sformatf("source line %0d (line %0d of field %0d): LINE_PERIOD %.2f samples, the line is %.2f, STATUS 0x%0h",
+                                   line, source.line_in_field, source.field_id, measured, source.line_samples, value));
+            end
+            wait_until_line(line + 1);
+        end
+        $display("BENCH NOTE %0t: %0d of %0d lines with a wrong LINE_PERIOD or without lock", $realtime, wrong, lines);
+    endtask
+
+    // 1080i with field 1 broad pulses that end at blank 216 samples before the next line edge on
+    // a number of lines from line 1, while the others still run into their sync, with the loops
+    // off unless a target depth is given. A rise across blank there was taken as a line edge.
+    // A target depth other than the source's, with the gain loop alone on, raises the gain and so
+    // blank at every update, after the levels that the slicer uses were measured.
+    localparam logic [7:0] AGC_DEPTH = 8'h0E;
+    localparam logic [31:0] CONTROL_GAIN_LOOP = 32'h4;
+
+    task automatic run_broad_end(input int format, input int field_lines, input int lines, input int overshoot,
+                                 input int noise, input int target_depth);
+        watchdog_ns = 6.0e6;
+        start_source(format, field_lines, 4);
+        draw_broad_end = 1;
+        broad_end_lines = lines;
+        draw_overshoot = overshoot;
+        draw_noise = noise;
+        draw_on = 1;
+        wait_cycles(2);
+        own_drive = 1;
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        if (target_depth > 0)
+            reg_write_word(AGC_DEPTH, 32'(target_depth));
+        reg_write_word(CONTROL, CONTROL_ENABLE | (target_depth > 0 ? CONTROL_GAIN_LOOP : 32'd0) | CONTROL_CHANNEL0);
+        wait_lock(format, SYNC_TRI, 40);
+        if (errors > 0)
+            return;
+        wait_until_line(source.line_global + field_lines);
+        watch_line_period(format, 4 * field_lines);
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -3281,6 +3380,9 @@ module vdb_review_tb;
             "relock_field": run_relock_field();
             "cp_four_lines": run_cp_four_lines();
             "cp_every_line": run_cp_every_line();
+            "broad_end_overshoot": run_broad_end(FORMAT_1080I50, 10, 2, 2, 0, 0);
+            "broad_end_noise": run_broad_end(FORMAT_1080I60, 12, 3, 0, 2, 0);
+            "broad_end_loops": run_broad_end(FORMAT_1080I50, 10, 5, 0, 0, 576);
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
