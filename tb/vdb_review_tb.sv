@@ -3334,6 +3334,25 @@ module vdb_review_tb;
         watch_line_period(format, 4 * field_lines);
     endtask
 
+    // 1080i50 from reset with SLICE_INIT at 96, so that until the levels are valid the dips are
+    // sliced near the tip and the rise to blank + depth / 2 takes 16 samples. The sync type vote
+    // must still find the positive half, or the source stays bi-level and never locks.
+    localparam logic [7:0] SLICE_INIT = 8'h0F;
+
+    task automatic run_tri_slice_init();
+        watchdog_ns = 4.0e6;
+        start_source(FORMAT_1080I50, 10, 4);
+        reset_both();
+        reg_write_word(SLICE_INIT, 32'd96);
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_CHANNEL0);
+        wait_lock(FORMAT_1080I50, SYNC_TRI, 40);
+        if (errors > 0)
+            return;
+        wait_until_line(source.line_global + 10);
+        watch_line_period(FORMAT_1080I50, 20);
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -3383,6 +3402,7 @@ module vdb_review_tb;
             "broad_end_overshoot": run_broad_end(FORMAT_1080I50, 10, 2, 2, 0, 0);
             "broad_end_noise": run_broad_end(FORMAT_1080I60, 12, 3, 0, 2, 0);
             "broad_end_loops": run_broad_end(FORMAT_1080I50, 10, 5, 0, 0, 576);
+            "tri_slice_init": run_tri_slice_init();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
