@@ -1,7 +1,8 @@
 // Sync separator on the corrected channel 0, or on the HS and VS pins of an
 // RGBHV source. A bi-level edge is the falling crossing of the slice level,
 // and a tri-level edge the rising crossing of blank after a dip below the
-// slice level. A six-step serial divider gives the sub-sample phase. After
+// slice level, which after a broad pulse must carry on into the positive
+// half. A six-step serial divider gives the sub-sample phase. Straight after
 // each normal sync pulse we look for a rise above blank + depth / 2, and four
 // pulses in a row that disagree with the current sync type change it.
 module sync_separator (
@@ -173,11 +174,15 @@ module sync_separator (
     reg       tri_mode;
     reg [1:0] disagree_count;
 
-    // Sync type vote over 96 pairs after each normal pulse. Until the levels
-    // are valid, blank is the lowest sample in the last 32 pairs of that
-    // window and the depth is taken from the dip, so a wrong type never sets
-    // its own levels. The positive tri-level pulse and the picture, which
-    // may start inside the window, both lie above blank.
+    // Sync type vote after each normal pulse. The positive tri-level half
+    // must pass blank + depth / 2 within nine pairs of the rise out of the
+    // dip, because a copy-protection pulse after a bi-level sync starts only
+    // once the signal has settled at blank. Until the levels are valid the
+    // dip is sliced at SLICE_INIT, which may lie near the tip, so the rise
+    // gets twelve pairs. Blank is then the lowest sample in the last 32 of 96
+    // pairs after the dip and the depth is taken from the dip, so a wrong
+    // type never sets its own levels. The positive tri-level pulse and the
+    // picture, which may start inside those 96 pairs, both lie above blank.
     wire [10:0] pair_max      = (sample1 > sample0) ? sample1 : sample0;
     wire [10:0] peak_now      = (pair_max > peak) ? pair_max : peak;
     wire [10:0] tail_now      = (pair_min < tail_min) ? pair_min : tail_min;
@@ -185,7 +190,8 @@ module sync_separator (
     wire [11:0] high_estimate = {1'b0, tail_now} + (dip_depth >> 1);
     wire        check_done    = checking && check_count == 7'd95;
     wire        vote_valid    = check_done && !falling;
-    wire        vote_tri      = peak_now > (levels_valid ? level_high : high_initial);
+    wire [10:0] high_now      = levels_valid ? level_high : high_initial;
+    wire        vote_tri      = peak > high_now;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -206,7 +212,9 @@ module sync_separator (
                 checking <= 1'b0;
             end else if (checking) begin
                 check_count <= check_count + 7'd1;
-                peak        <= peak_now;
+                if (check_count < (levels_valid ? 7'd8 : 7'd11)) begin
+                    peak <= peak_now;
+                end
                 if (check_count >= 7'd64) begin
                     tail_min <= tail_now;
                 end
@@ -350,11 +358,18 @@ module sync_separator (
     reg [4:0]  quotient;
     reg [20:0] divide_index;
     reg [1:0]  divide_kind;
+    reg        positive;
 
     // Phase divider, one quotient bit a cycle
     wire [11:0] shifted = {remainder, 1'b0};
     wire        fits    = shifted >= {1'b0, divisor};
     wire [10:0] reduced = shifted[10:0] - divisor;
+
+    // A tri-level edge out of a broad pulse is dropped unless the signal
+    // passes blank + depth / 2 by the last divider step, because a broad
+    // pulse that ends at blank also rises across it, with noise or overshoot.
+    wire pair_high = pair_max > high_now;
+    wire confirmed = divide_kind != KIND_TRI || positive || pair_high;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -365,6 +380,7 @@ module sync_separator (
             quotient     <= 5'd0;
             divide_index <= 21'd0;
             divide_kind  <= 2'd0;
+            positive     <= 1'b0;
         end else if (start_divide) begin
             busy         <= 1'b1;
             step         <= 3'd0;
@@ -372,7 +388,9 @@ module sync_separator (
             divisor      <= denominator;
             divide_index <= index_a;
             divide_kind  <= tri_mode ? KIND_TRI : KIND_BI;
+            positive     <= pair_high || !broad_seen;
         end else if (busy) begin
+            positive  <= positive || pair_high;
             remainder <= fits ? reduced : shifted[10:0];
             quotient  <= {quotient[3:0], fits};
             step      <= step + 3'd1;
@@ -392,7 +410,7 @@ module sync_separator (
             broad_time  <= 27'd0;
         end else begin
             edge_valid <= 1'b0;
-            if (busy && step == 3'd5) begin
+            if (busy && step == 3'd5 && confirmed) begin
                 edge_valid <= 1'b1;
                 edge_time  <= {divide_index, quotient, fits};
                 edge_kind  <= divide_kind;

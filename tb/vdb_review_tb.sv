@@ -3097,6 +3097,262 @@ module vdb_review_tb;
         relock_on = 0;
     endtask
 
+    // Channel 0 of the source redrawn a cycle late, for sync shapes that the source can't draw:
+    // copy-protection pulses on chosen lines after a bi-level sync, tri-level broad pulses that
+    // end at blank before the next sync, and noise. The other channels and the pins pass through.
+    localparam int FORMAT_480P = 2;
+    localparam int FORMAT_576P = 3;
+    localparam int FORMAT_1080I60 = 6;
+    localparam int FORMAT_1080I50 = 7;
+    localparam logic [31:0] CONTROL_CHANNEL0 = 32'h1000;
+    localparam int PULSE_FIRST_LINE = 5;
+    localparam int PULSE_LAST_LINE = 8;
+    localparam real PULSE_DELAY = 30.0;
+    localparam real PULSE_LENGTH = 60.0;
+    localparam int PULSE_ABOVE_DEPTH = 24;
+    localparam real BROAD_END = -216.0;
+    localparam real OVERSHOOT_LENGTH = 12.0;
+
+    bit draw_on = 0;
+    bit draw_pulse = 0;
+    bit draw_broad_end = 0;
+    int broad_end_lines = 0;
+    int draw_overshoot = 0;
+    int draw_noise = 0;
+    longint draw_cycle = 0;
+    int unsigned noise_state = 32'h2545_F491;
+
+    // Latest logged source line whose samples have begun by a sample index
+    function automatic int drawn_line(input longint index);
+        int line;
+        for (int back = 0; back < 3; back++) begin
+            line = source.line_global - back;
+            if (source.line_logged(line) && source.log_edge[line % source.LOG_LINES] - source.lead <= real'(index))
+                return line;
+        end
+        return -1;
+    endfunction
+
+    function automatic int drawn_code(input longint index, input int code);
+        int line;
+        int slot;
+        int kind;
+        real tau;
+        real half;
+        real level;
+        line = drawn_line(index);
+        if (line < 0)
+            return code;
+        slot = line % source.LOG_LINES;
+        kind = source.log_kind[slot];
+        tau = real'(index) - source.log_edge[slot];
+        half = source.rise_samples_of(source.format_index) / 2.0;
+
+        // Pulse to blank + depth + 24 from 30 to 90 samples after the sync tip ends
+        if (draw_pulse && source.log_line[slot] >= PULSE_FIRST_LINE && source.log_line[slot] <= PULSE_LAST_LINE
+            && tau >= source.sync_width - half + PULSE_DELAY && tau < source.sync_width - half + PULSE_DELAY + PULSE_LENGTH)
+            return source.Y_BLANK + source.SYNC_DEPTH + PULSE_ABOVE_DEPTH;
+
+        // A field 1 broad pulse runs into the sync of the next line. Before lines 1 to
+        // broad_end_lines of the field it rises back to blank 216 samples ahead of that line's
+        // edge instead, with an overshoot.
+        if (!draw_broad_end)
+            return code;
+        if (tau >= 0.0 && (kind & source.LINE_BROAD_SECOND) != 0 && source.log_line[slot] < broad_end_lines)
+            tau = tau - source.line_samples;
+        else if (tau >= 0.0 || (kind & source.LINE_AFTER_BROAD) == 0 || source.log_line[slot] > broad_end_lines)
+            return code;
+        if (tau < BROAD_END - half)
+            return code;
+        if (tau >= -source.sync_width - half)
+            return source.quantize(source.wave_ch0(source.format_index, kind & ~source.LINE_AFTER_BROAD, tau));
+        level = source.ramp(tau, BROAD_END - half, BROAD_END + half, real'(source.Y_BLANK - source.SYNC_DEPTH),
+                            real'(source.Y_BLANK));
+        if (tau > BROAD_END + half && tau < BROAD_END + half + OVERSHOOT_LENGTH)
+            level = level + real'(draw_overshoot);
+        return source.quantize(level);
+    endfunction
+
+    function automatic int noisy_code(input int code);
+        int noisy;
+        if (draw_noise == 0)
+            return code;
+        noise_state ^= noise_state << 13;
+        noise_state ^= noise_state >> 17;
+        noise_state ^= noise_state << 5;
+        noisy = code + int'(noise_state % 32'(2 * draw_noise + 1)) - draw_noise;
+        return noisy < 0 ? 0 : (noisy > 1023 ? 1023 : noisy);
+    endfunction
+
+    // At core edge n the source's output still holds pair n - 1
+    always @(posedge clk_core) begin
+        int code0;
+        int code1;
+        if (draw_on) begin
+            code0 = noisy_code(drawn_code(2 * (draw_cycle - 1), int'(adc_sample[9:0])));
+            code1 = noisy_code(drawn_code(2 * (draw_cycle - 1) + 1, int'(adc_sample[19:10])));
+            own_sample <= {adc_sample[59:20], 10'(code1), 10'(code0)};
+            own_hsync <= adc_hsync;
+            own_vsync <= adc_vsync;
+        end
+        draw_cycle++;
+    end
+
+    // Lock, format and bi-level sync type on every read over a number of lines, three reads a
+    // line, and the copy-protection flag at mid-line set exactly on the lines that carry a pulse.
+    // The cases start it a field after lock, once the levels that the flag needs are valid.
+    task automatic watch_pulse_lines(input int format, input int lines, input int first_pulse, input int last_pulse);
+        logic [31:0] value;
+        int unlocked;
+        int flagged;
+        int line;
+        int in_field;
+        bit expected_flag;
+        unlocked = 0;
+        flagged = 0;
+        for (int k = 0; k < lines; k++) begin
+            line = source.line_global;
+            in_field = source.line_in_field;
+            expected_flag = in_field >= first_pulse && in_field <= last_pulse;
+            for (int point = 0; point < 3; point++) begin
+                wait_line_fraction(0.2 + 0.3 * real'(point));
+                reg_read(STATUS, value);
+                if (!(value[1] && value[5:2] == 4'(format) && value[8:7] == 2'(SYNC_BI))) begin
+                    unlocked++;
+                    if (unlocked <= 6)
+                        fail($sformatf("source line %0d (line %0d of its field) at %.1f of the line: STATUS 0x%0h, not locked on format %0d with bi-level sync",
+                                       line, in_field, 0.2 + 0.3 * real'(point), value, format));
+                end
+                if (point == 1) begin
+                    if (value[14])
+                        flagged++;
+                    if (value[14] != expected_flag)
+                        fail($sformatf("source line %0d (line %0d of its field): STATUS[14] is %0b, the line %s copy-protection pulse",
+                                       line, in_field, value[14], expected_flag ? "carries a" : "carries no"));
+                end
+            end
+            wait_until_line(line + 1);
+        end
+        $display("BENCH NOTE %0t: %0d of %0d STATUS reads not locked as bi-level, STATUS[14] set on %0d of %0d lines",
+                 $realtime, unlocked, 3 * lines, flagged, lines);
+        if (unlocked > 6)
+            fail($sformatf("%0d of %0d STATUS reads in all not locked as bi-level", unlocked, 3 * lines));
+    endtask
+
+    // 576p50 with a pulse after the sync on lines 5 to 8 of each field of 20, from the bench's own
+    // drive. Four such lines in a row used to vote the sync type to tri-level.
+    task automatic run_cp_four_lines();
+        watchdog_ns = 6.0e6;
+        start_source(FORMAT_576P, 20, 8);
+        draw_pulse = 1;
+        draw_on = 1;
+        wait_cycles(2);
+        own_drive = 1;
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd2);
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_LOOPS | CONTROL_CHANNEL0);
+        wait_lock(FORMAT_576P, SYNC_BI, 30);
+        wait_until_line(source.line_global + 20);
+        watch_pulse_lines(FORMAT_576P, 60, PULSE_FIRST_LINE, PULSE_LAST_LINE);
+    endtask
+
+    // 480p59.94 with the source's own copy-protection pulse on every line after the broad pulses.
+    // Those lines also have a tip 8 codes deeper, so the gain would move if the loop took them.
+    task automatic run_cp_every_line();
+        logic [31:0] gain_now;
+        watchdog_ns = 6.0e6;
+        source.cp_every = 1;
+        start_source(FORMAT_480P, 20, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd2);
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_LOOPS | CONTROL_CHANNEL0);
+        wait_lock(FORMAT_480P, SYNC_BI, 30);
+        if (errors > 0)
+            return;
+        wait_until_line(source.line_global + 20);
+        watch_pulse_lines(FORMAT_480P, 60, source.VSYNC_LINES, 1000);
+        reg_read(GAIN_NOW, gain_now);
+        expect_value("GAIN_NOW after 60 lines that all carry a pulse", gain_now[11:0], 12'h400);
+    endtask
+
+    // Every read of LINE_PERIOD at mid-line within 4 samples of the source's line, and lock on
+    // the format with tri-level sync on every read. The case starts it a field after lock,
+    // because edges move by a few samples when the levels become valid.
+    task automatic watch_line_period(input int format, input int lines);
+        logic [31:0] period;
+        logic [31:0] value;
+        real measured;
+        int wrong;
+        int line;
+        wrong = 0;
+        for (int k = 0; k < lines; k++) begin
+            line = source.line_global;
+            wait_line_fraction(0.5);
+            reg_read(LINE_PERIOD, period);
+            reg_read(STATUS, value);
+            measured = real'(period[21:0]) / 64.0;
+            if (measured > source.line_samples + 4.0 || measured < source.line_samples - 4.0
+                || !(value[1] && value[5:2] == 4'(format) && value[8:7] == 2'(SYNC_TRI))) begin
+                wrong++;
+                if (wrong <= 8)
+                    fail($sformatf("source line %0d (line %0d of field %0d): LINE_PERIOD %.2f samples, the line is %.2f, STATUS 0x%0h",
+                                   line, source.line_in_field, source.field_id, measured, source.line_samples, value));
+            end
+            wait_until_line(line + 1);
+        end
+        $display("BENCH NOTE %0t: %0d of %0d lines with a wrong LINE_PERIOD or without lock", $realtime, wrong, lines);
+    endtask
+
+    // 1080i with field 1 broad pulses that end at blank 216 samples before the next line edge on
+    // a number of lines from line 1, while the others still run into their sync, with the loops
+    // off unless a target depth is given. A rise across blank there was taken as a line edge.
+    // A target depth other than the source's, with the gain loop alone on, raises the gain and so
+    // blank at every update, after the levels that the slicer uses were measured.
+    localparam logic [7:0] AGC_DEPTH = 8'h0E;
+    localparam logic [31:0] CONTROL_GAIN_LOOP = 32'h4;
+
+    task automatic run_broad_end(input int format, input int field_lines, input int lines, input int overshoot,
+                                 input int noise, input int target_depth);
+        watchdog_ns = 6.0e6;
+        start_source(format, field_lines, 4);
+        draw_broad_end = 1;
+        broad_end_lines = lines;
+        draw_overshoot = overshoot;
+        draw_noise = noise;
+        draw_on = 1;
+        wait_cycles(2);
+        own_drive = 1;
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        if (target_depth > 0)
+            reg_write_word(AGC_DEPTH, 32'(target_depth));
+        reg_write_word(CONTROL, CONTROL_ENABLE | (target_depth > 0 ? CONTROL_GAIN_LOOP : 32'd0) | CONTROL_CHANNEL0);
+        wait_lock(format, SYNC_TRI, 40);
+        if (errors > 0)
+            return;
+        wait_until_line(source.line_global + field_lines);
+        watch_line_period(format, 4 * field_lines);
+    endtask
+
+    // 1080i50 from reset with SLICE_INIT at 96, so that until the levels are valid the dips are
+    // sliced near the tip and the rise to blank + depth / 2 takes 16 samples. The sync type vote
+    // must still find the positive half, or the source stays bi-level and never locks.
+    localparam logic [7:0] SLICE_INIT = 8'h0F;
+
+    task automatic run_tri_slice_init();
+        watchdog_ns = 4.0e6;
+        start_source(FORMAT_1080I50, 10, 4);
+        reset_both();
+        reg_write_word(SLICE_INIT, 32'd96);
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_CHANNEL0);
+        wait_lock(FORMAT_1080I50, SYNC_TRI, 40);
+        if (errors > 0)
+            return;
+        wait_until_line(source.line_global + 10);
+        watch_line_period(FORMAT_1080I50, 20);
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -3141,6 +3397,12 @@ module vdb_review_tb;
             "hsync_flip_lock": run_hsync_flip_lock();
             "clock_stop_due": run_clock_stop_due();
             "relock_field": run_relock_field();
+            "cp_four_lines": run_cp_four_lines();
+            "cp_every_line": run_cp_every_line();
+            "broad_end_overshoot": run_broad_end(FORMAT_1080I50, 10, 2, 2, 0, 0);
+            "broad_end_noise": run_broad_end(FORMAT_1080I60, 12, 3, 0, 2, 0);
+            "broad_end_loops": run_broad_end(FORMAT_1080I50, 10, 5, 0, 0, 576);
+            "tri_slice_init": run_tri_slice_init();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
