@@ -3,15 +3,17 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and
-reported faults that they could show. A second reading of the plan added
-R-1 and R-2, and a reading of release 1.1 added R-3 to R-5. R-3 and R-4
-were fixed by a metal-only ECO on the base layers of release 1.2, as patches
-in ``eco/``, and release 2.0 folds both into ``rtl/``. R-5 is fixed in the
-base layers of release 1.2. A review case of release 2.0 added R-8. The test-mode models and the capture simulation of release 1.3 found
-R-6 and R-7 in the constraints. Release 1.3 kept the layout of release 1.2
-and fixed both in the hand-off views only, and release 2.0 fixes them in the
-layout's own constraints. Each row gives the failing case, its severity, the
-fix and the test or run that covers it.
+reported faults that they could show. A second reading of the plan added R-1
+and R-2, and a reading of release 1.1 added R-3 to R-5. R-3 and R-4 were
+fixed by a metal-only ECO on the base layers of release 1.2, as patches in
+``eco/``, and release 2.0 folds both into ``rtl/``. R-5 is fixed in the base
+layers of release 1.2. A review case of release 2.0 added R-8, and a test of
+release 2.2 at its ports added R-9 to R-19, which release 2.3 fixes in its
+base layers. The test-mode models and the capture simulation of release 1.3
+found R-6 and R-7 in the constraints. Release 1.3 kept the layout of release
+1.2 and fixed both in the hand-off views only, and release 2.0 fixes them in
+the layout's own constraints. Each row gives the failing case, its severity,
+the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +216,140 @@ fix and the test or run that covers it.
        pixel clock between them and a descriptor in flight (fails without
        the two-clock epoch match, passes on the RTL and final netlist of
        2.0).
+   * - R-9
+     - XGA60 on the pins, VS active high and still high for 106 cycles after
+       the core leaves reset, ``LOCK_LINES`` 2. The polarity window stopped
+       deciding at that first change, with VS still at its reset polarity,
+       and the runs decided only from the third change, so the fall of the
+       first VS pulse started the field and it was written four lines late.
+       A core reset inside an SXGA60 VS pulse did the same from a window taken
+       inside the pulse.
+     - medium
+     - From its second change on VS takes the shorter of its last two runs as
+       active, the run cut by the reset counted from the release, and each
+       change is judged by the polarity that it decides.
+     - ``tb/vdb_review_tb.sv``, runs ``+case=vsync_cut_high`` and
+       ``+case=vsync_reset_pulse``.
+   * - R-10
+     - 480p59.94 or 576p50 bi-level sync on channel 0, loops on, with a pulse
+       to blank + depth + 24 codes 30 to 90 samples after the sync tip on
+       lines 5 to 8 of each field (a copy-protection pulse). The tri-level
+       vote took any sample above ``blank + depth / 2`` in the 96 pairs after
+       the dip, so the fourth such line turned the sync type to tri-level and
+       lock was lost every field. With a pulse on every line the source never
+       locked.
+     - high
+     - The vote looks only at the pair in which the signal rises out of the
+       dip and the eight pairs after it (eleven before the levels are valid),
+       where a positive half can start. No flop is added.
+     - Runs ``+case=cp_four_lines`` and ``+case=cp_every_line``, and
+       ``+case=tri_slice_init``, which fails if the window before valid levels
+       is too short to recognise a tri-level source sliced at ``SLICE_INIT``.
+   * - R-11
+     - XGA60 on the pins, locked. One HS edge 100 pairs early, or 600 late,
+       after which the source goes on at its period. The loop's next line
+       start replaced the start still pending in ``phase_accumulator``, so
+       the field had one line start too few and its later lines were written
+       one number early. Every edge 44 pairs or more early, or about 80 or
+       more late, lost a line.
+     - medium
+     - A start still pending when the loop schedules the next one is taken
+       at once, at its own fraction and with the step of its own line. No
+       flop is added.
+     - Runs ``+case=line_start_early`` (100, 590, 44 and 43 pairs early) and
+       ``+case=line_start_late`` (600, 80, 300 and 78 pairs late).
+   * - R-12
+     - XGA60 on the pins, ``OUT_DELAY`` 1,200, ``clk_pix`` stopped a few
+       clocks before a queued line is due and restarted 70 to 300 core cycles
+       later. The head was started while the new link epoch was still in its
+       synchronizer, and the flush cut the pairs but not the sync pulse, so
+       a stale line began its ``pix_hsync`` pulse on the third edge of the
+       restart.
+     - medium
+     - A line taken from the queue is held a clock before its line start,
+       and the line start is suppressed while the read side flushes. A line
+       dropped there counts in ``STATUS[13]``. Three pixel flops. A line due
+       on the first two edges of the restart, before the epoch can cross,
+       still starts, as the interface states.
+     - Run ``+case=clock_stop_due`` (eight stops 1 to 5 clocks before the due
+       edge).
+   * - R-13
+     - XGA60 on the pins, fields of 8 lines, locked and written. Lock lost in
+       line 2 of a field by HS missing for some periods, with no VS until
+       after the relock. ``fifo_write`` kept its line count through the
+       unlock, so the lines after the relock were written before any field
+       start, from source lines further down the field.
+     - high
+     - A loss of lock since the last line start stops the count until the
+       next field start. One core flop.
+     - Runs ``+case=relock_field`` (five losses, ``LOCK_LINES`` 1 to 5) and
+       ``+case=relock_numbering`` (1080p60 signal lost for three lines).
+   * - R-14
+     - SXGA60 on the pins from reset, HS active high, ``LOCK_LINES`` 1. The
+       format locked on the trailing edges before the first polarity window
+       ended, and the change to the leading edge entered the period filter
+       as a line one HS width short, so the first field's lines drifted from
+       the source.
+     - medium
+     - HS edges are taken only at a change into the measured active level,
+       from the end of the first window on. A window that changes the HS
+       polarity in lock holds the edges off until lock is lost.
+     - Runs ``+case=hsync_high_lock`` and ``+case=hsync_flip_lock``.
+   * - R-15
+     - 1080i50 or 1080i60, loops off, with the field-1 broad pulse ending at
+       blank 216 samples before the next line edge and settling 2 codes above
+       it, or with 2 codes of noise. That rise was taken as a line edge 0.97
+       of a line after the last one, so a line was lost and the rest of the
+       field started early. With the loops on it happened without noise.
+     - high
+     - After a broad pulse a tri-level crossing is an edge only when the
+       signal passes ``blank + depth / 2`` by the end of the phase divide.
+       One core flop.
+     - Runs ``+case=broad_end_overshoot``, ``+case=broad_end_noise`` and
+       ``+case=broad_end_loops``.
+   * - R-16
+     - 480i, 576i, 480p or 576p bi-level, locked, with four to six pulses to
+       the sync tip on lines 5 to 8 of each field (an AGC copy-protected
+       source). Each pulse was an edge that the half-line guard rejected, and
+       each counted as a line that did not match, so lock was lost every
+       field.
+     - high
+     - Only the first rejected edge between two accepted edges is a miss, and
+       a matching line clears the misses. One core flop. A change to one and
+       a half times the line rate still unlocks.
+     - Runs ``+case=pseudo_sync`` and ``+case=line_rate_change``, and the
+       locked bench's ``format_change``.
+   * - R-17
+     - 480p bi-level, blank at ADC code 150, sync 100 codes deep,
+       ``LOCK_LINES`` 4 and ``CONTROL`` 0x1007. At the eighth measured line
+       the clamp loop moved blank by 130 corrected codes, and the slice
+       levels, taken from the levels measured before the update, left the
+       next tip above the slice level, so lock was lost and the loops froze.
+       A ``CLAMP_LEVEL0`` step of more than half the depth did the same.
+     - high
+     - The slice levels come from channel 0's tip and blank averaged also in
+       input codes and corrected with the offset and gain in use, in stages
+       that match the samples'. 73 core flops.
+     - Runs ``+case=loops_first_step``, ``+case=loops_clamp_bi`` and
+       ``+case=loops_clamp_tri``.
+   * - R-18
+     - Tri-level 720p, blank at ADC 330, sync 180 deep, loops on, then
+       channel 0 flat. At the signal loss the gain fell back a cycle before
+       the offset, and the step that this made in corrected channel 0 was
+       taken as an edge, so ``STATUS[0]`` cleared 65,536 pairs late.
+     - medium
+     - The gain choice is registered beside the offsets, both loops step at
+       one edge, and the slicer takes ``SLICE_INIT`` three edges after the
+       levels become invalid.
+     - Runs ``+case=loops_loss_tri``, ``+case=loops_loss_bi`` and
+       ``+case=loops_loss_init``.
+   * - R-19
+     - 480p bi-level, locked and measured, then channel 0 flat until the
+       signal is lost, then a source whose blank lies below the old slice
+       level. The back-porch test for a broad pulse used the lost source's
+       slice level, so every line looked like a broad pulse and none was
+       measured.
+     - medium
+     - The test uses the slice level in force, ``SLICE_INIT`` until the
+       levels are valid again.
+     - Runs ``+case=loops_new_source`` and ``+case=loops_new_manual``.

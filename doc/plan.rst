@@ -174,11 +174,19 @@ Front end
 Sync separation works on the corrected channel 0 at edge 3.
 
 * Bi-level sync: the timing edge is the falling crossing of the slice level
-  ``(tip + blank) / 2``.
+  ``(tip + blank) / 2``. The end of a broad pulse is a rising crossing, so it
+  is never a bi-level edge.
 * Tri-level sync: a dip below ``blank - depth / 2`` arms the detector, and the
-  timing edge is the following rising crossing of ``blank``. A tri-level
-  source is recognised by a rise above ``blank + depth / 2`` within the sync
-  pulse.
+  timing edge is the following rising crossing of ``blank``. When the dip was
+  a broad pulse, the crossing is an edge only if the signal also passes
+  ``blank + depth / 2`` in the crossing pair or the six pairs after it, as it
+  does where a broad pulse runs straight into a sync. A broad pulse that ends
+  at blank, with noise or overshoot across it, gives no edge. A tri-level
+  source is recognised by a rise above ``blank + depth / 2`` in the pair in
+  which the signal rises out of the dip or the eight pairs after it (eleven
+  while ``SLICE_INIT`` stands in for the levels). A copy-protection pulse
+  after a bi-level sync starts only once the signal has settled at blank, so
+  it never counts as a positive half.
 * RGBHV: the timing edge is the active edge of the ``adc_hsync`` pin, with
   phase 0, so its time has the resolution of one pair. The active level of
   HS is the one held for less than half of the time, measured over 4,096
@@ -196,12 +204,14 @@ Sync separation works on the corrected channel 0 at edge 3.
 
 The sub-sample phase of a sliced edge is ``64 * (a - L) / (a - b)``, for the
 samples a and b on either side of the slice level L, from a six-step serial
-divider. Before the levels are valid the slice level comes from ``SLICE_INIT``,
-which then stands in for blank too. After any edge, new edges are ignored for
-32 pairs. In auto mode (``CONTROL`` sync source 0) the pins are used while
-``adc_hsync`` has changed within the last 8,191 cycles. Pin polarity is
-measured again every 4,096 cycles. A tri-level
-source is told from a bi-level one after four pulses that agree.
+divider. Before the levels are valid the slice level comes from
+``SLICE_INIT``, which then stands in for blank too. The crossing of
+``SLICE_INIT`` can then lie far below blank, so the edge of a sync that a
+broad pulse runs straight into may be dropped until the levels are valid.
+After any edge, new edges are ignored for 32 pairs. In auto mode (``CONTROL``
+sync source 0) the pins are used while ``adc_hsync`` has changed within the
+last 8,191 cycles. Pin polarity is measured again every 4,096 cycles. A
+tri-level source is told from a bi-level one after four pulses that agree.
 
 A sync pulse longer than a quarter of the format's line period (or longer than
 ``VSYNC_MIN`` samples before lock) is a broad pulse. The first broad pulse of
@@ -222,24 +232,25 @@ nominal value and the sync type is the entry's. The detector locks after
 ``LOCK_LINES`` consecutive matching lines and drops lock after four misses
 with no matching line between them, or when no edge arrives within twice the
 locked period. A forced format (``CONTROL.force``) is taken as locked as long
-as edges arrive. While searching, a broad pulse restarts the count of
-matching lines, because the half-line pulses around it look like a format of
-half the period (the equalizing pulses of 480i match 480p). A VS on the pins
-does the same, so a field must hold at least ``LOCK_LINES`` lines to lock.
-The signal is taken as lost after 65,536 pairs without an edge. Once locked,
-a line runs from one accepted edge to the next, and it gives a miss when its
-period does not match the locked format. The first edge in a line that the
-half-line guard rejects gives a miss too, and later ones in the same line
-give none. A line that matches clears the misses, whatever edges were
-rejected inside it, so the pseudo-sync pulses of a copy-protected source
-never unlock it. A source that changes to a format of one and a half times
-the line rate (720p60 to 1080p60) gives two misses for every two of its lines
-and unlocks within four of its lines outside its vertical interval. A forced format counts as locked only on edges of its own
-sync type. Interlace is measured only while locked. At each field start in
-lock the flag is set when that field or the one before it in the same lock is
-a field 1, and cleared otherwise. A field seen before the lock does not count,
-and unlock clears the flag. Lines per field, interlace and field are measured
-and reported. They set the vertical window and the tags, not the match.
+as edges arrive. While searching, a broad pulse restarts the count of matching
+lines, because the half-line pulses around it look like a format of half the
+period (the equalizing pulses of 480i match 480p). A VS on the pins does the
+same, so a field must hold at least ``LOCK_LINES`` lines to lock. The signal
+is taken as lost after 65,536 pairs without an edge. Once locked, a line runs
+from one accepted edge to the next, and it gives a miss when its period does
+not match the locked format. The first edge in a line that the half-line guard
+rejects gives a miss too, and later ones in the same line give none. A line
+that matches clears the misses, whatever edges were rejected inside it, so the
+pseudo-sync pulses of a copy-protected source never unlock it. A source that
+changes to a format of one and a half times the line rate (720p60 to 1080p60)
+gives two misses for every two of its lines and unlocks within four of its
+lines outside its vertical interval. A forced format counts as locked only on
+edges of its own sync type. Interlace is measured only while locked. At each
+field start in lock the flag is set when that field or the one before it in
+the same lock is a field 1, and cleared otherwise. A field seen before the
+lock does not count, and unlock clears the flag. Lines per field, interlace
+and field are measured and reported. They set the vertical window and the
+tags, not the match.
 
 ===== ========= ====== ====== ==== ====== ======= ====== ======= =======
 index format    period htotal sync hstart hactive vstart vactive interl.
