@@ -20,7 +20,8 @@ Runs
 run               what it covers
 ================= =========================================================
 workload          1080p60 tri-level, random full-swing video, clamp and gain
-                  loops on; the activity for power; ``adc_to_fifo_cycles``
+                  loops on; the activity for power over the ten active lines
+                  of one field; ``adc_to_fifo_cycles``
 trilevel          720p60, flat fields and ramps, exact pixels
 bilevel           480p with the loop-driven step, copy-protection lines
 rgbhv             XGA60 on the HS and VS pins, pin polarity, vertical sync,
@@ -67,96 +68,205 @@ Review bench
 
 The review bench (``tb/vdb_review_tb.sv``) stands beside the locked bench
 and drives the block through the same source model (``tb/video_source.sv``).
-It covers R-3 to R-5 and R-8 of the design review, the manual gains, a core
-reset right after a reported drop and the step at lock, in nine runs, each
-chosen with ``+case=NAME``. Every output line is matched
+It covers R-3 to R-5 and R-8 to R-19 of the design review, the manual gains,
+a core reset right after a reported drop and the step at lock, in 34 runs,
+each chosen with ``+case=NAME``. Cases that the source can't draw (pins with
+a displaced or missing edge, pulses added to channel 0, other levels) drive
+the ADC pins from the bench's own stimulus, which starts from the source's
+samples. Every output line is matched
 exactly to a source line, as in the locked bench, and from the end of reset
 on every output pin must be known, so that a four-state netlist run cannot
 pass on an unknown value.
 
-==================== ========================================================
-case                 what it checks
-==================== ========================================================
-``clock_stop``       720p60 with the table window and ``OUT_DELAY`` at its
-                     reset value. The pixel clock stops for about 5.5 lines,
-                     once in the middle of a line's pixels and once while a
-                     single line waits in the queue, with more than 2,048
-                     pairs written during each stop. ``pix_de`` must be low
-                     from the fourth rising edge after the restart, the first
-                     two lines out must be the first two that the core
-                     announces after it, ``STATUS[10]`` must be clear during
-                     the stop and set after it, and ``STATUS[13]`` must be set
-                     after the stop with the queued line and clear after the
-                     other (R-3).
-``clock_stop_close`` 1080p60 at 82.5 MHz with a window of 512 pixels and
-                     ``OUT_DELAY`` at 3,300 clocks (2.7 lines), so three lines
-                     wait in the queue. Inside one line and away from every
-                     timing edge and line start, the pixel clock stops for
-                     250 core cycles, runs for two rising edges and stops
-                     again for 250 core cycles, once after an even and once
-                     after an odd count of rising edges. None of the queued
-                     lines may start. Up to the second line that the core
-                     announces after the restart, the lines out must be the
-                     first two announced after it, and the line starts at the
-                     pins and ``OUT_LINES`` must both rise by exactly two.
-                     ``STATUS[13]`` must be clear in traffic and in the first
-                     stop, set after the restart and clear again two lines
-                     after a W1C, and ``STATUS[10]`` must be clear in both
-                     stops (R-8).
-``clock_stop_one``   The geometry of ``clock_stop_close`` with ``OUT_DELAY``
-                     at 4,000 clocks (3.27 lines). The pixel clock stops for
-                     250 core cycles, runs for one rising edge and stops
-                     again for 250 core cycles, once after an even and once
-                     after an odd count of rising edges. The first stop
-                     begins 20 to 22 clocks before the next line's
-                     descriptor would arrive, taken as ``OUT_DELAY`` clocks
-                     before the line start on the three lines before, so
-                     that descriptor is in flight with three lines queued.
-                     The heartbeat changes on every second edge, so at one
-                     parity the core takes the clock as present after the
-                     single edge and turns the epoch back in the second
-                     stop, and at the other it sees one stop.
-                     ``STATUS[10]`` read 8 core cycles after the edge must
-                     be set at exactly one parity. The other checks are
-                     those of ``clock_stop_close``, with the line in flight
-                     among the dropped ones (R-8).
-``rgbhv_offset``     720p60 YPbPr with the clamp loop on until the chroma
-                     offsets settle away from 0, then XGA60 on the HS and VS
-                     pins. Once the block locks on the pins, ``OFFSET0`` to
-                     ``OFFSET2`` must read 0 and the XGA60 lines must match the
-                     source with offsets of 0 (R-4).
-``latency_slot1``    1080p60 at a step of 1.0 with a window start of 192 and
-                     lines of 3,407 samples, so line starts alternate in
-                     parity. The pair numbering is found from the last pair of
-                     a line, then the pair that holds pixel ``hstart`` in s0
-                     and the pair that holds it in s1 (with pixel
-                     ``hstart - 1``, which is not written, in s0) must both give
-                     ``LATENCY`` 0x8000_000C (R-5).
-``latency_hstart0``  The same with a window start of 0.
-``manual_gain``      720p60 with the loops off and ``GAIN0`` to ``GAIN2`` at
-                     1,028, 1,100 and 980, each with bit 2 set. Two
-                     consecutive lines must match the source at these gains,
-                     and the last one must not match with bit 2 of any gain
-                     clear.
-``status_reset``     720p60 with a window of 512 pixels. With one line in the
-                     queue the pixel clock stops for 300 core cycles, and once
-                     ``STATUS[13]`` reports the dropped line, before the next
-                     timing edge, the core is reset for four cycles. From the
-                     first access after the release ``STATUS[11]`` to
-                     ``STATUS[13]`` must read 0 for 40 reads, and the block
-                     must lock again and match two lines. This is done after
-                     one and after two lines of traffic, so that the word
-                     reporting the drop crosses at either parity of the
-                     status handshake.
-``lock_step``        576i from reset with ``LOCK_LINES`` at 2. From the first
-                     line start in lock, and on the three lines after it,
-                     ``STEP`` must equal ``LINE_PERIOD`` over 864 pixels
-                     within 0.1%.
-==================== ========================================================
+======================== ======================================================
+case                     what it checks
+======================== ======================================================
+``clock_stop``           720p60 with the table window and ``OUT_DELAY`` at its
+                         reset value. The pixel clock stops for about 5.5
+                         lines, once in the middle of a line's pixels and once
+                         while a single line waits in the queue, with more than
+                         2,048 pairs written during each stop. ``pix_de`` must
+                         be low from the fourth rising edge after the restart,
+                         the first two lines out must be the first two that the
+                         core announces after it, ``STATUS[10]`` must be clear
+                         during the stop and set after it, and ``STATUS[13]``
+                         must be set after the stop with the queued line and
+                         clear after the other (R-3).
+``clock_stop_close``     1080p60 at 82.5 MHz with a window of 512 pixels and
+                         ``OUT_DELAY`` at 3,300 clocks (2.7 lines), so three
+                         lines wait in the queue. Inside one line and away from
+                         every timing edge and line start, the pixel clock
+                         stops for 250 core cycles, runs for two rising edges
+                         and stops again for 250 core cycles, once after an
+                         even and once after an odd count of rising edges. None
+                         of the queued lines may start. Up to the second line
+                         that the core announces after the restart, the lines
+                         out must be the first two announced after it, and the
+                         line starts at the pins and ``OUT_LINES`` must both
+                         rise by exactly two. ``STATUS[13]`` must be clear in
+                         traffic and in the first stop, set after the restart
+                         and clear again two lines after a W1C, and
+                         ``STATUS[10]`` must be clear in both stops (R-8).
+``clock_stop_one``       The geometry of ``clock_stop_close`` with
+                         ``OUT_DELAY`` at 4,000 clocks (3.27 lines). The pixel
+                         clock stops for 250 core cycles, runs for one rising
+                         edge and stops again for 250 core cycles, once after
+                         an even and once after an odd count of rising edges.
+                         The first stop begins 20 to 22 clocks before the next
+                         line's descriptor would arrive, taken as ``OUT_DELAY``
+                         clocks before the line start on the three lines
+                         before, so that descriptor is in flight with three
+                         lines queued. The heartbeat changes on every second
+                         edge, so at one parity the core takes the clock as
+                         present after the single edge and turns the epoch back
+                         in the second stop, and at the other it sees one stop.
+                         ``STATUS[10]`` read 8 core cycles after the edge must
+                         be set at exactly one parity. The other checks are
+                         those of ``clock_stop_close``, with the line in flight
+                         among the dropped ones (R-8).
+``rgbhv_offset``         720p60 YPbPr with the clamp loop on until the chroma
+                         offsets settle away from 0, then XGA60 on the HS and
+                         VS pins. Once the block locks on the pins, ``OFFSET0``
+                         to ``OFFSET2`` must read 0 and the XGA60 lines must
+                         match the source with offsets of 0 (R-4).
+``latency_slot1``        1080p60 at a step of 1.0 with a window start of 192
+                         and lines of 3,407 samples, so line starts alternate
+                         in parity. The pair numbering is found from the last
+                         pair of a line, then the pair that holds pixel
+                         ``hstart`` in s0 and the pair that holds it in s1
+                         (with pixel ``hstart - 1``, which is not written, in
+                         s0) must both give ``LATENCY`` 0x8000_000C (R-5).
+``latency_hstart0``      The same with a window start of 0.
+``manual_gain``          720p60 with the loops off and ``GAIN0`` to ``GAIN2``
+                         at 1,028, 1,100 and 980, each with bit 2 set. Two
+                         consecutive lines must match the source at these
+                         gains, and the last one must not match with bit 2 of
+                         any gain clear.
+``status_reset``         720p60 with a window of 512 pixels. With one line in
+                         the queue the pixel clock stops for 300 core cycles,
+                         and once ``STATUS[13]`` reports the dropped line,
+                         before the next timing edge, the core is reset for
+                         four cycles. From the first access after the release
+                         ``STATUS[11]`` to ``STATUS[13]`` must read 0 for 40
+                         reads, and the block must lock again and match two
+                         lines. This is done after one and after two lines of
+                         traffic, so that the word reporting the drop crosses
+                         at either parity of the status handshake.
+``lock_step``            576i from reset with ``LOCK_LINES`` at 2. From the
+                         first line start in lock, and on the three lines after
+                         it, ``STEP`` must equal ``LINE_PERIOD`` over 864
+                         pixels within 0.1%.
+``vsync_cut_high``       XGA60 on the pins with VS active high, the core
+                         released 106 cycles before a VS pulse ends,
+                         ``LOCK_LINES`` 2. The first lines written must be
+                         lines 6 to 9 of the first field whose VS starts after
+                         the release, at one start offset, with ``pix_vsync``
+                         four lines ahead and ``STEP`` at T / htotal (R-9).
+``vsync_reset_pulse``    SXGA60 on the pins with VS active low, locked, then a
+                         core reset released 5,287 cycles before the end of a
+                         VS pulse, so the first window lies inside the pulse.
+                         The same checks (R-9).
+``cp_four_lines``        576p50 bi-level with a pulse to blank + depth + 24
+                         codes 30 to 90 samples after the sync tip on lines 5
+                         to 8 of each field, loops on. For 60 lines every
+                         ``STATUS`` read must show lock on format 3 with
+                         bi-level sync, and ``STATUS[14]`` must be set exactly
+                         on lines 5 to 8 (R-10).
+``cp_every_line``        480p59.94 with the source's copy-protection pulse on
+                         every line: the same checks, and ``GAIN_NOW`` must
+                         stay 0x400 (R-10).
+``tri_slice_init``       1080i50 from reset with ``SLICE_INIT`` at 96 must be
+                         voted tri-level and lock, with ``LINE_PERIOD`` right
+                         on every line. It guards the vote window before the
+                         levels are valid.
+``line_start_early``     XGA60 drawn by the bench on the pins, locked, fields
+                         of 8 lines with the window on lines 2 to 5. The HS
+                         edge of line 3 of one field comes 100, 590, 44 and 43
+                         pairs early, and the lines go on at the period from
+                         it. Over 16 HS edges there must be 16 line starts at
+                         ``pix_hsync`` and 16 more ``OUT_LINES``, every frame 8
+                         line starts, and lines 2 to 5 of the right field in
+                         order (R-11).
+``line_start_late``      The same with the edge 600, 80, 300 and 78 pairs late
+                         (R-11).
+``clock_stop_due``       XGA60 at 32.5 MHz with ``OUT_DELAY`` 1,200. Eight
+                         noticed stops of the pixel clock 1 to 5 clocks before
+                         a queued line is due, restarted after 70 or 300 core
+                         cycles. From the third rising edge of each restart no
+                         line may start and ``pix_de`` must stay low until the
+                         first line announced after the restart is due, and
+                         that line must start within 3.5 clocks of its time.
+                         Starts on edges 1 and 2 are counted in a note (R-12).
+``relock_field``         XGA60 drawn by the bench, fields of 8 lines, window
+                         lines 2 to 6. Lock is lost in line 2 of a field by HS
+                         missing for 4, 2, 2, 5 and 3 periods, with
+                         ``LOCK_LINES`` 1 to 5 and VS held off until the
+                         relock. No line may be written from the unlock to the
+                         first field start after the relock, and lines 2 to 6
+                         must be written in the field after it (R-13).
+``relock_numbering``     1080p60, fields of 30 lines, signal lost for three
+                         lines from line 10 and relocked in line 17. No line
+                         may come out before the next field start, and at least
+                         two must come out in lines 0 to 7 of that field
+                         (R-13).
+``hsync_high_lock``      SXGA60 on the pins from reset with HS active high,
+                         ``LOCK_LINES`` 1. ``STEP`` must equal T / htotal on
+                         six lines after lock, and every written line of the
+                         first two fields must match its source line in order
+                         at one start offset (R-14).
+``hsync_flip_lock``      HS active low until lock, then active high from
+                         mid-line. Lock must be lost within four lines of the
+                         window that measures it, and after the new lock the
+                         first field must follow the source (R-14).
+``broad_end_overshoot``  1080i50, loops off, with the field-1 broad pulses
+                         ending at blank before the next line edge and settling
+                         2 codes above it on two lines. ``LINE_PERIOD`` must be
+                         within 4 samples, and lock, format and tri-level sync
+                         held, on every line for four fields (R-15).
+``broad_end_noise``      1080i60 with 2 codes of noise on channel 0 and three
+                         such lines: the same checks (R-15).
+``broad_end_loops``      1080i50 with five such lines and the gain loop on at
+                         ``AGC_DEPTH`` 576: the same checks (R-15).
+``pseudo_sync``          480i, 576i, 480p and 576p, each locked from reset with
+                         ``LOCK_LINES`` 3, then four to six pulses to the sync
+                         tip, 520 samples long, at 0.18, 0.28, 0.38 ... of the
+                         line on lines 5 to 8 of each field for four fields. No
+                         ``STATUS`` read may show the lock off or another
+                         format (R-16).
+``line_rate_change``     24 locked lines of 720p60, then 1080p60. Lock must be
+                         off within 12 lines and come back on 1080p60, so the
+                         mend of R-16 keeps the unlock of a change to one and a
+                         half times the line rate.
+``loops_first_step``     480p bi-level, blank at ADC code 150, sync 100 deep,
+                         ``LOCK_LINES`` 4 and ``CONTROL`` 0x1007. Lock must
+                         hold over 240 lines, and blank and depth must reach
+                         ``CLAMP_LEVEL0`` and ``AGC_DEPTH`` within 8 codes
+                         (R-17).
+``loops_clamp_bi``       480p with the source's levels and ``CLAMP_LEVEL0``
+                         written from 560 to 1,200 in lock. Lock must hold for
+                         60 lines and blank reach 1,200 within 4 codes (R-17).
+``loops_clamp_tri``      The same on 720p tri-level sync (R-17).
+``loops_loss_tri``       720p tri-level, blank at ADC 330, sync 180 deep, loops
+                         on, ``SLICE_INIT`` 480. After 40 lines channel 0 goes
+                         flat. ``STATUS[0]`` must clear within 65,536 + 1,000
+                         cycles and stay clear to 140,000 (R-18).
+``loops_loss_bi``        The same on 480p bi-level sync (R-18).
+``loops_loss_init``      Blank at ADC 150, sync 100 deep, with ``SLICE_INIT``
+                         400 written in lock, between the corrected blank and
+                         the uncorrected one. The same check (R-18).
+``loops_new_source``     480p locked and measured (blank at ADC 280, sync 256
+                         deep), channel 0 flat until ``STATUS[0]`` clears, then
+                         blank at ADC 150 and sync 100 deep. ``LEVELS`` must
+                         read 0x012C_0064 three lines after the new lock, and
+                         the loops must move within 30 lines (R-19).
+``loops_new_manual``     The same with the loops off. ``LEVELS`` as before, and
+                         ``OFFSET0`` and ``GAIN_NOW`` must stay at 0 and 1,024
+                         (R-19).
+======================== ======================================================
 
-The cases run in three places. ``make review-rtl`` runs all nine on
+The cases run in three places. ``make review-rtl`` runs all of them on
 ``rtl/``, and ``make test`` includes it. The sign-off configuration carries
-all nine as an extra bench, which its coverage and mutant checks run on the
+all of them as an extra bench, which its coverage and mutant checks run on the
 RTL. ``make check-review`` runs them on a netlist (``CHECK_NETLIST``, by
 default the final one) with the scan inputs held at 0, and ``make
 signoff`` runs it with every case on the final netlist of the base
@@ -300,6 +410,21 @@ The bench has these known weaknesses:
   distance set from 3 to 36 clocks gave the same verdicts on ``rtl/`` and on
   the RTL without the two-clock epoch match, but the committed case runs
   only the 20 clocks.
+* The release 2.3 cases check what their fault broke and little beside it.
+  ``line_start_early`` and ``line_start_late`` displace only line 3 of a
+  field on the pins, judge lines by their middle pixel, and print but do not
+  check ``ERROR_COUNTS``. ``relock_field`` and ``relock_numbering`` count
+  lines without matching their pixels, and the ``broad_end`` cases check
+  ``LINE_PERIOD`` and lock, not pixel positions, with one noise seed. The
+  copy-protection and pseudo-sync pulses are rectangular, and the
+  copy-protection cases use the source's levels (blank 280, depth 256).
+* ``clock_stop_due`` predicts a line's due edge from measured lags to about
+  one clock and does not read ``STATUS[13]``. ``line_rate_change`` allows 12
+  lines for the unlock, and the block takes 11.
+* ``loops_loss_init`` fails on the release 2.2 RTL through R-17 first. That
+  the slicer needs its three-edge delay was seen only on a copy of the RTL
+  without it, where the case fails. No case steps ``AGC_DEPTH`` in
+  traffic, since such a step did not break lock on release 2.2.
 
 Faults found by the bench
 -------------------------
@@ -343,6 +468,37 @@ These weaknesses were found by reasoning or by probes and are not yet closed.
   low from the tie at their data input, not simulated, and the strobes of the
   first load after the reset pulse and the group A bit strobed in the
   capture cycle are not compared.
+* A line due on the first or second rising edge of a restart after a
+  noticed pixel clock stop still starts there with its sync pulse, because
+  the link epoch has not crossed yet (``doc/interface.rst``, Pixel output).
+  Holding it would need a flag that the core sets in the pixel domain and
+  that the pixel side reads without a synchronizer. In a sweep outside the
+  bench, stops of 62 to 65 core cycles could go unnoticed and gave a start
+  on the third edge, as an unnoticed stop does.
+* After an odd number of shadow transfers a core reset makes the pixel side
+  take an all-zero output timing set. The reset clears the request toggle
+  while the pixel side still sees the core ready, and the set sent again at
+  the release arrives while it sees the core in reset and is dropped. After
+  the next output frame start ``pix_hsync`` and ``pix_vsync`` stay inactive
+  and the read delay falls to 4 clocks. ``status_reset`` passes because its
+  transfer count is even, and ``vsync_reset_pulse`` writes ``OUT_DELAY``,
+  ``OUT_HSYNC`` and ``OUT_VSYNC`` again after its reset. This was seen in a
+  probe of the pixel-side receiver and is not fixed.
+* A change between an interlaced format and the progressive one of twice its
+  line rate (480i to 480p, 1080i60 to 1080p60) never unlocks: each old line
+  then holds one rejected edge at half a line and matches, as the equalizing
+  lines of the interlaced format do.
+* A single missing HS edge in lock gives a phase error of a line, past the
+  1,024-sample bound, so the loop drops to the last measured line and one
+  line runs at twice the step while lock holds. This is read from
+  ``line_lock``, not simulated.
+* The broad pulses of 1080p60 (about 1,560 samples) are shorter than the
+  reset ``VSYNC_MIN`` of 2,048, so a relock in mid-field finds no field start
+  before the next vertical interval under lock.
+* At the bench's 82.5 MHz pixel clock with the table windows, 480i, 480p and
+  720p at the reset ``OUT_DELAY`` read words that are not written yet, and
+  ``pix_data`` is unknown on the RTL of releases 2.2 and 2.3. The cases run
+  these formats at their nominal pixel clocks.
 * The fault simulation loads each pattern of a fault in the shift path from
   the fault-free state before it, holds the functional inputs at 0 while
   shifting as the capture check does, and counts over the uncollapsed list of
