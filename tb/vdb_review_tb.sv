@@ -3353,6 +3353,86 @@ module vdb_review_tb;
         watch_line_period(FORMAT_1080I50, 20);
     endtask
 
+    // Core reset after a reported drop, in three rounds. The request level of the status handshake
+    // at the reset is not seen at the ports, and only at a level of 1 would a receiver that skips
+    // following the request after its reset take the held word, which reports the drop, a second
+    // time. Every round adds the same number of transfers besides its extra lines, so rounds with
+    // 0, 0 and 1 extra lines meet both levels, whatever that number is.
+    task automatic run_status_reset_rounds();
+        int slot;
+        pix_period = PIX_720P;
+        hstart = 300;
+        hactive = 512;
+        vstart = 4;
+        vactive = 24;
+        expected_pairs = hactive / 2;
+        step = 64'd198 << 10;
+        content_window(250, 700, vstart, vactive);
+        start_source(FORMAT_720P60, FIELD_LINES, 8);
+        watchdog_ns = 6.0e6;
+        reset_both();
+        status_reset_setup();
+        wait_lock(FORMAT_720P60, SYNC_TRI, 14);
+        match_on = 1;
+        wait_matched_pair("before the stops", vstart + 14, slot);
+        if (slot < 0)
+            return;
+        status_reset(0);
+        status_reset(0);
+        status_reset(1);
+    endtask
+
+    // Period filter of the line loop in lock. With LOOP.period at 2 the filtered period moves a
+    // quarter of the way to each measured line, so once a line period that changes by 0.1% in
+    // lock has held for 24 lines, STEP must again be LINE_PERIOD over htotal, now within 0.02%.
+    localparam logic [7:0] LOOP_REGISTER = 8'h07;
+    localparam int FILTER_SETTLE_LINES = 24;
+    localparam int FILTER_CHECK_LINES = 4;
+
+    task automatic step_against_period(input string when, input int htotal);
+        logic [31:0] value;
+        logic [31:0] period;
+        logic [31:0] step_read;
+        longint expected;
+        longint tolerance;
+        for (int k = 0; k < FILTER_CHECK_LINES; k++) begin
+            wait_until_line(source.line_global + 1);
+            wait_line_fraction(0.5);
+            reg_read(STEP_REGISTER, step_read);
+            reg_read(LINE_PERIOD, period);
+            reg_read(STATUS, value);
+            expected = (longint'(period[21:0]) << 10) / longint'(htotal);
+            tolerance = expected / 5000;
+            $display("BENCH NOTE %0t: %s, line %0d: STEP 0x%0h, LINE_PERIOD %.3f samples, expected step 0x%0h",
+                     $realtime, when, k, step_read[21:0], real'(period[21:0]) / 64.0, expected);
+            expect_value($sformatf("%s: STATUS lock and format on line %0d", when, k), value[5:0],
+                         longint'((FORMAT_720P60 << 2) | 3));
+            if (step_read[21:0] > expected + tolerance || step_read[21:0] + tolerance < expected)
+                fail($sformatf("%s: STEP 0x%0h on line %0d is not LINE_PERIOD over %0d pixels, 0x%0h within 0.02%%",
+                               when, step_read[21:0], k, htotal, expected));
+        end
+    endtask
+
+    task automatic run_step_filter();
+        int htotal;
+        pix_period = PIX_720P;
+        htotal = source.table_htotal[FORMAT_720P60];
+        start_source(FORMAT_720P60, 30, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(LOOP_REGISTER, 32'h0000_1232);
+        wait_lock(FORMAT_720P60, SYNC_TRI, 14);
+        wait_lines(FILTER_SETTLE_LINES);
+        step_against_period("720p60 at its own line period", htotal);
+
+        // Lines 0.1% longer from the next timing edge on
+        wait_line_fraction(0.5);
+        source.period_scale = 1.001;
+        source.load_format(FORMAT_720P60);
+        wait_lines(FILTER_SETTLE_LINES);
+        step_against_period("720p60 with lines 0.1% longer", htotal);
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -3403,6 +3483,8 @@ module vdb_review_tb;
             "broad_end_noise": run_broad_end(FORMAT_1080I60, 12, 3, 0, 2, 0);
             "broad_end_loops": run_broad_end(FORMAT_1080I50, 10, 5, 0, 0, 576);
             "tri_slice_init": run_tri_slice_init();
+            "status_reset_rounds": run_status_reset_rounds();
+            "step_filter": run_step_filter();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
