@@ -560,7 +560,11 @@ of them macros) with 6,683 flops (5,827 core, 856 pixel), and its layout
 places the figure that ``runs/r09_release_1_1.rst`` records. The new
 planned size is about 41,000 cells after synthesis and 48,000 placed, inside
 the ceiling of 64,000 cells in ``signoff/vdb.limits.toml``. No logic was
-added or removed to move the count.
+added or removed to move the count. Release 2.3 synthesizes to 42,764 cells
+with 6,762 flops (5,902 core, 860 pixel) and places 51,048 (run r16). Most
+of the growth since release 1.1 is in ``level_measure`` (4,922 cells and 514
+flops against the 3,215 and 441 below), which corrects the slice levels with
+the offset and gain in use (R-17 of ``doc/design_review.rst``).
 
 Release 1.1 took three kinds of step, each judged at the clock tree stage
 with ``make stage-figures`` (``runs/r08_area_recovery.rst``):
@@ -1021,36 +1025,40 @@ each rail repeats every two rows.
 Workload
 ~~~~~~~~
 
-We take 55 mW for the workload, the sign-off power of run r04 over the whole
-workload run. It is an estimate, and the sign-off figure windowed on the
-active video replaces it. The drop below assumes uniform current over the
-core, so it is an estimate too::
+The workload is the locked bench's 1080p60 run with random full-swing
+video, and its power is taken over the ten active lines of one field
+(148 us), since 1080p60 carries picture on 1,080 of its 1,125 lines. The
+sign-off of release 2.3 (run r16) gives 74.6 mW there at the typical corner.
+The drop below takes that power with the current spread evenly over the
+core, so it is an estimate::
 
-    current per rail        55 mW / 1.20 V = 45.8 mA (57.3 mA at 1.25 times)
-    current per tap         45.8 / 6 = 7.6 mA (9.5 mA at 1.25 times)
+    current per rail        74.6 mW / 1.20 V = 62.2 mA (77.7 mA at 1.25 times)
+    current per tap         62.2 / 6 = 10.4 mA (13.0 mA at 1.25 times)
 
     TopMetal1 straps        35 per rail, each feeding a 75.6 um column
-      current               45.8 mA x 75.6 / 2,650 = 1.31 mA
+      current               62.2 mA x 75.6 / 2,650 = 1.77 mA
       resistance            0.021 x 1,326.8 / 2.2 = 12.7 ohm
-      drop at mid-height    1.31 mA x 12.7 ohm / 8 = 2.1 mV (fed at both ends, uniform load)
+      drop at mid-height    1.77 mA x 12.7 ohm / 8 = 2.8 mV (fed at both ends, uniform load)
     ring, tap to midpoint   2,650 / 6 = 441.7 um of 5 um TopMetal2
       resistance            0.0145 x 441.7 / 5 = 1.28 ohm
-      drop                  7.6 mA / 2 x 1.28 ohm / 2 = 2.4 mV (current spread along it)
-    followpins              0.135 x 75.6 / 0.44 = 23 ohm between straps, 7.4 uA, 0.02 mV
-    in all                  about 4.5 mV = 0.38% at 55 mW, 5.6 mV = 0.47% at 1.25 times
+      drop                  10.4 mA / 2 x 1.28 ohm / 2 = 3.3 mV (current spread along it)
+    followpins              0.135 x 75.6 / 0.44 = 23 ohm between straps, 10 uA, 0.03 mV
+    in all                  about 6.1 mV = 0.51% at 74.6 mW, 7.7 mV = 0.64% at 1.25 times
 
-That is a quarter of the 19.2 mV allowed. The sign-off analysis of run r04
-found 5.7 mV (0.47%) at 55.0 mW, a quarter above the estimate, because the
-current is not uniform. On drop alone the straps could shrink to the
-TopMetal1 minimum width of 1.64 um (2.8 mV in the straps). We keep 2.2 um at
-75.6 um (20 rows), since TopMetal1 and TopMetal2 carry no signals here and
-the margin covers the step to the windowed figure and to denser spots.
+That is a third of the 19.2 mV allowed at the workload's power. The
+sign-off analysis of run r16 finds 7.06 mV (0.59%) on VDD and 7.03 mV on
+VSS, 16% above the estimate, because the current is not uniform, and 0.74%
+at 1.25 times. On drop alone the straps could shrink to the TopMetal1
+minimum width of 1.64 um (3.8 mV in the straps). We keep 2.2 um at 75.6 um
+(20 rows), since TopMetal1 and TopMetal2 carry no signals here and the
+margin covers denser spots.
 
 The macros take part of this current through the Metal5 straps. At 1080p60
 each channel writes and reads 1,920 x 1,080 x 60 words a second, 373 million
 words in all each way, at 23.5 pJ a write and 19.6 pJ a read in the macro
-Liberty at the typical corner (1.20 V, 25 C). That is 16 mW (an estimate),
-or 1.1 mA per macro and rail. Each macro has 7 Metal5 straps per rail
+Liberty at the typical corner (1.20 V, 25 C). That is 16 mW (an estimate,
+against 17.5 mW for the macros in the sign-off of run r16), or 1.1 mA per
+macro and rail. Each macro has 7 Metal5 straps per rail
 (219.77 / 30), and each of them is tied to the 5 or 6 TopMetal1 straps that
 cross the macro, so about 35 feed points share 1.1 mA and the Metal5
 segments drop less than 0.1 mV. The 30 um pitch gives each Metal4 supply pin
@@ -1061,15 +1069,14 @@ and the drop does not.
 Shift
 ~~~~~
 
-The project's IR check in shift gives 37.0 mW at the typical corner with
-random scan data (run r04, of which 0.6 mW in the macros). This too is an
-estimate from an earlier run, and the check on the final layout replaces
-it::
+The project's IR check in shift gives 36.0 mW at the typical corner with
+random scan data (run r16, of which 0.6 mW in the macros), which is an
+estimate, since the activity is assumed rather than simulated::
 
-    current per rail        37.0 mW / 1.20 V = 30.8 mA
-    current per tap         30.8 / 6 = 5.1 mA
-    drop, uniform model     4.5 mV x 37.0 / 55 = 3.0 mV = 0.25%
-    drop, the check (r04)   4.0 mV = 0.34%, against 24 mV (2%)
+    current per rail        36.0 mW / 1.20 V = 30.0 mA
+    current per tap         30.0 / 6 = 5.0 mA
+    drop, uniform model     6.1 mV x 36.0 / 74.6 = 2.9 mV = 0.25%
+    drop, the check (r16)   4.53 mV = 0.38% on VSS, 4.30 mV on VDD, against 24 mV (2%)
 
 Shift has the full 2% without the factor of 1.25 and draws less current than
 the workload, so the workload case sets the grid.
