@@ -6,16 +6,17 @@ chip and its scaler, and it needs nothing from the chip beyond its pins, two
 clocks and the supplies. The chip takes it as a GDS with a LEF abstract,
 Liberty timing models, netlists, parasitics, constraints by mode and the scan
 hand-off, all written by ``make handoff`` (see Views below). These notes
-describe release 2.2. Its layout is that of releases 2.0 and 2.1, built again
-from the same RTL and scripts, now with fill in its GDS, and its LEF abstract
-covers every routing layer whole (see Changes between releases). Several of
-the measured figures below still come from the ECO layout that releases 1.2
-and 1.3 shipped, with the run that made them, and the ``make signoff`` of
-release 2.2 measures them again. The notes of release 2.1 stand in this
-document at commit ``8dda545``, those of release 2.0 at commit ``78a5f67``,
-those of release 1.3 at commit
-``bbd9116``, those of release 1.2 at ``553ab2a``, those of release 1.1 at
-``d8f61fe``, and those of release 1.0 at ``5f7edf6``.
+describe release 2.3. Its RTL mends eleven faults that a test of release 2.2
+at its ports found (R-9 to R-19 in ``doc/design_review.rst``), so its layout
+is new, placed and routed again by the same scripts inside the frozen
+outline and pins, and handed over filled as before (see Changes between
+releases). The power, IR, insertion delay and model figures below come from
+its ``make signoff`` (run r16), and a few others still come from earlier
+layouts, with the run that made them. The notes of release 2.2 stand in this
+document at commit ``b82cdc3``, those of release 2.1 at ``8dda545``, those
+of release 2.0 at ``78a5f67``, those of release 1.3 at ``bbd9116``, those of
+release 1.2 at ``553ab2a``, those of release 1.1 at ``d8f61fe``, and those
+of release 1.0 at ``5f7edf6``.
 
 Placement at the top
 --------------------
@@ -124,22 +125,21 @@ which feeds the grid at the twelve taps as ideal sources.
 ============================ ============ ============= =========== ============
 case                         power        current a tap block drop  left to chip
 ============================ ============ ============= =========== ============
-workload (active video)      55.24 mW     7.7 mA        0.47%       -
-workload at 1.25 times       69.05 mW     9.6 mA        0.59%       1.41%
-shift, random data           34.15 mW     4.7 mA        0.31%       1.69%
+workload (active video)      74.60 mW     10.4 mA       0.59%       -
+workload at 1.25 times       93.24 mW     13.0 mA       0.74%       1.26%
+shift, random data           36.03 mW     5.0 mA        0.38%       1.62%
 ============================ ============ ============= =========== ============
 
-The workload figures come from the power and IR groups of the ECO layout's
-sign-off (``signoff run signoff/vdb_eco.toml``, run record-eco, whose figures
-were recorded at commit ``e94cc87``): 55.24 mW, worst drop 5.67 mV (0.47%) on
-VDD and 5.62 mV (0.47%) on VSS, with the power taken between the workload
-run's ``workload_active_start_ns`` and ``workload_active_end_ns``. The row at
-1.25 times scales that power and drop, since static drop is proportional to
+The workload figures come from the power and IR groups of the release 2.3
+sign-off (run r16, ``runs/r16_release_2_3.rst``): 74.60 mW, worst drop
+7.06 mV (0.59%) on VDD and 7.03 mV (0.59%) on VSS, with the power taken over
+the ten active lines of one field of the workload run, between its
+``workload_active_start_ns`` and ``workload_active_end_ns``. The row at 1.25
+times scales that power and drop, since static drop is proportional to
 current. The shift figures come from the project's own check (``make
-check-ir-shift``, run by ``make checks-eco`` at commit ``1758f51`` on the ECO
-layout) at the typical corner (34.15 mW, worst drop 3.75 mV on VDD and
-3.55 mV on VSS), so they are estimates. The current a tap assumes the six
-taps of a rail share the rail's current evenly.
+check-ir-shift``) on the same layout at the typical corner (36.03 mW, worst
+drop 4.30 mV on VDD and 4.53 mV on VSS), so they are estimates. The current
+a tap assumes the six taps of a rail share the rail's current evenly.
 
 Fill and density
 ----------------
@@ -197,12 +197,11 @@ domains, and in normal use it is raised and lowered with both clocks running.
 entry and exit sequences.
 
 The clock trees start at a clock multiplexer right behind each clock pin. The
-insertion delay from the pin to the registers of the final layout is about
-1.70 to 1.92 ns for ``clk_core`` and 2.23 to 2.51 ns for ``clk_pix`` at the
-slow corner, and about 0.68 to 0.79 ns for ``clk_core`` and 0.86 to 0.97 ns
-for ``clk_pix`` at the fast corner (the early and late clock arrivals in the
-stand-alone constraints of ``make checks-eco`` at commit ``1758f51``, the ECO
-layout of release 1.2, see Constraints below).
+mean insertion delay from the pin to the port registers of the final layout
+is 1.62 ns for ``clk_core`` and 1.64 ns for ``clk_pix`` at the slow corner,
+1.04 and 1.03 ns at the typical one, and 0.70 and 0.69 ns at the fast one
+(1.45, 0.91 and 0.62 ns for ``scan_clk`` in shift), as the sign-off of run
+r16 measures them.
 
 Port timing
 -----------
@@ -318,22 +317,22 @@ constraints), every mode and corner agreed:
 ======= ====== ================ ================== ==================
 mode    corner port checks      largest difference reset pins, largest
 ======= ====== ================ ================== ==================
-func    slow   426              23.5 ps            17.1 ps
-func    typ    426              15.1 ps            11.6 ps
-func    fast   426              11.0 ps            9.9 ps
-mbist   slow   426              23.5 ps            17.1 ps
-mbist   typ    426              15.1 ps            11.6 ps
-mbist   fast   426              11.0 ps            9.9 ps
-shift   slow   458              4.5 ps             1.8 ps
-shift   typ    458              2.3 ps             0.3 ps
-shift   fast   458              1.2 ps             0.8 ps
-capture slow   460              4.6 ps             1.8 ps
-capture typ    460              2.3 ps             0.3 ps
-capture fast   460              1.2 ps             0.8 ps
+func    slow   426              18.4 ps            14.0 ps
+func    typ    426              12.4 ps            9.1 ps
+func    fast   426              10.2 ps            8.9 ps
+mbist   slow   426              18.4 ps            14.0 ps
+mbist   typ    426              12.4 ps            9.1 ps
+mbist   fast   426              10.2 ps            8.9 ps
+shift   slow   458              5.7 ps             0.4 ps
+shift   typ    458              2.7 ps             0.9 ps
+shift   fast   458              1.7 ps             0.5 ps
+capture slow   460              5.7 ps             0.4 ps
+capture typ    460              2.7 ps             0.9 ps
+capture fast   460              1.6 ps             0.5 ps
 ======= ====== ================ ================== ==================
 
-The figures come from the ``make signoff`` of release 1.3 (commit
-``4724c0e``, run ``r12``), with the ECO layout's views. With
+The figures come from the ``make signoff`` of release 2.3 (run ``r16``),
+with the views of its layout. With
 ``TIMING_VIEW_FAULT=corner`` (each wrapper given another corner's model) and
 ``TIMING_VIEW_FAULT=mode`` (another mode's model) every case failed, in runs
 at commit ``daba84e`` on a copy of the release 1.2 build. The slow
@@ -704,6 +703,41 @@ scan description  each chain's length and settings,     counts by chain
 test procedure    the text                              lines added and removed,
                                                         with their sections
 ================= ===================================== ========================
+
+Release 2.3 against release 2.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.3 changes the RTL, so the chip sees the behaviour that R-9 to R-19
+of ``doc/design_review.rst`` describe, and a new layout behind the same
+outline, pins and obstructions. ``make compare-release`` compared the views
+of the release build (run r16) with those of release 2.2, written by the flow
+of commit ``083cb66``:
+
+===================== =========================================================
+view                  release 2.3 against release 2.2
+===================== =========================================================
+outline, pins,        equal: 241 pins, each on its layer with its shape and
+obstructions          place, and every layer's obstruction
+antenna figures       changed on 231 of 241 pins
+timing models         no arc added or removed. Arcs of 190 to 231 pins a model
+                      moved by more than 50 ps. The largest are the clock to
+                      output of ``pix_data[34]``, 1.74 ns shorter at the slow
+                      corner in func and mbist (its route in release 2.2 ran
+                      along Metal5), and that of ``scan_out[6]``, 3.76 ns
+                      longer in shift and capture
+constraints           2 to 4 commands changed in each file (the clock
+                      arrivals)
+scan description      chains of 849 to 850 core flops and 866 pixel flops,
+                      against 838 to 839 and 863, with flops moved between
+                      chains and reordered, since the chains are stitched
+                      again by place
+test procedure        the Memory BIST section, where ``mbist_done`` may rise
+                      on edge 10,253 at some phases of ``clk_core``
+===================== =========================================================
+
+The target passed. A chip that took release 2.2 needs no change of its
+floorplan or routing, but must take the new timing models, constraints,
+scan description and netlists, and time its paths to the block again.
 
 Release 2.2 against release 2.1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
