@@ -1369,8 +1369,7 @@ module vdb_review_tb;
     // 720p60 with a window of 512 pixels and OUT_DELAY at its reset value. The status transfer that
     // reports the drop can be of either parity, so the stop comes after one and after two more lines
     // of traffic.
-    task automatic run_status_reset();
-        int slot;
+    task automatic status_reset_traffic(input real watchdog, output int slot);
         pix_period = PIX_720P;
         hstart = 300;
         hactive = 512;
@@ -1380,12 +1379,17 @@ module vdb_review_tb;
         step = 64'd198 << 10;
         content_window(250, 700, vstart, vactive);
         start_source(FORMAT_720P60, FIELD_LINES, 8);
-        watchdog_ns = 5.0e6;
+        watchdog_ns = watchdog;
         reset_both();
         status_reset_setup();
         wait_lock(FORMAT_720P60, SYNC_TRI, 14);
         match_on = 1;
         wait_matched_pair("before the stops", vstart + 14, slot);
+    endtask
+
+    task automatic run_status_reset();
+        int slot;
+        status_reset_traffic(5.0e6, slot);
         if (slot < 0)
             return;
         status_reset(0);
@@ -3360,21 +3364,7 @@ module vdb_review_tb;
     // 0, 0 and 1 extra lines meet both levels, whatever that number is.
     task automatic run_status_reset_rounds();
         int slot;
-        pix_period = PIX_720P;
-        hstart = 300;
-        hactive = 512;
-        vstart = 4;
-        vactive = 24;
-        expected_pairs = hactive / 2;
-        step = 64'd198 << 10;
-        content_window(250, 700, vstart, vactive);
-        start_source(FORMAT_720P60, FIELD_LINES, 8);
-        watchdog_ns = 6.0e6;
-        reset_both();
-        status_reset_setup();
-        wait_lock(FORMAT_720P60, SYNC_TRI, 14);
-        match_on = 1;
-        wait_matched_pair("before the stops", vstart + 14, slot);
+        status_reset_traffic(6.0e6, slot);
         if (slot < 0)
             return;
         status_reset(0);
