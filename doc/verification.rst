@@ -689,6 +689,58 @@ release 2.0 (``runs/r13_release_2_0.rst``).
 Surviving mutants
 -----------------
 
+Release 2.3 draws its mutants from its own RTL, so the draw differs from
+that of release 2.2. On the development build of that RTL with the 34 review
+cases of the fixes, the mutant check caught 28 of 30 in the general draw and
+18 of 20 in the control draw, and two control mutants survived that earlier
+cases had caught in other draws. Two cases were added for them, and with all
+36 review cases the check catches 28 of 30 and all 20 (the bars are 26 and
+14). The locked bench alone catches 27 (90.0%) and 17 (85.0%), which is what
+counts at a release.
+
+=========== ================================================ =====================
+draw        mutant                                           verdict
+=========== ================================================ =====================
+general 13  ``line_lock`` ``MEASURE`` case match inverted    survives, equivalent
+            as the enable of ``error``                       at the ports
+general 21  ``stage1`` of bit 1 of the write pointer         survives, equivalent
+            synchronizer in ``fifo_read`` never reset        at the ports
+control 90  ``line_lock`` ``COMPARE`` case match stuck at 0  caught by
+            as the enable of ``delta``                       ``step_filter``
+control 98  ``u_reg_file.u_status_rx.settle`` never reset    caught by
+                                                             ``status_reset_rounds``
+=========== ================================================ =====================
+
+With ``delta`` never loaded, the filtered period equals the last measured
+line once the loop tracks, so it no longer follows a change of the source's
+period. ``step_filter`` locks 720p60 with ``LOOP.period`` at 2, checks
+``STEP`` against ``LINE_PERIOD`` over 1,650 pixels within 0.02% on four
+lines, lengthens the source's lines by 0.1% and checks again, where the
+mutant fails::
+
+    BENCH ERROR 1345865.1 ns: 720p60 with lines 0.1% longer: STEP 0x318ff on line 0 is not LINE_PERIOD over 1650 pixels, 0x319c9 within 0.02%
+
+The settle count mutant differs only when the status request level is 1 at
+the core reset, and the two rounds of ``status_reset`` both meet level 0 in
+this RTL. ``status_reset_rounds`` makes three rounds with 0, 0 and 1 extra
+lines, so that both levels are met whatever the number of transfers in a
+round. It relies on each round adding the same number of transfers besides
+its extra lines. In Verilator's random start the count reaches 3 during the
+reset, since the core clock runs in reset, and in the four-state simulator it
+stays unknown and takes the same branch.
+
+The write pointer mutant leaves ``stage1`` sampling the pointer bit on every
+pixel edge, in reset too, so at the release of the pixel reset it holds the
+live bit. The synchronized pointer can then differ for one clock, the one
+after the second release edge, and neither of its readers looks then: the
+underflow check waits for ``pointer_valid``, which a received descriptor
+sets, and the descriptor receiver's settle count holds the first descriptor
+off for longer. Only a scan capture could see the lost reset. The ``MEASURE``
+mutant is argued below. Both have rows in ``tb/pending``.
+
+Release 2.0
+~~~~~~~~~~~
+
 Release 2.0 (commit ``0d1c40d``, with R-3 and R-4 folded into ``rtl/`` and
 the R-8 fix) draws its mutants from that RTL. The mutant check of its whole
 sign-off (``make signoff``, ``runs/r13_release_2_0.rst``), with all eight
