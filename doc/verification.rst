@@ -277,8 +277,15 @@ netlist or a run that does not end on its own verdict fails the check. With
 ``REVIEW_RTL`` naming the folder of another RTL copy (``build/vdb/metal_eco``
 after ``make metal-eco-rtl``) ``make review-rtl`` runs them there.
 
+In the ``make signoff`` of release 2.3 (commit ``fd84131``, run r16) all 36
+cases pass on the final netlist, and ``make review-rtl`` passes all of them
+on ``rtl/``. On the RTL of release 2.2 the 23 cases of R-9 to R-19 fail, and
+the nine earlier cases, ``line_rate_change``, ``tri_slice_init``,
+``status_reset_rounds`` and ``step_filter`` pass. ``runs/r16_release_2_3.rst``
+gives the first error of each failing case.
+
 The two tables give the results of the cases on the RTL and netlists of
-earlier releases and of release 2.0. A case that was not yet in the bench
+releases up to 2.0. A case that was not yet in the bench
 at a run is marked as not run.
 
 ================= ============= ============= ============= ============= =============

@@ -178,3 +178,13 @@ cell area without fill.
      - 0
      - 827,011
      - ``r15_release_2_2.rst``
+   * - r16
+     - fd84131
+     - release 2.3 (new layout with the RTL mends), whole sign-off with density and release
+     - +1.884
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 844,894
+     - ``r16_release_2_3.rst``
