@@ -1605,7 +1605,10 @@ from a report, a review or a failing test, named in its commit:
 ``ece869d``, found by the bench, ``1402649``, the channel correction of
 release 1.1, for its area, ``f90f637``, the latency probe fix of release
 1.2 (R-5), ``d289bea``, the R-3 and R-4 fixes of the metal-only ECO folded
-into ``rtl/``, and ``6edfc69``, the R-8 fix, shown by the review bench. The
+into ``rtl/``, ``6edfc69``, the R-8 fix, shown by the review bench, and the
+mends of R-9 to R-19 of release 2.3, found by a test of release 2.2 at its
+ports (``c1b5ba4``, ``90d8bee``, ``645f1cd``, ``ad677a5``, ``bac8365``,
+``5c97d6d``, ``5604367``, ``f3b6cec`` and ``1bd061c``). The
 outline of release 1.1 is frozen in ``flow/config.mk``, and the macro places
 with it. The signal pins stand at the places of release 1.3 in
 ``flow/pin_positions.tcl``.
