@@ -291,4 +291,50 @@ fail on the RTL of release 2.2, as above. ``make signoff`` exited 0 after
 Release run
 -----------
 
-FILLED IN BELOW
+``signoff run signoff/vdb.toml --release`` on the same build, with an
+output folder of its own, started once ``make signoff`` had ended and took
+11 minutes. At a release of over 10,000 cells the command leaves out the
+kit's extra DRC rules, which the whole run passed. The density deck ran::
+
+    PASS  slack        84 of 84 items passed, 151 s
+    PASS  mutants      2 of 2 items passed, 395 s
+    PASS  power        5 of 5 items passed, 426 s
+    PASS  ir           2 of 2 items passed, 529 s
+    PASS  lvs          10 of 10 items passed, 550 s
+    PASS  drc          3 of 3 items passed, 659 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS vdb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At a release the mutant check counts the locked bench alone, which caught
+27 of 30 and 17 of 20 (the bars are 26 and 14). Its survivors are the two
+equivalent mutants, the gain copy mutant of ``tb/pending`` (caught by
+``manual_gain``), and three control mutants that the review cases
+``step_filter``, ``status_reset_rounds`` and ``lock_step`` catch. The
+record check compared the figures with the renewed ``runs/signoff.csv``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``4c132fb`` (the release and this
+record) with an empty ``HOME`` passed in 8 minutes, with the 36 review cases
+on the RTL, the mutant check over all of them, the flow through placement,
+the equivalence proof of its netlist and the early sign-off.
+
+Left open
+---------
+
+* A line due on the first or second rising edge of a restart after a
+  noticed ``clk_pix`` stop still starts with its sync pulse (R-12). Holding
+  it would need a flag that the core sets in the pixel domain and that the
+  pixel side reads without a synchronizer, which is a change of the
+  crossings for the design review.
+* A probe of the shadow receiver found that after an odd number of shadow
+  transfers a core reset leaves the pixel side with an all-zero output
+  timing set. It is not among the faults mended here and is listed in
+  ``doc/verification.rst`` (Known gaps) with the other gaps that the tests
+  of this release left.
+* Metal2's worst density window is 25.65% against the 25% minimum.
+* The sign-off of the ECO test layout (``signoff/vdb_eco.toml``) was not run
+  on this release's base; the ECO stage's own checks passed.
+* The sign-off's extraction does not see the fill, as before.
