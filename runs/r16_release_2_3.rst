@@ -309,8 +309,8 @@ kit's extra DRC rules, which the whole run passed. The density deck ran::
 At a release the mutant check counts the locked bench alone, which caught
 27 of 30 and 17 of 20 (the bars are 26 and 14). Its survivors are the two
 equivalent mutants, the gain copy mutant of ``tb/pending`` (caught by
-``manual_gain``), and three control mutants that the review cases
-``step_filter``, ``status_reset_rounds`` and ``lock_step`` catch. The
+``manual_gain``), and three control mutants (90, 98 and 101) that the
+review bench catches, since the whole run caught all 20. The
 record check compared the figures with the renewed ``runs/signoff.csv``.
 
 CI
