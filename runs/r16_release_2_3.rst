@@ -264,8 +264,15 @@ flops (``cp_sticky`` on ``spare_c10_sdfrbpq_1``, core, and ``bist_failed``
 on ``spare_c15_sdfrbpq_1``, pixel) with 24 spare gates and 5 loads moved, 88
 nets rerouted, proof EQUIVALENT and scan shift PASS, and refilled Metal2 to
 Metal5 where it rerouted (237.8, 795.2, 1,794.8 and 1,958.4 um2 changed).
-The sign-off of that ECO layout (``signoff/vdb_eco.toml``) was not run in
-this release.
+After ``make signoff``, ``signoff run signoff/vdb_eco.toml -D
+build=build/eco_spare_test --only frozen,drc,lvs,slack -j 4`` on that ECO
+layout, with density on, passed in 29 minutes::
+
+    PASS  frozen       11 of 11 items passed, 77 s
+    PASS  slack        84 of 84 items passed, 131 s
+    PASS  lvs          10 of 10 items passed, 1078 s
+    PASS  drc          3 of 3 items passed, 1715 s
+    figures: period_ns=8.695 setup_slack_ns=1.8824 hold_slack_ns=0.11209
 
 ``make compare-release`` against the views of release 2.2 (written by the
 flow of ``083cb66`` from its layout) passed: outline, pins and every
@@ -335,6 +342,6 @@ Left open
   ``doc/verification.rst`` (Known gaps) with the other gaps that the tests
   of this release left.
 * Metal2's worst density window is 25.65% against the 25% minimum.
-* The sign-off of the ECO test layout (``signoff/vdb_eco.toml``) was not run
-  on this release's base; the ECO stage's own checks passed.
+* The ECO test layout was signed off in its frozen, drc, lvs and slack
+  groups only, as in release 2.2.
 * The sign-off's extraction does not see the fill, as before.

@@ -68,7 +68,7 @@ Older releases' figures are in their records in `runs/`.
 | scan capture, final scan netlist (own check) | no difference | 72 patterns, 0 wrong | 72 patterns, 0 wrong |
 | stuck-at coverage of capture (own check) | - | 85.8% of 1,000 sampled faults | 87.1% |
 | ECO stage with no patch (own check) | base unchanged | netlist, DEF and filled GDS equal to the base | the same |
-| ECO test patch (own check) | proof and scan shift pass | two new registers on spare flops, 24 spare gates, proof equivalent, scan shift pass, refill passes its check; its own sign-off not run | the same, and its sign-off passed (r15) |
+| ECO test patch (own check) | proof and scan shift pass | two new registers on spare flops, 24 spare gates, proof equivalent, scan shift pass; frozen, drc with density, lvs and slack pass (a run of its own, r16) | the same (r15) |
 
 ## What stays open
 
