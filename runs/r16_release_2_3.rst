@@ -54,10 +54,10 @@ R-19  ``level_measure``       the broad-pulse test against the slice level with 
                               in force
 ===== ======================= ============================================ ======================
 
-R-12 is mended from the th   ird rising edge of a restart on. A line due on
-the first or second edge a   fter a noticed stop still starts there with its
-sync pulse, because no pix   el-domain register can see the new link epoch
-before it has crossed its    synchronizer, and the interface now says so.
+R-12 is mended from the third rising edge of a restart on. A line due on
+the first or second edge after a noticed stop still starts there with its
+sync pulse, because no pixel-domain register can see the new link epoch
+before it has crossed its synchronizer, and the interface now says so.
 
 Synthesis counts 6,762 flops (5,902 core, 860 pixel) against 6,683 (5,827
 and 856) and 42,764 cells against 40,937. ``level_measure`` grew from 3,215
