@@ -240,25 +240,23 @@ module sync_separator (
     reg        hsync_active_high;
     reg        hsync_measured;
     reg        hsync_settling;
-    reg        vsync_active_high;
     reg [11:0] polarity_count;
     reg [12:0] hsync_high_count;
-    reg [12:0] vsync_high_count;
     reg [12:0] hsync_idle_count;
     reg        vsync_last;
     reg [15:0] vsync_run;
     reg [15:0] vsync_other;
-    reg        vsync_changed;
+    reg [1:0]  vsync_changes;
 
-    // Pin polarity over 4096 cycles, and HS activity. HS edges wait for the
+    // HS polarity over 4096 cycles, and HS activity. HS edges wait for the
     // first window, and a window that changes the HS polarity in lock holds
     // them off until lock is lost, so that the line loop never measures a line
     // across a change of the edge used. A VS pulse of a few lines outlasts the
-    // window, which would then take its active level as the idle one. So VS
-    // takes the window only until its first change, and from its second change
-    // on the shorter of its last two runs (runs saturate at 65,535 cycles) is
-    // the active level, the first run counted from the release of the reset.
-    // Each change is judged by the level that it decides.
+    // window, so VS is judged by its runs instead. A change starts a field when
+    // the last run of the level that it enters is shorter than the run that it
+    // ends. The reset cuts the first run, which the second change would compare,
+    // so only the third change after the release and later ones can start a
+    // field. Runs saturate at 65,535 cycles, so two saturated runs start none.
     wire hsync_pin      = hsync_delay[2];
     wire vsync_pin      = vsync_delay[2];
     wire window_end     = polarity_count == 12'd4095;
@@ -267,9 +265,8 @@ module sync_separator (
     wire hsync_change   = primed && hsync_pin != hsync_last;
     wire hsync_rise     = hsync_change && hsync_pin == hsync_active_high && hsync_measured && !hsync_settling;
     wire vsync_change   = primed && vsync_pin != vsync_last;
-    wire vsync_shorter  = vsync_run < vsync_other;
-    wire vsync_high_now = vsync_changed ? vsync_last == vsync_shorter : vsync_active_high;
-    wire vsync_rise     = vsync_change && vsync_pin == vsync_high_now;
+    wire vsync_complete = vsync_changes == 2'd2;
+    wire vsync_rise     = vsync_change && vsync_complete && vsync_other < vsync_run;
     wire pins_active    = hsync_idle_count != 13'h1FFF;
     wire use_pins       = (sync_source == SOURCE_PINS) || (sync_source == SOURCE_AUTO && pins_active);
 
@@ -279,15 +276,13 @@ module sync_separator (
             hsync_active_high <= 1'b0;
             hsync_measured    <= 1'b0;
             hsync_settling    <= 1'b0;
-            vsync_active_high <= 1'b0;
             polarity_count    <= 12'd0;
             hsync_high_count  <= 13'd0;
-            vsync_high_count  <= 13'd0;
             hsync_idle_count  <= 13'h1FFF;
             vsync_last        <= 1'b0;
             vsync_run         <= 16'd0;
             vsync_other       <= 16'd0;
-            vsync_changed     <= 1'b0;
+            vsync_changes     <= 2'd0;
         end else begin
             hsync_last        <= hsync_pin;
             vsync_last        <= vsync_pin;
@@ -296,14 +291,9 @@ module sync_separator (
             if (window_end) begin
                 hsync_active_high <= hsync_high_now;
                 hsync_measured    <= 1'b1;
-                if (!vsync_changed) begin
-                    vsync_active_high <= vsync_high_count < 13'd2048;
-                end
                 hsync_high_count  <= {12'd0, hsync_pin};
-                vsync_high_count  <= {12'd0, vsync_pin};
             end else begin
                 hsync_high_count  <= hsync_high_count + {12'd0, hsync_pin};
-                vsync_high_count  <= vsync_high_count + {12'd0, vsync_pin};
             end
 
             if (hsync_flip && locked) begin
@@ -319,9 +309,11 @@ module sync_separator (
             end
 
             if (vsync_change) begin
-                vsync_run     <= 16'd0;
-                vsync_other   <= vsync_run;
-                vsync_changed <= 1'b1;
+                vsync_run   <= 16'd0;
+                vsync_other <= vsync_run;
+                if (!vsync_complete) begin
+                    vsync_changes <= vsync_changes + 2'd1;
+                end
             end else if (vsync_run != 16'hFFFF) begin
                 vsync_run <= vsync_run + 16'd1;
             end
