@@ -1209,12 +1209,13 @@ module vdb_review_tb;
         end
 
         // Pixels with no offset, as the same source gives from reset. A line that does not fit is
-        // tried with the offsets that OFFSET0..2 read.
+        // tried with the offsets that OFFSET0..2 read. VS has not changed since the reset, so the
+        // first XGA60 pulse starts no field and the lines come from the field after it.
         match_on = 1;
         other_on = 1;
         matched = 0;
         first = line_count;
-        deadline = source.line_global + 20;
+        deadline = source.line_global + 50;
         while (matched < 2 && source.line_global < deadline) begin
             wait_records(1, deadline - source.line_global);
             for (; first < line_count && matched < 2 && deadline > 0; first++) begin
@@ -1234,7 +1235,7 @@ module vdb_review_tb;
         if (matched >= 2)
             $display("BENCH NOTE %0d XGA60 output lines match the source with offsets of 0", matched);
         else if (deadline > 0)
-            fail($sformatf("only %0d XGA60 output lines within 20 lines of the lock", matched));
+            fail($sformatf("only %0d XGA60 output lines within 50 lines of the lock", matched));
         match_on = 0;
         other_on = 0;
     endtask
@@ -2452,6 +2453,7 @@ module vdb_review_tb;
         if (pixel_too)
             rst_pix_n = 1'b1;
         release_time = $realtime;
+        vsync_mark();
         $display("BENCH NOTE %0t: core reset released in source cycle %0d, line %0d of the field", $realtime,
                  source.cycle, source.line_in_field);
     endtask
@@ -2486,7 +2488,13 @@ module vdb_review_tb;
                     field_start = g;
             end
         if (field_start < 0) begin
-            fail($sformatf("%s: no field began after %.0f ns", name, after));
+            fail($sformatf("%s: no field began after %.0f ns%s", name, after, line_count > first_slot
+                           ? $sformatf(", and written line 0 carries %s%s", describe(first_slot % RECORDS),
+                                       record_source[first_slot % RECORDS] >= 0
+                                       ? $sformatf(", line %0d of its field",
+                                                   source.log_line[record_source[first_slot % RECORDS] % source.LOG_LINES])
+                                       : "")
+                           : ""));
             return;
         end
         $display("BENCH NOTE %0t: %s: first field with VS after %.0f ns starts at source line %0d", $realtime, name,
@@ -2526,10 +2534,12 @@ module vdb_review_tb;
     endtask
 
     // VS active high, 106 cycles from its end when the core leaves reset, then low for about seven
-    // lines up to the next pulse. The rise that follows must start the first field.
+    // lines up to the next pulse. The first two changes start no field, so the first field written
+    // must be that of the second pulse after the release.
     task automatic run_vsync_cut_high();
         longint end_cycle;
         real release_time;
+        real after;
         int first_slot;
         pins_source(FORMAT_XGA60, PINS_XGA_SAMPLES, 1'b0, 1'b1, 12, 7, 6, 4);
         wait_cycles(12);
@@ -2547,15 +2557,17 @@ module vdb_review_tb;
         pins_setup(2);
         wait_lock(FORMAT_XGA60, SYNC_PINS, 12);
         match_on = 1;
-        pins_first_field("VS high for 106 cycles after reset", release_time, first_slot, 24);
+        vsync_second_change("VS high for 106 cycles after reset", 24, after);
+        pins_first_field("VS high for 106 cycles after reset", after, first_slot, 30);
     endtask
 
     // VS active low, and a core reset in mid-traffic that the core leaves 5,287 cycles before the end
-    // of a VS pulse, so the first window lies inside the pulse. The fall that starts the next pulse
-    // must start the first field.
+    // of a VS pulse. The end of the pulse and the fall that starts the next one start no field, so
+    // the first field written must be that of the second pulse after the release.
     task automatic run_vsync_reset_pulse();
         longint end_cycle;
         real release_time;
+        real after;
         int slot;
         int first_slot;
         pins_source(FORMAT_SXGA60, PINS_SXGA_SAMPLES, 1'b0, 1'b0, 13, 4, 6, 4);
@@ -2582,7 +2594,8 @@ module vdb_review_tb;
         reg_write_word(PINS_OUT_HSYNC, 32'h16);
         reg_write_word(PINS_OUT_VSYNC, 32'h05);
         wait_lock(FORMAT_SXGA60, SYNC_PINS, 14);
-        pins_first_field("core reset 5,287 cycles before the end of a VS pulse", release_time, first_slot, 28);
+        vsync_second_change("core reset 5,287 cycles before the end of a VS pulse", 28, after);
+        pins_first_field("core reset 5,287 cycles before the end of a VS pulse", after, first_slot, 32);
     endtask
 
     // HS active high from reset with LOCK_LINES at 1: every line written follows the source, and STEP
@@ -2885,6 +2898,9 @@ module vdb_review_tb;
         reg_write_word(OUT_DELAY, 32'(DUE_DELAY));
         reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_LOOPS | CONTROL_WINDOW);
         wait_lock(FORMAT_XGA60, SYNC_PINS, 14);
+
+        // The first VS pulse after the reset starts no field, so lines come out from the next one
+        wait_lines(DUE_FIELD_LINES);
         due_hsync_previous = !pix_hsync;
         due_on = 1;
         for (int k = 0; k < 8; k++)
@@ -3423,6 +3439,171 @@ module vdb_review_tb;
         step_against_period("720p60 with lines 0.1% longer", htotal);
     endtask
 
+    // VS field start after a core reset. VS starts no field before its third change after the
+    // release, so the first field written after a reset is the first whose VS begins after the
+    // second change. The bench counts the changes at the block's VS input from each release on.
+    int vsync_changes_seen = 0;
+    real vsync_second_time = 0.0;
+    bit vsync_before = 0;
+
+    always @(posedge clk_core) begin
+        if (dut_vsync != vsync_before) begin
+            vsync_changes_seen++;
+            if (vsync_changes_seen == 2)
+                vsync_second_time = $realtime;
+        end
+        vsync_before = dut_vsync;
+    end
+
+    task automatic vsync_mark();
+        vsync_changes_seen = 0;
+        vsync_before = dut_vsync;
+    endtask
+
+    // Time after which the first field written since the last release must begin
+    task automatic vsync_second_change(input string name, input int limit_lines, output real after);
+        int deadline;
+        deadline = source.line_global + limit_lines;
+        while (vsync_changes_seen < 2 && source.line_global < deadline)
+            wait_cycles(100);
+        after = vsync_second_time + 4.0 * core_period;
+        if (vsync_changes_seen < 2) begin
+            fail($sformatf("%s: %0d VS changes within %0d lines of the release, expected two", name,
+                           vsync_changes_seen, limit_lines));
+            after = $realtime;
+        end
+    endtask
+
+    // Own VS of a set length and polarity, begun by the source's VS, with the source's samples and HS,
+    // all a cycle late. The source draws VS active high for this.
+    bit pulse_copy = 0;
+    int pulse_lines = 6;
+    bit pulse_high = 0;
+    longint pulse_cycles = 64'd1 << 40;
+    bit pulse_source_before = 0;
+
+    always @(posedge clk_core)
+        if (pulse_copy) begin
+            if (adc_vsync && !pulse_source_before)
+                pulse_cycles = 0;
+            else
+                pulse_cycles++;
+            pulse_source_before = adc_vsync;
+            own_sample <= adc_sample;
+            own_hsync <= adc_hsync;
+            own_vsync <= (pulse_cycles < longint'(real'(pulse_lines) * source.line_samples / 2.0)) ~^ pulse_high;
+        end
+
+    // Source cycle in which the own VS begins in the field whose line 0 has its timing edge at edge0
+    function automatic longint pulse_begin(input real edge0);
+        return longint'((edge0 + source.line_samples - real'(PINS_VSYNC_LEAD) + 1.0) / 2.0) + 1;
+    endfunction
+
+    task automatic pulse_source(input int format, input real samples, input bit high, input int lines,
+                                input int field_lines, input int first_active, input int active_lines);
+        watchdog_ns = 1.0e7;
+        pins_source(format, samples, 1'b0, 1'b1, field_lines, 4, first_active, active_lines);
+        pulse_lines = lines;
+        pulse_high = high;
+        own_hsync = 1'b1;
+        own_vsync = !high;
+        pulse_copy = 1;
+        wait_cycles(2);
+        own_drive = 1;
+    endtask
+
+    // Registers again after a release, the output timing set included
+    task automatic pulse_setup(input int lock_lines);
+        pins_setup(lock_lines);
+        reg_write_word(OUT_DELAY, 32'h100);
+        reg_write_word(PINS_OUT_HSYNC, 32'h16);
+        reg_write_word(PINS_OUT_VSYNC, 32'h05);
+    endtask
+
+    // One core reset that the core leaves at a source cycle. No source line that begins before the
+    // second VS change after it may be written, and the first field written must be the next to begin.
+    task automatic pulse_reset(input string name, input longint cycle, input int format, input int lock_lines,
+                               input int limit_lines);
+        real release_time;
+        real after;
+        int first_slot;
+        int start_slot;
+        int slot;
+        int line;
+        pins_release(cycle, 1'b0, release_time);
+        #(20.0 * pix_period);
+        first_slot = line_count;
+        start_slot = first_slot;
+        pulse_setup(lock_lines);
+        wait_lock(format, SYNC_PINS, 14);
+        vsync_second_change(name, limit_lines, after);
+        $display("BENCH NOTE %0t: %s: second VS change %.0f ns after the release", $realtime, name,
+                 vsync_second_time - release_time);
+
+        // Lines already on their way at the change are out within a line and a half
+        #(0.75 * source.line_samples * core_period);
+        while (first_slot < line_count) begin
+            slot = first_slot % RECORDS;
+            line = record_source[slot];
+            if (line >= 0 && source.log_time[line % source.LOG_LINES] > vsync_second_time)
+                break;
+            fail($sformatf("%s: written line %0d carries %s%s, which begins before the second VS change after the release",
+                           name, first_slot - start_slot, describe(slot),
+                           line >= 0 ? $sformatf(", line %0d of its field", source.log_line[line % source.LOG_LINES]) : ""));
+            first_slot++;
+        end
+        pins_first_field(name, after, first_slot, limit_lines);
+    endtask
+
+    // XGA60 with VS active low for 6 lines in fields of 14, locked and writing lines 2 to 4. The core
+    // is reset for 5 cycles from 20 to 1,500 pairs after VS falls, and the format locks again before
+    // the pulse ends, so a field started by the end of the pulse would be written.
+    task automatic run_vsync_inside_pulse();
+        int offsets [0:4] = '{20, 400, 800, 1289, 1500};
+        longint begin_cycle;
+        int slot;
+        pulse_source(FORMAT_XGA60, PINS_XGA_SAMPLES, 1'b0, 6, 14, 2, 3);
+        reset_both();
+        pulse_setup(2);
+        wait_lock(FORMAT_XGA60, SYNC_PINS, 14);
+        match_on = 1;
+        wait_matched_pair("before the resets", 50, slot);
+        if (slot < 0)
+            return;
+        foreach (offsets[k]) begin
+            wait_lines(1);
+            while (source.line_in_field != 0)
+                wait_lines(1);
+            begin_cycle = pulse_begin(source.edge_now);
+            pulse_reset($sformatf("core reset %0d pairs after VS falls", offsets[k]), begin_cycle + offsets[k] + 7,
+                        FORMAT_XGA60, 2, 36);
+        end
+    endtask
+
+    // SXGA60 with VS active high for 3 lines in fields of 12, LOCK_LINES 1, writing lines 4 to 6. The
+    // core leaves reset 2,500 to 5,000 pairs before a VS pulse begins.
+    task automatic run_vsync_before_pulse();
+        int offsets [0:4] = '{2500, 3250, 4000, 4500, 5000};
+        longint begin_cycle;
+        int slot;
+        pulse_source(FORMAT_SXGA60, PINS_SXGA_SAMPLES, 1'b1, 3, 12, 4, 3);
+        reset_both();
+        pulse_setup(1);
+        wait_lock(FORMAT_SXGA60, SYNC_PINS, 14);
+        match_on = 1;
+        wait_matched_pair("before the resets", 50, slot);
+        if (slot < 0)
+            return;
+        foreach (offsets[k]) begin
+            wait_lines(1);
+            while (source.line_in_field != 7)
+                wait_lines(1);
+            begin_cycle = pulse_begin(source.edge_now + 5.0 * source.line_samples);
+            pulse_reset($sformatf("core reset released %0d pairs before VS rises", offsets[k]), begin_cycle - offsets[k],
+                        FORMAT_SXGA60, 1, 36);
+        end
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -3475,6 +3656,8 @@ module vdb_review_tb;
             "tri_slice_init": run_tri_slice_init();
             "status_reset_rounds": run_status_reset_rounds();
             "step_filter": run_step_filter();
+            "vsync_inside_pulse": run_vsync_inside_pulse();
+            "vsync_before_pulse": run_vsync_before_pulse();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
