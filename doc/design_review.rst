@@ -9,8 +9,9 @@ fixed by a metal-only ECO on the base layers of release 1.2, as patches in
 ``eco/``, and release 2.0 folds both into ``rtl/``. R-5 is fixed in the base
 layers of release 1.2. A review case of release 2.0 added R-8, and a test of
 release 2.2 at its ports added R-9 to R-19, which release 2.3 fixes in its
-base layers. The test-mode models and the capture simulation of release 1.3
-found R-6 and R-7 in the constraints. Release 1.3 kept the layout of release
+base layers, and a test of release 2.3 at its ports added R-22. The
+test-mode models and the capture simulation of release 1.3 found R-6 and R-7
+in the constraints. Release 1.3 kept the layout of release
 1.2 and fixed both in the hand-off views only, and release 2.0 fixes them in
 the layout's own constraints. Each row gives the failing case, its severity,
 the fix and the test or run that covers it.
@@ -227,7 +228,8 @@ the fix and the test or run that covers it.
      - medium
      - From its second change on VS takes the shorter of its last two runs as
        active, the run cut by the reset counted from the release, and each
-       change is judged by the polarity that it decides.
+       change is judged by the polarity that it decides. R-22 replaces this
+       rule.
      - ``tb/vdb_review_tb.sv``, runs ``+case=vsync_cut_high`` and
        ``+case=vsync_reset_pulse``.
    * - R-10
@@ -353,3 +355,24 @@ the fix and the test or run that covers it.
      - The test uses the slice level in force, ``SLICE_INIT`` until the
        levels are valid again.
      - Runs ``+case=loops_new_source`` and ``+case=loops_new_manual``.
+   * - R-22
+     - XGA60 on the pins, VS active low for 6 lines in fields of 14,
+       ``LOCK_LINES`` 2, locked and writing lines 2 to 4. A core reset of 5
+       cycles from 20 to 1,500 pairs after VS falls put the first polarity
+       window inside the pulse, which took the pulse as the idle level. The
+       format locked again before the pulse ended, and its end started a
+       field, so source lines 8 to 10 of the field were written as lines 2
+       to 4. With SXGA60, VS active high for 3 lines, a release 2,500 to
+       5,000 pairs before a pulse judged the fall at its end by the run that
+       the reset cut and started a field there, whose lines were written
+       after three of five such releases.
+     - medium
+     - VS starts a field only from its third change after the release, so
+       both runs that a change compares are whole. A change starts a field
+       when the last run of the level that it enters is strictly shorter than
+       the run that it ends, so two saturated runs start none. The VS
+       polarity window is removed, 13 core flops fewer. The first field after
+       a core reset is that of the second VS pulse after the release.
+     - Runs ``+case=vsync_inside_pulse`` and ``+case=vsync_before_pulse``,
+       and ``+case=vsync_cut_high`` and ``+case=vsync_reset_pulse``, which
+       expect the same first field.

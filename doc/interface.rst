@@ -205,10 +205,16 @@ Field
 ~~~~~
 
 A field starts with the first broad pulse of a run, or with the active edge
-of VS on the pins. It is field 1 when that start lies at least a quarter and
-less than three quarters of the measured line period after the last accepted
-line edge, and field 0 otherwise. The bounds are ``LINE_PERIOD`` / 4, rounded
-down, and ``LINE_PERIOD`` less that, both in samples with 6 fraction bits. A
+of VS on the pins. The block counts each run of VS in core cycles, up to
+65,535, and a change of VS is an active edge when the last run of the level
+that it enters is shorter than the run that it ends. A change between runs of
+equal count is not. The first two changes after a core reset are not active
+edges either, so on the pins the first field after a reset starts with the
+second VS pulse that begins after the release. A field is field 1 when its
+start lies at least a quarter and less than three quarters of the measured
+line period after the last accepted line edge, and field 0 otherwise. The
+bounds are ``LINE_PERIOD`` / 4, rounded down, and ``LINE_PERIOD`` less that,
+both in samples with 6 fraction bits. A
 sliced broad pulse is timed to the sample and a VS edge to the pair, as HS
 is. For example, with HS every 2,376 pairs (``LINE_PERIOD`` 304,128) a VS
 edge 1,782 pairs after HS lies on the upper bound and starts field 0, and one

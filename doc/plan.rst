@@ -194,13 +194,16 @@ Sync separation works on the corrected channel 0 at edge 3.
   the first edge comes at least 4,096 cycles after the release. A window that
   changes the HS polarity while locked holds the HS edges off until lock is
   lost, so no line is measured across a change of the edge used. VS pulses
-  outlast that window, so VS follows it (active low until the first window
-  ends) only until its first change. From its second change on, VS takes the
-  shorter of its last two runs as active, the run cut by the reset counted
-  from the release, and each change is judged by the polarity that it
-  decides. A reset less than one VS pulse before a pulse, or inside a pulse
-  that outlasts the window, can take the end of that pulse as a field start,
-  and the next field starts right.
+  outlast that window, so VS is judged by its runs instead, each counted in
+  cycles up to 65,535. A change of VS starts a field when the last run of
+  the level that it enters is shorter than the run that it ends. Runs of
+  equal count start no field, so neither a VS stuck for longer than the
+  count nor a pulse of 65,535 cycles (570 us) or more starts one. The reset
+  cuts the first run after it, and the second change would compare that run,
+  so VS starts fields only from its third change after the release. The
+  first field written after a reset is therefore that of the second VS pulse
+  to begin after the release (or a later one if lock comes later), wherever
+  the release falls, and the field of the first one is not written.
 
 The sub-sample phase of a sliced edge is ``64 * (a - L) / (a - b)``, for the
 samples a and b on either side of the slice level L, from a six-step serial
@@ -210,7 +213,7 @@ divider. Before the levels are valid the slice level comes from
 broad pulse runs straight into may be dropped until the levels are valid.
 After any edge, new edges are ignored for 32 pairs. In auto mode (``CONTROL``
 sync source 0) the pins are used while ``adc_hsync`` has changed within the
-last 8,191 cycles. Pin polarity is measured again every 4,096 cycles. A
+last 8,191 cycles. HS polarity is measured again every 4,096 cycles. A
 tri-level source is told from a bi-level one after four pulses that agree.
 
 A sync pulse longer than a quarter of the format's line period (or longer than

@@ -68,9 +68,9 @@ Review bench
 
 The review bench (``tb/vdb_review_tb.sv``) stands beside the locked bench
 and drives the block through the same source model (``tb/video_source.sv``).
-It covers R-3 to R-5 and R-8 to R-19 of the design review, the manual gains,
-a core reset right after a reported drop and the step at lock, in 34 runs,
-each chosen with ``+case=NAME``. Cases that the source can't draw (pins with
+It covers R-3 to R-5, R-8 to R-19 and R-22 of the design review, the manual
+gains, a core reset right after a reported drop and the step at lock, in 38
+runs, each chosen with ``+case=NAME``. Cases that the source can't draw (pins with
 a displaced or missing edge, pulses added to channel 0, other levels) drive
 the ADC pins from the bench's own stimulus, which starts from the source's
 samples. Every output line is matched
@@ -160,12 +160,26 @@ case                     what it checks
                          released 106 cycles before a VS pulse ends,
                          ``LOCK_LINES`` 2. The first lines written must be
                          lines 6 to 9 of the first field whose VS starts after
-                         the release, at one start offset, with ``pix_vsync``
-                         four lines ahead and ``STEP`` at T / htotal (R-9).
+                         the second VS change since the release, at one start
+                         offset, with ``pix_vsync`` four lines ahead and
+                         ``STEP`` at T / htotal (R-9, R-22).
 ``vsync_reset_pulse``    SXGA60 on the pins with VS active low, locked, then a
                          core reset released 5,287 cycles before the end of a
-                         VS pulse, so the first window lies inside the pulse.
-                         The same checks (R-9).
+                         VS pulse. The same checks (R-9, R-22).
+``vsync_inside_pulse``   XGA60 drawn by the bench on the pins, HS active low,
+                         VS active low for 6 lines in fields of 14, locked and
+                         writing lines 2 to 4 with ``LOCK_LINES`` 2. The core
+                         is reset for 5 cycles from 20, 400, 800, 1,289 and
+                         1,500 pairs after VS falls, and the registers are
+                         written again right after each release. No source
+                         line that begins before the second VS change since the
+                         release may be written, and then the checks of
+                         ``vsync_cut_high`` apply (R-22).
+``vsync_before_pulse``   SXGA60 drawn by the bench with VS active high for 3
+                         lines in fields of 12, ``LOCK_LINES`` 1, writing lines
+                         4 to 6. The core leaves reset 2,500, 3,250, 4,000,
+                         4,500 and 5,000 pairs before a VS pulse begins. The
+                         same checks (R-22).
 ``cp_four_lines``        576p50 bi-level with a pulse to blank + depth + 24
                          codes 30 to 90 samples after the sync tip on lines 5
                          to 8 of each field, loops on. For 60 lines every
@@ -499,6 +513,13 @@ These weaknesses were found by reasoning or by probes and are not yet closed.
   1,024-sample bound, so the loop drops to the last measured line and one
   line runs at twice the step while lock holds. This is read from
   ``line_lock``, not simulated.
+* The locked bench's ``rgbhv`` run fails on this RTL. It allows ``vstart`` +
+  10 = 45 source lines from its bring-up for three checked lines, which holds
+  only when the first VS pulse after the power-on reset starts a field. With
+  its fields of 39 lines the first field written is now that of the second
+  pulse, whose window lines come 39 lines later, and the run reports ``only 0
+  of 3 output lines checked within 45 source lines``. A copy of the run with
+  40 more lines, outside the tree, passes. The locked bench stays as it is.
 * The broad pulses of 1080p60 (about 1,560 samples) are shorter than the
   reset ``VSYNC_MIN`` of 2,048, so a relock in mid-field finds no field start
   before the next vertical interval under lock.
