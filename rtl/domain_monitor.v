@@ -4,7 +4,9 @@
 // changing. Each domain's reset sets a flag in the other domain asynchronously,
 // so a reset of one cycle, or one while the other clock is stopped, is seen.
 // The link epoch changes each time the core stops taking the pixel side as
-// ready, so the pixel side can tell a descriptor sent before that.
+// ready, so the pixel side can tell a descriptor sent before that. After a
+// core reset the core takes the pixel side as ready only once the pixel side
+// has seen that reset and left it.
 module domain_monitor (
     input  wire clk_core,
     input  wire rst_core_n,
@@ -16,6 +18,7 @@ module domain_monitor (
     output reg  pixel_ready,
     output reg  link_epoch,
     output wire link_epoch_pixel,
+    output wire core_in_reset,
     output reg  core_ready
 );
 
@@ -44,8 +47,6 @@ module domain_monitor (
     end
 
     // core reset seen by the pixel side
-    wire core_in_reset;
-
     reset_flag u_core_flag (
         .clk          (clk_pix),
         .rst_n        (rst_pix_n),
@@ -104,8 +105,33 @@ module domain_monitor (
         end
     end
 
+    // pixel side's core_ready back in the core
+    // Until the pixel side has seen the core reset and left it, its request
+    // detectors follow the requests and drop every word, so the core sends
+    // nothing before it has sampled core_ready low and then high again. The
+    // synchronizer resets to 1, so that only a real sample counts as the low.
+    wire core_ready_returned;
+    reg  core_reset_seen;
+
+    synchronizer #(
+        .RESET_VALUE(1'b1)
+    ) u_core_ready_sync (
+        .clk     (clk_core),
+        .rst_n   (rst_core_n),
+        .async_in(core_ready),
+        .sync_out(core_ready_returned)
+    );
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            core_reset_seen <= 1'b0;
+        end else if (!core_ready_returned) begin
+            core_reset_seen <= 1'b1;
+        end
+    end
+
     // ready state and link epoch
-    wire pixel_ready_next = pixel_clock_present && !pixel_in_reset;
+    wire pixel_ready_next = pixel_clock_present && !pixel_in_reset && core_reset_seen && core_ready_returned;
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin

@@ -9,6 +9,7 @@ module fifo_read (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         core_in_reset,
     input  wire         core_ready,
 
     // descriptor link and write pointer from the core
@@ -57,7 +58,8 @@ module fifo_read (
     assign flush = !core_ready || read_stop || epoch_stale;
 
     // descriptor receive
-    // Only the parity bit of the line number is checked on this side.
+    // Only the parity bit of the line number is checked on this side. The
+    // detector stops on the unregistered core reset flag, as the shadow one.
     wire        desc_received;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] desc_word;
@@ -69,7 +71,7 @@ module fifo_read (
     ) u_desc_rx (
         .clk       (clk),
         .rst_n     (rst_n),
-        .peer_ready(core_ready),
+        .peer_ready(!core_in_reset),
         .req_toggle(desc_req_toggle),
         .data_held (desc_held),
         .ack_toggle(desc_ack_toggle),

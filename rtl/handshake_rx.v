@@ -23,25 +23,33 @@ module handshake_rx #(
         .sync_out(req_sync)
     );
 
-    // the detector follows the request for three edges after reset, until
-    // the synchronizer holds the real level
-    reg [1:0] settle;
+    // The request takes one stage more than the peer's reset flag, which
+    // comes from the same reset. A request that the peer's reset clears then
+    // reaches the detector no earlier than peer_ready falls, even when the
+    // two synchronizers resolve an edge apart.
+    reg req_level;
+
+    // the detector follows the request for four edges after reset, until
+    // the last stage holds the real level
+    reg [2:0] settle;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            settle     <= 2'd0;
+            req_level  <= 1'b0;
+            settle     <= 3'd0;
             ack_toggle <= 1'b0;
             received   <= 1'b0;
             data_out   <= {WIDTH{1'b0}};
         end else begin
-            received <= 1'b0;
-            if (!peer_ready || settle != 2'd3) begin
-                if (settle != 2'd3) begin
-                    settle <= settle + 2'd1;
+            req_level <= req_sync;
+            received  <= 1'b0;
+            if (!peer_ready || !settle[2]) begin
+                if (!settle[2]) begin
+                    settle <= settle + 3'd1;
                 end
-                ack_toggle <= req_sync;
-            end else if (req_sync != ack_toggle) begin
-                ack_toggle <= req_sync;
+                ack_toggle <= req_level;
+            end else if (req_level != ack_toggle) begin
+                ack_toggle <= req_level;
                 received   <= 1'b1;
                 data_out   <= data_held;
             end

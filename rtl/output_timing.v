@@ -6,6 +6,7 @@
 module output_timing (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        core_in_reset,
     input  wire        core_ready,
 
     // shadow link from the core
@@ -33,6 +34,8 @@ module output_timing (
 );
 
     // shadow receive
+    // The detector stops on the unregistered reset flag, a clock before
+    // core_ready falls, so a request cleared by a core reset is never taken.
     wire        shadow_received;
     wire [25:0] shadow_word;
     reg         shadow_new;
@@ -42,7 +45,7 @@ module output_timing (
     ) u_shadow_rx (
         .clk       (clk),
         .rst_n     (rst_n),
-        .peer_ready(core_ready),
+        .peer_ready(!core_in_reset),
         .req_toggle(shadow_req_toggle),
         .data_held (shadow_held),
         .ack_toggle(shadow_ack_toggle),

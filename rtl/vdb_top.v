@@ -94,6 +94,7 @@ module vdb_top #(
     wire pixel_ready;
     wire link_epoch;
     wire link_epoch_pixel;
+    wire core_in_reset;
     wire core_ready;
 
     domain_monitor u_domain_monitor (
@@ -107,6 +108,7 @@ module vdb_top #(
         .pixel_ready        (pixel_ready),
         .link_epoch         (link_epoch),
         .link_epoch_pixel   (link_epoch_pixel),
+        .core_in_reset      (core_in_reset),
         .core_ready         (core_ready)
     );
 
@@ -616,6 +618,7 @@ module vdb_top #(
         .clk               (pix_clk),
         .rst_n             (pix_rst_n),
         .scan_en           (scan_en),
+        .core_in_reset     (core_in_reset),
         .core_ready        (core_ready),
         .desc_req_toggle   (desc_req_toggle),
         .desc_held         (desc_held),
@@ -643,6 +646,7 @@ module vdb_top #(
     output_timing u_output_timing (
         .clk              (pix_clk),
         .rst_n            (pix_rst_n),
+        .core_in_reset    (core_in_reset),
         .core_ready       (core_ready),
         .shadow_req_toggle(shadow_req_toggle),
         .shadow_held      (shadow_held),
