@@ -59,7 +59,11 @@ module fifo_read (
 
     // descriptor receive
     // Only the parity bit of the line number is checked on this side. The
-    // detector stops on the unregistered core reset flag, as the shadow one.
+    // detector stops on the unregistered core reset flag. Its request keeps
+    // two stages, because the epoch check below is timed against them. A
+    // word that the core reset clears can then be taken if its synchronizer
+    // resolves an edge before the flag's, and the flush on core_ready drops
+    // it two clocks later at most, before any line can start from it.
     wire        desc_received;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] desc_word;
@@ -67,7 +71,8 @@ module fifo_read (
     wire        desc_current;
 
     handshake_rx #(
-        .WIDTH(36)
+        .WIDTH         (36),
+        .REQUEST_STAGES(2)
     ) u_desc_rx (
         .clk       (clk),
         .rst_n     (rst_n),
