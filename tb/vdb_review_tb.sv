@@ -2575,9 +2575,7 @@ module vdb_review_tb;
         first_slot = line_count;
         pins_setup(2);
 
-        // The shadow set is written again. The set that the core sends at its release can reach the
-        // pixel side while it still sees the core in reset, which drops it, and the word that the
-        // reset itself leaves on the link (all zero) then stands.
+        // The shadow set is written again with its reset values
         reg_write_word(OUT_DELAY, 32'h100);
         reg_write_word(PINS_OUT_HSYNC, 32'h16);
         reg_write_word(PINS_OUT_VSYNC, 32'h05);
@@ -3423,6 +3421,307 @@ module vdb_review_tb;
         step_against_period("720p60 with lines 0.1% longer", htotal);
     endtask
 
+    // Output set after a core reset. VGA60 on the pins with fields of 12 lines, written from line
+    // 2, which is also the line flagged first of field. The first pix_de line of a field therefore
+    // starts the output frame, and its line start lies 4 clocks before pix_de rises.
+    localparam int FORMAT_VGA60 = 10;
+    localparam real SHADOW_VGA_SAMPLES = 7308.0;
+    localparam int SHADOW_FIELD_LINES = 12;
+    localparam int SHADOW_FRAMES = 3;
+    localparam int SHADOW_LIMIT_LINES = 80;
+    localparam int SHADOW_CALIBRATE_LINES = 3;
+
+    // Lines repeat at the line period, so a tolerance of one and a half clocks also tells the reset
+    // delay from a delay of 4 at 4 MHz, where the two lie 2.2 clocks apart modulo a line
+    localparam real SHADOW_LAG_CLOCKS = 1.5;
+    localparam int RESET_DELAY = 256;
+    localparam logic [8:0] RESET_HSYNC = 9'h016;
+    localparam logic [4:0] RESET_VSYNC = 5'h05;
+    localparam logic [7:0] SHADOW_OUT_DELAY = 8'h19;
+
+    string shadow_name = "";
+    int shadow_transfers = 0;
+
+    // Set expected at the pins
+    int shadow_delay = RESET_DELAY;
+    int shadow_width = 22;
+    bit shadow_hsync_high = 0;
+    int shadow_lines = 5;
+    bit shadow_vsync_high = 0;
+
+    // Lag of pix_de from the timing edge of its source line, less OUT_DELAY clocks
+    real shadow_base = 0.0;
+    real shadow_base_sum = 0.0;
+    int shadow_base_count = 0;
+    bit shadow_calibrate = 0;
+
+    // Pin samples of the last five clocks, the newest first, and the state of the check, which
+    // runs four clocks behind the pins so that a written line's start is known from its pix_de
+    bit shadow_hsync [0:4];
+    bit shadow_vsync [0:4];
+    bit shadow_de [0:4];
+    bit shadow_armed = 0;
+    bit shadow_on = 0;
+    bit shadow_hsync_before = 0;
+    bit shadow_vsync_before = 0;
+    int shadow_hsync_run = 0;
+    int shadow_vsync_starts = 0;
+    int shadow_frame_count = 0;
+    int shadow_window_lines = 0;
+    int shadow_line_starts = 0;
+
+    // Lag of pix_de from the timing edge of a recent source line: the one nearest a lag, or the
+    // shortest one of at least that lag. Every line counts, because the first field after a core
+    // reset may be numbered from another line than VS begins in.
+    function automatic real shadow_lag(input real de_time, input real expected, input bit at_least);
+        real best;
+        real lag;
+        best = -1.0;
+        for (int g = source.line_global; g > source.line_global - source.LOG_LINES; g--) begin
+            if (!source.line_logged(g))
+                continue;
+            lag = de_time - source.log_time[g % source.LOG_LINES];
+            if (lag < 0.0 || (at_least && lag < expected))
+                continue;
+            if (best < 0.0 || (at_least && lag < best) || (!at_least && $abs(lag - expected) < $abs(best - expected)))
+                best = lag;
+        end
+        return best;
+    endfunction
+
+    function automatic void shadow_line_start(input bit window_line, input bit hsync_active, input bit vsync_active);
+        shadow_line_starts++;
+        if (vsync_active)
+            shadow_vsync_starts++;
+        if (shadow_width > 0 && !hsync_active)
+            fail($sformatf("%s: pix_hsync not active at the start of output line %0d (%s) after the frame start",
+                           shadow_name, shadow_line_starts, window_line ? "written" : "blank"));
+        else if (window_line && shadow_hsync_before)
+            fail($sformatf("%s: pix_hsync active before the start of output line %0d after the frame start",
+                           shadow_name, shadow_line_starts));
+        shadow_hsync_run = 0;
+    endfunction
+
+    always @(negedge clk_pix) begin
+        bit hsync_active;
+        bit vsync_active;
+        bit window_start;
+        bit line_start;
+        real lag;
+        for (int k = 4; k > 0; k--) begin
+            shadow_hsync[k] = shadow_hsync[k - 1];
+            shadow_vsync[k] = shadow_vsync[k - 1];
+            shadow_de[k] = shadow_de[k - 1];
+        end
+        shadow_hsync[0] = pix_hsync;
+        shadow_vsync[0] = pix_vsync;
+        shadow_de[0] = pix_de;
+        window_start = shadow_de[0] && !shadow_de[1];
+
+        // Lag of the lines on a known set
+        if (shadow_calibrate && window_start) begin
+            lag = shadow_lag($realtime, real'(shadow_delay) * pix_period, 1'b1);
+            if (lag >= 0.0) begin
+                shadow_base_sum += lag - real'(shadow_delay) * pix_period;
+                shadow_base_count++;
+            end
+        end
+
+        // The first written line after the core reset starts the first output frame
+        if (shadow_armed && window_start) begin
+            shadow_armed = 0;
+            shadow_on = 1;
+            shadow_line_starts = 0;
+            shadow_vsync_starts = 0;
+            shadow_frame_count = 0;
+            shadow_window_lines = 0;
+            $display("BENCH NOTE %0t: %s: first output frame start after the reset", $realtime, shadow_name);
+            if (shadow_vsync[4] != shadow_vsync_high)
+                fail($sformatf("%s: pix_vsync not active at the first output frame start after the reset", shadow_name));
+            shadow_hsync_before = 0;
+            shadow_vsync_before = 0;
+        end
+
+        if (shadow_on) begin
+            hsync_active = shadow_hsync[4] == shadow_hsync_high;
+            vsync_active = shadow_vsync[4] == shadow_vsync_high;
+            line_start = window_start || (hsync_active && !shadow_hsync_before);
+
+            // Each pulse as wide as the set
+            if (shadow_hsync_before && !hsync_active && shadow_hsync_run != shadow_width)
+                fail($sformatf("%s: pix_hsync active for %0d clocks after the frame start, expected %0d", shadow_name,
+                               shadow_hsync_run, shadow_width));
+
+            // Vertical pulse edges only at line starts, each pulse over exactly its lines
+            if (vsync_active != shadow_vsync_before && !line_start)
+                fail($sformatf("%s: pix_vsync changed away from a line start", shadow_name));
+            if (!vsync_active && shadow_vsync_before && shadow_vsync_starts != shadow_lines)
+                fail($sformatf("%s: pix_vsync active for %0d line starts, expected %0d", shadow_name, shadow_vsync_starts,
+                               shadow_lines));
+            if (vsync_active && !shadow_vsync_before) begin
+                shadow_vsync_starts = 0;
+                shadow_frame_count++;
+                if (!window_start)
+                    fail($sformatf("%s: pix_vsync became active on a blank line", shadow_name));
+            end
+            shadow_vsync_before = vsync_active;
+
+            if (line_start)
+                shadow_line_start(window_start, hsync_active, vsync_active);
+            if (hsync_active)
+                shadow_hsync_run++;
+            shadow_hsync_before = hsync_active;
+
+            // Read delay of each written line
+            if (window_start) begin
+                shadow_window_lines++;
+                lag = shadow_lag($realtime, real'(shadow_delay) * pix_period + shadow_base, 1'b0);
+                if (lag < 0.0)
+                    fail($sformatf("%s: written line %0d after the frame start has no source line", shadow_name,
+                                   shadow_window_lines));
+                else if ($abs(lag - shadow_base - real'(shadow_delay) * pix_period) > SHADOW_LAG_CLOCKS * pix_period)
+                    fail($sformatf("%s: written line %0d after the frame start comes %.1f clocks after its timing edge, less the lag before the reset, expected OUT_DELAY %0d",
+                                   shadow_name, shadow_window_lines, (lag - shadow_base) / pix_period, shadow_delay));
+            end
+        end
+    end
+
+    // Writes spaced so that each one is a transfer of its own
+    task automatic shadow_write(input logic [7:0] address, input logic [31:0] data);
+        reg_write_word(address, data);
+        shadow_transfers++;
+        wait_cycles(int'(30.0 * pix_period / core_period) + 20);
+    endtask
+
+    task automatic shadow_bring_up(input real period);
+        pins_source(FORMAT_VGA60, SHADOW_VGA_SAMPLES, 1'b0, 1'b0, SHADOW_FIELD_LINES, 8, 2, 6);
+        pix_period = period;
+        hstart = 145;
+        hactive = 66;
+        expected_pairs = hactive / 2;
+        watchdog_ns = 6.0e7;
+        reset_both();
+        shadow_transfers = 1;
+        pins_setup(2);
+        wait_lock(FORMAT_VGA60, SYNC_PINS, 16);
+    endtask
+
+    task automatic shadow_program(input int delay, input logic [8:0] hsync, input logic [4:0] vsync);
+        shadow_write(SHADOW_OUT_DELAY, 32'(delay));
+        shadow_write(PINS_OUT_HSYNC, 32'(hsync));
+        shadow_write(PINS_OUT_VSYNC, 32'(vsync));
+        shadow_delay = delay;
+    endtask
+
+    // Lag of the written lines on the set in force, from the second frame start on
+    task automatic shadow_measure();
+        wait_lines(2 * SHADOW_FIELD_LINES);
+        shadow_base_sum = 0.0;
+        shadow_base_count = 0;
+        shadow_calibrate = 1;
+        wait_lines(SHADOW_FIELD_LINES);
+        shadow_calibrate = 0;
+        if (shadow_base_count < SHADOW_CALIBRATE_LINES) begin
+            fail($sformatf("%s: %0d written lines before the reset, the case needs %0d", shadow_name, shadow_base_count,
+                           SHADOW_CALIBRATE_LINES));
+            return;
+        end
+        shadow_base = shadow_base_sum / real'(shadow_base_count);
+        $display("BENCH NOTE %0t: %s: pix_de %.1f ns after the timing edge beyond OUT_DELAY %0d, over %0d lines",
+                 $realtime, shadow_name, shadow_base, shadow_delay, shadow_base_count);
+    endtask
+
+    // Core reset of a few cycles in a line, with OUT_HSYNC written in the first cycle after the
+    // release when asked and the other registers written again. The set is checked at the pins
+    // from the first output frame start after the reset up to the third.
+    task automatic shadow_reset(input int cycles, input bit write_hsync, input logic [8:0] hsync);
+        logic [31:0] value;
+        real reset_time;
+        wait_line_fraction(0.6);
+        to_core_phase(1, 0.25);
+        reset_time = $realtime;
+        rst_core_n = 1'b0;
+        wait_cycles(cycles);
+        #(core_period / 4.0);
+        rst_core_n = 1'b1;
+        $display("BENCH NOTE %0t: %s: core reset of %0d cycles after %0d shadow transfers", $realtime, shadow_name,
+                 cycles, shadow_transfers);
+        if (write_hsync)
+            reg_write_word(PINS_OUT_HSYNC, 32'(hsync));
+        pins_setup(2);
+        reg_read(SHADOW_OUT_DELAY, value);
+        expect_value($sformatf("%s: OUT_DELAY after the reset", shadow_name), value, RESET_DELAY);
+        reg_read(PINS_OUT_HSYNC, value);
+        expect_value($sformatf("%s: OUT_HSYNC after the reset", shadow_name), value, write_hsync ? hsync : RESET_HSYNC);
+        reg_read(PINS_OUT_VSYNC, value);
+        expect_value($sformatf("%s: OUT_VSYNC after the reset", shadow_name), value, RESET_VSYNC);
+
+        // A line in progress at the reset ends within five clocks
+        if ($realtime < reset_time + 8.0 * pix_period)
+            #(reset_time + 8.0 * pix_period - $realtime);
+        shadow_delay = RESET_DELAY;
+        shadow_width = write_hsync ? int'(hsync[7:0]) : int'(RESET_HSYNC[7:0]);
+        shadow_hsync_high = write_hsync ? hsync[8] : RESET_HSYNC[8];
+        shadow_lines = int'(RESET_VSYNC[3:0]);
+        shadow_vsync_high = RESET_VSYNC[4];
+        shadow_on = 0;
+        shadow_frame_count = 0;
+        shadow_window_lines = 0;
+        shadow_armed = 1;
+        wait_lock(FORMAT_VGA60, SYNC_PINS, 16);
+        for (int k = 0; k < SHADOW_LIMIT_LINES && shadow_frame_count < SHADOW_FRAMES; k++)
+            wait_lines(1);
+        if (shadow_armed || shadow_frame_count < SHADOW_FRAMES)
+            fail($sformatf("%s: %0d output frame starts with pix_vsync active %s within %0d lines after the reset, expected %0d",
+                           shadow_name, shadow_frame_count, shadow_vsync_high ? "high" : "low", SHADOW_LIMIT_LINES,
+                           SHADOW_FRAMES));
+        if (shadow_window_lines < (SHADOW_FRAMES - 1) * vactive)
+            fail($sformatf("%s: %0d written lines checked after the reset, expected at least %0d", shadow_name,
+                           shadow_window_lines, (SHADOW_FRAMES - 1) * vactive));
+        shadow_on = 0;
+        shadow_armed = 0;
+        shadow_transfers = 1;
+    endtask
+
+    // 6.46 MHz with the set written at bring-up and OUT_HSYNC written again, five transfers since
+    // the last core reset, then a reset of three and one of eight cycles
+    task automatic run_shadow_reset_odd();
+        shadow_bring_up(154.799);
+        for (int cycles = 3; cycles <= 8; cycles += 5) begin
+            shadow_name = $sformatf("6.46 MHz, five transfers, reset of %0d cycles", cycles);
+            shadow_program(65, 9'h010, 5'h11);
+            shadow_write(PINS_OUT_HSYNC, 32'h10);
+            shadow_measure();
+            shadow_reset(cycles, 1'b0, 9'h0);
+        end
+    endtask
+
+    // 16 MHz with four transfers, so the request level does not change at the reset
+    task automatic run_shadow_reset_even();
+        shadow_bring_up(62.5);
+        shadow_name = "16 MHz, four transfers, reset of 4 cycles";
+        shadow_program(120, 9'h00F, 5'h11);
+        shadow_measure();
+        shadow_reset(4, 1'b0, 9'h0);
+    endtask
+
+    // OUT_HSYNC written in the first cycle after the release, at pixel clocks from 4 to 82.5 MHz,
+    // with the reset set in force before each reset
+    localparam real SHADOW_PERIODS [0:5] = '{250.0, 154.799, 62.5, 38.462, 25.0, 12.121};
+
+    task automatic run_shadow_reset_write();
+        logic [8:0] hsync;
+        shadow_bring_up(SHADOW_PERIODS[0]);
+        shadow_delay = RESET_DELAY;
+        for (int k = 0; k < 6; k++) begin
+            pix_period = SHADOW_PERIODS[k];
+            shadow_name = $sformatf("%.2f MHz, OUT_HSYNC written after a reset of %0d cycles", 1.0e3 / pix_period, 3 + k);
+            hsync = k % 2 == 0 ? 9'h10C + 9'(k) : 9'h011 + 9'(k);
+            shadow_measure();
+            shadow_reset(3 + k, 1'b1, hsync);
+        end
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -3475,6 +3774,9 @@ module vdb_review_tb;
             "tri_slice_init": run_tri_slice_init();
             "status_reset_rounds": run_status_reset_rounds();
             "step_filter": run_step_filter();
+            "shadow_reset_odd": run_shadow_reset_odd();
+            "shadow_reset_even": run_shadow_reset_even();
+            "shadow_reset_write": run_shadow_reset_write();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
