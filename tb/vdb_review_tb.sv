@@ -3434,6 +3434,8 @@ module vdb_review_tb;
     // Lines repeat at the line period, so a tolerance of one and a half clocks also tells the reset
     // delay from a delay of 4 at 4 MHz, where the two lie 2.2 clocks apart modulo a line
     localparam real SHADOW_LAG_CLOCKS = 1.5;
+    localparam real SHADOW_BASE_CLOCKS = 20.0;
+    localparam real SHADOW_BASE_NS = 500.0;
     localparam int RESET_DELAY = 256;
     localparam logic [8:0] RESET_HSYNC = 9'h016;
     localparam logic [4:0] RESET_VSYNC = 5'h05;
@@ -3629,6 +3631,11 @@ module vdb_review_tb;
         shadow_base = shadow_base_sum / real'(shadow_base_count);
         $display("BENCH NOTE %0t: %s: pix_de %.1f ns after the timing edge beyond OUT_DELAY %0d, over %0d lines",
                  $realtime, shadow_name, shadow_base, shadow_delay, shadow_base_count);
+
+        // About 8 clocks and 150 ns at every pixel clock, so a longer lag means another delay in force
+        if (shadow_base > SHADOW_BASE_CLOCKS * pix_period + SHADOW_BASE_NS)
+            fail($sformatf("%s: pix_de %.0f ns after the timing edge beyond OUT_DELAY %0d before the reset, so that delay is not in force",
+                           shadow_name, shadow_base, shadow_delay));
     endtask
 
     // Core reset of a few cycles in a line, with OUT_HSYNC written in the first cycle after the
@@ -3706,19 +3713,26 @@ module vdb_review_tb;
     endtask
 
     // OUT_HSYNC written in the first cycle after the release, at pixel clocks from 4 to 82.5 MHz,
-    // with the reset set in force before each reset
+    // after an odd and after an even number of transfers at each. The reset values are written
+    // before each reset, so that each round starts from them, and OUT_HSYNC once more for the odd
+    // count.
     localparam real SHADOW_PERIODS [0:5] = '{250.0, 154.799, 62.5, 38.462, 25.0, 12.121};
 
     task automatic run_shadow_reset_write();
         logic [8:0] hsync;
+        int cycles;
         shadow_bring_up(SHADOW_PERIODS[0]);
-        shadow_delay = RESET_DELAY;
-        for (int k = 0; k < 6; k++) begin
-            pix_period = SHADOW_PERIODS[k];
-            shadow_name = $sformatf("%.2f MHz, OUT_HSYNC written after a reset of %0d cycles", 1.0e3 / pix_period, 3 + k);
-            hsync = k % 2 == 0 ? 9'h10C + 9'(k) : 9'h011 + 9'(k);
+        for (int k = 0; k < 12; k++) begin
+            pix_period = SHADOW_PERIODS[k / 2];
+            cycles = 3 + k % 6;
+            shadow_name = $sformatf("%.2f MHz, %s transfer count, OUT_HSYNC written after a reset of %0d cycles",
+                                    1.0e3 / pix_period, k % 2 == 0 ? "odd" : "even", cycles);
+            hsync = k % 2 == 0 ? 9'h10C + 9'(k / 2) : 9'h01A + 9'(k / 2);
+            shadow_program(RESET_DELAY, RESET_HSYNC, RESET_VSYNC);
+            if (k % 2 == 0)
+                shadow_write(PINS_OUT_HSYNC, 32'(RESET_HSYNC));
             shadow_measure();
-            shadow_reset(3 + k, 1'b1, hsync);
+            shadow_reset(cycles, 1'b1, hsync);
         end
     endtask
 
