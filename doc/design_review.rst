@@ -9,7 +9,7 @@ fixed by a metal-only ECO on the base layers of release 1.2, as patches in
 ``eco/``, and release 2.0 folds both into ``rtl/``. R-5 is fixed in the base
 layers of release 1.2. A review case of release 2.0 added R-8, and a test of
 release 2.2 at its ports added R-9 to R-19, which release 2.3 fixes in its
-base layers. The test-mode models and the capture simulation of release 1.3
+base layers, and a test of release 2.3 at its ports added R-20. The test-mode models and the capture simulation of release 1.3
 found R-6 and R-7 in the constraints. Release 1.3 kept the layout of release
 1.2 and fixed both in the hand-off views only, and release 2.0 fixes them in
 the layout's own constraints. Each row gives the failing case, its severity,
@@ -353,3 +353,22 @@ the fix and the test or run that covers it.
      - The test uses the slice level in force, ``SLICE_INIT`` until the
        levels are valid again.
      - Runs ``+case=loops_new_source`` and ``+case=loops_new_manual``.
+   * - R-20
+     - VGA60 on the pins, ``clk_pix`` at 6.46 MHz, an odd number of shadow
+       transfers, then a core reset of 3 to 8 cycles. The reset cleared the
+       request toggle, and the pixel side's receiver saw that change a clock
+       before it saw the core in reset, so it took the all-zero word. The set
+       that the core sent a few cycles after the release reached the pixel
+       side while it still saw the core in reset, and was dropped. After the
+       next frame start the syncs stopped and the read delay fell to 4. After
+       an even number the old set stayed. Every run at 23.4 MHz or below lost
+       the reset set.
+     - high
+     - The pixel side's ``core_ready`` is synchronized back, and the core
+       takes the pixel side as ready only after a low and then a high sample
+       of it since its own reset. The shadow and status receivers stop on the
+       unregistered reset flag and take the request through a third stage.
+       Five core flops and two pixel flops.
+     - Runs ``+case=shadow_reset_odd``, ``+case=shadow_reset_even`` and
+       ``+case=shadow_reset_write`` (4 to 82.5 MHz, a write in the first
+       cycle after the release).

@@ -246,6 +246,11 @@ A write during a transfer in flight is held and sent when that transfer ends,
 so the pixel side always ends with the last written values. A write in the
 cycle in which a transfer is taken leaves the old values in that transfer
 and sends the new ones next. After a pixel reset the set is sent again.
+After a core reset the pixel side takes no word at the reset itself, and the
+core sends its set only once the pixel side has seen that reset and left it.
+The set carries the reset values and any write since the release, so a write
+in the first cycle after the release is active from the next output frame
+start.
 
 Line 1 of a field comes out before the frame start, which is flagged on line
 2, so it is timed by the set in force before that frame start, which after a
@@ -289,8 +294,9 @@ whose descriptor was sent after the reset is due. The core's copies of
 ``OUT_LINES`` and ``ERROR_COUNTS`` read 0 after a core reset until the pixel
 side's next status word brings back its running totals. ``OUT_DELAY``,
 ``OUT_HSYNC`` and ``OUT_VSYNC`` return to their reset values, which are sent to
-the pixel side and become active at its next output frame start. Until then
-the pixel side keeps its set. While BIST holds the read
+the pixel side and become active at its next output frame start, whatever
+the pixel clock and the number of transfers before the reset. Until then the
+pixel side keeps its set. While BIST holds the read
 side no line starts either: ``pix_de`` stays low, a sync pulse in progress
 ends at its full width, ``pix_vsync`` keeps its level until the next line
 start and ``pix_field`` keeps the field of the last line.
@@ -434,6 +440,8 @@ in the same cycle                  the edge; the event sets it
 W1C of a sticky bit and its event  the event wins and the bit stays set
 in the same cycle
 request while the core is in reset ignored; taken after release if still high
+write to a shadow register in the  active at the next output frame start,
+first cycle after a core reset     with the reset values of the others
 ``mbist_en`` during traffic        the current line is cut, BIST starts once
                                    both ports are idle
 ``mbist_en`` lowered while         BIST ends when the clock runs again; the

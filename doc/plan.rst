@@ -432,6 +432,8 @@ pixel to core      status (underflow and tag error  toggle handshake, held data
                    counts, line count, BIST result)
 pixel to core      pixel clock heartbeat            two-flop synchronizer
 pixel to core      pixel reset state, BIST_EN       two-flop synchronizers
+pixel to core      core reset state as the pixel    two-flop synchronizer
+                   side sees it (``core_ready``)
 pins to both       ``mbist_en``                     two-flop synchronizers
 pins               ``rst_core_n``, ``rst_pix_n``    reset synchronizers
 ================== ================================ ==========================
@@ -457,7 +459,15 @@ transfer while the logic behind it is in reset.
   status word brings back its running totals. The reset values of
   ``OUT_DELAY``, ``OUT_HSYNC`` and ``OUT_VSYNC`` are sent to the pixel side and
   become active at its next output frame start, and until then the pixel side
-  keeps its set.
+  keeps its set. The pixel side's ``core_ready`` is synchronized back into
+  the core, and the core takes the pixel side as ready only after it has
+  sampled it low and then high since its own reset. The core therefore sends
+  nothing until the pixel side has seen the reset and left it, which takes
+  four pixel clocks and a few core cycles (up to about 1 us at 4 MHz). The synchronizer resets to 1, so only a real sample
+  counts as the low. Even the shortest core reset keeps ``core_ready`` low for
+  at least three pixel clocks (36 ns at 82.5 MHz, over four core cycles), and
+  a pixel clock stopped during the reset holds the core until it runs again
+  and the pixel side has seen the reset.
 * Pixel reset. The pixel side returns to its reset state: outputs low, queue
   empty, BIST idle. The core sees the synchronized reset state, drops a
   pending descriptor or shadow transfer, keeps writing the FIFO, and sends
@@ -489,6 +499,28 @@ transfer while the logic behind it is in reset.
 
 A receiver leaving reset loads its request detector from the synchronized
 request level, never from zero, so a release makes no phantom transfer.
+
+A reset also clears the sender's request toggle, which after an odd number
+of transfers is a change, in the same instant as it sets the reset flag in
+the other domain. The shadow and status receivers stop on the flag as it
+leaves its two-flop synchronizer and take the request through three stages,
+so the cleared request reaches the detector no earlier than the flag even if
+the two synchronizers resolve an edge apart. The descriptor receiver keeps
+two request stages, because the link epoch check is timed against them. It
+stops on the same unregistered flag, so a cleared descriptor can only be
+taken when its synchronizer resolves an edge ahead of the flag's, and the
+flush on ``core_ready`` then drops it within two pixel clocks, before a line
+can start from it.
+
+After a pixel reset the status word is sent on the fourth pixel clock after
+the release at the earliest (48.5 ns at 82.5 MHz). The core's status
+receiver stops following within about six core cycles of the release (52
+ns, with the pixel reset flag resolving late), and a request needs three
+core edges to reach it, so the first word is taken with about 20 ns to spare
+at the fastest pixel clock. After a core reset the same word is sent no
+earlier than the fifth pixel clock after the release, while the status
+receiver has settled on the request level of the first core edge. Both
+orders hold for any pixel clock below the core clock.
 
 Memory BIST
 -----------

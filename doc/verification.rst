@@ -68,8 +68,8 @@ Review bench
 
 The review bench (``tb/vdb_review_tb.sv``) stands beside the locked bench
 and drives the block through the same source model (``tb/video_source.sv``).
-It covers R-3 to R-5 and R-8 to R-19 of the design review, the manual gains,
-a core reset right after a reported drop and the step at lock, in 34 runs,
+It covers R-3 to R-5 and R-8 to R-20 of the design review, the manual gains,
+a core reset right after a reported drop and the step at lock, in 39 runs,
 each chosen with ``+case=NAME``. Cases that the source can't draw (pins with
 a displaced or missing edge, pulses added to channel 0, other levels) drive
 the ADC pins from the bench's own stimulus, which starts from the source's
@@ -262,6 +262,29 @@ case                     what it checks
 ``loops_new_manual``     The same with the loops off. ``LEVELS`` as before, and
                          ``OFFSET0`` and ``GAIN_NOW`` must stay at 0 and 1,024
                          (R-19).
+``shadow_reset_odd``     VGA60 on the pins at 6.46 MHz, fields of 12 lines
+                         written from line 2, with ``OUT_DELAY`` 65,
+                         ``OUT_HSYNC`` 0x10 and ``OUT_VSYNC`` 0x11 written and
+                         ``OUT_HSYNC`` written once more, five shadow transfers
+                         since the reset. A core reset of 3 cycles, and after
+                         the same writes one of 8, each followed by the other
+                         registers. From the first output frame start after
+                         the reset to the third, every ``pix_hsync`` pulse must
+                         be 22 clocks active low from a line start, every
+                         ``pix_vsync`` pulse 5 line starts active low from a
+                         frame start, and every written line must start 256
+                         clocks after its source line's timing edge, less the
+                         lag measured before the reset, within 1.5 clocks
+                         (R-20).
+``shadow_reset_even``    The same at 16 MHz with ``OUT_DELAY`` 120 and
+                         ``OUT_HSYNC`` 0x0F, four transfers and a reset of 4
+                         cycles (R-20).
+``shadow_reset_write``   ``OUT_HSYNC`` written in the first cycle after a core
+                         reset of 3 to 8 cycles, at 4, 6.46, 16, 26, 40 and
+                         82.5 MHz in turn, each after an odd and after an even
+                         number of transfers, with widths of 12 to 31 clocks
+                         of either polarity. The same checks with that
+                         ``OUT_HSYNC`` (R-20).
 ======================== ======================================================
 
 The cases run in three places. ``make review-rtl`` runs all of them on
@@ -282,7 +305,9 @@ cases pass on the final netlist, and ``make review-rtl`` passes all of them
 on ``rtl/``. On the RTL of release 2.2 the 23 cases of R-9 to R-19 fail, and
 the nine earlier cases, ``line_rate_change``, ``tri_slice_init``,
 ``status_reset_rounds`` and ``step_filter`` pass. ``runs/r16_release_2_3.rst``
-gives the first error of each failing case.
+gives the first error of each failing case. The three cases of R-20 fail on
+the RTL of release 2.3 (``shadow_reset_write`` in every round from 4 to 26
+MHz) and pass on ``rtl/``.
 
 The two tables give the results of the cases on the RTL and netlists of
 releases up to 2.0. A case that was not yet in the bench
@@ -482,15 +507,13 @@ These weaknesses were found by reasoning or by probes and are not yet closed.
   that the pixel side reads without a synchronizer. In a sweep outside the
   bench, stops of 62 to 65 core cycles could go unnoticed and gave a start
   on the third edge, as an unnoticed stop does.
-* After an odd number of shadow transfers a core reset makes the pixel side
-  take an all-zero output timing set. The reset clears the request toggle
-  while the pixel side still sees the core ready, and the set sent again at
-  the release arrives while it sees the core in reset and is dropped. After
-  the next output frame start ``pix_hsync`` and ``pix_vsync`` stay inactive
-  and the read delay falls to 4 clocks. ``status_reset`` passes because its
-  transfer count is even, and ``vsync_reset_pulse`` writes ``OUT_DELAY``,
-  ``OUT_HSYNC`` and ``OUT_VSYNC`` again after its reset. This was seen in a
-  probe of the pixel-side receiver and is not fixed.
+* The shadow and status receivers stop on the unregistered reset flag and
+  take the request through a third stage, so that a request cleared by a
+  reset never beats the flag. A simulation resolves both synchronizers at
+  the same edge, so no case fails without these, and the cases of R-20 cover
+  only the set sent after the release. A descriptor cleared by a core reset
+  could still be taken when its synchronizer resolves first, and is then
+  dropped by the flush, which the bench cannot see either.
 * A change between an interlaced format and the progressive one of twice its
   line rate (480i to 480p, 1080i60 to 1080p60) never unlocks: each old line
   then holds one rejected edge at half a line and matches, as the equalizing
