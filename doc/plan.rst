@@ -463,11 +463,12 @@ transfer while the logic behind it is in reset.
   the core, and the core takes the pixel side as ready only after it has
   sampled it low and then high since its own reset. The core therefore sends
   nothing until the pixel side has seen the reset and left it, which takes
-  four pixel clocks and a few core cycles (up to about 1 us at 4 MHz). The synchronizer resets to 1, so only a real sample
-  counts as the low. Even the shortest core reset keeps ``core_ready`` low for
-  at least three pixel clocks (36 ns at 82.5 MHz, over four core cycles), and
-  a pixel clock stopped during the reset holds the core until it runs again
-  and the pixel side has seen the reset.
+  four pixel clocks and a few core cycles (up to about 1 us at 4 MHz). The
+  synchronizer resets to 1, so only a real sample counts as the low. Even the
+  shortest core reset keeps ``core_ready`` low for at least three pixel
+  clocks (36 ns at 82.5 MHz, over four core cycles), and a pixel clock
+  stopped during the reset holds the core until it runs again and the pixel
+  side has seen the reset.
 * Pixel reset. The pixel side returns to its reset state: outputs low, queue
   empty, BIST idle. The core sees the synchronized reset state, drops a
   pending descriptor or shadow transfer, keeps writing the FIFO, and sends
