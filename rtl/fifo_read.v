@@ -9,6 +9,7 @@ module fifo_read (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         core_in_reset,
     input  wire         core_ready,
 
     // descriptor link and write pointer from the core
@@ -57,7 +58,12 @@ module fifo_read (
     assign flush = !core_ready || read_stop || epoch_stale;
 
     // descriptor receive
-    // Only the parity bit of the line number is checked on this side.
+    // Only the parity bit of the line number is checked on this side. The
+    // detector stops on the unregistered core reset flag. Its request keeps
+    // two stages, because the epoch check below is timed against them. A
+    // word that the core reset clears can then be taken if its synchronizer
+    // resolves an edge before the flag's, and the flush on core_ready drops
+    // it two clocks later at most, before any line can start from it.
     wire        desc_received;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] desc_word;
@@ -65,11 +71,12 @@ module fifo_read (
     wire        desc_current;
 
     handshake_rx #(
-        .WIDTH(36)
+        .WIDTH         (36),
+        .REQUEST_STAGES(2)
     ) u_desc_rx (
         .clk       (clk),
         .rst_n     (rst_n),
-        .peer_ready(core_ready),
+        .peer_ready(!core_in_reset),
         .req_toggle(desc_req_toggle),
         .data_held (desc_held),
         .ack_toggle(desc_ack_toggle),
