@@ -29,4 +29,5 @@ plusargs = ["+case=clock_stop", "+case=clock_stop_close", "+case=clock_stop_one"
             "+case=hsync_flip_lock", "+case=clock_stop_due", "+case=relock_field", "+case=cp_four_lines",
             "+case=cp_every_line", "+case=broad_end_overshoot", "+case=broad_end_noise", "+case=broad_end_loops",
             "+case=tri_slice_init", "+case=status_reset_rounds", "+case=step_filter",
-            "+case=vsync_inside_pulse", "+case=vsync_before_pulse"]
+            "+case=vsync_inside_pulse", "+case=vsync_before_pulse",
+            "+case=shadow_reset_odd", "+case=shadow_reset_even", "+case=shadow_reset_write"]
