@@ -1,7 +1,9 @@
 // Format detector. Accepted line edges give the line period, which is
 // matched against every entry of the format table in a short scan after each
 // edge. A state machine locks after LOCK_LINES matching lines in a row and
-// unlocks after four misses or a gap of twice the period. A broad pulse
+// unlocks after four misses, a gap of twice the period or twelve matching
+// lines in a row that each hold one rejected edge at half the period. A broad
+// pulse
 // restarts the count, because the half-line pulses around it look like a
 // progressive format. Broad pulses also give the field order, the lines per
 // field and the start of each field.
@@ -51,6 +53,8 @@ module format_detector (
     localparam STATE_FORCE_WAIT = 2'd2;
     localparam STATE_FORCED     = 2'd3;
 
+    localparam HALF_RUN_LIMIT = 4'd12;
+
     reg [1:0] state;
 
     assign locked = (state == STATE_LOCKED) || (state == STATE_FORCED);
@@ -63,12 +67,20 @@ module format_detector (
     reg [26:0] interval;
     reg        interval_ready;
     reg        rejected_seen;
+    reg        half_line;
 
     // Edge acceptance, equalizing and serration edges rejected once locked
     wire [26:0] since_last   = edge_time - last_time;
     wire [26:0] past_reject  = edge_time - reject_until;
     wire        accept       = edge_valid && !(locked && past_reject >= 27'h4000000);
     wire        rejected     = edge_valid && !accept;
+
+    // First rejected edge of a line, half a period after the accepted one within a sixteenth
+    wire [15:0] since_samples = since_last[21:6];
+    wire [15:0] half_low      = {1'b0, period[15:1]} - {4'd0, period[15:4]};
+    wire [15:0] half_high     = {1'b0, period[15:1]} + {4'd0, period[15:4]};
+    wire        half_edge     = rejected && !rejected_seen && since_last[26:22] == 5'd0
+                                && since_samples >= half_low && since_samples < half_high;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -82,6 +94,7 @@ module format_detector (
             interval        <= 27'd0;
             interval_ready  <= 1'b0;
             rejected_seen   <= 1'b0;
+            half_line       <= 1'b0;
         end else begin
             line_edge_valid <= accept;
             interval_ready  <= accept && have_last;
@@ -93,8 +106,10 @@ module format_detector (
                 line_kind      <= edge_kind;
                 interval       <= since_last;
                 rejected_seen  <= 1'b0;
+                half_line      <= 1'b0;
             end else if (rejected) begin
                 rejected_seen  <= 1'b1;
+                half_line      <= half_edge;
             end
             reject_until    <= last_time + {5'd0, reject_distance};
         end
@@ -262,6 +277,7 @@ module format_detector (
     reg [3:0] candidate;
     reg [7:0] match_count;
     reg [1:0] miss_count;
+    reg [3:0] half_run;
 
     wire [1:0] table_sync_type;
 
@@ -280,6 +296,25 @@ module format_detector (
     wire [7:0] count_step  = (match_count == 8'hFF) ? match_count : match_count + 8'd1;
     wire [7:0] count_next  = !result_found ? 8'd0 : same_entry ? count_step : 8'd1;
     wire       format_hit  = result_found && result_index == format_index;
+    wire       half_end    = result_valid && format_hit && half_run == HALF_RUN_LIMIT;
+
+    // Matching lines in a row whose only rejected edge lies at half the period.
+    // A source at twice the line rate (1080i60 to 1080p60, 480i to 480p) puts
+    // such an edge into every line, and legal sources only into a vertical
+    // interval, at most the nine equalizing and serration lines of a 525-line
+    // field (five a field in the testbench source), so lock ends at the twelfth.
+    // Pseudo-sync lines hold several rejected edges and end a run.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_run <= 4'd0;
+        end else if (state != STATE_LOCKED) begin
+            half_run <= 4'd0;
+        end else if (accept) begin
+            half_run <= half_line ? half_run + 4'd1 : 4'd0;
+        end else if (result_valid && !format_hit) begin
+            half_run <= 4'd0;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -311,7 +346,7 @@ module format_detector (
                     if (force_format) begin
                         state        <= STATE_FORCE_WAIT;
                         format_index <= force_index;
-                    end else if (line_timeout) begin
+                    end else if (line_timeout || half_end) begin
                         state       <= STATE_SEARCH;
                         match_count <= 8'd0;
                     end else if (result_valid || guard_miss) begin
