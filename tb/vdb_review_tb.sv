@@ -3423,6 +3423,164 @@ module vdb_review_tb;
         step_against_period("720p60 with lines 0.1% longer", htotal);
     endtask
 
+    // An interlaced format locked, then the progressive one of twice its line rate with the same
+    // levels, from 0.37 of a line. Every other new edge falls at half the old period, inside the
+    // guard, so each old line matches with one rejected edge, as a line of an interlaced vertical
+    // interval does. The new fields are long, so no broad pulse comes before the unlock, which
+    // the twelfth such line in a row gives about 25 new lines in. Lock must be off within 30 new
+    // lines and come back on the new format before its first field starts.
+    localparam int DOUBLE_OLD_FIELD_LINES = 12;
+    localparam int DOUBLE_NEW_FIELD_LINES = 80;
+    localparam int DOUBLE_FIRST_FIELD = 50;
+    localparam int DOUBLE_UNLOCK_LINES = 30;
+    localparam int DOUBLE_RELOCK_LINES = 12;
+
+    task automatic rate_double(input string old_name, input int old_format, input string new_name, input int new_format,
+                               input int sync);
+        logic [31:0] value;
+        logic [31:0] period;
+        int unlocked;
+        int first_new;
+        int unlock_line;
+        watchdog_ns = 8.0e6;
+        start_source(old_format, DOUBLE_OLD_FIELD_LINES, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(CONTROL, CONTROL_CHANNEL0);
+        wait_lock(old_format, sync, 3 * DOUBLE_OLD_FIELD_LINES);
+        if (errors > 0)
+            return;
+
+        // Two fields in lock, with both vertical intervals
+        count_unlocked_lines(old_format, 2 * DOUBLE_OLD_FIELD_LINES, unlocked);
+        if (unlocked > 0)
+            fail($sformatf("%s: lock lost in %0d of %0d lines before the change, first in line %0d of its field, STATUS 0x%0h",
+                           old_name, unlocked, 2 * DOUBLE_OLD_FIELD_LINES,
+                           source.log_line[unlocked_first_line % source.LOG_LINES], unlocked_first_status));
+
+        // Change, and the lines until lock is off
+        wait_line_fraction(0.37);
+        start_source(new_format, DOUBLE_NEW_FIELD_LINES, DOUBLE_FIRST_FIELD);
+        while (source.log_format[source.line_global % source.LOG_LINES] != new_format)
+            wait_cycles(10);
+        first_new = source.line_global;
+        unlock_line = -1;
+        while (source.line_global < first_new + DOUBLE_UNLOCK_LINES) begin
+            reg_read(STATUS, value);
+            if (!(value[1] && value[5:2] == 4'(old_format))) begin
+                unlock_line = source.line_global - first_new;
+                break;
+            end
+            wait_cycles(200);
+        end
+        if (unlock_line < 0) begin
+            reg_read(LINE_PERIOD, period);
+            fail($sformatf("still locked on %s %0d lines into %s at twice its line rate, STATUS 0x%0h, LINE_PERIOD %.2f samples",
+                           old_name, DOUBLE_UNLOCK_LINES, new_name, value, real'(period[21:0]) / 64.0));
+            return;
+        end
+        $display("BENCH NOTE %0t: %s from source line %0d, %s lock off in new line %0d, STATUS 0x%0h", $realtime, new_name,
+                 first_new, old_name, unlock_line, value);
+        wait_lock(new_format, sync, DOUBLE_RELOCK_LINES);
+        reg_read(STATUS, value);
+        $display("BENCH NOTE %0t: %s locked in new line %0d, STATUS 0x%0h", $realtime, new_name,
+                 source.line_global - first_new, value);
+    endtask
+
+    task automatic run_rate_double_tri();
+        rate_double("1080i60", FORMAT_1080I60, "1080p60", FORMAT_1080P60, SYNC_TRI);
+    endtask
+
+    task automatic run_rate_double_bi();
+        rate_double("480i", 0, "480p", FORMAT_480P, SYNC_BI);
+    endtask
+
+    // 480i locked, then pulses to the sync tip at half a line on lines 5 to 8 of every field 1, so
+    // that with the source's own broad pulses lines 0 to 8 each hold one edge at half the period,
+    // as the nine equalizing and serration lines of a 525-line field do. Each pulse is 540
+    // samples, half a sync pulse. Lock must hold over four fields, two of them field 1.
+    localparam int EQUALIZING_FIRST_LINE = 5;
+    localparam int EQUALIZING_LAST_LINE = 8;
+    localparam int EQUALIZING_LENGTH = 540;
+    localparam int EQUALIZING_FIELDS = 4;
+
+    bit equalizing_on = 0;
+    bit equalizing_previous = 0;
+    int equalizing_pulses = 0;
+
+    function automatic bit equalizing_level(input longint index);
+        int line;
+        int slot;
+        real tau;
+        line = source.line_global;
+        while (source.line_logged(line) && source.log_edge[line % source.LOG_LINES] > real'(index))
+            line--;
+        if (!source.line_logged(line))
+            return 0;
+        slot = line % source.LOG_LINES;
+        if (source.log_field[slot] != 1 || source.log_line[slot] < EQUALIZING_FIRST_LINE
+            || source.log_line[slot] > EQUALIZING_LAST_LINE)
+            return 0;
+        tau = real'(index) - source.log_edge[slot] - source.line_samples / 2.0;
+        return tau >= 0.0 && tau < real'(EQUALIZING_LENGTH);
+    endfunction
+
+    // Own stimulus: the source's pins of the last edge, with the pulses laid over channel 0
+    task automatic equalizing_drive();
+        logic [59:0] sample;
+        longint index;
+        bit level0;
+        bit level1;
+        forever begin
+            @(posedge clk_core);
+            sample = adc_sample;
+            index = 2 * (source.cycle - 1);
+            level0 = equalizing_on && equalizing_level(index);
+            level1 = equalizing_on && equalizing_level(index + 1);
+            if (level0)
+                sample[9:0] = 10'(PSEUDO_TIP);
+            if (level1)
+                sample[19:10] = 10'(PSEUDO_TIP);
+            if ((level0 && !equalizing_previous) || (level1 && !level0))
+                equalizing_pulses++;
+            equalizing_previous = level1;
+            own_sample <= sample;
+            own_hsync <= adc_hsync;
+            own_vsync <= adc_vsync;
+        end
+    endtask
+
+    task automatic run_equalizing_nine();
+        int unlocked;
+        int watched;
+        watchdog_ns = 8.0e6;
+        own_drive = 1;
+        fork
+            equalizing_drive();
+        join_none
+        start_source(0, DOUBLE_OLD_FIELD_LINES, 8);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(CONTROL, CONTROL_CHANNEL0);
+        wait_lock(0, SYNC_BI, 3 * DOUBLE_OLD_FIELD_LINES);
+        if (errors > 0)
+            return;
+        while (source.line_in_field != 0)
+            wait_lines(1);
+        watched = EQUALIZING_FIELDS * DOUBLE_OLD_FIELD_LINES;
+        equalizing_pulses = 0;
+        equalizing_on = 1;
+        count_unlocked_lines(0, watched, unlocked);
+        equalizing_on = 0;
+        $display("BENCH NOTE %0t: 480i: %0d half-line pulses in %0d fields, %0d of %0d lines unlocked", $realtime,
+                 equalizing_pulses, EQUALIZING_FIELDS, unlocked, watched);
+        if (equalizing_pulses < EQUALIZING_FIELDS / 2 * (EQUALIZING_LAST_LINE - EQUALIZING_FIRST_LINE + 1))
+            fail($sformatf("480i: only %0d half-line pulses driven in %0d fields", equalizing_pulses, EQUALIZING_FIELDS));
+        if (unlocked > 0)
+            fail($sformatf("480i: lock lost in %0d of %0d lines with nine lines of half-line edges in each field 1, first in line %0d of its field, STATUS 0x%0h",
+                           unlocked, watched, source.log_line[unlocked_first_line % source.LOG_LINES], unlocked_first_status));
+    endtask
+
     initial begin
         string name;
         $timeformat(-9, 1, " ns", 10);
@@ -3475,6 +3633,9 @@ module vdb_review_tb;
             "tri_slice_init": run_tri_slice_init();
             "status_reset_rounds": run_status_reset_rounds();
             "step_filter": run_step_filter();
+            "rate_double_tri": run_rate_double_tri();
+            "rate_double_bi": run_rate_double_bi();
+            "equalizing_nine": run_equalizing_nine();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
