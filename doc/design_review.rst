@@ -353,3 +353,16 @@ the fix and the test or run that covers it.
      - The test uses the slice level in force, ``SLICE_INIT`` until the
        levels are valid again.
      - Runs ``+case=loops_new_source`` and ``+case=loops_new_manual``.
+   * - R-21
+     - 1080i60 tri-level, ``LOCK_LINES`` 3, locked on format 6, then 1080p60
+       with the same levels (or 480i locked, then 480p). The half-line guard
+       rejected every other new edge, so each pair of new lines made one line
+       that matched the old period with one rejected edge, which cleared the
+       misses. Lock and the old format held for good, with ``LINE_PERIOD`` at
+       two new lines.
+     - high
+     - Lock ends at the twelfth matching line in a row whose only rejected
+       edge lies at half the period, within a sixteenth of it, above the nine
+       such lines of a 525-line field. Five core flops.
+     - Runs ``+case=rate_double_tri``, ``+case=rate_double_bi`` and
+       ``+case=equalizing_nine``, and ``+case=pseudo_sync``.

@@ -244,10 +244,21 @@ that matches clears the misses, whatever edges were rejected inside it, so the
 pseudo-sync pulses of a copy-protected source never unlock it. A source that
 changes to a format of one and a half times the line rate (720p60 to 1080p60)
 gives two misses for every two of its lines and unlocks within four of its
-lines outside its vertical interval. A forced format counts as locked only on
-edges of its own sync type. Interlace is measured only while locked. At each
-field start in lock the flag is set when that field or the one before it in
-the same lock is a field 1, and cleared otherwise. A field seen before the
+lines outside its vertical interval. A source that changes to the progressive
+format of twice its line rate (1080i60 to 1080p60, 480i to 480p) puts one
+edge at half the period into every line, and each of those lines matches.
+Lock therefore also ends at the twelfth matching line in a row that holds
+exactly one rejected edge, lying half a period after the line's accepted edge
+within a sixteenth of the period. A line without such an edge, with a
+second rejected edge or that does not match ends the run. A legal source has
+these lines only in its vertical interval, and the nine equalizing and
+serration lines of a 525-line field are the longest run among the table's
+formats. A pseudo-sync line holds several rejected edges, so copy protection
+next to the vertical interval does not lengthen a run. Such a change unlocks
+about 25 lines of the new format after it. A forced format counts as locked
+only on edges of its own sync type. Interlace is measured only while locked.
+At each field start in lock the flag is set when that field or the one
+before it in the same lock is a field 1, and cleared otherwise. A field seen before the
 lock does not count, and unlock clears the flag. Lines per field, interlace
 and field are measured and reported. They set the vertical window and the
 tags, not the match.

@@ -237,6 +237,19 @@ case                     what it checks
                          off within 12 lines and come back on 1080p60, so the
                          mend of R-16 keeps the unlock of a change to one and a
                          half times the line rate.
+``rate_double_tri``      1080i60 tri-level on channel 0 (sync source 1), blank
+                         at ADC code 280, sync 256 codes deep, ``LOCK_LINES``
+                         3, locked for two fields of 12 lines, then 1080p60
+                         from 0.37 of a line with the same levels and fields of
+                         80 lines. Lock on format 6 must be off within 30 new
+                         lines and come back on format 8 within 12 more (R-21).
+``rate_double_bi``       The same from 480i bi-level to 480p, formats 0 and 2
+                         (R-21).
+``equalizing_nine``      480i locked, with pulses to the sync tip, 540 samples
+                         long, at half a line on lines 5 to 8 of every field 1,
+                         so lines 0 to 8 hold one half-line edge each, as in a
+                         525-line field. No ``STATUS`` read over four fields
+                         may show the lock off or another format (R-21).
 ``loops_first_step``     480p bi-level, blank at ADC code 150, sync 100 deep,
                          ``LOCK_LINES`` 4 and ``CONTROL`` 0x1007. Lock must
                          hold over 240 lines, and blank and depth must reach
@@ -428,6 +441,16 @@ The bench has these known weaknesses:
 * ``clock_stop_due`` predicts a line's due edge from measured lags to about
   one clock and does not read ``STATUS[13]``. ``line_rate_change`` allows 12
   lines for the unlock, and the block takes 11.
+* ``rate_double_tri`` and ``rate_double_bi`` allow 30 new lines for the
+  unlock, and the block takes 25, with no broad pulse of the new source before
+  the relock. The source draws five half-line lines a field in every
+  interlaced format (field 1 of 480i and 576i, field 0 of 1080i50 and
+  1080i60) and in every field of 720p and 1080p, so only
+  ``equalizing_nine`` reaches the nine lines of a 525-line field, with
+  rectangular pulses and in field 1 only. A copy of the RTL that ends lock at
+  the ninth such line fails it and one that ends at the tenth passes. In
+  ``pseudo_sync`` the pulse lines 5 to 8 hold four to six rejected edges each
+  and follow the five half-line lines of field 1 directly.
 * ``loops_loss_init`` fails on the release 2.2 RTL through R-17 first. That
   the slicer needs its three-edge delay was seen only on a copy of the RTL
   without it, where the case fails. No case steps ``AGC_DEPTH`` in
@@ -491,10 +514,6 @@ These weaknesses were found by reasoning or by probes and are not yet closed.
   transfer count is even, and ``vsync_reset_pulse`` writes ``OUT_DELAY``,
   ``OUT_HSYNC`` and ``OUT_VSYNC`` again after its reset. This was seen in a
   probe of the pixel-side receiver and is not fixed.
-* A change between an interlaced format and the progressive one of twice its
-  line rate (480i to 480p, 1080i60 to 1080p60) never unlocks: each old line
-  then holds one rejected edge at half a line and matches, as the equalizing
-  lines of the interlaced format do.
 * A single missing HS edge in lock gives a phase error of a line, past the
   1,024-sample bound, so the loop drops to the last measured line and one
   line runs at twice the step while lock holds. This is read from
