@@ -28,4 +28,5 @@ plusargs = ["+case=clock_stop", "+case=clock_stop_close", "+case=clock_stop_one"
             "+case=relock_numbering", "+case=vsync_cut_high", "+case=vsync_reset_pulse", "+case=hsync_high_lock",
             "+case=hsync_flip_lock", "+case=clock_stop_due", "+case=relock_field", "+case=cp_four_lines",
             "+case=cp_every_line", "+case=broad_end_overshoot", "+case=broad_end_noise", "+case=broad_end_loops",
-            "+case=tri_slice_init", "+case=status_reset_rounds", "+case=step_filter"]
+            "+case=tri_slice_init", "+case=status_reset_rounds", "+case=step_filter",
+            "+case=rate_double_tri", "+case=rate_double_bi", "+case=equalizing_nine"]
