@@ -374,6 +374,19 @@ the fix and the test or run that covers it.
      - Runs ``+case=shadow_reset_odd``, ``+case=shadow_reset_even`` and
        ``+case=shadow_reset_write`` (4 to 82.5 MHz, a write in the first
        cycle after the release).
+   * - R-21
+     - 1080i60 tri-level, ``LOCK_LINES`` 3, locked on format 6, then 1080p60
+       with the same levels (or 480i locked, then 480p). The half-line guard
+       rejected every other new edge, so each pair of new lines made one line
+       that matched the old period with one rejected edge, which cleared the
+       misses. Lock and the old format held for good, with ``LINE_PERIOD`` at
+       two new lines.
+     - high
+     - Lock ends at the twelfth matching line in a row whose only rejected
+       edge lies at half the period, within a sixteenth of it, above the nine
+       such lines of a 525-line field. Five core flops.
+     - Runs ``+case=rate_double_tri``, ``+case=rate_double_bi`` and
+       ``+case=equalizing_nine``, and ``+case=pseudo_sync``.
    * - R-22
      - XGA60 on the pins, VS active low for 6 lines in fields of 14,
        ``LOCK_LINES`` 2, locked and writing lines 2 to 4. A core reset of 5
