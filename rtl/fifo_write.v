@@ -17,6 +17,8 @@ module fifo_write (
     input  wire [10:0] vactive,
     input  wire        field_start,
     input  wire        field_id,
+    input  wire        vsync_tentative,
+    input  wire        vsync_confirmed,
     input  wire        locked,
     input  wire [19:0] pair_count,
     input  wire [19:0] mark_pair,
@@ -154,6 +156,23 @@ module fifo_write (
         end
     end
 
+    // A field that VS started tentatively after a core reset writes no line
+    // until it is confirmed. A cancelled one stays held to the next field
+    // start, which may come after the separator has moved on.
+    reg field_held;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            field_held <= 1'b0;
+        end else if (field_start) begin
+            field_held <= vsync_tentative && !vsync_confirmed;
+        end else if (vsync_tentative && vsync_confirmed) begin
+            field_held <= 1'b0;
+        end
+    end
+
+    wire next_write = window_enable && next_active && !field_held;
+
     // window of the line in progress
     reg  [11:0] line_hstart;
     reg  [12:0] line_hend;
@@ -166,7 +185,7 @@ module fifo_write (
     wire [12:0] use_hend   = line_start ? window_hend : line_hend;
     wire [12:0] use_hlast  = line_start ? window_hlast : line_hlast;
     wire [9:0]  use_base   = line_start ? write_pointer[9:0] : line_base;
-    wire        use_write  = line_start ? window_enable && next_active : line_write;
+    wire        use_write  = line_start ? next_write : line_write;
     wire        use_field  = line_start ? field_next : line_field;
     wire        use_parity = line_start ? next_number[0] : line_number[0];
 
@@ -186,7 +205,7 @@ module fifo_write (
             line_hend   <= window_hend;
             line_hlast  <= window_hlast;
             line_base   <= write_pointer[9:0];
-            line_write  <= window_enable && next_active;
+            line_write  <= next_write;
         end
     end
 
@@ -273,7 +292,7 @@ module fifo_write (
     end
 
     // line descriptor
-    wire [10:0] line_pairs = (window_enable && next_active) ? window_pairs : 11'd0;
+    wire [10:0] line_pairs = next_write ? window_pairs : 11'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

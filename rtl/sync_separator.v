@@ -25,7 +25,9 @@ module sync_separator (
     output reg  [26:0] edge_time,
     output reg  [1:0]  edge_kind,
     output reg         broad_valid,
-    output reg  [26:0] broad_time
+    output reg  [26:0] broad_time,
+    output reg         vsync_tentative,
+    output reg         vsync_confirmed
 );
 
     localparam KIND_BI     = 2'd1;
@@ -254,9 +256,11 @@ module sync_separator (
     // across a change of the edge used. A VS pulse of a few lines outlasts the
     // window, so VS is judged by its runs instead. A change starts a field when
     // the last run of the level that it enters is shorter than the run that it
-    // ends. The reset cuts the first run, which the second change would compare,
-    // so only the third change after the release and later ones can start a
-    // field. Runs saturate at 65,535 cycles, so two saturated runs start none.
+    // ends. Runs saturate at 65,535 cycles, so two saturated runs start none.
+    // The reset cuts the run before the first change, so that change starts a
+    // tentative field, which the second change confirms only if the run
+    // between them is strictly shorter than the cut run. The second change
+    // starts no field, and the rule above holds from the third on.
     wire hsync_pin      = hsync_delay[2];
     wire vsync_pin      = vsync_delay[2];
     wire window_end     = polarity_count == 12'd4095;
@@ -265,8 +269,10 @@ module sync_separator (
     wire hsync_change   = primed && hsync_pin != hsync_last;
     wire hsync_rise     = hsync_change && hsync_pin == hsync_active_high && hsync_measured && !hsync_settling;
     wire vsync_change   = primed && vsync_pin != vsync_last;
+    wire vsync_first    = vsync_change && vsync_changes == 2'd0;
     wire vsync_complete = vsync_changes == 2'd2;
-    wire vsync_rise     = vsync_change && vsync_complete && vsync_other < vsync_run;
+    wire vsync_rise     = vsync_first || (vsync_change && vsync_complete && vsync_other < vsync_run);
+    wire vsync_confirm  = vsync_change && vsync_changes == 2'd1 && vsync_run < vsync_other;
     wire pins_active    = hsync_idle_count != 13'h1FFF;
     wire use_pins       = (sync_source == SOURCE_PINS) || (sync_source == SOURCE_AUTO && pins_active);
 
@@ -283,6 +289,8 @@ module sync_separator (
             vsync_run         <= 16'd0;
             vsync_other       <= 16'd0;
             vsync_changes     <= 2'd0;
+            vsync_tentative   <= 1'b0;
+            vsync_confirmed   <= 1'b0;
         end else begin
             hsync_last        <= hsync_pin;
             vsync_last        <= vsync_pin;
@@ -316,6 +324,16 @@ module sync_separator (
                 end
             end else if (vsync_run != 16'hFFFF) begin
                 vsync_run <= vsync_run + 16'd1;
+            end
+
+            // Tentative field, until the next field start of either kind
+            if (use_pins && vsync_first) begin
+                vsync_tentative <= 1'b1;
+            end else if (use_pins ? vsync_rise : broad_now) begin
+                vsync_tentative <= 1'b0;
+            end
+            if (vsync_confirm) begin
+                vsync_confirmed <= 1'b1;
             end
         end
     end

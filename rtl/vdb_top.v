@@ -272,6 +272,8 @@ module vdb_top #(
     wire [1:0]  edge_kind;
     wire        broad_valid;
     wire [26:0] broad_time;
+    wire        vsync_tentative;
+    wire        vsync_confirmed;
     wire        line_edge_valid;
     wire [26:0] line_edge_time;
     wire        field_start;
@@ -305,7 +307,9 @@ module vdb_top #(
         .edge_time    (edge_time),
         .edge_kind    (edge_kind),
         .broad_valid  (broad_valid),
-        .broad_time   (broad_time)
+        .broad_time   (broad_time),
+        .vsync_tentative(vsync_tentative),
+        .vsync_confirmed(vsync_confirmed)
     );
 
     format_detector u_format_detector (
@@ -438,6 +442,8 @@ module vdb_top #(
         .vactive        (vactive),
         .field_start    (field_start),
         .field_id       (field_id),
+        .vsync_tentative(vsync_tentative),
+        .vsync_confirmed(vsync_confirmed),
         .locked         (locked),
         .pair_count     (pair_count),
         .mark_pair      (mark_pair),
