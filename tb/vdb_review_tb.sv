@@ -1116,6 +1116,10 @@ module vdb_review_tb;
         int slot;
         int first;
         int matched;
+        int first_slot;
+        int field_start;
+        int expected;
+        real after;
         bit pins_seen;
         pix_period = PIX_720P;
         hstart = 300;
@@ -1128,6 +1132,7 @@ module vdb_review_tb;
         source.chroma_blank = 520;
         start_source(FORMAT_720P60, 30, 8);
         reset_both();
+        vsync_mark();
         reg_write_word(LOCK_LINES, 32'd3);
         reg_write_word(STEP_OVERRIDE, 32'(step));
         reg_write_word(H_WINDOW, 32'((hactive << 16) | hstart));
@@ -1209,13 +1214,13 @@ module vdb_review_tb;
         end
 
         // Pixels with no offset, as the same source gives from reset. A line that does not fit is
-        // tried with the offsets that OFFSET0..2 read. VS has not changed since the reset, so the
-        // first XGA60 pulse starts no field and the lines come from the field after it.
+        // tried with the offsets that OFFSET0..2 read.
         match_on = 1;
         other_on = 1;
         matched = 0;
         first = line_count;
-        deadline = source.line_global + 50;
+        first_slot = first;
+        deadline = source.line_global + 20;
         while (matched < 2 && source.line_global < deadline) begin
             wait_records(1, deadline - source.line_global);
             for (; first < line_count && matched < 2 && deadline > 0; first++) begin
@@ -1235,9 +1240,30 @@ module vdb_review_tb;
         if (matched >= 2)
             $display("BENCH NOTE %0d XGA60 output lines match the source with offsets of 0", matched);
         else if (deadline > 0)
-            fail($sformatf("only %0d XGA60 output lines within 50 lines of the lock", matched));
+            fail($sformatf("only %0d XGA60 output lines within 20 lines of the lock", matched));
         match_on = 0;
         other_on = 0;
+
+        // VS first changes at the first XGA60 pulse, long after the reset, so that pulse starts the
+        // field, confirmed at its end. The first line written is the first of the window that
+        // starts after the end of the pulse.
+        vsync_first_field("first XGA60 pulse after the reset", 1, 1'b1, after);
+        field_start = -1;
+        for (int g = source.line_global - source.LOG_LINES + 1; g <= source.line_global && field_start < 0; g++)
+            if (source.line_logged(g) && source.log_format[g % source.LOG_LINES] == FORMAT_XGA60
+                && source.log_line[g % source.LOG_LINES] == 0)
+                field_start = g;
+        expected = field_start + vstart;
+        while (source.line_logged(expected) && source.log_time[expected % source.LOG_LINES] < vsync_second_time)
+            expected++;
+        if (field_start < 0 || line_count == first_slot)
+            fail("no XGA60 field start or written line to compare");
+        else if (record_source[first_slot % RECORDS] != expected)
+            fail($sformatf("first XGA60 line written carries %s, expected source line %0d (line %0d of the first XGA60 field)",
+                           describe(first_slot % RECORDS), expected, expected - field_start));
+        else
+            $display("BENCH NOTE %0t: first XGA60 line written is line %0d of the first XGA60 field", $realtime,
+                     expected - field_start);
     endtask
 
     // Gains written with the loops off, each with bit 2 set, which no gain of the locked bench has
@@ -2534,8 +2560,9 @@ module vdb_review_tb;
     endtask
 
     // VS active high, 106 cycles from its end when the core leaves reset, then low for about seven
-    // lines up to the next pulse. The first two changes start no field, so the first field written
-    // must be that of the second pulse after the release.
+    // lines up to the next pulse. The idle run after the first change outlasts the cut run, so the
+    // field of the first change is cancelled, and the rise that follows starts no field. The first
+    // field written must be that of the second pulse after the release.
     task automatic run_vsync_cut_high();
         longint end_cycle;
         real release_time;
@@ -2557,13 +2584,14 @@ module vdb_review_tb;
         pins_setup(2);
         wait_lock(FORMAT_XGA60, SYNC_PINS, 12);
         match_on = 1;
-        vsync_second_change("VS high for 106 cycles after reset", 24, after);
+        vsync_first_field("VS high for 106 cycles after reset", 24, 1'b0, after);
         pins_first_field("VS high for 106 cycles after reset", after, first_slot, 30);
     endtask
 
     // VS active low, and a core reset in mid-traffic that the core leaves 5,287 cycles before the end
-    // of a VS pulse. The end of the pulse and the fall that starts the next one start no field, so
-    // the first field written must be that of the second pulse after the release.
+    // of a VS pulse. The idle run after the end of the pulse outlasts the cut run, so the field of
+    // that change is cancelled, and the fall that starts the next pulse starts no field. The first
+    // field written must be that of the second pulse after the release.
     task automatic run_vsync_reset_pulse();
         longint end_cycle;
         real release_time;
@@ -2592,7 +2620,7 @@ module vdb_review_tb;
         reg_write_word(PINS_OUT_HSYNC, 32'h16);
         reg_write_word(PINS_OUT_VSYNC, 32'h05);
         wait_lock(FORMAT_SXGA60, SYNC_PINS, 14);
-        vsync_second_change("core reset 5,287 cycles before the end of a VS pulse", 28, after);
+        vsync_first_field("core reset 5,287 cycles before the end of a VS pulse", 28, 1'b0, after);
         pins_first_field("core reset 5,287 cycles before the end of a VS pulse", after, first_slot, 32);
     endtask
 
@@ -2896,9 +2924,6 @@ module vdb_review_tb;
         reg_write_word(OUT_DELAY, 32'(DUE_DELAY));
         reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_LOOPS | CONTROL_WINDOW);
         wait_lock(FORMAT_XGA60, SYNC_PINS, 14);
-
-        // The first VS pulse after the reset starts no field, so lines come out from the next one
-        wait_lines(DUE_FIELD_LINES);
         due_hsync_previous = !pix_hsync;
         due_on = 1;
         for (int k = 0; k < 8; k++)
@@ -3437,16 +3462,25 @@ module vdb_review_tb;
         step_against_period("720p60 with lines 0.1% longer", htotal);
     endtask
 
-    // VS field start after a core reset. VS starts no field before its third change after the
-    // release, so the first field written after a reset is the first whose VS begins after the
-    // second change. The bench counts the changes at the block's VS input from each release on.
+    // VS field start after a core reset. The first VS change after the release starts a field that
+    // stays unwritten until the second change confirms it, which it does when the run between the
+    // two is strictly shorter than the run from the release to the first. Lines that start before
+    // the second change are never written. A cancelled field writes nothing, the second change
+    // starts no field, and from the third change on a change starts one when the last run of the
+    // level that it enters is shorter than the run that it ends. The bench counts the changes and
+    // times the runs at the block's VS input from each release on. A confirmed field is written only
+    // when the format has locked before the first change, which the cases arrange.
     int vsync_changes_seen = 0;
+    real vsync_release_time = 0.0;
+    real vsync_first_time = 0.0;
     real vsync_second_time = 0.0;
     bit vsync_before = 0;
 
     always @(posedge clk_core) begin
         if (dut_vsync != vsync_before) begin
             vsync_changes_seen++;
+            if (vsync_changes_seen == 1)
+                vsync_first_time = $realtime;
             if (vsync_changes_seen == 2)
                 vsync_second_time = $realtime;
         end
@@ -3455,21 +3489,51 @@ module vdb_review_tb;
 
     task automatic vsync_mark();
         vsync_changes_seen = 0;
+        vsync_release_time = $realtime;
         vsync_before = dut_vsync;
     endtask
 
-    // Time after which the first field written since the last release must begin
-    task automatic vsync_second_change(input string name, input int limit_lines, output real after);
+    // Waits for the second change since the last release and judges the field of the first. The
+    // first field written must begin after the time returned: the release when that field is
+    // confirmed, and the second change when it is cancelled.
+    task automatic vsync_first_field(input string name, input int limit_lines, input bit expected,
+                                     output real after);
         int deadline;
+        bit confirmed;
+        longint cut_run;
+        longint next_run;
         deadline = source.line_global + limit_lines;
         while (vsync_changes_seen < 2 && source.line_global < deadline)
             wait_cycles(100);
+        confirmed = 0;
         after = vsync_second_time + 4.0 * core_period;
         if (vsync_changes_seen < 2) begin
             fail($sformatf("%s: %0d VS changes within %0d lines of the release, expected two", name,
                            vsync_changes_seen, limit_lines));
             after = $realtime;
+            return;
         end
+
+        // Runs in core cycles, saturated as the block counts them
+        cut_run = longint'((vsync_first_time - vsync_release_time) / core_period + 0.5);
+        next_run = longint'((vsync_second_time - vsync_first_time) / core_period + 0.5);
+        if (cut_run > 65535)
+            cut_run = 65535;
+        if (next_run > 65535)
+            next_run = 65535;
+        if (next_run > cut_run - 32 && next_run < cut_run + 32) begin
+            fail($sformatf("%s: runs of %0d and %0d cycles after the release, too close to tell the outcome", name,
+                           cut_run, next_run));
+            return;
+        end
+        confirmed = next_run < cut_run;
+        if (confirmed)
+            after = vsync_release_time;
+        $display("BENCH NOTE %0t: %s: VS runs of %0d cycles from the release and %0d to the second change, field of the first change %s",
+                 $realtime, name, cut_run, next_run, confirmed ? "confirmed" : "cancelled");
+        if (confirmed != expected)
+            fail($sformatf("%s: the case expects the field of the first change %s", name,
+                           expected ? "confirmed" : "cancelled"));
     endtask
 
     // Own VS of a set length and polarity, begun by the source's VS, with the source's samples and HS,
@@ -3519,9 +3583,10 @@ module vdb_review_tb;
     endtask
 
     // One core reset that the core leaves at a source cycle. No source line that begins before the
-    // second VS change after it may be written, and the first field written must be the next to begin.
+    // second VS change after it may be written. The first field written must be that of the first
+    // change when the case expects it confirmed, and else the next to begin after the second change.
     task automatic pulse_reset(input string name, input longint cycle, input int format, input int lock_lines,
-                               input int limit_lines);
+                               input int limit_lines, input bit confirmed);
         real release_time;
         real after;
         int first_slot;
@@ -3534,7 +3599,7 @@ module vdb_review_tb;
         start_slot = first_slot;
         pulse_setup(lock_lines);
         wait_lock(format, SYNC_PINS, 14);
-        vsync_second_change(name, limit_lines, after);
+        vsync_first_field(name, limit_lines, confirmed, after);
         $display("BENCH NOTE %0t: %s: second VS change %.0f ns after the release", $realtime, name,
                  vsync_second_time - release_time);
 
@@ -3574,14 +3639,18 @@ module vdb_review_tb;
                 wait_lines(1);
             begin_cycle = pulse_begin(source.edge_now);
             pulse_reset($sformatf("core reset %0d pairs after VS falls", offsets[k]), begin_cycle + offsets[k] + 7,
-                        FORMAT_XGA60, 2, 36);
+                        FORMAT_XGA60, 2, 36, 1'b0);
         end
     endtask
 
     // SXGA60 with VS active high for 3 lines in fields of 12, LOCK_LINES 1, writing lines 4 to 6. The
-    // core leaves reset 2,500 to 5,000 pairs before a VS pulse begins.
+    // core leaves reset 2,500 to 5,000 pairs before a VS pulse begins, less than the pulse, so the
+    // field of the rise is cancelled and the fall starts no field. Then it leaves reset 12,000 to
+    // 14,000 pairs ahead, more than the pulse, and far enough for the format to lock and for the
+    // detector to take a field start (it takes none until four line edges after the first HS
+    // window), so the field of the rise is confirmed at the fall and written.
     task automatic run_vsync_before_pulse();
-        int offsets [0:4] = '{2500, 3250, 4000, 4500, 5000};
+        int offsets [0:7] = '{2500, 3250, 4000, 4500, 5000, 12000, 13000, 14000};
         longint begin_cycle;
         int slot;
         pulse_source(FORMAT_SXGA60, PINS_SXGA_SAMPLES, 1'b1, 3, 12, 4, 3);
@@ -3594,11 +3663,11 @@ module vdb_review_tb;
             return;
         foreach (offsets[k]) begin
             wait_lines(1);
-            while (source.line_in_field != 7)
+            while (source.line_in_field != 4)
                 wait_lines(1);
-            begin_cycle = pulse_begin(source.edge_now + 5.0 * source.line_samples);
+            begin_cycle = pulse_begin(source.edge_now + 8.0 * source.line_samples);
             pulse_reset($sformatf("core reset released %0d pairs before VS rises", offsets[k]), begin_cycle - offsets[k],
-                        FORMAT_SXGA60, 1, 36);
+                        FORMAT_SXGA60, 1, 36, real'(offsets[k]) > 1.5 * source.line_samples);
         end
     endtask
 
