@@ -3722,6 +3722,10 @@ module vdb_review_tb;
     int shadow_window_lines = 0;
     int shadow_line_starts = 0;
 
+    function automatic real magnitude(input real value);
+        return value < 0.0 ? -value : value;
+    endfunction
+
     // Lag of pix_de from the timing edge of a recent source line: the one nearest a lag, or the
     // shortest one of at least that lag. Every line counts, because the first field after a core
     // reset may be numbered from another line than VS begins in.
@@ -3735,7 +3739,7 @@ module vdb_review_tb;
             lag = de_time - source.log_time[g % source.LOG_LINES];
             if (lag < 0.0 || (at_least && lag < expected))
                 continue;
-            if (best < 0.0 || (at_least && lag < best) || (!at_least && $abs(lag - expected) < $abs(best - expected)))
+            if (best < 0.0 || (at_least && lag < best) || (!at_least && magnitude(lag - expected) < magnitude(best - expected)))
                 best = lag;
         end
         return best;
@@ -3831,7 +3835,7 @@ module vdb_review_tb;
                 if (lag < 0.0)
                     fail($sformatf("%s: written line %0d after the frame start has no source line", shadow_name,
                                    shadow_window_lines));
-                else if ($abs(lag - shadow_base - real'(shadow_delay) * pix_period) > SHADOW_LAG_CLOCKS * pix_period)
+                else if (magnitude(lag - shadow_base - real'(shadow_delay) * pix_period) > SHADOW_LAG_CLOCKS * pix_period)
                     fail($sformatf("%s: written line %0d after the frame start comes %.1f clocks after its timing edge, less the lag before the reset, expected OUT_DELAY %0d",
                                    shadow_name, shadow_window_lines, (lag - shadow_base) / pix_period, shadow_delay));
             end
