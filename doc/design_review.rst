@@ -386,12 +386,18 @@ the fix and the test or run that covers it.
        the reset cut and started a field there, whose lines were written
        after three of five such releases.
      - medium
-     - VS starts a field only from its third change after the release, so
-       both runs that a change compares are whole. A change starts a field
-       when the last run of the level that it enters is strictly shorter than
-       the run that it ends, so two saturated runs start none. The VS
-       polarity window is removed, 13 core flops fewer. The first field after
-       a core reset is that of the second VS pulse after the release.
-     - Runs ``+case=vsync_inside_pulse`` and ``+case=vsync_before_pulse``,
-       and ``+case=vsync_cut_high`` and ``+case=vsync_reset_pulse``, which
-       expect the same first field.
+     - The first VS change after the release starts a tentative field,
+       whose lines are not written. The second change confirms it when the
+       run between the two is strictly shorter than the run that the reset
+       cut, and only its lines that start after the confirmation are
+       written. Otherwise it is cancelled and nothing is written up to the
+       next field start. The second change starts no field, and from the
+       third on a change starts one when the last run of the level that it
+       enters is strictly shorter than the run that it ends, so two saturated
+       runs start none. The VS polarity window is removed, and the
+       tentative mark and its outcome take three flops, 10 core flops fewer
+       in all.
+     - Runs ``+case=vsync_inside_pulse`` and ``+case=vsync_before_pulse``
+       (cancelled and confirmed), ``+case=vsync_cut_high`` and
+       ``+case=vsync_reset_pulse`` (cancelled) and ``+case=rgbhv_offset``
+       (confirmed).

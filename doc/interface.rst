@@ -205,12 +205,11 @@ Field
 ~~~~~
 
 A field starts with the first broad pulse of a run, or with the active edge
-of VS on the pins. The block counts each run of VS in core cycles, up to
-65,535, and a change of VS is an active edge when the last run of the level
-that it enters is shorter than the run that it ends. A change between runs of
-equal count is not. The first two changes after a core reset are not active
-edges either, so on the pins the first field after a reset starts with the
-second VS pulse that begins after the release. A field is field 1 when its
+of VS on the pins, as the plan's Front end defines it. After a core reset
+the field of the first VS change reaches the pixel side as any other, but
+its lines are written only once the second change confirms it, from the
+first line that starts after that change. A cancelled field writes no line,
+so ``pix_de`` stays low up to the next field start. A field is field 1 when its
 start lies at least a quarter and less than three quarters of the measured
 line period after the last accepted line edge, and field 0 otherwise. The
 bounds are ``LINE_PERIOD`` / 4, rounded down, and ``LINE_PERIOD`` less that,

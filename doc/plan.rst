@@ -198,12 +198,28 @@ Sync separation works on the corrected channel 0 at edge 3.
   cycles up to 65,535. A change of VS starts a field when the last run of
   the level that it enters is shorter than the run that it ends. Runs of
   equal count start no field, so neither a VS stuck for longer than the
-  count nor a pulse of 65,535 cycles (570 us) or more starts one. The reset
-  cuts the first run after it, and the second change would compare that run,
-  so VS starts fields only from its third change after the release. The
-  first field written after a reset is therefore that of the second VS pulse
-  to begin after the release (or a later one if lock comes later), wherever
-  the release falls, and the field of the first one is not written.
+  count nor a pulse of 65,535 cycles (570 us) or more starts one.
+
+  The reset cuts the run that ends at the first change after the release,
+  so that run's true length is only known to be at least its count. The
+  first change therefore starts a field tentatively. Its field start goes
+  out as usual and numbers the lines, but no line of the field is written
+  while it is unconfirmed. At the second change the run between the two
+  changes is whole. When it is strictly shorter than the cut run, the level
+  entered at the first change is the active one, and the field is confirmed,
+  so its lines that start after the second change are written. Otherwise
+  the field is cancelled, and no line is written until the next field start.
+  The second change starts no field, and from the third change on the rule
+  above holds. With VS stuck after the first change the field stays
+  unconfirmed. For example, after a release in the idle level seven lines
+  before a VS pulse of five lines, the field of that pulse is confirmed when
+  the pulse ends, and its lines that start after that are written. A release
+  inside a pulse, or shortly before a pulse that is longer than the cut
+  run, cancels the first field, and the first field written is that of the
+  next VS pulse to begin after the second change. The detector takes a
+  field start only after the fourth HS edge since the release, so a first
+  change within about 4,096 cycles and four lines of the release starts no
+  field at all.
 
 The sub-sample phase of a sliced edge is ``64 * (a - L) / (a - b)``, for the
 samples a and b on either side of the slice level L, from a six-step serial

@@ -128,7 +128,10 @@ case                     what it checks
                          offsets settle away from 0, then XGA60 on the HS and
                          VS pins. Once the block locks on the pins, ``OFFSET0``
                          to ``OFFSET2`` must read 0 and the XGA60 lines must
-                         match the source with offsets of 0 (R-4).
+                         match the source with offsets of 0 (R-4). The first
+                         XGA60 pulse comes long after the reset, so its field
+                         must be confirmed, and the first line written must be
+                         line 6, the first to start after the pulse (R-22).
 ``latency_slot1``        1080p60 at a step of 1.0 with a window start of 192
                          and lines of 3,407 samples, so line starts alternate
                          in parity. The pair numbering is found from the last
@@ -158,11 +161,14 @@ case                     what it checks
                          pixels within 0.1%.
 ``vsync_cut_high``       XGA60 on the pins with VS active high, the core
                          released 106 cycles before a VS pulse ends,
-                         ``LOCK_LINES`` 2. The first lines written must be
-                         lines 6 to 9 of the first field whose VS starts after
-                         the second VS change since the release, at one start
-                         offset, with ``pix_vsync`` four lines ahead and
-                         ``STEP`` at T / htotal (R-9, R-22).
+                         ``LOCK_LINES`` 2. The bench times the VS runs from
+                         the release to the first change and on to the second,
+                         and the field of the first change must be cancelled
+                         (the idle run is longer). The first lines written must
+                         then be lines 6 to 9 of the first field whose VS
+                         starts after the second change, at one start offset,
+                         with ``pix_vsync`` four lines ahead and ``STEP`` at
+                         T / htotal (R-9, R-22).
 ``vsync_reset_pulse``    SXGA60 on the pins with VS active low, locked, then a
                          core reset released 5,287 cycles before the end of a
                          VS pulse. The same checks (R-9, R-22).
@@ -178,8 +184,12 @@ case                     what it checks
 ``vsync_before_pulse``   SXGA60 drawn by the bench with VS active high for 3
                          lines in fields of 12, ``LOCK_LINES`` 1, writing lines
                          4 to 6. The core leaves reset 2,500, 3,250, 4,000,
-                         4,500 and 5,000 pairs before a VS pulse begins. The
-                         same checks (R-22).
+                         4,500 and 5,000 pairs before a VS pulse begins, with
+                         the checks of ``vsync_inside_pulse``. Then it leaves
+                         reset 12,000, 13,000 and 14,000 pairs before a pulse,
+                         a cut run longer than the pulse, so the field of that
+                         pulse must be confirmed and its lines 4 to 6 must be
+                         the first written (R-22).
 ``cp_four_lines``        576p50 bi-level with a pulse to blank + depth + 24
                          codes 30 to 90 samples after the sync tip on lines 5
                          to 8 of each field, loops on. For 60 lines every
@@ -536,13 +546,6 @@ These weaknesses were found by reasoning or by probes and are not yet closed.
   1,024-sample bound, so the loop drops to the last measured line and one
   line runs at twice the step while lock holds. This is read from
   ``line_lock``, not simulated.
-* The locked bench's ``rgbhv`` run fails on this RTL. It allows ``vstart`` +
-  10 = 45 source lines from its bring-up for three checked lines, which holds
-  only when the first VS pulse after the power-on reset starts a field. With
-  its fields of 39 lines the first field written is now that of the second
-  pulse, whose window lines come 39 lines later, and the run reports ``only 0
-  of 3 output lines checked within 45 source lines``. A copy of the run with
-  40 more lines, outside the tree, passes. The locked bench stays as it is.
 * The broad pulses of 1080p60 (about 1,560 samples) are shorter than the
   reset ``VSYNC_MIN`` of 2,048, so a relock in mid-field finds no field start
   before the next vertical interval under lock.
