@@ -337,14 +337,14 @@ netlist or a run that does not end on its own verdict fails the check. With
 ``REVIEW_RTL`` naming the folder of another RTL copy (``build/vdb/metal_eco``
 after ``make metal-eco-rtl``) ``make review-rtl`` runs them there.
 
-In the ``make signoff`` of release 2.3 (commit ``fd84131``, run r16) all 36
-cases pass on the final netlist, and ``make review-rtl`` passes all of them
-on ``rtl/``. On the RTL of release 2.2 the 23 cases of R-9 to R-19 fail, and
-the nine earlier cases, ``line_rate_change``, ``tri_slice_init``,
-``status_reset_rounds`` and ``step_filter`` pass. ``runs/r16_release_2_3.rst``
-gives the first error of each failing case. The three cases of R-20 fail on
-the RTL of release 2.3 (``shadow_reset_write`` in every round from 4 to 26
-MHz) and pass on ``rtl/``.
+In the ``make signoff`` of release 2.4 (run r17) all 44 cases pass on the
+final netlist, and ``make review-rtl`` passes all of them on ``rtl/``. On the
+RTL of release 2.3 ten cases fail. They are the seven cases of R-20 to
+R-22 other than the guard case ``equalizing_nine``, and ``rgbhv_offset``,
+``vsync_cut_high`` and ``vsync_reset_pulse``, which now check the first
+field that R-22 writes after a reset. The other 34 pass there. ``runs/r17_release_2_4.rst``
+gives the first error of each failing case, and ``runs/r16_release_2_3.rst``
+those of the cases of R-9 to R-19 on the RTL of release 2.2.
 
 The two tables give the results of the cases on the RTL and netlists of
 releases up to 2.0. A case that was not yet in the bench
@@ -561,6 +561,15 @@ These weaknesses were found by reasoning or by probes and are not yet closed.
   only the set sent after the release. A descriptor cleared by a core reset
   could still be taken when its synchronizer resolves first, and is then
   dropped by the flush, which the bench cannot see either.
+* The tentative first VS field after a reset is tested with runs that
+  differ by more than 32 cycles. Runs of equal count, which cancel the field,
+  and a change of the sync source while the field is tentative are argued
+  from the RTL, not simulated.
+* The half-line run that ends lock is read from one rejected edge a line.
+  A disturbance locked to the line that puts exactly one edge near half a
+  line into twelve lines in a row would end lock too, and a source at three
+  times the line rate, with two rejected edges a line, would not. The table
+  has no pair of formats three times apart with one sync type.
 * A single missing HS edge in lock gives a phase error of a line, past the
   1,024-sample bound, so the loop drops to the last measured line and one
   line runs at twice the step while lock holds. This is read from
@@ -761,6 +770,43 @@ release 2.0 (``runs/r13_release_2_0.rst``).
 
 Surviving mutants
 -----------------
+
+Release 2.4 draws its mutants from its own RTL. Most drawn places are the
+same as in release 2.3, since the draw comes from each expression's text. In
+the whole sign-off of release 2.4 (run r17), with all 44 review cases in the
+extra bench, the mutant check catches 28 of 30 in the general draw and all
+20 in the control draw (the bars are 26 and 14). The locked bench alone
+catches 25 (83.3%) and 17 (85.0%), and the general figure is what counts at
+a release, so ``signoff run --release`` fails on it, one mutant short. Five
+mutants of the general draw pass the locked bench:
+
+=========== ================================================ =====================
+draw        mutant                                           verdict
+=========== ================================================ =====================
+general 4   ``vsync_rise`` stuck at 1 where it clears        caught by
+            ``vsync_tentative``                              ``rgbhv_offset``
+general 13  ``line_lock`` ``MEASURE`` case match inverted    survives, equivalent
+            as the enable of ``error``                       at the ports
+general 18  bit 2 of the channel 0 gain copy stuck at 0      caught by
+                                                             ``manual_gain``
+general 21  ``stage1`` of bit 1 of the write pointer         survives, equivalent
+            synchronizer in ``fifo_read`` never reset        at the ports
+general 31  ``since_samples < half_high`` stuck at 0 in the  caught by
+            half-line edge test                              ``rate_double_tri``
+=========== ================================================ =====================
+
+Mutants 4 and 31 sit in the logic of the R-22 and R-21 mends. With mutant 4
+the first field after a reset is never held, so its lines that start before
+the second VS change are written. In the locked bench only ``rgbhv`` starts
+a field on the pins after a reset, and its window begins long after that
+change, so the written lines are the same. With mutant 31 no rejected edge
+counts as a half-line edge, and no run of the locked bench changes to twice
+the line rate. The review bench catches both, and each has a row in
+``tb/pending``. The locked bench has its twelve runs, the most that the
+sign-off takes, so no run can be added to it for them.
+
+Release 2.3
+~~~~~~~~~~~
 
 Release 2.3 draws its mutants from its own RTL, so the draw differs from
 that of release 2.2. On the development build of that RTL with the 34 review
