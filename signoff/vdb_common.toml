@@ -89,8 +89,8 @@ reason = "Gray-coded write pointer, one bit changes per core cycle"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_domain_monitor.heartbeat", "u_domain_monitor.link_epoch", "u_fifo_write.write_idle", "u_mbist.bist_en"]
-reason = "pixel clock heartbeat, the link epoch, the write side's idle level for BIST entry and BIST_EN seen by the write side, each a level"
+from = ["u_domain_monitor.heartbeat", "u_domain_monitor.link_epoch", "u_domain_monitor.core_ready", "u_fifo_write.write_idle", "u_mbist.bist_en"]
+reason = "pixel clock heartbeat, the link epoch, the pixel side's core ready state returned to the core, the write side's idle level for BIST entry and BIST_EN seen by the write side, each a level"
 
 [[crossing]]
 scheme = "qualified"
