@@ -14,7 +14,9 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-TIME_LIMIT_S = 300
+# The longest review case, shadow_reset_write, took 674 s on the final
+# netlist while other checks ran beside it.
+TIME_LIMIT_S = 1800
 CORE_PERIOD_NS = 8.695
 STATEMENT = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+[ \t]|[A-Za-z_][\w$]*)\s*\(", re.M)
 MACRO_PINS = ("A_MEN", "B_MEN", "A_BIST_MEN", "B_BIST_MEN", "A_BIST_EN", "B_BIST_EN")
