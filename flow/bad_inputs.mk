@@ -69,7 +69,7 @@ $(call bad_input,eco-load,metal-eco-patch ECO_FAULT=load ECO_DIR=$$(BAD_OUT) ECO
 $(call bad_input,eco-load-empty,metal-eco-patch ECO_FAULT=load ECO_DIR=$$(BAD_OUT) ECO_PATCHES= THREADS=$(BAD_INPUT_THREADS),spares: the load fault needs a patch that moves a load,$(ECO_BASE_FILES))
 $(call bad_input,eco-flops,eco-spare-test ECO_TEST_FAULT=flops THREADS=$(BAD_INPUT_THREADS),^find: [0-9]+ new registers on clk_pix. but the base has only,$(ECO_BASE_FILES) tests/cases/eco_spare_flops_short.patch)
 $(call bad_input,eco-move,metal-eco-step ECO_FAULT=move ECO_STEP_DB=$$(BAD_OUT)/$(BLOCK)_metal_eco_routed.odb,metal_eco: [1-9][0-9]* cells added,$(ECO_BASE_DB) $(ECO_SPARE_GATES))
-$(call bad_input,eco-base,check-eco-unchanged ECO_BASE_DB=$(PLACE_DB),differ: byte,$(ECO_STEM).odb $(ECO_STEM).v $(ECO_STEM).def $(ECO_DIR)/proof.done $(ECO_FILL_GDS) $(PLACE_DB) $(PLACE_NETLIST) $(PLACE_DEF))
+$(call bad_input,eco-base,check-eco-unchanged ECO_BASE_DB=$(PLACE_DB),differ: (byte|char),$(ECO_STEM).odb $(ECO_STEM).v $(ECO_STEM).def $(ECO_DIR)/proof.done $(ECO_FILL_GDS) $(PLACE_DB) $(PLACE_NETLIST) $(PLACE_DEF))
 $(call bad_input,eco-fill,check-eco-unchanged ECO_BASE_FILLED=$(FINAL_STEM).gds,^ERROR: Layer [0-9]+/22 is not present,$(ECO_STEM).odb $(ECO_STEM).v $(ECO_STEM).def $(ECO_DIR)/proof.done $(ECO_FILL_GDS) $(FINAL_STEM).gds)
 
 # Simulations on the hand-off scan netlist and the final netlist. They write
