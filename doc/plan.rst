@@ -627,7 +627,9 @@ added or removed to move the count. Release 2.3 synthesizes to 42,764 cells
 with 6,762 flops (5,902 core, 860 pixel) and places 51,048 (run r16). Most
 of the growth since release 1.1 is in ``level_measure`` (4,922 cells and 514
 flops against the 3,215 and 441 below), which corrects the slice levels with
-the offset and gain in use (R-17 of ``doc/design_review.rst``).
+the offset and gain in use (R-17 of ``doc/design_review.rst``). Release
+2.4 synthesizes to 42,947 cells with 6,764 flops (5,902 core, 862 pixel) and
+places 51,509 (run r17).
 
 Release 1.1 took three kinds of step, each judged at the clock tree stage
 with ``make stage-figures`` (``runs/r08_area_recovery.rst``):
@@ -1091,7 +1093,7 @@ Workload
 The workload is the locked bench's 1080p60 run with random full-swing
 video, and its power is taken over the ten active lines of one field
 (148 us), since 1080p60 carries picture on 1,080 of its 1,125 lines. The
-sign-off of release 2.3 (run r16) gives 74.6 mW there at the typical corner.
+sign-off of release 2.4 (run r17) gives 74.6 mW there at the typical corner.
 The drop below takes that power with the current spread evenly over the
 core, so it is an estimate::
 
@@ -1109,8 +1111,8 @@ core, so it is an estimate::
     in all                  about 6.1 mV = 0.51% at 74.6 mW, 7.7 mV = 0.64% at 1.25 times
 
 That is a third of the 19.2 mV allowed at the workload's power. The
-sign-off analysis of run r16 finds 7.06 mV (0.59%) on VDD and 7.03 mV on
-VSS, 16% above the estimate, because the current is not uniform, and 0.74%
+sign-off analysis of run r17 finds 7.13 mV (0.59%) on VDD and 6.85 mV on
+VSS, 17% above the estimate, because the current is not uniform, and 0.74%
 at 1.25 times. On drop alone the straps could shrink to the TopMetal1
 minimum width of 1.64 um (3.8 mV in the straps). We keep 2.2 um at 75.6 um
 (20 rows), since TopMetal1 and TopMetal2 carry no signals here and the
@@ -1120,7 +1122,7 @@ The macros take part of this current through the Metal5 straps. At 1080p60
 each channel writes and reads 1,920 x 1,080 x 60 words a second, 373 million
 words in all each way, at 23.5 pJ a write and 19.6 pJ a read in the macro
 Liberty at the typical corner (1.20 V, 25 C). That is 16 mW (an estimate,
-against 17.5 mW for the macros in the sign-off of run r16), or 1.1 mA per
+against 17.5 mW for the macros in the sign-off of run r17), or 1.1 mA per
 macro and rail. Each macro has 7 Metal5 straps per rail
 (219.77 / 30), and each of them is tied to the 5 or 6 TopMetal1 straps that
 cross the macro, so about 35 feed points share 1.1 mA and the Metal5
@@ -1132,14 +1134,14 @@ and the drop does not.
 Shift
 ~~~~~
 
-The project's IR check in shift gives 36.0 mW at the typical corner with
-random scan data (run r16, of which 0.6 mW in the macros), which is an
+The project's IR check in shift gives 36.3 mW at the typical corner with
+random scan data (run r17, of which 0.6 mW in the macros), which is an
 estimate, since the activity is assumed rather than simulated::
 
-    current per rail        36.0 mW / 1.20 V = 30.0 mA
-    current per tap         30.0 / 6 = 5.0 mA
-    drop, uniform model     6.1 mV x 36.0 / 74.6 = 2.9 mV = 0.25%
-    drop, the check (r16)   4.53 mV = 0.38% on VSS, 4.30 mV on VDD, against 24 mV (2%)
+    current per rail        36.3 mW / 1.20 V = 30.3 mA
+    current per tap         30.3 / 6 = 5.0 mA
+    drop, uniform model     6.1 mV x 36.3 / 74.6 = 3.0 mV = 0.25%
+    drop, the check (r17)   4.14 mV = 0.34% on VDD, 3.91 mV on VSS, against 24 mV (2%)
 
 Shift has the full 2% without the factor of 1.25 and draws less current than
 the workload, so the workload case sets the grid.
@@ -1671,7 +1673,9 @@ release 1.1, for its area, ``f90f637``, the latency probe fix of release
 into ``rtl/``, ``6edfc69``, the R-8 fix, shown by the review bench, and the
 mends of R-9 to R-19 of release 2.3, found by a test of release 2.2 at its
 ports (``c1b5ba4``, ``90d8bee``, ``645f1cd``, ``ad677a5``, ``bac8365``,
-``5c97d6d``, ``5604367``, ``f3b6cec`` and ``1bd061c``). The
+``5c97d6d``, ``5604367``, ``f3b6cec`` and ``1bd061c``), and the mends of
+R-20 to R-22 of release 2.4, found by a test of release 2.3 at its ports
+(``627aa4d``, ``a3975da``, ``fb7df29``, ``d228cf7`` and ``dc14941``). The
 outline of release 1.1 is frozen in ``flow/config.mk``, and the macro places
 with it. The signal pins stand at the places of release 1.3 in
 ``flow/pin_positions.tcl``.
