@@ -188,3 +188,13 @@ cell area without fill.
      - 0
      - 844,894
      - ``r16_release_2_3.rst``
+   * - r17
+     - 70cb95d
+     - release 2.4 (new layout with the R-20 to R-22 mends), whole sign-off with density, release run failing on the mutant bar
+     - +1.912
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 852,801
+     - ``r17_release_2_4.rst``
