@@ -155,12 +155,12 @@ a 6-bit phase):
 * the step is ``T / htotal``, truncated to 16 fraction bits and formed by a
   serial divider within the line;
 * the next start is ``E + T``, corrected by the phase error of the previous
-  prediction, ``(E - predicted) >>> 1``.
+  prediction, ``(E - predicted) >>> 1``, and rounded to the nearest 1/64
+  sample (the grid of the edge times), halves up.
 
 With ``CONTROL.step_override`` set the step comes from ``STEP_OVERRIDE``, and
 line starts still come from the loop. Without lock and without the override
-nothing is written. A line start lies on the 1/64-sample grid of the edge
-times, rounded to nearest, and it leaves the loop together with the step of
+nothing is written. A line start leaves the loop together with the step of
 its own line, which holds for the whole line. Before lock, and in lock until
 a measured line agrees with the filtered period within 2 samples, the period
 is the last measured line, without the filter and the phase correction. A
