@@ -3156,8 +3156,14 @@ module vdb_review_tb;
     localparam real BROAD_END = -216.0;
     localparam real OVERSHOOT_LENGTH = 12.0;
 
+    localparam int PORCH_LAST_LINE = 8;
+    localparam int PORCH_STEP = 3;
+    localparam real PORCH_FROM = 150.0;
+    localparam real PORCH_TO = 262.0;
+
     bit draw_on = 0;
     bit draw_pulse = 0;
+    bit draw_porch = 0;
     bit draw_broad_end = 0;
     int broad_end_lines = 0;
     int draw_overshoot = 0;
@@ -3195,6 +3201,11 @@ module vdb_review_tb;
         if (draw_pulse && source.log_line[slot] >= PULSE_FIRST_LINE && source.log_line[slot] <= PULSE_LAST_LINE
             && tau >= source.sync_width - half + PULSE_DELAY && tau < source.sync_width - half + PULSE_DELAY + PULSE_LENGTH)
             return source.Y_BLANK + source.SYNC_DEPTH + PULSE_ABOVE_DEPTH;
+
+        // Blank raised on lines 1 to 8 of a field, over the tri-level back-porch window only
+        if (draw_porch && source.log_line[slot] >= 1 && source.log_line[slot] <= PORCH_LAST_LINE
+            && tau >= PORCH_FROM && tau < PORCH_TO)
+            return code + PORCH_STEP * source.log_line[slot];
 
         // A field 1 broad pulse runs into the sync of the next line. Before lines 1 to
         // broad_end_lines of the field it rises back to blank 216 samples ahead of that line's
@@ -3394,6 +3405,77 @@ module vdb_review_tb;
             return;
         wait_until_line(source.line_global + 10);
         watch_line_period(FORMAT_1080I50, 20);
+    endtask
+
+    // Windows of the tri-level lines after a run of broad pulses, with the loops off. Channel 0's
+    // back porch is raised by 3 codes times the line number on lines 1 to 8 of a field, so the
+    // blank of LEVELS at mid-line names the last line measured. Lines 1 to 4 start during the run
+    // and lines 5 and 6 in the two lines after it, so up to line 6 LEVELS must keep the blank of
+    // line 0. Lines 7 and 8 are measured again, and line 9 brings the blank back.
+    localparam int PORCH_FIELD_LINES = 20;
+    localparam int PORCH_FIRST_WINDOW = 7;
+
+    task automatic porch_field(input string name, input int format, input int field);
+        logic [31:0] levels;
+        logic [31:0] value;
+        int first;
+        int base;
+        int blank;
+        int expected;
+        while (!(source.line_in_field == 0 && source.field_id == field))
+            wait_lines(1);
+        first = source.line_global;
+        wait_line_fraction(0.6);
+        reg_read(LOOPS_LEVELS, levels);
+        base = int'(levels[26:16]);
+        $display("BENCH NOTE %0t: %s field %0d: LEVELS %s at mid-line of line 0", $realtime, name, field,
+                 loops_levels_text(levels));
+        for (int line = 1; line <= PORCH_LAST_LINE + 1; line++) begin
+            wait_until_line(first + line);
+            wait_line_fraction(0.6);
+            reg_read(LOOPS_LEVELS, levels);
+            blank = int'(levels[26:16]);
+            expected = base;
+            if (line >= PORCH_FIRST_WINDOW && line <= PORCH_LAST_LINE)
+                expected = base + 2 * PORCH_STEP * line;
+            $display("BENCH NOTE %0t: %s field %0d: LEVELS %s at mid-line of line %0d", $realtime, name, field,
+                     loops_levels_text(levels), line);
+            if (blank > expected + 1 || blank + 1 < expected)
+                fail($sformatf("%s field %0d: LEVELS blank %0d at mid-line of line %0d, expected %0d, since line %0d %s",
+                               name, field, blank, line, expected, line,
+                               line < PORCH_FIRST_WINDOW ? "gets no window after the broad pulses"
+                                                         : "is measured with its own back porch"));
+        end
+        reg_read(STATUS, value);
+        if (!(value[1] && value[5:2] == 4'(format) && value[8:7] == 2'(SYNC_TRI)))
+            fail($sformatf("%s field %0d: STATUS 0x%0h at line %0d, not locked as tri-level", name, field, value,
+                           PORCH_LAST_LINE + 1));
+    endtask
+
+    task automatic porch_format(input string name, input int format, input int fields);
+        int errors_before;
+        start_source(format, PORCH_FIELD_LINES, 4);
+        reset_both();
+        reg_write_word(LOCK_LINES, 32'd3);
+        reg_write_word(CONTROL, CONTROL_ENABLE | CONTROL_CHANNEL0);
+        errors_before = errors;
+        wait_lock(format, SYNC_TRI, 3 * PORCH_FIELD_LINES);
+        if (errors > errors_before)
+            return;
+        wait_lines(PORCH_FIELD_LINES);
+        for (int field = 0; field < fields; field++)
+            porch_field(name, format, field);
+    endtask
+
+    task automatic run_window_after_broad();
+        watchdog_ns = 6.0e6;
+        pix_period = PIX_720P;
+        draw_porch = 1;
+        draw_on = 1;
+        wait_cycles(2);
+        own_drive = 1;
+        porch_format("720p60", FORMAT_720P60, 1);
+        porch_format("1080i60", FORMAT_1080I60, 2);
     endtask
 
     // Core reset after a reported drop, in three rounds. The request level of the status handshake
@@ -4208,6 +4290,7 @@ module vdb_review_tb;
             "rate_double_tri": run_rate_double_tri();
             "rate_double_bi": run_rate_double_bi();
             "equalizing_nine": run_equalizing_nine();
+            "window_after_broad": run_window_after_broad();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
