@@ -203,6 +203,17 @@ case                     what it checks
                          voted tri-level and lock, with ``LINE_PERIOD`` right
                          on every line. It guards the vote window before the
                          levels are valid.
+``window_after_broad``   720p60 field 0, then 1080i60 fields 0 and 1, each
+                         from reset with the loops off and ``LOCK_LINES`` 3,
+                         fields of 20 lines. Channel 0's back porch is raised
+                         by 3 codes times the line number on lines 1 to 8.
+                         At mid-line of lines 1 to 6, which start in the run of
+                         broad pulses or in the two lines after it, the blank
+                         of ``LEVELS`` must still be that of line 0. On lines 7
+                         and 8 it must show their own raised porch, the blank
+                         of line 0 plus 6 corrected codes per line number
+                         within 1 (602 and 608 from 560), and on line 9 the
+                         blank of line 0 again.
 ``line_start_early``     XGA60 drawn by the bench on the pins, locked, fields
                          of 8 lines with the window on lines 2 to 5. The HS
                          edge of line 3 of one field comes 100, 590, 44 and 43
@@ -345,6 +356,15 @@ R-22 other than the guard case ``equalizing_nine``, and ``rgbhv_offset``,
 field that R-22 writes after a reset. The other 34 pass there. ``runs/r17_release_2_4.rst``
 gives the first error of each failing case, and ``runs/r16_release_2_3.rst``
 those of the cases of R-9 to R-19 on the RTL of release 2.2.
+
+``window_after_broad`` came after release 2.4 (commit ``b1aed0e``, with the
+RTL of 2.4 unchanged), so run r17 does not include it. ``make review-rtl``
+passes it on ``rtl/`` in 6 s, and ``make check-review`` with
+``CHECK_NETLIST`` set to the synthesized netlist passes it in 70 s. It has
+not run on a final netlist. With it in the extra bench, ``make function`` at
+commit ``40b4fa9`` gives the figures of run r17 again: 17 of 17 bench items,
+98.4% of the lines and 97.0% of the branches, and 28 of 30 and 20 of 20
+mutants (25 and 17 by the locked bench alone).
 
 The two tables give the results of the cases on the RTL and netlists of
 releases up to 2.0. A case that was not yet in the bench
@@ -804,6 +824,19 @@ counts as a half-line edge, and no run of the locked bench changes to twice
 the line rate. The review bench catches both, and each has a row in
 ``tb/pending``. The locked bench has its twelve runs, the most that the
 sign-off takes, so no run can be added to it for them.
+
+A one-line fault from outside the draw passed every case of release 2.4:
+``quiet_line`` in ``format_detector`` loaded with ``line_open ||
+!broad_in_line`` in place of ``&&``. The last line of a run of broad pulses
+then counts as a quiet line, so the run ends a line early and the second
+line after it gets a window. ``window_after_broad`` catches it in all three
+fields that it checks, first with::
+
+    BENCH ERROR 1125177.3 ns: 720p60 field 0: LEVELS blank 596 at mid-line of line 6, expected 560, since line 6 gets no window after the broad pulses
+
+The same fault ends the run that a reset or a loss of signal opens one
+accepted edge early. The specification does not state how long that run
+lasts, so no case checks it.
 
 Release 2.3
 ~~~~~~~~~~~
