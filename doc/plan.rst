@@ -426,9 +426,11 @@ Each line is timed by the ``OUT_DELAY`` in force when it reaches the head of
 the queue, and the first line of a frame by the new set that it takes at its
 own start. A line starts at its due time, or if that has passed, on the
 second clock after the previous line's sync pulse and last pixel pair have
-left the pins, so one clock lies between them. The head is taken from the
-queue three clocks before its due time and held for a clock before its line
-start, which the read side suppresses while it flushes. A link epoch that
+left the pins, so one clock lies between them. Two line starts are at least
+three clocks apart, so after a line of one clock (an ``OUT_HSYNC`` width of 1
+and no pairs) two clocks lie between them. The head is taken from the queue
+three clocks before its due time and held for a clock before its line start,
+which the read side suppresses while it flushes. A link epoch that
 crosses in the first two clocks of a restart therefore drops the line before
 its sync pulse begins.
 
