@@ -386,8 +386,6 @@ module format_detector (
 
     reg [21:0] quarter;
     reg [21:0] three_quarter;
-    reg [26:0] broad_offset;
-    reg        broad_ready;
     reg        run_active;
     reg        broad_in_line;
     reg        start_pending;
@@ -403,15 +401,21 @@ module format_detector (
     // middle has no first pulse to start a field. Interlace is measured while
     // locked only, because a broad pulse timed against the line of another
     // format lands anywhere: a field 1, or a field 0 after a field 1, is
-    // interlaced.
-    wire middle = broad_offset[26:22] == 5'd0 && broad_offset[21:0] >= quarter && broad_offset[21:0] < three_quarter;
+    // interlaced. A broad pulse or VS change is taken in the cycle in which
+    // the separator reports it, so that one reported in the cycle before an
+    // edge counts in the line that the edge ends and the field starts with
+    // that edge. One reported with an edge comes after it: it counts in the
+    // line that the edge starts, and it starts a field if the edge ends the
+    // run.
+    wire [26:0] broad_offset = broad_time - last_time;
+    wire        middle       = broad_offset[26:22] == 5'd0 && broad_offset[21:0] >= quarter && broad_offset[21:0] < three_quarter;
+    wire        run_ends     = accept && quiet_line && !broad_in_line;
+    wire        run_over     = signal_present && (!run_active || run_ends);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             quarter       <= 22'd0;
             three_quarter <= 22'd0;
-            broad_offset  <= 27'd0;
-            broad_ready   <= 1'b0;
             run_active    <= 1'b1;
             broad_in_line <= 1'b0;
             start_pending <= 1'b0;
@@ -427,8 +431,6 @@ module format_detector (
         end else begin
             quarter       <= line_period >> 2;
             three_quarter <= line_period - quarter;
-            broad_offset  <= broad_time - last_time;
-            broad_ready   <= broad_valid;
             field_start   <= 1'b0;
 
             if (!locked) begin
@@ -440,7 +442,7 @@ module format_detector (
                 broad_in_line <= 1'b0;
                 line_open     <= 1'b1;
                 quiet_line    <= line_open && !broad_in_line;
-                if (quiet_line && !broad_in_line) begin
+                if (run_ends) begin
                     run_active <= 1'b0;
                 end
                 if (start_pending) begin
@@ -464,10 +466,10 @@ module format_detector (
                 quiet_line <= 1'b0;
             end
 
-            if (broad_ready) begin
+            if (broad_valid) begin
                 run_active    <= 1'b1;
                 broad_in_line <= 1'b1;
-                if (!run_active) begin
+                if (run_over) begin
                     field_id      <= middle;
                     start_pending <= 1'b1;
                 end
