@@ -3753,6 +3753,76 @@ module vdb_review_tb;
         end
     endtask
 
+    // The four lines written from first_slot must be source lines line0 + 2 to line0 + 5, each with
+    // its 150 pairs, and the first of them must start the output frame (pix_vsync after mark, with
+    // pix_de in the line that it starts)
+    task automatic pair_ahead_field(input string name, input int first_slot, input int line0, input real mark);
+        int slot;
+        int line;
+        wait_records(first_slot + vactive - line_count, 12);
+        if (line_count < first_slot + vactive) begin
+            fail($sformatf("%s: %0d lines written within 12 source lines, expected %0d", name, line_count - first_slot,
+                           vactive));
+            return;
+        end
+        for (int k = 0; k < vactive; k++) begin
+            slot = (first_slot + k) % RECORDS;
+            line = record_source[slot];
+            if (line != line0 + vstart + k)
+                fail($sformatf("%s: written line %0d carries %s%s, expected source line %0d (line %0d of the field from source line %0d)",
+                               name, vstart + k, describe(slot),
+                               line >= 0 ? $sformatf(", line %0d of its field", source.log_line[line % source.LOG_LINES]) : "",
+                               line0 + vstart + k, vstart + k, line0));
+        end
+        if (pins_vsync_time < mark || pins_de_lines != vstart - 2)
+            fail($sformatf("%s: pix_vsync %s, expected it to start the line of the first written line", name,
+                           pins_vsync_time < mark ? "did not start for the field"
+                                                  : $sformatf("started %0d lines ahead of the first written line", pins_de_lines)));
+    endtask
+
+    // XGA60 on the pins with HS and VS active low, HS every 2,378 pairs, fields of 8 lines, VS 3
+    // lines long, LOCK_LINES 2 and the window on pixels 200 to 499 of lines 2 to 5. The VS active edge
+    // comes one pair before an HS edge, then on the pair of the edge, then two pairs before it, three
+    // fields each. Line 0 is the line in which VS begins: the line that the HS edge ends when VS comes
+    // ahead of it, and the line that the edge starts when VS comes on its pair.
+    task automatic run_vsync_pair_ahead();
+        int leads [0:2] = '{2, 0, 4};
+        int first_slot;
+        int line0;
+        real mark;
+        string name;
+        pulse_source(FORMAT_XGA60, PINS_XGA_SAMPLES, 1'b0, 3, 8, 2, 4);
+        hstart = 200;
+        hactive = 300;
+        expected_pairs = hactive / 2;
+        source.vsync_start = 1.0 - real'(leads[0]) / PINS_XGA_SAMPLES;
+        reset_both();
+        pulse_setup(2);
+        wait_lock(FORMAT_XGA60, SYNC_PINS, 14);
+        match_on = 1;
+
+        // The first VS runs after the reset are cut, so the fields up to the first whole field after
+        // lock follow the rule of a release; the checks start after it
+        wait_lines(1);
+        while (source.line_in_field != 0)
+            wait_lines(1);
+        foreach (leads[n]) begin
+            source.vsync_start = 1.0 - real'(leads[n]) / PINS_XGA_SAMPLES;
+            for (int f = 0; f < 3; f++) begin
+                wait_lines(1);
+                while (source.line_in_field != 0)
+                    wait_lines(1);
+                first_slot = line_count;
+                mark = $realtime;
+                line0 = source.line_global + (leads[n] == 0 ? 1 : 0);
+                name = leads[n] == 0 ? $sformatf("VS on the pair of the HS edge, field %0d", f)
+                                     : $sformatf("VS %0d pair%s ahead of the HS edge, field %0d", leads[n] / 2,
+                                                 leads[n] == 2 ? "" : "s", f);
+                pair_ahead_field(name, first_slot, line0, mark);
+            end
+        end
+    endtask
+
     // Output set after a core reset. VGA60 on the pins with fields of 12 lines, written from line
     // 2, which is also the line flagged first of field. The first pix_de line of a field therefore
     // starts the output frame, and its line start lies 4 clocks before pix_de rises.
@@ -4291,6 +4361,7 @@ module vdb_review_tb;
             "rate_double_bi": run_rate_double_bi();
             "equalizing_nine": run_equalizing_nine();
             "window_after_broad": run_window_after_broad();
+            "vsync_pair_ahead": run_vsync_pair_ahead();
             default: fail($sformatf("unknown case '%s'", name));
         endcase
         finish_run();
