@@ -31,4 +31,5 @@ plusargs = ["+case=clock_stop", "+case=clock_stop_close", "+case=clock_stop_one"
             "+case=tri_slice_init", "+case=status_reset_rounds", "+case=step_filter",
             "+case=vsync_inside_pulse", "+case=vsync_before_pulse",
             "+case=shadow_reset_odd", "+case=shadow_reset_even", "+case=shadow_reset_write",
-            "+case=rate_double_tri", "+case=rate_double_bi", "+case=equalizing_nine", "+case=window_after_broad"]
+            "+case=rate_double_tri", "+case=rate_double_bi", "+case=equalizing_nine", "+case=window_after_broad",
+            "+case=vsync_pair_ahead"]
