@@ -9,7 +9,8 @@ fixed by a metal-only ECO on the base layers of release 1.2, as patches in
 ``eco/``, and release 2.0 folds both into ``rtl/``. R-5 is fixed in the base
 layers of release 1.2. A review case of release 2.0 added R-8, and a test of
 release 2.2 at its ports added R-9 to R-19, which release 2.3 fixes in its
-base layers, and a test of release 2.3 at its ports added R-20 to R-22.
+base layers, a test of release 2.3 at its ports added R-20 to R-22, and a
+test of release 2.4 at its ports added R-23.
 The test-mode models and the capture simulation of release 1.3 found R-6
 and R-7 in the constraints. Release 1.3 kept the layout of release
 1.2 and fixed both in the hand-off views only, and release 2.0 fixes them in
@@ -414,3 +415,21 @@ the fix and the test or run that covers it.
        (cancelled and confirmed), ``+case=vsync_cut_high`` and
        ``+case=vsync_reset_pulse`` (cancelled) and ``+case=rgbhv_offset``
        (confirmed).
+   * - R-23
+     - XGA60 on the pins, HS and VS active low, fields of 8 lines, VS 3
+       lines long, ``LOCK_LINES`` 2, locked and writing lines 2 to 5, with
+       the VS active edge one pair before an HS edge. The separator reports
+       the VS change in the cycle before the edge, but ``format_detector``
+       took it a cycle later, after it had accepted the edge. The field
+       start waited for the next edge, so every written line carried the
+       source line below it. A broad pulse reported in the cycle before an
+       edge also counted in the line after the edge.
+     - high
+     - A broad pulse or VS change is taken in the cycle in which it is
+       reported, with its offset in the line formed in that cycle, so one
+       reported before an edge counts in the line that the edge ends and
+       the field starts with that edge. One reported with an edge counts in
+       the line that the edge starts, as before. The two registers that
+       delayed it go, 28 core flops fewer.
+     - Runs ``+case=vsync_pair_ahead`` (VS one pair ahead of the HS edge,
+       on its pair, and two pairs ahead, three fields each).

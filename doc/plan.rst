@@ -378,7 +378,9 @@ Lines are numbered from the line in which the field's first broad pulse (or
 VS) begins, line 0. The detector knows a broad pulse only once it has lasted
 long enough, so it reports the field start with the next line edge, and it
 does the same for VS on the pins. Line 0 is therefore the line in which VS
-begins, wherever in the line it begins. The
+begins, wherever in the line it begins: a VS that begins in the last pair
+before an HS edge begins in the line that the edge ends, and one that begins
+on the pair of the edge in the line that the edge starts. The
 write side takes a line that started within 255 cycles before the field
 start as line 1 (the HS and VS pins can report the field start a few cycles
 ahead of the line), and otherwise the next line to start. The descriptor
@@ -1677,7 +1679,9 @@ mends of R-9 to R-19 of release 2.3, found by a test of release 2.2 at its
 ports (``c1b5ba4``, ``90d8bee``, ``645f1cd``, ``ad677a5``, ``bac8365``,
 ``5c97d6d``, ``5604367``, ``f3b6cec`` and ``1bd061c``), and the mends of
 R-20 to R-22 of release 2.4, found by a test of release 2.3 at its ports
-(``627aa4d``, ``a3975da``, ``fb7df29``, ``d228cf7`` and ``dc14941``). The
+(``627aa4d``, ``a3975da``, ``fb7df29``, ``d228cf7`` and ``dc14941``), and
+the mend of R-23 of release 2.5, found by a test of release 2.4 at its ports
+(``6206afe``). The
 outline of release 1.1 is frozen in ``flow/config.mk``, and the macro places
 with it. The signal pins stand at the places of release 1.3 in
 ``flow/pin_positions.tcl``.

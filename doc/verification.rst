@@ -68,8 +68,8 @@ Review bench
 
 The review bench (``tb/vdb_review_tb.sv``) stands beside the locked bench
 and drives the block through the same source model (``tb/video_source.sv``).
-It covers R-3 to R-5 and R-8 to R-22 of the design review, the manual
-gains, a core reset right after a reported drop and the step at lock, in 44
+It covers R-3 to R-5 and R-8 to R-23 of the design review, the manual
+gains, a core reset right after a reported drop and the step at lock, in 45
 runs, each chosen with ``+case=NAME``. Cases that the source can't draw (pins with
 a displaced or missing edge, pulses added to channel 0, other levels) drive
 the ADC pins from the bench's own stimulus, which starts from the source's
@@ -214,6 +214,17 @@ case                     what it checks
                          of line 0 plus 6 corrected codes per line number
                          within 1 (602 and 608 from 560), and on line 9 the
                          blank of line 0 again.
+``vsync_pair_ahead``     XGA60 on the pins, HS and VS active low, fields of 8
+                         lines, VS 3 lines long, ``LOCK_LINES`` 2, the window
+                         on pixels 200 to 499 of lines 2 to 5. The VS active
+                         edge comes one pair before an HS edge, then on the
+                         pair of the edge, then two pairs before it, for three
+                         fields each, from the second whole field after lock.
+                         The four lines written in each field must be source
+                         lines 2 to 5 from the line in which VS begins (the
+                         line that the edge ends, or with VS on its pair the
+                         line that it starts), each of 150 pairs, and the
+                         first of them must start the output frame (R-23).
 ``line_start_early``     XGA60 drawn by the bench on the pins, locked, fields
                          of 8 lines with the window on lines 2 to 5. The HS
                          edge of line 3 of one field comes 100, 590, 44 and 43
