@@ -6,14 +6,14 @@ chip and its scaler, and it needs nothing from the chip beyond its pins, two
 clocks and the supplies. The chip takes it as a GDS with a LEF abstract,
 Liberty timing models, netlists, parasitics, constraints by mode and the scan
 hand-off, all written by ``make handoff`` (see Views below). These notes
-describe release 2.4. Its RTL mends three faults that a test of release 2.3
-at its ports found (R-20 to R-22 in ``doc/design_review.rst``), so its layout
-is new, placed and routed again by the same scripts inside the frozen
-outline and pins, and handed over filled as before (see Changes between
-releases). The power, IR, insertion delay and model figures below come from
-its ``make signoff`` (run r17), and a few others still come from earlier
-layouts, with the run that made them. The notes of release 2.3 stand in this
-document at commit ``c86543c``, those of release 2.2
+describe release 2.5. Its RTL mends a fault that a test of release 2.4 at
+its ports found (R-23 in ``doc/design_review.rst``), so its layout is new,
+placed and routed again by the same scripts inside the frozen outline and
+pins, and handed over filled as before (see Changes between releases). The
+power, IR, insertion delay and model figures below come from its ``make
+signoff`` (run r18), and a few others still come from earlier layouts, with
+the run that made them. The notes of release 2.4 stand in this document at
+commit ``c24a832``, those of release 2.3 at ``c86543c``, those of release 2.2
 at ``b82cdc3``, those of release 2.1 at ``8dda545``, those
 of release 2.0 at ``78a5f67``, those of release 1.3 at ``bbd9116``, those of
 release 1.2 at ``553ab2a``, those of release 1.1 at ``d8f61fe``, and those
@@ -126,20 +126,20 @@ which feeds the grid at the twelve taps as ideal sources.
 ============================ ============ ============= =========== ============
 case                         power        current a tap block drop  left to chip
 ============================ ============ ============= =========== ============
-workload (active video)      74.62 mW     10.4 mA       0.59%       -
-workload at 1.25 times       93.28 mW     13.0 mA       0.74%       1.26%
-shift, random data           36.34 mW     5.0 mA        0.34%       1.66%
+workload (active video)      74.63 mW     10.4 mA       0.59%       -
+workload at 1.25 times       93.29 mW     13.0 mA       0.74%       1.26%
+shift, random data           36.27 mW     5.0 mA        0.33%       1.67%
 ============================ ============ ============= =========== ============
 
-The workload figures come from the power and IR groups of the release 2.4
-sign-off (run r17, ``runs/r17_release_2_4.rst``): 74.62 mW, worst drop
-7.13 mV (0.59%) on VDD and 6.85 mV (0.57%) on VSS, with the power taken over
+The workload figures come from the power and IR groups of the release 2.5
+sign-off (run r18, ``runs/r18_release_2_5.rst``): 74.63 mW, worst drop
+7.06 mV (0.59%) on VDD and 6.93 mV (0.58%) on VSS, with the power taken over
 the ten active lines of one field of the workload run, between its
 ``workload_active_start_ns`` and ``workload_active_end_ns``. The row at 1.25
 times scales that power and drop, since static drop is proportional to
 current. The shift figures come from the project's own check (``make
-check-ir-shift``) on the same layout at the typical corner (36.34 mW, worst
-drop 4.14 mV on VDD and 3.91 mV on VSS), so they are estimates. The current
+check-ir-shift``) on the same layout at the typical corner (36.27 mW, worst
+drop 3.96 mV on VDD and 3.93 mV on VSS), so they are estimates. The current
 a tap assumes the six taps of a rail share the rail's current evenly.
 
 Fill and density
@@ -199,10 +199,10 @@ entry and exit sequences.
 
 The clock trees start at a clock multiplexer right behind each clock pin. The
 mean insertion delay from the pin to the port registers of the final layout
-is 1.72 ns for ``clk_core`` and 2.06 ns for ``clk_pix`` at the slow corner,
-1.10 and 1.29 ns at the typical one, and 0.75 and 0.85 ns at the fast one
-(1.72, 1.09 and 0.74 ns for ``scan_clk`` in shift), as the sign-off of run
-r17 measures them.
+is 1.76 ns for ``clk_core`` and 1.82 ns for ``clk_pix`` at the slow corner,
+1.13 and 1.15 ns at the typical one, and 0.77 and 0.77 ns at the fast one
+(1.56, 0.99 and 0.68 ns for ``scan_clk`` in shift), as the sign-off of run
+r18 measures them.
 
 Port timing
 -----------
@@ -318,21 +318,21 @@ constraints), every mode and corner agreed:
 ======= ====== ================ ================== ==================
 mode    corner port checks      largest difference reset pins, largest
 ======= ====== ================ ================== ==================
-func    slow   426              12.0 ps            7.6 ps
-func    typ    426              8.0 ps             5.5 ps
-func    fast   426              7.5 ps             6.0 ps
-mbist   slow   426              12.0 ps            7.6 ps
-mbist   typ    426              8.0 ps             5.5 ps
-mbist   fast   426              7.5 ps             6.0 ps
-shift   slow   458              8.3 ps             4.7 ps
-shift   typ    458              7.7 ps             5.0 ps
-shift   fast   458              6.6 ps             5.2 ps
-capture slow   460              8.3 ps             4.7 ps
-capture typ    460              7.6 ps             5.0 ps
-capture fast   460              6.6 ps             5.2 ps
+func    slow   426              18.2 ps            14.0 ps
+func    typ    426              12.3 ps            10.7 ps
+func    fast   426              10.5 ps            9.6 ps
+mbist   slow   426              18.2 ps            14.0 ps
+mbist   typ    426              12.3 ps            10.7 ps
+mbist   fast   426              10.5 ps            9.6 ps
+shift   slow   458              3.9 ps             1.8 ps
+shift   typ    458              2.2 ps             0.7 ps
+shift   fast   458              1.3 ps             0.3 ps
+capture slow   460              4.0 ps             1.8 ps
+capture typ    460              2.1 ps             0.7 ps
+capture fast   460              1.4 ps             0.3 ps
 ======= ====== ================ ================== ==================
 
-The figures come from the ``make signoff`` of release 2.4 (run ``r17``),
+The figures come from the ``make signoff`` of release 2.5 (run ``r18``),
 with the views of its layout. With
 ``TIMING_VIEW_FAULT=corner`` (each wrapper given another corner's model) and
 ``TIMING_VIEW_FAULT=mode`` (another mode's model) every case failed, in runs
@@ -704,6 +704,42 @@ scan description  each chain's length and settings,     counts by chain
 test procedure    the text                              lines added and removed,
                                                         with their sections
 ================= ===================================== ========================
+
+Release 2.5 against release 2.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.5 changes the RTL, so the chip sees the behaviour that R-23 of
+``doc/design_review.rst`` describes: a VS on the pins one pair ahead of an
+HS edge starts its field with that edge. The layout is new behind the same
+outline, pins and obstructions. ``make compare-release`` compared the views
+of the release layout (run r18) with those of release 2.4, written by the
+flow of commit ``70cb95d``:
+
+===================== =========================================================
+view                  release 2.5 against release 2.4
+===================== =========================================================
+outline, pins,        equal: 241 pins, each on its layer with its shape and
+obstructions          place, and every layer's obstruction
+antenna figures       changed on 232 of 241 pins
+timing models         no arc added or removed. Arcs of 138 to 226 pins a model
+                      moved by more than 50 ps. The largest are the clock to
+                      output of ``pix_data[8]``, 1.07 ns longer at the slow
+                      corner in func and mbist, and the ``scan_en``
+                      constraint in capture, 2.13 ns shorter at the slow
+                      corner
+constraints           2 to 4 commands changed in each file (the clock
+                      arrivals)
+scan description      chains of 845 to 846 core flops and 868 pixel flops,
+                      against 849 to 850 and 868. The 28 removed flops are
+                      gone from chains 0 and 1, and flops are moved between
+                      chains and reordered, since the chains are stitched
+                      again by place
+test procedure        no line changed
+===================== =========================================================
+
+The target passed. A chip that took release 2.4 needs no change of its
+floorplan or routing, but must take the new timing models, constraints,
+scan description and netlists, and time its paths to the block again.
 
 Release 2.4 against release 2.3
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -633,7 +633,8 @@ of the growth since release 1.1 is in ``level_measure`` (4,922 cells and 514
 flops against the 3,215 and 441 below), which corrects the slice levels with
 the offset and gain in use (R-17 of ``doc/design_review.rst``). Release
 2.4 synthesizes to 42,947 cells with 6,764 flops (5,902 core, 862 pixel) and
-places 51,509 (run r17).
+places 51,509 (run r17), and release 2.5 to 43,119 cells with 6,736 flops
+(5,874 core, 862 pixel), placing 51,537 (run r18).
 
 Release 1.1 took three kinds of step, each judged at the clock tree stage
 with ``make stage-figures`` (``runs/r08_area_recovery.rst``):

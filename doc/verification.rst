@@ -69,7 +69,7 @@ Review bench
 The review bench (``tb/vdb_review_tb.sv``) stands beside the locked bench
 and drives the block through the same source model (``tb/video_source.sv``).
 It covers R-3 to R-5 and R-8 to R-23 of the design review, the manual
-gains, a core reset right after a reported drop and the step at lock, in 45
+gains, a core reset right after a reported drop and the step at lock, in 46
 runs, each chosen with ``+case=NAME``. Cases that the source can't draw (pins with
 a displaced or missing edge, pulses added to channel 0, other levels) drive
 the ADC pins from the bench's own stimulus, which starts from the source's
@@ -359,23 +359,18 @@ netlist or a run that does not end on its own verdict fails the check. With
 ``REVIEW_RTL`` naming the folder of another RTL copy (``build/vdb/metal_eco``
 after ``make metal-eco-rtl``) ``make review-rtl`` runs them there.
 
-In the ``make signoff`` of release 2.4 (run r17) all 44 cases pass on the
+In the ``make signoff`` of release 2.5 (run r18) all 46 cases pass on the
 final netlist, and ``make review-rtl`` passes all of them on ``rtl/``. On the
-RTL of release 2.3 ten cases fail. They are the seven cases of R-20 to
-R-22 other than the guard case ``equalizing_nine``, and ``rgbhv_offset``,
-``vsync_cut_high`` and ``vsync_reset_pulse``, which now check the first
-field that R-22 writes after a reset. The other 34 pass there. ``runs/r17_release_2_4.rst``
-gives the first error of each failing case, and ``runs/r16_release_2_3.rst``
-those of the cases of R-9 to R-19 on the RTL of release 2.2.
+RTL of release 2.4 ``vsync_pair_ahead`` fails with 12 errors, four lines in
+each field with VS one pair ahead of the HS edge, and the other 45 pass
+there. ``runs/r18_release_2_5.rst`` gives its first error,
+``runs/r17_release_2_4.rst`` those of the cases of R-20 to R-22 on the RTL
+of release 2.3, and ``runs/r16_release_2_3.rst`` those of the cases of R-9
+to R-19 on the RTL of release 2.2.
 
 ``window_after_broad`` came after release 2.4 (commit ``b1aed0e``, with the
-RTL of 2.4 unchanged), so run r17 does not include it. ``make review-rtl``
-passes it on ``rtl/`` in 6 s, and ``make check-review`` with
-``CHECK_NETLIST`` set to the synthesized netlist passes it in 70 s. It has
-not run on a final netlist. With it in the extra bench, ``make function`` at
-commit ``40b4fa9`` gives the figures of run r17 again: 17 of 17 bench items,
-98.4% of the lines and 97.0% of the branches, and 28 of 30 and 20 of 20
-mutants (25 and 17 by the locked bench alone).
+RTL of 2.4 unchanged), so run r17 does not include it. Run r18 is the first
+release run with it, and it passes there on the final netlist in 53 s.
 
 The two tables give the results of the cases on the RTL and netlists of
 releases up to 2.0. A case that was not yet in the bench
@@ -802,14 +797,16 @@ release 2.0 (``runs/r13_release_2_0.rst``).
 Surviving mutants
 -----------------
 
-Release 2.4 draws its mutants from its own RTL. Most drawn places are the
-same as in release 2.3, since the draw comes from each expression's text. In
-the whole sign-off of release 2.4 (run r17), with all 44 review cases in the
-extra bench, the mutant check catches 28 of 30 in the general draw and all
-20 in the control draw (the bars are 26 and 14). The locked bench alone
-catches 25 (83.3%) and 17 (85.0%), and the general figure is what counts at
-a release, so ``signoff run --release`` fails on it, one mutant short. Five
-mutants of the general draw pass the locked bench:
+Release 2.5 draws its mutants from its own RTL. The draw comes from each
+expression's text, and the mend of R-23 changes none of the drawn places, so
+the draw of release 2.5 holds the same mutants with the same numbers as that
+of release 2.4, and every verdict is the same. In the whole sign-off of
+release 2.5 (run r18), with all 46 review cases in the extra bench, the
+mutant check catches 28 of 30 in the general draw and all 20 in the control
+draw (the bars are 26 and 14), as in release 2.4 (run r17, 44 cases). The
+locked bench alone catches 25 (83.3%) and 17 (85.0%), and the general figure
+is what counts at a release, so ``signoff run --release`` fails on it, one
+mutant short. Five mutants of the general draw pass the locked bench:
 
 =========== ================================================ =====================
 draw        mutant                                           verdict

@@ -198,3 +198,13 @@ cell area without fill.
      - 0
      - 852,801
      - ``r17_release_2_4.rst``
+   * - r18
+     - 49a376c
+     - release 2.5 (new layout with the R-23 mend), whole sign-off with density, release run failing on the mutant bar
+     - +1.844
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 850,964
+     - ``r18_release_2_5.rst``
