@@ -530,6 +530,14 @@ The bench has these known weaknesses:
   the slicer needs its three-edge delay was seen only on a copy of the RTL
   without it, where the case fails. No case steps ``AGC_DEPTH`` in
   traffic, since such a step did not break lock on release 2.2.
+* The bench's VS of a set length (``pulse_source``) begins with a pulse
+  when it starts, because the source's VS is high then, so a reset right
+  after the start falls inside a pulse. ``vsync_pair_ahead`` resets there
+  and checks from the second whole field after lock, and the older cases
+  wait for matched lines before their resets. ``vsync_pair_ahead`` moves the
+  VS edge by one pair on one source, XGA60, with VS 3 lines long, and
+  checks the line numbers on the pins only. No case puts a broad pulse of a
+  bi-level or tri-level source in the cycle before an edge.
 
 Faults found by the bench
 -------------------------
